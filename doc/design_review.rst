@@ -1,0 +1,79 @@
+Design review
+=============
+
+The plan was checked against the requirements by working concrete cases through it: ordinary traffic, limits, errors, resets and mode changes, and the budgets. Each row is a case that failed on the plan as first drawn, with the fix now in the plan and the run or check that covers it. The bench runs are named as in the verification note.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 32 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Two or more lanes in step and a port draining a backlog. With writers first at each bank, the reader loses at every bank and reads one word per 2.56 cycles, so the port sends a frame every 30.7 cycles and the backlog never drains.
+     - serious
+     - Readers win over writers at each bank, with rotation within each group. A writer then waits at most 7 cycles, which sets ``STAGING_DEPTH`` to at least 4.
+     - runs ``aligned`` and ``workload`` (``egress_frame_cycles`` at most 24, no loss)
+   * - R2
+     - Lane 2's clock stops, its FIFO drains, then ``rx_rst_n2`` pulses. The read side restarts at 0 while the write pointer stays, and stale words are replayed and spliced with new ones when the clock returns.
+     - serious
+     - Each FIFO side takes the other side's reset state through a synchronizer, sent from the asynchronously asserted output, so a lane stays in reset while its clock is absent and both pointers restart together.
+     - run ``clock_stopped``
+   * - R3
+     - Port 1 at zero credits with the mapper full, then a core reset alone. The mapper returns its 8 credits partly after the release, and a counter restarting at 8 passes the mapper's depth.
+     - serious
+     - The credit counter is held at 8 through the reset and the clear and saturates at 8. Credits are ignored meanwhile.
+     - run ``reset_alone``, with the mapper model's assertion of at most 8 words
+   * - R4
+     - ``rx_rst_n1`` falls while writer 1 holds a slot. An asynchronously asserted reset reaches some control flops one edge before others, and the free is lost or the slot is both enqueued and freed.
+     - serious
+     - Every synchronized reset is registered once more before it fans out. The writer frees its slot from a registered reset pulse, in one cycle in which its requests are withheld.
+     - runs ``reset_alone`` and ``reset_min`` (lane reset in each phase of a frame; the occupancy and free slots return after traffic stops); slot-ownership model
+   * - R5
+     - After the clear every calendar slot names connection 0, so a connection 0 given to one port also leaves on the other three.
+     - serious
+     - Connection 255 is never mapped and names an idle slot, and the calendars clear to 255. The descriptor records the egress port and a dequeue by another port returns empty.
+     - run ``calendar``
+   * - R6
+     - Port 3's mapper stops returning credits, its connections fill the 256-slot pool, and every lane then drops every frame for lack of a slot.
+     - serious
+     - A per-port occupancy cap, 64 by default and configurable, checked at word 0.
+     - run ``port_stalled``
+   * - R7
+     - Two configuration frames back to back. The first one's results are still returning when the second starts, and the second overwrites the first in the single response buffer.
+     - moderate
+     - The configuration unit is busy from word 0 until its response has left port 0. A configuration frame that starts while it is busy is dropped and counted.
+     - run ``config``
+   * - R8
+     - Three pairs of 16.72 um banks with 20 um channels are 160.32 um wide against a 160 um region, and the height is not a whole number of rows.
+     - moderate
+     - Bank array from 65 to 226 um, core height 693 rows, crossbar on M6 over the banks.
+     - the floorplan check in CI
+   * - R9
+     - A chain stitched by placement runs from a lane flop through a lockup latch to a core flop. In ``func`` that hop is an unbounded path between clocks. A chain that ends on a synchronizer's first stage breaks the crossing structure.
+     - moderate
+     - Chains never cross clock trees and never end on a synchronizer's first stage.
+     - sign-off crossings and timing after stitching; the scan shift simulation (not yet built)
+   * - R10
+     - Runts every second word on three lanes. With writers first, no reader gets bank 0, every port stops, and the clean lane's frames are dropped.
+     - moderate
+     - Covered by the fix of R1.
+     - run ``errors``
+   * - C1
+     - A configuration frame is cut after word 10 by a new sof or by a reset of lane 0. The unit stays busy forever, because the response of a dropped frame never leaves. A parity error in word 20 drops a frame whose earlier commands have already changed the tables.
+     - serious
+     - Commands are held in the response buffer and executed only after a complete frame with good parity. A dropped frame, or a lane 0 reset, discards them and ends the busy state.
+     - run ``config`` (runt, parity error and lane 0 reset in mid-frame, each followed by a good frame)
+   * - C2
+     - A connection with 20 frames queued on port 0 is moved to port 1. The frames leave on port 1 and are released from port 1's count, which never counted them, while port 0 keeps 20 that no longer exist and drops everything once it stands at its cap.
+     - serious
+     - An enqueue that changes a descriptor's port moves the descriptor's count from the old port's occupancy to the new one's in the same operation.
+     - run ``calendar`` (occupancy read back after the move); slot-ownership model
+   * - C3
+     - A connection with every second slot of a 50G port. Idle slots last 24 cycles while sent frames take 30.72 at the mapper's rate, so the connection runs up to 28% fast when its neighbours are idle.
+     - moderate
+     - A configurable slot period with 8 fractional bits, the same for sent and idle slots, 24 cycles at reset and 30.72 for a 50G port.
+     - run ``calendar`` (rate measured with neighbours busy and idle)

@@ -1,0 +1,390 @@
+Protocol models
+===============
+
+Every frame slot passes from the free list to a frame writer, to the queue of
+its connection, to an egress port's reader and back to the free list. The
+queue manager keeps those queues as linked lists in two macros and updates them
+in a four-stage pipeline with two bypasses. We checked both levels with Murphi
+models before the queue manager RTL was written. The models follow the
+specification and read no RTL.
+
+* ``model/murphi/slot_ownership.m`` models the slot protocol as messages.
+* ``model/murphi/queue_pipeline.m`` models the queue manager cycle by cycle,
+  with its tables, its two-cycle issue and its two bypasses.
+
+``make model`` builds both with rumur (Debian package ``rumur``), compiles them
+with ``cc -O2 -mcx16`` and runs them on four threads with rumur's default
+checks, stuttering deadlock detection included. It then runs five broken
+variants, which must each fail on a named property. The target fails on any
+error, violated invariant, unreached cover point, deadlock, a variant that
+passes, or a run longer than five minutes. Logs are written to
+``build/model/``.
+
+
+Slot ownership model
+--------------------
+
+The model has two writers (lanes), two readers (egress ports), two
+connections, three slots, two words per frame and an occupancy cap of two
+frames per port. Every agent acts on its own state, and every message is
+received by a procedure that asserts what the receiver expects.
+
+.. list-table:: Messages
+   :header-rows: 1
+
+   * - Message
+     - Path
+     - Receiver checks
+   * - allocate
+     - free list to writer
+     - the writer holds no prefetched slot
+   * - admission
+     - label table and cap check to writer
+     - the answer is for the frame that the writer opened
+   * - write
+     - writer to bank
+     - the slot is the writer's, words arrive in order
+   * - enqueue
+     - writer to queue manager
+     - the last word is written, the list is not full
+   * - dequeue
+     - reader to queue manager
+     - the answer equals the reference queue's head, or empty
+   * - read
+     - reader to bank
+     - the slot holds all words of its frame
+   * - free
+     - reader or writer to free list
+     - the slot is not already free
+   * - drop
+     - writer
+     - the frame's slot and its occupancy count are released
+   * - lane reset
+     - writer
+     - every slot the writer holds is freed, every known count released
+
+A writer holds at most three slots: one prefetched, one being written and one
+whose enqueue request waits at the queue manager. At sof the writer takes its
+prefetched slot and asks for admission. The label lookup and the cap check
+happen in one step, the port's count rises at the check, and the answer
+reaches the writer in a later step. A refused frame (unmapped label, port at
+its cap) frees its slot when the answer arrives, and an admitted frame can
+still be dropped for a parity error or a runt. A lane reset is a pulse
+followed by a high period. The pulse frees what the writer holds, answers
+that arrive during the high period are ignored, and the reset is released
+only after every answer has arrived, as the minimum reset length ensures. A
+reader holds the frame it reads and one frame dequeued ahead.
+Configuration maps, moves and unmaps a connection at any time. Readers may
+dequeue any connection at any time, which stands for every calendar content.
+
+.. list-table:: Slot owners
+   :header-rows: 1
+
+   * - Owner
+     - Counted to a port
+   * - free list
+     - no
+   * - writer *w*, prefetched
+     - no
+   * - writer *w*, waiting for its admission answer
+     - the port looked up at sof, if admitted
+   * - writer *w*, being written or waiting for its enqueue
+     - the port looked up at sof
+   * - queue of connection *c*
+     - the port in the descriptor
+   * - reader *p*, reading or dequeued ahead
+     - *p*
+
+Checks:
+
+* every slot has exactly one owner (the lists are walked through the next
+  pointers)
+* no slot is freed twice, and a bank write goes only to the writer's own slot
+* a reader never reads a slot that is not fully written
+* every queue matches a reference FIFO, so frames of one connection leave in
+  enqueue order
+* each port's occupancy equals the frames counted to it, as in the table
+* after traffic stops (no sof, configuration or lane reset), the system drains
+  to free and prefetched slots with every count at zero, and a stuck drain is
+  a deadlock for rumur
+
+Cover points show that a connection moved with frames queued, a port went above
+its cap, frames were refused for an unmapped label and at the cap, a lane reset
+withdrew an enqueue request, an admitted answer arrived during a lane reset, a
+reader dequeued ahead, and every slot was in use.
+
+The model leaves out the bank arbiters and the staging buffer (a write is one
+step), the calendars, configuration frames and their responses, the lane
+FIFOs and the length of a reset. The queue manager acts in one step here, and
+its timing is the second model's subject.
+
+
+Queue manager pipeline model
+----------------------------
+
+The model has two connections, four slots, two writers and two readers. It
+holds the descriptor macro, the next-pointer macro, the free-slot bitmap and
+the occupancy counters, and runs one rule per clock cycle. An operation
+issued in cycle *t* goes through these steps.
+
+.. list-table:: Pipeline
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - *t*
+     - descriptor read address presented, sampled at the edge
+   * - *t* + 1
+     - descriptor out, or the previous operation's write register when it
+       writes the same connection (descriptor bypass). Dequeue answer and
+       next-pointer read address. Enqueue result and occupancy move.
+   * - *t* + 2
+     - next pointer out, or the previous operation's next-pointer write data
+       when it writes the same entry at the edge ending *t* + 1 (next-pointer
+       bypass). Dequeue's new head and count. Write registers loaded.
+   * - *t* + 3
+     - descriptor and next pointer written at the edge
+
+An operation can issue in every second cycle. Writers admit frames into free
+slots at any time, readers free their slots at any time, and a lane reset may
+withdraw a waiting enqueue request. Each dequeue and configuration read is
+compared in cycle *t* + 1 with a sequential reference queue.
+
+Checks:
+
+* every dequeue answer (hit or empty, and the slot) equals the reference
+  queue's answer
+* every configuration read returns the reference count, head, tail and port
+* every slot has exactly one owner, and each port's occupancy equals its
+  counted frames, in every cycle
+* with the pipeline empty, the descriptors and next-pointer chains equal the
+  reference queues
+* a dequeue never follows a next pointer that was not written
+* after traffic stops, the queues drain and every slot is free
+
+Cover points show each bypass in use: a dequeue hit, an enqueue and a
+configuration read on a bypassed descriptor, the next-pointer bypass, and an
+enqueue that moves a connection with frames queued.
+
+The model leaves out words, drops and the cap, which the first model has, and
+the label table (a frame's port is chosen freely at admission, which covers
+every move). A reader takes one frame at a time, and because it may free its
+slot between two cycles, one port still issues dequeues two cycles apart.
+
+Neither model checks liveness. They show that nothing deadlocks and that a
+stopped system drains, but not that a waiting request is served in bounded
+time, which rests on the specification's queue manager budget.
+
+
+Results
+-------
+
+Runs of the ``model`` target with rumur 2025.02.02 and gcc 12.4, four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - State
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - slot ownership
+     - 150 bits
+     - 3,032,604
+     - 31,092,462
+     - 60 to 61 s
+     - no error, every cover point reached
+   * - queue manager pipeline
+     - 182 bits
+     - 8,099,814
+     - 32,884,678
+     - 83 to 88 s
+     - no error, every cover point reached
+
+The whole target takes about three minutes. With three slots the pipeline model
+has 551,814 states and also reaches every cover point. We keep four, so that
+one connection can hold three frames while a fourth slot is in use elsewhere.
+
+The pipeline model found no counterexample in the queue manager as
+specified. The slot ownership model found two faults in the specification
+text, given in the next section. The other errors seen while the models were
+written were reads of undefined fields and a range too small in the models
+themselves, and were fixed there.
+
+
+Counterexamples
+---------------
+
+**Admitted frame cut by a lane reset.** The specification's reset rules say
+that the reset pulse releases the writer's count "if admitted", and that
+admissions returning while the writer's reset is high are ignored. The count
+rises at the cap check, before the answer reaches the writer. The shortest
+trace is five steps long. Writer 0 opens a frame, the check admits it to
+port 0 (count 1), the reset pulse frees the slot but knows of no admission,
+and the answer arrives during the reset and is ignored. Port 0 then holds a
+count of 1 with no frame, for good. Each such reset lowers the port's usable
+cap by one.
+
+Fix: an admitted answer that arrives while the writer's reset is high is
+ignored for the frame but releases its count in the cycle it arrives. The
+model has the fix, and the variant without it keeps this trace. Until the
+answer arrives, the port's count includes a frame whose slot is already free,
+so the count can briefly exceed the slots held for the port (the model allows
+for one such answer a lane).
+
+**Moved connection above the cap.** The specification states that a port's
+count never exceeds its cap, because checks are serialized. An enqueue that
+moves a connection adds the connection's queued frames to the new port's
+count, and no check limits that. In the shortest trace (cap 2), frames A and
+B of connection X are admitted to port 0, X is moved to port 1, frame C of X
+is admitted to port 1 and enqueued first, and then A's enqueue moves X back
+to port 0 with C, so port 0 counts 3.
+
+Fix: the specification's statement is wrong, and the design stays as it is.
+The cap holds at admission only. After a move a port can be above its cap,
+and it admits nothing until its count is below the cap again. The model
+keeps this as a cover point that must be reached.
+
+
+Broken variants
+---------------
+
+Each variant turns one switch of a model off and is checked on one thread, so
+the trace in its log is a shortest one. ``make model`` requires each to fail on
+the property below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Switch set to false
+     - Failing property
+     - States
+   * - no descriptor bypass
+     - ``DESCRIPTOR_BYPASS``
+     - dequeue hit differs from the reference queue
+     - 9,238
+   * - no next-pointer bypass
+     - ``NEXT_BYPASS``
+     - dequeue took a next pointer that was never written
+     - 272,266
+   * - reset keeps the enqueue request's slot
+     - ``RESET_FREES_REQUEST``
+     - every slot has exactly one owner
+     - 12,613
+   * - count stays on the old port
+     - ``ENQUEUE_MOVES_COUNT``
+     - occupancy equals the frames counted to each port
+     - 342,821
+   * - ignored admission keeps its count
+     - ``IGNORED_ADMISSION_RELEASES_COUNT``
+     - occupancy equals the frames counted to each port
+     - 1,829
+
+Each counterexample is a testbench case. Cycle *t* is the issue cycle of the
+first queue manager operation, and operations issued back to back are two
+cycles apart.
+
+.. list-table:: Testbench cases
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Expected
+   * - enqueue then dequeue
+     - Connection X is empty. Enqueue slot A on X in cycle *t*, dequeue X by
+       its port in *t* + 2.
+     - The dequeue returns A and X is empty afterwards.
+   * - extend a one-frame queue, then dequeue
+     - Connection X is empty. Enqueue A on X in cycle *t*, enqueue B on X in
+       *t* + 2, dequeue X by its port in *t* + 4, and again later.
+     - The dequeues return A, then B, and X is empty.
+   * - lane reset during a waiting enqueue
+     - All four ports dequeue, which holds back writer 0's enqueue. Pulse
+       ``rx_rst_n0`` so that the writer's reset pulse falls in each cycle
+       from its last bank write to the issue of its enqueue.
+     - The frame either leaves once (the enqueue issued first) or is not
+       sent, with its slot freed and its port's count released. After
+       traffic stops, all 256 slots are free and every count is zero.
+   * - move a connection with a frame queued
+     - Port 0 has a cap of one frame and no calendar slot naming connection X,
+       and port 1's calendar names X. Frame A of X is queued for port 0. The
+       label entry of X is rewritten with port 1, and frame B of X is
+       enqueued. Then frame C of connection Y arrives for port 0.
+     - C is admitted, since port 0 holds no frame, and leaves on port 0. A
+       and B leave on port 1 in that order.
+   * - lane reset during admission
+     - Pulse ``rx_rst_n0`` so that writer 0's reset pulse falls in each cycle
+       between the cap check of a frame's word 0 and the arrival of its
+       answer at the writer, for frames to port 0 with its cap at 64. Repeat
+       64 times.
+     - None of the cut frames is sent. An occupancy read of their port
+       gives 0 once traffic stops, and the port still admits 64 frames.
+   * - connection moved above the cap
+     - Port 1 has a cap of 1 and holds nothing. Frame A of connection X is
+       queued for port 0, with no calendar slot of port 0 naming X. The label
+       entry of X is rewritten with port 1, and frame B of X is admitted and
+       enqueued. Then a frame of connection Y arrives for port 1.
+     - An occupancy read of port 1 gives 2. The frame of Y is dropped as
+       ``cap``. Once A and B have left on port 1, port 1 admits frames
+       again.
+
+The bypass cover points of the pipeline model also name cases that the
+testbench should reach, each with two operations two cycles apart on one
+connection: two dequeues (the second returns the second frame), a dequeue
+then an enqueue of a one-frame queue (the enqueue starts a new list), two
+enqueues (the second links behind the first), an enqueue that changes the
+port followed by dequeues from the old port (empty) and the new port (hit),
+and an enqueue followed by a configuration read (the read shows the new
+count).
+
+
+Decisions
+---------
+
+The specification left these points open, or the models needed them made
+exact. They belong in the specification with the queue manager and the frame
+writer.
+
+* A frame dropped at sof for an unmapped label or a port at its cap frees the
+  prefetched slot it took, and the writer allocates another. A frame that
+  finds no prefetched slot changes no table.
+* The occupancy cap is checked only at admission. An enqueue that moves a
+  connection can leave the new port above its cap (see Counterexamples). No
+  frame is dropped for it, and that port admits nothing until it is below
+  its cap again.
+* An admitted answer that arrives while the writer's reset is high releases
+  its count (see Counterexamples). A refused answer needs nothing, since the
+  reset pulse has already freed the slot.
+* A writer holds its enqueue request until the queue manager issues it. The
+  reset pulse withholds the request in its own cycle, so a lane reset either
+  withdraws the request, freeing the slot and releasing its count, or finds it
+  already issued and frees nothing for it.
+* A drop withdraws the writer's bank requests in the cycle of its free, as the
+  reset pulse does, so no word of a dropped frame is written into a slot after
+  it is freed.
+* The last word of a frame waits while the previous frame's enqueue request is
+  still held. An enqueue waits at most for the operation in progress, four
+  dequeues and three other enqueues (about 16 cycles), against a frame time of
+  30.72 cycles, so a lane never stalls for it. The RTL should assert that a
+  writer never holds two enqueue requests.
+* After a move, queued frames stay counted to the old port and can be dequeued
+  only by it until the next enqueue on the connection. Configuration must
+  therefore keep the connection in the old port's calendar until a descriptor
+  read shows a count of zero or the new port. The models let every calendar
+  name every connection, so they assume this rule.
+* When a descriptor's count is zero, its head, tail and port are undefined. An
+  enqueue on an empty connection moves no count, and a configuration read of
+  an empty connection is checked on its count only.
+* A dequeue that misses and a configuration read write nothing, so they never
+  feed the descriptor bypass.
+* The model reads the old word when a next-pointer entry is read at the edge
+  that writes it. The next-pointer bypass makes that value unused, so the
+  macro model may return anything there.
+* The issue order between dequeues, enqueues and configuration reads is left
+  free in the pipeline model. Requests arrive at any cycle, so every order
+  that the priority arbiter can produce is included.
+* The free list may hand out any free slot. The models do not rely on the
+  lowest index.

@@ -1,0 +1,187 @@
+Plan of osu_xc
+==============
+
+``osu_xc`` is the label-switched OSU cross-connect of a 200G OTN metro switch chip. Four 50G ingress lanes deliver fixed 192-byte frames (24 words of 64 bits) on forwarded clocks. Each frame is looked up by lane and 6-bit label, stored in a shared frame memory, queued on its connection, and sent on its egress port when that port's calendar names the connection. The block is one flat level in ASAP7 at 1.0 GHz, with about 48,000 placed cells and 24 SRAM macros. What is seen at the ports is specified in the interface note. This note gives the structure, the budgets behind it, the clocks and resets, and the floorplan.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - copies
+     - clock
+     - function
+   * - ``lane_receiver``
+     - 4
+     - ``rx_fclkL``, ``core_clk``
+     - capture registers at the pins, a 32 x 73-bit two-clock FIFO in two ``fakeregfile_32x46``, Gray pointers both ways
+   * - ``frame_writer``
+     - 4
+     - ``core_clk``
+     - frame alignment, parity, label lookup, slot, admission, packing to 128 bits, staging of ``STAGING_DEPTH`` words, bank writes, enqueue
+   * - ``label_table``
+     - 1
+     - ``core_clk``
+     - 256 x 32 ``fakeram7_256x32`` at {lane, label}, arbiter for four writers and configuration, the 256-cycle clear after reset
+   * - ``frame_memory``
+     - 1
+     - ``core_clk``
+     - twelve ``bank`` units (a ``fakeram_256x128`` and its arbiter each), write and read crossbars
+   * - ``queue_manager``
+     - 1
+     - ``core_clk``
+     - descriptors in ``fakeram7_256x32``, next pointers in ``fakeregfile_64x64``, free-slot bitmap, occupancy and caps
+   * - ``departure_scheduler``
+     - 1
+     - ``core_clk``
+     - calendars in ``fakeram7_256x32``, slot timers, decisions one frame ahead
+   * - ``egress_port``
+     - 4
+     - ``core_clk``
+     - reader, egress buffer of six 128-bit words, unpacking, parity, credits, pin registers
+   * - ``config_unit``
+     - 1
+     - ``core_clk``
+     - command execution, counters, the 24 x 64-bit response buffer
+
+Every kit cell and macro sits behind a wrapper: ``ram_256x128``, ``ram_256x32``, ``ram_rf_32x46``, ``ram_rf_64x64``, ``clock_gate``, ``clock_mux``, ``reset_synchronizer`` and ``bit_synchronizer``. The kit's behavioural models of the macros OR each write into the old word, and those of the register files have the wrong ports, so we write our own models in rtl/macros/.
+
+A frame's 24 words are packed in pairs into twelve 128-bit words (64-bit word 2i in bits 63:0 of word i). Word i of every frame is held in bank i, at the address of the frame's slot. So a frame is written and read as a sweep across the twelve banks, and the load is spread evenly.
+
+Frame memory
+------------
+
+Each bank has an arbiter. Agents (four writers, four readers) hold their requests in registers. The arbiter grants one request, presents the winner's address and data to its macro in the same cycle, and returns the grant in that cycle, so the agent advances at the next edge. Readers are served before writers, with rotating priority within each group.
+
+Readers come first because the opposite order starves them. With writers first, two or more lanes moving in step hold a reader at every bank, so it reads at the writers' pace of one word per 2.56 cycles and a port sends a frame every 30.7 cycles instead of 24. With readers first, a writer waits at most 7 cycles at a bank (four readers and three writers ahead of it).
+
+The write crossbar is four 128-bit writer buses that run east along the array and are tapped at each channel. The read crossbar is an AND-OR tree per reader, one-hot by the grant of the previous cycle, and registered at the reader. A read granted in cycle t is at the reader's register in cycle t + 2.
+
+Rates and budgets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - figure
+     - consequence
+   * - ingress rate
+     - 4 x 64 b x 781.25 MHz = 200 Gb/s, 0.781 words a core cycle a lane
+     - a frame every 30.72 core cycles a lane
+   * - bank writes
+     - 4 x 12 / 30.72 = 1.56 a cycle
+     -
+   * - bank reads
+     - 4 x 12 / 24 = 2.0 a cycle at the full egress rate
+     -
+   * - bank load
+     - 3.56 / 12 = 0.30 of each bank's cycles
+     -
+   * - writer need
+     - one 128-bit word per 2.56 cycles
+     - a worst wait of 7 cycles is 2.7 words; the staging buffer must hold that lag, the word in flight and the arriving word, so at least 4 words (``STAGING_DEPTH``, set within 4 to 8 by the first synthesis)
+   * - reader need
+     - one 128-bit word per 2 cycles
+     - a worst wait of 3 cycles (three other readers) and a read latency of 3 cycles need 4 words of egress buffer; we build 6
+   * - credit loop
+     - at most 5 cycles from a credit at the pin to the next word leaving
+     - the send decision uses the registered credit input directly, and data leaves from the egress buffer, never from a bank; the loop is 2 cycles
+   * - queue manager
+     - 8 operations per 24 to 31 cycles, capacity one per 2 cycles
+     - 60% busy; with dequeues first a dequeue waits for at most three others and one operation in progress (8 cycles), well inside the frame time that the one-ahead decision leaves
+   * - configuration
+     - one response frame in flight
+     - 1,536 flop bits for the response buffer, which keeps the crossbar at four writers and four readers
+
+Queue manager
+-------------
+
+Each connection has a descriptor {head, tail, count, port} in the descriptor macro, and each slot a next pointer (8 bits in a 16-bit field, four to a 64-bit word, written by mask). The descriptor macro has one port and each operation reads and then writes it, so one operation is issued every two cycles. Dequeues come first, then enqueues, then configuration reads. For an operation issued in cycle t:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - t
+     - descriptor read address presented, sampled at the end of t
+   * - t + 1
+     - descriptor out, or the previous operation's write value when it writes the same connection (descriptor bypass); a dequeue hits when count is not 0 and the port matches, answers the head, and presents the head as next-pointer read address; an enqueue forms the new descriptor (head and tail = slot when count is 0, else tail = slot and next[old tail] = slot), count + 1, port = the frame's port
+   * - t + 2
+     - next pointer out, or the previous operation's next-pointer write data when it writes that entry at the end of t + 1 (next-pointer bypass, the dequeue of a one-frame queue that the previous enqueue is extending); a dequeue forms head = next, count - 1; write registers loaded
+   * - t + 3
+     - descriptor and next-pointer writes from registers; the descriptor macro reads only in issue cycles and writes only in the cycles between
+
+Both bypasses come from the previous operation only, and no other is needed. The two Murphi models (see the note on protocol models) check this pipeline and the slot ownership rules.
+
+An enqueue writes the frame's egress port into the descriptor, and a dequeue by another port returns empty. When the port changes, the descriptor's count moves from the old port's occupancy to the new one's in the same operation, so a moved connection leaves no stale count behind.
+
+Free slots are a bitmap of 256 flops, searched in two registered steps (a 16-bit summary of 16-slot groups, then the slot within the chosen group). One slot is allocated a cycle, round robin over the writers that have no prefetched slot. Each writer holds one slot in advance, so it has a slot when word 0 arrives. Frees come from writers (drops and resets) and from egress ports (after the twelfth read), up to eight a cycle.
+
+Admission is serialized, one check a cycle, so admissions never take a port's count past its cap. The count rises at admission and falls when an admitted frame is dropped or its last word has been read. The answer comes in the cycle in which the request is granted, so a writer always knows whether it holds a count when its reset pulse comes. A connection move can leave a port above its cap (the slot-ownership model reaches this case), and the port then admits nothing until its count falls below the cap.
+
+Departure scheduler
+-------------------
+
+Each port has a calendar column of 256 slots in one 256 x 32 macro (8 bits a port), a pointer, and a slot timer. The timer adds 256 each cycle and starts a slot when it reaches the port's period (in 1/256 cycle), keeping the fraction. A slot whose connection is empty stays idle for a full period, so each connection leaves at its share of the port's slot rate, whatever its neighbours carry. A 50G mapper takes 0.781 words a cycle, so a port that feeds one is set to 30.72 cycles (7864). The reset value of 24 cycles is the port's full rate.
+
+For each port the scheduler reads the next slot and issues its dequeue one slot ahead, so the reader has the slot number when the slot starts. When the egress port has not yet taken in the previous frame (credits short), the slot waits.
+
+Configuration
+-------------
+
+Writer 0 passes configuration frames (label 63) to ``config_unit`` instead of the frame memory. The commands are held in the response buffer and executed only after the 24th word has arrived with good parity, so a truncated or damaged frame changes nothing and simply ends the busy state. The response goes out on port 0 at its next slot, ahead of the calendar.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - uncertainty (setup, hold)
+     - tree
+   * - ``core_clk``
+     - 1.000 ns
+     - 30 ps, 10 ps
+     - from the south pin to a root at the centre of the bank array; insertion at most 350 ps, skew at most 80 ps
+   * - ``rx_fclkL``
+     - 1.2798 ns (781.25 MHz +100 ppm)
+     - 40 ps, 10 ps
+     - one per lane from its west pin; insertion at most 250 ps, skew at most 25 ps across its capture registers
+   * - ``scan_clk``
+     - 10 ns
+     - 30 ps, 10 ps
+     - through a ``clock_mux`` at each root
+
+In ``func`` mode ``scan_mode`` and ``scan_enable`` are 0. The forwarded clocks are asynchronous to ``core_clk`` and to each other. Every crossing is a Gray pointer, a synchronized reset or a synchronized reset state, bounded by a maximum delay of 1.0 ns with its hold check cut. No clock groups are declared, since they would remove the bound. In ``shift`` mode ``scan_mode`` and ``scan_enable`` are 1 and every register runs on ``scan_clk``.
+
+Resets
+------
+
+Each reset is caught by a ``reset_synchronizer`` in each domain that it clears. Its flops assert asynchronously, so the reset holds even with the domain's clock stopped. The output is registered once more before it fans out, so control registers see a reset that asserts and leaves synchronously. Datapath registers have no reset. In ``shift`` mode the synchronizers are held inactive by ``scan_mode``.
+
+A lane's FIFO has a write side (``rx_fclkL``) and a read side (``core_clk``). Each side is in reset while its own reset sources are active, or while the other side's sources are, seen through a ``bit_synchronizer``. The write side's state is sent from the asynchronously asserted synchronizer output, so the read side sees a lane reset even when the forwarded clock has stopped, and stays in reset until the write side has run and left reset. Both pointers therefore restart together, and no stale word survives a reset. The core reset reaches the write sides the same way, and the read sides are also held during the 256-cycle clear, so no lane accepts a word before the tables are valid.
+
+A writer frees its slot from a registered reset pulse. In exactly that cycle its requests are withheld and the slot that it holds (prefetched or in use) is freed, with its occupancy count if admitted. Lookups and admissions that return while the writer's reset is high are ignored.
+
+Minimum reset length. A reset must pass two synchronizer stages and the register after them in the slowest clock involved (3 x 1.28 ns = 3.84 ns for a lane), reach the other side of the FIFO through its ``bit_synchronizer`` (2 to 3 cycles of the other clock, at most 3.84 ns), and hold the writer's reset long enough for its label lookup and admission to drain (4 core cycles). The sum is 11.7 ns, and we specify 16 ns for every reset. The first accepted transfer after each reset is given in the interface note. After a lane reset, the two sides leave reset within about 12 ns, and the 40 ns there leaves a margin for the FIFO's pointer synchronization. After the core reset, the clear takes 256 cycles after the synchronizer's 3, and 300 ns leaves a margin for the lanes' synchronizers.
+
+Scan
+----
+
+Scan flops are ``SDFHx1`` (QN only, so chains invert), swapped in by a script after the floorplan and stitched by placement into 16 chains. Each lane's forwarded-clock registers form a chain of their own, and the core registers fill the other twelve, so no chain crosses a clock tree. No chain ends on a synchronizer's first stage. Reset synchronizer flops have an asynchronous reset and no scan twin, and stay out of the chains. The clock gate of the response buffer is an ``ICGx1`` with its test enable on ``scan_enable``.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from west to east: lanes and writers, then the bank array, then the egress ports and the queue and calendar macros. The outline and the regions are derived in the flow note from the first synthesis.
+
+RTL freeze
+----------
+
+The RTL is not frozen yet.

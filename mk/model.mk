@@ -1,0 +1,92 @@
+# MURPHI MODELS
+
+MODEL_SOURCE := model/murphi
+MODEL_BUILD := build/model
+MODEL_THREADS := 4
+MODEL_SECONDS := 300
+RUMUR := rumur
+
+# The explicit rules below would otherwise become the default goal of a
+# Makefile that includes this file ahead of its own first target.
+model_default_goal := $(.DEFAULT_GOAL)
+
+.PHONY: model
+
+# VERIFIERS
+# Broken variants are checked on one thread, so the search is breadth first
+# and the counterexample in the log is a shortest one.
+
+$(MODEL_BUILD)/%.m: $(MODEL_SOURCE)/%.m
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
+	$(RUMUR) --threads $(MODEL_THREADS) --colour off --output $@ $<
+
+$(MODEL_BUILD)/variant/%.c: $(MODEL_BUILD)/variant/%.m
+	$(RUMUR) --threads 1 --colour off --output $@ $<
+
+$(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
+	cc -O2 -mcx16 -o $@ $< -lpthread
+
+.PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c $(MODEL_BUILD)/variant/%.c
+
+# BROKEN VARIANTS
+# Each one turns a single switch of the model off. The cmp fails the build
+# when the switch line is not found, instead of checking the intact model.
+
+define model_variant
+$(MODEL_BUILD)/variant/$(1).m: $(MODEL_SOURCE)/$(2).m
+	@mkdir -p $$(@D)
+	sed 's/^  $(3): true;/  $(3): false;/' $$< > $$@.new
+	! cmp -s $$< $$@.new
+	mv $$@.new $$@
+endef
+
+$(eval $(call model_variant,reset_keeps_request,slot_ownership,RESET_FREES_REQUEST))
+$(eval $(call model_variant,count_stays_on_old_port,slot_ownership,ENQUEUE_MOVES_COUNT))
+$(eval $(call model_variant,ignored_admission_keeps_count,slot_ownership,IGNORED_ADMISSION_RELEASES_COUNT))
+$(eval $(call model_variant,no_descriptor_bypass,queue_pipeline,DESCRIPTOR_BYPASS))
+$(eval $(call model_variant,no_next_bypass,queue_pipeline,NEXT_BYPASS))
+
+# RUNS
+# A run passes only on exit status 0 with "No error found". An unreached
+# cover point counts as an error in the verifier.
+
+define model_pass
+	@timeout $(MODEL_SECONDS) $(1) > $(2) 2>&1; \
+	status=$$?; \
+	grep -E 'states, [0-9]+ rules fired' $(2) || true; \
+	if [ $$status -eq 124 ]; then echo "FAIL $(2): over $(MODEL_SECONDS) s"; exit 1; fi; \
+	if [ $$status -ne 0 ] || ! grep -q 'No error found' $(2); then echo "FAIL $(2)"; exit 1; fi; \
+	echo "PASS $(2)"
+endef
+
+define model_fail
+	@timeout $(MODEL_SECONDS) $(1) > $(2) 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 124 ]; then echo "FAIL $(2): over $(MODEL_SECONDS) s"; exit 1; fi; \
+	if [ $$status -eq 0 ] || grep -q 'No error found' $(2); then echo "FAIL $(2): broken variant passed"; exit 1; fi; \
+	if ! grep -F '$(3)' $(2); then echo "FAIL $(2): not the expected counterexample"; exit 1; fi; \
+	echo "PASS $(2): counterexample found"
+endef
+
+# The seven runs share one recipe, so a parallel make never runs two
+# verifiers at once and the thread budget holds.
+model: \
+		$(MODEL_BUILD)/slot_ownership.verifier \
+		$(MODEL_BUILD)/queue_pipeline.verifier \
+		$(MODEL_BUILD)/variant/reset_keeps_request.verifier \
+		$(MODEL_BUILD)/variant/count_stays_on_old_port.verifier \
+		$(MODEL_BUILD)/variant/ignored_admission_keeps_count.verifier \
+		$(MODEL_BUILD)/variant/no_descriptor_bypass.verifier \
+		$(MODEL_BUILD)/variant/no_next_bypass.verifier
+	$(call model_pass,$(MODEL_BUILD)/slot_ownership.verifier,$(MODEL_BUILD)/slot_ownership.log)
+	$(call model_pass,$(MODEL_BUILD)/queue_pipeline.verifier,$(MODEL_BUILD)/queue_pipeline.log)
+	$(call model_fail,$(MODEL_BUILD)/variant/reset_keeps_request.verifier,$(MODEL_BUILD)/variant/reset_keeps_request.log,invariant "every slot has exactly one owner" failed)
+	$(call model_fail,$(MODEL_BUILD)/variant/count_stays_on_old_port.verifier,$(MODEL_BUILD)/variant/count_stays_on_old_port.log,invariant "occupancy equals the frames counted to each port" failed)
+	$(call model_fail,$(MODEL_BUILD)/variant/ignored_admission_keeps_count.verifier,$(MODEL_BUILD)/variant/ignored_admission_keeps_count.log,invariant "occupancy equals the frames counted to each port" failed)
+	$(call model_fail,$(MODEL_BUILD)/variant/no_descriptor_bypass.verifier,$(MODEL_BUILD)/variant/no_descriptor_bypass.log,dequeue hit differs from the reference queue)
+	$(call model_fail,$(MODEL_BUILD)/variant/no_next_bypass.verifier,$(MODEL_BUILD)/variant/no_next_bypass.log,dequeue took a next pointer that was never written)
+
+.DEFAULT_GOAL := $(model_default_goal)
