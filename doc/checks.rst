@@ -1,0 +1,156 @@
+Project checks of osu_xc
+========================
+
+The sign-off command judges function, timing, layout and power of ``osu_xc``. A few targets of the specification lie outside what it measures, and we hold the design to those with five short scripts of our own. Each one reads the RTL or a database of the flow, prints one ``FIGURE`` line and one ``PASS`` or ``FAIL`` line, writes its result to ``build/checks/NAME.json`` with its log beside it, and exits non-zero on a miss. A miss that is not fixed yet stands in signoff/pending under the make target's name (``check-clocks``, for example), with the figure from the result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - script
+     - figure
+     - limit
+   * - ``check-xprop``
+     - scripts/check_xprop.sh
+     - ``xprop_unknown_cycles``
+     - 0
+   * - ``check-slvt``
+     - scripts/check_slvt.sh
+     - ``slvt_pct``
+     - 35
+   * - ``check-clocks``
+     - scripts/check_clocks.sh
+     - ``clock_tree_margin_ps``
+     - at least 0
+   * - ``check-lane-sheet``
+     - scripts/check_lane_sheet.sh
+     - ``lane_window_ps``
+     - 450
+   * - ``check-utilization``
+     - scripts/check_utilization.sh
+     - ``utilization_floorplan_pct``
+     - 45 to 51
+
+``make check-all`` runs them one after another and fails if any of them fails. Every OpenROAD session and the RTL conversion use two threads.
+
+Running
+-------
+
+The database scripts take the newest database of the flow's stage in its build folder (``FLOW_BUILD``, ``build/flow`` by default) unless one is named:
+
+- ``check-slvt`` reads the newest ``*place*.odb``, or ``CHECKS_SLVT_INPUT`` (a database or a netlist).
+- ``check-clocks`` and ``check-lane-sheet`` read the newest database after clock tree synthesis (``*cts*``, ``*route*`` or ``*final*``), or ``CHECKS_CTS_DB``.
+- ``check-utilization`` reads ``floorplan.odb`` and the newest placed database, or ``CHECKS_FLOORPLAN_DB`` and ``CHECKS_PLACED_DB``.
+
+Wire parasitics are estimated from placement with the platform's layer RC and clock nets on M5, as the flow estimates them. A SPEF can be given as the second argument of scripts/check_clocks.sh, and as the second (SS) and third (FF) argument of scripts/check_lane_sheet.sh.
+
+A check never passes when it cannot run. A missing input, a missing library, an unparsed line or value, a tool that stops with an error and a run over its time limit all give ``FAIL`` with the reason in the result. scripts/checks_lib.sh holds the runner that enforces this, and it passes a run only on exit status 0 with exactly one ``FIGURE`` line, a ``PASS`` line and a result that says ``PASS``.
+
+``CHECK_CASE=tests/cases/checks/FILE`` runs a check on a bad case. A Tcl case edits the session's copy of the database after it is read, and a patch case is applied to a copy of the RTL. Results of a case go to ``build/checks/case/`` so that they never replace the real ones.
+
+Unknown control outputs after reset
+-----------------------------------
+
+scripts/check_xprop.sh simulates the RTL in Icarus Verilog with four-state values. The testbench (scripts/xprop_bench.sv) runs ``core_clk`` at 1.0 ns, the four forwarded clocks at 1.2798 ns on their own phases and ``scan_clk`` at 10 ns. Every reset is held low for the first 100 ns and then released together. The lanes are idle, credits are held high and ``scan_mode`` and ``scan_enable`` are 0. From the tenth core cycle, by which time the reset has reached the outputs, ``tx_valid0`` to ``tx_valid3``, ``tx_sof0`` to ``tx_sof3`` and ``scan_out`` are sampled in the middle of every core cycle, through the rest of the reset, the 256-cycle clear and 400 cycles more (790 cycles in all). The figure is the number of cycles in which any of them is X or Z. Sampled from the first cycle instead, the outputs are X in that cycle only, before the reset has acted, which shows that the monitor sees the design's unknowns.
+
+Icarus does not accept the RTL's arrays of packed arrays, so the RTL is elaborated by slang in Yosys and written back as plain Verilog (scripts/xprop_rtl.tcl) before the simulation. The conversion turns ``if`` statements into multiplexers, which pass an unknown select on where the RTL's ``if`` would take the else branch, and keeps ``case`` statements as ``casez``. The copy is therefore never more optimistic than the RTL. The macros run on our own models in rtl/macros, and the clock mux and clock gate cells on the kit's behavioural models of the RVT cells.
+
+Limits of the check:
+
+- It covers one reset sequence with idle lanes. Resets of single domains, and resets in mid-traffic, are left to the testbench.
+- The data outputs (``tx_data``, ``tx_parity``) have no reset and are not checked.
+- ``scan_out`` is tied to 0 in the RTL, so it is known by construction until the chains are stitched.
+
+Seen to fail: tests/cases/checks/xprop_buffer_count_unreset.diff takes the reset off ``buffer_count_q`` in ``egress_port``. The check then reported 440 of 790 cycles with unknown outputs, the first at 361 ns, just after the 256-cycle clear (``tx_valid`` and ``tx_sof`` all X).
+
+SLVT share
+----------
+
+scripts/check_slvt.sh counts the standard cells of a database or netlist by the threshold voltage suffix of their master (``_L``, ``_R`` or ``_SL``). Macros, taps, fill and decaps are left out, and a cell without one of the three suffixes stops the check. The figure is the SLVT count as a percentage of all counted cells, against the specification's 35%.
+
+The default input is the placed database, which has no clock tree and no repair after placement yet. The count moves with those, so the final database should be checked too (``CHECKS_SLVT_INPUT``). The share is of cells, not of area or leakage.
+
+Seen to fail: tests/cases/checks/slvt_rvt_swapped.tcl swaps every RVT cell for its SLVT twin. On the flow's placed database the check reported 67.44% of 57,814 cells, against 9.65% without the case.
+
+Clock trees
+-----------
+
+scripts/check_clocks.sh loads the SS libraries of every flavour and the typical macro views, reads the database after clock tree synthesis and then constraints/func.sdc with the tree marked as built, and stops unless every clock is propagated. For each clock pin it takes the late arrival of the rising edge from the clock's source pin, with the constraints' derates, and it stops when that arrival does not come from the expected clock as a propagated clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - insertion, over
+     - skew, over
+     - limits (ps)
+   * - ``core_clk``
+     - every register and macro clock pin
+     - every register
+     - 350, 80
+   * - ``rx_fclkL``
+     - every register and macro clock pin of the lane
+     - the lane's capture registers
+     - 250, 25
+
+The capture registers of a lane are the endpoints of the timing paths from its 74 input pins (``rx_dataL``, ``rx_sofL``, ``rx_validL``, ``rx_parityL``). Every pin must reach at least one register, and each of those must be on ``rx_fclkL``. The write clocks of the register file macros are not register clocks in OpenSTA, so macro clock pins are found by the clocks that reach them. The figure is the smallest margin (limit less value) over the ten items.
+
+Skew here is the spread of arrivals over the set, which is the figure that the tree is built to. It is not OpenSTA's skew between launching and capturing registers. The 5% late derate makes every arrival about 5% above its nominal value, and so the check is a little pessimistic.
+
+Seen to fail: tests/cases/checks/late_capture_clock.tcl clocks the ``rx_sof2`` capture register through eight ``HB4xp67`` delay cells. On our stock clock tree of the flow's placed database, ``rx_fclk2`` insertion rose from 167.7 to 859.7 ps and its capture skew from 6.1 to 698.1 ps, and both were reported as misses.
+
+Lane timing sheet
+-----------------
+
+scripts/check_lane_sheet.sh times each lane at SS and at FF in two OpenROAD sessions (scripts/lane_timing.tcl), with one corner loaded in each. Both load the typical macro views, which the capture paths do not use. After the functional constraints are read, the input delay of the lane's 74 pins is set to 0 against ``rx_fclkL``. With the clock at its pin as the reference:
+
+- the setup time that a pin needs is the period less its worst setup slack,
+- the hold time that it needs is the negative of its worst hold slack,
+- the lane's setup and hold times are the worst over its pins, and the window is their sum.
+
+These include the constraints' uncertainty (40 ps setup, 10 ps hold) and derates. A negative setup time means that data may arrive after the clock edge at the pins. scripts/check_lane_sheet.tcl then joins both corners into ``build/checks/lane_sheet.csv`` and ``build/checks/lane_sheet.rst`` (lane, corner, setup, hold and window in ps). The figure is the worst window against the specification's 450 ps on every lane, and the result also names the worst path of each lane.
+
+The window adds the worst setup and the worst hold times, which may come from different pins of the lane, as a sender sees them on the bus.
+
+Seen to fail: the same case as above (tests/cases/checks/late_capture_clock.tcl) on the same database raised the hold time of lane 2 at SS from 153.5 to 844.6 ps, and the check reported a window of 817.8 ps, over 450 ps.
+
+Utilization and outline
+-----------------------
+
+scripts/check_utilization.sh reads the floorplan database and a placed database. For each it reports die and core width, height and area, the core's aspect ratio, and the utilization (standard cell and macro area over core area). Standard cells include taps and tie cells, while fill and decaps are left out.
+
+The floorplan figure is judged. The outline is built from whole rows and sites, and each synthesis changes the cell count a little, so we hold the floorplan to the specification's starting 48% within 3 points, the same band as the floorplan check in CI. The core must also be about 1.6:1 with the long side east-west, which we take as an aspect ratio (width over height) within 0.1 of 1.6. The placed figure is reported only. The check fails when the two databases have different outlines, or when the placed database is older than the floorplan, since they then come from different runs of the flow.
+
+Seen to fail: tests/cases/checks/utilization_half_cells.tcl removes every second standard cell from the floorplan copy, as if the core had been sized for a netlist twice the size. On the flow's databases the floorplan figure fell from 48.00% to 40.63%, and the check failed.
+
+What has been run
+-----------------
+
+Until the flow had placed the design, the scripts were tried on a scratch database (real lane receivers and FIFO macros, a thin core of port registers, 1,958 cells, placed and clock tree built by a scratch script), which is not kept. After that they ran on copies of a floorplan and a placed database from one run of the flow. The flow has no clock tree stage yet, so the clock and lane checks ran on a stock clock tree that we built on the placed copy. Their figures show that the scripts work on the full design and say nothing yet about the project's own tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - database
+     - result
+   * - ``check-xprop``
+     - RTL
+     - PASS, 0 of 790 cycles
+   * - ``check-slvt``
+     - flow, placed
+     - PASS, 9.65% of 57,814 cells
+   * - ``check-slvt``
+     - flow, synthesized netlist
+     - PASS, 15.86% of 56,918 cells
+   * - ``check-utilization``
+     - flow, floorplan and placed
+     - PASS, 48.00% (placed 50.08%), core 304.290 x 187.110 um, aspect 1.626
+   * - ``check-clocks``
+     - stock tree on the flow's placed database
+     - FAIL, ``core_clk`` insertion 592.9 ps and skew 147.3 ps, lanes 167.2 to 211.3 ps and 1.4 to 9.2 ps
+   * - ``check-lane-sheet``
+     - stock tree on the flow's placed database
+     - PASS, worst window 126.6 ps (lane 2 at SS)
+
+No scan shift simulation exists yet. The chains are not stitched (every scan input is still tied to ``scan_enable``), so there is nothing to shift through. It belongs here once the flow stitches the 16 chains.

@@ -1,0 +1,37 @@
+source [file dirname [info script]]/settings.tcl
+set build $::env(FLOW_BUILD)
+set repository [file normalize [file dirname [info script]]/..]
+set_thread_count $threads
+
+# LIBRARIES
+# The kit's Liberty has timing groups on output pins, which OpenSTA ignores.
+suppress_message STA 1212
+foreach file [concat $stdcell_liberty $macro_liberty] {
+  read_liberty $file
+}
+
+proc open_checkpoint {name} {
+  read_db $::build/$name.odb
+}
+
+proc apply_dont_use {} {
+  foreach pattern $::dont_use_cells {
+    set_dont_use [get_lib_cells $pattern]
+  }
+}
+
+# Parasitics are estimated from the platform's layer RC. Clock nets run on M5.
+proc set_wire_parasitics {} {
+  source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+# OpenSTA only warns about a constraint that names nothing, so any warning
+# while the SDC is read stops the stage.
+proc read_constraints {file} {
+  tee -variable log [list read_sdc $file]
+  set warnings [regexp -all -inline -line {^\[WARNING STA-[0-9]+\].*$} $log]
+  if {[llength $warnings]} {
+    error "constraints in $file name nothing or fail:\n[join $warnings \n]"
+  }
+}

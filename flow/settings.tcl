@@ -1,0 +1,94 @@
+# PLATFORM
+set design_top osu_xc
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set stdcell_lef {}
+foreach tag {L R SL} {
+  lappend stdcell_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+
+# Slow corner (SS, 0.63 V, 100 C) for synthesis and placement
+set stdcell_liberty {}
+foreach vt {LVT RVT SLVT} {
+  foreach group [list AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz \
+                      OA_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib \
+                      SIMPLE_${vt}_SS_nldm_211120.lib.gz] {
+    lappend stdcell_liberty $platform_dir/lib/NLDM/asap7sc7p5t_$group
+  }
+}
+
+# The macros have a typical view only.
+set macro_cells {fakeram_256x128 fakeregfile_32x46 fakeram7_256x32 fakeregfile_64x64}
+set macro_lef [lmap cell $macro_cells {string cat $platform_dir/lef/$cell.lef}]
+set macro_liberty [lmap cell $macro_cells {string cat $platform_dir/lib/NLDM/$cell.lib}]
+
+# DFFHQx4 has no scan twin, so every register maps to DFFHQNx1.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+# Inputs bounded by set_max_delay instead of an input delay
+set asynchronous_inputs {core_rst_n rx_rst_n*}
+
+# SYNTHESIS
+set synth_target_ps 1000
+set synth_flop_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+set synth_driver_cell BUFx2_ASAP7_75t_L
+set synth_load_ff 3.9
+set tie_low_cell {TIELOx1_ASAP7_75t_L L}
+set tie_high_cell {TIEHIx1_ASAP7_75t_L H}
+
+# FLOORPLAN
+# Site 0.054 um, row 0.27 um. The core origin at 2.16 um is on both the row
+# grid and the M4 track grid, so macros against the south edge keep their
+# pins on track.
+set site_width 0.054
+set row_height 0.27
+set core_rows 693
+set core_sites 5635
+set core_margin 2.16
+
+# Bank array: three pairs of MY bank, channel and R0 bank in each row
+set bank_array_x 65.0
+set bank_channel 20.0
+
+# Lane FIFOs, stacked north and south in each lane's quarter, pins to the east
+set fifo_x 10.0
+set fifo_gap 3.0
+set label_table_x 52.6
+
+# East band column: calendar, descriptors, next pointers from north to south
+set east_macro_x 248.0
+set east_macro_gap 4.0
+
+set macro_halo 2.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# PINS
+set pin_side_layers {M4 M6}
+set pin_south_layers {M5 M7}
+
+# POWER GRID
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 10.8 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 10.8 offset 0.513}
+set m7_strap {width 0.544 spacing 0.48 pitch 21.6 offset 2.0}
+set m8_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+# V6 and V8 arrays at the default pitch break the cut spacing rules.
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# ROUTING
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set power_layers {M8 M9}
+
+# PLACEMENT
+set place_density 0.55
+set port_buffer BUFx4_ASAP7_75t_L
+set slew_margin 10
+set cap_margin 10
+set setup_margin 0
+set max_utilization 70
