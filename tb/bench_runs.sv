@@ -1,0 +1,991 @@
+package bench_runs_pkg;
+  import osu_xc_model_pkg::*;
+  import bench_pkg::*;
+
+  // The runs live in a class so that each task is compiled once; a module's tasks are inlined at every call.
+  class bench_runs;
+    string test_name;
+
+    function new(string test_name);
+      this.test_name = test_name;
+    endfunction
+
+    task run();
+      case (test_name)
+        "workload": run_workload();
+        "aligned": run_aligned();
+        "config": run_config();
+        "reset_alone": run_reset_alone();
+        "reset_min": run_reset_min();
+        "clock_stopped": run_clock_stopped();
+        "errors": run_errors();
+        "port_stalled": run_port_stalled();
+        "calendar": run_calendar();
+        default: fail($sformatf("no run named %s", test_name));
+      endcase
+      finish_run();
+    endtask
+
+    // Waits for the next rising edge of a lane's forwarded clock.
+    task wait_lane_edge(int lane);
+      longint seen = lane_edges[lane];
+      while (lane_edges[lane] == seen) #(0.05);
+      #(0.01);
+    endtask
+
+    task finish_run();
+      int errors = failures + model.errors;
+      $display("run %s ended at %0.1f ns after %0d core cycles: %0d frames sent, %0d responses, %0d failed checks",
+               test_name, $realtime, core_cycle, sent_total(), model.responses_seen, errors);
+      if (errors == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL: %0d failed checks in run %s", errors, test_name);
+      $finish;
+    endtask
+
+    function int sent_total();
+      int total = 0;
+      for (int port = 0; port < 4; port++) total += model.sent_finished[port];
+      return total;
+    endfunction
+
+    // TIME
+
+    task wait_cycles(int cycles);
+      repeat (cycles) @(core_rise);
+    endtask
+
+    task wait_ns(real time_ns);
+      #(time_ns);
+    endtask
+
+    // Waits until lane `lane` has just captured word `index` of a frame.
+    task wait_word(int lane, int index);
+      for (int edges = 0; edges < 4000; edges++) begin
+        wait_lane_edge(lane);
+        if (lane_word_index[lane] == index) return;
+      end
+      fail($sformatf("lane %0d never reached word %0d of a frame", lane, index));
+    endtask
+
+    // RESETS
+
+    task core_reset_assert();
+      core_reset_pin = 1'b0;
+      core_in_reset = 1;
+      core_assert_time = $realtime;
+      model.core_reset_assert($realtime);
+      judging = 1;
+    endtask
+
+    task core_reset_release();
+      core_reset_pin = 1'b1;
+      core_in_reset = 0;
+      core_release_time = $realtime;
+      model.core_reset_release($realtime);
+      if (!mapper_judging) begin
+        mapper_judging = 1;
+        for (int port = 0; port < 4; port++) mapper_held[port] = 0;
+      end
+    endtask
+
+    task lane_reset_assert(int lane);
+      lane_reset_pin[lane] = 1'b0;
+      model.lane_reset_assert(lane, $realtime);
+    endtask
+
+    task lane_reset_release(int lane);
+      lane_reset_pin[lane] = 1'b1;
+      model.lane_reset_release(lane, $realtime);
+    endtask
+
+    task lane_reset(int lane, real length);
+      lane_reset_assert(lane);
+      #(length);
+      lane_reset_release(lane);
+    endtask
+
+    task core_reset(real length);
+      core_reset_assert();
+      #(length);
+      core_reset_release();
+    endtask
+
+    // Every reset low at once, and released at once.
+    task reset_together(real length);
+      for (int lane = 0; lane < 4; lane++) lane_reset_assert(lane);
+      core_reset_assert();
+      #(length);
+      for (int lane = 0; lane < 4; lane++) lane_reset_release(lane);
+      core_reset_release();
+    endtask
+
+    // The run starts from whatever state the registers hold, with every clock running and no reset.
+    task start_up(real length);
+      #($urandom_range(3000, 12000) / 1000.0);
+      reset_together(length);
+      #(300.0);
+    endtask
+
+    // The stream finishes the frame on the pins, then puts the next word 0 on the first edge at or after the time.
+    task realign(int lane, real at);
+      stream_on[lane] = 0;
+      traffic::push_wait(lane, at);
+      stream_on[lane] = 1;
+    endtask
+
+    task streams(bit on);
+      for (int lane = 0; lane < 4; lane++) stream_on[lane] = on;
+    endtask
+
+    task stop_streams();
+      streams(0);
+      for (int i = 0; i < 2000; i++) begin
+        if (lane_queue[0].size() + lane_queue[1].size() + lane_queue[2].size() + lane_queue[3].size() == 0) break;
+        #(10.0);
+      end
+      #(5.0);
+    endtask
+
+    // CONFIGURATION
+
+    task send_config(input logic [63:0] commands[23], output logic [31:0] results[23], input bit timed = 1,
+                               input bit expect_run = 1);
+      int number = traffic::push_config(commands);
+      frame_record frame = null;
+      real deadline;
+      for (int i = 0; i < 23; i++) results[i] = 'x;
+      for (int i = 0; i < 20000; i++) begin
+        frame = model.find(0, number, 1);
+        if (frame != null && (frame.complete || frame.runt || frame.cut)) break;
+        @(core_fall);
+      end
+      if (frame == null || !(frame.complete || frame.runt || frame.cut)) begin
+        fail($sformatf("configuration frame %0d never reached the pins of lane 0", number));
+        return;
+      end
+      if (!frame.executed) begin
+        if (expect_run) fail($sformatf("configuration frame %0d was not executed (%s)", number,
+                                       outcome_names(model.outcomes(frame))));
+        return;
+      end
+      deadline = frame.last_time + 600.0 * core_period;
+      while (!frame.responded) begin
+        @(core_fall);
+        if (timed && $realtime > deadline) begin
+          fail($sformatf("no response to configuration frame %0d within 600 cycles of its last word", number));
+          timed = 0;
+        end
+        if ($realtime > frame.last_time + 60000.0) begin
+          fail($sformatf("no response to configuration frame %0d", number));
+          return;
+        end
+      end
+      for (int i = 0; i < 23; i++) results[i] = frame.result[i + 1];
+    endtask
+
+    // Commands in frames of 23, padded with no-operations.
+    task configure(input logic [63:0] commands[$], output logic [31:0] results[$], input bit timed = 1);
+      logic [63:0] frame_commands[23];
+      logic [31:0] frame_results[23];
+      results.delete();
+      for (int first = 0; first < commands.size(); first += 23) begin
+        for (int i = 0; i < 23; i++) frame_commands[i] = (first + i < commands.size()) ? commands[first + i] : command(0);
+        send_config(frame_commands, frame_results, timed);
+        for (int i = 0; i < 23 && first + i < commands.size(); i++) results.push_back(frame_results[i]);
+      end
+    endtask
+
+    // STANDARD TRAFFIC
+    // Label k of lane L is connection 4L + k on port (L + k) mod 4, so every port takes a quarter of every lane.
+    function int standard_connection(int lane, int label);
+      return 4 * lane + label;
+    endfunction
+
+    function int standard_port(int lane, int label);
+      return (lane + label) % 4;
+    endfunction
+
+    // Slot s of port p carries the connection that lane s mod 4 has on that port.
+    function int standard_slot(int port, int slot);
+      int lane = slot % 4;
+      return standard_connection(lane, (port - lane + 4) % 4);
+    endfunction
+
+    // Writes of one connection into every step-th slot of a port, from slot first.
+    function void calendar_writes(ref logic [63:0] list[$], input int port, input int first, input int step,
+                                  input int connection);
+      for (int slot = first; slot < 256; slot += step) list.push_back(command(3, slot, port, connection));
+    endfunction
+
+    task configure_standard(int slot_step = 1);
+      logic [63:0] commands[$];
+      logic [31:0] results[$];
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int label = 0; label < 4; label++)
+          commands.push_back(command(1, lane * 64 + label, 0, label_entry(standard_connection(lane, label),
+                                                                         standard_port(lane, label))));
+      end
+      for (int slot = 0; slot < 256; slot += slot_step) begin
+        for (int port = 0; port < 4; port++) commands.push_back(command(3, slot, port, standard_slot(port, slot)));
+      end
+      configure(commands, results);
+      for (int lane = 0; lane < 4; lane++) begin
+        stream_labels[lane].delete();
+        for (int label = 0; label < 4; label++) stream_labels[lane].push_back(label);
+      end
+    endtask
+
+    task set_mappers(real rate);
+      for (int port = 0; port < 4; port++) begin
+        mapper_rate[port] = rate;
+        mapper_spacing[port] = 0;
+      end
+    endtask
+
+    // DRAIN AND FINAL CHECKS
+
+    // Waits until every frame that can only be accepted has left and the ports have been quiet a while.
+    task drain(int quiet_cycles = 500, int limit_cycles = 30000);
+      int total;
+      int last_total = -1;
+      int quiet = 0;
+      int certain;
+      int possible;
+      longint start = core_cycle;
+      stop_streams();
+      forever begin
+        @(core_fall);
+        total = sent_total() + model.responses_seen;
+        if (total != last_total) quiet = 0;
+        else quiet++;
+        last_total = total;
+        possible = model.outstanding(certain);
+        if (certain == 0 && quiet >= quiet_cycles) break;
+        if (quiet >= 4000 || core_cycle - start > limit_cycles) begin
+          fail($sformatf("drain: %0d accepted frames still not sent after %0d cycles", certain, core_cycle - start));
+          break;
+        end
+      end
+      void'(model.settle($realtime));
+    endtask
+
+    // Reads every counter and each port's occupancy; the model checks each value on the response.
+    task read_counters(output longint values[37], output int occupancy[4]);
+      logic [63:0] commands[$];
+      logic [31:0] results[$];
+      for (int index = 0; index < 37; index++) commands.push_back(command(6, index));
+      for (int port = 0; port < 4; port++) commands.push_back(command(11, 0, port));
+      configure(commands, results);
+      for (int index = 0; index < 37; index++) values[index] = (results.size() > index) ? results[index] : 0;
+      for (int port = 0; port < 4; port++) occupancy[port] = (results.size() > 37 + port) ? results[37 + port] : -1;
+    endtask
+
+    // Each lane's counted frames lie between those counted for certain and all it offered.
+    task check_counter_sums(longint values[37]);
+      for (int lane = 0; lane < 4; lane++) begin
+        longint counted = 0;
+        int least = 0;
+        int most = 0;
+        for (int cause = 0; cause < 6; cause++) counted += values[8 * lane + cause];
+        if (lane == 0) counted += values[7] + values[36];
+        foreach (model.frames[i]) begin
+          frame_record frame = model.frames[i];
+          int set;
+          if (frame.lane != lane) continue;
+          set = model.outcomes(frame);
+          most++;
+          if (!set[8]) least++;
+        end
+        if (lane == 0 && least > 0) least--;
+        if (counted < least || counted > most)
+          fail($sformatf("lane %0d counted %0d frames in all, expected %0d to %0d", lane, counted, least, most));
+      end
+    endtask
+
+    task check_descriptors_empty(int connections[$]);
+      logic [63:0] commands[$];
+      logic [31:0] results[$];
+      foreach (connections[i]) commands.push_back(command(5, connections[i]));
+      configure(commands, results);
+      foreach (results[i]) begin
+        if (results[i][24:16] != 0)
+          fail($sformatf("descriptor of connection %0d still counts %0d frames", connections[i], results[i][24:16]));
+      end
+    endtask
+
+    // After traffic: every counter as the model has it, and nothing left counted to any port.
+    task final_checks(int connections[$]);
+      longint values[37];
+      int occupancy[4];
+      read_counters(values, occupancy);
+      check_counter_sums(values);
+      for (int port = 0; port < 4; port++) begin
+        if (occupancy[port] != 0) fail($sformatf("port %0d occupancy %0d after traffic stopped", port, occupancy[port]));
+      end
+      if (connections.size() > 0) check_descriptors_empty(connections);
+    endtask
+
+    function void standard_connections(ref int connections[$]);
+      connections.delete();
+      for (int connection = 0; connection < 16; connection++) connections.push_back(connection);
+    endfunction
+
+    // EGRESS RATE
+    task measure_start();
+      for (int port = 0; port < 4; port++) begin
+        model.calendar_connections(port, measure_connections[port]);
+        measure_sum[port] = 0.0;
+        measure_count[port] = 0;
+        measure_on[port] = 1;
+      end
+    endtask
+
+    // Mean cycles between frame starts of the slowest port while backlogged.
+    task measure_stop(output real slowest, input int least_count, input int ports = 4'hF);
+      slowest = 0.0;
+      for (int port = 0; port < 4; port++) begin
+        real mean;
+        measure_on[port] = 0;
+        if (!ports[port]) continue;
+        if (measure_count[port] < least_count) begin
+          fail($sformatf("port %0d: only %0d frame intervals measured while backlogged, at least %0d needed", port,
+                         measure_count[port], least_count));
+          continue;
+        end
+        mean = measure_sum[port] / measure_count[port];
+        $display("port %0d: %0d intervals while backlogged, mean %0.2f cycles", port, measure_count[port], mean);
+        if (mean > slowest) slowest = mean;
+      end
+    endtask
+
+    // RUNS
+
+    task run_workload();
+      real slowest;
+      real steady_start;
+      real steady_end;
+      longint values[37];
+      int occupancy[4];
+      int connections[$];
+      int offered = 0;
+      int dropped = 0;
+      int lost;
+      start_up(20.0);
+      configure_standard();
+
+      // backlog built by withheld credits
+      set_mappers(0.0);
+      streams(1);
+      wait_cycles(1250);
+
+      // drained at full rate while all four lanes keep running
+      measure_start();
+      set_mappers(1.0);
+      steady_start = $realtime;
+      wait_cycles(4000);
+      steady_end = $realtime;
+      measure_stop(slowest, 50);
+      drain();
+      lost = model.lost;
+
+      read_counters(values, occupancy);
+      check_counter_sums(values);
+      for (int port = 0; port < 4; port++) begin
+        if (occupancy[port] != 0) fail($sformatf("port %0d occupancy %0d after traffic stopped", port, occupancy[port]));
+      end
+      standard_connections(connections);
+      check_descriptors_empty(connections);
+      for (int lane = 0; lane < 4; lane++) begin
+        offered += model.data_offered[lane];
+        for (int cause = 1; cause < 6; cause++) dropped += int'(values[8 * lane + cause]);
+      end
+      // a frame that the specification lets drop for no cause is lost, whatever cause the counters give it
+      if (offered - sent_total() - dropped > lost) lost = offered - sent_total() - dropped;
+      $display("workload: %0d frames offered, %0d sent, %0d counted as dropped", offered, sent_total(), dropped);
+      $display("FIGURE lost_frames %0d", lost);
+      $display("FIGURE egress_frame_cycles %0.2f", slowest);
+      $display("FIGURE steady_start_ns %0.1f", steady_start);
+      $display("FIGURE steady_end_ns %0.1f", steady_end);
+      if (lost != 0) fail($sformatf("%0d frames lost in the workload", lost));
+      if (slowest > 24.0) fail($sformatf("slowest port sends a frame every %0.2f cycles while backlogged, above 24",
+                                         slowest));
+    endtask
+
+    // Lanes on one clock and phase, frames starting on the same edge, every port draining a backlog.
+    task run_aligned();
+      real slowest;
+      real start;
+      int connections[$];
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_period[lane] = 1.2798;
+        lane_phase[lane] = 0.3;
+      end
+      start_up(20.0);
+      configure_standard();
+      set_mappers(0.0);
+      start = lane_next_rise[0] + 20.0;
+      for (int lane = 0; lane < 4; lane++) realign(lane, start);
+      wait_cycles(1100);
+      measure_start();
+      set_mappers(1.0);
+      wait_cycles(2600);
+      measure_stop(slowest, 50);
+      if (slowest > 24.0) fail($sformatf("aligned lanes: slowest port sends a frame every %0.2f cycles, above 24",
+                                         slowest));
+      drain();
+      standard_connections(connections);
+      final_checks(connections);
+    endtask
+
+    task run_config();
+      logic [63:0] commands[23];
+      logic [31:0] results[23];
+      logic [63:0] list[$];
+      logic [31:0] answers[$];
+      frame_record first;
+      frame_record second;
+      int number;
+      int held;
+      real release_time;
+      longint values[37];
+      int occupancy[4];
+      int connections[$];
+      start_up(20.0);
+
+      // every command once, with unused bits of A, B and data set
+      commands = '{
+        command(1, 8'h00, 0, label_entry(5, 1)),
+        command(1, 8'h7F, 0, label_entry(6, 2)),
+        command(1, 8'hCA, 8'hFF, 32'hABCD_E5F9),
+        command(2, 8'h00),
+        command(2, 8'h7F),
+        command(2, 8'hCA),
+        command(2, 8'h33),
+        command(3, 3, 8'hFD, 32'hFFFF_FF05),
+        command(3, 200, 2, 6),
+        command(4, 3, 1),
+        command(4, 4, 1),
+        command(4, 200, 8'h0E),
+        command(7, 8'h55, 2, 32'hFFFF_FE64),
+        command(8, 0, 2),
+        command(8, 0, 0),
+        command(9, 0, 3, 32'h0001_1EB8),
+        command(10, 0, 3),
+        command(10, 0, 0),
+        command(11, 0, 1),
+        command(5, 5),
+        command(6, 36),
+        command(12, 1, 2, 3),
+        command(15)
+      };
+      send_config(commands, results);
+      commands = '{
+        command(0, 1, 2, 32'h1234_5678),
+        command(6, 0),
+        command(6, 7),
+        command(6, 15),
+        command(6, 37),
+        command(6, 255),
+        command(13),
+        command(14, 8'hFF, 8'hFF, 32'hFFFF_FFFF),
+        command(2, 8'h00),
+        command(8, 0, 8'h06),
+        command(10, 0, 8'h07),
+        command(4, 3, 8'h01),
+        command(7, 0, 2, 64),
+        command(9, 0, 3, 6144),
+        command(3, 3, 1, 255),
+        command(3, 200, 2, 255),
+        command(1, 8'hCA, 0, 0),
+        command(2, 8'hCA),
+        command(6, 36),
+        command(11, 0, 0),
+        command(11, 0, 2),
+        command(11, 0, 3),
+        command(5, 255)
+      };
+      send_config(commands, results);
+
+      // queued frames seen in descriptor and occupancy reads
+      list.delete();
+      list.push_back(command(1, 64 + 2, 0, label_entry(50, 1)));
+      configure(list, answers);
+      for (int i = 0; i < 3; i++) void'(traffic::push_frame(1, 2));
+      wait_cycles(300);
+      list.delete();
+      list.push_back(command(5, 50));
+      list.push_back(command(11, 0, 1));
+      configure(list, answers);
+      if (answers[0][24:16] != 3 || answers[0][26:25] != 1 || answers[0][7:0] == answers[0][15:8])
+        fail($sformatf("descriptor of connection 50 with three frames queued on port 1 reads %08h", answers[0]));
+      if (answers[1] != 3) fail($sformatf("occupancy of port 1 reads %0d with three frames queued", answers[1]));
+      list.delete();
+      calendar_writes(list, 1, 0, 16, 50);
+      configure(list, answers);
+      wait_cycles(1500);
+
+      // two configuration frames back to back: the second finds the unit busy
+      commands = '{default: command(2, 8'h00)};
+      commands[0] = command(1, 8'h01, 0, label_entry(7, 3));
+      number = traffic::push_config(commands);
+      commands = '{default: command(0)};
+      commands[0] = command(1, 8'h01, 0, label_entry(8, 0));
+      void'(traffic::push_config(commands));
+      wait_cycles(700);
+      first = model.find(0, number, 1);
+      second = model.find(0, (number + 1) % 65536, 1);
+      if (first == null || !first.responded) fail("first of two back-to-back configuration frames got no response");
+      if (second == null || model.outcomes(second) != CONFIG_BUSY)
+        fail("second of two back-to-back configuration frames was not dropped as config_busy");
+
+      // a runt configuration frame, cut by a data frame
+      commands = '{default: command(1, 8'h01, 0, label_entry(9, 2))};
+      void'(traffic::push_config(commands, 12));
+      void'(traffic::push_frame(0, 20));
+      wait_cycles(200);
+      list.delete();
+      list.push_back(command(2, 8'h01));
+      list.push_back(command(6, 3));
+      list.push_back(command(6, 2));
+      configure(list, answers);
+
+      // a parity error in word 20
+      commands = '{default: command(1, 8'h01, 0, label_entry(10, 2))};
+      void'(traffic::push_config(commands, 24, 20));
+      wait_cycles(200);
+      list.delete();
+      list.push_back(command(2, 8'h01));
+      list.push_back(command(6, 1));
+      configure(list, answers);
+
+      // lane 0 reset in mid-frame, then a frame at the first time the lane accepts one
+      commands = '{default: command(1, 8'h01, 0, label_entry(11, 2))};
+      void'(traffic::push_config(commands));
+      wait_word(0, 12);
+      #(0.3);
+      lane_reset(0, 20.0);
+      release_time = $realtime;
+      traffic::push_wait(0, release_time + 40.0);
+      list.delete();
+      list.push_back(command(2, 8'h01));
+      list.push_back(command(6, 7));
+      configure(list, answers);
+
+      // the response waits for port 0's credits
+      mapper_rate[0] = 0.0;
+      wait_cycles(20);
+      commands = '{default: command(4, 0, 0)};
+      number = traffic::push_config(commands);
+      wait_cycles(400);
+      first = model.find(0, number, 1);
+      held = mapper_held[0];
+      if (first == null || first.responded || held != 8)
+        fail($sformatf("response with port 0 out of credits: %0s, mapper holds %0d words",
+                       (first != null && first.responded) ? "sent whole" : "not sent whole", held));
+      mapper_rate[0] = 1.0;
+      wait_cycles(200);
+      if (first == null || !first.responded) fail("response never completed after port 0's credits returned");
+
+      // the response within 600 cycles with a slot period of 32 cycles
+      list.delete();
+      list.push_back(command(9, 0, 0, 32 * 256));
+      configure(list, answers);
+      list.delete();
+      list.push_back(command(10, 0, 0));
+      configure(list, answers);
+      list.delete();
+      list.push_back(command(9, 0, 0, 24 * 256));
+      configure(list, answers);
+
+      drain();
+      connections.delete();
+      connections.push_back(50);
+      final_checks(connections);
+    endtask
+
+    task run_reset_alone();
+      real release_time;
+      int connections[$];
+      start_up(20.0);
+      configure_standard();
+      streams(1);
+      wait_cycles(500);
+
+      // core reset alone, with port 1 out of credits and its mapper full; the mapper returns its eight
+      // credits across the release
+      mapper_rate[1] = 0.0;
+      wait_cycles(120);
+      core_reset_assert();
+      #(14.0);
+      mapper_rate[1] = 0.78125;
+      #(6.0);
+      core_reset_release();
+      release_time = $realtime;
+      for (int lane = 1; lane < 4; lane++) realign(lane, release_time + 300.0);
+      stream_on[0] = 0;
+      traffic::push_wait(0, release_time + 300.0);
+      for (int i = 0; i < 100 && mapper_held[1] > 0; i++) @(core_fall);
+      mapper_rate[1] = 0.0;
+      configure_standard();
+      stream_on[0] = 1;
+      wait_cycles(400);
+      if (mapper_held[1] != 8)
+        fail($sformatf("port 1 sent %0d words into its empty mapper after the core reset, 8 expected", mapper_held[1]));
+      mapper_rate[1] = 1.0;
+      wait_cycles(300);
+
+      // each lane reset alone, in mid-frame
+      for (int lane = 0; lane < 4; lane++) begin
+        wait_word(lane, $urandom_range(1, 22));
+        #($urandom_range(0, 1200) / 1000.0);
+        lane_reset(lane, 20.0);
+        realign(lane, $realtime + 40.0);
+        wait_cycles(250);
+      end
+
+      drain();
+      standard_connections(connections);
+      final_checks(connections);
+    endtask
+
+    task run_reset_min();
+      int connections[$];
+      int sent_before;
+      logic [63:0] list[$];
+      logic [31:0] answers[$];
+      real release_time;
+      start_up(16.0);
+      configure_standard();
+      streams(1);
+      wait_cycles(300);
+
+      // each word position of a frame, one lane reset of 16 ns each, with the release phase stepped
+      for (int position = 0; position < 24; position++) begin
+        int lane = position % 4;
+        wait_word(lane, position);
+        #((position * 0.173) - $floor(position * 0.173 / lane_period[lane]) * lane_period[lane]);
+        lane_reset(lane, 16.0);
+        realign(lane, $realtime + 40.0);
+        wait_cycles(70);
+      end
+      wait_cycles(200);
+
+      // the pool fills to its 256 slots exactly: no slot leaked by the resets above
+      list.delete();
+      for (int port = 0; port < 4; port++) list.push_back(command(7, 0, port, 256));
+      configure(list, answers);
+      set_mappers(0.0);
+      wait_cycles(2400);
+      stop_streams();
+      wait_cycles(200);
+      sent_before = sent_total();
+      set_mappers(1.0);
+      drain();
+      if (sent_total() - sent_before != 256)
+        fail($sformatf("%0d frames held when every slot was taken, 256 expected", sent_total() - sent_before));
+      list.delete();
+      for (int port = 0; port < 4; port++) list.push_back(command(7, 0, port, 64));
+      configure(list, answers);
+      streams(1);
+      wait_cycles(200);
+
+      // core reset alone, released at three phases of core_clk
+      for (int step = 0; step < 3; step++) begin
+        @(core_rise);
+        #(0.05 + 0.45 * step - 16.0 + 16.0 * core_period);
+        core_reset(16.0);
+        release_time = $realtime;
+        for (int lane = 1; lane < 4; lane++) realign(lane, release_time + 300.0);
+        stream_on[0] = 0;
+        traffic::push_wait(0, release_time + 300.0);
+        list.delete();
+        for (int lane = 0; lane < 4; lane++) list.push_back(command(1, lane * 64 + 9, 0, label_entry(60 + lane, lane)));
+        list.push_back(command(6, 36));
+        configure(list, answers);
+        stream_on[0] = 1;
+        wait_cycles(150);
+      end
+
+      // all resets together, released at three phases of a lane clock
+      for (int step = 0; step < 3; step++) begin
+        wait_lane_edge(step);
+        #(0.1 + 0.4 * step);
+        reset_together(16.0);
+        release_time = $realtime;
+        for (int lane = 1; lane < 4; lane++) realign(lane, release_time + 300.0);
+        stream_on[0] = 0;
+        traffic::push_wait(0, release_time + 300.0);
+        list.delete();
+        list.push_back(command(6, 36));
+        configure(list, answers);
+        stream_on[0] = 1;
+        wait_cycles(150);
+      end
+
+      // traffic again after the last reset
+      stream_on[0] = 0;
+      configure_standard();
+      streams(1);
+      wait_cycles(600);
+      drain();
+      standard_connections(connections);
+      final_checks(connections);
+    endtask
+
+    task run_clock_stopped();
+      int connections[$];
+      real restart;
+      start_up(20.0);
+      configure_standard();
+      streams(1);
+      wait_cycles(400);
+
+      // lane 2: clock stops in mid-frame, the FIFO drains, a reset pulse, the clock returns 200 ns later
+      wait_word(2, 10);
+      lane_run[2] = 0;
+      #(60.0);
+      lane_reset(2, 20.0);
+      #(200.0);
+      stream_on[2] = 0;
+      lane_run[2] = 1;
+      restart = $realtime;
+      traffic::push_wait(2, restart + 40.0);
+      stream_on[2] = 1;
+      wait_cycles(400);
+
+      // lane 1: the clock returns while the reset is still low
+      wait_word(1, 3);
+      lane_run[1] = 0;
+      #(60.0);
+      lane_reset_assert(1);
+      #(20.0);
+      lane_run[1] = 1;
+      #(30.0);
+      lane_reset_release(1);
+      realign(1, $realtime + 40.0);
+      wait_cycles(400);
+
+      // lane 0: a pulse of 16 ns while stopped, then a configuration frame at the first accepted time
+      wait_word(0, 20);
+      lane_run[0] = 0;
+      #(40.0);
+      lane_reset(0, 16.0);
+      #(100.0);
+      stream_on[0] = 0;
+      lane_run[0] = 1;
+      restart = $realtime;
+      traffic::push_wait(0, restart + 40.0);
+      begin
+        logic [63:0] list[$];
+        logic [31:0] answers[$];
+        list.push_back(command(6, 6));
+        list.push_back(command(6, 36));
+        configure(list, answers);
+      end
+      stream_on[0] = 1;
+      wait_cycles(600);
+
+      drain();
+      standard_connections(connections);
+      final_checks(connections);
+    endtask
+
+    task run_errors();
+      real slowest;
+      int connections[$];
+      start_up(20.0);
+      configure_standard();
+
+      // backlog on every port
+      set_mappers(0.0);
+      streams(1);
+      wait_cycles(800);
+
+      // runts every second word on lanes 1 to 3, lane 0 clean, every port draining at full rate
+      for (int lane = 1; lane < 4; lane++) runt_storm[lane] = 1;
+      measure_start();
+      set_mappers(1.0);
+      wait_cycles(1500);
+      measure_stop(slowest, 10);
+      if (slowest > 24.0) fail($sformatf("with runts on three lanes the slowest port sends a frame every %0.2f cycles",
+                                         slowest));
+
+      // parity errors, unmapped labels, runts, strays and gaps on lanes 1 to 3
+      for (int lane = 1; lane < 4; lane++) begin
+        runt_storm[lane] = 0;
+        parity_permille[lane] = 150;
+        runt_permille[lane] = 150;
+        stray_permille[lane] = 100;
+        gap_permille[lane] = 50;
+        stream_labels[lane] = '{0, 4, 1, 5, 2, 3};
+      end
+      wait_cycles(1500);
+
+      drain();
+      standard_connections(connections);
+      final_checks(connections);
+    endtask
+
+    task run_port_stalled();
+      int connections[$];
+      int port3_before;
+      logic [63:0] list[$];
+      logic [31:0] answers[$];
+      start_up(20.0);
+      configure_standard();
+
+      // port 3 gets no credits while half of every lane's frames are for it
+      for (int lane = 0; lane < 4; lane++) begin
+        int label3 = (3 - lane + 4) % 4;
+        stream_labels[lane] = '{label3, (label3 + 1) % 4, label3, (label3 + 2) % 4};
+      end
+      port3_before = model.sent_finished[3];
+      mapper_rate[3] = 0.0;
+      streams(1);
+      wait_cycles(2500);
+      stop_streams();
+      wait_cycles(300);
+
+      // port 3 holds its cap exactly, the healthy ports hold nothing
+      list.push_back(command(11, 0, 3));
+      list.push_back(command(8, 0, 3));
+      for (int port = 0; port < 3; port++) list.push_back(command(11, 0, port));
+      configure(list, answers);
+      if (answers[0] != 64) fail($sformatf("stalled port 3 occupancy %0d, its cap of 64 expected", answers[0]));
+      for (int port = 0; port < 3; port++)
+        if (answers[2 + port] != 0) fail($sformatf("healthy port %0d occupancy %0d", port, answers[2 + port]));
+
+      // credits one at a time, each after a long wait, then at full rate
+      mapper_rate[3] = 1.0;
+      mapper_spacing[3] = 24;
+      wait_cycles(800);
+      mapper_spacing[3] = 0;
+      drain();
+      if (model.sent_finished[3] - port3_before != 64)
+        fail($sformatf("stalled port 3 sent %0d frames after its credits returned, its cap of 64 expected",
+                       model.sent_finished[3] - port3_before));
+      if (latency_checks[3] < 10) fail($sformatf("only %0d credit latencies checked on port 3", latency_checks[3]));
+      standard_connections(connections);
+      final_checks(connections);
+    endtask
+
+    task run_calendar();
+      logic [63:0] list[$];
+      logic [31:0] answers[$];
+      int connections[$];
+      real mean;
+      start_up(20.0);
+
+      // labels: two neighbours on port 1, connection 0 on port 2 only, a connection that ports 0 and 3 both
+      // name, label 63 of lane 1, and a connection that will move
+      list.push_back(command(1, 64 + 0, 0, label_entry(10, 1)));
+      list.push_back(command(1, 128 + 0, 0, label_entry(11, 1)));
+      list.push_back(command(1, 192 + 5, 0, label_entry(0, 2)));
+      list.push_back(command(1, 0 + 1, 0, label_entry(20, 0)));
+      list.push_back(command(1, 192 + 7, 0, label_entry(30, 0)));
+      list.push_back(command(1, 64 + 63, 0, label_entry(40, 2)));
+      list.push_back(command(1, 64 + 9, 0, label_entry(60, 2)));
+      list.push_back(command(1, 128 + 9, 0, label_entry(60, 2)));
+      list.push_back(command(9, 0, 1, 7864));
+      calendar_writes(list, 1, 0, 2, 10);
+      calendar_writes(list, 1, 1, 2, 11);
+      calendar_writes(list, 2, 0, 16, 0);
+      calendar_writes(list, 2, 8, 16, 40);
+      calendar_writes(list, 2, 4, 16, 60);
+      calendar_writes(list, 0, 0, 8, 20);
+      calendar_writes(list, 3, 4, 8, 20);
+      configure(list, answers);
+      mapper_rate[1] = 0.78125;
+
+      // partly written calendars and a connection named by two ports
+      for (int i = 0; i < 6; i++) begin
+        void'(traffic::push_frame(3, 5));
+        void'(traffic::push_frame(1, 63));
+        void'(traffic::push_frame(0, 1));
+      end
+      // two lanes enqueue on one connection in step
+      for (int i = 0; i < 6; i++) begin
+        void'(traffic::push_frame(1, 9));
+        void'(traffic::push_frame(2, 9));
+      end
+      drain(600);
+
+      // the rate of connection 10 with its neighbour idle, then busy
+      for (int i = 0; i < 50; i++) void'(traffic::push_frame(1, 0));
+      wait_cycles(3000);
+      mean = connection_rate(1, 10);
+      for (int i = 0; i < 40; i++) begin
+        void'(traffic::push_frame(1, 0));
+        void'(traffic::push_frame(2, 0));
+      end
+      wait_cycles(2400);
+      mean = connection_rate(1, 10);
+      drain(600);
+
+      // a connection moved to another port with frames queued
+      for (int i = 0; i < 10; i++) void'(traffic::push_frame(3, 7));
+      wait_cycles(500);
+      list.delete();
+      list.push_back(command(11, 0, 0));
+      list.push_back(command(5, 30));
+      list.push_back(command(1, 192 + 7, 0, label_entry(30, 3)));
+      configure(list, answers);
+      if (answers[0] != 10) fail($sformatf("port 0 occupancy %0d with 10 frames of connection 30 queued", answers[0]));
+      if (answers[1][24:16] != 10 || answers[1][26:25] != 0)
+        fail($sformatf("descriptor of connection 30 reads %08h with 10 frames queued on port 0", answers[1]));
+      void'(traffic::push_frame(3, 7));
+      wait_cycles(300);
+      list.delete();
+      list.push_back(command(11, 0, 0));
+      list.push_back(command(11, 0, 3));
+      list.push_back(command(5, 30));
+      configure(list, answers);
+      if (answers[0] != 0) fail($sformatf("port 0 occupancy %0d after connection 30 moved to port 3", answers[0]));
+      if (answers[1] != 11) fail($sformatf("port 3 occupancy %0d after connection 30 moved with 11 frames", answers[1]));
+      if (answers[2][24:16] != 11 || answers[2][26:25] != 3)
+        fail($sformatf("descriptor of connection 30 reads %08h after the move", answers[2]));
+      list.delete();
+      calendar_writes(list, 3, 2, 8, 30);
+      configure(list, answers);
+      drain(600);
+
+      // a label rewritten while frames looked up with it are queued
+      for (int i = 0; i < 6; i++) void'(traffic::push_frame(0, 1));
+      list.delete();
+      list.push_back(command(1, 0 + 1, 0, label_entry(21, 3)));
+      calendar_writes(list, 3, 6, 8, 21);
+      configure(list, answers);
+      for (int i = 0; i < 4; i++) void'(traffic::push_frame(0, 1));
+      drain(600);
+      connections = '{0, 10, 11, 20, 21, 30, 40, 60};
+      final_checks(connections);
+    endtask
+
+    // Mean cycles between departures of a connection on a port, while it had frames queued behind.
+    function real connection_rate(int port, int connection);
+      real times[$];
+      real sum = 0.0;
+      int count = 0;
+      real mean;
+      foreach (departure_time[port][i]) begin
+        if (departure_connection[port][i] == connection) times.push_back(departure_time[port][i]);
+      end
+      for (int i = 1; i < times.size(); i++) begin
+        sum += (times[i] - times[i - 1]) / core_period;
+        count++;
+      end
+      departure_time[port].delete();
+      departure_connection[port].delete();
+      if (count < 20) begin
+        fail($sformatf("only %0d departures of connection %0d measured", count, connection));
+        return 0.0;
+      end
+      mean = sum / count;
+      $display("connection %0d on port %0d: %0d intervals, mean %0.2f cycles", connection, port, count, mean);
+      if (mean < 61.44 * 0.99 || mean > 61.44 * 1.01)
+        fail($sformatf("connection %0d leaves every %0.2f cycles, two slots of 30.72 (61.44) expected", connection,
+                       mean));
+      return mean;
+    endfunction
+  endclass
+endpackage
