@@ -3,15 +3,55 @@ SHELL := /bin/bash
 THREADS ?= 8
 export THREADS
 
+SIGNOFF_CONFIG := signoff/osu_xc.toml
+SIGNOFF_BUILD := build/signoff
+
 .DEFAULT_GOAL := help
 
-.PHONY: help
+.PHONY: help bench function signoff ci-function ci-flow ci-early ci-floorplan
 help:
-	@echo "targets: model bench"
+	@echo "model          Murphi models of slot ownership and the queue manager pipeline (needs rumur)"
+	@echo "bench          sign-off's design and bench checks"
+	@echo "function       lock, design, bench and mutants, as CI runs them"
+	@echo "synth .. place the flow stages through placement (THREADS=$(THREADS))"
+	@echo "final          the flow through routing and GDS"
+	@echo "views          hand-off views"
+	@echo "check-all      the project's own checks"
+	@echo "signoff        every stage from a clean checkout, the full sign-off run and the own checks"
 
 include mk/model.mk
+include mk/flow.mk
+include mk/checks.mk
 
-# BENCH
-.PHONY: bench
+# FUNCTION
 bench:
-	signoff run signoff/osu_xc.toml --only design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only design,bench --out $(SIGNOFF_BUILD)/bench
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_BUILD)/function
+
+# CONTINUOUS INTEGRATION
+ci-function: function
+
+# The flow through global placement, with its checks for unconstrained
+# endpoints, constraints that match nothing, illegal macros and open supplies
+ci-flow:
+	$(MAKE) global_place
+
+ci-early: ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/global_place.odb --out $(SIGNOFF_BUILD)/early
+
+ci-floorplan: ci-flow
+	$(MAKE) check-floorplan PLACED_DB=global_place
+	$(MAKE) check-floorplan-cases PLACED_DB=global_place
+
+# SIGN-OFF
+signoff:
+	$(MAKE) final views
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_BUILD)/osu_xc; \
+	  status=$$?; $(MAKE) check-all || status=1; exit $$status
+
+# PICTURES
+# The committed picture is made from the placed database's image by this rule.
+doc/images/osu_xc_place.png: $(FLOW_BUILD)/place.odb
+	convert $(FLOW_BUILD)/place.png -resize 640x -strip -colors 64 $@
