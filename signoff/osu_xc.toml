@@ -32,3 +32,19 @@ model = ["rtl/macros/fakeregfile_32x46.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n*"]
+reason = "asynchronous resets from the chip, each asserted at once and released by a two-stage reset synchronizer in every domain that it clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane_receiver.g_read_pointer_sync[*].u_sync.data_in_reg", "g_lane[*].u_lane_receiver.g_write_pointer_sync[*].u_sync.data_in_reg", "g_lane[*].u_lane_receiver.read_source_reset_q_reg"]
+reason = "Gray-coded FIFO pointers, one bit changing a step, bounded by set_max_delay of 1.0 ns; and the read side's reset state, a level sent to the write side"
+
+[[crossing]]
+scheme = "reset"
+from = ["g_lane[*].u_lane_receiver.u_write_core_reset_sync.sync_q_reg", "g_lane[*].u_lane_receiver.u_write_lane_reset_sync.sync_q_reg"]
+reason = "the write side's reset state, asserted asynchronously, enters the read side only through a two-stage synchronizer, so the read side stays in reset while the forwarded clock is absent"
