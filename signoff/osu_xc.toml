@@ -48,3 +48,11 @@ reason = "Gray-coded FIFO pointers, one bit changing a step, bounded by set_max_
 scheme = "reset"
 from = ["g_lane[*].u_lane_receiver.u_write_core_reset_sync.sync_q_reg", "g_lane[*].u_lane_receiver.u_write_lane_reset_sync.sync_q_reg"]
 reason = "the write side's reset state, asserted asynchronously, enters the read side only through a two-stage synchronizer, so the read side stays in reset while the forwarded clock is absent"
+
+# POWER
+# The chip's bumps are 50 um apart on each rail, VDD and VSS alternating east-west,
+# each landing on the block's nearest M9 strap of its net (doc/integration.rst).
+[power]
+workload = "test=workload"
+sources.VDD = [["M9", 30.96, 20.0], ["M9", 30.96, 70.0], ["M9", 30.96, 120.0], ["M9", 30.96, 170.0], ["M9", 74.16, 20.0], ["M9", 74.16, 70.0], ["M9", 74.16, 120.0], ["M9", 74.16, 170.0], ["M9", 117.36, 20.0], ["M9", 117.36, 70.0], ["M9", 117.36, 120.0], ["M9", 117.36, 170.0], ["M9", 182.16, 20.0], ["M9", 182.16, 70.0], ["M9", 182.16, 120.0], ["M9", 182.16, 170.0], ["M9", 225.36, 20.0], ["M9", 225.36, 70.0], ["M9", 225.36, 120.0], ["M9", 225.36, 170.0], ["M9", 268.56, 20.0], ["M9", 268.56, 70.0], ["M9", 268.56, 120.0], ["M9", 268.56, 170.0]]
+sources.VSS = [["M9", 49.36, 20.0], ["M9", 49.36, 70.0], ["M9", 49.36, 120.0], ["M9", 49.36, 170.0], ["M9", 92.56, 20.0], ["M9", 92.56, 70.0], ["M9", 92.56, 120.0], ["M9", 92.56, 170.0], ["M9", 157.36, 20.0], ["M9", 157.36, 70.0], ["M9", 157.36, 120.0], ["M9", 157.36, 170.0], ["M9", 200.56, 20.0], ["M9", 200.56, 70.0], ["M9", 200.56, 120.0], ["M9", 200.56, 170.0], ["M9", 243.76, 20.0], ["M9", 243.76, 70.0], ["M9", 243.76, 120.0], ["M9", 243.76, 170.0], ["M9", 286.96, 20.0], ["M9", 286.96, 70.0], ["M9", 286.96, 120.0], ["M9", 286.96, 170.0]]
