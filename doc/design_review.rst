@@ -56,7 +56,7 @@ The plan was checked against the requirements by working concrete cases through 
      - A chain stitched by placement runs from a lane flop through a lockup latch to a core flop. In ``func`` that hop is an unbounded path between clocks. A chain that ends on a synchronizer's first stage breaks the crossing structure.
      - moderate
      - Chains never cross clock trees and never end on a synchronizer's first stage.
-     - sign-off crossings and timing after stitching; the scan shift simulation (not yet built)
+     - sign-off crossings and timing after stitching; the scan shift simulation (``check-scan``)
    * - R10
      - Runts every second word on three lanes. With writers first, no reader gets bank 0, every port stops, and the clean lane's frames are dropped.
      - moderate

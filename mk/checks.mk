@@ -4,10 +4,10 @@
 CHECKS_FLOW_BUILD ?= $(if $(FLOW_BUILD),$(FLOW_BUILD),build/flow)
 export CHECKS_FLOW_BUILD
 
-CHECKS := xprop slvt clocks lane-sheet utilization
+CHECKS := xprop slvt clocks lane-sheet utilization scan
 checks_makefile := $(firstword $(MAKEFILE_LIST))
 
-.PHONY: check-all $(addprefix check-,$(CHECKS))
+.PHONY: check-all check-scan-case $(addprefix check-,$(CHECKS))
 
 check-xprop:
 	scripts/check_xprop.sh
@@ -23,6 +23,15 @@ check-lane-sheet:
 
 check-utilization:
 	scripts/check_utilization.sh "$(CHECKS_FLOORPLAN_DB)" "$(CHECKS_PLACED_DB)"
+
+check-scan:
+	scripts/check_scan.sh
+
+# The scan check on its bad input must fail.
+check-scan-case:
+	@if CHECK_CASE=tests/cases/scan/scan_enable_cut.sed scripts/check_scan.sh; then \
+	  echo "the scan check passed a netlist with scan enable cut"; exit 1; \
+	fi
 
 # One check at a time, so that the thread budget holds, and every check
 # runs even after a miss.
