@@ -121,9 +121,10 @@ module departure_scheduler (
 
   assign config_byte = ram_read_data[8*calendar_port +: 8];
 
+  // One byte lane per port, selected by a compare rather than a variable part-select
   always_comb begin
-    merged_word = ram_read_data;
-    merged_word[8*calendar_port +: 8] = calendar_write_data;
+    for (int p = 0; p < 4; p++)
+      merged_word[8*p +: 8] = (calendar_port == 2'(p)) ? calendar_write_data : ram_read_data[8*p +: 8];
   end
 
   assign ram_enable = clear_write_q | writeback | (|port_read_grant) | config_read_grant;

@@ -1,6 +1,6 @@
 // OSU cross-connect core that switches four ingress lanes by label to four egress ports.
 module osu_xc #(
-  parameter int STAGING_DEPTH = 4
+  parameter int STAGING_DEPTH = 6
 ) (
   // CORE CLOCK AND RESET
   input  logic        core_clk,
