@@ -265,7 +265,12 @@ package osu_xc_model_pkg;
       core_reset_low = 0;
       core_release_time = now;
       for (int lane = 0; lane < 4; lane++) begin
-        if (accept_from[lane] < now + 300.0) accept_from[lane] = now + 300.0;
+        if (!clock_running[lane]) begin
+          waiting_for_clock[lane] = 1;
+          accept_from[lane] = NEVER_TIME;
+        end else if (accept_from[lane] < now + 300.0) begin
+          accept_from[lane] = now + 300.0;
+        end
       end
     endfunction
 
@@ -289,6 +294,7 @@ package osu_xc_model_pkg;
       if (running && waiting_for_clock[lane]) begin
         waiting_for_clock[lane] = 0;
         accept_from[lane] = now + 40.0;
+        if (accept_from[lane] < core_release_time + 300.0) accept_from[lane] = core_release_time + 300.0;
       end
     endfunction
 
@@ -606,61 +612,70 @@ package osu_xc_model_pkg;
     endfunction
 
     // SLOT POOL AND OCCUPANCY BOUNDS
-
-    function int pool_low(real t, use_span exclude);
+    // Least and greatest number of spans of a port (-1 for the pool) in use over [from, to], leaving out
+    // the spans of one frame, certain spans only when sure is set. The count changes only where one of
+    // its own spans starts or ends, so a sweep over those instants finds both.
+    function void span_count(int port, frame_record own, bit sure, real from, real to, output int least,
+                             output int most);
+      real starts[$];
+      real ends[$];
       int count = 0;
-      foreach (spans[i]) if (spans[i].port < 0 && spans[i] != exclude && spans[i].surely_at(t)) count++;
-      return count;
-    endfunction
-
-    function int pool_high(real t, use_span exclude);
-      int count = 0;
-      foreach (spans[i]) if (spans[i].port < 0 && spans[i] != exclude && spans[i].maybe_at(t)) count++;
-      return count;
-    endfunction
-
-    function int port_low(int port, real t);
-      int count = 0;
-      foreach (spans[i]) if (spans[i].port == port && spans[i].surely_at(t)) count++;
-      return count;
-    endfunction
-
-    function int port_high(int port, real t);
-      int count = 0;
-      foreach (spans[i]) if (spans[i].port == port && spans[i].maybe_at(t)) count++;
-      return count;
-    endfunction
-
-    // Instants where a count over [from, to] can reach its least or greatest value.
-    function void instants(real from, real to, ref real times[$]);
-      times.delete();
-      times.push_back(from);
+      int next_start = 0;
+      int next_end = 0;
       foreach (spans[i]) begin
-        real candidates[4] = '{spans[i].start_min, spans[i].start_max, spans[i].end_min, spans[i].end_max};
-        foreach (candidates[k]) if (candidates[k] > from && candidates[k] <= to) times.push_back(candidates[k]);
+        use_span span = spans[i];
+        real start_time;
+        real end_time;
+        if (span.port != port) continue;
+        if (own != null && (span == own.slot_span || owns(own, span))) continue;
+        if (sure && !span.certain) continue;
+        start_time = sure ? span.start_max : span.start_min;
+        end_time = sure ? span.end_min : span.end_max;
+        if (start_time >= end_time || end_time <= from || start_time > to) continue;
+        if (start_time <= from) count++;
+        else starts.push_back(start_time);
+        if (end_time <= to) ends.push_back(end_time);
       end
+      starts.sort();
+      ends.sort();
+      least = count;
+      most = count;
+      while (next_start < starts.size() || next_end < ends.size()) begin
+        real t;
+        if (next_end >= ends.size() || (next_start < starts.size() && starts[next_start] < ends[next_end]))
+          t = starts[next_start];
+        else
+          t = ends[next_end];
+        while (next_start < starts.size() && starts[next_start] == t) begin
+          count++;
+          next_start++;
+        end
+        while (next_end < ends.size() && ends[next_end] == t) begin
+          count--;
+          next_end++;
+        end
+        if (count < least) least = count;
+        if (count > most) most = count;
+      end
+    endfunction
+
+    function bit owns(frame_record frame, use_span span);
+      foreach (frame.port_spans[i]) if (frame.port_spans[i] == span) return 1;
+      return 0;
     endfunction
 
     function int occupancy_low(int port, real from, real to);
-      real times[$];
-      int least = SLOTS + 1;
+      int least;
+      int most;
       if (to < from) return 0;
-      instants(from, to, times);
-      foreach (times[i]) begin
-        int count = port_low(port, times[i]);
-        if (count < least) least = count;
-      end
+      span_count(port, null, 1, from, to, least, most);
       return least;
     endfunction
 
     function int occupancy_high(int port, real from, real to);
-      real times[$];
-      int most = 0;
-      instants(from, to, times);
-      foreach (times[i]) begin
-        int count = port_high(port, times[i]);
-        if (count > most) most = count;
-      end
+      int least;
+      int most;
+      span_count(port, null, 0, from, to, least, most);
       return most;
     endfunction
 
@@ -682,11 +697,11 @@ package osu_xc_model_pkg;
     function void decide(frame_record frame, real now);
       real from = frame.first_time;
       real to = frame.first_time + DECISION_WINDOW;
-      real times[$];
       int pool_possible = 0;
       int port_possible = 0;
       int least;
       int most;
+      int unused;
       int set;
       if (frame.killed) return;
       foreach (spans[i]) begin
@@ -700,15 +715,8 @@ package osu_xc_model_pkg;
       if (pool_possible + PREFETCH_MARGIN < SLOTS) begin
         frame.no_slot_state = NEVER;
       end else begin
-        instants(from, to, times);
-        least = SLOTS + 1;
-        most = 0;
-        foreach (times[i]) begin
-          int low = pool_low(times[i], frame.slot_span);
-          int high = pool_high(times[i], frame.slot_span);
-          if (low < least) least = low;
-          if (high > most) most = high;
-        end
+        span_count(-1, frame, 1, from, to, least, unused);
+        span_count(-1, frame, 0, from, to, unused, most);
         if (least >= SLOTS) frame.no_slot_state = SURELY;
         else if (most + PREFETCH_MARGIN < SLOTS) frame.no_slot_state = NEVER;
         else frame.no_slot_state = MAYBE;
@@ -720,20 +728,8 @@ package osu_xc_model_pkg;
       end else if (port_possible < cap[frame.port]) begin
         frame.cap_state = NEVER;
       end else begin
-        if (times.size() == 0) instants(from, to, times);
-        least = SLOTS + 1;
-        most = 0;
-        foreach (times[i]) begin
-          int low = port_low(frame.port, times[i]);
-          int high = port_high(frame.port, times[i]);
-          foreach (frame.port_spans[k]) begin
-            if (frame.port_spans[k].port != frame.port) continue;
-            if (frame.port_spans[k].surely_at(times[i])) low--;
-            if (frame.port_spans[k].maybe_at(times[i])) high--;
-          end
-          if (low < least) least = low;
-          if (high > most) most = high;
-        end
+        span_count(frame.port, frame, 1, from, to, least, unused);
+        span_count(frame.port, frame, 0, from, to, unused, most);
         if (least >= cap[frame.port]) frame.cap_state = SURELY;
         else if (most < cap[frame.port]) frame.cap_state = NEVER;
         else frame.cap_state = MAYBE;
@@ -873,9 +869,15 @@ package osu_xc_model_pkg;
         return;
       end
       for (int i = 0; i < 24; i++) begin
-        if (i >= frame.length || words[i] !== frame.words[i]) begin
+        if (i >= frame.length) begin
+          fail(now, $sformatf("port %0d sent %s with word %0d %016h, but only %0d words were offered before %s", port,
+                              frame.name(), i, words[i], frame.length,
+                              (frame.cut || frame.zone == ZONE_RESET) ? "a reset cut it" : "the next word 0"));
+          break;
+        end
+        if (words[i] !== frame.words[i]) begin
           fail(now, $sformatf("port %0d sent %s with word %0d %016h, offered %016h", port, frame.name(), i,
-                              words[i], (i < frame.length) ? frame.words[i] : 64'hx));
+                              words[i], frame.words[i]));
           break;
         end
       end

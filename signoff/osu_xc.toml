@@ -63,3 +63,28 @@ hold = { scan_enable = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the 16 scan chains are stitched by placement after global placement; the RTL ties scan_out low and leaves scan_in unread"
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/r1_writers_first.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/r2_fifo_sides_apart.patch"
+fails = "bench:run/test=clock_stopped"
+
+[[fault]]
+patch = "tests/faults/r3_credits_after_reset.patch"
+fails = "bench:run/test=reset_alone"
+
+[[fault]]
+patch = "tests/faults/r4_lost_slot_free.patch"
+fails = "bench:run/test=reset_min"
+
+[[fault]]
+patch = "tests/faults/r5_calendar_clears_to_0.patch"
+fails = "bench:run/test=calendar"
+
+[[fault]]
+patch = "tests/faults/r6_no_occupancy_cap.patch"
+fails = "bench:run/test=port_stalled"

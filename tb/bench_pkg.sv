@@ -55,8 +55,9 @@ package bench_pkg;
   event core_fall;
   longint core_cycle;
   longint lane_edges[4];
-  logic core_reset_pin;
-  logic lane_reset_pin[4];
+  logic core_reset_pin = 1'b1;
+  logic lane_reset_pin[4] = '{default: 1'b1};
+  event reset_pins_changed;
 
   // RESET STATE SEEN BY THE MONITORS
   bit judging;

@@ -71,6 +71,7 @@ package bench_runs_pkg;
 
     task core_reset_assert();
       core_reset_pin = 1'b0;
+      -> reset_pins_changed;
       core_in_reset = 1;
       core_assert_time = $realtime;
       model.core_reset_assert($realtime);
@@ -79,6 +80,7 @@ package bench_runs_pkg;
 
     task core_reset_release();
       core_reset_pin = 1'b1;
+      -> reset_pins_changed;
       core_in_reset = 0;
       core_release_time = $realtime;
       model.core_reset_release($realtime);
@@ -90,11 +92,13 @@ package bench_runs_pkg;
 
     task lane_reset_assert(int lane);
       lane_reset_pin[lane] = 1'b0;
+      -> reset_pins_changed;
       model.lane_reset_assert(lane, $realtime);
     endtask
 
     task lane_reset_release(int lane);
       lane_reset_pin[lane] = 1'b1;
+      -> reset_pins_changed;
       model.lane_reset_release(lane, $realtime);
     endtask
 
@@ -139,11 +143,23 @@ package bench_runs_pkg;
 
     task stop_streams();
       streams(0);
+      wait_queues_empty();
+      #(5.0);
+
+      // A runt that a stream ends with stays open until a word 0 cuts it, so a clean frame follows it.
+      for (int lane = 0; lane < 4; lane++) begin
+        if (model.open_frame[lane] != null && stream_labels[lane].size() > 0)
+          void'(traffic::push_frame(lane, stream_labels[lane][0]));
+      end
+      wait_queues_empty();
+      #(5.0);
+    endtask
+
+    task wait_queues_empty();
       for (int i = 0; i < 2000; i++) begin
         if (lane_queue[0].size() + lane_queue[1].size() + lane_queue[2].size() + lane_queue[3].size() == 0) break;
         #(10.0);
       end
-      #(5.0);
     endtask
 
     // CONFIGURATION
@@ -250,7 +266,6 @@ package bench_runs_pkg;
       int last_total = -1;
       int quiet = 0;
       int certain;
-      int possible;
       longint start = core_cycle;
       stop_streams();
       forever begin
@@ -259,9 +274,12 @@ package bench_runs_pkg;
         if (total != last_total) quiet = 0;
         else quiet++;
         last_total = total;
-        possible = model.outstanding(certain);
-        if (certain == 0 && quiet >= quiet_cycles) break;
+        if (quiet >= quiet_cycles) begin
+          void'(model.outstanding(certain));
+          if (certain == 0) break;
+        end
         if (quiet >= 4000 || core_cycle - start > limit_cycles) begin
+          void'(model.outstanding(certain));
           fail($sformatf("drain: %0d accepted frames still not sent after %0d cycles", certain, core_cycle - start));
           break;
         end
@@ -399,8 +417,8 @@ package bench_runs_pkg;
         offered += model.data_offered[lane];
         for (int cause = 1; cause < 6; cause++) dropped += int'(values[8 * lane + cause]);
       end
-      // a frame that the specification lets drop for no cause is lost, whatever cause the counters give it
-      if (offered - sent_total() - dropped > lost) lost = offered - sent_total() - dropped;
+      // Every workload frame is clean, so a frame that did not leave is lost whatever counter took it.
+      if (offered - sent_total() > lost) lost = offered - sent_total();
       $display("workload: %0d frames offered, %0d sent, %0d counted as dropped", offered, sent_total(), dropped);
       $display("FIGURE lost_frames %0d", lost);
       $display("FIGURE egress_frame_cycles %0.2f", slowest);
@@ -412,8 +430,11 @@ package bench_runs_pkg;
     endtask
 
     // Lanes on one clock and phase, frames starting on the same edge, every port draining a backlog.
+    // Whether a writer falls behind depends on where the port slots fall against the lane frames, which
+    // the reset sets, so the case is repeated with the reset moved 0.61 ns further each round.
     task run_aligned();
       real slowest;
+      real round_slowest;
       real start;
       int connections[$];
       for (int lane = 0; lane < 4; lane++) begin
@@ -421,20 +442,38 @@ package bench_runs_pkg;
         lane_phase[lane] = 0.3;
       end
       start_up(20.0);
-      configure_standard();
-      set_mappers(0.0);
-      start = lane_next_rise[0] + 20.0;
-      for (int lane = 0; lane < 4; lane++) realign(lane, start);
-      wait_cycles(1100);
-      measure_start();
-      set_mappers(1.0);
-      wait_cycles(2600);
-      measure_stop(slowest, 50);
+      slowest = 0.0;
+      standard_connections(connections);
+      for (int round = 0; round < 6; round++) begin
+        if (round > 0) begin
+          wait_lane_edge(0);
+          #(round * 0.61);
+          reset_together(20.0);
+          #(300.0);
+        end
+        configure_standard();
+
+        // backlog
+        set_mappers(0.0);
+        start = lane_next_rise[0] + 20.0;
+        for (int lane = 0; lane < 4; lane++) realign(lane, start);
+        wait_cycles(1100);
+
+        // drain, with the lanes pausing and restarting together at new offsets
+        measure_start();
+        set_mappers(1.0);
+        for (int step = 0; step < 8; step++) begin
+          wait_cycles(325);
+          start = lane_next_rise[0] + 32.0 + $urandom_range(0, 30000) / 1000.0;
+          for (int lane = 0; lane < 4; lane++) realign(lane, start);
+        end
+        measure_stop(round_slowest, 50);
+        if (round_slowest > slowest) slowest = round_slowest;
+        drain();
+        final_checks(connections);
+      end
       if (slowest > 24.0) fail($sformatf("aligned lanes: slowest port sends a frame every %0.2f cycles, above 24",
                                          slowest));
-      drain();
-      standard_connections(connections);
-      final_checks(connections);
     endtask
 
     task run_config();
@@ -670,6 +709,17 @@ package bench_runs_pkg;
       end
       wait_cycles(200);
 
+      // each lane reset while idle between frames, when its writer holds only its prefetched slot
+      for (int lane = 0; lane < 4; lane++) begin
+        stream_on[lane] = 0;
+        while (lane_queue[lane].size() > 0) #(5.0);
+        #(60.0);
+        lane_reset(lane, 16.0);
+        realign(lane, $realtime + 40.0);
+        wait_cycles(60);
+      end
+      wait_cycles(200);
+
       // the pool fills to its 256 slots exactly: no slot leaked by the resets above
       list.delete();
       for (int port = 0; port < 4; port++) list.push_back(command(7, 0, port, 256));
@@ -706,13 +756,17 @@ package bench_runs_pkg;
         wait_cycles(150);
       end
 
-      // all resets together, released at three phases of a lane clock
-      for (int step = 0; step < 3; step++) begin
-        wait_lane_edge(step);
-        #(0.1 + 0.4 * step);
+      // all resets together, asserted in each core cycle of a write pointer transfer: a word captured at
+      // one lane edge is written at the next, and its pointer crosses in the core cycles after that
+      for (int step = 0; step < 5; step++) begin
+        int lane = step % 4;
+        wait_word(lane, 4 + step);
+        wait_lane_edge(lane);
+        repeat (step) @(core_rise);
+        #(0.1);
         reset_together(16.0);
         release_time = $realtime;
-        for (int lane = 1; lane < 4; lane++) realign(lane, release_time + 300.0);
+        for (int other = 1; other < 4; other++) realign(other, release_time + 300.0);
         stream_on[0] = 0;
         traffic::push_wait(0, release_time + 300.0);
         list.delete();
@@ -735,23 +789,26 @@ package bench_runs_pkg;
     task run_clock_stopped();
       int connections[$];
       real restart;
+      real release_time;
       start_up(20.0);
       configure_standard();
       streams(1);
       wait_cycles(400);
 
-      // lane 2: clock stops in mid-frame, the FIFO drains, a reset pulse, the clock returns 200 ns later
-      wait_word(2, 10);
-      lane_run[2] = 0;
-      #(60.0);
-      lane_reset(2, 20.0);
-      #(200.0);
-      stream_on[2] = 0;
-      lane_run[2] = 1;
-      restart = $realtime;
-      traffic::push_wait(2, restart + 40.0);
-      stream_on[2] = 1;
-      wait_cycles(400);
+      // lanes 3 to 1: clock stops in mid-frame, the FIFO drains, a reset pulse, the clock returns 200 ns later
+      for (int lane = 3; lane > 0; lane--) begin
+        wait_word(lane, 4 + 3 * lane);
+        lane_run[lane] = 0;
+        #(60.0);
+        lane_reset(lane, 20.0);
+        #(200.0);
+        stream_on[lane] = 0;
+        lane_run[lane] = 1;
+        restart = $realtime;
+        traffic::push_wait(lane, restart + 40.0);
+        stream_on[lane] = 1;
+        wait_cycles(300);
+      end
 
       // lane 1: the clock returns while the reset is still low
       wait_word(1, 3);
@@ -783,6 +840,28 @@ package bench_runs_pkg;
         configure(list, answers);
       end
       stream_on[0] = 1;
+      wait_cycles(400);
+
+      // core reset with every forwarded clock stopped in mid-frame, the clocks returning one by one after
+      // the clear, when the core side has long left its reset
+      for (int lane = 0; lane < 4; lane++) begin
+        wait_word(lane, 6 + 4 * lane);
+        lane_run[lane] = 0;
+      end
+      #(60.0);
+      core_reset(20.0);
+      release_time = $realtime;
+      #(300.0);
+      stream_on[0] = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        stream_on[lane] = 0;
+        lane_run[lane] = 1;
+        traffic::push_wait(lane, $realtime + 40.0);
+        if (lane > 0) stream_on[lane] = 1;
+        #(50.0);
+      end
+      configure_standard();
+      streams(1);
       wait_cycles(600);
 
       drain();
@@ -913,13 +992,13 @@ package bench_runs_pkg;
       // the rate of connection 10 with its neighbour idle, then busy
       for (int i = 0; i < 50; i++) void'(traffic::push_frame(1, 0));
       wait_cycles(3000);
-      mean = connection_rate(1, 10);
+      mean = connection_rate(1, 10, 61.44);
       for (int i = 0; i < 40; i++) begin
         void'(traffic::push_frame(1, 0));
         void'(traffic::push_frame(2, 0));
       end
       wait_cycles(2400);
-      mean = connection_rate(1, 10);
+      mean = connection_rate(1, 10, 61.44);
       drain(600);
 
       // a connection moved to another port with frames queued
@@ -957,12 +1036,43 @@ package bench_runs_pkg;
       configure(list, answers);
       for (int i = 0; i < 4; i++) void'(traffic::push_frame(0, 1));
       drain(600);
-      connections = '{0, 10, 11, 20, 21, 30, 40, 60};
+
+      // a period below 24 cycles is taken as 24, so connection 21 keeps one slot in 8 at 192 cycles
+      list.delete();
+      list.push_back(command(9, 0, 3, 16 * 256));
+      list.push_back(command(10, 0, 3));
+      configure(list, answers);
+      departure_time[3].delete();
+      departure_connection[3].delete();
+      for (int i = 0; i < 24; i++) void'(traffic::push_frame(0, 1));
+      drain(600);
+      mean = connection_rate(3, 21, 192.0);
+
+      // every port at 25.5 cycles a slot, one slot in eight for its own connection
+      list.delete();
+      for (int port = 0; port < 4; port++) begin
+        list.push_back(command(1, 64 * port + 20, 0, label_entry(100 + port, port)));
+        list.push_back(command(9, 0, port, 6528));
+        calendar_writes(list, port, 1, 8, 100 + port);
+      end
+      configure(list, answers);
+      for (int port = 0; port < 4; port++) begin
+        departure_time[port].delete();
+        departure_connection[port].delete();
+      end
+      mapper_rate[1] = 1.0;
+      for (int i = 0; i < 24; i++) begin
+        for (int lane = 0; lane < 4; lane++) void'(traffic::push_frame(lane, 20));
+      end
+      drain(600);
+      for (int port = 0; port < 4; port++) mean = connection_rate(port, 100 + port, 204.0);
+      connections = '{0, 10, 11, 20, 21, 30, 40, 60, 100, 101, 102, 103};
       final_checks(connections);
     endtask
 
-    // Mean cycles between departures of a connection on a port, while it had frames queued behind.
-    function real connection_rate(int port, int connection);
+    // Mean cycles between departures of a connection on a port since the last measurement, with frames
+    // queued behind it all along.
+    function real connection_rate(int port, int connection, real expected);
       real times[$];
       real sum = 0.0;
       int count = 0;
@@ -982,9 +1092,8 @@ package bench_runs_pkg;
       end
       mean = sum / count;
       $display("connection %0d on port %0d: %0d intervals, mean %0.2f cycles", connection, port, count, mean);
-      if (mean < 61.44 * 0.99 || mean > 61.44 * 1.01)
-        fail($sformatf("connection %0d leaves every %0.2f cycles, two slots of 30.72 (61.44) expected", connection,
-                       mean));
+      if (mean < expected * 0.99 || mean > expected * 1.01)
+        fail($sformatf("connection %0d leaves every %0.2f cycles, %0.2f expected", connection, mean, expected));
       return mean;
     endfunction
   endclass

@@ -28,8 +28,17 @@ module osu_xc_tb;
   real watchdog_ns;
   bench_runs runs;
 
-  assign core_rst_n = core_reset_pin;
-  assign rx_rst_n = {lane_reset_pin[3], lane_reset_pin[2], lane_reset_pin[1], lane_reset_pin[0]};
+  // RESET PINS
+  // A module process drives the pins. Verilator does not wake the design's combinational logic on a
+  // write made inside a class task, so a continuous assign from the package variables never reached
+  // the reset synchronizers.
+  initial begin
+    forever begin
+      core_rst_n = core_reset_pin;
+      rx_rst_n = {lane_reset_pin[3], lane_reset_pin[2], lane_reset_pin[1], lane_reset_pin[0]};
+      @(reset_pins_changed);
+    end
+  end
 
   osu_xc dut (
     .core_clk(core_clk),
@@ -144,8 +153,6 @@ module osu_xc_tb;
   initial begin
     int seed;
     model = new();
-    core_reset_pin = 1'b1;
-    for (int lane = 0; lane < 4; lane++) lane_reset_pin[lane] = 1'b1;
     scan_clk = 1'b0;
     scan_mode = 1'b0;
     scan_enable = 1'b0;
