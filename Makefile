@@ -12,7 +12,7 @@ SIGNOFF_BUILD := build/signoff
 help:
 	@echo "model          Murphi models of slot ownership and the queue manager pipeline (needs rumur)"
 	@echo "bench          sign-off's design and bench checks"
-	@echo "function       lock, design, bench and mutants, as CI runs them"
+	@echo "function       lock, design, bench, coverage and mutants, as CI runs them"
 	@echo "synth .. place the flow stages through placement (THREADS=$(THREADS))"
 	@echo "final          the flow through routing and GDS"
 	@echo "views          hand-off views"
@@ -28,7 +28,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out $(SIGNOFF_BUILD)/bench
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_BUILD)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_BUILD)/function
 
 # CONTINUOUS INTEGRATION
 ci-function: function

@@ -46,3 +46,23 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - 9,499 cells and taps, 18,958 macros
      - `First placement <place_1.rst>`_
+   * - bench-depth-6
+     - 416734e
+     - bench, coverage, mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Staging depth 6 <bench_staging_depth_6.rst>`_
+   * - place-2
+     - 416734e, outline of 5,816 sites
+     - detailed placement, chains stitched
+     - +14.8
+     - 0
+     - \-
+     - \-
+     - \-
+     - 10,472 cells and taps, 18,958 macros
+     - `Staging depth 6 <bench_staging_depth_6.rst>`_

@@ -55,7 +55,7 @@ reason = "the write side's reset state, asserted asynchronously, enters the read
 [power]
 workload = "test=workload"
 sources.VDD = [["M9", 30.96, 20.0], ["M9", 30.96, 70.0], ["M9", 30.96, 120.0], ["M9", 30.96, 170.0], ["M9", 74.16, 20.0], ["M9", 74.16, 70.0], ["M9", 74.16, 120.0], ["M9", 74.16, 170.0], ["M9", 117.36, 20.0], ["M9", 117.36, 70.0], ["M9", 117.36, 120.0], ["M9", 117.36, 170.0], ["M9", 182.16, 20.0], ["M9", 182.16, 70.0], ["M9", 182.16, 120.0], ["M9", 182.16, 170.0], ["M9", 225.36, 20.0], ["M9", 225.36, 70.0], ["M9", 225.36, 120.0], ["M9", 225.36, 170.0], ["M9", 268.56, 20.0], ["M9", 268.56, 70.0], ["M9", 268.56, 120.0], ["M9", 268.56, 170.0]]
-sources.VSS = [["M9", 49.36, 20.0], ["M9", 49.36, 70.0], ["M9", 49.36, 120.0], ["M9", 49.36, 170.0], ["M9", 92.56, 20.0], ["M9", 92.56, 70.0], ["M9", 92.56, 120.0], ["M9", 92.56, 170.0], ["M9", 157.36, 20.0], ["M9", 157.36, 70.0], ["M9", 157.36, 120.0], ["M9", 157.36, 170.0], ["M9", 200.56, 20.0], ["M9", 200.56, 70.0], ["M9", 200.56, 120.0], ["M9", 200.56, 170.0], ["M9", 243.76, 20.0], ["M9", 243.76, 70.0], ["M9", 243.76, 120.0], ["M9", 243.76, 170.0], ["M9", 286.96, 20.0], ["M9", 286.96, 70.0], ["M9", 286.96, 120.0], ["M9", 286.96, 170.0]]
+sources.VSS = [["M9", 49.36, 20.0], ["M9", 49.36, 70.0], ["M9", 49.36, 120.0], ["M9", 49.36, 170.0], ["M9", 92.56, 20.0], ["M9", 92.56, 70.0], ["M9", 92.56, 120.0], ["M9", 92.56, 170.0], ["M9", 157.36, 20.0], ["M9", 157.36, 70.0], ["M9", 157.36, 120.0], ["M9", 157.36, 170.0], ["M9", 200.56, 20.0], ["M9", 200.56, 70.0], ["M9", 200.56, 120.0], ["M9", 200.56, 170.0], ["M9", 243.76, 20.0], ["M9", 243.76, 70.0], ["M9", 243.76, 120.0], ["M9", 243.76, 170.0], ["M9", 308.56, 20.0], ["M9", 308.56, 70.0], ["M9", 308.56, 120.0], ["M9", 308.56, 170.0]]
 
 # SCAN
 [[inserted]]
