@@ -157,44 +157,33 @@ The three cases C1 to C3 are covered as follows:
 Results
 -------
 
-These runs were made on the RTL as it stands, each in its own folder under build/tb/.
+The first runs, on the RTL of commit 031841d with ``STAGING_DEPTH`` = 4, failed ``aligned`` only (run so_bench under build/tb/). With four aligned lanes and every port draining, lane 1 frame 1071 (label 2, word 0 captured at 64564.5 ns) overflowed its staging buffer at word 9 at 64575.5 ns, after writer 1 waited four cycles at bank 0 while readers 1, 2, 3 and 0 were served in turn. The clean frame was dropped as a runt, which breaks the throughput rule of the interface note (section Ingress lanes), and the run reported a later frame of connection 6 leaving before it. The RTL was then changed to a depth of 6 (commit 416734e, recorded in runs/ as Staging depth 6).
+
+The same RTL change also rewrote the calendar byte merge in ``departure_scheduler`` as a compare per byte. Sign-off's mutant flow simulates the RTL as Yosys reads it, and there the write to the part-select ``merged_word[8*calendar_port +: 8]`` became a part-select at index -8 x port, which Verilator returns as 0 when it lies partly out of range. Calendar writes to ports 1 to 3 were lost and every run failed with no mutant on.
+
+These runs were made on commit 416734e, the bench of this note, each in its own folder under build/lead/:
 
 .. list-table::
    :header-rows: 1
 
    * - run folder
-     - command (``signoff run ...``)
+     - command (``signoff run signoff/osu_xc.toml ...``)
      - result
-   * - so_bench
-     - signoff/osu_xc.toml ``--only design,bench``
-     - design passes, bench fails on ``aligned`` only; the nine runs took 11.1 s in all
-   * - so_faults
-     - the configuration with the six ``[[fault]]`` entries, ``--only faults``
-     - 6 of 6 faults caught by their named runs
-
-The ``aligned`` failure is in the RTL. With four aligned lanes and every port draining, a frame writer waits at several banks in a row behind the readers and the other writers, and its staging buffer of ``STAGING_DEPTH`` = 4 words overflows. The frame is then dropped as a runt although it is clean, which breaks the throughput rule of the interface note (section Ingress lanes: every lane at its full rate beside the other three, with no frame lost). In run so_bench, lane 1 frame 1071 (label 2, word 0 captured at 64564.5 ns) overflows at word 9 at 64575.5 ns, after writer 1 waited four cycles at bank 0 while readers 1, 2, 3 and 0 were served in turn. The run then reports a later frame of connection 6 leaving before frame 1071. With ``STAGING_DEPTH`` = 5 the run passes for twelve seeds, and the deepest staging seen with a depth of 8 was 5 words, so we propose a depth of 6.
-
-Coverage and mutants need every run to pass, so they were run on a copy of the RTL in build/tb/trial/ with two changes: ``STAGING_DEPTH`` = 6, and the calendar byte merge in ``departure_scheduler`` written as a loop over the four bytes instead of a write to the part-select ``merged_word[8*calendar_port +: 8]``. Sign-off's mutant flow simulates the RTL as Yosys reads it. There, that write becomes a part-select of ``calendar_write_data`` at index -8 x port, which Verilator returns as 0 when it lies partly out of range, so calendar writes to ports 1 to 3 were lost and every run failed with no mutant on.
-
-.. list-table::
-   :header-rows: 1
-
-   * - run folder
-     - command (``signoff run ...``)
-     - result
-   * - so_trial_cov
-     - build/tb/trial/trial.toml ``--only design,bench,coverage``
-     - lines 99.8% (948 of 950), branches 99.5% (376 of 378)
+   * - so_d6
+     - ``--only design,bench,coverage``
+     - all nine runs pass (17 of 17 bench items); coverage passes, lines 99.8% (948 of 950), branches 99.5% (376 of 378)
    * - so_mut
-     - build/tb/trial/trial.toml ``--only design,bench,mutants``
-     - 27 of 30 mutants caught over all modules, 19 of 20 in control logic
+     - ``--only lock,design,bench,mutants,faults``
+     - 27 of 30 mutants caught over all modules and 19 of 20 in control logic; 6 of 6 faults caught by their named runs
+
+The nine runs took 8.9 s of simulation in so_d6.
 
 Lines and branches not reached, by module:
 
 - ``frame_writer``, line 449: an admission request that is not granted. Lookups are granted one a cycle, so no two writers ask for admission in one cycle and the arm is not reachable.
 - ``frame_writer``, lines 758 and 759: a complete frame that fails its lookup or cap check after its last word. This needs the header unit to stay busy for a whole frame, which no run produces.
 
-The first mutant run on the trial copy left eight survivors (26 of 30 and 16 of 20). Four of them are caught by tests added since, and the run in so_mut was made with those tests:
+The first mutant run, on that copy, left eight survivors (26 of 30 and 16 of 20). Four of them are caught by tests added since, and run so_mut was made with those tests:
 
 - a reset synchronizer output stuck inactive on the core reset of a lane's write side, caught by the core reset with stopped clocks in ``clock_stopped``
 - the write side's lane reset state stuck inactive at the read side of lane 1, caught by the stopped-clock reset now made on lanes 1 to 3
@@ -220,7 +209,6 @@ The four that survive are these:
 Not covered
 -----------
 
-- The ``aligned`` failure above stands until the RTL is changed. Coverage and mutants were therefore judged on the trial copy, not on the RTL as it stands.
 - The bench leaves scan alone. ``scan_mode`` and ``scan_enable`` stay 0 and ``scan_clk`` never toggles.
 - Lane clocks run at 1.2798 ns, the fastest that the interface note allows. Slower lanes, and lanes at different rates, are not exercised.
 - The allowances of the model (60 ns and 40 ns) let a frame's outcome stay open near a label write, a full pool or a port at its cap. A design that chose wrongly inside those windows would pass.
