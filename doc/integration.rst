@@ -6,12 +6,12 @@ Integration of osu_xc
 Outline and pins
 ----------------
 
-The die is 308.61 x 191.43 um and the core 304.29 x 187.11 um, with the core 2.16 um inside the die on every side. Signal pins are on M4 and M6 on the west and east edges and on M5 and M7 on the south edge. The ingress lanes are on the west edge with lane 0 at the north, the egress ports on the east edge with port 0 at the north, and ``core_clk``, the resets and the scan ports on the south edge with ``core_clk`` at its middle. Signals are routed on M1 to M7 inside the block, and M8 and M9 carry only the power grid, so the chip may route over the block on layers above M9 only.
+The die is 318.384 x 191.43 um and the core 314.064 x 187.11 um, with the core 2.16 um inside the die on every side. Signal pins are on M4 and M6 on the west and east edges and on M5 and M7 on the south edge. The ingress lanes are on the west edge with lane 0 at the north, the egress ports on the east edge with port 0 at the north, and ``core_clk``, the resets and the scan ports on the south edge with ``core_clk`` at its middle. Signals are routed on M1 to M7 inside the block, and M8 and M9 carry only the power grid, so the chip may route over the block on layers above M9 only.
 
 Power
 -----
 
-The block has one supply, VDD, and ground, VSS. Both are brought out as north-south M9 straps, 1.6 um wide and 21.6 um apart for each net, across the full height of the core (VDD at x = 9.36 + 21.6k um and VSS at x = 6.16 + 21.6k um, die coordinates). We assume that the chip feeds the block from its bump array, with the bumps of each rail 50 um apart, VDD and VSS alternating east-west, in four rows at y = 20, 70, 120 and 170 um. Each bump lands on the block's nearest M9 strap of its net. These 24 points a rail are the feed points given to sign-off's IR-drop analysis. A chip that feeds the block more sparsely must repeat that analysis with its own points, since the block's limit of 3% a rail assumes these.
+The block has one supply, VDD, and ground, VSS. Both are brought out as north-south M9 straps, 1.6 um wide and 21.6 um apart for each net, across the full height of the core (VDD at x = 9.36 + 21.6k um and VSS at x = 6.16 + 21.6k um for k = 0 to 14, die coordinates). We assume that the chip feeds the block from its bump array, with the bumps of each rail 50 um apart, VDD and VSS alternating east-west, in four rows at y = 20, 70, 120 and 170 um. Each bump lands on the block's nearest M9 strap of its net. These 24 points a rail are the feed points given to sign-off's IR-drop analysis. A chip that feeds the block more sparsely must repeat that analysis with its own points, since the block's limit of 3% a rail assumes these.
 
 Clocks
 ------

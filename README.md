@@ -4,37 +4,41 @@
 
 ![osu_xc after detailed placement, run place-1](doc/images/osu_xc_place.png)
 
-The picture shows run place-1: lane FIFOs and label table in the west band, the twelve frame-memory banks in three facing pairs a row, and the calendar, descriptor and next-pointer macros in the east band.
+The picture shows run place-1 (the earlier, narrower outline): lane FIFOs and label table in the west band, the twelve frame-memory banks in three facing pairs a row, and the calendar, descriptor and next-pointer macros in the east band.
 
 ## Targets and results
 
-Figures at the slow corner (SS, 0.63 V, 100 C) unless noted. A dash means not measured yet.
+Figures at the slow corner (SS, 0.63 V, 100 C) unless noted. A dash means not measured yet. Runs are described in runs/runs.rst.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| setup slack at SS, `func`, after placement (ideal clocks) | within 50 ps of 0 | +10.3 ps, TNS 0 | place-1, ac15818 |
+| setup slack at SS, `func`, after placement (ideal clocks) | within 50 ps of 0 | +14.8 ps, TNS 0 | place-2, 416734e |
 | setup and hold at SS and FF, both modes, routed | >= 0 | - | - |
-| placed cells | about 48,000 (ceiling 96,000) | 57,767 | place-1, ac15818 |
-| starting utilization | 48% | 48.0% at the floorplan, 50.0% placed | place-1, ac15818 |
-| outline aspect ratio | about 1.6:1, long side east-west | 1.63 (core 304.29 x 187.11 um) | place-1, ac15818 |
-| SLVT share | at most 35% of cells | 9.5% placed | place-1, ac15818 |
-| frames lost in the workload | 0 | 0 | bench, fec5ba2 |
-| cycles per frame, slowest backlogged port | at most 24 | 24.00 | bench, fec5ba2 |
+| placed cells | about 48,000 (ceiling 96,000) | 64,422 | place-2, 416734e |
+| starting utilization | 48% | 48.0% at the floorplan, 50.1% placed | place-2, 416734e |
+| outline aspect ratio | about 1.6:1, long side east-west | 1.68 (core 314.064 x 187.11 um) | place-2, 416734e |
+| SLVT share | at most 35% of cells | 8.6% placed | place-2, 416734e |
+| frames lost in the workload | 0 | 0 | bench-depth-6, 416734e |
+| cycles per frame, slowest backlogged port | at most 24 | 24.00 | bench-depth-6, 416734e |
+| coverage, lines and branches | at least 90% | 99.8%, 99.5% | bench-depth-6, 416734e |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | bench-depth-6, 416734e |
+| scan chains shifting through | 16 of 16 | 16 of 16 (11,874 registers) | scan check on a stitched placement, e45a8ad |
 | `core_clk` insertion, skew | at most 350 ps, 80 ps | - | - |
 | `rx_fclk` insertion from the pin, skew at the capture registers | at most 250 ps, 25 ps | - | - |
-| Gray pointer and synchronized reset delay | at most 1.0 ns | bounded by set_max_delay 1.0 ns; early sign-off passes | place-1, ac15818 |
+| Gray pointer and synchronized reset delay | at most 1.0 ns | bounded by set_max_delay 1.0 ns; early sign-off passes | place-2, 416734e |
 | lane window (per-lane timing sheet, SS and FF) | at most 450 ps | - | - |
 | static IR drop per rail | at most 3% | - | - |
 
+`STAGING_DEPTH` is 6, within the specification's 4 to 8. Depth 4 gave 56,628 cells after synthesis, nearest the plan's 48,000 placed cells, but dropped clean frames with aligned lanes (runs/bench_staging_depth_6.rst), so the design is 34% above the planned cell count.
+
 ## Status
 
-Closed: the specification, interface and review table; the two Murphi models (`make model`); the RTL at full size; constraints for both modes; the flow through detailed placement at the 1.0 GHz clock with setup met at SS; the early sign-off on the placed database.
+Closed: the specification, interface and review table; the two Murphi models (`make model`); the RTL at full size; the bench (nine runs in about 9 s of simulation), coverage, mutants and the fault demonstrations of review rows R1 to R6; constraints for both modes; the flow through detailed placement at the 1.0 GHz clock with setup met at SS; the early sign-off on the placed database; the scan shift simulation.
 
 Open:
 
-- The bench: at commit 031841d runs `config`, `reset_alone`, `reset_min` and `clock_stopped` fail, and the runs take 169 s against 40 s. Mutants and coverage have not been run.
-- Scan stitching, clock trees, routing, GDS, hand-off views and the full sign-off run have not been done.
-- The project's scan shift simulation is not written, and the clock and lane-sheet checks have run only on test inputs.
+- Clock trees, routing, GDS, hand-off views and the full sign-off run are not done.
+- The clock and lane-sheet checks have run only on a stock clock tree.
 
 The block is not signed off.
 
