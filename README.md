@@ -2,9 +2,9 @@
 
 `osu_xc` is the label-switched OSU cross-connect core of a 200G OTN metro switch chip. It takes fixed 192-byte OSU frames from four 50G ingress lanes, each with its own forwarded clock, maps each frame's lane and label to one of 256 connections, holds it in a twelve-bank frame memory, and sends each connection out of one of four credit-based egress ports at the rate that the port's calendar gives it. Tables and calendars are written in band, by configuration frames on lane 0. The block is built in ASAP7 at 1.0 GHz, with about 48,000 placed cells and 24 SRAM macros, in two modes (`func` and `shift`).
 
-![osu_xc after detailed placement, run place-1](doc/images/osu_xc_place.png)
+![osu_xc after detailed placement, run place-2](doc/images/osu_xc_place.png)
 
-The picture shows run place-1 (the earlier, narrower outline): lane FIFOs and label table in the west band, the twelve frame-memory banks in three facing pairs a row, and the calendar, descriptor and next-pointer macros in the east band.
+The picture shows run place-2: lane FIFOs and label table in the west band, the twelve frame-memory banks in three facing pairs a row, and the calendar, descriptor and next-pointer macros in the east band.
 
 ## Targets and results
 
