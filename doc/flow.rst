@@ -26,15 +26,35 @@ Stages
      - scan.odb
      - every DFFHQN becomes the SDFH of the same drive and threshold voltage
    * - ``global_place``
-     - global_place.tcl, check_global_place.tcl
-     - global_place.odb
-     - synthesis buffers removed, tie cells split, timing-driven global placement, the checks that gate a landing
+     - global_place.tcl, scan_chains.tcl, check_global_place.tcl
+     - global_place.odb, scan_chains.txt
+     - synthesis buffers removed, tie cells split, timing-driven global placement, scan chains stitched by location, the checks that gate a landing
    * - ``place``
      - place.tcl
      - place.odb, place.v, place.png
      - port buffers, repair_design, detailed placement, repair_timing at SS, reports
+   * - ``cts``
+     - cts.tcl, cts_shift.tcl
+     - cts_func.odb, cts.odb
+     - clock trees, macro clock pins on the register trees, constraints read again, setup repair at SS, hold repair at SS and FF in ``func`` and then in ``shift``
+   * - ``global_route``
+     - global_route.tcl
+     - global_route.odb
+     - global routing, repair on routed wires, antenna check
+   * - ``detail_route``
+     - detail_route.tcl
+     - detail_route.odb
+     - detailed routing
+   * - ``final``
+     - final.tcl
+     - final.odb, final.def, final.v, final.spef, final.gds
+     - fill, grid check, extraction and timing at SS and FF, GDS by KLayout
+   * - ``views``
+     - views.tcl, views_sdc.tcl
+     - views/
+     - hand-off views: GDS, LEF abstract, Liberty and SPEF for SS and FF, netlist, SDC of both modes
 
-A stage reruns when the content of one of its inputs changes: its script, the sections of the settings that it reads, the constraints, the RTL or the previous checkpoint. Each stage keeps a stamp of their hashes (``*.inputs``), which is rewritten only when a hash differs. ``THREADS`` (default 8) is passed to ``set_thread_count`` and to read_slang. ``make place`` works from a clean checkout.
+A stage reruns when the content of one of its inputs changes: its script, the sections of the settings that it reads, the constraints, the RTL or the previous checkpoint. Each stage keeps a stamp of their hashes (``*.inputs``), which is rewritten only when a hash differs. ``THREADS`` (default 8) is passed to ``set_thread_count`` and to read_slang. ``make place`` works from a clean checkout, and ``make final`` carries it on to the GDS. From the clock tree on, a stage loads the SS and the FF Liberty as two corners (``ss`` and ``ff``) in one session, and the macros' typical view in both.
 
 Synthesis
 ---------
@@ -47,13 +67,13 @@ Synthesis is flat and reads the macros and kit cells as black boxes from their L
    * - figure (SS)
      - value
    * - standard cells
-     - 56,918, of which 5,359 are ABC buffers
+     - 63,632, of which 6,306 are ABC buffers
    * - cell area
-     - 8,095 um2 (7,704 um2 without the buffers)
+     - 8,965 um2 (8,505 um2 without the buffers)
    * - registers
-     - 12,004, of which 26 are reset synchronizer flops (DFFASRHQNx1)
+     - 13,104, of which 26 are reset synchronizer flops (DFFASRHQNx1)
    * - threshold voltage
-     - LVT 23.1%, RVT 61.0%, SLVT 15.9%
+     - LVT 22.8%, RVT 62.3%, SLVT 14.9%
    * - macros
      - 24, 18,959 um2 by their LEF
 
@@ -62,9 +82,9 @@ Outline
 
 The utilization is (standard cells + taps + macros) / core, as OpenROAD and sign-off count it, and it starts at 48%. The core height is set by the bank array: two rows of 84 um banks against the north and south core edges, with the central channel between them. 693 rows of 0.27 um give 187.11 um and a channel of 19.11 um.
 
-* Cells and taps at the floorplan are 8,387 um2 (the netlist above and 7,784 tap and end cells), macros 18,959 um2.
-* The core needs 27,346 / 0.48 = 56,970 um2, so it is 56,970 / 187.11 = 304.5 um wide. We take 5,635 sites of 0.054 um (304.29 um), which gives 48.0%.
-* The core is 304.29 x 187.11 um, an aspect ratio of 1.63 with the long side east-west. The die adds 2.16 um on each side (308.61 x 191.43 um).
+* Cells and taps at the floorplan are 9,248 um2 (the netlist above and 10,148 tap and end cells), macros 18,958 um2 by their LEF.
+* The core needs 28,206 / 0.48 = 58,763 um2, so it is 58,763 / 187.11 = 314.05 um wide. We take 5,816 sites of 0.054 um (314.064 um), which gives 48.0%.
+* The core is 314.064 x 187.11 um, an aspect ratio of 1.68 with the long side east-west. The die adds 2.16 um on each side (318.384 x 191.43 um).
 
 The margin of 2.16 um is a multiple of both the row height and the M4 track pitch (0.048 um). Every macro pin lies at 0.012 um modulo 0.048 um from the macro's origin, so a macro whose origin is on a multiple of 0.048 um has its pins on the M4 tracks. Macro origins are snapped to that grid.
 
@@ -89,7 +109,7 @@ Core coordinates, in um from the core's south-west corner.
      - banks 0 to 5 in the north row and 6 to 11 in the south row, west to east, in three pairs a row (MY bank, 20 um channel, R0 bank), 53.44 um a pair
      - even banks MY, odd banks R0, pins facing the channel of their pair
    * - east band
-     - 225.32 to 304.29
+     - 225.32 to 314.06
      - calendar, descriptors and next pointers from north to south at x = 248, centred on the core's middle, 4 um apart
      - R0, pins west to the queue manager and the scheduler
 
@@ -167,7 +187,7 @@ Every macro has its supply pins on M4, as stripes across its width. A macro grid
 Scan
 ----
 
-After the floorplan every DFFHQN is replaced by the SDFH of the same drive and threshold voltage, with the same name, SE on ``scan_enable``. The reset synchronizer flops have no scan twin and stay plain. Until the chains are stitched, SI is tied to ``scan_enable``, which is constant in either mode and costs no cell. The 16 chains are assigned to the scan ports as follows, and the constraints depend on it:
+After the floorplan every DFFHQN is replaced by the SDFH of the same drive and threshold voltage, with the same name, SE on ``scan_enable``. The reset synchronizer flops have no scan twin and stay plain. SI is tied to ``scan_enable`` until the chains are stitched, right after global placement. The 16 chains are assigned to the scan ports as follows, and the constraints depend on it:
 
 .. list-table::
    :header-rows: 1
@@ -177,10 +197,25 @@ After the floorplan every DFFHQN is replaced by the SDFH of the same drive and t
      - registers
    * - 0 to 3
      - ``scan_in[L]``, ``scan_out[L]``
-     - the ``rx_fclkL`` registers of lane L
+     - the ``rx_fclkL`` registers of lane L (93 each)
    * - 4 to 15
      - ``scan_in[4]`` to ``scan_in[15]``, ``scan_out[4]`` to ``scan_out[15]``
-     - the ``core_clk`` registers
+     - the ``core_clk`` registers, 1,053 or 1,054 a chain
+
+A register joins the chain of the clock that reaches its clock pin in ``func``, so no chain crosses a clock tree. The first stages of the synchronizers (``meta_q``, 60 flops) stay out of every chain with SI on ``scan_enable``, so each one feeds only its own second stage and no chain ends on one. The core registers are split into four columns of equal count from west to east and each column into three rows of equal count, one chain a region (chain 4 in the south-west, chain 15 in the north-east). Within a region the chain runs north through the west half and back south through the east half, snaking east and west in bands of 2.7 um, so both of its ends lie at the south of its region. The stitching replaces the tie cells that the RTL puts on ``scan_out``. In the run of the Results section, the hops between registers add up to 165 to 262 um for a lane chain and 1,555 to 3,605 um for a core chain, measured at stitching.
+
+SDFHx1 has only QN, and SI of each register takes QN of the one before it, so every register inverts the stream. The order is written to build/flow/scan_chains.txt, which the scan shift simulation reads:
+
+.. code-block:: text
+
+   # chain clock length inversions
+   # position instance parity
+   chain 0 rx_fclk0 93 93
+   0 g_lane\[0\].u_lane_receiver.capture_parity\[5\]_reg 0
+   1 g_lane\[0\].u_lane_receiver.capture_data\[45\]_reg 1
+   ...
+
+A ``chain`` line gives the chain's number, its clock, its length and the number of inversions from ``scan_in`` to ``scan_out``. The lines after it list its registers from ``scan_in`` on, each with its position, its instance name as the database writes it, and its parity. A parity of 0 means that the register holds the bit as it was at ``scan_in``, and 1 that it holds the inverse. ``scan_out`` shows the inverse of the last register. Buffers that later stages put on a chain do not invert, so the file stays valid to the end of the flow.
 
 In ``func`` a scan port meets only the SI pin of the first register of its chain, or the output of the last, and SI is timed even with SE low. So ``constraints/func.sdc`` times each scan port against its chain's clock at 30% of that clock's period. Against ``scan_clk`` at 3 ns it could never meet a ``core_clk`` register in one cycle.
 
@@ -210,6 +245,85 @@ Placement
      - the drive that the constraints assume outside
 
 Clock nets are estimated on M5, the other nets with the platform's layer RC. Case analysis hides ``scan_mode`` and ``scan_enable`` from repair_design, so both are left free while it runs. Without that, the ``scan_enable`` net, which reaches about 24,000 SE and SI pins, kept one buffer and a slew of 70 ns.
+
+Clock trees
+-----------
+
+Each clock gets its own tree from its pin. The stage loads SS and FF together and builds the trees with clock wires estimated on M5 (19 ohm/um against the platform's 51), where the trunks will run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - from
+     - sinks
+     - built as
+   * - ``core_clk``
+     - south pin, through the core clock mux
+     - core registers, the clock gate of the response buffer, 25 macro clock pins
+     - mux at the pin, a BUFx16f trunk north to an H-tree rooted at the centre of the sinks, near the centre of the bank array
+   * - ``rx_fclkL``
+     - west pin of lane L, through the lane's clock mux
+     - the lane's 104 registers and the write clocks of its two FIFO macros
+     - mux beside the pin, two levels of buffers
+   * - ``scan_clk``
+     - south pin
+     - the five clock muxes
+     - two levels of buffers, so that in ``shift`` every register is clocked through the same trees
+
+Clock buffers are SLVT (BUFx4, BUFx8, BUFx12f, root BUFx12f). The trees are built without non-default rules (``-apply_ndr none``), to stay clear of the ODB-0445 stop that repair after a tree can hit in this OpenROAD. We have not tried the default rules. The flow resizes three cells that the RTL instantiates on the core clock. The mux becomes an AO22x2 SLVT, because the AO22x1 took 130 ps at SS on the first tree, and a BUFx16f is put right after it. The clock gate of the response buffer becomes an ICGx4 SLVT, because the ICGx1 took 61 ps with a 121 ps slew, and the tree builder delayed every other core register by 42 ps to match that branch. Function and structure are unchanged.
+
+The tree builder gives macros a tree of their own, which clocks them well ahead of the registers. The stage therefore takes the macros' clock pins off before the tree is built. Afterwards each one gets a BUFx16f of its own, driven from the parent net of the nearest leaf buffer of the same clock (a lane's FIFO write clocks from that lane's tree). A leaf shared with the macro would carry its 25 fF clock pin.
+
+After the tree ``::clock_tree_built`` is set and constraints/func.sdc is read again, so that the port delays count from the registers' mean arrival. Then come setup repair at SS, hold repair at SS and FF with a margin of 5 ps, and detailed placement (cts_func.odb). A margin of 15 ps took 7,421 hold buffers on our first tree, 5,048 of them on chain hops between neighbouring scan registers. A margin of 5 ps took 1,509 in the run of the Results section.
+
+A second session (cts_shift.tcl) reads constraints/shift.sdc and repairs hold at SS and FF once more. In ``shift`` every register runs on ``scan_clk``, and the core tree is much longer than a lane tree (about 350 against 135 ps from the pin at SS). The Gray pointers from a lane into the core then missed hold at their first stage by up to 78 ps at FF, which the functional constraints do not time (their hold is cut there). These buffers lie on paths that ``func`` bounds at 1 ns, and the global route stage times ``func`` again. OpenSTA crashes in its fanout check under the shift constraints, so that session reports no electrical figures.
+
+Routing
+-------
+
+Signals and clocks are routed on M2 to M7 (clocks from M4), and M8 and M9 carry only the grid. The global router keeps 25% of the tracks of M2 to M5 for pin access and vias, and 5% of M6 and M7. M6 is the only layer that runs east-west over the banks. At 25% it overflowed by 8,948 over banks 1, 2, 7 and 8, the back-to-back pair between the two western channels, where the read data of the western channel crosses, and the router had not cleared it after 6 of its 50 extra iterations. At 5% the same database had 12 overflows left after 10 iterations.
+
+After global routing the stage repairs slew, setup and hold once more with parasitics from the routed wires, and routes the changed nets again. The kit's technology LEF has no antenna rules and the platform has no diode cell, so check_antennas finds nothing and repair_antennas is not run. A violation would stop the stage. Detailed routing then runs to its iteration limit, and its markers are counted, not judged, so that a layout with markers still reaches the GDS.
+
+Fill, GDS and extraction
+------------------------
+
+The final stage fills every free site with FILLER and FILLERxp5 cells (no decap after routing, since decap cells can break spacing to existing wires), checks the grid again, and writes final.odb, final.def and final.v (without taps and fill) before extraction, which drops the router's patches. The GDS is streamed by KLayout with the platform's def2stream.py from final.def, with the kit's GDS of the LVT, RVT and SLVT cells. KLayout reads the LEF files relative to the DEF, so the stage writes its technology file (klayout.lyt) beside the DEF. The kit ships no layout for the fakeram and fakeregfile macros, so they stay empty cells (``GDS_ALLOW_EMPTY=fake.*``). Any other cell without layout stops the stage.
+
+Parasitics are extracted by OpenRCX with the platform's rules. The kit has one set of rules, so the SS and FF corners read the same SPEF. The platform gives M8 and M9 no resistance, so the flow sets 8.4e-3 and 8.9e-3 ohm a square before its grid checks.
+
+Hand-off views
+--------------
+
+``make views`` writes build/flow/views/ from final.odb.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - made by
+   * - layout
+     - osu_xc.gds
+     - copy of final.gds
+   * - abstract
+     - osu_xc.lef
+     - write_abstract_lef with occupied layers bloated, in the SS session
+   * - timing models
+     - osu_xc_ss.lib, osu_xc_ff.lib
+     - write_timing_model, one OpenROAD session a corner
+   * - parasitics
+     - osu_xc_ss.spef, osu_xc_ff.spef
+     - OpenRCX in each corner's session (one rule set, so both carry the same RC)
+   * - netlist
+     - osu_xc.v
+     - copy of final.v
+   * - constraints
+     - osu_xc_func.sdc, osu_xc_shift.sdc
+     - write_sdc after reading each mode's SDC on the extracted layout
+
+Each timing model comes from its own session with only its corner loaded, so that no model mixes the two corners. The models are written from a copy of constraints/func.sdc without ``set_driving_cell`` (views/func_model.sdc), because write_timing_model counts the clock port's driving cell into every arc.
 
 Checks
 ------

@@ -161,7 +161,7 @@ foreach lane {0 1 2 3} {
 }
 
 set clock_pin_x [snap [expr {$die_right / 2}] 0.048]
-place_pin -pin_name core_clk -layer M5 -location [list $clock_pin_x 0] -pin_size {0.048 0.4}
+place_pin -pin_name core_clk -layer M5 -location [list $clock_pin_x 0.2] -pin_size {0.048 0.4}
 set south_pins [concat [bits scan_out 15 0] scan_clk scan_mode scan_enable core_rst_n [bits scan_in 0 15]]
 set_io_pin_constraint -region bottom:[expr {$clock_pin_x - 40}]-[expr {$clock_pin_x + 40}] -pin_names $south_pins
 set_io_pin_constraint -group -order -pin_names $south_pins

@@ -16,6 +16,8 @@ repair_tie_fanout [lindex $tie_high_cell 0]/[lindex $tie_high_cell 1]
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
+
+source [file dirname [info script]]/scan_chains.tcl
 global_connect
 
 write_db $build/global_place.odb

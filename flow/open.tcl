@@ -5,9 +5,24 @@ set_thread_count $threads
 
 # LIBRARIES
 # The kit's Liberty has timing groups on output pins, which OpenSTA ignores.
+# From the clock tree on, a stage sets flow_corners to time SS and FF together.
 suppress_message STA 1212
-foreach file [concat $stdcell_liberty $macro_liberty] {
-  read_liberty $file
+if {[info exists flow_corners]} {
+  # The FF SIMPLE files are a later release than the SS ones, and a few arcs
+  # of XNOR2, XOR2 and HAxp5 differ between them. The macros have one view,
+  # read again for the second corner.
+  suppress_message STA 1111
+  suppress_message STA 1140
+  define_corners {*}$flow_corners
+  foreach corner $flow_corners {
+    foreach file [concat [dict get $corner_liberty $corner] $macro_liberty] {
+      read_liberty -corner $corner $file
+    }
+  }
+} else {
+  foreach file [concat $stdcell_liberty $macro_liberty] {
+    read_liberty $file
+  }
 }
 
 proc open_checkpoint {name} {

@@ -45,7 +45,7 @@ set tie_high_cell {TIEHIx1_ASAP7_75t_L H}
 set site_width 0.054
 set row_height 0.27
 set core_rows 693
-set core_sites 5635
+set core_sites 5816
 set core_margin 2.16
 
 # Bank array: three pairs of MY bank, channel and R0 bank in each row
@@ -92,3 +92,26 @@ set slew_margin 10
 set cap_margin 10
 set setup_margin 0
 set max_utilization 70
+
+# CLOCK TREE
+# Fast corner (FF, 0.77 V, 0 C) for hold, from the clock tree on
+set fast_stdcell_liberty [lmap file $stdcell_liberty {string map {_SS_ _FF_} $file}]
+set corner_liberty [dict create ss $stdcell_liberty ff $fast_stdcell_liberty]
+
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
+set clock_mux_cell AO22x2_ASAP7_75t_SL
+set clock_gate_cell ICGx4_ASAP7_75t_SL
+set hold_margin 5
+
+# ROUTING STAGES
+# Each layer keeps this share of its tracks out of global routing, for the
+# detailed router's pin access and vias. Only M6 runs east-west over the
+# banks, and at 0.25 it overflowed over banks 1, 2, 7 and 8, where the read
+# data of the western channel crosses, so M6 and M7 keep less back.
+set routing_adjustment {M2-M5 0.25 M6-M7 0.05}
+set congestion_iterations 20
+set router_iterations 64
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+set stdcell_gds [lmap tag {L R SL} {string cat $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds}]

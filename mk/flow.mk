@@ -10,7 +10,7 @@ RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(f for f in json
 settings = $(shell awk -v keep='$(1)' '/^. [A-Z ]+$$/ { on = ($$0 ~ ("^. (" keep ")$$")) } on' flow/settings.tcl | sha256sum)
 export FLOW_BUILD THREADS STAGING_DEPTH
 
-.PHONY: synth floorplan scan global_place place check-floorplan check-floorplan-cases check-global-place-cases \
+.PHONY: synth floorplan scan global_place place cts global_route detail_route final views check-floorplan check-floorplan-cases check-global-place-cases \
   flow-clean FORCE
 .DELETE_ON_ERROR:
 
@@ -19,6 +19,11 @@ floorplan: $(FLOW_BUILD)/floorplan.odb
 scan: $(FLOW_BUILD)/scan.odb
 global_place: $(FLOW_BUILD)/global_place.odb
 place: $(FLOW_BUILD)/place.odb
+cts: $(FLOW_BUILD)/cts.odb
+global_route: $(FLOW_BUILD)/global_route.odb
+detail_route: $(FLOW_BUILD)/detail_route.odb
+final: $(FLOW_BUILD)/final.odb
+views: $(FLOW_BUILD)/views/osu_xc.lef
 
 # CONTENT STAMPS
 # A stage reruns when the hash of one of its inputs changes, never for a date
@@ -55,7 +60,7 @@ $(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/scan.inputs
 	$(call run,scan,openroad -no_init -exit flow/scan.tcl)
 
 $(FLOW_BUILD)/global_place.inputs: $(FLOW_BUILD)/scan.odb flow/open.tcl constraints/func.sdc flow/global_place.tcl \
-    flow/check_global_place.tcl FORCE
+    flow/scan_chains.tcl flow/check_global_place.tcl FORCE
 	$(call stamp,$(call settings,PLATFORM|ROUTING|PLACEMENT))
 
 $(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/global_place.inputs
@@ -67,6 +72,52 @@ $(FLOW_BUILD)/place.inputs: $(FLOW_BUILD)/global_place.odb flow/open.tcl constra
 
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.inputs
 	$(call run,place,QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/place.tcl)
+
+$(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/place.odb flow/open.tcl constraints/func.sdc constraints/shift.sdc flow/cts.tcl \
+    flow/cts_shift.tcl flow/report.tcl FORCE
+	$(call stamp,$(call settings,PLATFORM|ROUTING|PLACEMENT|CLOCK TREE))
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs
+	$(call run,cts,openroad -no_init -exit flow/cts.tcl)
+	$(call run,cts_shift,openroad -no_init -exit flow/cts_shift.tcl)
+
+$(FLOW_BUILD)/global_route.inputs: $(FLOW_BUILD)/cts.odb flow/open.tcl constraints/func.sdc flow/global_route.tcl \
+    flow/report.tcl FORCE
+	$(call stamp,$(call settings,PLATFORM|ROUTING|PLACEMENT|CLOCK TREE|ROUTING STAGES))
+
+$(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/global_route.inputs
+	$(call run,global_route,openroad -no_init -exit flow/global_route.tcl)
+
+$(FLOW_BUILD)/detail_route.inputs: $(FLOW_BUILD)/global_route.odb flow/open.tcl constraints/func.sdc \
+    flow/detail_route.tcl FORCE
+	$(call stamp,$(call settings,PLATFORM|ROUTING|CLOCK TREE|ROUTING STAGES))
+
+$(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/detail_route.inputs
+	$(call run,detail_route,openroad -no_init -exit flow/detail_route.tcl)
+
+# The final stage writes final.odb, final.def, final.v, final.spef and
+# final.gds.
+$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/detail_route.odb flow/open.tcl constraints/func.sdc flow/final.tcl \
+    flow/report.tcl FORCE
+	$(call stamp,$(call settings,PLATFORM|PLACEMENT|CLOCK TREE|ROUTING STAGES))
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.inputs
+	$(call run,final,openroad -no_init -exit flow/final.tcl)
+
+# HAND-OFF VIEWS
+# One session for each corner, so that a model never mixes two corners.
+$(FLOW_BUILD)/views.inputs: $(FLOW_BUILD)/final.odb flow/open.tcl constraints/func.sdc constraints/shift.sdc \
+    flow/views.tcl flow/views_sdc.tcl FORCE
+	$(call stamp,$(call settings,PLATFORM|CLOCK TREE))
+
+$(FLOW_BUILD)/views/osu_xc.lef: $(FLOW_BUILD)/views.inputs
+	@mkdir -p $(FLOW_BUILD)/views
+	$(call run,views_ss,VIEW_CORNER=ss openroad -no_init -exit flow/views.tcl)
+	$(call run,views_ff,VIEW_CORNER=ff openroad -no_init -exit flow/views.tcl)
+	$(call run,views_func,VIEW_MODE=func openroad -no_init -exit flow/views_sdc.tcl)
+	$(call run,views_shift,VIEW_MODE=shift openroad -no_init -exit flow/views_sdc.tcl)
+	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/views/osu_xc.gds
+	cp $(FLOW_BUILD)/final.v $(FLOW_BUILD)/views/osu_xc.v
 
 # CHECKS
 # PLACED_DB=global_place judges the database that CI places.

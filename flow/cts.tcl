@@ -1,0 +1,169 @@
+set flow_corners {ss ff}
+source [file dirname [info script]]/open.tcl
+open_checkpoint place
+set constraints $repository/constraints/func.sdc
+read_constraints $constraints
+apply_dont_use
+set_wire_parasitics
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+set block [ord::get_db_block]
+
+# CORE CLOCK TRUNK
+# The core clock mux stays at the south pin, sized up, and drives one strong
+# buffer beside it, which carries the trunk north to the root of the tree at
+# the centre of the bank array. The AO22x1 of the RTL took 130 ps at SS when
+# it drove the trunk itself.
+set mux [$block findInst u_core_clock_mux.u_mux]
+$mux swapMaster [[ord::get_db] findMaster $clock_mux_cell]
+
+# The ICGx1 of the response buffer took 61 ps with a slew of 121 ps at SS,
+# and the tree builder then delayed every other core register by 42 ps to
+# match its branch, so the gate is sized up as well.
+[$block findInst u_config_unit.u_response_clock_gate.u_cell] swapMaster [[ord::get_db] findMaster $clock_gate_cell]
+set mux_box [$mux getBBox]
+insert_buffer -net [get_nets -of_objects [get_pins u_core_clock_mux.u_mux/Y]] -buffer_cell $clock_trunk_buffer \
+  -buffer_name core_clk_trunk -location [list [ord::dbu_to_microns [$mux_box xMax]] [ord::dbu_to_microns [$mux_box yMin]]]
+
+# MACRO CLOCK PINS
+# The tree builder gives macros a tree of their own, which clocks them well
+# ahead of the registers. Their clock pins are taken off before the tree is
+# built. After it, each gets a strong buffer of its own on the parent net of
+# the nearest leaf buffer of its clock, because a macro clock pin (25 fF)
+# would slow a shared leaf net.
+set macro_clocks {}
+foreach instance [$block getInsts] {
+  if {![[$instance getMaster] isBlock]} {
+    continue
+  }
+  foreach terminal [$instance getITerms] {
+    if {[regexp {^[rw]?clk$} [[$terminal getMTerm] getName]]} {
+      set pin [get_pins [string map {\\ {}} [$instance getName]]/[[$terminal getMTerm] getName]]
+      set clocks [get_property $pin clocks]
+      if {[llength $clocks] != 1} {
+        error "[get_full_name $pin] has [llength $clocks] clocks"
+      }
+      lappend macro_clocks [list $terminal [get_name [lindex $clocks 0]]]
+      $terminal disconnect
+    }
+  }
+}
+
+# TREES
+repair_clock_inverters
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
+  -repair_clock_nets -apply_ndr none
+
+# Leaf nets by clock, for the macros. A net below the response buffer's
+# clock gate is no leaf of the free-running tree.
+proc gated {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV|CKINV)} $master]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  error "clock net [$net getName] is deeper than 32 buffers"
+}
+
+set registers {}
+foreach instance [$block getInsts] {
+  if {[string match SDFH* [[$instance getMaster] getName]]} {
+    dict set registers [string map {\\ {}} [$instance getName]] $instance
+  }
+}
+set leaves {}
+set gated_nets {}
+foreach pin [all_registers -clock_pins] {
+  set name [regsub {/[^/]+$} [get_full_name $pin] {}]
+  if {![dict exists $registers $name]} {
+    continue
+  }
+  set instance [dict get $registers $name]
+  set net [[$instance findITerm CLK] getNet]
+  if {![dict exists $gated_nets $net]} {
+    dict set gated_nets $net [gated $net]
+  }
+  if {[dict get $gated_nets $net]} {
+    continue
+  }
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 1} {
+    set box [$instance getBBox]
+    dict lappend leaves [get_name [lindex $clocks 0]] [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+
+set index 0
+foreach entry $macro_clocks {
+  lassign $entry terminal clock
+  set box [$terminal getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach leaf [dict get $leaves $clock] {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set chosen $net
+    }
+  }
+  set leaf_buffer [[$chosen getFirstOutput] getInst]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_trunk_buffer] clkbuf_macro_$index]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $terminal connect $net
+  puts [format "%s/%s on %s, beside %s, %.1f um from its register" [[$terminal getInst] getName] \
+    [[$terminal getMTerm] getName] [$net getName] [$leaf_buffer getName] [ord::dbu_to_microns $best]]
+  incr index
+}
+global_connect
+
+# CONSTRAINTS WITH THE TREE
+# Port delays count from the mean clock arrival once the tree is built, so
+# the constraints are read again.
+set ::clock_tree_built 1
+read_constraints $constraints
+estimate_parasitics -placement
+report_clock_latency -include_internal_latency -digits 1 > $build/cts_latency_before_repair.rpt
+
+# TIMING REPAIR
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+detailed_placement
+optimize_mirroring
+global_connect
+
+# CHECKS
+set failures {}
+tee -variable placement_log {check_placement -verbose}
+if {[regexp -nocase {violation|error} $placement_log]} {
+  lappend failures "check_placement:\n$placement_log"
+}
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_latency -include_internal_latency -digits 1 > $build/cts_latency.rpt
+report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 -digits 1 > $build/cts_paths.rpt
+report_checks -path_delay min -scenes ff -group_path_count 20 -endpoint_path_count 1 -digits 1 > $build/cts_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/cts_electrical.rpt
+
+source [file dirname [info script]]/report.tcl
+stage_report cts $failures
+
+write_db $build/cts_func.odb
