@@ -82,7 +82,7 @@ Rates and budgets
      -
    * - writer need
      - one 128-bit word per 2.56 cycles
-     - a worst wait of 7 cycles is 2.7 words; the staging buffer must hold that lag, the word in flight and the arriving word, so at least 4 words (``STAGING_DEPTH``, set within 4 to 8 by the first synthesis)
+     - a worst wait of 7 cycles is 2.7 words; the staging buffer must hold that lag, the word in flight and the arriving word, so at least 4 words. After a lane restart the FIFO hands over its backlog at up to one 64-bit word a cycle, which the bench showed to overflow 4 words, so ``STAGING_DEPTH`` is 6 (5 was the most the bench reached)
    * - reader need
      - one 128-bit word per 2 cycles
      - a worst wait of 3 cycles (three other readers) and a read latency of 3 cycles need 4 words of egress buffer; we build 6
