@@ -66,3 +66,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - 10,472 cells and taps, 18,958 macros
      - `Staging depth 6 <bench_staging_depth_6.rst>`_
+   * - ci-1
+     - 6e1d763
+     - the CI steps from a clean clone, empty HOME
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all four steps passed in 15.4 minutes (function: design, bench, coverage, mutants; flow through global placement; early sign-off; floorplan check and its seven bad inputs). The lock check was not applicable in the clone, which has no lock beside it.

@@ -35,6 +35,8 @@ Figures at the slow corner (SS, 0.63 V, 100 C) unless noted. A dash means not me
 
 Closed: the specification, interface and review table; the two Murphi models (`make model`); the RTL at full size; the bench (nine runs in about 9 s of simulation), coverage, mutants and the fault demonstrations of review rows R1 to R6; constraints for both modes; the flow through detailed placement at the 1.0 GHz clock with setup met at SS; the early sign-off on the placed database; the scan shift simulation.
 
+CI (`bash .ci/run`) passed from a clean clone of commit 6e1d763 with an empty HOME in 15.4 minutes (run ci-1).
+
 Open:
 
 - Clock trees, routing, GDS, hand-off views and the full sign-off run are not done.
