@@ -76,3 +76,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - \-
      - all four steps passed in 15.4 minutes (function: design, bench, coverage, mutants; flow through global placement; early sign-off; floorplan check and its seven bad inputs). The lock check was not applicable in the clone, which has no lock beside it.
+   * - route-1
+     - 416734e RTL, 6e1d763 flow
+     - clock trees, global route
+     - -31.9
+     - -34.6
+     - +4.0 (FF)
+     - 0
+     - \-
+     - 10,799 cells and taps, 18,958 macros
+     - `Clock trees and global route <cts_route_1.rst>`_
