@@ -13,7 +13,9 @@ Figures at the slow corner (SS, 0.63 V, 100 C) unless noted. A dash means not me
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
 | setup slack at SS, `func`, after placement (ideal clocks) | within 50 ps of 0 | +14.8 ps, TNS 0 | place-2, 416734e |
-| setup and hold at SS and FF, both modes, routed | >= 0 | - | - |
+| setup and hold after global route (estimated parasitics) | >= 0 | setup -31.9 ps at SS (TNS -34.6 ps), hold +4.0 ps at FF | route-1, 416734e |
+| setup and hold at SS and FF, both modes, routed and extracted | >= 0 | - | - |
+| global route overflow | 0 | 0 | route-1, 416734e |
 | placed cells | about 48,000 (ceiling 96,000) | 64,422 | place-2, 416734e |
 | starting utilization | 48% | 48.0% at the floorplan, 50.1% placed | place-2, 416734e |
 | outline aspect ratio | about 1.6:1, long side east-west | 1.68 (core 314.064 x 187.11 um) | place-2, 416734e |
@@ -23,10 +25,10 @@ Figures at the slow corner (SS, 0.63 V, 100 C) unless noted. A dash means not me
 | coverage, lines and branches | at least 90% | 99.8%, 99.5% | bench-depth-6, 416734e |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | bench-depth-6, 416734e |
 | scan chains shifting through | 16 of 16 | 16 of 16 (11,874 registers) | scan check on a stitched placement, e45a8ad |
-| `core_clk` insertion, skew | at most 350 ps, 80 ps | - | - |
-| `rx_fclk` insertion from the pin, skew at the capture registers | at most 250 ps, 25 ps | - | - |
+| `core_clk` insertion, skew | at most 350 ps, 80 ps | 359.7 ps (missed by 9.7 ps), 44.4 ps, after the tree | route-1, 416734e |
+| `rx_fclk` insertion from the pin, skew at the capture registers | at most 250 ps, 25 ps | 133.2 to 137.5 ps, 1.7 to 9.0 ps | route-1, 416734e |
 | Gray pointer and synchronized reset delay | at most 1.0 ns | bounded by set_max_delay 1.0 ns; early sign-off passes | place-2, 416734e |
-| lane window (per-lane timing sheet, SS and FF) | at most 450 ps | - | - |
+| lane window (per-lane timing sheet, SS and FF) | at most 450 ps | 123.9 ps (lane 3, SS), after the tree | route-1, 416734e |
 | static IR drop per rail | at most 3% | - | - |
 
 `STAGING_DEPTH` is 6, within the specification's 4 to 8. Depth 4 gave 56,628 cells after synthesis, nearest the plan's 48,000 placed cells, but dropped clean frames with aligned lanes (runs/bench_staging_depth_6.rst), so the design is 34% above the planned cell count.
@@ -39,8 +41,10 @@ CI (`bash .ci/run`) passed from a clean clone of commit 6e1d763 with an empty HO
 
 Open:
 
-- Clock trees, routing, GDS, hand-off views and the full sign-off run are not done.
-- The clock and lane-sheet checks have run only on a stock clock tree.
+- The clock trees and global route are built (run route-1), but `core_clk` insertion is 9.7 ps over its limit and setup misses by 31.9 ps at SS after global route.
+- Detailed routing, GDS, hand-off views and the full sign-off run have not completed. Sign-off's size, structure, crossings, gatesim, equiv and rtl checks passed on the global-route database in a trial configuration.
+- Four mutants survive (listed in doc/verification.rst) within the bars.
+- The RTL is not frozen, so the outline is not frozen either.
 
 The block is not signed off.
 
