@@ -156,6 +156,15 @@ Until the flow had placed the design, the scripts were tried on a scratch databa
    * - ``check-lane-sheet``
      - stock tree on the flow's placed database
      - PASS, worst window 126.6 ps (lane 2 at SS)
+   * - ``check-clocks``
+     - the flow's own tree, cts.odb of run route-1
+     - FAIL, ``core_clk`` insertion 359.7 ps (limit 350) and skew 44.4 ps; lanes 133.2 to 137.5 ps and 1.7 to 9.0 ps
+   * - ``check-lane-sheet``
+     - the flow's own tree, cts.odb of run route-1
+     - PASS, worst window 123.9 ps (lane 3 at SS)
+   * - ``check-xprop``
+     - RTL at staging depth 6, commit 416734e
+     - PASS, 0 of 790 cycles
    * - ``check-scan``
      - the flow's placed netlist with the 16 chains stitched (a copy of place.v and scan_chains.txt)
      - PASS, 11,874 registers in chains of 93 (lanes) and 958 or 959 (core), 0 failed chains, 5.7 minutes
