@@ -78,7 +78,7 @@ The plan was checked against the requirements by working concrete cases through 
      - A configurable slot period with 8 fractional bits, the same for sent and idle slots, 24 cycles at reset and 30.72 for a 50G port.
      - run ``calendar`` (rate measured with neighbours busy and idle)
 
-Each serious row (R1 to R6) has a patch in tests/faults/ that plants the failing behaviour of that row in a copy of the RTL, declared as a ``[[fault]]`` in the sign-off configuration with the run that must catch it. In run so_mut on commit 416734e, sign-off's faults check passed 6 of 6: each named run (``workload``, ``clock_stopped``, ``reset_alone``, ``reset_min``, ``calendar``, ``port_stalled``) failed on its patch and passed without it.
+Each serious row (R1 to R6) has a patch in tests/cases/faults/ that plants the failing behaviour of that row in a copy of the RTL, declared as a ``[[fault]]`` in the sign-off configuration with the run that must catch it. In run so_mut on commit 416734e, sign-off's faults check passed 6 of 6: each named run (``workload``, ``clock_stopped``, ``reset_alone``, ``reset_min``, ``calendar``, ``port_stalled``) failed on its patch and passed without it.
 
 Cases C1 to C3 came from a second reading of the plan. The RTL was written with the fixes above, and the runs that cover them (``config`` and ``calendar``) pass on commit 416734e (run so_d6).
 

@@ -261,7 +261,7 @@ Each clock gets its own tree from its pin. The stage loads SS and FF together an
    * - ``core_clk``
      - south pin, through the core clock mux
      - core registers, the clock gate of the response buffer, 25 macro clock pins
-     - mux at the pin, a BUFx16f trunk north to an H-tree rooted at the centre of the sinks, near the centre of the bank array
+     - mux 22 um north of the pin, a BUFx16f trunk north to an H-tree rooted at the centre of the sinks, in the central channel 12 um east of the array's centre
    * - ``rx_fclkL``
      - west pin of lane L, through the lane's clock mux
      - the lane's 104 registers and the write clocks of its two FIFO macros
@@ -271,20 +271,20 @@ Each clock gets its own tree from its pin. The stage loads SS and FF together an
      - the five clock muxes
      - two levels of buffers, so that in ``shift`` every register is clocked through the same trees
 
-Clock buffers are SLVT (BUFx4, BUFx8, BUFx12f, root BUFx12f). The trees are built without non-default rules (``-apply_ndr none``), to stay clear of the ODB-0445 stop that repair after a tree can hit in this OpenROAD. We have not tried the default rules. The flow resizes three cells that the RTL instantiates on the core clock. The mux becomes an AO22x2 SLVT, because the AO22x1 took 130 ps at SS on the first tree, and a BUFx16f is put right after it. The clock gate of the response buffer becomes an ICGx4 SLVT, because the ICGx1 took 61 ps with a 121 ps slew, and the tree builder delayed every other core register by 42 ps to match that branch. Function and structure are unchanged.
+Clock buffers are SLVT (BUFx4, BUFx8, BUFx12f, root BUFx12f). The trees are built without non-default rules (``-apply_ndr none``), to stay clear of the ODB-0445 stop that repair after a tree can hit in this OpenROAD. We have not tried the default rules. The flow resizes two cells that the RTL instantiates on the core clock. The mux becomes an AO22x2 SLVT, because the AO22x1 took 130 ps at SS on the first tree, and a BUFx16f is put right after it. The clock gate of the response buffer becomes an ICGx4 SLVT, because the ICGx1 took 61 ps with a 121 ps slew, and the tree builder then delayed every other core register by two delay buffers (some 40 ps) to match that branch. Function and structure are unchanged.
 
 The tree builder gives macros a tree of their own, which clocks them well ahead of the registers. The stage therefore takes the macros' clock pins off before the tree is built. Afterwards each one gets a BUFx16f of its own, driven from the parent net of the nearest leaf buffer of the same clock (a lane's FIFO write clocks from that lane's tree). A leaf shared with the macro would carry its 25 fF clock pin.
 
-After the tree ``::clock_tree_built`` is set and constraints/func.sdc is read again, so that the port delays count from the registers' mean arrival. Then come setup repair at SS, hold repair at SS and FF with a margin of 5 ps, and detailed placement (cts_func.odb). A margin of 15 ps took 7,421 hold buffers on our first tree, 5,048 of them on chain hops between neighbouring scan registers. A margin of 5 ps took 1,509 in the run of the Results section.
+After the tree ``::clock_tree_built`` is set and constraints/func.sdc is read again, so that the port delays count from the registers' mean arrival. Then come setup repair at SS, hold repair at SS and FF with a margin of 5 ps, and detailed placement (cts_func.odb). A margin of 15 ps took 7,421 hold buffers on our first tree, 5,048 of them on chain hops between neighbouring scan registers. A margin of 5 ps took 1,524 in the run of the Results section.
 
-A second session (cts_shift.tcl) reads constraints/shift.sdc and repairs hold at SS and FF once more. In ``shift`` every register runs on ``scan_clk``, and the core tree is much longer than a lane tree (about 350 against 135 ps from the pin at SS). The Gray pointers from a lane into the core then missed hold at their first stage by up to 78 ps at FF, which the functional constraints do not time (their hold is cut there). These buffers lie on paths that ``func`` bounds at 1 ns, and the global route stage times ``func`` again. OpenSTA crashes in its fanout check under the shift constraints, so that session reports no electrical figures.
+A second session (cts_shift.tcl) reads constraints/shift.sdc and repairs hold at SS and FF once more. In ``shift`` every register runs on ``scan_clk``, and the core tree is much longer than a lane tree (about 350 against 135 ps from the pin at SS). The Gray pointers from a lane into the core then miss hold at their first stage (by up to 163 ps in the run of the Results section), which the functional constraints do not time, since their hold is cut there. These buffers lie on paths that ``func`` bounds at 1 ns, and the global route stage times ``func`` again. OpenSTA crashes in its fanout check under the shift constraints, so that session reports no electrical figures.
 
 Routing
 -------
 
 Signals and clocks are routed on M2 to M7 (clocks from M4), and M8 and M9 carry only the grid. The global router keeps 25% of the tracks of M2 to M5 for pin access and vias, and 5% of M6 and M7. M6 is the only layer that runs east-west over the banks. At 25% it overflowed by 8,948 over banks 1, 2, 7 and 8, the back-to-back pair between the two western channels, where the read data of the western channel crosses, and the router had not cleared it after 6 of its 50 extra iterations. At 5% the same database had 12 overflows left after 10 iterations.
 
-After global routing the stage repairs slew, setup and hold once more with parasitics from the routed wires, and routes the changed nets again. The kit's technology LEF has no antenna rules and the platform has no diode cell, so check_antennas finds nothing and repair_antennas is not run. A violation would stop the stage. Detailed routing then runs to its iteration limit, and its markers are counted, not judged, so that a layout with markers still reaches the GDS.
+After global routing the stage repairs slew, setup and hold once more with parasitics from the routed wires, and routes the changed nets again. The kit's technology LEF has no antenna rules and the platform has no diode cell, so check_antennas finds nothing and repair_antennas is not run. A violation would stop the stage. Detailed routing then runs until it is clean or has run 64 iterations. Its markers are counted, not judged, so that a layout with markers still reaches the GDS.
 
 Fill, GDS and extraction
 ------------------------
@@ -315,7 +315,7 @@ Hand-off views
      - write_timing_model, one OpenROAD session a corner
    * - parasitics
      - osu_xc_ss.spef, osu_xc_ff.spef
-     - OpenRCX in each corner's session (one rule set, so both carry the same RC)
+     - copies of final.spef (the kit has one rule set, so both carry the same RC)
    * - netlist
      - osu_xc.v
      - copy of final.v
@@ -335,38 +335,147 @@ scripts/check_floorplan.tcl holds the floorplan and the placed database to the t
 Results
 -------
 
+The figures below come from one run of the flow in build/flow, with the netlist of ``STAGING_DEPTH`` 6, from synthesis to the GDS at ``THREADS=6``. Up to placement they are at SS with ideal clocks. From the clock tree on, clocks are propagated and both corners are loaded. Parasitics are estimated from placement up to the clock tree stage, from the global routes at global routing, and extracted by OpenRCX in the final stage.
+
 .. list-table::
    :header-rows: 1
 
-   * - figure (SS, func, ideal clocks)
+   * - figure (``func``)
      - floorplan
      - global placement
      - placement
+     - clock tree
+     - global route
+     - final
    * - utilization
      - 48.0%
      -
-     - 50.0%
-   * - standard cells without taps
-     - 56,918
+     - 50.1%
+     - 50.6%
+     - 50.6%
+     - @U_FINAL@
+   * - standard cells without taps and fill
+     - 63,632
      -
-     - 58,096
-   * - worst slack
+     - 64,380
+     - 68,987
+     - 69,290
+     - @C_FINAL@
+   * - worst setup slack, SS
      -
-     - -17.1 ps
+     - -165.7 ps
+     - 7.4 ps
      - 5.3 ps
-   * - total negative slack
+     - -31.9 ps
+     - @WNS_FINAL@
+   * - total negative setup slack, SS
      -
-     - -54.9 ps
+     - -20,821 ps
      - 0
-   * - SLVT share
-     - 15.9%
+     - 0
+     - -34.6 ps
+     - @TNS_FINAL@
+   * - worst hold slack, SS
      -
-     - 9.9%
+     -
+     -
+     - 19.0 ps
+     - 20.3 ps
+     - @HSS_FINAL@
+   * - worst hold slack, FF
+     -
+     -
+     -
+     - 2.2 ps
+     - 4.0 ps
+     - @HFF_FINAL@
+   * - worst setup slack, FF
+     -
+     -
+     -
+     - 210.3 ps
+     - 194.7 ps
+     - @SFF_FINAL@
    * - slew, capacitance, fanout misses
      -
      -
      - 0, 0, 0
+     - 0, 0, 0
+     - 9, 0, 0
+     - @ELEC_FINAL@
+   * - SLVT share
+     - 14.9%
+     -
+     - 8.6%
+     -
+     -
+     - @SLVT_FINAL@
 
-A clean rebuild repeats these figures exactly. An earlier run of the same netlist, with the checks still inside the global placement script, gave 18.4 ps after placement, and we have not traced the difference.
+The clock tree column is cts_func.odb, before the shift repair. In ``shift`` the tree stage's second session started from a worst hold slack of -162.7 ps over 56 endpoints, at the first stages of the Gray pointers, and ended at 22.9 ps (SS) and 4.7 ps (FF) with 313 buffers. Global placement is timed right after stitching, before any repair, so its long scan nets are unbuffered, and placement repairs them.
 
-The worst paths at placement all pass the same-cycle arbitration of a bank. They start at the register that drives a frame writer's ``reset`` (which gates ``write_request``) or at its staging read pointer, and end at a bank's write data and address pins or back in a writer's head registers (``head_slot_q``, ``head_bank_q``, ``head_request_q``) through another writer's grant. The longest run from lane 3 at the south-west corner to bank 5 at the north-east corner of the array. ``signoff run --early`` passes its lock, placement, sdc, constrained and exceptions checks on both global_place.odb and place.odb, in both modes. Clock trees, hold repair, routing and extraction have not been run, so these figures carry no clock skew and no routed wire.
+.. list-table::
+   :header-rows: 1
+
+   * - clock tree (SS, check-clocks on cts.odb)
+     - insertion
+     - skew
+     - target
+   * - ``core_clk``
+     - 359.7 ps
+     - 44.4 ps
+     - 350 ps, 80 ps
+   * - ``rx_fclk0``
+     - 137.5 ps
+     - 9.0 ps
+     - 250 ps, 25 ps
+   * - ``rx_fclk1``
+     - 133.2 ps
+     - 1.7 ps
+     - 250 ps, 25 ps
+   * - ``rx_fclk2``
+     - 134.1 ps
+     - 3.2 ps
+     - 250 ps, 25 ps
+   * - ``rx_fclk3``
+     - 136.8 ps
+     - 6.1 ps
+     - 250 ps, 25 ps
+
+These figures are from ``make check-clocks`` on cts.odb, with the 5% late derate and wires estimated from placement. The core tree misses its insertion target by 9.7 ps. Its registers arrive from 309.7 to 354.4 ps and its macro clock pins up to 359.7 ps. The path to the root has the pin, the AO22x2 mux (27 ps), the trunk buffer at the mux (21 ps), a repeater that the tree builder put on the trunk (26 ps) and its root buffer (28 ps) ahead of eight levels of the H-tree. Each lane skew is taken over the lane's 74 capture registers.
+
+@ROUTE_TEXT@
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (wall)
+     - peak memory
+   * - synthesis
+     - 1.8 min
+     -
+   * - floorplan and scan
+     - 2.7 min
+     -
+   * - global placement and its checks
+     - 8.2 min
+     -
+   * - placement
+     - 4.8 min
+     -
+   * - clock tree and shift repair
+     - 7.8 min
+     - 1.9 GB
+   * - global route
+     - 20.1 min
+     - 2.8 GB
+   * - detailed route
+     - @T_DRT@
+     - @M_DRT@
+   * - final
+     - @T_FINAL@
+     - @M_FINAL@
+
+Peak memory is that of the make command of the stage, as /usr/bin/time gives it. Global routing took 14 minutes of the 20.1 in the router, which needed 13 of its 20 extra passes to clear every overflow.
+
+What was not run: sign-off, the scan shift simulation on the final netlist, LVS and DRC by the sign-off decks, IR drop. ``signoff run --early`` has not been repeated on this netlist.

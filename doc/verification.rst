@@ -114,7 +114,7 @@ A stream that stops just after a runt leaves that runt open until a word 0 ends 
 Design review rows
 ------------------
 
-Each serious row of the design review has a patch in tests/faults/ that plants the failing case in the RTL. Sign-off applies each patch to a copy of the project and requires the named run to fail there and to pass without it.
+Each serious row of the design review has a patch in tests/cases/faults/ that plants the failing case in the RTL. Sign-off applies each patch to a copy of the project and requires the named run to fail there and to pass without it.
 
 .. list-table::
    :header-rows: 1

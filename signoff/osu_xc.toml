@@ -66,25 +66,25 @@ reason = "the 16 scan chains are stitched by placement after global placement; t
 
 # FAULTS
 [[fault]]
-patch = "tests/faults/r1_writers_first.patch"
+patch = "tests/cases/faults/r1_writers_first.patch"
 fails = "bench:run/test=workload"
 
 [[fault]]
-patch = "tests/faults/r2_fifo_sides_apart.patch"
+patch = "tests/cases/faults/r2_fifo_sides_apart.patch"
 fails = "bench:run/test=clock_stopped"
 
 [[fault]]
-patch = "tests/faults/r3_credits_after_reset.patch"
+patch = "tests/cases/faults/r3_credits_after_reset.patch"
 fails = "bench:run/test=reset_alone"
 
 [[fault]]
-patch = "tests/faults/r4_lost_slot_free.patch"
+patch = "tests/cases/faults/r4_lost_slot_free.patch"
 fails = "bench:run/test=reset_min"
 
 [[fault]]
-patch = "tests/faults/r5_calendar_clears_to_0.patch"
+patch = "tests/cases/faults/r5_calendar_clears_to_0.patch"
 fails = "bench:run/test=calendar"
 
 [[fault]]
-patch = "tests/faults/r6_no_occupancy_cap.patch"
+patch = "tests/cases/faults/r6_no_occupancy_cap.patch"
 fails = "bench:run/test=port_stalled"
