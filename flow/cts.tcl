@@ -138,7 +138,7 @@ global_connect
 set ::clock_tree_built 1
 read_constraints $constraints
 estimate_parasitics -placement
-report_clock_latency -include_internal_latency -digits 1 > $build/cts_latency_before_repair.rpt
+report_clock_latency -scenes ss -include_internal_latency -digits 1 > $build/cts_latency_before_repair.rpt
 
 # TIMING REPAIR
 detailed_placement
@@ -158,7 +158,7 @@ if {[regexp -nocase {violation|error} $placement_log]} {
 
 # REPORTS
 estimate_parasitics -placement
-report_clock_latency -include_internal_latency -digits 1 > $build/cts_latency.rpt
+report_clock_latency -scenes ss -include_internal_latency -digits 1 > $build/cts_latency.rpt
 report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 -digits 1 > $build/cts_paths.rpt
 report_checks -path_delay min -scenes ff -group_path_count 20 -endpoint_path_count 1 -digits 1 > $build/cts_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/cts_electrical.rpt

@@ -9,7 +9,6 @@ set block [ord::get_db_block]
 
 # DETAILED ROUTE
 detailed_route -output_drc $build/detail_route_drc.rpt -output_maze $build/detail_route_maze.log \
-  -bottom_routing_layer M1 -top_routing_layer [lindex $signal_layers end] \
   -droute_end_iter $router_iterations -drc_report_iter_step 10 -verbose 1
 
 # CHECKS
@@ -25,7 +24,7 @@ if {$antennas} {
 # REPORTS
 # Router markers are counted, not judged here, so that a dirty layout still
 # reaches the GDS.
-set markers [regexp -all -line {^violation type:} [exec cat $build/detail_route_drc.rpt]]
+set markers [drt::detailed_route_num_drvs]
 set report [open $build/detail_route.rpt w]
 puts $report "router markers: $markers"
 puts $report "checks: [expr {[llength $failures] ? "[llength $failures] failed" : "passed"}]"

@@ -37,11 +37,12 @@ write_verilog -remove_cells [concat $fill_cells $tap_cell] $build/final.v
 # written beside it. The kit ships no layout for the fakeram and fakeregfile
 # macros, which stay empty cells.
 set flow_util $::env(FLOW_HOME)/util
+set def_folder [file normalize $build]
 exec python3 $flow_util/generate_klayout_tech.py --template $platform_dir/KLayout/asap7.lyt \
-  --output $build/klayout.lyt --lef-files $tech_lef {*}$stdcell_lef {*}$macro_lef --reference-dir $build
+  --output $def_folder/klayout.lyt --lef-files $tech_lef {*}$stdcell_lef {*}$macro_lef --reference-dir $def_folder
 set ::env(GDS_ALLOW_EMPTY) {fake.*}
-exec klayout -zz -rd design_name=$design_top -rd in_def=$build/final.def -rd in_files=[join $stdcell_gds] \
-  -rd seal_file= -rd out_file=$build/final.gds -rd tech_file=$build/klayout.lyt -rd layer_map= \
+exec klayout -zz -rd design_name=$design_top -rd in_def=$def_folder/final.def -rd in_files=[join $stdcell_gds] \
+  -rd seal_file= -rd out_file=$def_folder/final.gds -rd tech_file=$def_folder/klayout.lyt -rd layer_map= \
   -r $flow_util/def2stream.py > $build/final_gds.log 2>@1
 
 # EXTRACTED TIMING
@@ -52,7 +53,7 @@ write_spef $build/final.spef
 foreach corner $flow_corners {
   read_spef -corner $corner $build/final.spef
 }
-report_clock_latency -include_internal_latency -digits 1 > $build/final_latency.rpt
+report_clock_latency -scenes ss -include_internal_latency -digits 1 > $build/final_latency.rpt
 report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 -digits 1 > $build/final_paths.rpt
 report_checks -path_delay min -scenes ff -group_path_count 20 -endpoint_path_count 1 -digits 1 > $build/final_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/final_electrical.rpt

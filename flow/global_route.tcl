@@ -21,10 +21,13 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+) /\s+(\d+) /\s+(\d+)\s*$
       horizontal vertical overflow]} {
   error "no congestion summary in the global router's output"
 }
-tee -file $build/global_route_before_repair.rpt {report_wns; report_tns}
 
 # REPAIR ON ROUTED WIRES
 estimate_parasitics -global_routing
+source [file dirname [info script]]/report.tcl
+set report [open $build/global_route_before_repair.rpt w]
+puts $report [join [slack_lines] \n]
+close $report
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $max_utilization
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
@@ -53,7 +56,6 @@ estimate_parasitics -global_routing
 report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 -digits 1 > $build/global_route_paths.rpt
 report_checks -path_delay min -scenes ff -group_path_count 20 -endpoint_path_count 1 -digits 1 > $build/global_route_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/global_route_electrical.rpt
-source [file dirname [info script]]/report.tcl
 set overflow_report [open $build/global_route_overflow.rpt w]
 puts $overflow_report "global route overflow $overflow (horizontal max $horizontal, vertical max $vertical)"
 close $overflow_report

@@ -1,3 +1,13 @@
+proc slack_lines {} {
+  set lines {}
+  foreach corner [get_scenes] {
+    lappend lines [format "%s: setup worst %.1f ps, total %.1f ps; hold worst %.1f ps, total %.1f ps" $corner \
+      [expr {1e12 * [sta::worst_slack_scene $corner max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $corner min]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner min]}]]
+  }
+  return $lines
+}
+
 # Slack at both corners, cells and utilization, written to NAME.rpt. The
 # stage stops after the report when a check has failed.
 proc stage_report {name failures {electrical 1}} {
@@ -26,11 +36,7 @@ proc stage_report {name failures {electrical 1}} {
   set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 
   set report [open $::build/$name.rpt w]
-  foreach corner [get_scenes] {
-    puts $report [format "%s: setup worst %.1f ps, total %.1f ps; hold worst %.1f ps, total %.1f ps" $corner \
-      [expr {1e12 * [sta::worst_slack_scene $corner max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner max]}] \
-      [expr {1e12 * [sta::worst_slack_scene $corner min]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner min]}]]
-  }
+  puts $report [join [slack_lines] \n]
   puts $report [format "cells %d without taps and fill, %d of them clock tree cells" $cell_count $clock_cells]
   puts $report [format "cell area %.0f um2, macros %.0f um2, utilization %.1f%%" $cell_area $macro_area \
     [expr {100 * ($cell_area + $macro_area) / $core_area}]]

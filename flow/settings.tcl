@@ -113,5 +113,6 @@ set hold_margin 5
 set routing_adjustment {M2-M5 0.25 M6-M7 0.05}
 set congestion_iterations 20
 set router_iterations 64
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# Each threshold voltage needs fill of its own implant.
+set fill_cells [concat {*}[lmap tag {L R SL} {list FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag}]]
 set stdcell_gds [lmap tag {L R SL} {string cat $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds}]

@@ -18,9 +18,9 @@ set ::clock_tree_built 1
 read_constraints $views/func_model.sdc
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views/${design_top}_$corner.spef
+# The kit has one set of extraction rules, so each corner's SPEF is the final
+# stage's extraction.
+file copy -force $build/final.spef $views/${design_top}_$corner.spef
 read_spef $views/${design_top}_$corner.spef
 
 # VIEWS
