@@ -335,7 +335,7 @@ scripts/check_floorplan.tcl holds the floorplan and the placed database to the t
 Results
 -------
 
-The figures below come from one run of the flow in build/flow, with the netlist of ``STAGING_DEPTH`` 6, from synthesis to the GDS at ``THREADS=6``. Up to placement they are at SS with ideal clocks. From the clock tree on, clocks are propagated and both corners are loaded. Parasitics are estimated from placement up to the clock tree stage, from the global routes at global routing, and extracted by OpenRCX in the final stage.
+The figures below come from one pass of the flow in build/flow, from synthesis of the current RTL (``STAGING_DEPTH`` 6) to the hand-off views at ``THREADS=6``. Up to placement they are at SS with ideal clocks. From the clock tree on, clocks are propagated and both corners are loaded. Parasitics are estimated from placement up to the clock tree stage, from the global routes at global routing, and extracted by OpenRCX in the final stage.
 
 .. list-table::
    :header-rows: 1
@@ -351,67 +351,67 @@ The figures below come from one run of the flow in build/flow, with the netlist 
      - 48.0%
      -
      - 50.1%
+     - 50.5%
      - 50.6%
      - 50.6%
-     - @U_FINAL@
    * - standard cells without taps and fill
      - 63,632
      -
      - 64,380
-     - 68,987
+     - 68,674
      - 69,290
-     - @C_FINAL@
+     - 69,290
    * - worst setup slack, SS
      -
      - -165.7 ps
      - 7.4 ps
      - 5.3 ps
      - -31.9 ps
-     - @WNS_FINAL@
+     - -46.0 ps
    * - total negative setup slack, SS
      -
      - -20,821 ps
      - 0
      - 0
      - -34.6 ps
-     - @TNS_FINAL@
+     - -1,988 ps
    * - worst hold slack, SS
      -
      -
      -
      - 19.0 ps
      - 20.3 ps
-     - @HSS_FINAL@
+     - 18.6 ps
    * - worst hold slack, FF
      -
      -
      -
      - 2.2 ps
      - 4.0 ps
-     - @HFF_FINAL@
+     - -2.4 ps
    * - worst setup slack, FF
      -
      -
      -
      - 210.3 ps
      - 194.7 ps
-     - @SFF_FINAL@
+     - 200.7 ps
    * - slew, capacitance, fanout misses
      -
      -
      - 0, 0, 0
      - 0, 0, 0
      - 9, 0, 0
-     - @ELEC_FINAL@
+     - 23, 0, 0
    * - SLVT share
      - 14.9%
      -
      - 8.6%
      -
      -
-     - @SLVT_FINAL@
+     - 11.7%
 
-The clock tree column is cts_func.odb, before the shift repair. In ``shift`` the tree stage's second session started from a worst hold slack of -162.7 ps over 56 endpoints, at the first stages of the Gray pointers, and ended at 22.9 ps (SS) and 4.7 ps (FF) with 313 buffers. Global placement is timed right after stitching, before any repair, so its long scan nets are unbuffered, and placement repairs them.
+The clock tree column is cts_func.odb, before the shift repair. The shift repair added 313 hold buffers (68,987 cells, 50.6%). In ``shift`` that second session started from a worst hold slack of -162.7 ps over 56 endpoints, at the first stages of the Gray pointers, and ended at 22.9 ps (SS) and 4.7 ps (FF). Global placement is timed right after stitching, before any repair, so its long scan nets are unbuffered, and placement repairs them.
 
 .. list-table::
    :header-rows: 1
@@ -443,7 +443,24 @@ The clock tree column is cts_func.odb, before the shift repair. In ``shift`` the
 
 These figures are from ``make check-clocks`` on cts.odb, with the 5% late derate and wires estimated from placement. The core tree misses its insertion target by 9.7 ps. Its registers arrive from 309.7 to 354.4 ps and its macro clock pins up to 359.7 ps. The path to the root has the pin, the AO22x2 mux (27 ps), the trunk buffer at the mux (21 ps), a repeater that the tree builder put on the trunk (26 ps) and its root buffer (28 ps) ahead of eight levels of the H-tree. Each lane skew is taken over the lane's 74 capture registers.
 
-@ROUTE_TEXT@
+Global routing left no overflow on any layer (13 of 20 extra passes), with 1.07 m of wire. Detailed routing ended clean after 9 iterations: 33,000 markers after the first (most of them end-of-line keep-out and shorts on M2), 6,111 after the second and none after the ninth. check_antennas found nothing, since the kit has no antenna rules. The final stage placed fill in every free site, passed check_placement and both grid checks, and streamed final.gds with only the four fake macros empty.
+
+After extraction the slow corner misses setup by 46.0 ps (total -1,988 ps). The worst paths run from the writers' head requests and resets through a bank's arbiter to its macro pins (bank 4 from lane 3), and one from ``clear_busy`` to the label table macro. The fast corner misses hold by 2.4 ps on four paths from a lane's capture registers to its FIFO macro's write data (-6.5 ps in all). 23 pins exceed the slew limit of 320 ps, by up to 66 ps, the worst of them at the free-slot registers of the queue manager. All of these are open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock tree (SS, check-clocks on final.odb with final.spef)
+     - insertion
+     - skew
+   * - ``core_clk``
+     - 394.5 ps
+     - 67.0 ps
+   * - ``rx_fclk0`` to ``rx_fclk3``
+     - 124.6 to 128.8 ps
+     - 2.6 to 7.9 ps
+
+With extracted wires the core tree is 35 ps later than the estimate and misses its 350 ps target by 44.5 ps, while its skew stays within 80 ps. The lane trees meet both targets.
 
 .. list-table::
    :header-rows: 1
@@ -470,12 +487,15 @@ These figures are from ``make check-clocks`` on cts.odb, with the 5% late derate
      - 20.1 min
      - 2.8 GB
    * - detailed route
-     - @T_DRT@
-     - @M_DRT@
+     - 82 min
+     - 16.8 GB
    * - final
-     - @T_FINAL@
-     - @M_FINAL@
+     - 10 min
+     -
+   * - views
+     - 8.8 min
+     - 2.3 GB
 
 Peak memory is that of the make command of the stage, as /usr/bin/time gives it. Global routing took 14 minutes of the 20.1 in the router, which needed 13 of its 20 extra passes to clear every overflow.
 
-What was not run: sign-off, the scan shift simulation on the final netlist, LVS and DRC by the sign-off decks, IR drop. ``signoff run --early`` has not been repeated on this netlist.
+What was not run on this layout: sign-off (timing, layout, DRC and LVS decks, power and IR drop) and ``signoff run --early``. The views were written but not read back into a top level. ``make check-scan`` on final.v stopped before simulating, because it has no model of the ICGx4 to which this flow resizes the response buffer's clock gate.
