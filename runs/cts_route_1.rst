@@ -138,7 +138,38 @@ Global route
 
 The average use is low, but the first pass left overflow that took 14 extra iterations (about 14 minutes) to clear. The global route database also passed sign-off's size, structure, crossings, gatesim (18 of 18), equiv and rtl checks in a trial configuration that named it as the layout.
 
+Detailed route and final
+------------------------
+
+Detailed routing took 82 minutes at six threads (peak 16.8 GB) and ended with 0 router markers after 9 iterations (32,998 after the first). The kit has no antenna rules, so no diode was inserted. Fill, the final database, the SPEF (one set of extraction rules serves both corners) and the GDS followed (fake macros as empty cells). From build/flow/final.rpt, with the extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup at SS, worst and total
+     - -46.0 ps, -1,988.2 ps
+   * - setup at FF
+     - +200.7 ps
+   * - hold at SS
+     - +18.6 ps
+   * - hold at FF, worst and total
+     - -2.4 ps, -6.5 ps
+   * - ``core_clk`` insertion and skew (``check-clocks`` method)
+     - 394.5 ps, 67.0 ps
+   * - forwarded clocks, insertion and capture skew
+     - 124.6 to 128.8 ps, 2.6 to 7.9 ps
+   * - slew violations
+     - 23, the worst 66 ps over, at the queue manager's free-slot registers
+   * - cells, utilization
+     - 69,290 without taps and fill, 50.6%
+
+The worst setup paths run from the writers' head requests and resets into the bank 4 macro, and from ``clear_busy`` to the label table. The hold misses are four lane capture to FIFO write-data paths. The flow has no repair after detailed routing yet; an ECO stage on the routed database is the next step.
+
+The route was first tried with 25% of the tracks held back on every layer and overflowed by 8,948 over banks 1, 2, 7 and 8, where the crossbar crosses the banks on M6. With M6 and M7 held back only 5% it routed without overflow.
+
 Not done in this run
 --------------------
 
-Detailed routing was started after this record was written; see the table of runs for its result.
+The full sign-off run. Only the timing subset named in the table of runs was started on final.odb.

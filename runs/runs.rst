@@ -86,3 +86,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - 10,799 cells and taps, 18,958 macros
      - `Clock trees and global route <cts_route_1.rst>`_
+   * - route-1 final
+     - 416734e RTL, b348aef flow
+     - detailed route, fill, GDS, views
+     - -46.0
+     - -1,988.2
+     - -2.4 (FF)
+     - 0
+     - 0 router markers
+     - 10,799 cells and taps, 18,958 macros
+     - `Clock trees and global route <cts_route_1.rst>`_
