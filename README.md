@@ -14,7 +14,8 @@ Figures at the slow corner (SS, 0.63 V, 100 C) unless noted. A dash means not me
 | --- | --- | --- | --- |
 | setup slack at SS, `func`, after placement (ideal clocks) | within 50 ps of 0 | +14.8 ps, TNS 0 | place-2, 416734e |
 | setup and hold after global route (estimated parasitics) | >= 0 | setup -31.9 ps at SS (TNS -34.6 ps), hold +4.0 ps at FF | route-1, 416734e |
-| setup and hold at SS and FF, both modes, routed and extracted | >= 0 | - | - |
+| setup and hold at SS and FF, `func`, routed and extracted (flow's report) | >= 0 | setup -46.0 ps at SS, hold -2.4 ps at FF | route-1, 416734e |
+| detailed route markers | 0 | 0 | route-1, 416734e |
 | global route overflow | 0 | 0 | route-1, 416734e |
 | placed cells | about 48,000 (ceiling 96,000) | 64,422 | place-2, 416734e |
 | starting utilization | 48% | 48.0% at the floorplan, 50.1% placed | place-2, 416734e |
@@ -25,7 +26,7 @@ Figures at the slow corner (SS, 0.63 V, 100 C) unless noted. A dash means not me
 | coverage, lines and branches | at least 90% | 99.8%, 99.5% | bench-depth-6, 416734e |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | bench-depth-6, 416734e |
 | scan chains shifting through | 16 of 16 | 16 of 16 (11,874 registers) | scan check on a stitched placement, e45a8ad |
-| `core_clk` insertion, skew | at most 350 ps, 80 ps | 359.7 ps (missed by 9.7 ps), 44.4 ps, after the tree | route-1, 416734e |
+| `core_clk` insertion, skew | at most 350 ps, 80 ps | 394.5 ps (missed by 44.5 ps), 67.0 ps, routed | route-1, 416734e |
 | `rx_fclk` insertion from the pin, skew at the capture registers | at most 250 ps, 25 ps | 133.2 to 137.5 ps, 1.7 to 9.0 ps | route-1, 416734e |
 | Gray pointer and synchronized reset delay | at most 1.0 ns | bounded by set_max_delay 1.0 ns; early sign-off passes | place-2, 416734e |
 | lane window (per-lane timing sheet, SS and FF) | at most 450 ps | 123.9 ps (lane 3, SS), after the tree | route-1, 416734e |
@@ -41,8 +42,8 @@ CI (`bash .ci/run`) passed from a clean clone of commit 6e1d763 with an empty HO
 
 Open:
 
-- The clock trees and global route are built (run route-1), but `core_clk` insertion is 9.7 ps over its limit and setup misses by 31.9 ps at SS after global route.
-- Detailed routing, GDS, hand-off views and the full sign-off run have not completed. Sign-off's size, structure, crossings, gatesim, equiv and rtl checks passed on the global-route database in a trial configuration.
+- Run route-1 reached GDS and the hand-off views with 0 router markers, but after extraction setup misses by 46.0 ps at SS, hold by 2.4 ps at FF, 23 pins exceed the slew limit, and `core_clk` insertion is 394.5 ps against 350. There is no repair stage after routing yet. These stand in signoff/pending.
+- The full sign-off run has not been made. Sign-off's size, structure, crossings, gatesim, equiv and rtl checks passed on the global-route database in a trial configuration.
 - Four mutants survive (listed in doc/verification.rst) within the bars.
 - The RTL is not frozen, so the outline is not frozen either.
 
