@@ -168,6 +168,9 @@ Until the flow had placed the design, the scripts were tried on a scratch databa
    * - ``check-scan``
      - the flow's placed netlist with the 16 chains stitched (a copy of place.v and scan_chains.txt)
      - PASS, 11,874 registers in chains of 93 (lanes) and 958 or 959 (core), 0 failed chains, 5.7 minutes
+   * - ``check-scan``
+     - final.v of run route-1 (routed, resized clock gate ICGx4)
+     - PASS, 13,018 registers in 16 chains, 0 failed chains
    * - ``check-scan-case``
      - the same netlist with every SE tied to 0
      - FAIL as intended, 16 of 16 chains wrong
@@ -175,7 +178,7 @@ Until the flow had placed the design, the scripts were tried on a scratch databa
 Scan shift
 ----------
 
-scripts/check_scan.sh simulates the stitched netlist in Icarus Verilog in mode ``shift`` and shifts a random stream through all 16 chains at once. It reads the newest netlist of the flow (``final.v``, ``route.v``, ``cts.v`` or ``place.v``, or ``CHECKS_SCAN_NETLIST``) and the chain list that the stitching writes (``scan_chains.txt``, or ``CHECKS_SCAN_CHAINS``). The chain list must name chains 0 to 15, each with as many registers as its stated length, or the check stops. Cell models come from the kit's slow-corner Liberty through Yosys's read_liberty, the integrated clock gate from scripts/scan_cells.v (Liberty gives it no function), the macros from rtl/macros, and cells without pins (taps, fill) get empty modules. A cell with pins and no model stops the check.
+scripts/check_scan.sh simulates the stitched netlist in Icarus Verilog in mode ``shift`` and shifts a random stream through all 16 chains at once. It reads the newest netlist of the flow (``final.v``, ``route.v``, ``cts.v`` or ``place.v``, or ``CHECKS_SCAN_NETLIST``) and the chain list that the stitching writes (``scan_chains.txt``, or ``CHECKS_SCAN_CHAINS``). The chain list must name chains 0 to 15, each with as many registers as its stated length, or the check stops. Cell models come from the kit's slow-corner Liberty through Yosys's read_liberty, the integrated clock gates (``ICGx1`` and the flow's resized ``ICGx4``) from scripts/scan_cells.v (Liberty gives them no function), the macros from rtl/macros, and cells without pins (taps, fill) get empty modules. A cell with pins and no model stops the check.
 
 The testbench (scripts/scan_shift_bench.sv) holds ``scan_mode`` and ``scan_enable`` at 1, the functional clocks at 0 and the resets high, and runs ``scan_clk`` at 10 ns. It drives a new random word on ``scan_in`` at every falling edge for the longest chain's length plus 64 cycles. After each rising edge it compares every scan output whose chain has filled with the bit that entered that chain ``length - 1`` edges before, inverted if the chain's inversion count is odd (``SDFHx1`` has only QN). An unknown output counts as wrong. The figure is the number of chains with any wrong or unknown bit, or with fewer than 64 bits compared.
 
