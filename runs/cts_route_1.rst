@@ -172,4 +172,4 @@ The route was first tried with 25% of the tracks held back on every layer and ov
 Not done in this run
 --------------------
 
-The full sign-off run. Only the timing subset named in the table of runs was started on final.odb.
+The full sign-off run. On final.odb only ``signoff run signoff/osu_xc.toml --only slack,clocks,electrical,sdc`` was run (26 minutes). clocks (22 of 22) and sdc (27 of 27) passed. slack failed with setup -46.0 ps at SS in func (146 of 28,353 endpoints), hold -2.4 ps at FF in func, hold -19.1 ps and output hold -17.8 ps at FF in shift. electrical failed with 23 slew violations in each mode. These figures match the flow's own report, and each stands in signoff/pending.

@@ -43,7 +43,7 @@ CI (`bash .ci/run`) passed from a clean clone of commit 6e1d763 with an empty HO
 Open:
 
 - Run route-1 reached GDS and the hand-off views with 0 router markers, but after extraction setup misses by 46.0 ps at SS, hold by 2.4 ps at FF, 23 pins exceed the slew limit, and `core_clk` insertion is 394.5 ps against 350. There is no repair stage after routing yet. These stand in signoff/pending.
-- The full sign-off run has not been made. Sign-off's size, structure, crossings, gatesim, equiv and rtl checks passed on the global-route database in a trial configuration.
+- The full sign-off run has not been made. On the routed layout only sign-off's slack, clocks, electrical and sdc checks ran: clocks and sdc pass, slack and electrical fail as listed above. Sign-off's size, structure, crossings, gatesim, equiv and rtl checks passed on the global-route database in a trial configuration.
 - Four mutants survive (listed in doc/verification.rst) within the bars.
 - The RTL is not frozen, so the outline is not frozen either.
 
