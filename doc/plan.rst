@@ -184,4 +184,24 @@ The floorplan follows the data flow from west to east: lanes and writers, then t
 RTL freeze
 ----------
 
-The RTL is not frozen yet.
+The RTL is frozen at commit 416734e (``STAGING_DEPTH`` 6), the RTL that run route-1 took through routing, fill and GDS. From the freeze on, an RTL change needs a reason from a report, a review row or a failing test, named in its commit and in the review table or runs/ record that it answers. Changes to the flow, the constraints, the bench and the checks are not RTL changes.
+
+The outline is frozen with the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - die
+     - 318.384
+     - 191.430
+     - 60,948
+   * - core
+     - 314.064
+     - 187.110
+     - 58,765
+
+The core is 5,816 sites of 0.054 um by 693 rows of 0.27 um, with a margin of 2.16 um on every side (flow/settings.tcl, FLOORPLAN).
