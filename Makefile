@@ -47,7 +47,7 @@ ci-floorplan: ci-flow
 
 # SIGN-OFF
 signoff:
-	$(MAKE) final views
+	$(MAKE) final views feed-points
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_BUILD)/osu_xc; \
 	  status=$$?; $(MAKE) check-all || status=1; exit $$status
 

@@ -45,6 +45,10 @@ Stages
      - detail_route.tcl
      - detail_route.odb
      - detailed routing
+   * - ``eco``
+     - eco.tcl
+     - eco_func.odb, eco.odb
+     - repair on the routed database with extracted parasitics: slew, setup and hold in ``func``, then hold in ``shift``; only new and resized cells move, and only the nets that they touch are routed again
    * - ``final``
      - final.tcl
      - final.odb, final.def, final.v, final.spef, final.gds
@@ -159,7 +163,7 @@ Power grid
    * - M5
      - north-south
      - 0.12
-     - 10.8
+     - 5.4
      - rails to the mesh; over the macros, their M4 supply pins
    * - M6
      - east-west
@@ -174,15 +178,17 @@ Power grid
    * - M8
      - east-west
      - 1.6
-     - 21.6
+     - 7.2
      - mesh
    * - M9
      - north-south
      - 1.6
-     - 21.6
+     - 7.2
      - mesh and the block's supply pins
 
 Every macro has its supply pins on M4, as stripes across its width. A macro grid adds the M4 to M5 vias where the core's M5 straps cross them. The V6 arrays use a cut pitch of 0.078 um and the V8 arrays 0.114 um, because the default arrays break the kit's cut spacing rules. The platform gives M8 and M9 no resistance, which the grid check needs, so the flow sets 8.4e-3 and 8.9e-3 before it. Signals are routed on M2 to M7 and clocks on M4 to M7, so M8 and M9 carry only the grid.
+
+The pitches of M5, M8 and M9 come from the static drop of run route-1, whose grid had M5 every 10.8 um and M8 and M9 every 21.6 um: 5.2% of VDD with the specification's macro power, most of it in M8, M9 and at the feed points, the rest between the cell rails and the M5 straps around the core clock's buffers (runs/power_grid_2.rst). M8 and M9 straps stay 1.6 um wide, below the layers' maximum width of 2.0 um, and come three times as often; M5 comes twice as often, which takes about 4% more of the M5 tracks.
 
 Scan
 ----
@@ -261,7 +267,7 @@ Each clock gets its own tree from its pin. The stage loads SS and FF together an
    * - ``core_clk``
      - south pin, through the core clock mux
      - core registers, the clock gate of the response buffer, 25 macro clock pins
-     - mux 22 um north of the pin, a BUFx16f trunk north to an H-tree rooted at the centre of the sinks, in the central channel 12 um east of the array's centre
+     - mux 22 um north of the pin, a BUFx16f halfway from the mux to the core centre, then an H-tree rooted at the centre of the sinks, in the central channel 12 um east of the array's centre
    * - ``rx_fclkL``
      - west pin of lane L, through the lane's clock mux
      - the lane's 104 registers and the write clocks of its two FIFO macros
@@ -271,9 +277,11 @@ Each clock gets its own tree from its pin. The stage loads SS and FF together an
      - the five clock muxes
      - two levels of buffers, so that in ``shift`` every register is clocked through the same trees
 
-Clock buffers are SLVT (BUFx4, BUFx8, BUFx12f, root BUFx12f). The trees are built without non-default rules (``-apply_ndr none``), to stay clear of the ODB-0445 stop that repair after a tree can hit in this OpenROAD. We have not tried the default rules. The flow resizes two cells that the RTL instantiates on the core clock. The mux becomes an AO22x2 SLVT, because the AO22x1 took 130 ps at SS on the first tree, and a BUFx16f is put right after it. The clock gate of the response buffer becomes an ICGx4 SLVT, because the ICGx1 took 61 ps with a 121 ps slew, and the tree builder then delayed every other core register by two delay buffers (some 40 ps) to match that branch. Function and structure are unchanged.
+Clock buffers are SLVT (BUFx4, BUFx8, BUFx12f, root BUFx12f). The trees are built without non-default rules (``-apply_ndr none``), to stay clear of the ODB-0445 stop that repair after a tree can hit in this OpenROAD. We have not tried the default rules. The flow resizes two cells that the RTL instantiates on the core clock. The mux becomes an AO22x2 SLVT, because the AO22x1 took 130 ps at SS on the first tree, and a BUFx16f is put halfway from it to the core centre. Beside the mux, as in run route-1, that buffer was followed by a repeater that the tree builder added 58 um further north (27 ps). The clock gate of the response buffer becomes an ICGx4 SLVT, because the ICGx1 took 61 ps with a 121 ps slew, and the tree builder then delayed every other core register by two delay buffers (some 40 ps) to match that branch. Function and structure are unchanged.
 
-The tree builder gives macros a tree of their own, which clocks them well ahead of the registers. The stage therefore takes the macros' clock pins off before the tree is built. Afterwards each one gets a BUFx16f of its own, driven from the parent net of the nearest leaf buffer of the same clock (a lane's FIFO write clocks from that lane's tree). A leaf shared with the macro would carry its 25 fF clock pin.
+The tree builder gives macros a tree of their own, which clocks them well ahead of the registers. The stage therefore takes the macros' clock pins off before the tree is built. Afterwards each one gets a BUFx16f of its own, driven from a parent net of the leaf buffers of the same clock (a lane's FIFO write clocks from that lane's tree): the one whose driver is nearest the macro pin, with the buffer halfway between that driver and the pin. A leaf shared with the macro would carry its 25 fF clock pin. At the pin, as in run route-1, the buffer's input wire added 29 ps; beside the driver, its output wire added 85 ps.
+
+The tree builder splits the core clock's sinks into registers and others (the response buffer's clock gate), and gives the register tree a root buffer of its own that drives only the tree's first buffer beside it. The stage removes that buffer (20 ps at SS). Buffers stand every 60 um along the branches (``-distance_between_buffers 60``): with the builder's default spacing each level-1 branch carried two buffers. These changes brought the latest core clock arrival after the tree from 359.7 to 319.7 ps; runs/clock_tree_2.rst has the experiments.
 
 After the tree ``::clock_tree_built`` is set and constraints/func.sdc is read again, so that the port delays count from the registers' mean arrival. Then come setup repair at SS, hold repair at SS and FF with a margin of 5 ps, and detailed placement (cts_func.odb). A margin of 15 ps took 7,421 hold buffers on our first tree, 5,048 of them on chain hops between neighbouring scan registers. A margin of 5 ps took 1,524 in the run of the Results section.
 
@@ -286,10 +294,17 @@ Signals and clocks are routed on M2 to M7 (clocks from M4), and M8 and M9 carry 
 
 After global routing the stage repairs slew, setup and hold once more with parasitics from the routed wires, and routes the changed nets again. The kit's technology LEF has no antenna rules and the platform has no diode cell, so check_antennas finds nothing and repair_antennas is not run. A violation would stop the stage. Detailed routing then runs until it is clean or has run 64 iterations. Its markers are counted, not judged, so that a layout with markers still reaches the GDS.
 
+Repair after routing
+--------------------
+
+The ``eco`` stage (flow/eco.tcl) repairs the routed database in two sessions, one a mode. The first reads detail_route.odb and constraints/func.sdc, extracts the routed wires with OpenRCX, repairs slew and capacitance (repair_design), setup at SS and hold at SS and FF with a margin of 5 ps, and writes eco_func.odb. The second reads that with constraints/shift.sdc and repairs hold only, since in ``shift`` the Gray pointers and the lane chains' last registers meet the core tree's registers and ``scan_out`` on one clock. Nets that the resizer does not touch keep their extracted parasitics; new wires are estimated from the platform's layer RC.
+
+Between the repair and the routing, every cell that kept its master and place is locked for detailed placement, so only new and resized cells move. The stage then compares each signal net's pins, and the place and master of each cell on it, with the state before the repair, destroys the wires of every net that differs, finishes the incremental global route (``global_route -start_incremental`` before the repair, ``-end_incremental`` after) and runs the detailed router on the whole database, which reroutes only the open nets. It extracts again, reports both corners and counts the router's markers, as the detailed route stage does.
+
 Fill, GDS and extraction
 ------------------------
 
-The final stage fills every free site with FILLER and FILLERxp5 cells (no decap after routing, since decap cells can break spacing to existing wires), checks the grid again, and writes final.odb, final.def and final.v (without taps and fill) before extraction, which drops the router's patches. The GDS is streamed by KLayout with the platform's def2stream.py from final.def, with the kit's GDS of the LVT, RVT and SLVT cells. KLayout reads the LEF files relative to the DEF, so the stage writes its technology file (klayout.lyt) beside the DEF. The kit ships no layout for the fakeram and fakeregfile macros, so they stay empty cells (``GDS_ALLOW_EMPTY=fake.*``). Any other cell without layout stops the stage.
+The final stage reads eco.odb, fills every free site with FILLER and FILLERxp5 cells (no decap after routing, since decap cells can break spacing to existing wires), checks the grid again, and writes final.odb, final.def and final.v (without taps and fill) before extraction, which drops the router's patches. The GDS is streamed by KLayout with the platform's def2stream.py from final.def, with the kit's GDS of the LVT, RVT and SLVT cells. KLayout reads the LEF files relative to the DEF, so the stage writes its technology file (klayout.lyt) beside the DEF. The kit ships no layout for the fakeram and fakeregfile macros, so they stay empty cells (``GDS_ALLOW_EMPTY=fake.*``). Any other cell without layout stops the stage.
 
 Parasitics are extracted by OpenRCX with the platform's rules. The kit has one set of rules, so the SS and FF corners read the same SPEF. The platform gives M8 and M9 no resistance, so the flow sets 8.4e-3 and 8.9e-3 ohm a square before its grid checks.
 

@@ -11,7 +11,7 @@ The die is 318.384 x 191.43 um and the core 314.064 x 187.11 um, with the core 2
 Power
 -----
 
-The block has one supply, VDD, and ground, VSS. Both are brought out as north-south M9 straps, 1.6 um wide and 21.6 um apart for each net, across the full height of the core (VDD at x = 9.36 + 21.6k um and VSS at x = 6.16 + 21.6k um for k = 0 to 14, die coordinates). We assume that the chip feeds the block from its bump array, with the bumps of each rail 50 um apart, VDD and VSS alternating east-west, in four rows at y = 20, 70, 120 and 170 um. Each bump lands on the block's nearest M9 strap of its net. These 24 points a rail are the feed points given to sign-off's IR-drop analysis. A chip that feeds the block more sparsely must repeat that analysis with its own points, since the block's limit of 3% a rail assumes these.
+The block has one supply, VDD, and ground, VSS. Both are brought out as north-south M9 straps, 1.6 um wide and 7.2 um apart for each net, across the full height of the core. We assume that the chip feeds the block from its bump array, with the bumps of each rail 50 um apart, VDD and VSS alternating east-west (VDD at x = 25 + 50k um and VSS at x = 50 + 50k um, k = 0 to 5, die coordinates), in four rows at y = 20, 70, 120 and 170 um. Each bump is a 16 um pad that joins every M9 strap of its net under it: two or three straps. The feed points given to sign-off's IR-drop analysis are points every 3.6 um along those straps under each pad, written by flow/feed_points.tcl from the floorplan (256 a rail). A chip that feeds the block more sparsely, or with smaller pads, must repeat that analysis with its own points, since the block's limit of 3% a rail assumes these.
 
 Clocks
 ------

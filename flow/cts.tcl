@@ -11,9 +11,10 @@ set block [ord::get_db_block]
 
 # CORE CLOCK TRUNK
 # The core clock mux stays at the south pin, sized up, and drives one strong
-# buffer beside it, which carries the trunk north to the root of the tree at
-# the centre of the bank array. The AO22x1 of the RTL took 130 ps at SS when
-# it drove the trunk itself.
+# buffer part of the way north to the root of the tree at the centre of the
+# bank array. The AO22x1 of the RTL took 130 ps at SS when it drove the trunk
+# itself. Run route-1 put the buffer beside the mux; the tree builder then
+# added a repeater 58 um north of it, which cost 27 ps.
 set mux [$block findInst u_core_clock_mux.u_mux]
 $mux swapMaster [[ord::get_db] findMaster $clock_mux_cell]
 
@@ -22,15 +23,21 @@ $mux swapMaster [[ord::get_db] findMaster $clock_mux_cell]
 # match its branch, so the gate is sized up as well.
 [$block findInst u_config_unit.u_response_clock_gate.u_cell] swapMaster [[ord::get_db] findMaster $clock_gate_cell]
 set mux_box [$mux getBBox]
+set core [$block getCoreArea]
+set trunk_x [expr {round([$mux_box xMax] + $clock_trunk_fraction * (([$core xMin] + [$core xMax]) / 2 - [$mux_box xMax]))}]
+set trunk_y [expr {round([$mux_box yMin] + $clock_trunk_fraction * (([$core yMin] + [$core yMax]) / 2 - [$mux_box yMin]))}]
 insert_buffer -net [get_nets -of_objects [get_pins u_core_clock_mux.u_mux/Y]] -buffer_cell $clock_trunk_buffer \
-  -buffer_name core_clk_trunk -location [list [ord::dbu_to_microns [$mux_box xMax]] [ord::dbu_to_microns [$mux_box yMin]]]
+  -buffer_name core_clk_trunk -location [list [ord::dbu_to_microns $trunk_x] [ord::dbu_to_microns $trunk_y]]
 
 # MACRO CLOCK PINS
 # The tree builder gives macros a tree of their own, which clocks them well
 # ahead of the registers. Their clock pins are taken off before the tree is
 # built. After it, each gets a strong buffer of its own on the parent net of
 # the nearest leaf buffer of its clock, because a macro clock pin (25 fF)
-# would slow a shared leaf net.
+# would slow a shared leaf net. Of those parent nets, the one whose driver is
+# nearest the macro pin is taken, and the buffer stands halfway between that
+# driver and the pin. Placed at the pin in run route-1, its input wire added
+# 29 ps at SS; beside the driver, its output wire added 85 ps.
 set macro_clocks {}
 foreach instance [$block getInsts] {
   if {![[$instance getMaster] isBlock]} {
@@ -52,7 +59,36 @@ foreach instance [$block getInsts] {
 # TREES
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
-  -repair_clock_nets -apply_ndr none
+  -repair_clock_nets -apply_ndr none {*}$clock_tree_options
+
+# The tree builder gives the registers' tree a root buffer of its own when it
+# splits the sinks into registers and others (here the response buffer's
+# clock gate), and that buffer drives only the first buffer of the register
+# tree, beside it: 20 ps at SS in run route-1. It is taken out.
+set root_buffers [lsearch -all -inline -glob [lmap i [$block getInsts] {$i getName}] clkbuf_regs_0_*]
+if {[llength $root_buffers] != 1} {
+  error "expected one register tree root buffer, found [llength $root_buffers]: $root_buffers"
+}
+set root [$block findInst [lindex $root_buffers 0]]
+set root_in [[$root findITerm A] getNet]
+set root_out [[$root findITerm Y] getNet]
+set root_loads {}
+foreach term [$root_out getITerms] {
+  if {![$term isOutputSignal]} {
+    lappend root_loads $term
+  }
+}
+if {[llength $root_loads] != 1 || ![string match BUF* [[[[lindex $root_loads 0] getInst] getMaster] getName]]} {
+  error "[$root getName] drives [llength $root_loads] pins, not one buffer"
+}
+set first [lindex $root_loads 0]
+$first disconnect
+[$root findITerm A] disconnect
+[$root findITerm Y] disconnect
+odb::dbInst_destroy $root
+odb::dbNet_destroy $root_out
+$first connect $root_in
+puts "removed [lindex $root_buffers 0]: [[$first getInst] getName] now on [$root_in getName]"
 
 # Leaf nets by clock, for the macros. A net below the response buffer's
 # clock gate is no leaf of the free-running tree.
@@ -102,6 +138,23 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 
+# Parent nets of the leaf buffers, by clock, with the place of their driver
+set parents {}
+dict for {clock clock_leaves} $leaves {
+  set seen {}
+  foreach leaf $clock_leaves {
+    set parent [[[[lindex $leaf 0] getFirstOutput] getInst] findITerm A]
+    set parent_net [$parent getNet]
+    if {[dict exists $seen [$parent_net getName]]} {
+      continue
+    }
+    dict set seen [$parent_net getName] 1
+    set driver_box [[$parent_net getFirstOutput] getBBox]
+    dict lappend parents $clock [list $parent_net [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}] \
+      [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]]
+  }
+}
+
 set index 0
 foreach entry $macro_clocks {
   lassign $entry terminal clock
@@ -109,25 +162,26 @@ foreach entry $macro_clocks {
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
-  foreach leaf [dict get $leaves $clock] {
-    lassign $leaf net x y
+  foreach parent [dict get $parents $clock] {
+    lassign $parent net x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best} {
       set best $distance
       set chosen $net
+      set chosen_x $x
+      set chosen_y $y
     }
   }
-  set leaf_buffer [[$chosen getFirstOutput] getInst]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_trunk_buffer] clkbuf_macro_$index]
-  $buffer setLocation $pin_x $pin_y
+  $buffer setLocation [expr {($chosen_x + $pin_x) / 2}] [expr {($chosen_y + $pin_y) / 2}]
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm A] connect $chosen
   set net [odb::dbNet_create $block clknet_macro_$index]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $terminal connect $net
-  puts [format "%s/%s on %s, beside %s, %.1f um from its register" [[$terminal getInst] getName] \
-    [[$terminal getMTerm] getName] [$net getName] [$leaf_buffer getName] [ord::dbu_to_microns $best]]
+  puts [format "%s/%s on %s, from %s, whose driver is %.1f um away" [[$terminal getInst] getName] \
+    [[$terminal getMTerm] getName] [$net getName] [$chosen getName] [ord::dbu_to_microns $best]]
   incr index
 }
 global_connect

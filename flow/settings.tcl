@@ -71,11 +71,17 @@ set pin_south_layers {M5 M7}
 
 # POWER GRID
 set rail_width 0.018
-set m5_strap {width 0.12 spacing 0.072 pitch 10.8 offset 0.3}
+# Run route-1's grid (M5 every 10.8 um, M8 and M9 every 21.6 um) dropped
+# 5.2% of VDD with the specification's macro power, most of it in M8 and M9
+# and at the bumps, the rest between the rails and the M5 straps around the
+# clock buffers. M5 is now twice as dense and M8 and M9 three times
+# (runs/power_grid_2.rst). M8 and M9 straps stay at 1.6 um, below the
+# layers' maximum width of 2.0 um.
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 10.8 offset 0.513}
 set m7_strap {width 0.544 spacing 0.48 pitch 21.6 offset 2.0}
-set m8_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
-set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+set m8_strap {width 1.6 spacing 2.0 pitch 7.2 offset 4.0}
+set m9_strap {width 1.6 spacing 2.0 pitch 7.2 offset 4.0}
 # V6 and V8 arrays at the default pitch break the cut spacing rules.
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
@@ -101,6 +107,13 @@ set corner_liberty [dict create ss $stdcell_liberty ff $fast_stdcell_liberty]
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
+# Share of the way from the mux to the core centre where the trunk buffer stands
+set clock_trunk_fraction 0.5
+# Buffers every 60 um along the tree's branches. The default spacing in run
+# route-1 put two buffers on each level-1 branch of the core tree; at 60 um
+# the latest register came 20 ps earlier at SS (317 against 337 ps, with
+# the same trunk), and 50 and 80 um gave 331 and 332 ps.
+set clock_tree_options {-distance_between_buffers 60}
 set clock_mux_cell AO22x2_ASAP7_75t_SL
 set clock_gate_cell ICGx4_ASAP7_75t_SL
 set hold_margin 5

@@ -10,7 +10,7 @@ RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(f for f in json
 settings = $(shell awk -v keep='$(1)' '/^. [A-Z ]+$$/ { on = ($$0 ~ ("^. (" keep ")$$")) } on' flow/settings.tcl | sha256sum)
 export FLOW_BUILD THREADS STAGING_DEPTH
 
-.PHONY: synth floorplan scan global_place place cts global_route detail_route final views check-floorplan check-floorplan-cases check-global-place-cases \
+.PHONY: synth floorplan scan global_place place cts global_route detail_route eco final views feed-points check-floorplan check-floorplan-cases check-global-place-cases \
   flow-clean FORCE
 .DELETE_ON_ERROR:
 
@@ -22,6 +22,7 @@ place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
 global_route: $(FLOW_BUILD)/global_route.odb
 detail_route: $(FLOW_BUILD)/detail_route.odb
+eco: $(FLOW_BUILD)/eco.odb
 final: $(FLOW_BUILD)/final.odb
 views: $(FLOW_BUILD)/views/osu_xc.lef
 
@@ -95,9 +96,19 @@ $(FLOW_BUILD)/detail_route.inputs: $(FLOW_BUILD)/global_route.odb flow/open.tcl 
 $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/detail_route.inputs
 	$(call run,detail_route,openroad -no_init -exit flow/detail_route.tcl)
 
+# Repair on the routed database, one session a mode: eco_func.odb, then
+# eco.odb.
+$(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/detail_route.odb flow/open.tcl constraints/func.sdc constraints/shift.sdc \
+    flow/eco.tcl flow/report.tcl FORCE
+	$(call stamp,$(call settings,PLATFORM|ROUTING|PLACEMENT|CLOCK TREE|ROUTING STAGES))
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs
+	$(call run,eco_func,ECO_MODE=func openroad -no_init -exit flow/eco.tcl)
+	$(call run,eco_shift,ECO_MODE=shift openroad -no_init -exit flow/eco.tcl)
+
 # The final stage writes final.odb, final.def, final.v, final.spef and
 # final.gds.
-$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/detail_route.odb flow/open.tcl constraints/func.sdc flow/final.tcl \
+$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/eco.odb flow/open.tcl constraints/func.sdc flow/final.tcl \
     flow/report.tcl FORCE
 	$(call stamp,$(call settings,PLATFORM|PLACEMENT|CLOCK TREE|ROUTING STAGES))
 
@@ -118,6 +129,18 @@ $(FLOW_BUILD)/views/osu_xc.lef: $(FLOW_BUILD)/views.inputs
 	$(call run,views_shift,VIEW_MODE=shift openroad -no_init -exit flow/views_sdc.tcl)
 	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/views/osu_xc.gds
 	cp $(FLOW_BUILD)/final.v $(FLOW_BUILD)/views/osu_xc.v
+
+# FEED POINTS
+# Sign-off's power.sources for the grid of floorplan.odb, to be copied into
+# signoff/osu_xc.toml when the grid changes
+feed-points: $(FLOW_BUILD)/floorplan.odb
+	openroad -no_init -exit flow/feed_points.tcl > $(FLOW_BUILD)/feed_points.log 2>&1
+	@if grep -qxFf $(FLOW_BUILD)/feed_points.toml signoff/osu_xc.toml && \
+	    [ $$(grep -cxFf $(FLOW_BUILD)/feed_points.toml signoff/osu_xc.toml) -eq 2 ]; then \
+	  echo "signoff/osu_xc.toml has the feed points of this grid"; \
+	else \
+	  echo "signoff/osu_xc.toml differs from $(FLOW_BUILD)/feed_points.toml"; exit 1; \
+	fi
 
 # CHECKS
 # PLACED_DB=global_place judges the database that CI places.
