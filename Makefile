@@ -14,9 +14,11 @@ help:
 	@echo "bench          sign-off's design and bench checks"
 	@echo "function       lock, design, bench, coverage and mutants, as CI runs them"
 	@echo "synth .. place the flow stages through placement (THREADS=$(THREADS))"
-	@echo "final          the flow through routing and GDS"
+	@echo "final          the flow through routing, the ECO stage and GDS"
+	@echo "feed-points    compare sign-off's feed points with the grid of the floorplan"
 	@echo "views          hand-off views"
 	@echo "check-all      the project's own checks"
+	@echo "check-cases    each own check on its bad input, which must fail"
 	@echo "signoff        every stage from a clean checkout, the full sign-off run and the own checks"
 
 include mk/model.mk
@@ -48,10 +50,13 @@ ci-floorplan: ci-flow
 # SIGN-OFF
 signoff:
 	$(MAKE) final views feed-points
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_BUILD)/osu_xc; \
+	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_BUILD)/osu_xc; \
 	  status=$$?; $(MAKE) check-all || status=1; exit $$status
 
 # PICTURES
-# The committed picture is made from the placed database's image by this rule.
+# The committed pictures are made from the flow's images by these rules.
 doc/images/osu_xc_place.png: $(FLOW_BUILD)/place.odb
 	convert $(FLOW_BUILD)/place.png -resize 640x -strip -colors 64 $@
+
+doc/images/osu_xc_final.png: $(FLOW_BUILD)/final.odb
+	convert $(FLOW_BUILD)/final.png -resize 640x -strip -colors 64 $@

@@ -1,7 +1,7 @@
 Project checks of osu_xc
 ========================
 
-The sign-off command judges function, timing, layout and power of ``osu_xc``. A few targets of the specification lie outside what it measures, and we hold the design to those with five short scripts of our own. Each one reads the RTL or a database of the flow, prints one ``FIGURE`` line and one ``PASS`` or ``FAIL`` line, writes its result to ``build/checks/NAME.json`` with its log beside it, and exits non-zero on a miss. A miss that is not fixed yet stands in signoff/pending under the make target's name (``check-clocks``, for example), with the figure from the result.
+The sign-off command judges function, timing, layout and power of ``osu_xc``. A few targets of the specification lie outside what it measures, and we hold the design to those with seven short scripts of our own. Each one reads the RTL or a database of the flow, prints one ``FIGURE`` line and one ``PASS`` or ``FAIL`` line, writes its result to ``build/checks/NAME.json`` with its log beside it, and exits non-zero on a miss. A miss that is not fixed yet stands in signoff/pending under the make target's name (``check-clocks``, for example), with the figure from the result.
 
 .. list-table::
    :header-rows: 1
@@ -34,6 +34,10 @@ The sign-off command judges function, timing, layout and power of ``osu_xc``. A 
      - scripts/check_scan.sh
      - ``scan_failed_chains``
      - 0
+   * - ``check-ir``
+     - scripts/check_ir.sh
+     - ``ir_drop_pct``
+     - 3
 
 ``make check-all`` runs them one after another and fails if any of them fails. Every OpenROAD session and the RTL conversion use two threads.
 
@@ -126,6 +130,18 @@ scripts/check_utilization.sh reads the floorplan database and a placed database.
 The floorplan figure is judged. The outline is built from whole rows and sites, and each synthesis changes the cell count a little, so we hold the floorplan to the specification's starting 48% within 3 points, the same band as the floorplan check in CI. The core must also be about 1.6:1 with the long side east-west, which we take as an aspect ratio (width over height) within 0.1 of 1.6. The placed figure is reported only. The check fails when the two databases have different outlines, or when the placed database is older than the floorplan, since they then come from different runs of the flow.
 
 Seen to fail: tests/cases/checks/utilization_half_cells.tcl removes every second standard cell from the floorplan copy, as if the core had been sized for a netlist twice the size. On the flow's databases the floorplan figure fell from 48.00% to 40.63%, and the check failed.
+
+Static IR drop with the specification's macro power
+---------------------------------------------------
+
+Sign-off's IR check adds the limits' ``power.macro_mw`` to the power that each macro's Liberty states. The kit's fakeram and fakeregfile views carry placeholder power (4.9 mW for each 32x46 lane FIFO, 2.8 mW for each 256x128 bank in run so-1), so sign-off counts each macro at its Liberty power plus the specification's estimate, where the specification gives the estimate alone for this analysis. scripts/check_ir.sh stands in for that figure and is no copy of sign-off's check: it reads the routed database, takes each standard cell's power from sign-off's power table of the workload (``power/instances.tsv`` of the ``make signoff`` run, or a table named as the second argument), gives each macro the specification's estimate alone (3.0, 0.6, 0.8 and 0.7 mW), feeds each rail at the points of ``power.sources`` in signoff/osu_xc.toml (squares of 1.6 um on M9), and solves the static drop of VDD and VSS with OpenROAD's analyze_power_grid at 0.70 V. Layers and vias take the platform's resistances (setRC.tcl); M8 and M9, which the platform leaves without one, take M7's sheet resistance. The figure is the worse rail's drop in percent of the supply. A power table without sign-off's header, an unreadable line, a cell without a line, a missing source list or a layer without resistance stops the check.
+
+Seen to fail: on run route-1's layout with the feed points of that time (one point a bump), the check read 5.17% for VDD and 5.06% for VSS and failed. tests/cases/checks/ir_one_feed_point.tcl keeps only the first feed point of each rail.
+
+Bad inputs
+----------
+
+``make check-cases`` runs each check on its bad case (``check-scan-case`` among them) and passes only when each one fails with its own figure, not through a crash or a missing input.
 
 What has been run
 -----------------

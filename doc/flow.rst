@@ -43,11 +43,11 @@ Stages
      - global routing, repair on routed wires, antenna check
    * - ``detail_route``
      - detail_route.tcl
-     - detail_route.odb
-     - detailed routing
+     - detail_route.odb, detail_route.spef
+     - detailed routing, then extraction for the ECO stage
    * - ``eco``
      - eco.tcl
-     - eco_func.odb, eco.odb
+     - eco_func.odb, eco.odb, eco.spef
      - repair on the routed database with extracted parasitics: slew, setup and hold in ``func``, then hold in ``shift``; only new and resized cells move, and only the nets that they touch are routed again
    * - ``final``
      - final.tcl
@@ -297,9 +297,13 @@ After global routing the stage repairs slew, setup and hold once more with paras
 Repair after routing
 --------------------
 
-The ``eco`` stage (flow/eco.tcl) repairs the routed database in two sessions, one a mode. The first reads detail_route.odb and constraints/func.sdc, extracts the routed wires with OpenRCX, repairs slew and capacitance (repair_design), setup at SS and hold at SS and FF with a margin of 5 ps, and writes eco_func.odb. The second reads that with constraints/shift.sdc and repairs hold only, since in ``shift`` the Gray pointers and the lane chains' last registers meet the core tree's registers and ``scan_out`` on one clock. Nets that the resizer does not touch keep their extracted parasitics; new wires are estimated from the platform's layer RC.
+The detailed route stage writes its database and then extracts its wires with OpenRCX into detail_route.spef. Extraction drops the router's patches from the session's wires, so no stage extracts before it has written its database.
 
-Between the repair and the routing, every cell that kept its master and place is locked for detailed placement, so only new and resized cells move. The stage then compares each signal net's pins, and the place and master of each cell on it, with the state before the repair, destroys the wires of every net that differs, finishes the incremental global route (``global_route -start_incremental`` before the repair, ``-end_incremental`` after) and runs the detailed router on the whole database, which reroutes only the open nets. It extracts again, reports both corners and counts the router's markers, as the detailed route stage does.
+The ``eco`` stage (flow/eco.tcl) repairs the routed database in two sessions, one a mode, and routes once. The first reads detail_route.odb with that SPEF and constraints/func.sdc, and repairs slew and capacitance (repair_design), setup at SS and hold at SS and FF with a margin of 5 ps. The second reads its result with the same SPEF and constraints/shift.sdc and repairs hold only, since in ``shift`` the Gray pointers and the lane chains' last registers meet the core tree's registers and ``scan_out`` on one clock. Nets that the resizer does not touch keep their extracted parasitics; new wires are estimated from the platform's layer RC, and in the second session the nets that the first one changed count as ideal wires.
+
+After each repair, every cell that kept its master and place is locked for detailed placement, so only new and resized cells move. Each session then compares every signal net's pins, and the place and master of each cell on it, with the state before its repair, removes the wires of every net that differs and updates their global routes (``global_route -start_incremental`` before the repair, ``-end_incremental`` after). The second session takes the global routes off every net that still has wires, so that the detailed router routes only the open nets of both sessions among the kept wires. It then checks placement, routing and antennas, counts the router's markers, writes eco.odb, extracts again and reports the ``shift`` timing. The final stage reports ``func``.
+
+In a trial on run route-1's database, with the database extracted in the same session, the router's first pass found 1,395,413 violations at 30%: the patches of the kept wires were gone. With the SPEF from the detailed route stage instead, the same trial found 5,419 after its first pass (run eco-1).
 
 Fill, GDS and extraction
 ------------------------

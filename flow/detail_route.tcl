@@ -38,3 +38,10 @@ if {[llength $failures]} {
 }
 
 write_db $build/detail_route.odb
+
+# PARASITICS FOR THE ECO
+# Extraction drops the router's patches from the session's wires, so it runs
+# after the database is written. The ECO stage reads this SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/detail_route.spef

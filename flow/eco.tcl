@@ -1,16 +1,16 @@
 # ECO ON THE ROUTED DATABASE
-# One session a mode. ECO_MODE=func reads detail_route.odb, repairs slew,
-# setup and hold, legalizes and updates the global routes (eco_func.odb).
-# ECO_MODE=shift reads that, repairs hold under the shift constraints, and
-# routes the whole design again from the global routes (eco.odb). Timing is
-# read from parasitics extracted from the routed wires; in the shift session
-# the nets that the first session changed still carry their old wires.
+# One session a mode, one detailed route. ECO_MODE=func reads
+# detail_route.odb with the SPEF that the detailed route stage extracted,
+# repairs slew, setup and hold, legalizes the new and resized cells, removes
+# the wires of the nets that changed and updates their global routes
+# (eco_func.odb). ECO_MODE=shift reads that with the same SPEF, repairs hold
+# under the shift constraints and routes every net without wires (eco.odb).
 #
-# The detailed router does not route a few changed nets among kept wires
-# here: on route-1's database, with the wires of 412 changed nets removed,
-# its first pass reported 1,395,317 violations at 30%. So the shift session
-# removes every signal wire and the router starts from the global routes,
-# which costs as much as the detailed route stage.
+# The session never extracts before it writes its database: extraction
+# drops the router's patches from the session's wires, and the detailed
+# router then found 1,395,413 violations in its first pass over route-1's
+# database. In the shift session the nets that the first session changed
+# have no parasitics (ideal wires) until the final extraction.
 set flow_corners {ss ff}
 source [file dirname [info script]]/open.tcl
 set mode $::env(ECO_MODE)
@@ -33,13 +33,8 @@ source [file dirname [info script]]/report.tcl
 set block [ord::get_db_block]
 
 # The kit has one set of extraction rules, so both corners read the same SPEF.
-define_process_corner -ext_model_index 0 X
-proc extract {name} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $::build/$name.spef
-  foreach corner $::flow_corners {
-    read_spef -corner $corner $::build/$name.spef
-  }
+foreach corner $flow_corners {
+  read_spef -corner $corner $build/detail_route.spef
 }
 
 # Master and place of each cell, to hold the cells that the repair leaves alone
@@ -52,11 +47,19 @@ proc cell_places {block} {
   return $places
 }
 
-extract ${output}_before
 set report [open $build/${output}_before.rpt w]
 puts $report [join [slack_lines] \n]
 close $report
 set places_before [cell_places $block]
+proc net_pins {net} {
+  return [lsort [lmap term [$net getITerms] {string cat [[$term getInst] getName] / [[$term getMTerm] getName]}]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
 
 # REPAIR
 # The resizer sizes new wires from the platform's layer RC; the nets that it
@@ -87,29 +90,52 @@ foreach instance $held {
   $instance setPlacementStatus PLACED
 }
 
-if {$mode eq "func"} {
-  global_route -end_incremental -congestion_report_file $build/${output}_congestion.rpt
-  global_connect
-  puts "ECO func: [llength $held] cells held in place"
-  write_db $build/$output.odb
-  exit
-}
-
-# Every signal wire is removed, and the router starts from the global routes.
-set removed 0
+# Nets whose pins changed, or whose cells moved or were resized, lose their
+# wires and get new global routes.
+set changed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr removed
+  set touched [expr {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net]}]
+  foreach term [$net getITerms] {
+    set instance [$term getInst]
+    set name [$instance getName]
+    if {![dict exists $places_before $name] || [dict get $places_before $name] ne [list \
+        [[$instance getMaster] getName] {*}[$instance getLocation] [$instance getOrient]]} {
+      set touched 1
+    }
+  }
+  if {$touched} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
   }
 }
-puts "ECO shift: wires of $removed nets removed"
+puts "ECO $mode: $changed nets changed"
 global_route -end_incremental -congestion_report_file $build/${output}_congestion.rpt
 global_connect
+if {$mode eq "func"} {
+  write_db $build/$output.odb
+  exit
+}
+
+# Nets that keep their wires lose their global routes, so that the detailed
+# router takes up only the nets without wires, from both sessions.
+set open_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    $net clearGuides
+  } else {
+    incr open_nets
+  }
+}
+puts "ECO: $open_nets nets to route"
 
 # ROUTE
 detailed_route -output_drc $build/${output}_drc.rpt -droute_end_iter $router_iterations -drc_report_iter_step 10 -verbose 1
@@ -130,16 +156,18 @@ if {$antennas} {
 # Router markers are counted, not judged here, as after detailed routing.
 set markers [drt::detailed_route_num_drvs]
 
+write_db $build/$output.odb
+
 # REPORTS ON WIRES EXTRACTED AGAIN
-extract $output
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/$output.spef
+foreach corner $flow_corners {
+  read_spef -corner $corner $build/$output.spef
+}
 report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 -digits 1 > $build/${output}_paths.rpt
 report_checks -path_delay min -scenes ff -group_path_count 20 -endpoint_path_count 1 -digits 1 > $build/${output}_hold_paths.rpt
-if {$mode eq "func"} {
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/${output}_electrical.rpt
-}
-stage_report $output $failures [expr {$mode eq "func"}]
+stage_report $output $failures 0
 set report [open $build/$output.rpt a]
 puts $report "router markers: $markers"
 close $report
-
-write_db $build/$output.odb

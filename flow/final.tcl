@@ -6,6 +6,11 @@ read_constraints $repository/constraints/func.sdc
 
 set block [ord::get_db_block]
 
+# PICTURE
+# The routed layout before fill, for the README
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} $build/final.png
+
 # FILL
 # Every free site is filled, so that the wells and rails run unbroken.
 filler_placement $fill_cells

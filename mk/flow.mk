@@ -113,7 +113,7 @@ $(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/eco.odb flow/open.tcl constraints/func
 	$(call stamp,$(call settings,PLATFORM|PLACEMENT|CLOCK TREE|ROUTING STAGES))
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.inputs
-	$(call run,final,openroad -no_init -exit flow/final.tcl)
+	$(call run,final,QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/final.tcl)
 
 # HAND-OFF VIEWS
 # One session for each corner, so that a model never mixes two corners.

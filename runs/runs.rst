@@ -96,3 +96,33 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - 0 router markers
      - 10,799 cells and taps, 18,958 macros
      - `Clock trees and global route <cts_route_1.rst>`_
+   * - so-1
+     - route-1's layout, c62cfd1 configuration
+     - full sign-off run
+     - -46.0
+     - -1,988
+     - -2.4 (FF, ``func``), -19.1 (FF, ``shift``)
+     - \-
+     - drc, lvs and routing pass
+     - 10,799 cells and taps, 18,958 macros
+     - `Sign-off on route-1 <signoff_1.rst>`_
+   * - cts-exp-1 to 3
+     - route-1's placement, c1e87ca flow
+     - clock trees only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Core clock insertion <clock_tree_2.rst>`_
+   * - ir-exp
+     - route-1's layout
+     - static drop with scaled resistances
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Power grid and feed points <power_grid_2.rst>`_
