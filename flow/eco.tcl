@@ -12,6 +12,12 @@
 # database. In the shift session the nets that the first session changed
 # have no parasitics (ideal wires) until the final extraction.
 set flow_corners {ss ff}
+# The detailed route also takes up kept nets within a tile of this side
+# around the nets that it routes again (5 global route cells).
+set eco_tile_um 2.85
+# Iterations of each detailed route pass. In run route-3 the first pass was
+# down to its last six markers after 6 iterations and kept them to the 64th.
+set eco_router_iterations 20
 source [file dirname [info script]]/open.tcl
 set mode $::env(ECO_MODE)
 if {$mode eq "func"} {
@@ -122,23 +128,96 @@ if {$mode eq "func"} {
   exit
 }
 
-# Nets that keep their wires lose their global routes, so that the detailed
-# router takes up only the nets without wires, from both sessions.
+# Nets that keep their wires and pass nowhere near an open net lose their
+# global routes, so that the detailed router takes up the open nets of both
+# sessions and the kept nets around them, which it may route again. With
+# every kept net's routes taken off, run eco-1 ended with 11 shorts on M2
+# between new nets and kept wires that the router could not move. Near means
+# sharing a tile of eco_tile_um square with an open net's global route.
+set tile [ord::microns_to_dbu $eco_tile_um]
+proc guide_tiles {net} {
+  set tiles {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    for {set x [expr {[$box xMin] / $::tile}]} {$x <= [$box xMax] / $::tile} {incr x} {
+      for {set y [expr {[$box yMin] / $::tile}]} {$y <= [$box yMax] / $::tile} {incr y} {
+        lappend tiles $x,$y
+      }
+    }
+  }
+  return $tiles
+}
+set open_tiles [dict create]
 set open_nets 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} {
     continue
   }
-  if {[$net getWire] ne "NULL"} {
-    $net clearGuides
-  } else {
-    incr open_nets
+  foreach key [guide_tiles $net] {
+    dict set open_tiles $key 1
   }
+  incr open_nets
 }
-puts "ECO: $open_nets nets to route"
+set saved_guides [dict create]
+set near_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set near 0
+  foreach key [guide_tiles $net] {
+    if {[dict exists $open_tiles $key]} {
+      set near 1
+      break
+    }
+  }
+  if {$near} {
+    incr near_nets
+    continue
+  }
+  dict set saved_guides [$net getName] [lmap guide [$net getGuides] {
+    list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]
+  }]
+  $net clearGuides
+}
+puts "ECO: $open_nets open nets, $near_nets kept nets near them"
 
 # ROUTE
-detailed_route -output_drc $build/${output}_drc.rpt -droute_end_iter $router_iterations -drc_report_iter_step 10 -verbose 1
+# Markers left by the first pass name their nets. Those nets lose their
+# wires, get their global routes back, and the router runs once more.
+proc route {pass} {
+  detailed_route -output_drc $::build/${::output}_drc_$pass.rpt -droute_end_iter $::eco_router_iterations \
+    -drc_report_iter_step 10 -verbose 1
+  return [drt::detailed_route_num_drvs]
+}
+set markers [route 1]
+if {$markers} {
+  set handle [open $build/${output}_drc_1.rpt]
+  set marker_nets [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
+  close $handle
+  foreach item $marker_nets {
+    # The report writes names as the database keeps them, brackets escaped.
+    set net [$block findNet [string range $item 4 end]]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} [string range $item 4 end]]]
+    }
+    if {$net eq "NULL"} {
+      error "marker names an unknown net: $item"
+    }
+    if {[dict exists $saved_guides [$net getName]]} {
+      foreach guide [dict get $saved_guides [$net getName]] {
+        lassign $guide layer via_layer box congested
+        odb::dbGuide_create $net $layer $via_layer $box $congested
+      }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: $markers markers after the first pass, [llength $marker_nets] nets routed again"
+  set markers [route 2]
+}
 
 # CHECKS
 set failures {}
@@ -154,7 +233,6 @@ if {$antennas} {
   lappend failures "$antennas antenna violations"
 }
 # Router markers are counted, not judged here, as after detailed routing.
-set markers [drt::detailed_route_num_drvs]
 
 write_db $build/$output.odb
 

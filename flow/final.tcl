@@ -7,7 +7,8 @@ read_constraints $repository/constraints/func.sdc
 set block [ord::get_db_block]
 
 # PICTURE
-# The routed layout before fill, for the README
+# The routed layout before fill, for the README, drawn without a display
+set ::env(QT_QPA_PLATFORM) offscreen
 save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} $build/final.png
 
