@@ -60,3 +60,11 @@ Figures from each stage's report (flow/report.tcl), at SS for setup and FF for h
 The router's six markers after detailed routing are end-of-line keep-outs on M4 at x = 18.239 um, y = 170.3 to 171.8 um, between the read-data pins of lane 0's upper FIFO macro (``read_word_high``) and the nets that leave them.
 
 ``check-clocks`` on detail_route.odb with detail_route.spef: ``core_clk`` insertion 363.3 ps (limit 350; register arrivals 298.8 to 363.3 ps), skew 64.5 ps; forwarded clocks 124.7 to 140.0 ps, capture skew 3.5 to 11.7 ps. Against run route-1 (394.5 ps) the trunk and tree changes gained 31 ps on the routed layout; the routed wires add 20 to 46 ps over the tree stage's estimate.
+
+After the ECO stage
+-------------------
+
+- ECO ``shift`` session: pass 1 of the detailed route ended with 4 markers after 20 iterations; pass 2 took the 6 nets that they named off their wires, gave them back their global routes, and ended with 8 markers, all end-of-line keep-outs on M4 at x = 18.239 um, y = 170.4 to 171.8 um (lane 0's upper FIFO, ``read_word_high`` pins). ``shift`` hold after the route: +5.0 ps at FF.
+- Final stage (fill, GDS, extraction), ``func``: setup -13.9 ps at SS (TNS -159.6 ps), hold +5.0 ps at FF and +22.4 ps at SS; 32 slew misses, no capacitance or fanout miss; 69,732 cells without taps and fill, 50.7%. Latest ``core_clk`` arrival in the final report: 363.5 ps.
+- ``make views`` wrote the GDS, LEF, Liberty for SS and FF (one session each), netlist, SPEF and the SDC of both modes.
+- The full sign-off run on this layout (so-2) was started with ``--record``; it had not finished when this record was written.

@@ -126,3 +126,43 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - \-
      - `Power grid and feed points <power_grid_2.rst>`_
+   * - eco-1
+     - route-1's detailed route, flow of 80b5d75
+     - ECO stage alone
+     - \-
+     - \-
+     - \-
+     - \-
+     - 11 shorts on M2 left after the ECO's route, with every kept net's global routes taken off
+     - \-
+     - the flow note, section Repair after routing
+   * - route-2
+     - 416734e RTL, c1e87ca flow
+     - stopped in global routing
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - stopped when run so-1 showed that the grid, which the floorplan builds, had to change; `Route-3 <route_3.rst>`_
+   * - route-3
+     - 416734e RTL, 8835e63 flow
+     - floorplan to GDS with the ECO stage
+     - see record
+     - see record
+     - see record
+     - 0
+     - see record
+     - 10,808 cells and taps at global route, 18,958 macros
+     - `Route-3 <route_3.rst>`_
+   * - ci-2
+     - 8835e63
+     - the CI steps from a clean clone, empty HOME, ``THREADS=4``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all four steps passed in 1,172 s (19.5 minutes); the lock check was not applicable in the clone, which has no lock beside it

@@ -1,51 +1,54 @@
 # osu_xc: OSU cross-connect core
 
-`osu_xc` is the label-switched OSU cross-connect core of a 200G OTN metro switch chip. It takes fixed 192-byte OSU frames from four 50G ingress lanes, each with its own forwarded clock, maps each frame's lane and label to one of 256 connections, holds it in a twelve-bank frame memory, and sends each connection out of one of four credit-based egress ports at the rate that the port's calendar gives it. Tables and calendars are written in band, by configuration frames on lane 0. The block is built in ASAP7 at 1.0 GHz, with about 48,000 placed cells and 24 SRAM macros, in two modes (`func` and `shift`).
+`osu_xc` is the label-switched OSU cross-connect core of a 200G OTN metro switch chip. It takes fixed 192-byte OSU frames from four 50G ingress lanes, each with its own forwarded clock, maps each frame's lane and label to one of 256 connections, holds it in a twelve-bank frame memory, and sends each connection out of one of four credit-based egress ports at the rate that the port's calendar gives it. Tables and calendars are written in band, by configuration frames on lane 0. The block is built in ASAP7 at 1.0 GHz, with 24 SRAM macros, in two modes (`func` and `shift`).
 
-![osu_xc after detailed placement, run place-2](doc/images/osu_xc_place.png)
+![osu_xc routed, before fill, run route-3](doc/images/osu_xc_final.png)
 
-The picture shows run place-2: lane FIFOs and label table in the west band, the twelve frame-memory banks in three facing pairs a row, and the calendar, descriptor and next-pointer macros in the east band.
+The picture shows run route-3 after routing: lane FIFOs and label table in the west band, the twelve frame-memory banks in three facing pairs a row, and the calendar, descriptor and next-pointer macros in the east band.
 
 ## Targets and results
 
-Figures at the slow corner (SS, 0.63 V, 100 C) unless noted. A dash means not measured yet. Runs are described in runs/runs.rst.
+Figures at the slow corner (SS, 0.63 V, 100 C) unless noted. Runs are described in runs/runs.rst. Run route-3 is the current layout; its full sign-off run (so-2) was still running when this was written.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| setup slack at SS, `func`, after placement (ideal clocks) | within 50 ps of 0 | +14.8 ps, TNS 0 | place-2, 416734e |
-| setup and hold after global route (estimated parasitics) | >= 0 | setup -31.9 ps at SS (TNS -34.6 ps), hold +4.0 ps at FF | route-1, 416734e |
-| setup and hold at SS and FF, `func`, routed and extracted (flow's report) | >= 0 | setup -46.0 ps at SS, hold -2.4 ps at FF | route-1, 416734e |
-| detailed route markers | 0 | 0 | route-1, 416734e |
-| global route overflow | 0 | 0 | route-1, 416734e |
-| placed cells | about 48,000 (ceiling 96,000) | 64,422 | place-2, 416734e |
-| starting utilization | 48% | 48.0% at the floorplan, 50.1% placed | place-2, 416734e |
-| outline aspect ratio | about 1.6:1, long side east-west | 1.68 (core 314.064 x 187.11 um) | place-2, 416734e |
-| SLVT share | at most 35% of cells | 8.6% placed | place-2, 416734e |
+| setup slack, `func`, SS, routed and extracted (flow's extraction after the ECO stage) | >= 0 | -13.9 ps, TNS -159.6 ps (route-1: -46.0 ps) | route-3, 8835e63 |
+| hold slack, `func` and `shift`, FF (flow's extraction) | >= 0 | +5.0 ps in `func`, +5.0 ps in `shift` | route-3, 8835e63 |
+| slew, capacitance, fanout (flow's count) | 0 misses | 32 slew misses, 0 capacitance, 0 fanout | route-3, 8835e63 |
+| router markers | 0 | 8 (M4 end-of-line keep-outs at one FIFO macro's pins); route-1: 0, with DRC and LVS passing in run so-1 | route-3, 8835e63 |
+| static IR drop per rail (sign-off, macros at Liberty power plus the estimates) | at most 3% | 17.8% VDD, 19.3% VSS on route-1's grid | so-1, c62cfd1 |
+| static IR drop per rail (`check-ir`, macros at the specification's estimates) | at most 3% | 5.17% on route-1's grid and feed points; about 3% expected for route-3's grid from the experiments of runs/power_grid_2.rst, not yet measured on route-3 | route-1, c1e87ca |
+| `core_clk` insertion, skew (`check-clocks`, routed) | at most 350 ps, 80 ps | 363.3 ps, 64.5 ps after detailed routing (route-1: 394.5 ps) | route-3, 8835e63 |
+| `rx_fclk` insertion from the pin, skew at the capture registers | at most 250 ps, 25 ps | 124.7 to 140.0 ps, 3.5 to 11.7 ps after detailed routing | route-3, 8835e63 |
+| lane window (per-lane timing sheet, SS and FF) | at most 450 ps | 123.9 ps (lane 3, SS) after the tree | route-1, 416734e |
+| SLVT share | at most 35% of cells | 11.7% routed | route-1, 416734e |
+| placed cells | about 48,000 (ceiling 96,000) | 64,380 placed, 69,732 routed without taps and fill | route-3, 8835e63 |
+| starting utilization, outline | 48%, about 1.6:1 | 48.0% at the floorplan, 50.7% routed; core 314.064 x 187.11 um (1.68) | route-3, 8835e63 |
+| scan chains shifting through | 16 of 16 | 16 of 16 (13,018 registers) on the routed netlist | route-1, ebfe412 |
+| no unknown control output after reset (four-state) | 0 cycles | 0 of 790 cycles | check-xprop, 416734e |
 | frames lost in the workload | 0 | 0 | bench-depth-6, 416734e |
 | cycles per frame, slowest backlogged port | at most 24 | 24.00 | bench-depth-6, 416734e |
 | coverage, lines and branches | at least 90% | 99.8%, 99.5% | bench-depth-6, 416734e |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | bench-depth-6, 416734e |
-| scan chains shifting through | 16 of 16 | 16 of 16 (11,874 registers) | scan check on a stitched placement, e45a8ad |
-| `core_clk` insertion, skew | at most 350 ps, 80 ps | 394.5 ps (missed by 44.5 ps), 67.0 ps, routed | route-1, 416734e |
-| `rx_fclk` insertion from the pin, skew at the capture registers | at most 250 ps, 25 ps | 133.2 to 137.5 ps, 1.7 to 9.0 ps | route-1, 416734e |
-| Gray pointer and synchronized reset delay | at most 1.0 ns | bounded by set_max_delay 1.0 ns; early sign-off passes | place-2, 416734e |
-| lane window (per-lane timing sheet, SS and FF) | at most 450 ps | 123.9 ps (lane 3, SS), after the tree | route-1, 416734e |
-| static IR drop per rail | at most 3% | - | - |
 
 `STAGING_DEPTH` is 6, within the specification's 4 to 8. Depth 4 gave 56,628 cells after synthesis, nearest the plan's 48,000 placed cells, but dropped clean frames with aligned lanes (runs/bench_staging_depth_6.rst), so the design is 34% above the planned cell count.
 
 ## Status
 
-Closed: the specification, interface and review table; the two Murphi models (`make model`); the RTL at full size; the bench (nine runs in about 9 s of simulation), coverage, mutants and the fault demonstrations of review rows R1 to R6; constraints for both modes; the flow through detailed placement at the 1.0 GHz clock with setup met at SS; the early sign-off on the placed database; the scan shift simulation.
+The RTL is frozen at commit 416734e (doc/plan.rst, RTL freeze), and with it the outline: die 318.384 x 191.43 um (60,948 um2), core 314.064 x 187.11 um (58,765 um2).
 
-CI (`bash .ci/run`) passed from a clean clone of commit 6e1d763 with an empty HOME in 15.4 minutes (run ci-1).
+Closed: the specification, interface and review table; the two Murphi models; the RTL at full size and its freeze; the bench (nine runs), coverage in CI, mutants and the fault demonstrations of review rows R1 to R6; constraints for both modes; the flow from synthesis to GDS and hand-off views (GDS, LEF, Liberty for SS and FF from one session each, netlist, SPEF, SDC of both modes) with an ECO stage on the routed database, rebuilt by `make final views` (run route-3); a full sign-off run on a routed layout (run so-1 on route-1: 25 checks passed, among them lvs, drc, routing, crossings, equiv, gatesim and power); the project's own checks (xprop, SLVT, clocks, lane sheet, utilization, scan shift, IR), each seen to fail on a bad input.
 
-Open:
+CI (`bash .ci/run`) passed from a clean clone of commit 8835e63 with an empty HOME in 19.5 minutes at four threads (run ci-2).
 
-- Run route-1 reached GDS and the hand-off views with 0 router markers, but after extraction setup misses by 46.0 ps at SS, hold by 2.4 ps at FF, 23 pins exceed the slew limit, and `core_clk` insertion is 394.5 ps against 350. There is no repair stage after routing yet. These stand in signoff/pending.
-- The full sign-off run has not been made. On the routed layout only sign-off's slack, clocks, electrical and sdc checks ran: clocks and sdc pass, slack and electrical fail as listed above. Sign-off's size, structure, crossings, gatesim, equiv and rtl checks passed on the global-route database in a trial configuration.
+Open, each in signoff/pending with its figure:
+
+- `core_clk` insertion is 363 ps against 350 on the routed layout, after the tree changes of runs/clock_tree_2.rst gained 31 ps.
+- Setup misses by 13.9 ps at SS after the ECO stage, and 32 pins exceed the slew limit (flow's figures).
+- The routed layout of route-3 has 8 router markers at one FIFO macro's pins, which the ECO's second pass did not clear; route-1 had none. The denser M5 grid over the FIFO macros is a likely cause, not yet tested.
+- Sign-off's IR check counts each macro at its Liberty power plus the specification's estimate, because the limits' `power.macro_mw` is added; that limit misstates the specification's macro power. The project's `check-ir` (estimates alone) stands in; it read 5.17% on route-1's grid, and the denser grid of route-3 was chosen from experiments that gave about 3%; it has not been run on route-3 yet.
+- The full sign-off run on route-3 (so-2) had not finished when this was written; so-1 is the complete run of record.
 - Four mutants survive (listed in doc/verification.rst) within the bars.
-- The RTL is not frozen, so the outline is not frozen either.
 
 The block is not signed off.
 
@@ -61,14 +64,16 @@ The test command, which CI runs, is
 
 It runs `make ci-function` (sign-off's lock, design, bench and mutant checks), `make ci-flow` (synthesis, floorplan, scan swap and global placement with their checks), `make ci-early` (the early sign-off on the placed database) and `make ci-floorplan` (the floorplan and scan check, and its bad inputs).
 
-Other targets: `make place` runs the flow through detailed placement (`THREADS` sets the thread count, default 8), `make check-all` runs the project's own checks, and `make signoff` rebuilds every stage and runs the full sign-off.
+Other targets: `make final` runs the flow through routing, the ECO stage and the GDS (`THREADS` sets the thread count, default 8), `make views` writes the hand-off views, `make check-all` runs the project's own checks and `make check-cases` their bad inputs, and `make signoff` rebuilds every stage, runs the full sign-off with `--record` and then the project's checks.
 
 ## Documents
 
-- doc/plan.rst: the specification, with units, memories, clocks, resets, floorplan and budgets
+- doc/plan.rst: the specification, with units, memories, clocks, resets, floorplan, budgets and the RTL freeze
 - doc/interface.rst: ports, frame and configuration formats, counters, and the outcome where requests meet
 - doc/design_review.rst: the review table
 - doc/models.rst: the Murphi models and what they decided
 - doc/flow.rst: the flow, stage by stage
 - doc/checks.rst: the project's own checks
+- doc/integration.rst: what chip integration needs: supply feed points, clocks, port budgets
+- doc/verification.rst: the bench, coverage and mutants
 - runs/runs.rst: the table of runs and their records
