@@ -14,5 +14,9 @@ if [ "${1:-}" = "--steps" ]; then
 fi
 
 export CHECK_DB=${1:-$(newest $checks_flow/*cts*.odb $checks_flow/*route*.odb $checks_flow/*final*.odb)}
-export CHECK_SPEF_SS=${2:-} CHECK_SPEF_FF=${3:-}
+# A routed database is judged with the extraction written beside it
+# (final.spef for final.odb), never with estimated wires.
+default_spef=${CHECK_DB%.odb}.spef
+[ -f "$default_spef" ] || default_spef=
+export CHECK_SPEF_SS=${2:-$default_spef} CHECK_SPEF_FF=${3:-$default_spef}
 run_check lane_sheet 3600 "$0" --steps
