@@ -113,7 +113,7 @@ proc load_parasitics {} {
   if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     require_file $::env(CHECK_SPEF) "parasitics"
     read_spef $::env(CHECK_SPEF)
-    return "extracted, [file tail $::env(CHECK_SPEF)]"
+    return "extracted from [file tail $::env(CHECK_SPEF)]"
   }
   source $::platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5

@@ -8,24 +8,24 @@ The picture shows run route-3 after routing: lane FIFOs and label table in the w
 
 ## Targets and results
 
-Figures at the slow corner (SS, 0.63 V, 100 C) unless noted. Runs are described in runs/runs.rst. Run route-3 is the current layout; its full sign-off run (so-2) was still running when this was written.
+Figures at the slow corner (SS, 0.63 V, 100 C) unless noted. Runs are described in runs/runs.rst. Run route-3 is the current layout and so-2 its full sign-off run.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| setup slack, `func`, SS, routed and extracted (flow's extraction after the ECO stage) | >= 0 | -13.9 ps, TNS -159.6 ps (route-1: -46.0 ps) | route-3, 8835e63 |
-| hold slack, `func` and `shift`, FF (flow's extraction) | >= 0 | +5.0 ps in `func`, +5.0 ps in `shift` | route-3, 8835e63 |
-| slew, capacitance, fanout (flow's count) | 0 misses | 32 slew misses, 0 capacitance, 0 fanout | route-3, 8835e63 |
+| setup slack, `func`, SS, routed and extracted | >= 0 | -13.9 ps, 27 endpoints, TNS -159.6 ps (route-1: -46.0 ps) | so-2 on route-3, 8835e63 |
+| hold slack, `func` and `shift`, SS, TT and FF | >= 0 | met in both modes at every corner (route-1: -19.1 ps in `shift`) | so-2 on route-3, 8835e63 |
+| slew, capacitance, fanout | 0 misses | 32 slew misses at SS (worst 452 ps against 320), 19 at TT, 18 at FF | so-2 on route-3, 8835e63 |
 | router markers | 0 | 8 (M4 end-of-line keep-outs at one FIFO macro's pins); route-1: 0, with DRC and LVS passing in run so-1 | route-3, 8835e63 |
-| static IR drop per rail (sign-off, macros at Liberty power plus the estimates) | at most 3% | 17.8% VDD, 19.3% VSS on route-1's grid | so-1, c62cfd1 |
-| static IR drop per rail (`check-ir`, macros at the specification's estimates) | at most 3% | 5.17% on route-1's grid and feed points; about 3% expected for route-3's grid from the experiments of runs/power_grid_2.rst, not yet measured on route-3 | route-1, c1e87ca |
-| `core_clk` insertion, skew (`check-clocks`, routed) | at most 350 ps, 80 ps | 363.3 ps, 64.5 ps after detailed routing (route-1: 394.5 ps) | route-3, 8835e63 |
-| `rx_fclk` insertion from the pin, skew at the capture registers | at most 250 ps, 25 ps | 124.7 to 140.0 ps, 3.5 to 11.7 ps after detailed routing | route-3, 8835e63 |
-| lane window (per-lane timing sheet, SS and FF) | at most 450 ps | 123.9 ps (lane 3, SS) after the tree | route-1, 416734e |
-| SLVT share | at most 35% of cells | 11.7% routed | route-1, 416734e |
+| static IR drop per rail (sign-off, macros at Liberty power plus the estimates) | at most 3% | 8.9% VDD, 10.1% VSS (route-1's grid: 17.8%, 19.3%) | so-2 on route-3, 8835e63 |
+| static IR drop per rail (`check-ir`, macros at the specification's estimates) | at most 3% | 1.25% VDD, 1.50% VSS (route-1's grid and feed points: 5.17%) | route-3 with so-2's power table, f6c2540 |
+| `core_clk` insertion, skew (`check-clocks`, routed and extracted) | at most 350 ps, 80 ps | 363.5 ps, 64.5 ps (route-1: 394.5 ps) | route-3, f6c2540 |
+| `rx_fclk` insertion from the pin, skew at the capture registers | at most 250 ps, 25 ps | 124.7 to 139.9 ps, 3.5 to 11.7 ps | route-3, f6c2540 |
+| lane window (per-lane timing sheet, SS and FF, extracted) | at most 450 ps | 124.8 ps (lane 3, SS) | route-3, f6c2540 |
+| SLVT share | at most 35% of cells | 8.57% placed (11.7% routed in route-1) | route-3, f6c2540 |
 | placed cells | about 48,000 (ceiling 96,000) | 64,380 placed, 69,732 routed without taps and fill | route-3, 8835e63 |
 | starting utilization, outline | 48%, about 1.6:1 | 48.0% at the floorplan, 50.7% routed; core 314.064 x 187.11 um (1.68) | route-3, 8835e63 |
-| scan chains shifting through | 16 of 16 | 16 of 16 (13,018 registers) on the routed netlist | route-1, ebfe412 |
-| no unknown control output after reset (four-state) | 0 cycles | 0 of 790 cycles | check-xprop, 416734e |
+| scan chains shifting through | 16 of 16 | 16 of 16 (13,018 registers) on the routed netlist | route-3, f6c2540 |
+| no unknown control output after reset (four-state) | 0 cycles | 0 of 790 cycles | check-xprop, f6c2540 |
 | frames lost in the workload | 0 | 0 | bench-depth-6, 416734e |
 | cycles per frame, slowest backlogged port | at most 24 | 24.00 | bench-depth-6, 416734e |
 | coverage, lines and branches | at least 90% | 99.8%, 99.5% | bench-depth-6, 416734e |
@@ -37,17 +37,17 @@ Figures at the slow corner (SS, 0.63 V, 100 C) unless noted. Runs are described 
 
 The RTL is frozen at commit 416734e (doc/plan.rst, RTL freeze), and with it the outline: die 318.384 x 191.43 um (60,948 um2), core 314.064 x 187.11 um (58,765 um2).
 
-Closed: the specification, interface and review table; the two Murphi models; the RTL at full size and its freeze; the bench (nine runs), coverage in CI, mutants and the fault demonstrations of review rows R1 to R6; constraints for both modes; the flow from synthesis to GDS and hand-off views (GDS, LEF, Liberty for SS and FF from one session each, netlist, SPEF, SDC of both modes) with an ECO stage on the routed database, rebuilt by `make final views` (run route-3); a full sign-off run on a routed layout (run so-1 on route-1: 25 checks passed, among them lvs, drc, routing, crossings, equiv, gatesim and power); the project's own checks (xprop, SLVT, clocks, lane sheet, utilization, scan shift, IR), each seen to fail on a bad input.
+Closed: the specification, interface and review table; the two Murphi models; the RTL at full size and its freeze; the bench (nine runs), coverage in CI, mutants and the fault demonstrations of review rows R1 to R6; constraints for both modes; the flow from synthesis to GDS and hand-off views (GDS, LEF, Liberty for SS and FF from one session each, netlist, SPEF, SDC of both modes) with an ECO stage on the routed database, rebuilt by `make final views` (run route-3); full sign-off runs on routed layouts (run so-1 on route-1 and so-2 on route-3; lvs, grid, crossings, equiv, gatesim, power, clocks, sdc and the rest pass); the project's own checks (xprop, SLVT, clocks, lane sheet, utilization, scan shift, IR), each seen to fail on a bad input.
 
 CI (`bash .ci/run`) passed from a clean clone of commit 8835e63 with an empty HOME in 19.5 minutes at four threads (run ci-2).
 
 Open, each in signoff/pending with its figure:
 
 - `core_clk` insertion is 363 ps against 350 on the routed layout, after the tree changes of runs/clock_tree_2.rst gained 31 ps.
-- Setup misses by 13.9 ps at SS after the ECO stage, and 32 pins exceed the slew limit (flow's figures).
+- Setup misses by 13.9 ps at SS (27 endpoints), and 32 pins exceed the slew limit at SS (so-2).
 - The routed layout of route-3 has 8 router markers at one FIFO macro's pins, which the ECO's second pass did not clear; route-1 had none. The denser M5 grid over the FIFO macros is a likely cause, not yet tested.
-- Sign-off's IR check counts each macro at its Liberty power plus the specification's estimate, because the limits' `power.macro_mw` is added; that limit misstates the specification's macro power. The project's `check-ir` (estimates alone) stands in; it read 5.17% on route-1's grid, and the denser grid of route-3 was chosen from experiments that gave about 3%; it has not been run on route-3 yet.
-- The full sign-off run on route-3 (so-2) had not finished when this was written; so-1 is the complete run of record.
+- Sign-off's IR check counts each macro at its Liberty power plus the specification's estimate, because the limits' `power.macro_mw` is added; that limit misstates the specification's macro power. With the denser grid and bump pads it reads 8.9% and 10.1% (17.8% and 19.3% on route-1). The project's `check-ir`, with the estimates alone, stands in and reads 1.50%.
+- Run so-2 read the pending list of its start, which still named the hold rows of route-1; it reports them as rows to remove, and the list no longer has them.
 - Four mutants survive (listed in doc/verification.rst) within the bars.
 
 The block is not signed off.
