@@ -68,3 +68,29 @@ After the ECO stage
 - Final stage (fill, GDS, extraction), ``func``: setup -13.9 ps at SS (TNS -159.6 ps), hold +5.0 ps at FF and +22.4 ps at SS; 32 slew misses, no capacitance or fanout miss; 69,732 cells without taps and fill, 50.7%. Latest ``core_clk`` arrival in the final report: 363.5 ps.
 - ``make views`` wrote the GDS, LEF, Liberty for SS and FF (one session each), netlist, SPEF and the SDC of both modes.
 - The full sign-off run on this layout (so-2) was started with ``--record``; it had not finished when this record was written.
+
+Sign-off (run so-2)
+-------------------
+
+``signoff run signoff/osu_xc.toml -j 6 --record`` in the project's checkout (lock compared and passed). Lines that failed or stood open, notes left out:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 1333 s
+           fail slew/func/SS: 32 pins over; worst g_lane[0].u_frame_writer.config_start_reg/D 0.4521 ns (at most 0.32)
+           fail slew/func/TT: 19 pins over; fail slew/func/FF: 18 pins over (and the same in shift)
+   FAIL  slack        38 of 42 items passed, 1341 s
+           fail pending/hold/func/FF: nothing fails under the pending row osu_xc:slack:hold/func/FF: remove the row
+           fail pending/hold/shift/FF, pending/output_hold/shift/FF: the same
+           fail setup/func/SS: -0.013896 ns (at least 0), g_lane[3].u_frame_writer.stage_read_pointer[0]_reg/QN to u_frame_memory.g_bank[5].u_bank.u_ram.u_macro/wd_in[75]; 27 of 28353 endpoints miss, by 0.1596 ns in all
+   FAIL  ir           0 of 2 items passed, 2400 s
+           fail drop/VDD: 8.9089 % (at most 3), 62.4 mV at g_lane[1].u_lane_receiver.u_fifo_ram_lo.u_macro (15.2, 109.344)
+           fail drop/VSS: 10.135 % (at most 3), 70.9 mV at g_lane[1].u_lane_receiver.u_fifo_ram_lo.u_macro (15.2, 108.576)
+   FAIL  routing      5 of 6 items passed, 3701 s
+           fail rules/Lef58EolKeepOut/M4: 4 in .../routing/violations.txt: _012854_ and g_lane[0].u_lane_receiver.read_word_high[43] at 18.239 171.636 um, ...
+   figures: ... cell_area_um2=10827 wire_length_um=9.1054e+05 power_mw=167.54 period_ns=1 setup_slack_ns=-0.013896 hold_slack_ns=0.001525 ...
+   SIGNOFF FAIL osu_xc (not signed off): 25 passed; failed: routing, ir, slack; open: electrical; not applicable: frozen, antenna, rebuilt, levels, record
+
+The run read signoff/pending as it stood at its start (route-1's rows), so the three hold rows were stale and ir and routing had no row. The list was then brought up to date.
+
+Project checks on final.odb with final.spef: ``check-clocks`` FAIL, ``core_clk`` insertion 363.5 ps (limit 350), skew 64.5 ps, lanes 124.7 to 139.9 ps, 3.5 to 11.7 ps; ``check-lane-sheet`` PASS, 124.8 ps; ``check-scan`` PASS, 16 chains, 13,018 registers; ``check-xprop`` PASS; ``check-slvt`` PASS, 8.57% on place.odb; ``check-utilization`` PASS, 48.00%; ``check-ir`` PASS, VDD 1.25% (8.8 mV), VSS 1.50% (10.5 mV), with so-2's power table and the specification's macro power.

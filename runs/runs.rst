@@ -166,3 +166,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - \-
      - all four steps passed in 1,172 s (19.5 minutes); the lock check was not applicable in the clone, which has no lock beside it
+   * - so-2
+     - route-3's layout, 8835e63 configuration, ``--record`` (runs/signoff.csv)
+     - full sign-off run, in the project's checkout with its lock
+     - -13.9
+     - -159.6
+     - +1.5 (worst of both modes)
+     - \-
+     - 4 router markers; drc and lvs pass
+     - 10,827 cells and taps, 18,958 macros
+     - `Route-3 <route_3.rst>`_; SIGNOFF FAIL, 25 passed, failed routing, ir, slack (pending rows of the run's start), open electrical

@@ -15,7 +15,7 @@ Figures at the slow corner (SS, 0.63 V, 100 C) unless noted. Runs are described 
 | setup slack, `func`, SS, routed and extracted | >= 0 | -13.9 ps, 27 endpoints, TNS -159.6 ps (route-1: -46.0 ps) | so-2 on route-3, 8835e63 |
 | hold slack, `func` and `shift`, SS, TT and FF | >= 0 | met in both modes at every corner (route-1: -19.1 ps in `shift`) | so-2 on route-3, 8835e63 |
 | slew, capacitance, fanout | 0 misses | 32 slew misses at SS (worst 452 ps against 320), 19 at TT, 18 at FF | so-2 on route-3, 8835e63 |
-| router markers | 0 | 8 (M4 end-of-line keep-outs at one FIFO macro's pins); route-1: 0, with DRC and LVS passing in run so-1 | route-3, 8835e63 |
+| router markers, DRC, LVS | 0, pass, pass | 4 markers by sign-off's checker (M4 end-of-line keep-outs at one FIFO macro's pins); DRC and LVS pass | so-2 on route-3, 8835e63 |
 | static IR drop per rail (sign-off, macros at Liberty power plus the estimates) | at most 3% | 8.9% VDD, 10.1% VSS (route-1's grid: 17.8%, 19.3%) | so-2 on route-3, 8835e63 |
 | static IR drop per rail (`check-ir`, macros at the specification's estimates) | at most 3% | 1.25% VDD, 1.50% VSS (route-1's grid and feed points: 5.17%) | route-3 with so-2's power table, f6c2540 |
 | `core_clk` insertion, skew (`check-clocks`, routed and extracted) | at most 350 ps, 80 ps | 363.5 ps, 64.5 ps (route-1: 394.5 ps) | route-3, f6c2540 |
@@ -50,7 +50,7 @@ Open, each in signoff/pending with its figure:
 - Run so-2 read the pending list of its start, which still named the hold rows of route-1; it reports them as rows to remove, and the list no longer has them.
 - Four mutants survive (listed in doc/verification.rst) within the bars.
 
-The block is not signed off.
+Run so-2 ended `SIGNOFF FAIL osu_xc (not signed off): 25 passed; failed: routing, ir, slack; open: electrical`. Routing and ir failed rather than stood open because the run read the pending list of its start; the list now names both. The block is not signed off.
 
 ## Tools
 
