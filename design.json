@@ -103,7 +103,9 @@
       "+test=clock_stopped",
       "+test=errors",
       "+test=port_stalled",
-      "+test=calendar"
+      "+test=calendar",
+      "+test=fifo_overflow",
+      "+test=core_reset_stalled"
     ]
   },
   "spec": "doc/interface.rst",

@@ -80,9 +80,11 @@ set_max_delay 1000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # CLOCK DOMAIN CROSSINGS
-set first_stages [get_pins *meta_q*/D]
 # Gray pointers and reset states cross between the lane clocks and core_clk only
 # into the first stage (meta_q) of a synchronizer, so the path is bounded, not timed.
+# The stages after each reset synchronizer (*_reset_stage) sample their own
+# clock's domain and stay fully timed, so only instances named *_sync match.
+set first_stages [get_pins *_sync.meta_q*/D]
 set_max_delay 1000 -ignore_clock_latency -to $first_stages
 # The first stage resolves any hold miss between unrelated clocks.
 set_false_path -hold -to $first_stages

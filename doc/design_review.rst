@@ -77,9 +77,26 @@ The plan was checked against the requirements by working concrete cases through 
      - moderate
      - A configurable slot period with 8 fractional bits, the same for sent and idle slots, 24 cycles at reset and 30.72 for a 50G port.
      - run ``calendar`` (rate measured with neighbours busy and idle)
+   * - C4
+     - Port 2's mapper is stalled with eight words when ``core_rst_n`` asserts. The interface note did not say what becomes of those words, so a mapper that kept them, or returned their credits after the clear, takes the restarted counter of 8 past its depth.
+     - moderate
+     - ``core_rst_n`` also empties the mapper's buffer, and the mapper returns no credits for the words that it discards. Credits in flight at the reset are ignored like the others, and the counter restarts at 8. The interface and integration notes say so, and the RTL is unchanged.
+     - run ``core_reset_stalled``
+   * - C5
+     - A lane FIFO overflows, then clean frames follow. A full FIFO drops single words and keeps writing, so the words after a gap are joined to the frame before it and two frames can leave as one. The case as raised has runts on four lanes fill the FIFOs, but the read side takes a word every core cycle and is never held, so at the specified rates a FIFO never fills (a four-lane runt storm at 1.2798 ns lost no word in 3,000 cycles). The run overdrives the lanes at 0.8 ns to reach the overflow.
+     - serious
+     - A word lost at a full FIFO starts a discard that lasts until a word 0 is stored. The cut frame ends as a runt, and the word 0s discarded are counted (counters 40 to 43).
+     - run ``fifo_overflow``
+   * - C6
+     - ``core_reset_q`` and the lane's ``write_reset_q``, ``read_reset_q`` and ``read_source_reset_q`` sample reset synchronizer outputs that assert asynchronously. One of them can go metastable and its fan-out then sees the reset on different edges, which is the fault of R4 one register earlier.
+     - serious
+     - A ``bit_synchronizer`` after every reset synchronizer, ahead of any register that samples it. The write side's state still crosses from the synchronizer outputs, and ``write_left_reset_q`` holds the read side until the write pointer has been cleared.
+     - sign-off crossings (structure of the netlist); runs ``clock_stopped``, ``reset_alone`` and ``reset_min`` for the longer reset path. No fault patch, since metastability is not visible in simulation.
 
 Each serious row (R1 to R6) has a patch in tests/cases/faults/ that plants the failing behaviour of that row in a copy of the RTL, declared as a ``[[fault]]`` in the sign-off configuration with the run that must catch it. In run so_mut on commit 416734e, sign-off's faults check passed 6 of 6: each named run (``workload``, ``clock_stopped``, ``reset_alone``, ``reset_min``, ``calendar``, ``port_stalled``) failed on its patch and passed without it.
 
 Cases C1 to C3 came from a second reading of the plan. The RTL was written with the fixes above, and the runs that cover them (``config`` and ``calendar``) pass on commit 416734e (run so_d6).
+
+Cases C4 to C6 were found after the RTL freeze, and the changes that they made are listed in the plan's freeze section. C5 has a fault patch like the serious rows above, declared with run ``fifo_overflow``. C6 has none, because a metastable flop cannot be planted in simulation, and C4 changed no RTL.
 
 The staging depth of R1 turned out too small. With four aligned lanes, lane restarts and every port draining, a depth of 4 overflowed and dropped clean frames, because a lane's FIFO hands over its backlog at the core rate after a restart. The depth is now 6 (runs/bench_staging_depth_6.rst).

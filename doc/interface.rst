@@ -137,12 +137,14 @@ A label is unmapped when its table entry is not valid or names connection 255. T
 
 Throughput: every lane can run at its full rate (one word every cycle of ``rx_fclkL``, a frame every 24 cycles) at the same time as the other three, with no frame lost.
 
+Full FIFO. When a word arrives at a lane whose FIFO is full, the word is discarded, and the lane then discards every word until a word with ``rx_sofL`` arrives that it can store. The frame that lost words therefore reaches the core cut short and is dropped as a runt (counted under ``runt``). Every word 0 discarded this way is counted in the lane's counter of frames lost at a full FIFO (index 40 + L, 16 bits saturating like the others). The count is added when the lane's next stored word 0 reaches the core. A reset of the lane ends the discarding, and word 0s that were discarded before it and not yet added are not counted.
+
 Egress ports
 ------------
 
 A port sends a word in each cycle in which ``tx_validP`` is 1. ``tx_sofP`` marks word 0 of each frame, and ``tx_parityP`` is computed afresh. The 24 words of a frame leave in order and unchanged. Gaps may occur inside a frame. A frame is never interleaved with another.
 
-Credits. Each port has a credit counter. It is set to 8 while the core is in reset, since the mapper holds eight words. A cycle with ``tx_creditP`` high adds one credit, and the counter saturates at 8. A word is sent only when the counter is above 0, and each word sent takes one credit. ``tx_creditP`` is ignored while the core is in reset and during the clear that follows it. A credit that is sampled at the pins at the end of cycle c, with the counter at 0 and a word waiting, lets that word leave at the latest in cycle c + 5.
+Credits. Each port has a credit counter. It is set to 8 while the core is in reset, since the mapper holds eight words. A cycle with ``tx_creditP`` high adds one credit, and the counter saturates at 8. A word is sent only when the counter is above 0, and each word sent takes one credit. ``tx_creditP`` is ignored while the core is in reset and during the clear that follows it. The core reset also empties the mapper's buffer, and the mapper returns no credits for the words that it discards. Credits already in flight when the reset asserts are ignored with the others, and the counter restarts at 8. A credit that is sampled at the pins at the end of cycle c, with the counter at 0 and a word waiting, lets that word leave at the latest in cycle c + 5.
 
 Throughput: with credits returned as words leave, each port can send a frame every 24 cycles of ``core_clk`` while it has a backlog.
 
@@ -294,6 +296,8 @@ Moving a connection. Write its label entry with the new port and give it slots i
      - port P, data frames sent (responses not counted)
    * - 36
      - configuration frames executed
+   * - 40 + L
+     - lane L, frames lost at a full FIFO (word 0s discarded)
    * - others
      - read as 0
 
@@ -317,9 +321,9 @@ Every reset is active low and asynchronous. Each must stay low for at least 16 n
      - lane L only: its capture registers, FIFO and frame writer; a partial frame is dropped and its slot freed
      - a frame whose word 0 reaches the pins 40 ns or more after the release, with ``rx_fclkL`` running
 
-While a reset is low and until the transfer given above, the port behind it accepts nothing: words of that lane (every lane, for the core reset) may be discarded, and a frame whose word 0 is discarded leaves its other words as strays. A frame is either accepted whole or not at all. ``tx_validP`` falls within 3 cycles after ``core_rst_n`` falls, and a frame in progress at the ports is cut short.
+While a reset is low and until the transfer given above, the port behind it accepts nothing: words of that lane (every lane, for the core reset) may be discarded, and a frame whose word 0 is discarded leaves its other words as strays. A frame is either accepted whole or not at all. ``tx_validP`` falls within 5 cycles after ``core_rst_n`` falls, and a frame in progress at the ports is cut short. Each mapper empties its buffer on the core reset, as given under credits.
 
-A lane reset leaves the other lanes, the tables, the queues and the egress ports running. Frames of the lane that are already enqueued leave normally. A lane whose forwarded clock is stopped stays in reset, once its reset has been asserted, until its clock has run again for 8 cycles after the reset's release. Both sides of its FIFO restart empty, so no word from before the reset is sent. The core reset acts on the lanes too, in the same way.
+A lane reset leaves the other lanes, the tables, the queues and the egress ports running. Frames of the lane that are already enqueued leave normally. A lane whose forwarded clock is stopped stays in reset, once its reset has been asserted, until its clock has run again for 12 cycles after the reset's release. Both sides of its FIFO restart empty, so no word from before the reset is sent. The core reset acts on the lanes too, in the same way.
 
 Concurrent requests
 -------------------

@@ -16,7 +16,7 @@ Data flow
    * - ``lane_receiver``
      - 4
      - ``rx_fclkL``, ``core_clk``
-     - capture registers at the pins, a 32 x 73-bit two-clock FIFO in two ``fakeregfile_32x46``, Gray pointers both ways
+     - capture registers at the pins, a 32 x 81-bit two-clock FIFO in two ``fakeregfile_32x46`` (word, sof, parity and the count of word 0s lost at a full FIFO), Gray pointers both ways
    * - ``frame_writer``
      - 4
      - ``core_clk``
@@ -163,18 +163,27 @@ In ``func`` mode ``scan_mode`` and ``scan_enable`` are 0. The forwarded clocks a
 Resets
 ------
 
-Each reset is caught by a ``reset_synchronizer`` in each domain that it clears. Its flops assert asynchronously, so the reset holds even with the domain's clock stopped. The output is registered once more before it fans out, so control registers see a reset that asserts and leaves synchronously. Datapath registers have no reset. In ``shift`` mode the synchronizers are held inactive by ``scan_mode``.
+Each reset is caught by a ``reset_synchronizer`` in each domain that it clears. Its flops assert asynchronously, so the reset holds even with the domain's clock stopped. Because its output asserts asynchronously, a register that sampled it directly could go metastable and leave its fan-out to see the reset on different edges. So the output first passes a ``bit_synchronizer`` (two plain stages) and is then registered once more before it fans out, and control registers see a reset that asserts and leaves synchronously on one edge. Datapath registers have no reset. In ``shift`` mode the synchronizers are held inactive by ``scan_mode``, and ``scan_mode`` also masks the stages after them, whose second flop is in a scan chain.
 
-A lane's FIFO has a write side (``rx_fclkL``) and a read side (``core_clk``). Each side is in reset while its own reset sources are active, or while the other side's sources are, seen through a ``bit_synchronizer``. The write side's state is sent from the asynchronously asserted synchronizer output, so the read side sees a lane reset even when the forwarded clock has stopped, and stays in reset until the write side has run and left reset. Both pointers therefore restart together, and no stale word survives a reset. The core reset reaches the write sides the same way, and the read sides are also held during the 256-cycle clear, so no lane accepts a word before the tables are valid.
+A lane's FIFO has a write side (``rx_fclkL``) and a read side (``core_clk``). Each side is in reset while its own reset sources are active, or while the other side's sources are, seen through a ``bit_synchronizer``. The read side's state is registered from its staged sources and the clear, all synchronous, before it crosses. The write side's state is sent from the asynchronously asserted synchronizer outputs, so the read side sees a lane reset even when the forwarded clock has stopped.
+
+Those outputs release two edges before the write side's own reset clears the write pointer, and when a stopped clock returns, the stages after them still hold the value from before the stop. So the write side also sends ``write_left_reset_q``, a flop that is cleared asynchronously with the synchronizers and set on the edge on which the write side's own reset ends. The read side stays in reset until it has seen that flop set. Both pointers therefore restart together, and no stale word survives a reset. The core reset reaches the write sides the same way, and the read sides are also held during the 256-cycle clear, so no lane accepts a word before the tables are valid.
 
 A writer frees its slot from a registered reset pulse. In exactly that cycle its requests are withheld and the slot that it holds (prefetched or in use) is freed, with its occupancy count if admitted. Lookups and admissions that return while the writer's reset is high are ignored.
 
-Minimum reset length. A reset must pass two synchronizer stages and the register after them in the slowest clock involved (3 x 1.28 ns = 3.84 ns for a lane), reach the other side of the FIFO through its ``bit_synchronizer`` (2 to 3 cycles of the other clock, at most 3.84 ns), and hold the writer's reset long enough for its label lookup and admission to drain (4 core cycles). The sum is 11.7 ns, and we specify 16 ns for every reset. The first accepted transfer after each reset is given in the interface note. After a lane reset, the two sides leave reset within about 12 ns, and the 40 ns there leaves a margin for the FIFO's pointer synchronization. After the core reset, the clear takes 256 cycles after the synchronizer's 3, and 300 ns leaves a margin for the lanes' synchronizers.
+Minimum reset length. A reset must pass the two synchronizer stages, the two stages after them and the register in the slowest clock involved (5 x 1.28 ns = 6.4 ns for a lane), reach the other side of the FIFO through its ``bit_synchronizer`` (2 to 3 cycles of the other clock, at most 3.84 ns), and hold the writer's reset long enough for its label lookup and admission to drain (4 core cycles). The sum is 14.2 ns, 2.6 ns more than without the stages, and the 16 ns that we specify for every reset leaves 1.8 ns of margin.
+
+The first accepted transfer after each reset is given in the interface note, and is derived here with a late synchronizer release (3 edges) at each crossing:
+
+- After a lane reset, the write side's own reset ends 6 lane edges (7.7 ns) after the release, and the read side's state reaches the write side 11.1 ns after the release (6 core cycles, 3 lane edges to cross and 1 to register). The read side sees ``write_left_reset_q`` set 4 core cycles after 7.7 ns, at 11.7 ns. The 40 ns leaves 28 ns for the FIFO's pointer synchronization.
+- With the forwarded clock stopped, the synchronizer output releases on the second edge after the clock returns, the stages on the fourth, and ``write_left_reset_q`` is set on the fifth. The read side sees it within 4 core cycles, which is before the ninth lane edge, and the interface note gives 12 edges.
+- After the core reset, the reset ends 6 cycles after the release, and the clear takes 256 cycles more. The read sides follow 1 cycle later and the write sides 5.1 ns after that, at about 268 ns, so 300 ns leaves 32 ns.
+- At assertion, the stages and the register take up to 4 core cycles, and the egress pin register one more, so ``tx_validP`` falls within 5 cycles of ``core_rst_n``.
 
 Scan
 ----
 
-Scan flops are ``SDFHx1`` (QN only, so chains invert), swapped in by a script after the floorplan and stitched by placement into 16 chains. Each lane's forwarded-clock registers form a chain of their own, and the core registers fill the other twelve, so no chain crosses a clock tree. No chain ends on a synchronizer's first stage. Reset synchronizer flops have an asynchronous reset and no scan twin, and stay out of the chains. The clock gate of the response buffer is an ``ICGx1`` with its test enable on ``scan_enable``.
+Scan flops are ``SDFHx1`` (QN only, so chains invert), swapped in by a script after the floorplan and stitched by placement into 16 chains. Each lane's forwarded-clock registers form a chain of their own, and the core registers fill the other twelve, so no chain crosses a clock tree. No chain ends on a synchronizer's first stage. Reset synchronizer flops and ``write_left_reset_q`` have an asynchronous reset and no scan twin, and stay out of the chains. The clock gate of the response buffer is an ``ICGx1`` with its test enable on ``scan_enable``.
 
 Floorplan
 ---------
@@ -185,6 +194,13 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 416734e (``STAGING_DEPTH`` 6), the RTL that run route-1 took through routing, fill and GDS. From the freeze on, an RTL change needs a reason from a report, a review row or a failing test, named in its commit and in the review table or runs/ record that it answers. Changes to the flow, the constraints, the bench and the checks are not RTL changes.
+
+Changes after the freeze:
+
+- C5: a lane whose FIFO is full discards words up to the next word 0 that it can store, and counts the word 0s lost (counters 40 to 43), so two frames are never joined.
+- C6: two stages after each reset synchronizer, ahead of every register that samples it, and ``write_left_reset_q`` to hold a lane's read side until its write side has left reset.
+
+Review case C4 changed the interface and integration notes only.
 
 The outline is frozen with the RTL:
 

@@ -1,7 +1,7 @@
 Verification of osu_xc
 ======================
 
-The testbench drives the four lanes and the four credit ports of ``osu_xc`` at the pins and compares every frame that leaves with a reference model of the interface note. It is built by Verilator (``--binary --timing``), and sign-off runs it nine times, once for each ``+test=NAME``. A run prints ``BENCH PASS`` only when no check failed. A watchdog ends any run that is still going at 400 us of simulated time, and the run then fails.
+The testbench drives the four lanes and the four credit ports of ``osu_xc`` at the pins and compares every frame that leaves with a reference model of the interface note. It is built by Verilator (``--binary --timing``), and sign-off runs it eleven times, once for each ``+test=NAME``. A run prints ``BENCH PASS`` only when no check failed. A watchdog ends any run that is still going at 400 us of simulated time, and the run then fails.
 
 Structure
 ---------
@@ -18,9 +18,9 @@ Structure
    * - tb/lane_driver.sv
      - a forwarded clock at 1.2798 ns on its own phase, which a run can stop, and the words of its lane queue, driven 450 ps after each rising edge
    * - tb/port_monitor.sv
-     - the mapper of one port (credits, depth, drain rate), the checks made at the port, the frame intervals for the egress rate
+     - the mapper of one port (credits and their return delay, depth, drain rate, the core reset), the checks made at the port, the frame intervals for the egress rate
    * - tb/bench_runs.sv
-     - class ``bench_runs``: resets, configuration, drain, the final counter checks and the nine runs
+     - class ``bench_runs``: resets, configuration, drain, the final counter checks and the eleven runs
    * - model/osu_xc_model.sv
      - the reference model
 
@@ -33,9 +33,9 @@ Every word 0 that the bench builds carries a mark, its lane and a 16-bit frame n
 Reference model
 ---------------
 
-The model reads the words that each lane captures and the frames that each port sends. It never looks inside the design. For every frame offered it keeps the set of outcomes that the interface note allows (accepted, or dropped under one cause, or uncounted when a reset cut it). A frame whose outcome depends on timing that the note leaves open keeps more than one outcome until the bench can decide.
+The model reads the words that each lane captures and the frames that each port sends. It never looks inside the design. For every frame offered it keeps the set of outcomes that the interface note allows (accepted, or dropped under one cause, lost at a full lane FIFO, or uncounted when a reset cut it). A frame whose outcome depends on timing that the note leaves open keeps more than one outcome until the bench can decide.
 
-Timing that the interface note leaves open is bounded by three allowances:
+Timing that the interface note leaves open is bounded by four allowances:
 
 .. list-table::
    :header-rows: 1
@@ -52,10 +52,13 @@ Timing that the interface note leaves open is bounded by three allowances:
    * - order tolerance
      - 40 ns
      - two lanes' frames of one connection are checked for order only when they ended this far apart
+   * - FIFO drain
+     - 300 ns
+     - how long after a lane returns to its own rate its FIFO may still be full
 
 The slot pool and each port's occupancy are modelled as spans with an earliest and a latest start and end. A frame surely has no slot, or surely meets its port's cap, only when the least count over its decision window is at the limit, and surely has one when the greatest count stays below it. Otherwise both outcomes are allowed. The least and greatest counts are found by a sweep over the ends of the spans. A direct count at every instant made the runs quadratic in the number of frames in flight.
 
-A label write gives the frames looked up inside the decision window both entries. Configuration results are exact where the interface note fixes them, and ranges for counters, descriptors and occupancy, which may be read at any cycle of the frame's execution.
+A label write gives the frames looked up inside the decision window both entries. A frame with a word at the pins while its lane runs faster than the core, or within the FIFO drain allowance after, may also be lost at the full FIFO (counted under 40 + L) or cut short (``runt``), and its strays may go uncounted. Configuration results are exact where the interface note fixes them, and ranges for counters, descriptors and occupancy, which may be read at any cycle of the frame's execution.
 
 The model checks:
 
@@ -71,12 +74,14 @@ Monitors and assertions
 Each port monitor samples in the middle of the cycle and checks:
 
 - odd parity of every word, no word outside a frame and no new frame before 24 words
-- no ``tx_valid`` from 3 cycles after ``core_rst_n`` falls until 256 cycles after it rises, and no unknown ``tx_valid`` or ``tx_sof``
+- no ``tx_valid`` from 5 cycles after ``core_rst_n`` falls until 256 cycles after it rises, and no unknown ``tx_valid`` or ``tx_sof``
 - no word sent while the monitor's upper bound of the credit counter is 0
 - the mapper never holds more than 8 words
 - a credit that finds the counter at 0 with a frame half sent and the port idle for 16 cycles brings the next word by cycle c + 5
 
 The last one is the credit-loop assertion of the interface note. The ``port_stalled`` run requires it to have been checked at least 10 times on port 3.
+
+The mapper model drains its words at a rate set by the run and returns a credit for each, at the pin after a delay that the run sets (0 cycles unless stated). While ``core_rst_n`` is low it empties its buffer and returns no credit for the words it drops, but credits already on their way still reach the pin, where the design must ignore them. With ``+mapper_keeps_words`` the model instead keeps its words across the core reset and goes on draining them with credits, as mappers were assumed to before review case C4. No run in sign-off uses that option.
 
 Runs
 ----
@@ -95,7 +100,7 @@ Every run starts from the registers' random state, with all resets low together 
    * - ``config``
      - Every opcode once with the unused bits of A, B and data set, reads of absent counters, descriptor and occupancy reads with three frames queued, two configuration frames back to back (the second dropped as ``config_busy``), a configuration frame cut to 12 words by a data frame, one with a parity error in word 20, and one cut by a lane 0 reset at word 12 followed by a frame at release + 40 ns. Then a response held back by port 0's credits, and a response within 600 cycles at a slot period of 32 cycles.
    * - ``reset_alone``
-     - A core reset alone in mid-traffic, with port 1 at zero credits and its mapper full. The mapper returns its 8 credits across the release and must then receive exactly 8 words. Frames follow at release + 300 ns, on lane 0 a configuration frame. Then each lane reset alone at a random word of a frame, each followed by a frame at release + 40 ns.
+     - A core reset alone in mid-traffic, with port 1 at zero credits and its mapper full. The mapper drains for 5 cycles just before the reset, with its credits 40 cycles late, so they reach the pin during the clear. The reset empties the mapper, which must then receive exactly 8 words. Frames follow at release + 300 ns, on lane 0 a configuration frame. Then each lane reset alone at a random word of a frame, each followed by a frame at release + 40 ns.
    * - ``reset_min``
      - Every reset at 16 ns: a lane reset at each of the 24 word positions, a lane reset on each lane while it is idle between frames, three core resets released at three phases of ``core_clk``, and all resets together in each of the five core cycles of a write pointer transfer. After the lane resets, caps of 256 and withheld credits must let exactly 256 frames be held.
    * - ``clock_stopped``
@@ -106,15 +111,21 @@ Every run starts from the registers' random state, with all resets low together 
      - Port 3 gets no credits while half of every lane's frames are for it. Port 3 must hold exactly its cap of 64 and the other three ports nothing once traffic stops. Credits then come one at a time, 24 cycles apart (the credit-loop assertion), then at full rate, and port 3 must send exactly 64 frames.
    * - ``calendar``
      - Partly written calendars, a connection named by two ports, label 63 on lane 1, two lanes enqueuing on one connection in step, the rate of a connection with a 30.72-cycle period while its neighbour is idle and then busy, a connection moved to another port with 10 frames queued, a label rewritten with frames queued, a period below 24 cycles (taken as 24), and every port at 25.5 cycles a slot.
+   * - ``fifo_overflow``
+     - Runts every second word on all four lanes for 500 cycles, with the lanes driven at 0.8 ns. After the lanes go idle and each has sent one clean frame, counters 40 to 43 must each be above 0. Then clean frames at 0.8 ns on one lane at a time for 400 cycles each, and clean frames on every lane at 1.2798 ns once the FIFOs are surely empty, which must all leave. At the end, each lane's word 0s must equal its accepted frames, its drops under every cause and its frames lost at a full FIFO (lane 0 within one, for the frame that reads the counters), and each lane's ``runt`` count must have grown while its clean frames were overdriven.
+   * - ``core_reset_stalled``
+     - Port 2's mapper stalls with 8 words while the lanes run. Ports 0 and 3 return their credits 120 cycles late from 60 cycles before the reset, so credits reach them during the reset and the clear. Then ``core_rst_n`` alone for 16 ns, frames from release + 300 ns, the standard configuration again, and traffic on every port. Port 2's mapper stays stalled and must receive exactly 8 words after the clear. It then drains, and every frame after the reset must leave.
 
-Every run ends by draining, then reading all 37 counters, every port's occupancy (which must be 0) and the descriptors of its connections (which must be empty). The counters of each lane must add up to the frames it offered, less those that a reset may have left uncounted.
+Every run ends by draining, then reading counters 0 to 36 and 40 to 43, every port's occupancy (which must be 0) and the descriptors of its connections (which must be empty). The counters of each lane must add up to the frames it offered, less those that a reset may have left uncounted.
 
 A stream that stops just after a runt leaves that runt open until a word 0 ends it. The bench therefore follows such a runt with a clean frame before it drains, so that every frame offered has ended.
+
+At 1.2798 ns a lane cannot fill its FIFO, since the read side takes a word in every core cycle and the frame writer never holds it back. A runt storm on all four lanes at the lane rate, which needs 1.56 label lookups a cycle, left every FIFO below full (no word lost in 3000 cycles, seen with a probe on a copy of the bench). The frame writer drops a runt that ends before its header unit is free without a lookup, so the lookups never back up into the FIFO. The ``fifo_overflow`` run therefore drives its lanes at 0.8 ns, 1.6 times the rate that the interface note allows, for as long as it needs them full.
 
 Design review rows
 ------------------
 
-Each serious row of the design review has a patch in tests/cases/faults/ that plants the failing case in the RTL. Sign-off applies each patch to a copy of the project and requires the named run to fail there and to pass without it.
+Each serious row of the design review whose failing case can be planted in simulation has a patch in tests/cases/faults/ that plants the failing case in the RTL. Sign-off applies each patch to a copy of the project and requires the named run to fail there and to pass without it.
 
 .. list-table::
    :header-rows: 1
@@ -147,21 +158,23 @@ Each serious row of the design review has a patch in tests/cases/faults/ that pl
      - ``port_stalled``
      - r6_no_occupancy_cap.patch
      - ``port_stalled`` (port 3 occupancy 164 with a cap of 64)
+   * - C5
+     - ``fifo_overflow``
+     - c5_full_fifo_keeps_writing.patch
+     - ``fifo_overflow`` (no word 0 counted as lost in the storm, and frames sent with a later word moved into the gap)
 
-The three cases C1 to C3 are covered as follows:
+The other cases are covered as follows:
 
 - C1 in ``config``: a configuration frame cut by a sof, one with a parity error in word 20 and one cut by a lane 0 reset. The label that each would have written reads back unchanged, and the next configuration frame is executed and answered.
 - C2 in ``calendar``: connection 30 has 10 frames queued on port 0 when its label moves to port 3. After one more frame, port 0's occupancy reads 0, port 3's reads 11 and the descriptor names port 3 with 11 frames.
 - C3 in ``calendar``: connection 10 holds every second slot of port 1 at 30.72 cycles (7864) and must leave every 61.44 cycles within 1%, with its neighbour idle and then busy.
+- C4 in ``core_reset_stalled``, and in ``reset_alone`` for credits in flight. C4 changed no RTL, so it has no fault patch. The old mapper behaviour is selected in the bench instead (``+mapper_keeps_words``), and ``core_reset_stalled`` then fails (see Results).
+- C6 has no run of its own. The reset runs (``reset_alone``, ``reset_min``, ``clock_stopped``) exercise the longer reset path at the lengths of the interface note: 16 ns resets, a frame at release + 40 ns after a lane reset and at release + 300 ns after a core reset, and ``tx_validP`` low within 5 cycles. A stopped lane clock always runs for at least 40 ns before the next frame, well past the 12 edges that the note gives.
 
 Results
 -------
 
-The first runs, on the RTL of commit 031841d with ``STAGING_DEPTH`` = 4, failed ``aligned`` only (run so_bench under build/tb/). With four aligned lanes and every port draining, lane 1 frame 1071 (label 2, word 0 captured at 64564.5 ns) overflowed its staging buffer at word 9 at 64575.5 ns, after writer 1 waited four cycles at bank 0 while readers 1, 2, 3 and 0 were served in turn. The clean frame was dropped as a runt, which breaks the throughput rule of the interface note (section Ingress lanes), and the run reported a later frame of connection 6 leaving before it. The RTL was then changed to a depth of 6 (commit 416734e, recorded in runs/ as Staging depth 6).
-
-The same RTL change also rewrote the calendar byte merge in ``departure_scheduler`` as a compare per byte. Sign-off's mutant flow simulates the RTL as Yosys reads it, and there the write to the part-select ``merged_word[8*calendar_port +: 8]`` became a part-select at index -8 x port, which Verilator returns as 0 when it lies partly out of range. Calendar writes to ports 1 to 3 were lost and every run failed with no mutant on.
-
-These runs were made on commit 416734e, the bench of this note, each in its own folder under build/lead/:
+These runs were made on the RTL with the changes of review cases C5 and C6 and on the bench of this note, each in its own folder under build/bench_change/:
 
 .. list-table::
    :header-rows: 1
@@ -169,49 +182,123 @@ These runs were made on commit 416734e, the bench of this note, each in its own 
    * - run folder
      - command (``signoff run signoff/osu_xc.toml ...``)
      - result
-   * - so_d6
-     - ``--only design,bench,coverage``
-     - all nine runs pass (17 of 17 bench items); coverage passes, lines 99.8% (948 of 950), branches 99.5% (376 of 378)
-   * - so_mut
-     - ``--only lock,design,bench,mutants,faults``
-     - 27 of 30 mutants caught over all modules and 19 of 20 in control logic; 6 of 6 faults caught by their named runs
+   * - so_bench
+     - ``--only lock,design,bench``
+     - all eleven runs pass (19 of 19 bench items)
+   * - so_full
+     - ``--only lock,design,bench,coverage,mutants,faults``
+     - all eleven runs pass. Coverage passes, lines 99.796% (976 of 978), branches 99.242% (393 of 396). Mutants pass, 28 of 30 caught over all modules (93.3%) and 19 of 20 in control logic (95%, 1 more proved equivalent). Faults pass, 7 of 7 caught by their named runs
 
-The nine runs took 8.9 s of simulation in so_d6.
+The eleven runs took 11.9 s of simulation in so_full. Its verdict line reads ``SIGNOFF PARTIAL osu_xc (not signed off): 6 passed``, which is expected for a run limited by ``--only``.
+
+In ``fifo_overflow`` (so_full) every lane lost word 0s at its full FIFO, and its counters account for every word 0 that it was offered:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - word 0s offered
+     - accepted
+     - ``runt``
+     - lost at a full FIFO
+     - counted in all
+   * - 0
+     - 395
+     - 25
+     - 271
+     - 49
+     - 394 (the frame reading them not yet counted)
+   * - 1
+     - 345
+     - 28
+     - 266
+     - 51
+     - 345
+   * - 2
+     - 345
+     - 29
+     - 265
+     - 51
+     - 345
+   * - 3
+     - 344
+     - 28
+     - 265
+     - 51
+     - 344
+
+With the C5 fault patch, which restores the behaviour of the frozen RTL, the run fails (so_full). No word 0 is counted as lost in the storm, and with clean frames overdriven a frame leaves with a later word moved into the place of a lost one:
+
+::
+
+  BENCH FAIL 10542.000 ns: lane 0 lost no word 0 to a full FIFO in the runt storm
+  BENCH FAIL 10881.000 ns: port 2 sent lane 0 frame 852 (label 2) with word 4 00d50b4d2452fbd3, offered 00d50940226ed4b6
+
+The word sent as word 4 is word 5 of the same frame. The frame was joined with the words that followed and left as 24 words with good parity, which is the failing case of C5.
+
+``core_reset_stalled`` with the mapper of the earlier assumption, run once with the bench binary of so_bench (``+test=core_reset_stalled +mapper_keeps_words``), fails on the mapper assertion:
+
+::
+
+  BENCH FAIL 15954.000 ns: port 2: the mapper holds 9 words, more than its 8
+  BENCH FAIL 18637.500 ns: port 2 sent 16 words into its stalled mapper after the core reset, 8 expected
+  BENCH FAIL: 73 failed checks in run core_reset_stalled
+
+``reset_alone`` was changed for C4. It used to let port 1's mapper drain 8 words during the reset and return their credits across the release, which the new rule forbids, because the reset now empties the mapper. The mapper now drains for 5 cycles before the reset and its credits come back 40 cycles late, so some still arrive during the clear. The R3 fault patch is caught by it as before (so_full): ``BENCH FAIL 15809.000 ns: port 1: word sent with no credit``, followed by ``the mapper holds 9 words``.
 
 Lines and branches not reached, by module:
 
+- ``config_unit``, line 216: saturation of a lost-frame counter, which needs 65,535 word 0s lost on one lane.
 - ``frame_writer``, line 449: an admission request that is not granted. Lookups are granted one a cycle, so no two writers ask for admission in one cycle and the arm is not reachable.
 - ``frame_writer``, lines 758 and 759: a complete frame that fails its lookup or cap check after its last word. This needs the header unit to stay busy for a whole frame, which no run produces.
 
-The first mutant run, on that copy, left eight survivors (26 of 30 and 16 of 20). Four of them are caught by tests added since, and run so_mut was made with those tests:
+Mutants
+~~~~~~~
 
-- a reset synchronizer output stuck inactive on the core reset of a lane's write side, caught by the core reset with stopped clocks in ``clock_stopped``
-- the write side's lane reset state stuck inactive at the read side of lane 1, caught by the stopped-clock reset now made on lanes 1 to 3
-- the flush of lane 3's held slots loaded on the wrong cycles, caught by the idle-lane resets in ``reset_min``
-- the due test of a slot with an extra cycle stuck false, caught by the 25.5-cycle period on every port in ``calendar``
-
-The four that survive are these:
+Sign-off draws its mutants from the text of each expression, so the changes of C5 and C6 gave a new draw. Of the four survivors before (run so_mut), ``port_enable_q`` stuck at 1 is no longer drawn, and the other three survive in so_full. We looked for a test from the interface note for each of the four:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - why no test catches it
-   * - ``port_enable_q`` stuck at 1 (``osu_xc``)
-     - The ports hold nothing during the clear, the scheduler starts no slot while it lasts, and the credit counter leaves reset at 8 and saturates there. We found no input that shows a difference, but the proof did not finish.
-   * - bit 3 of port 1's late-start error stuck at 1 (``departure_scheduler``)
-     - It shifts the fractional phase of port 1's slots by 8/256 cycle after a late start. The interface note does not say how a fractional start rounds, so only the mean rate is checked.
-   * - bit 0 of the staging count in lane 1's urgency stuck at 0 (``frame_writer``)
-     - Urgency only orders the writers at a bank. With a depth of 6 no staging buffer overflows whichever writer goes first.
-   * - ``load_start`` of lane 0 stuck at 0 (``frame_writer``)
-     - A frame's word 0 then waits one cycle as pending before its lookup, which moves a decision by one cycle and changes no outcome.
+   * - ``port_enable_q`` stuck at 1 (``osu_xc``), not drawn in so_full
+     - The enable only differs during the clear after a core reset. Then the credit counter already stands at 8 from the reset, so a credit that is counted and saturates cannot be told from one that is ignored. The scheduler holds its own copy of the clear and starts no slot, and nothing can be queued, because the tables are cleared and the lanes accept nothing before 300 ns. So no port can send a word at the 256-cycle boundary. ``reset_alone`` and ``core_reset_stalled`` deliver credits during the clear and frames at release + 300 ns, and with ``port_enable_q`` tied to 1 in a copy of the RTL they pass, as do ``reset_min`` and ``clock_stopped``.
+   * - bit 3 of port 1's late-start error stuck at 1 (``departure_scheduler``), survivor 20
+     - After a late start it adds 8/256 cycle to the lag that the port keeps for its fractional period. Slot starts then differ by at most one cycle, and only for periods whose fraction brings a due time within 8/256 cycle of a cycle boundary (at 25.5 and 30.72 cycles they do not differ at all). The interface note says that a slot starts one period after the previous one, which a whole-cycle start cannot meet exactly, and it does not say how the fraction rounds. A test could only demand one rounding by inventing it, so the bench checks the mean rate.
+   * - bit 0 of the staging count in lane 1's urgency stuck at 0 (``frame_writer``), survivor 22
+     - Urgency only orders the writers at a bank. The interface note leaves that order free, and its visible consequence is throughput: no frame lost, 24 cycles a frame while backlogged. In a copy of the RTL with urgency removed from every writer, ``aligned``, ``workload``, ``errors`` and ``reset_min`` passed for seeds 1 to 4, so a depth of 6 absorbs the waits whichever writer goes first, and the mutant cannot show.
+   * - ``load_start`` of lane 0 stuck at 0 (``frame_writer``), survivor 109
+     - Every word 0 of lane 0 then waits one cycle as pending, so its lookup starts a cycle later. Lookup order between lanes is free, and the model allows a decision window of 60 ns. The one visible effect is on short runts, where the delay makes more of them end while the header unit is still busy. Such a runt is dropped without a lookup and counted under ``runt``, even when its label is unmapped. The RTL does this without the mutant too (see below), so a test of the cause order fails on the design as well and cannot tell the two apart.
+
+Cause order of short runts
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface note counts a dropped frame under the first cause that applies, and ``unmapped`` comes before ``runt``. The frame writer drops a runt that ends before its header unit is free without a lookup and counts it under ``runt`` or ``parity``. Two one-word runts with unmapped labels after an idle gap are enough to show it. The run ``unmapped_runts`` (100 such pairs on each lane, each followed by a clean frame) fails on the RTL of so_full, with about a third of the runts counted under ``runt``:
+
+::
+
+  BENCH FAIL 19038.000 ns: counter 2 read 141, expected 200 to 200
+  BENCH FAIL 19038.000 ns: counter 3 read 59, expected 0 to 0
+
+The same pattern with a first runt of 4 words passed on the design, and with ``load_start`` of lane 0 tied to 0 in a copy of the RTL it failed on 1 of lane 0's 200 runts. ``unmapped_runts`` is in the bench but not in the list that sign-off runs. A failing run would stop the mutant and fault checks, which need every run to pass without a planted change. Either the interface note takes this case as an exception or the frame writer looks up a runt that ends early. Until then it is an open miss.
+
+Earlier runs
+~~~~~~~~~~~~
+
+The first runs, on the RTL of commit 031841d with ``STAGING_DEPTH`` = 4, failed ``aligned`` only (run so_bench under build/tb/). With four aligned lanes and every port draining, lane 1 frame 1071 overflowed its staging buffer at word 9 after writer 1 waited four cycles at bank 0, and the clean frame was dropped as a runt. The RTL was then changed to a depth of 6 (commit 416734e, recorded in runs/ as Staging depth 6). The same change rewrote the calendar byte merge in ``departure_scheduler`` as a compare per byte, because the part-select ``merged_word[8*calendar_port +: 8]`` lost calendar writes to ports 1 to 3 in the RTL as sign-off's mutant flow reads it.
+
+On commit 416734e, with the nine runs of the bench at that time, run so_d6 passed bench and coverage (lines 99.8%, branches 99.5%), and run so_mut caught 27 of 30 and 19 of 20 mutants and 6 of 6 faults. Four mutants of its first draw were caught by tests added then: the core reset with stopped clocks in ``clock_stopped``, the stopped-clock reset on lanes 1 to 3, the idle-lane resets in ``reset_min`` and the 25.5-cycle period on every port in ``calendar``.
 
 Not covered
 -----------
 
 - The bench leaves scan alone. ``scan_mode`` and ``scan_enable`` stay 0 and ``scan_clk`` never toggles.
-- Lane clocks run at 1.2798 ns, the fastest that the interface note allows. Slower lanes, and lanes at different rates, are not exercised.
-- The allowances of the model (60 ns and 40 ns) let a frame's outcome stay open near a label write, a full pool or a port at its cap. A design that chose wrongly inside those windows would pass.
+- Lane clocks run at 1.2798 ns, the fastest that the interface note allows, except in ``fifo_overflow``, which drives them at 0.8 ns to fill the FIFOs. Slower lanes, and lanes at different rates, are not exercised.
+- A lane reset while the lane is discarding after a full FIFO, with lost word 0s not yet counted, is not exercised. The model takes any such count as possible.
+- The allowances of the model (60 ns, 40 ns and 300 ns) let a frame's outcome stay open near a label write, a full pool, a port at its cap or a full FIFO. A design that chose wrongly inside those windows would pass.
 - The credit-loop assertion only fires when a frame is half sent and the port has been idle for 16 cycles, so the word surely waits in the egress buffer. A slow loop with the buffer empty is not checked.
+- Credits in flight at a core reset are tested with return delays of 40 and 120 cycles only.
 - The rounding of fractional slot starts is not specified, so the bench checks only the mean rate of a connection (within 1%), not the cycle in which each slot starts.
+- Short runts with unmapped labels are counted under ``runt`` by the design (run ``unmapped_runts``, above), and that run is not in the sign-off list.
 - Gate-level runs (gatesim) were not run here.

@@ -10,6 +10,7 @@ package osu_xc_model_pkg;
   localparam int CONFIG_BUSY = 1 << 6;
   localparam int CONFIGURED = 1 << 7;    // configuration frame executed
   localparam int UNCOUNTED = 1 << 8;     // cut or discarded by a reset
+  localparam int FIFO_LOST = 1 << 9;     // word 0 lost at a full lane FIFO
 
   // DECISION STATES
   localparam int NEVER = 0;
@@ -44,6 +45,7 @@ package osu_xc_model_pkg;
   localparam real DECISION_DELAY = DECISION_WINDOW + RELEASE_LEAD;
   localparam real ORDER_TOLERANCE = 40.0;
   localparam int PREFETCH_MARGIN = 4;     // one slot held ahead by each lane
+  localparam real OVERRUN_DRAIN = 300.0;  // a full lane FIFO surely empty again this long after the overrun
 
   function automatic logic [7:0] odd_parity(logic [63:0] data);
     logic [7:0] parity;
@@ -53,8 +55,9 @@ package osu_xc_model_pkg;
 
   function automatic string outcome_names(int set);
     string text = "";
-    string names[9] = '{"accept", "parity", "unmapped", "runt", "no_slot", "cap", "config_busy", "configured", "uncounted"};
-    for (int i = 0; i < 9; i++) begin
+    string names[10] = '{"accept", "parity", "unmapped", "runt", "no_slot", "cap", "config_busy", "configured", "uncounted",
+                         "fifo_lost"};
+    for (int i = 0; i < 10; i++) begin
       if (set[i]) text = (text == "") ? names[i] : {text, "|", names[i]};
     end
     return (text == "") ? "none" : text;
@@ -105,6 +108,7 @@ package osu_xc_model_pkg;
     real cut_time;
     int zone;
     bit busy_drop;
+    bit overrun;               // a word arrived while the lane FIFO may have been full
 
     // label lookup, with a second candidate when the entry was being rewritten
     bit mapped;
@@ -193,6 +197,10 @@ package osu_xc_model_pkg;
     real accept_from[4];
     real core_release_time;
 
+    // LANES FASTER THAN THE CORE
+    bit overrun_on[4];
+    real overrun_until[4];
+
     // CONFIGURATION UNIT
     bit config_busy;
     frame_record config_current;
@@ -211,6 +219,8 @@ package osu_xc_model_pkg;
         clock_running[lane] = 1;
         lane_reset_low[lane] = 0;
         accept_from[lane] = 0.0;
+        overrun_on[lane] = 0;
+        overrun_until[lane] = 0.0;
       end
       clear_state();
     endfunction
@@ -320,6 +330,16 @@ package osu_xc_model_pkg;
       end
     endfunction
 
+    // While a lane runs faster than the core reads its FIFO, any of its words may be lost.
+    function void lane_overrun(int lane, bit on, real now);
+      overrun_on[lane] = on;
+      if (!on) overrun_until[lane] = now + OVERRUN_DRAIN;
+    endfunction
+
+    function bit overrun_at(int lane, real now);
+      return overrun_on[lane] || now < overrun_until[lane];
+    endfunction
+
     function int zone_of(int lane, real now);
       if (core_reset_low || lane_reset_low[lane] || waiting_for_clock[lane]) return ZONE_RESET;
       if (now < accept_from[lane]) return ZONE_UNSURE;
@@ -343,6 +363,7 @@ package osu_xc_model_pkg;
         frame.first_time = now;
         frame.last_time = now;
         frame.zone = zone;
+        frame.overrun = overrun_at(lane, now);
         if (data[57:50] == DATA_MARK || data[57:50] == CONFIG_MARK) frame.number = data[47:32];
         frame.is_config = (lane == 0 && frame.label == 63);
         frames.push_back(frame);
@@ -378,12 +399,13 @@ package osu_xc_model_pkg;
         frame.length++;
         frame.parity_bad |= parity_bad;
         frame.last_time = now;
+        frame.overrun |= overrun_at(lane, now);
         if (frame.zone == ZONE_UNSURE && zone != ZONE_RESET) stray_high[lane]++;
         if (frame.length == 24) end_complete(frame, now);
-      end else if (zone == ZONE_NORMAL) begin
+      end else if (zone == ZONE_NORMAL && !overrun_at(lane, now)) begin
         stray_low[lane]++;
         stray_high[lane]++;
-      end else if (zone == ZONE_UNSURE) begin
+      end else if (zone != ZONE_RESET) begin
         stray_high[lane]++;
       end
     endfunction
@@ -512,6 +534,7 @@ package osu_xc_model_pkg;
       set = word0_outcomes(frame, frame.mapped);
       if (frame.has_alternative) set |= word0_outcomes(frame, frame.alternative_mapped);
       if (frame.cut || frame.late_cut || frame.zone == ZONE_UNSURE) set |= UNCOUNTED;
+      if (frame.overrun) set |= FIFO_LOST | RUNT;
       if (frame.seen) set = ACCEPT;
       else if (frame.not_accepted || frame.killed) set &= ~ACCEPT;
       return set;
@@ -576,7 +599,7 @@ package osu_xc_model_pkg;
       if (end_max == 0.0) end_max = end_min;
       if (port_end_max == 0.0) port_end_max = port_end_min;
 
-      slot_sure = frame.decided && frame.no_slot_state == NEVER && frame.zone == ZONE_NORMAL;
+      slot_sure = frame.decided && frame.no_slot_state == NEVER && frame.zone == ZONE_NORMAL && !frame.overrun;
       frame.slot_span.certain = slot_sure;
       frame.slot_span.end_min = end_min;
       frame.slot_span.end_max = end_max;
@@ -829,6 +852,15 @@ package osu_xc_model_pkg;
       end else if (index == 36) begin
         low = (reading != null) ? reading.executed_before : config_executed;
         high = config_executed;
+      end else if (index >= 40 && index < 44) begin
+        foreach (frames[i]) begin
+          int set;
+          if (frames[i].lane != index - 40) continue;
+          set = outcomes(frames[i]);
+          if (!set[9]) continue;
+          high++;
+          if (set == FIFO_LOST) low++;
+        end
       end
       if (low > 16'hFFFF) low = 16'hFFFF;
       if (high > 16'hFFFF) high = 16'hFFFF;

@@ -22,6 +22,7 @@ module config_unit (
   input  logic [3:0]       event_cap,
   input  logic [3:0]       event_stray,
   input  logic             event_config_busy,
+  input  logic [3:0][7:0]  lost_frame_count,
   input  logic [3:0]       event_frame_sent,
 
   output logic             config_request,
@@ -169,6 +170,8 @@ module config_unit (
   logic [3:0]        frame_sent_q;
   logic [15:0]       config_busy_counter;
   logic [3:0][15:0]  sent_counter;
+  logic [3:0][7:0]   lost_frame_count_q;
+  logic [3:0][15:0]  lost_counter;
   logic [15:0]       executed_counter;
   logic              executed;
 
@@ -182,10 +185,12 @@ module config_unit (
       lane_event_q <= 28'd0;
       config_busy_event_q <= 1'b0;
       frame_sent_q <= 4'd0;
+      lost_frame_count_q <= '0;
     end else begin
       lane_event_q <= lane_event;
       config_busy_event_q <= event_config_busy;
       frame_sent_q <= event_frame_sent;
+      lost_frame_count_q <= lost_frame_count;
     end
   end
 
@@ -195,6 +200,20 @@ module config_unit (
         lane_counter[c] <= 16'd0;
       else if (lane_event_q[c] && lane_counter[c] != 16'hFFFF)
         lane_counter[c] <= lane_counter[c] + 16'd1;
+    end
+  end
+
+  // A lane gives up to 255 lost frames at once, so the sum saturates
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lost_counter
+    logic [16:0] lost_sum;
+
+    assign lost_sum = {1'b0, lost_counter[lane]} + 17'(lost_frame_count_q[lane]);
+
+    always_ff @(posedge clock) begin
+      if (reset)
+        lost_counter[lane] <= 16'd0;
+      else
+        lost_counter[lane] <= lost_sum[16] ? 16'hFFFF : lost_sum[15:0];
     end
   end
 
@@ -219,7 +238,7 @@ module config_unit (
     end
   end
 
-  // Counter read: 8L + cause, 7, 32 + P, 36, others 0
+  // Counter read: 8L + cause, 7, 32 + P, 36, 40 + L, others 0
   logic [15:0] counter_value;
 
   always_comb begin
@@ -231,6 +250,10 @@ module config_unit (
     for (int port = 0; port < 4; port++) begin
       if (index_a == 8'(32 + port))
         counter_value = sent_counter[port];
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (index_a == 8'(40 + lane))
+        counter_value = lost_counter[lane];
     end
     if (index_a == 8'd7)
       counter_value = config_busy_counter;

@@ -18,7 +18,8 @@ module lane_receiver (
   output logic        word_valid,
   output logic [63:0] word_data,
   output logic [7:0]  word_parity,
-  output logic        word_sof
+  output logic        word_sof,
+  output logic [7:0]  lost_frame_count     // word 0s lost at a full FIFO, given with a word 0
 );
 
   function automatic logic [5:0] to_gray(input logic [5:0] binary);
@@ -33,12 +34,19 @@ module lane_receiver (
   logic write_core_reset_n;      // core reset pin, on the forwarded clock
   logic read_lane_reset_n;       // lane reset pin, on the core clock
   logic read_core_reset_n;       // core reset pin, on the core clock
+  logic write_lane_staged_n;     // the four above, two stages later
+  logic write_core_staged_n;
+  logic read_lane_staged_n;
+  logic read_core_staged_n;
   logic write_source_reset;
   logic read_source_reset;
   logic read_source_reset_q;
   logic read_source_seen;        // read side source, on the forwarded clock
-  logic write_lane_seen_n;       // write side sources, on the core clock
+  logic write_lane_seen_n;       // write side synchronizers, on the core clock
   logic write_core_seen_n;
+  logic write_state_clear_n;
+  logic write_left_reset_q;      // write side has left its own reset
+  logic write_left_seen;
   logic write_reset_q;
   logic read_reset_q;
 
@@ -70,13 +78,39 @@ module lane_receiver (
     .reset_n_out (read_core_reset_n)
   );
 
-  assign write_source_reset = ~write_lane_reset_n | ~write_core_reset_n;
-  assign read_source_reset  = ~read_lane_reset_n | ~read_core_reset_n | core_hold;
+  // The synchronizer outputs assert asynchronously, so each passes two more
+  // stages before any register samples it.
+  bit_synchronizer u_write_lane_reset_stage (
+    .clock    (rx_clock),
+    .data_in  (write_lane_reset_n),
+    .data_out (write_lane_staged_n)
+  );
+
+  bit_synchronizer u_write_core_reset_stage (
+    .clock    (rx_clock),
+    .data_in  (write_core_reset_n),
+    .data_out (write_core_staged_n)
+  );
+
+  bit_synchronizer u_read_lane_reset_stage (
+    .clock    (core_clock),
+    .data_in  (read_lane_reset_n),
+    .data_out (read_lane_staged_n)
+  );
+
+  bit_synchronizer u_read_core_reset_stage (
+    .clock    (core_clock),
+    .data_in  (read_core_reset_n),
+    .data_out (read_core_staged_n)
+  );
+
+  // The second stages shift chain data in scan mode, so scan mode masks them
+  assign write_source_reset = ~scan_mode & (~write_lane_staged_n | ~write_core_staged_n);
+  assign read_source_reset  = (~scan_mode & (~read_lane_staged_n | ~read_core_staged_n)) | core_hold;
 
   // The write side state crosses straight from the synchronizers, whose
   // asynchronous assertion reaches the core side with the forwarded clock
-  // stopped. The read side stays in reset until the write side has seen
-  // clock edges again.
+  // stopped.
   bit_synchronizer u_write_lane_state_sync (
     .clock    (core_clock),
     .data_in  (write_lane_reset_n),
@@ -87,6 +121,25 @@ module lane_receiver (
     .clock    (core_clock),
     .data_in  (write_core_reset_n),
     .data_out (write_core_seen_n)
+  );
+
+  // The synchronizers release two edges before the write pointer is cleared,
+  // and when a stopped clock returns the stages still hold their old value.
+  // The read side therefore also waits for this flop, cleared with the
+  // synchronizers and set on the edge on which the write side leaves reset.
+  assign write_state_clear_n = write_lane_reset_n & write_core_reset_n;
+
+  always_ff @(posedge rx_clock or negedge write_state_clear_n) begin
+    if (!write_state_clear_n)
+      write_left_reset_q <= 1'b0;
+    else
+      write_left_reset_q <= ~write_source_reset;
+  end
+
+  bit_synchronizer u_write_left_sync (
+    .clock    (core_clock),
+    .data_in  (write_left_reset_q),
+    .data_out (write_left_seen)
   );
 
   always_ff @(posedge core_clock) begin
@@ -105,7 +158,7 @@ module lane_receiver (
   end
 
   always_ff @(posedge core_clock) begin
-    read_reset_q <= read_source_reset | ~write_lane_seen_n | ~write_core_seen_n;
+    read_reset_q <= read_source_reset | ~write_lane_seen_n | ~write_core_seen_n | ~write_left_seen;
   end
 
   assign lane_reset = read_reset_q;
@@ -123,8 +176,11 @@ module lane_receiver (
   logic [5:0]  read_pointer_gray;
   logic [5:0]  read_pointer_seen;
   logic        fifo_full;
+  logic        word_arrives;
   logic        write_enable;
-  logic [72:0] write_word;
+  logic        discard_q;          // dropping words until a word 0 is stored
+  logic [7:0]  lost_count_q;       // word 0s dropped since the last stored word
+  logic [80:0] write_word;
 
   // Plain capture flops at the pins, with the reset acting on the write enable
   always_ff @(posedge rx_clock) begin
@@ -144,10 +200,31 @@ module lane_receiver (
     end
   endgenerate
 
-  // A full FIFO drops the word. The read side empties it faster than the lane fills it.
+  // A word that finds the FIFO full is lost, and every word after it is
+  // dropped until a word 0 can be stored. The frame that lost words reaches
+  // the writer short and ends as a runt, instead of being joined to the next.
   assign fifo_full    = write_pointer_gray == {~read_pointer_seen[5:4], read_pointer_seen[3:0]};
-  assign write_enable = capture_valid & ~write_reset_q & ~fifo_full;
-  assign write_word   = {capture_sof, capture_parity, capture_data};
+  assign word_arrives = capture_valid & ~write_reset_q;
+  assign write_enable = word_arrives & ~fifo_full & (~discard_q | capture_sof);
+  assign write_word   = {lost_count_q, capture_sof, capture_parity, capture_data};
+
+  // Lost word 0s, stored with the next word 0
+  always_ff @(posedge rx_clock) begin
+    if (write_reset_q) begin
+      discard_q    <= 1'b0;
+      lost_count_q <= 8'd0;
+    end else begin
+      if (word_arrives & fifo_full)
+        discard_q <= 1'b1;
+      else if (write_enable & capture_sof)
+        discard_q <= 1'b0;
+
+      if (write_enable)
+        lost_count_q <= 8'd0;
+      else if (word_arrives & capture_sof & lost_count_q != 8'hFF)
+        lost_count_q <= lost_count_q + 8'd1;
+    end
+  end
 
   always_ff @(posedge rx_clock) begin
     if (write_reset_q) begin
@@ -183,7 +260,7 @@ module lane_receiver (
     .write_clock   (rx_clock),
     .write_enable  (write_enable),
     .write_address (write_pointer[4:0]),
-    .write_data    ({19'd0, write_word[72:46]}),
+    .write_data    ({11'd0, write_word[80:46]}),
     .read_clock    (core_clock),
     .read_enable   (read_enable),
     .read_address  (read_pointer[4:0]),
@@ -231,8 +308,11 @@ module lane_receiver (
   assign word_parity = read_word_high[25:18];
   assign word_sof    = read_word_high[26];
 
+  // The macro holds its output, so the count is taken only with a new word 0
+  assign lost_frame_count = (word_valid_q & read_word_high[26]) ? read_word_high[34:27] : 8'd0;
+
   // Upper bits of the second macro carry nothing
   logic unused_read_bits;
-  assign unused_read_bits = ^read_word_high[45:27];
+  assign unused_read_bits = ^read_word_high[45:35];
 
 endmodule

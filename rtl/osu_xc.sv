@@ -115,6 +115,7 @@ module osu_xc #(
 
   logic clock;
   logic core_reset_n_sync;
+  logic core_reset_n_staged;
   logic core_reset_q;
   logic reset;
 
@@ -132,9 +133,19 @@ module osu_xc #(
     .reset_n_out (core_reset_n_sync)
   );
 
-  // One register stage, so that every control register sees the reset on the same edge
+  // The synchronizer output asserts asynchronously, so it passes two more
+  // stages before a register samples it.
+  bit_synchronizer u_core_reset_stage (
+    .clock    (clock),
+    .data_in  (core_reset_n_sync),
+    .data_out (core_reset_n_staged)
+  );
+
+  // One register stage, so that every control register sees the reset on the
+  // same edge. The second stage shifts chain data in scan mode, so scan mode
+  // masks it.
   always_ff @(posedge clock) begin
-    core_reset_q <= ~core_reset_n_sync;
+    core_reset_q <= ~(core_reset_n_staged | scan_mode);
   end
 
   assign reset = core_reset_q;
@@ -154,6 +165,7 @@ module osu_xc #(
   logic [3:0][63:0]  word_data;
   logic [3:0][7:0]   word_parity;
   logic [3:0]        word_sof;
+  logic [3:0][7:0]   lost_frame_count;
 
   logic [3:0]        slot_request;
   logic [3:0]        slot_grant;
@@ -287,21 +299,22 @@ module osu_xc #(
       );
 
       lane_receiver u_lane_receiver (
-        .rx_clock     (lane_clock[lane]),
-        .rx_reset_n   (lane_pin_reset_n[lane]),
-        .core_clock   (clock),
-        .core_reset_n (core_rst_n),
-        .scan_mode    (scan_mode),
-        .rx_data      (lane_pin_data[lane]),
-        .rx_sof       (lane_pin_sof[lane]),
-        .rx_valid     (lane_pin_valid[lane]),
-        .rx_parity    (lane_pin_parity[lane]),
-        .core_hold    (clear_busy),
-        .lane_reset   (lane_reset[lane]),
-        .word_valid   (word_valid[lane]),
-        .word_data    (word_data[lane]),
-        .word_parity  (word_parity[lane]),
-        .word_sof     (word_sof[lane])
+        .rx_clock         (lane_clock[lane]),
+        .rx_reset_n       (lane_pin_reset_n[lane]),
+        .core_clock       (clock),
+        .core_reset_n     (core_rst_n),
+        .scan_mode        (scan_mode),
+        .rx_data          (lane_pin_data[lane]),
+        .rx_sof           (lane_pin_sof[lane]),
+        .rx_valid         (lane_pin_valid[lane]),
+        .rx_parity        (lane_pin_parity[lane]),
+        .core_hold        (clear_busy),
+        .lane_reset       (lane_reset[lane]),
+        .word_valid       (word_valid[lane]),
+        .word_data        (word_data[lane]),
+        .word_parity      (word_parity[lane]),
+        .word_sof         (word_sof[lane]),
+        .lost_frame_count (lost_frame_count[lane])
       );
 
       frame_writer #(
@@ -544,6 +557,7 @@ module osu_xc #(
     .event_cap                  (event_cap),
     .event_stray                (event_stray),
     .event_config_busy          (event_config_busy[0]),
+    .lost_frame_count           (lost_frame_count),
     .event_frame_sent           (event_frame_sent),
     .config_request             (table_request),
     .config_write               (table_write),

@@ -318,7 +318,9 @@ foreach instance [$block getInsts] {
     lappend problems "$name is a plain $master"
     continue
   }
-  if {[regexp {^DFFASRHQN} $master] && ![regexp {(meta_q|sync_q)} $name]} {
+  # A lane's write_left_reset_q (named after the net into u_write_left_sync
+  # once synthesized) is cleared with its reset synchronizers
+  if {[regexp {^DFFASRHQN} $master] && ![regexp {(meta_q|sync_q|write_left_reset_q|write_left_sync\.data_in)} $name]} {
     lappend problems "$name has an asynchronous reset outside a reset synchronizer"
   }
   if {![regexp {^SDFH} $master]} {

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 96000                 # planned 48,000 placed cells; ceiling at twice that
+cells = 96000                 # planned 48,000 placed cells; about 64,000 at staging depth 6 after trial synthesis
 
 [limits]
 ir_drop_pct = 3               # static drop per rail
@@ -84,3 +84,8 @@ max = 0
 [[goal]]
 figure = "bench_egress_frame_cycles"  # FIGURE egress_frame_cycles, slowest port while backlogged
 max = 24.0
+
+# OUTLINE, fixed at RTL freeze (die 318.384 x 191.43 um)
+[[goal]]
+figure = "die_area_um2"
+max = 60950

@@ -37,17 +37,17 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "rx_rst_n*"]
-reason = "asynchronous resets from the chip, each asserted at once and released by a two-stage reset synchronizer in every domain that it clears"
+reason = "asynchronous resets from the chip, each asserted at once and released by a two-stage reset synchronizer in every domain that it clears; the synchronizer output passes two more plain stages before any register samples it"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["g_lane[*].u_lane_receiver.g_read_pointer_sync[*].u_sync.data_in_reg", "g_lane[*].u_lane_receiver.g_write_pointer_sync[*].u_sync.data_in_reg", "g_lane[*].u_lane_receiver.read_source_reset_q_reg"]
-reason = "Gray-coded FIFO pointers, one bit changing a step, bounded by set_max_delay of 1.0 ns; and the read side's reset state, a level sent to the write side"
+reason = "Gray-coded FIFO pointers, one bit changing a step, bounded by set_max_delay of 1.0 ns; and the read side's reset state, a level registered from synchronous signals only and sent to the write side"
 
 [[crossing]]
 scheme = "reset"
-from = ["g_lane[*].u_lane_receiver.u_write_core_reset_sync.sync_q_reg", "g_lane[*].u_lane_receiver.u_write_lane_reset_sync.sync_q_reg"]
-reason = "the write side's reset state, asserted asynchronously, enters the read side only through a two-stage synchronizer, so the read side stays in reset while the forwarded clock is absent"
+from = ["g_lane[*].u_lane_receiver.u_write_core_reset_sync.sync_q_reg", "g_lane[*].u_lane_receiver.u_write_lane_reset_sync.sync_q_reg", "g_lane[*].u_lane_receiver.u_write_left_sync.data_in_reg"]
+reason = "the write side's reset state, asserted asynchronously, enters the read side only through a two-stage synchronizer, so the read side stays in reset while the forwarded clock is absent; the third source (write_left_reset_q) is cleared with the synchronizers and set on the edge on which the write side leaves reset, so the read side also waits for the write pointer to be cleared"
 
 # POWER
 # The chip's bumps are 50 um apart on each rail, VDD and VSS alternating east-west,
@@ -90,3 +90,7 @@ fails = "bench:run/test=calendar"
 [[fault]]
 patch = "tests/cases/faults/r6_no_occupancy_cap.patch"
 fails = "bench:run/test=port_stalled"
+
+[[fault]]
+patch = "tests/cases/faults/c5_full_fifo_keeps_writing.patch"
+fails = "bench:run/test=fifo_overflow"

@@ -38,8 +38,10 @@ package bench_pkg;
   // MAPPERS
   real mapper_rate[4];              // words drained per core cycle
   int mapper_spacing[4];            // at least this many cycles between credits, 0 for none
+  int mapper_credit_delay[4];       // cycles from a drained word to its credit at the pin
   int mapper_held[4];
   int mapper_most[4];
+  bit mapper_keeps_words;           // +mapper_keeps_words: the buffer survives a core reset
 
   // DEPARTURES AND MEASUREMENT
   bit measure_on[4];

@@ -2,6 +2,8 @@ package bench_runs_pkg;
   import osu_xc_model_pkg::*;
   import bench_pkg::*;
 
+  localparam int COUNTERS = 44;
+
   // The runs live in a class so that each task is compiled once; a module's tasks are inlined at every call.
   class bench_runs;
     string test_name;
@@ -21,6 +23,9 @@ package bench_runs_pkg;
         "errors": run_errors();
         "port_stalled": run_port_stalled();
         "calendar": run_calendar();
+        "fifo_overflow": run_fifo_overflow();
+        "core_reset_stalled": run_core_reset_stalled();
+        "unmapped_runts": run_unmapped_runts();
         default: fail($sformatf("no run named %s", test_name));
       endcase
       finish_run();
@@ -288,23 +293,29 @@ package bench_runs_pkg;
     endtask
 
     // Reads every counter and each port's occupancy; the model checks each value on the response.
-    task read_counters(output longint values[37], output int occupancy[4]);
+    task read_counters(output longint values[COUNTERS], output int occupancy[4]);
       logic [63:0] commands[$];
       logic [31:0] results[$];
-      for (int index = 0; index < 37; index++) commands.push_back(command(6, index));
+      int indices[$];
+      for (int index = 0; index < 37; index++) indices.push_back(index);
+      for (int lane = 0; lane < 4; lane++) indices.push_back(40 + lane);
+      foreach (indices[i]) commands.push_back(command(6, indices[i]));
       for (int port = 0; port < 4; port++) commands.push_back(command(11, 0, port));
       configure(commands, results);
-      for (int index = 0; index < 37; index++) values[index] = (results.size() > index) ? results[index] : 0;
-      for (int port = 0; port < 4; port++) occupancy[port] = (results.size() > 37 + port) ? results[37 + port] : -1;
+      values = '{default: 0};
+      foreach (indices[i]) values[indices[i]] = (results.size() > i) ? results[i] : 0;
+      for (int port = 0; port < 4; port++)
+        occupancy[port] = (results.size() > indices.size() + port) ? results[indices.size() + port] : -1;
     endtask
 
     // Each lane's counted frames lie between those counted for certain and all it offered.
-    task check_counter_sums(longint values[37]);
+    task check_counter_sums(longint values[COUNTERS]);
       for (int lane = 0; lane < 4; lane++) begin
         longint counted = 0;
         int least = 0;
         int most = 0;
         for (int cause = 0; cause < 6; cause++) counted += values[8 * lane + cause];
+        counted += values[40 + lane];
         if (lane == 0) counted += values[7] + values[36];
         foreach (model.frames[i]) begin
           frame_record frame = model.frames[i];
@@ -333,7 +344,7 @@ package bench_runs_pkg;
 
     // After traffic: every counter as the model has it, and nothing left counted to any port.
     task final_checks(int connections[$]);
-      longint values[37];
+      longint values[COUNTERS];
       int occupancy[4];
       read_counters(values, occupancy);
       check_counter_sums(values);
@@ -382,7 +393,7 @@ package bench_runs_pkg;
       real slowest;
       real steady_start;
       real steady_end;
-      longint values[37];
+      longint values[COUNTERS];
       int occupancy[4];
       int connections[$];
       int offered = 0;
@@ -486,7 +497,7 @@ package bench_runs_pkg;
       int number;
       int held;
       real release_time;
-      longint values[37];
+      longint values[COUNTERS];
       int occupancy[4];
       int connections[$];
       start_up(20.0);
@@ -650,22 +661,26 @@ package bench_runs_pkg;
       streams(1);
       wait_cycles(500);
 
-      // core reset alone, with port 1 out of credits and its mapper full; the mapper returns its eight
-      // credits across the release
+      // core reset alone, with port 1 out of credits and its mapper full
       mapper_rate[1] = 0.0;
       wait_cycles(120);
-      core_reset_assert();
-      #(14.0);
+      if (mapper_held[1] != 8) fail($sformatf("port 1's stalled mapper holds %0d words, 8 expected", mapper_held[1]));
+
+      // The mapper drains a few words just before the reset. Their credits take 40 cycles to return, so
+      // they reach the pin during the clear, when the counter must already stand at 8 and ignore them.
+      mapper_credit_delay[1] = 40;
       mapper_rate[1] = 0.78125;
-      #(6.0);
+      wait_cycles(5);
+      core_reset_assert();
+      mapper_rate[1] = 0.0;
+      #(20.0);
       core_reset_release();
       release_time = $realtime;
       for (int lane = 1; lane < 4; lane++) realign(lane, release_time + 300.0);
       stream_on[0] = 0;
       traffic::push_wait(0, release_time + 300.0);
-      for (int i = 0; i < 100 && mapper_held[1] > 0; i++) @(core_fall);
-      mapper_rate[1] = 0.0;
       configure_standard();
+      mapper_credit_delay[1] = 0;
       stream_on[0] = 1;
       wait_cycles(400);
       if (mapper_held[1] != 8)
@@ -1067,6 +1082,161 @@ package bench_runs_pkg;
       drain(600);
       for (int port = 0; port < 4; port++) mean = connection_rate(port, 100 + port, 204.0);
       connections = '{0, 10, 11, 20, 21, 30, 40, 60, 100, 101, 102, 103};
+      final_checks(connections);
+    endtask
+
+    // LANE FIFO OVERFLOW
+    // At 1.2798 ns a lane never fills its FIFO, because the core side reads a word every core cycle.
+    // The run therefore drives lanes at 0.8 ns, faster than the core reads, for as long as it needs
+    // them full.
+    task overdrive(int lane, bit on);
+      if (on) model.lane_overrun(lane, 1, $realtime);
+      lane_period[lane] = on ? 0.8 : 1.2798;
+      if (!on) model.lane_overrun(lane, 0, $realtime);
+    endtask
+
+    // Word 0s offered on each lane must equal what its counters account for. Lane 0 carries the frame
+    // that reads the counters, which may or may not have counted itself by then.
+    task check_counter_balance(longint values[COUNTERS]);
+      for (int lane = 0; lane < 4; lane++) begin
+        longint counted = values[40 + lane];
+        int offered = 0;
+        for (int cause = 0; cause < 6; cause++) counted += values[8 * lane + cause];
+        if (lane == 0) counted += values[7] + values[36];
+        foreach (model.frames[i]) if (model.frames[i].lane == lane) offered++;
+        $display("lane %0d: %0d word 0s, %0d accepted, %0d runt, %0d lost at a full FIFO, %0d counted in all", lane,
+                 offered, values[8 * lane], values[8 * lane + 3], values[40 + lane], counted);
+        if (counted > offered || counted < offered - ((lane == 0) ? 1 : 0))
+          fail($sformatf("lane %0d offered %0d word 0s and its counters account for %0d", lane, offered, counted));
+      end
+    endtask
+
+    // Idle lanes, then one clean frame each to carry the lost-frame count still pending in the lane.
+    task settle_lanes();
+      streams(0);
+      wait_queues_empty();
+      for (int lane = 0; lane < 4; lane++) runt_storm[lane] = 0;
+      wait_ns(400.0);
+      for (int lane = 0; lane < 4; lane++) void'(traffic::push_frame(lane, 0));
+      drain();
+    endtask
+
+    task run_fifo_overflow();
+      int connections[$];
+      longint values[COUNTERS];
+      longint storm_runts[4];
+      int occupancy[4];
+      real start;
+      start_up(20.0);
+      configure_standard();
+      standard_connections(connections);
+
+      // runts every second word on all four lanes, overdriven
+      for (int lane = 0; lane < 4; lane++) begin
+        runt_storm[lane] = 1;
+        overdrive(lane, 1);
+      end
+      streams(1);
+      wait_cycles(500);
+      for (int lane = 0; lane < 4; lane++) overdrive(lane, 0);
+      settle_lanes();
+      read_counters(values, occupancy);
+      for (int lane = 0; lane < 4; lane++) begin
+        storm_runts[lane] = values[8 * lane + 3];
+        if (values[40 + lane] == 0) fail($sformatf("lane %0d lost no word 0 to a full FIFO in the runt storm", lane));
+      end
+
+      // Clean frames, overdriven, on one lane at a time. A frame that loses a word is cut short, and the
+      // words discarded up to the next word 0 let the FIFO drain, so these frames end as runts.
+      for (int lane = 0; lane < 4; lane++) begin
+        overdrive(lane, 1);
+        stream_on[lane] = 1;
+        wait_cycles(400);
+        stream_on[lane] = 0;
+        wait_queues_empty();
+        overdrive(lane, 0);
+      end
+
+      // clean frames on every lane at their own rate, once the FIFOs are surely empty
+      start = $realtime + OVERRUN_DRAIN + 20.0;
+      for (int lane = 0; lane < 4; lane++) realign(lane, start);
+      wait_cycles(600);
+      settle_lanes();
+
+      read_counters(values, occupancy);
+      check_counter_balance(values);
+      for (int lane = 0; lane < 4; lane++) begin
+        if (values[8 * lane + 3] == storm_runts[lane])
+          fail($sformatf("lane %0d cut no clean frame short while overdriven", lane));
+      end
+      final_checks(connections);
+    endtask
+
+    // CORE RESET WITH A STALLED MAPPER
+    task run_core_reset_stalled();
+      int connections[$];
+      real release_time;
+      start_up(20.0);
+      configure_standard();
+      streams(1);
+      wait_cycles(400);
+
+      // port 2's mapper stalls with eight words while the lanes keep running
+      mapper_rate[2] = 0.0;
+      for (int i = 0; i < 2000 && mapper_held[2] < 8; i++) @(core_fall);
+      if (mapper_held[2] != 8) fail($sformatf("port 2's stalled mapper holds %0d words, 8 expected", mapper_held[2]));
+      wait_cycles(300);
+
+      // Credits of ports 0 and 3 return 120 cycles late from here, so some reach the pins during the clear.
+      mapper_credit_delay[0] = 120;
+      mapper_credit_delay[3] = 120;
+      wait_cycles(60);
+
+      // core reset alone at the minimum length
+      @(core_rise);
+      #(0.3);
+      core_reset(16.0);
+      release_time = $realtime;
+      for (int lane = 1; lane < 4; lane++) realign(lane, release_time + 300.0);
+      stream_on[0] = 0;
+      traffic::push_wait(0, release_time + 300.0);
+      wait_cycles(260);
+      mapper_credit_delay[0] = 0;
+      mapper_credit_delay[3] = 0;
+      configure_standard();
+      stream_on[0] = 1;
+
+      // port 2 may send exactly the 8 words that its counter restarts with
+      wait_cycles(600);
+      if (mapper_held[2] != 8)
+        fail($sformatf("port 2 sent %0d words into its stalled mapper after the core reset, 8 expected",
+                       mapper_held[2]));
+      mapper_rate[2] = 1.0;
+      wait_cycles(600);
+
+      drain();
+      standard_connections(connections);
+      final_checks(connections);
+    endtask
+
+    // SHORT RUNTS WITH UNMAPPED LABELS
+    // Two one-word runts with unmapped labels after an idle gap, then a clean frame, 100 times on every
+    // lane. Each runt must be counted under unmapped, which outranks runt.
+    task run_unmapped_runts();
+      int connections[$];
+      start_up(20.0);
+      configure_standard();
+      for (int round = 0; round < 100; round++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          traffic::push_idle(lane, $urandom_range(12, 15));
+          void'(traffic::push_frame(lane, 4, 1));
+          void'(traffic::push_frame(lane, 5, 1));
+          void'(traffic::push_frame(lane, 0));
+        end
+        wait_queues_empty();
+      end
+      drain();
+      standard_connections(connections);
       final_checks(connections);
     endtask
 

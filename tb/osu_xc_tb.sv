@@ -159,6 +159,7 @@ module osu_xc_tb;
     scan_in = '0;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    mapper_keeps_words = $test$plusargs("mapper_keeps_words");
     for (int lane = 0; lane < 4; lane++) begin
       lane_period[lane] = 1.2798;
       lane_phase[lane] = $urandom_range(0, 1279) / 1000.0;

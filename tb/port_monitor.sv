@@ -25,6 +25,7 @@ module port_monitor #(
   longint credit_cycle;
   real drain_level;
   int spacing_count;
+  longint credit_due[$];            // cycles in which credits reach the pin
 
   initial begin
     credit = 1'b0;
@@ -42,6 +43,7 @@ module port_monitor #(
   always @(negedge clock) begin
     bit reset_quiet;
     bit drained;
+    bit returned;
     real now;
     now = $realtime;
     cycle++;
@@ -51,8 +53,8 @@ module port_monitor #(
     end else begin
       if ($isunknown(valid) || $isunknown(sof)) fail($sformatf("port %0d: tx_valid or tx_sof unknown after reset", PORT));
 
-      // quiet from 3 cycles after the core reset falls until 256 cycles after it rises
-      reset_quiet = core_in_reset ? (now > core_assert_time + 3.0 * core_period)
+      // quiet from 5 cycles after the core reset falls until 256 cycles after it rises
+      reset_quiet = core_in_reset ? (now > core_assert_time + 5.0 * core_period)
                                   : (now < core_release_time + 256.0 * core_period);
       if (core_in_reset) begin
         open = 0;
@@ -76,8 +78,14 @@ module port_monitor #(
       end
 
       // MAPPER
+      // The core reset empties the mapper without credits for what it held. Credits already on their way
+      // still arrive, and the core must ignore them.
       drained = 0;
-      if (mapper_judging) begin
+      if (mapper_judging && core_in_reset && !mapper_keeps_words) begin
+        mapper_held[PORT] = 0;
+        drain_level = 0.0;
+        spacing_count = 0;
+      end else if (mapper_judging) begin
         // an idle mapper banks at most one word of line time
         drain_level += mapper_rate[PORT];
         if (mapper_held[PORT] == 0 && drain_level > 1.0) drain_level = 1.0;
@@ -88,6 +96,8 @@ module port_monitor #(
           mapper_held[PORT]--;
           spacing_count = mapper_spacing[PORT];
         end
+      end
+      if (mapper_judging) begin
         if (valid && !reset_quiet) begin
           mapper_held[PORT]++;
           if (mapper_held[PORT] > mapper_most[PORT]) mapper_most[PORT] = mapper_held[PORT];
@@ -95,10 +105,16 @@ module port_monitor #(
                                                   mapper_held[PORT]));
         end
       end
-      credit = drained;
+      if (drained) credit_due.push_back(cycle + mapper_credit_delay[PORT]);
+      returned = 0;
+      if (credit_due.size() > 0 && credit_due[0] <= cycle) begin
+        returned = 1;
+        void'(credit_due.pop_front());
+      end
+      credit = returned;
 
       // a credit that finds the counter at 0 with a frame half sent must bring a word within 5 cycles
-      if (!core_in_reset && drained) begin
+      if (!core_in_reset && returned) begin
         if (credits == 0 && open && idle_cycles >= 16 && deadline < 0) begin
           credit_cycle = cycle;
           deadline = cycle + 6;
