@@ -196,6 +196,60 @@ set_voltage_domain -name Core -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains Core -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+# M5 strap offset. A strap pair just outside a macro's pin edge blocks the
+# vias of the pins' M4 escapes, and in run route-3 a pair 0.42 um east of
+# lane 0's upper FIFO left four end-of-line markers on M4 there. The offset
+# is chosen so that the nearest pair in front of any macro pin edge is as far
+# away as the strap pitch allows.
+set m5_pitch [dict get $m5_strap pitch]
+set m5_pair [expr {2 * [dict get $m5_strap width] + [dict get $m5_strap spacing]}]
+set pin_edges {}
+foreach instance [$block getInsts] {
+  if {![[$instance getMaster] isBlock]} {
+    continue
+  }
+  set pin_x {}
+  foreach term [$instance getITerms] {
+    if {[$term getSigType] ni {POWER GROUND}} {
+      lappend pin_x [ord::dbu_to_microns [[$term getBBox] xMin]]
+    }
+  }
+  set edge [tcl::mathfunc::min {*}$pin_x]
+  set box [$instance getBBox]
+  # Pins face west when they lie on the macro's west edge, east otherwise
+  set facing [expr {abs($edge - [ord::dbu_to_microns [$box xMin]]) < 0.1 ? -1 : 1}]
+  if {$facing > 0} {
+    set edge [ord::dbu_to_microns [$box xMax]]
+  }
+  lappend pin_edges [list $edge $facing]
+}
+set best_clearance -1
+for {set step 0} {$step < round($m5_pitch / 0.054)} {incr step} {
+  set offset [expr {$step * 0.054}]
+  set clearance $m5_pitch
+  foreach item $pin_edges {
+    lassign $item edge facing
+    # Distance from the pin edge to the first pair in front of it
+    set start [expr {$core_left + $offset}]
+    set phase [expr {fmod($edge - $start, $m5_pitch)}]
+    if {$phase < 0} {
+      set phase [expr {$phase + $m5_pitch}]
+    }
+    if {$facing > 0} {
+      set gap [expr {$phase <= $m5_pair ? 0 : $m5_pitch - $phase}]
+    } else {
+      set gap [expr {$phase <= $m5_pair ? 0 : $phase - $m5_pair}]
+    }
+    set clearance [expr {min($clearance, $gap)}]
+  }
+  if {$clearance > $best_clearance + 1e-6} {
+    set best_clearance $clearance
+    set best_offset $offset
+  }
+}
+dict set m5_strap offset $best_offset
+puts [format "M5 strap offset %.3f um, %.2f um clear in front of every macro pin edge" $best_offset $best_clearance]
+
 foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M7 $m7_strap M8 $m8_strap M9 $m9_strap] {
   add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] \
     -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] -offset [dict get $strap offset]

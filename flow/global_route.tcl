@@ -30,7 +30,7 @@ puts $report [join [slack_lines] \n]
 close $report
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $max_utilization
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+repair_timing -setup -setup_margin $route_setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/global_route_congestion_repair.rpt

@@ -35,9 +35,15 @@ proc apply_dont_use {} {
   }
 }
 
-# Parasitics are estimated from the platform's layer RC. Clock nets run on M5.
+# Parasitics are estimated from the platform's layer RC, with the layers
+# that this design's extraction disagrees with set to the fitted values
+# (layer_rc in the settings). Clock nets run on M5.
 proc set_wire_parasitics {} {
   source $::platform_dir/setRC.tcl
+  dict for {layer values} $::layer_rc {
+    set_layer_rc -layer $layer -resistance [lindex $values 0] -capacitance [lindex $values 1]
+  }
+  set_wire_rc -signal -layers $::signal_estimate_layers
   set_wire_rc -clock -layer M5
 }
 

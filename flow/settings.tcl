@@ -77,7 +77,8 @@ set rail_width 0.018
 # clock buffers. M5 is now twice as dense and M8 and M9 three times
 # (runs/power_grid_2.rst). M8 and M9 straps stay at 1.6 um, below the
 # layers' maximum width of 2.0 um.
-set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+# The M5 offset is chosen in the floorplan, clear of the macro pin edges.
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4}
 set m6_strap {width 0.288 spacing 0.096 pitch 10.8 offset 0.513}
 set m7_strap {width 0.544 spacing 0.48 pitch 21.6 offset 2.0}
 set m8_strap {width 1.6 spacing 2.0 pitch 7.2 offset 4.0}
@@ -87,6 +88,21 @@ set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
 # ROUTING
+# Layer resistance (kilohm per um) and capacitance (fF per um), fitted by
+# least squares to OpenRCX's extraction of run route-3's 16,475 routed signal
+# nets and printed by scripts/fit_layer_rc.py (runs/estimate_calibration.rst).
+# The platform's values put M7 39% and M4 to M6 11 to 15% below the
+# extracted capacitance, and M2 and M3 above it.
+set layer_rc {
+  M2 {0.0297 0.165}
+  M3 {0.0313 0.159}
+  M4 {0.0180 0.210}
+  M5 {0.0190 0.198}
+  M6 {0.0119 0.198}
+  M7 {0.0125 0.204}
+}
+# Placement-stage wires take the mean of the layers that most signal wire uses
+set signal_estimate_layers {M3 M4 M5 M6}
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set power_layers {M8 M9}
@@ -125,6 +141,11 @@ set hold_margin 5
 # data of the western channel crosses, so M6 and M7 keep less back.
 set routing_adjustment {M2-M5 0.25 M6-M7 0.05}
 set congestion_iterations 20
+# Setup margin of the repair on global routes. On route-3 the 30 worst
+# endpoints lost 33.6 ps on average between the calibrated global-route
+# estimate and extraction, on the long crossbar nets, whose detailed routes
+# are longer and carry more vias than their global routes.
+set route_setup_margin 35
 set router_iterations 64
 # Each threshold voltage needs fill of its own implant.
 set fill_cells [concat {*}[lmap tag {L R SL} {list FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag}]]
