@@ -176,3 +176,33 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - 4 router markers; drc and lvs pass
      - 10,827 cells and taps, 18,958 macros
      - `Route-3 <route_3.rst>`_; SIGNOFF FAIL, 25 passed, failed routing, ir, slack (pending rows of the run's start), open electrical
+   * - est-1
+     - route-3's detailed-route database, 56c92ad scripts
+     - estimates against OpenRCX on one routed netlist
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Estimate against extraction <estimate_calibration.rst>`_; fitted layer RC, 35 ps setup margin at global route
+   * - so-full
+     - 201f6e6 (RTL with cases C4 to C6)
+     - ``signoff run --only lock,design,bench,coverage,mutants,faults``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all six pass: bench 19 of 19, lines 99.8% and branches 99.2%, mutants 28 of 30 (19 of 20 in control), faults 7 of 7 (doc/verification.rst)
+   * - route-4
+     - 201f6e6 RTL, 56c92ad flow, ``THREADS=8``
+     - synthesis to global route (detailed route started after it)
+     - +12.7 at global route after repair (-48.6 before it)
+     - 0
+     - -1.3 at FF (one endpoint)
+     - 0
+     - \-
+     - 10,957 cells and taps, 18,958 macros; 65,037 placed cells, 70,608 at global route
+     - placement +7.1 ps with the fitted layer RC; clock tree stage latest ``core_clk`` arrival 338.4 ps against 319.0 in route-3, with 3,028 clock tree cells against 2,753; the tree is now built with M5's fitted capacitance, the likely cause (not tested); M5 strap offset 1.89 um
