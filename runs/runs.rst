@@ -206,3 +206,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - 10,957 cells and taps, 18,958 macros; 65,037 placed cells, 70,608 at global route
      - placement +7.1 ps with the fitted layer RC; clock tree stage latest ``core_clk`` arrival 338.4 ps against 319.0 in route-3, with 3,028 clock tree cells against 2,753; the tree is now built with M5's fitted capacitance, the likely cause (not tested); M5 strap offset 1.89 um
+   * - ci-3
+     - 56c92ad
+     - the CI steps from a clean clone, empty HOME, ``THREADS=4``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all four steps passed in 1,490 s (24.8 minutes, on a machine shared with a flow run and three other jobs); mutants caught all but survivors 20, 22 and 109

@@ -44,7 +44,7 @@ Work since so-2, not yet proven by a routed run:
 - The router markers of route-3 sat 0.42 um in front of an M5 strap pair at lane 0's upper FIFO pins. The floorplan now picks the M5 strap offset that leaves at least 1.17 um in front of every macro pin edge.
 - Estimates were compared with the extraction on route-3 (runs/estimate_calibration.rst, run est-1). The flow now uses layer RC fitted to the extraction, and repairs at global route with a 35 ps setup margin, the mean loss of the 30 worst endpoints between estimate and extraction. Run route-4 (new RTL and these changes) reached global route with +12.7 ps at SS and no overflow; its detailed route was started and is not recorded here.
 
-CI (`bash .ci/run`) passed from a clean clone of commit 8835e63 with an empty HOME in 19.5 minutes at four threads (run ci-2).
+CI (`bash .ci/run`) passed from a clean clone of commit 56c92ad with an empty HOME in 24.8 minutes at four threads, on a shared machine (run ci-3; ci-2 took 19.5 minutes on 8835e63).
 
 Open, each in signoff/pending with its figure:
 
