@@ -16,6 +16,7 @@ help:
 	@echo "synth .. place the flow stages through placement (THREADS=$(THREADS))"
 	@echo "final          the flow through routing, the ECO stage and GDS"
 	@echo "feed-points    compare sign-off's feed points with the grid of the floorplan"
+	@echo "fit-layer-rc   layer RC fitted to the extraction of a routed run (printed)"
 	@echo "views          hand-off views"
 	@echo "check-all      the project's own checks"
 	@echo "check-cases    each own check on its bad input, which must fail"

@@ -204,3 +204,45 @@ Limits of the check:
 - The memories and the reset synchronizer flops are outside the chains and are not exercised.
 
 Seen to fail: tests/cases/scan/scan_enable_cut.sed ties every scan flop's SE to 0 in a copy of the netlist (``make check-scan-case``).
+
+Hand-off views
+--------------
+
+scripts/check_views.py judges the LEF abstract that ``make views`` writes, and ``make check-views`` runs it on the views of the build folder with the netlist and GDS beside them. It is not one of the seven checks above: it prints its problems and one ``PASS`` or ``FAIL`` line, writes no result to build/checks, and ``make check-all`` does not run it. It fails when:
+
+- the LEF's size is not the frozen die, 318.384 x 191.43 um,
+- a pin of ``rx_*`` is not on the west edge, a pin of ``tx_*`` not on the east edge, or ``core_clk``, ``core_rst_n`` or a scan pin not on the south edge (a shape must reach the edge),
+- a pin is on another layer than M4 or M6 (west and east) or M5 or M7 (south), or VDD or VSS has a shape off M9 or another use than power or ground,
+- a layer from M1 to M7 has no obstruction, or its obstructions leave part of the core open (tested at points every 2 um),
+- a port of the netlist has no pin in the LEF, or a pin is no port,
+- the GDS has another top cell than ``osu_xc``, another outline than the die, an empty cell other than the four SRAM macros, which the kit ships without a layout, or no instance of one of them.
+
+A file that cannot be read, and a LEF shape that the script does not read (a polygon or a via), fail too. The GDS part lists the cells that the top cell holds and the count of each macro.
+
+Seen to fail: ``make check-views-cases`` edits a copy of the LEF with each sed script of tests/cases/views and passes only when the check fails with the message on the script's ``# expect:`` line. On the views of run route-3 all four failed as intended, each with its one problem:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - edit
+     - the check's message
+   * - pin_moved_north.sed
+     - ``rx_data0[5]`` moved to the north edge, still on M4
+     - pin rx_data0[5] is on the north edge, not the west edge (at 100.032 191.346)
+   * - clock_pin_on_m3.sed
+     - ``core_clk`` on M3
+     - pin core_clk is on M3, not on M5 or M7 of the south edge
+   * - m5_unblocked.sed
+     - the M5 obstruction removed
+     - routed layer M5 has no obstruction
+   * - die_shorter.sed
+     - the die 1 um lower
+     - size 318.384 x 190.43 um, not the frozen die 318.384 x 191.43 um
+
+The same run's views passed: 643 pins, obstructions on M1 to M9 (and the implant layers), and a GDS whose only empty cells are the 24 macro instances of the four masters.
+
+Limits of the check:
+
+- It tests the edge and layer of each pin, not its order along the edge or its distance from its neighbours.
+- The obstructions cover the bounding box of the block's shapes, which ends at y = 190.949 um, so the top 0.48 um of the die is open on every layer. The check covers the core only and does not see this strip.

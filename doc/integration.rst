@@ -6,12 +6,60 @@ Integration of osu_xc
 Outline and pins
 ----------------
 
-The die is 318.384 x 191.43 um and the core 314.064 x 187.11 um, with the core 2.16 um inside the die on every side. Signal pins are on M4 and M6 on the west and east edges and on M5 and M7 on the south edge. The ingress lanes are on the west edge with lane 0 at the north, the egress ports on the east edge with port 0 at the north, and ``core_clk``, the resets and the scan ports on the south edge with ``core_clk`` at its middle. Signals are routed on M1 to M7 inside the block, and M8 and M9 carry only the power grid, so the chip may route over the block on layers above M9 only.
+The die is 318.384 x 191.43 um and the core 314.064 x 187.11 um, with the core 2.16 um inside the die on every side. Signals are routed on M1 to M7 inside the block, and M8 and M9 carry only the power grid, so the chip may route over the block on layers above M9 only.
+
+The floorplan allows M4 and M6 for the pins of the west and east edges and M5 and M7 for those of the south edge. Each lane and each egress port keeps to its quarter of the die height, with lane 0 and port 0 at the north, and the south pins stay within 40 um of ``core_clk`` at the middle of the edge. Run route-3 placed them as follows (pin centres, on a pitch of 0.096 um on the west and east edges and 0.128 um on the south edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins in order
+     - span (um)
+   * - west
+     - M4
+     - for lane L from north to south: ``rx_dataL[0]`` to ``rx_dataL[31]``, ``rx_rst_nL``, ``rx_fclkL``, ``rx_dataL[32]`` to ``rx_dataL[63]``, ``rx_sofL``, ``rx_validL``, ``rx_parityL[0]`` to ``rx_parityL[7]``
+     - y = 145.02 to 152.22 (lane 0), 97.88 to 105.08 (lane 1), 88.48 to 95.68 (lane 2), 40.57 to 47.77 (lane 3)
+   * - east
+     - M4
+     - for port P from north to south: ``tx_creditP``, ``tx_parityP[7]`` to ``tx_parityP[0]``, ``tx_validP``, ``tx_sofP``, ``tx_dataP[63]`` to ``tx_dataP[0]``
+     - y = 143.58 to 150.68 (port 0), 95.77 to 102.88 (port 1), 86.27 to 93.37 (port 2), 40.48 to 47.58 (port 3)
+   * - south
+     - M7
+     - from west to east: ``scan_out[15]`` to ``scan_out[0]``, ``scan_clk``, ``scan_mode``, ``scan_enable``, ``core_rst_n``, ``scan_in[0]`` to ``scan_in[15]``
+     - x = 158.67 to 163.15
+   * - south
+     - M5
+     - ``core_clk``
+     - x = 159.17
+   * - core
+     - M9
+     - ``VDD`` and ``VSS`` straps (see Power)
+     -
 
 Power
 -----
 
 The block has one supply, VDD, and ground, VSS. Both are brought out as north-south M9 straps, 1.6 um wide and 7.2 um apart for each net, across the full height of the core. We assume that the chip feeds the block from its bump array, with the bumps of each rail 50 um apart, VDD and VSS alternating east-west (VDD at x = 25 + 50k um and VSS at x = 50 + 50k um, k = 0 to 5, die coordinates), in four rows at y = 20, 70, 120 and 170 um. Each bump is a 16 um pad that joins every M9 strap of its net under it: two or three straps. The feed points given to sign-off's IR-drop analysis are points every 3.6 um along those straps under each pad, written by flow/feed_points.tcl from the floorplan (256 a rail). A chip that feeds the block more sparsely, or with smaller pads, must repeat that analysis with its own points, since the block's limit of 3% a rail assumes these.
+
+Sign-off's power analysis of run so-2 on the layout of run route-3 gives 167.5 mW for the bench's workload (15,161 ns in mode ``func``, typical corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power (mW)
+   * - standard cells: clock tree 17.9, registers 14.9, other logic 3.5
+     - 36.3
+   * - the 24 macros at their Liberty power (estimate)
+     - 87.4
+   * - the 24 macros at the specification's estimates, added by sign-off (estimate)
+     - 43.9
+   * - total
+     - 167.5
+
+The macro figures are estimates. The kit's fakeram and fakeregfile views carry placeholder power, and sign-off adds the specification's estimate of each macro on top of it, so the total counts the macros twice. With the estimates alone the block draws about 80 mW. The activity comes from a simulation without cell delays, so glitch power is left out.
 
 Clocks
 ------
@@ -36,24 +84,314 @@ Clocks
      - not balanced against ``core_clk``
      - 100 MHz tester clock, used only with ``scan_mode`` high
 
+The chip's trees balance against the arrivals of the rising edge at the block's registers, counted from the edge at the block's clock pin. The figures below are from the extracted layout of run route-3 with the functional constraints (derates of 5%, ``BUFx4_ASAP7_75t_R`` driving each clock pin), written by ``make views`` to osu_xc_clocks.rpt. The earliest arrival is the early one at the first register, the latest the late one at the last register, and the mean is the mean over the registers of the point midway between early and late, from which the egress budgets count. Macro clock pins are left out. ``check-clocks``, which counts them, reads 363.5 ps for ``core_clk`` and 124.7 to 139.9 ps for the lanes at SS on the same run.
+
+.. list-table:: Clock arrivals at the registers, run route-3 (ps)
+   :header-rows: 1
+
+   * - clock
+     - SS earliest
+     - SS mean
+     - SS latest
+     - FF earliest
+     - FF mean
+     - FF latest
+   * - ``core_clk``
+     - 259.5
+     - 298.2
+     - 363.5
+     - 175.1
+     - 204.6
+     - 254.7
+   * - ``rx_fclk0``
+     - 93.8
+     - 111.8
+     - 126.7
+     - 55.0
+     - 69.3
+     - 79.3
+   * - ``rx_fclk1``
+     - 90.7
+     - 102.0
+     - 114.2
+     - 51.9
+     - 58.5
+     - 65.7
+   * - ``rx_fclk2``
+     - 91.6
+     - 103.9
+     - 119.4
+     - 52.5
+     - 59.9
+     - 70.4
+   * - ``rx_fclk3``
+     - 95.3
+     - 109.5
+     - 125.1
+     - 54.7
+     - 63.8
+     - 75.0
+
+The chip's tree to the mapper registers of the egress ports must therefore reach them 298.2 ps (SS) and 204.6 ps (FF) after the edge at the block's ``core_clk`` pin. The latest ``core_clk`` arrival at SS is over the 350 ps target. The lanes are timed against the forwarded clock at the pins, so their insertion needs no match on the chip and is given for reference.
+
 Port budgets
 ------------
 
-The ingress data of each lane changes 300 ps (minimum) to 560 ps (maximum) after the rising edge of its forwarded clock at the pins. The block captures it within that window, and the per-lane timing sheet gives the setup and hold it needs at the pins at both corners.
+The ingress data of each lane changes 300 ps (minimum) to 560 ps (maximum) after the rising edge of its forwarded clock at the pins. The block captures it within that window, and the lane timing sheet of osu_xc gives the setup and hold it needs at the pins at both corners.
 
 The egress data has 650 ps of output delay, and the credits 650 ps of input delay, of the 1,000 ps period. Both are counted from the mean arrival of ``core_clk`` at the block's registers, so the block's port paths use the remaining 350 ps. The chip must balance its tree to the mapper against the block's tree, so that both sides see the same clock edge.
+
+The constraints of both modes set these budgets as follows. In the SDC views each budget that counts from a mean arrival names a register near that mean as its reference pin (``-reference_pin``), and every input has a ``BUFx4_ASAP7_75t_R`` as its driving cell and every output a load of 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ports
+     - clock and reference
+     - delay, maximum and minimum (ps)
+   * - ``func``
+     - ``rx_dataL``, ``rx_sofL``, ``rx_validL``, ``rx_parityL``
+     - ``rx_fclkL`` at its pin
+     - input 560 and 300
+   * - ``func``
+     - ``tx_dataP``, ``tx_sofP``, ``tx_validP``, ``tx_parityP``
+     - ``core_clk`` at the registers' mean arrival
+     - output 650 and 0
+   * - ``func``
+     - ``tx_creditP``
+     - ``core_clk`` at the registers' mean arrival
+     - input 650 and 0
+   * - ``func``
+     - ``scan_in[c]``, ``scan_out[c]``
+     - the chain's clock (``rx_fclkc`` for chains 0 to 3, ``core_clk`` for 4 to 15) at its mean arrival
+     - 30% of the period (383.9 for lanes, 300 for the core) and 0
+   * - ``func``
+     - ``core_rst_n``, ``rx_rst_nL``
+     - none, asynchronous
+     - at most 1,000 from the pin to the reset synchronizers, no hold check
+   * - ``func``
+     - ``scan_mode``, ``scan_enable``
+     - held at 0
+     -
+   * - ``shift``
+     - every input but ``scan_clk``, ``core_clk`` and the resets among them
+     - ``scan_clk`` at the registers' mean arrival
+     - input 3,000 and 0
+   * - ``shift``
+     - every output
+     - ``scan_clk`` at the registers' mean arrival
+     - output 3,000 and 0
+   * - ``shift``
+     - ``scan_mode``, ``scan_enable``
+     - held at 1
+     -
 
 Resets
 ------
 
-``core_rst_n`` and ``rx_rst_n0`` to ``rx_rst_n3`` are asynchronous and active low. Each must stay low for at least 16 ns, with the clocks that it clears running, except that a lane may be reset with its forwarded clock stopped. A lane accepts a frame whose word 0 reaches the pins 40 ns or more after that lane's reset rises, with its forwarded clock running. After the core reset, frames are accepted from 300 ns after the release, and no port sends before 256 cycles after it. The egress ports stop sending within 3 core cycles after ``core_rst_n`` falls.
+``core_rst_n`` and ``rx_rst_n0`` to ``rx_rst_n3`` are asynchronous and active low. Each must stay low for at least 16 ns, with the clocks that it clears running, except that a lane may be reset with its forwarded clock stopped. A lane accepts a frame whose word 0 reaches the pins 40 ns or more after that lane's reset rises, with its forwarded clock running. After the core reset, frames are accepted from 300 ns after the release, and no port sends before 256 cycles after it. The egress ports stop sending within 5 core cycles after ``core_rst_n`` falls.
+
+The line-side mapper of each port must empty its buffer on ``core_rst_n`` and return no credit for the words that it discards. The block ignores ``tx_creditP`` during the reset and the clear after it, so credits that were in flight when the reset asserted are lost, and each credit counter restarts at 8. A mapper that kept its words, or returned credits for them, would be sent more than its eight words after the clear.
 
 Test
 ----
 
-``scan_mode`` and ``scan_enable`` are 0 in functional operation. In ``shift`` mode both are 1 and every register runs on ``scan_clk`` through the block's clock muxes. The block has 16 scan chains from ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to 3 hold the ``rx_fclk`` registers of lanes 0 to 3, and chains 4 to 15 the ``core_clk`` registers. The scan flops have only an inverting output, so a chain's output is the input inverted once for each flop that it passes. The reset synchronizer flops are not in any chain.
+``scan_mode`` and ``scan_enable`` are 0 in functional operation. In ``shift`` mode both are 1 and every register runs on ``scan_clk`` through the block's clock muxes. The block has 16 scan chains from ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to 3 hold the ``rx_fclk`` registers of lanes 0 to 3, and chains 4 to 15 the ``core_clk`` registers. The scan flops have only an inverting output, so a chain's output is the input inverted once for each flop that it passes. The reset synchronizer flops, and the flop in each lane that marks its FIFO write side out of reset, are not in any chain, since they have asynchronous resets.
 
-Views and their limits
-----------------------
+Views
+-----
 
-The SRAM macros have a typical view only. Every timing figure through a macro pin is an estimate, with a 10% derate on the macros in the constraints. The Liberty views of the block are written from an SDC without driving cells, one session a corner.
+``make views`` writes the hand-off views from the final stage's database (final.odb, final.spef, final.gds) into the folder views/ of the flow's build folder (``FLOW_BUILD``, build/flow by default). No view is committed. A build folder that holds only the final stage's files makes its views with ``make views FLOW_BUILD=DIR -o DIR/final.odb``, which keeps make from rebuilding the stages before it. The other targets below read those views or the final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - make target
+     - where it lands
+     - made by
+   * - layout
+     - ``make views``
+     - views/osu_xc.gds
+     - the final stage's GDS (KLayout, from final.def and the kit's cell layouts), copied
+   * - abstract
+     - ``make views``
+     - views/osu_xc.lef
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - netlist without fill and taps
+     - ``make views``
+     - views/osu_xc.v
+     - ``write_verilog -remove_cells`` with the fill and tap masters
+   * - netlist with fill, taps and supply connections
+     - ``make views``
+     - views/osu_xc_physical.v
+     - ``write_verilog -include_pwr_gnd``
+   * - parasitics
+     - ``make views``
+     - views/osu_xc.spef
+     - the final stage's OpenRCX extraction, copied
+   * - constraints of ``func`` and ``shift``
+     - ``make views``
+     - views/osu_xc_func.sdc, views/osu_xc_shift.sdc
+     - ``write_sdc`` after the mode's constraints are read on the extracted layout with both corners
+   * - timing models at SS and FF
+     - ``make views``
+     - views/osu_xc_ss.lib, views/osu_xc_ff.lib
+     - ``write_timing_model``, one session a corner
+   * - clock arrivals
+     - ``make views``
+     - views/osu_xc_clocks.rpt
+     - OpenSTA in the ``func`` session, both corners
+   * - the LEF, netlist and GDS judged
+     - ``make check-views``, ``make check-views-cases``
+     - the console
+     - scripts/check_views.py (see the project checks of osu_xc)
+   * - models against the block
+     - ``make views-compare``
+     - views_compare/compare.rst and compare.csv
+     - scripts/compare_timing_model.tcl and .py
+   * - lane timing sheet
+     - ``make lane-sheet-doc RUN_NAME=run``
+     - the lane timing sheet of osu_xc (committed)
+     - scripts/lane_timing.tcl, check_lane_sheet.tcl and lane_sheet_doc.py
+
+The SDC views hold SDC commands alone. The rule stops when a line of either file starts with anything but an SDC command (``create_clock``, ``create_generated_clock``, ``current_design``, ``group_path`` or a ``set_`` command), or holds a path from the root of a file system, so neither the procedures that constraints/ sources nor a path of this machine reach the chip. Times are in ps and loads in fF, the units of the kit's libraries.
+
+Layout and macros
+~~~~~~~~~~~~~~~~~
+
+The kit ships no layout for any of the four SRAM macros, so the GDS holds each of them as an empty cell of the macro's name at its place, and the chip must put the memories' layouts there. The macros have a typical timing and power view only. Every timing figure through a macro pin is an estimate, with a 10% derate on the macros in the constraints, and so is every power figure of a macro. No port arc of the models passes through a macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - instances
+     - use
+     - in the GDS
+   * - ``fakeram_256x128``
+     - 12
+     - frame memory banks
+     - empty cell
+   * - ``fakeregfile_32x46``
+     - 8
+     - lane FIFOs, two a lane
+     - empty cell
+   * - ``fakeram7_256x32``
+     - 3
+     - label table, descriptors, calendars
+     - empty cell
+   * - ``fakeregfile_64x64``
+     - 1
+     - next pointers
+     - empty cell
+
+In the GDS of run route-3 the top cell ``osu_xc`` spans the die exactly, and its only empty cells are these four masters (``make check-views``).
+
+The LEF has every pin on the edge and layer that the floorplan gives and obstructions on M1 to M9. They cover the bounding box of the block's shapes, which ends at y = 190.949 um in run route-3, so the top 0.48 um of the die is open on every layer although the block has nothing there.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each Liberty model is written by OpenSTA's ``write_timing_model`` in a session that loads only its own corner (SS at 0.63 V and 100 C, FF at 0.77 V and 0 C), because with both corners loaded the fast model takes the slow delays. The session reads final.odb, final.spef and the ``func`` constraints with three changes:
+
+- no ``set_driving_cell``, since the tool counts the driving cell of the clock pins into every arc,
+- no ``set_load`` on the outputs, since the tool counts that load into the arrival at an output and then adds the load of its table on top (the outputs of run route-3 came out about 15 ps late at 10 fF at SS before this change),
+- the resets cut by ``set_false_path``, since their bound is a maximum delay from the pins, which a model can only state as a setup time to one clock.
+
+Each data input has setup and hold against the rising edge of its clock at the block's pin, each output a delay from the rising edge of its clock as a table over the load, and each clock its earliest and latest insertion. The models leave out:
+
+- mode ``shift``. The chip times scan shifting with the ``shift`` SDC, the netlist and the SPEF.
+- the asynchronous resets, which have no arcs. The block bounds them itself, and the chip must meet the rules under Resets.
+- the crossings between ``rx_fclkL`` and ``core_clk``, bounded by a maximum delay of 1 ns between the block's own registers. They are no paths at the pins.
+- ``scan_mode`` and ``scan_enable``, which have no arcs in ``func``. The chip must tie them to 0.
+- the constraints' derates and clock uncertainty, which ``write_timing_model`` ignores. The arcs are nominal delays at their corner, and the chip must add its own uncertainty and on-chip variation at these pins.
+
+``make views-compare`` times each port group on final.odb with final.spef in OpenSTA, one session a corner, with the models' constraints and the 10 fF load of the outputs, and sets the group's worst figure against the model's (the output table read at 10 fF plus the pin's own capacitance). Both count from the clock edge at the block's pin. The block's figures below include the constraints' uncertainty and derates, and the model's do not. Run route-3 gave:
+
+.. list-table:: Setup and hold at the pins, model / block (ps)
+   :header-rows: 1
+
+   * - port group
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``rx0``
+     - -40.8 / 5.7
+     - 87.4 / 104.2
+     - -28.0 / 15.3
+     - 62.4 / 76.5
+   * - ``rx1``
+     - -28.5 / 17.6
+     - 79.6 / 95.9
+     - -20.2 / 23.4
+     - 51.9 / 65.5
+   * - ``rx2``
+     - -28.7 / 17.2
+     - 79.7 / 96.0
+     - -19.8 / 23.8
+     - 51.9 / 65.6
+   * - ``rx3``
+     - -28.6 / 17.5
+     - 88.2 / 104.8
+     - -21.0 / 22.7
+     - 60.3 / 74.3
+   * - ``tx_credit0``
+     - -107.5 / -56.1
+     - 147.3 / 178.9
+     - -110.7 / -67.4
+     - 137.1 / 160.7
+   * - ``tx_credit1``
+     - -104.7 / -53.4
+     - 144.7 / 176.1
+     - -109.4 / -66.2
+     - 135.7 / 159.2
+   * - ``tx_credit2``
+     - -86.3 / -34.1
+     - 132.0 / 163.6
+     - -102.2 / -58.7
+     - 128.0 / 152.0
+   * - ``tx_credit3``
+     - -107.0 / -55.6
+     - 147.9 / 178.9
+     - -107.8 / -64.6
+     - 133.5 / 157.1
+
+.. list-table:: Clock to output, model / block (ps)
+   :header-rows: 1
+
+   * - port group
+     - SS latest
+     - SS earliest
+     - FF latest
+     - FF earliest
+   * - ``tx0``
+     - 457.7 / 481.3
+     - 415.9 / 377.7
+     - 288.4 / 303.4
+     - 267.5 / 244.5
+   * - ``tx1``
+     - 446.2 / 469.4
+     - 412.4 / 375.2
+     - 283.4 / 298.3
+     - 263.6 / 241.4
+   * - ``tx2``
+     - 457.1 / 480.6
+     - 413.7 / 375.7
+     - 288.8 / 303.8
+     - 265.3 / 242.4
+   * - ``tx3``
+     - 456.4 / 479.8
+     - 416.9 / 378.8
+     - 288.2 / 303.3
+     - 268.5 / 245.5
+
+The differences are explained as follows:
+
+- Setup and hold. The block's figures are the model's plus the uncertainty (40 ps setup for the lanes, 30 ps for ``core_clk``, 10 ps hold) plus the 5% derates of the data and clock paths (up to 7 ps for the lanes, whose capture registers are near the pins, and up to 22 ps for the credits). With derates and uncertainty taken out of the block's timing, each figure equals the model's within 0.1 ps.
+- Latest output. The block is 15 to 24 ps later, which is the 5% late derate. Without it, the model is within 0.8 ps of the block.
+- Earliest output. The model has one arc for each edge, made from the late arrival, so its earliest output is no early arrival. Even without derates the block's early arrival is 17.5 to 18.4 ps (SS) and 9.5 to 10.1 ps (FF) before the model's, mostly in the clock tree (12.6 ps of it at ``tx_data0[4]`` at SS), and 37 to 38 ps (SS) and 22 to 23 ps (FF) with the derates. The chip must not take the models for hold at the egress pins. The ``func`` SDC's minimum output delay of 0 from the mean arrival, which sign-off checks, is what the mapper can rely on.
+
+The script fails when a setup, hold or latest figure of the model differs by more than 3 ps from the block's timing without derates and uncertainty.

@@ -121,14 +121,78 @@ $(FLOW_BUILD)/views.inputs: $(FLOW_BUILD)/final.odb flow/open.tcl constraints/fu
     flow/views.tcl flow/views_sdc.tcl FORCE
 	$(call stamp,$(call settings,PLATFORM|CLOCK TREE))
 
+# An SDC view must hold SDC commands alone, with no path of this machine and
+# none of the procedures that constraints/ sources.
+sdc_commands := current_design|create_clock|create_generated_clock|group_path|set_[a-z_]+
+
 $(FLOW_BUILD)/views/osu_xc.lef: $(FLOW_BUILD)/views.inputs
 	@mkdir -p $(FLOW_BUILD)/views
 	$(call run,views_ss,VIEW_CORNER=ss openroad -no_init -exit flow/views.tcl)
 	$(call run,views_ff,VIEW_CORNER=ff openroad -no_init -exit flow/views.tcl)
 	$(call run,views_func,VIEW_MODE=func openroad -no_init -exit flow/views_sdc.tcl)
 	$(call run,views_shift,VIEW_MODE=shift openroad -no_init -exit flow/views_sdc.tcl)
+	@for sdc in $(FLOW_BUILD)/views/osu_xc_func.sdc $(FLOW_BUILD)/views/osu_xc_shift.sdc; do \
+	  if grep -nE '(^|[[:space:]{"])/[A-Za-z]' $$sdc || grep -nvE '^(#|$$|[[:space:]]|($(sdc_commands))[[:space:]])' $$sdc; then \
+	    echo "$$sdc does not stand alone"; exit 1; \
+	  fi; \
+	done
 	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/views/osu_xc.gds
-	cp $(FLOW_BUILD)/final.v $(FLOW_BUILD)/views/osu_xc.v
+	cp $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/views/osu_xc.spef
+
+# A build folder that holds only the final stage's files makes its views
+# with 'make views FLOW_BUILD=DIR -o DIR/final.odb', so that make leaves the
+# earlier stages alone.
+.PHONY: check-views check-views-cases views-compare lane-sheet-doc
+
+check-views: $(FLOW_BUILD)/views/osu_xc.lef
+	$${PYTHON_EXE:-python3} scripts/check_views.py $(FLOW_BUILD)/views/osu_xc.lef \
+	  --netlist $(FLOW_BUILD)/views/osu_xc.v --gds $(FLOW_BUILD)/views/osu_xc.gds
+
+# Each bad case edits a copy of the LEF and must fail the check with the
+# failure that it names.
+check-views-cases: $(FLOW_BUILD)/views/osu_xc.lef
+	@cases="$(wildcard tests/cases/views/*.sed)"; [ -n "$$cases" ] || { echo "no cases in tests/cases/views"; exit 1; }; \
+	for case in $$cases; do \
+	  lef=$(FLOW_BUILD)/case_$$(basename $$case .sed).lef; log=$${lef%.lef}.log; \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  sed -f $$case $(FLOW_BUILD)/views/osu_xc.lef > $$lef; \
+	  if python3 scripts/check_views.py $$lef > $$log 2>&1; then \
+	    echo "$$case: the check passed a bad input"; exit 1; \
+	  elif ! grep -qF -- "$$expected" $$log; then \
+	    echo "$$case: failed without '$$expected'"; exit 1; \
+	  else \
+	    echo "$$case: failed as expected"; \
+	  fi; \
+	done
+
+# Each port group's figures in the Liberty views against the block's own
+# timing at the same corner
+views-compare: $(FLOW_BUILD)/views/osu_xc.lef
+	@mkdir -p $(FLOW_BUILD)/views_compare
+	$(call run,compare_ss,COMPARE_CORNER=ss openroad -no_init -exit scripts/compare_timing_model.tcl)
+	$(call run,compare_ff,COMPARE_CORNER=ff openroad -no_init -exit scripts/compare_timing_model.tcl)
+	python3 scripts/compare_timing_model.py \
+	  --model ss=$(FLOW_BUILD)/views/osu_xc_ss.lib --model ff=$(FLOW_BUILD)/views/osu_xc_ff.lib \
+	  --block $(FLOW_BUILD)/views_compare/block_ss.csv --block $(FLOW_BUILD)/views_compare/block_ff.csv \
+	  --csv $(FLOW_BUILD)/views_compare/compare.csv --rst $(FLOW_BUILD)/views_compare/compare.rst
+
+# LANE TIMING SHEET
+# doc/lane_timing.rst, from the sessions of the lane sheet check on the final
+# database. The sheet is written even with a window over its limit, and the
+# target then fails.
+RUN_NAME ?= unnamed
+lane_sheet_folder := $(FLOW_BUILD)/lane_sheet
+
+lane-sheet-doc: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(lane_sheet_folder)
+	@rm -f $(lane_sheet_folder)/lane_sheet.json
+	@CHECK_NAME=lane_sheet CHECK_OUT=$(lane_sheet_folder) CHECK_DB=$(FLOW_BUILD)/final.odb \
+	  CHECK_SPEF_SS=$(FLOW_BUILD)/final.spef CHECK_SPEF_FF=$(FLOW_BUILD)/final.spef \
+	  scripts/check_lane_sheet.sh --steps > $(lane_sheet_folder)/lane_sheet.log 2>&1; \
+	status=$$?; grep -E '^(FIGURE|PASS|FAIL) ' $(lane_sheet_folder)/lane_sheet.log; \
+	python3 scripts/lane_sheet_doc.py $(lane_sheet_folder)/lane_sheet.json doc/lane_timing.rst \
+	  --run $(RUN_NAME) --commit $$(git rev-parse --short HEAD) || status=1; \
+	exit $$status
 
 # FEED POINTS
 # Sign-off's power.sources for the grid of floorplan.odb, to be copied into
@@ -172,3 +236,9 @@ check-global-place-cases: $(FLOW_BUILD)/global_place.odb
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# Layer RC fitted to the extraction of a routed run (printed, not applied)
+.PHONY: fit-layer-rc
+fit-layer-rc: $(FLOW_BUILD)/detail_route.odb
+	ROUTED_DB=$(FLOW_BUILD)/detail_route.odb ROUTED_SPEF=$(FLOW_BUILD)/detail_route.spef \
+	  openroad -python -exit scripts/fit_layer_rc.py
