@@ -258,6 +258,8 @@ Views
 
 The SDC views hold SDC commands alone. The rule stops when a line of either file starts with anything but an SDC command (``create_clock``, ``create_generated_clock``, ``current_design``, ``group_path`` or a ``set_`` command), or holds a path from the root of a file system, so neither the procedures that constraints/ sources nor a path of this machine reach the chip. Times are in ps and loads in fF, the units of the kit's libraries.
 
+Read back alone on the final database of run route-3, with both corners and the extraction, each SDC view loaded without a warning. The ``func`` view gave the final stage's worst slacks, -13.9 ps setup at SS (at ``wd_in[75]`` of bank 5) and +5.0 ps hold at FF. The ``shift`` view gave +2.5 ps hold at FF at ``scan_out[2]``. Each session that reads constraints/ picks the reference registers of the port budgets anew, so slack at the ports can differ by a few ps between the views, the flow's reports and sign-off.
+
 Layout and macros
 ~~~~~~~~~~~~~~~~~
 
