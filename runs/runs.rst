@@ -198,14 +198,14 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - all six pass: bench 19 of 19, lines 99.8% and branches 99.2%, mutants 28 of 30 (19 of 20 in control), faults 7 of 7 (doc/verification.rst)
    * - route-4
      - 201f6e6 RTL, 56c92ad flow, ``THREADS=8``
-     - synthesis to global route (detailed route started after it)
-     - +12.7 at global route after repair (-48.6 before it)
+     - synthesis to detailed route (no ECO, final or sign-off)
+     - -22.2 extracted before the ECO stage (+12.7 at global route after repair, -48.6 before it)
+     - -622.6 extracted
+     - -7.6 at FF, extracted before the ECO stage
      - 0
-     - -1.3 at FF (one endpoint)
-     - 0
-     - \-
+     - 0 router markers
      - 10,957 cells and taps, 18,958 macros; 65,037 placed cells, 70,608 at global route
-     - placement +7.1 ps with the fitted layer RC; clock tree stage latest ``core_clk`` arrival 338.4 ps against 319.0 in route-3, with 3,028 clock tree cells against 2,753; the tree is now built with M5's fitted capacitance, the likely cause (not tested); M5 strap offset 1.89 um
+     - `Route-4 <route_4.rst>`_; ``core_clk`` insertion 363.8 ps; 331 slew misses at SS
    * - ci-3
      - 56c92ad
      - the CI steps from a clean clone, empty HOME, ``THREADS=4``

@@ -39,10 +39,11 @@ The RTL was frozen at commit 416734e (doc/plan.rst, RTL freeze), and with it the
 
 Closed: the specification, interface and review table; the two Murphi models; the RTL at full size; the bench (eleven runs in sign-off's list), coverage, mutants (28 of 30) and the fault demonstrations of review rows R1 to R6 and C5, all passing on the new RTL (run so-full); constraints for both modes; the flow from synthesis to GDS and hand-off views with an ECO stage on the routed database (run route-3); full sign-off runs on routed layouts (so-1 on route-1, so-2 on route-3; lvs, drc, grid, crossings, equiv, gatesim, power, clocks, sdc and the rest pass); the project's own checks (xprop, SLVT, clocks, lane sheet, utilization, scan shift, IR), each seen to fail on a bad input.
 
-Work since so-2, not yet proven by a routed run:
+Work since so-2, tested in run route-4 (new RTL, synthesis to detailed route, runs/route_4.rst) but not yet through the ECO stage and sign-off:
 
-- The router markers of route-3 sat 0.42 um in front of an M5 strap pair at lane 0's upper FIFO pins. The floorplan now picks the M5 strap offset that leaves at least 1.17 um in front of every macro pin edge.
-- Estimates were compared with the extraction on route-3 (runs/estimate_calibration.rst, run est-1). The flow now uses layer RC fitted to the extraction, and repairs at global route with a 35 ps setup margin, the mean loss of the 30 worst endpoints between estimate and extraction. Run route-4 (new RTL and these changes) reached global route with +12.7 ps at SS and no overflow; its detailed route was started and is not recorded here.
+- The router markers of route-3 sat 0.42 um in front of an M5 strap pair at lane 0's upper FIFO pins. The floorplan now picks the M5 strap offset that leaves at least 1.17 um in front of every macro pin edge, and route-4's detailed route ended with 0 markers.
+- Estimates were compared with the extraction on route-3 (runs/estimate_calibration.rst, run est-1). The flow now uses layer RC fitted to the extraction and repairs at global route with a 35 ps setup margin, the mean loss of the 30 worst endpoints. In route-4 the global-route slack less that margin (+12.7 - 35 ps) predicted the extracted -22.2 ps within 0.1 ps; the repair stopped short of its margin, so setup still misses at the far banks' write data before any ECO.
+- Route-4 has 331 slew misses at SS after detailed routing (none at global route), against 35 in route-3, and the same `core_clk` insertion (363.8 ps).
 
 CI (`bash .ci/run`) passed from a clean clone of commit 56c92ad with an empty HOME in 24.8 minutes at four threads, on a shared machine (run ci-3; ci-2 took 19.5 minutes on 8835e63).
 
