@@ -301,9 +301,51 @@ The detailed route stage writes its database and then extracts its wires with Op
 
 The ``eco`` stage (flow/eco.tcl) repairs the routed database in two sessions, one a mode, and routes once. The first reads detail_route.odb with that SPEF and constraints/func.sdc, and repairs slew and capacitance (repair_design), setup at SS and hold at SS and FF with a margin of 5 ps. The second reads its result with the same SPEF and constraints/shift.sdc and repairs hold only, since in ``shift`` the Gray pointers and the lane chains' last registers meet the core tree's registers and ``scan_out`` on one clock. Nets that the resizer does not touch keep their extracted parasitics; new wires are estimated from the platform's layer RC, and in the second session the nets that the first one changed count as ideal wires.
 
-After each repair, every cell that kept its master and place is locked for detailed placement, so only new and resized cells move. Each session then compares every signal net's pins, and the place and master of each cell on it, with the state before its repair, removes the wires of every net that differs and updates their global routes (``global_route -start_incremental`` before the repair, ``-end_incremental`` after). The second session takes the global routes off every net that still has wires, so that the detailed router routes only the open nets of both sessions among the kept wires. It then checks placement, routing and antennas, counts the router's markers, writes eco.odb, extracts again and reports the ``shift`` timing. The final stage reports ``func``.
+After each repair, every cell that kept its master and place is locked for detailed placement, so only new and resized cells move. Each session then compares every signal net's pins, and the place and master of each cell on it, with the state before its repair, removes the wires of every net that differs and updates their global routes (``global_route -start_incremental`` before the repair, ``-end_incremental`` after). The second session then runs one detailed route, of at most 20 iterations, for the open nets of both sessions. The router moves a kept net out of an open net's way only when the kept net has global routes and a marker names it. The session therefore takes the global routes off every kept net except those that can stand in the way of an open net. These have a wire on M1, V1, M2, V2 or M3 over a new, moved or resized cell widened by two sites (0.108 um) on each side, or a pin on a cell that touches that widened box. The new, moved and resized cells of both sessions are found as the cells whose every signal pin is on an open net. The session then checks placement, routing and antennas, counts the router's markers, writes eco.odb, extracts again and reports the ``shift`` timing. The final stage reports ``func``.
 
 In a trial on run route-1's database, with the database extracted in the same session, the router's first pass found 1,395,413 violations at 30%: the patches of the kept wires were gone. With the SPEF from the detailed route stage instead, the same trial found 5,419 after its first pass (run eco-1).
+
+The route costs about the same for six nets as for eight hundred. Pin access covers every instance of the design, and iterations 0 and 1 visit every tile of the die, each tile taking about one CPU second to set up and check. Only the later iterations stop at the tiles with markers. Access points stored in the database cannot be reused, because the cells that the repairs add have none and the router then stops on an assertion. A second pass for the nets named by the first pass's markers would pay these costs again. In run route-3 that pass took 28 minutes, and the only markers it had to fix were end-of-line keep-outs at lane 0's upper FIFO pins, which detail_route.odb already has. Every ECO route finds them again.
+
+The ``shift`` session on route-3's eco_func.odb, with the same 849 open nets and 383 new, moved or resized cells, is compared below (run record "ECO detailed route: cost and reach"). The detailed route time includes pin access, and the rerouted nets are the open nets routed plus the kept nets whose wires changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - kept nets with global routes
+     - passes
+     - threads
+     - detailed route (min)
+     - nets rerouted
+     - markers at the end
+     - ``func`` setup at SS (ps)
+   * - route-3
+     - 39,432 sharing a 2.85 um tile with an open net
+     - 2
+     - 8
+     - 60.9
+     - 924
+     - 8, all at the FIFO
+     - -13.9
+   * - eco-dev-a
+     - 1,867 (this flow)
+     - 1
+     - 6
+     - 44.4
+     - 822
+     - 5, all at the FIFO
+     - -17.5
+   * - eco-dev-b
+     - none
+     - 1
+     - 6
+     - 88.4
+     - 1,598
+     - 53, of them 22 shorts
+     - -23.4
+
+Without the global routes of any kept net (eco-dev-b), the open nets of the new hold buffers ended in shorts on M2 with kept wires over those cells, as in run eco-1, and the stage took longer. The 23 kept nets of those shorts are all in eco-dev-a's set. Run route-3's figures were taken at eight threads, and its old flow was not run again at six. The ``func`` setup of eco-dev-a is 3.6 ps worse than route-3's, on a long open net that both runs route afresh, and we have not explained it yet. Pin access and the two full-die iterations still take about 39 of the 44 minutes.
 
 Fill, GDS and extraction
 ------------------------

@@ -1,23 +1,10 @@
 # ECO ON THE ROUTED DATABASE
-# One session a mode, one detailed route. ECO_MODE=func reads
-# detail_route.odb with the SPEF that the detailed route stage extracted,
-# repairs slew, setup and hold, legalizes the new and resized cells, removes
-# the wires of the nets that changed and updates their global routes
-# (eco_func.odb). ECO_MODE=shift reads that with the same SPEF, repairs hold
-# under the shift constraints and routes every net without wires (eco.odb).
-#
 # The session never extracts before it writes its database: extraction
 # drops the router's patches from the session's wires, and the detailed
 # router then found 1,395,413 violations in its first pass over route-1's
 # database. In the shift session the nets that the first session changed
 # have no parasitics (ideal wires) until the final extraction.
 set flow_corners {ss ff}
-# The detailed route also takes up kept nets within a tile of this side
-# around the nets that it routes again (5 global route cells).
-set eco_tile_um 2.85
-# Iterations of each detailed route pass. In run route-3 the first pass was
-# down to its last six markers after 6 iterations and kept them to the 64th.
-set eco_router_iterations 20
 source [file dirname [info script]]/open.tcl
 set mode $::env(ECO_MODE)
 if {$mode eq "func"} {
@@ -128,96 +115,121 @@ if {$mode eq "func"} {
   exit
 }
 
-# Nets that keep their wires and pass nowhere near an open net lose their
-# global routes, so that the detailed router takes up the open nets of both
-# sessions and the kept nets around them, which it may route again. With
-# every kept net's routes taken off, run eco-1 ended with 11 shorts on M2
-# between new nets and kept wires that the router could not move. Near means
-# sharing a tile of eco_tile_um square with an open net's global route.
-set tile [ord::microns_to_dbu $eco_tile_um]
-proc guide_tiles {net} {
-  set tiles {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    for {set x [expr {[$box xMin] / $::tile}]} {$x <= [$box xMax] / $::tile} {incr x} {
-      for {set y [expr {[$box yMin] / $::tile}]} {$y <= [$box yMax] / $::tile} {incr y} {
-        lappend tiles $x,$y
+# KEPT NETS THE ROUTER MAY MOVE
+# The router moves a kept net out of an open net's way only when the kept
+# net has global routes. Only the kept nets that can stand in the way of an
+# open net keep theirs: those with a wire or via between M1 and M3 over a
+# new, moved or resized cell, or with a pin on a cell beside one. Those
+# cells are the cells whose every signal pin is on an open net, which also
+# finds the func session's.
+set eco_margin_um 0.108 ;# two sites on each side of a cell
+set open_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL"} {
+    dict set open_nets [$net getName] 1
+  }
+}
+
+set bin [ord::microns_to_dbu 1.0]
+set margin [ord::microns_to_dbu $eco_margin_um]
+set areas [dict create]
+set eco_cells 0
+foreach instance [$block getInsts] {
+  set signal_pins 0
+  set open_pins 0
+  foreach term [$instance getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      incr signal_pins
+      incr open_pins [dict exists $open_nets [$net getName]]
+    }
+  }
+  if {$signal_pins == 0 || $open_pins < $signal_pins} {
+    continue
+  }
+  set box [$instance getBBox]
+  set area [list [expr {[$box xMin] - $margin}] [$box yMin] [expr {[$box xMax] + $margin}] [$box yMax]]
+  lassign $area x0 y0 x1 y1
+  for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+    for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
+      dict lappend areas $x,$y $area
+    }
+  }
+  incr eco_cells
+}
+
+proc touches_eco_area {x0 y0 x1 y1} {
+  for {set x [expr {$x0 / $::bin}]} {$x <= $x1 / $::bin} {incr x} {
+    for {set y [expr {$y0 / $::bin}]} {$y <= $y1 / $::bin} {incr y} {
+      if {![dict exists $::areas $x,$y]} {
+        continue
+      }
+      foreach area [dict get $::areas $x,$y] {
+        lassign $area ax0 ay0 ax1 ay1
+        if {$x0 < $ax1 && $x1 > $ax0 && $y0 < $ay1 && $y1 > $ay0} {
+          return 1
+        }
       }
     }
   }
-  return $tiles
+  return 0
 }
-set open_tiles [dict create]
-set open_nets 0
+
+set movable [dict create]
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} {
+  set wire [$net getWire]
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || $wire eq "NULL"} {
     continue
   }
-  foreach key [guide_tiles $net] {
-    dict set open_tiles $key 1
-  }
-  incr open_nets
-}
-set saved_guides [dict create]
-set near_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set near 0
-  foreach key [guide_tiles $net] {
-    if {[dict exists $open_tiles $key]} {
-      set near 1
-      break
+  $path_iterator begin $wire
+  while {![dict exists $movable [$net getName]] && [$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set low [expr {[[[$shape getTechVia] getBottomLayer] getName] in {M1 M2}}]
+      } else {
+        set low [expr {[[$shape getTechLayer] getName] in {M1 M2 M3}}]
+      }
+      if {$low && [touches_eco_area [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+        dict set movable [$net getName] 1
+        break
+      }
     }
   }
-  if {$near} {
-    incr near_nets
+}
+foreach instance [$block getInsts] {
+  set box [$instance getBBox]
+  if {![touches_eco_area [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
     continue
   }
-  dict set saved_guides [$net getName] [lmap guide [$net getGuides] {
-    list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]
-  }]
-  $net clearGuides
+  foreach term [$instance getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $open_nets [$net getName]]} {
+      dict set movable [$net getName] 1
+    }
+  }
 }
-puts "ECO: $open_nets open nets, $near_nets kept nets near them"
+
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && ![dict exists $open_nets [$net getName]] &&
+      ![dict exists $movable [$net getName]]} {
+    $net clearGuides
+  }
+}
+puts "ECO: [dict size $open_nets] open nets, $eco_cells cells added or moved, [dict size $movable] kept nets movable"
 
 # ROUTE
-# Markers left by the first pass name their nets. Those nets lose their
-# wires, get their global routes back, and the router runs once more.
-proc route {pass} {
-  detailed_route -output_drc $::build/${::output}_drc_$pass.rpt -droute_end_iter $::eco_router_iterations \
-    -drc_report_iter_step 10 -verbose 1
-  return [drt::detailed_route_num_drvs]
-}
-set markers [route 1]
-if {$markers} {
-  set handle [open $build/${output}_drc_1.rpt]
-  set marker_nets [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
-  close $handle
-  foreach item $marker_nets {
-    # The report writes names as the database keeps them, brackets escaped.
-    set net [$block findNet [string range $item 4 end]]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} [string range $item 4 end]]]
-    }
-    if {$net eq "NULL"} {
-      error "marker names an unknown net: $item"
-    }
-    if {[dict exists $saved_guides [$net getName]]} {
-      foreach guide [dict get $saved_guides [$net getName]] {
-        lassign $guide layer via_layer box congested
-        odb::dbGuide_create $net $layer $via_layer $box $congested
-      }
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "ECO: $markers markers after the first pass, [llength $marker_nets] nets routed again"
-  set markers [route 2]
-}
+# One pass. Iterations 0 and 1 visit every tile of the die whatever the
+# number of open nets (about 14 minutes each at six threads), the later
+# ones only the tiles with markers. A second pass would pay for pin access
+# and those two iterations again.
+set eco_router_iterations 20
+detailed_route -output_drc $build/${output}_drc.rpt -droute_end_iter $eco_router_iterations -drc_report_iter_step 10 \
+  -verbose 1
+set markers [drt::detailed_route_num_drvs]
 
 # CHECKS
 set failures {}

@@ -216,3 +216,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - \-
      - all four steps passed in 1,490 s (24.8 minutes, on a machine shared with a flow run and three other jobs); mutants caught all but survivors 20, 22 and 109
+   * - eco-dev-a
+     - route-3's eco_func.odb, ECO script of this row's commit, ``THREADS=6``
+     - the ECO stage's ``shift`` session, one detailed-route pass with global routes kept only near changed cells
+     - -17.5 (route-3's ECO: -13.9)
+     - -204.2
+     - +5.0 at FF in both modes
+     - \-
+     - 5 router markers, the FIFO keep-outs already in route-3's detailed route
+     - \-
+     - `ECO speed <eco_speed.rst>`_; detailed route 44.4 minutes against 60.9, 86 kept nets rerouted against 188
