@@ -63,6 +63,7 @@ dict for {layers adjustment} $routing_adjustment {
 }
 global_route -start_incremental
 if {$mode eq "func"} {
+  set_flow_fanout_limit
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $max_utilization
   repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 }

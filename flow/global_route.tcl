@@ -4,6 +4,7 @@ open_checkpoint cts
 set ::clock_tree_built 1
 read_constraints $repository/constraints/func.sdc
 apply_dont_use
+set_flow_fanout_limit
 set_wire_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 

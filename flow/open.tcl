@@ -56,3 +56,10 @@ proc read_constraints {file} {
     error "constraints in $file name nothing or fail:\n[join $warnings \n]"
   }
 }
+
+# The flow's fanout limit for repair (signal_max_fanout in the settings). Only
+# sessions under the func constraints set it: the fanout check crashes
+# OpenSTA under the shift constraints.
+proc set_flow_fanout_limit {} {
+  set_max_fanout $::signal_max_fanout [current_design]
+}

@@ -2,6 +2,7 @@ source [file dirname [info script]]/open.tcl
 open_checkpoint global_place
 read_constraints $repository/constraints/func.sdc
 apply_dont_use
+set_flow_fanout_limit
 set_wire_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 

@@ -114,6 +114,15 @@ set slew_margin 10
 set cap_margin 10
 set setup_margin 0
 set max_utilization 70
+# Fanout limit of the flow's own repair (the constraints carry none). In run
+# route-4 the write-data select nets of the banks kept one BUFx10 for 101 to
+# 114 AO22 loads in a column 35 um tall. The global-route estimate gave their
+# loads 120 ps of slew; their detailed routes on M2 and M3 (308 V2 cuts on
+# one net) gave 405 to 422 ps against 320 and added 60 to 110 ps to the
+# worst setup paths. They held 300 of the 331 slew misses. At 24, repair at
+# placement buffered 960 nets (1,986 buffers) and repair_timing met the
+# placement estimate again.
+set signal_max_fanout 24
 
 # CLOCK TREE
 # Fast corner (FF, 0.77 V, 0 C) for hold, from the clock tree on
