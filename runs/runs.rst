@@ -226,3 +226,23 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - 5 router markers, the FIFO keep-outs already in route-3's detailed route
      - \-
      - `ECO speed <eco_speed.rst>`_; detailed route 44.4 minutes against 60.9, 86 kept nets rerouted against 188
+   * - fo-24
+     - route-4's placed database, flow of aebb605, two threads
+     - the placement stage's repair again, with the fanout limit of 24
+     - +0.1 at placement (route-4: +7.1)
+     - 0.0
+     - \-
+     - \-
+     - \-
+     - 1,995 cells added
+     - `Slew misses and the select nets <slew_fanout.rst>`_; 960 nets buffered, 4 fanout misses and 0 slew misses left at the estimate
+   * - cts-A, cts-B
+     - route-4's placed database, 690aa9e flow with the tree options replaced, three threads each
+     - clock tree stage with sink clusters of 30 (60 um) and 40 (80 um)
+     - +1.3, +5.5 after the stage's repair
+     - 0.0
+     - -0.1 and +2.4 at FF
+     - \-
+     - \-
+     - 674 and 564 clock tree cells (route-4: 3,028)
+     - `Core clock insertion on the new RTL <clock_tree_3.rst>`_; latest sink 328.4 and 333.5 ps at the estimate (route-4: 338.4), not taken
