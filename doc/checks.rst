@@ -1,7 +1,7 @@
 Project checks of osu_xc
 ========================
 
-The sign-off command judges function, timing, layout and power of ``osu_xc``. A few targets of the specification lie outside what it measures, and we hold the design to those with seven short scripts of our own. Each one reads the RTL or a database of the flow, prints one ``FIGURE`` line and one ``PASS`` or ``FAIL`` line, writes its result to ``build/checks/NAME.json`` with its log beside it, and exits non-zero on a miss. A miss that is not fixed yet stands in signoff/pending under the make target's name (``check-clocks``, for example), with the figure from the result.
+The sign-off command judges function, timing, layout and power of ``osu_xc``. A few targets of the specification lie outside what it measures, and seven short scripts of the project's own hold the design to those. Each one reads the RTL or a database of the flow, prints one ``FIGURE`` line and one ``PASS`` or ``FAIL`` line, writes its result to ``build/checks/NAME.json`` with its log beside it, and exits non-zero on a miss. A miss that is not fixed yet stands in signoff/pending under the make target's name (``check-clocks``, for example), with the figure from the result.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +61,7 @@ Unknown control outputs after reset
 
 scripts/check_xprop.sh simulates the RTL in Icarus Verilog with four-state values. The testbench (scripts/xprop_bench.sv) runs ``core_clk`` at 1.0 ns, the four forwarded clocks at 1.2798 ns on their own phases and ``scan_clk`` at 10 ns. Every reset is held low for the first 100 ns and then released together. The lanes are idle, credits are held high and ``scan_mode`` and ``scan_enable`` are 0. From the tenth core cycle, by which time the reset has reached the outputs, ``tx_valid0`` to ``tx_valid3``, ``tx_sof0`` to ``tx_sof3`` and ``scan_out`` are sampled in the middle of every core cycle, through the rest of the reset, the 256-cycle clear and 400 cycles more (790 cycles in all). The figure is the number of cycles in which any of them is X or Z. Sampled from the first cycle instead, the outputs are X in that cycle only, before the reset has acted, which shows that the monitor sees the design's unknowns.
 
-Icarus does not accept the RTL's arrays of packed arrays, so the RTL is elaborated by slang in Yosys and written back as plain Verilog (scripts/xprop_rtl.tcl) before the simulation. The conversion turns ``if`` statements into multiplexers, which pass an unknown select on where the RTL's ``if`` would take the else branch, and keeps ``case`` statements as ``casez``. The copy is therefore never more optimistic than the RTL. The macros run on our own models in rtl/macros, and the clock mux and clock gate cells on the kit's behavioural models of the RVT cells.
+Icarus does not accept the RTL's arrays of packed arrays, so the RTL is elaborated by slang in Yosys and written back as plain Verilog (scripts/xprop_rtl.tcl) before the simulation. The conversion turns ``if`` statements into multiplexers, which pass an unknown select on where the RTL's ``if`` would take the else branch, and keeps ``case`` statements as ``casez``. The copy is therefore never more optimistic than the RTL. The macros run on the project's models in rtl/macros, and the clock mux and clock gate cells on the kit's behavioural models of the RVT cells.
 
 Limits of the check:
 
@@ -105,7 +105,7 @@ The capture registers of a lane are the endpoints of the timing paths from its 7
 
 Skew here is the spread of arrivals over the set, which is the figure that the tree is built to. It is not OpenSTA's skew between launching and capturing registers. The 5% late derate makes every arrival about 5% above its nominal value, and so the check is a little pessimistic.
 
-Seen to fail: tests/cases/checks/late_capture_clock.tcl clocks the ``rx_sof2`` capture register through eight ``HB4xp67`` delay cells. On our stock clock tree of the flow's placed database, ``rx_fclk2`` insertion rose from 167.7 to 859.7 ps and its capture skew from 6.1 to 698.1 ps, and both were reported as misses.
+Seen to fail: tests/cases/checks/late_capture_clock.tcl clocks the ``rx_sof2`` capture register through eight ``HB4xp67`` delay cells. On a stock clock tree built on the flow's placed database, ``rx_fclk2`` insertion rose from 167.7 to 859.7 ps and its capture skew from 6.1 to 698.1 ps, and both were reported as misses.
 
 Lane timing sheet
 -----------------
@@ -127,7 +127,7 @@ Utilization and outline
 
 scripts/check_utilization.sh reads the floorplan database and a placed database. For each it reports die and core width, height and area, the core's aspect ratio, and the utilization (standard cell and macro area over core area). Standard cells include taps and tie cells, while fill and decaps are left out.
 
-The floorplan figure is judged. The outline is built from whole rows and sites, and each synthesis changes the cell count a little, so we hold the floorplan to the specification's starting 48% within 3 points, the same band as the floorplan check in CI. The core must also be about 1.6:1 with the long side east-west, which we take as an aspect ratio (width over height) within 0.1 of 1.6. The placed figure is reported only. The check fails when the two databases have different outlines, or when the placed database is older than the floorplan, since they then come from different runs of the flow.
+The floorplan figure is judged. The outline is built from whole rows and sites, and each synthesis changes the cell count a little, so the floorplan is held to the specification's starting 48% within 3 points, the same band as the floorplan check in CI. The core must also be about 1.6:1 with the long side east-west, taken as an aspect ratio (width over height) within 0.1 of 1.6. The placed figure is reported only. The check fails when the two databases have different outlines, or when the placed database is older than the floorplan, since they then come from different runs of the flow.
 
 Seen to fail: tests/cases/checks/utilization_half_cells.tcl removes every second standard cell from the floorplan copy, as if the core had been sized for a netlist twice the size. On the flow's databases the floorplan figure fell from 48.00% to 40.63%, and the check failed.
 
@@ -146,7 +146,7 @@ Bad inputs
 What has been run
 -----------------
 
-Until the flow had placed the design, the scripts were tried on a scratch database (real lane receivers and FIFO macros, a thin core of port registers, 1,958 cells, placed and clock tree built by a scratch script), which is not kept. After that they ran on copies of a floorplan and a placed database from one run of the flow. The flow has no clock tree stage yet, so the clock and lane checks ran on a stock clock tree that we built on the placed copy. Their figures show that the scripts work on the full design and say nothing yet about the project's own tree.
+Until the flow had placed the design, the scripts were tried on a scratch database (real lane receivers and FIFO macros, a thin core of port registers, 1,958 cells, placed and clock tree built by a scratch script), which is not kept. After that they ran on copies of a floorplan and a placed database from one run of the flow. The flow has no clock tree stage yet, so the clock and lane checks ran on a stock clock tree built on the placed copy. Their figures show that the scripts work on the full design and say nothing yet about the project's own tree.
 
 .. list-table::
    :header-rows: 1

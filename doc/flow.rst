@@ -1,7 +1,7 @@
 Flow of osu_xc
 ==============
 
-``osu_xc`` is built flat by our own Yosys and OpenROAD scripts in flow/, one per stage, each reading the previous checkpoint and writing its own under build/flow/. The settings of every stage are in flow/settings.tcl, and the stages are driven by mk/flow.mk. Figures rest on the kit's slow corner (SS, 0.63 V, 100 C). The SRAM macros have a typical view only, so every figure that includes a macro path is an estimate.
+``osu_xc`` is built flat by the project's Yosys and OpenROAD scripts in flow/, one per stage, each reading the previous checkpoint and writing its own under build/flow/. The settings of every stage are in flow/settings.tcl, and the stages are driven by mk/flow.mk. Figures rest on the kit's slow corner (SS, 0.63 V, 100 C). The SRAM macros have a typical view only, so every figure that includes a macro path is an estimate.
 
 Stages
 ------
@@ -87,7 +87,7 @@ Outline
 The utilization is (standard cells + taps + macros) / core, as OpenROAD and sign-off count it, and it starts at 48%. The core height is set by the bank array: two rows of 84 um banks against the north and south core edges, with the central channel between them. 693 rows of 0.27 um give 187.11 um and a channel of 19.11 um.
 
 * Cells and taps at the floorplan are 9,248 um2 (the netlist above and 10,148 tap and end cells), macros 18,958 um2 by their LEF.
-* The core needs 28,206 / 0.48 = 58,763 um2, so it is 58,763 / 187.11 = 314.05 um wide. We take 5,816 sites of 0.054 um (314.064 um), which gives 48.0%.
+* The core needs 28,206 / 0.48 = 58,763 um2, so it is 58,763 / 187.11 = 314.05 um wide. The core takes 5,816 sites of 0.054 um (314.064 um), which gives 48.0%.
 * The core is 314.064 x 187.11 um, an aspect ratio of 1.68 with the long side east-west. The die adds 2.16 um on each side (318.384 x 191.43 um).
 
 The margin of 2.16 um is a multiple of both the row height and the M4 track pitch (0.048 um). Every macro pin lies at 0.012 um modulo 0.048 um from the macro's origin, so a macro whose origin is on a multiple of 0.048 um has its pins on the M4 tracks. Macro origins are snapped to that grid.
@@ -277,13 +277,13 @@ Each clock gets its own tree from its pin. The stage loads SS and FF together an
      - the five clock muxes
      - two levels of buffers, so that in ``shift`` every register is clocked through the same trees
 
-Clock buffers are SLVT (BUFx4, BUFx8, BUFx12f, root BUFx12f). The trees are built without non-default rules (``-apply_ndr none``), to stay clear of the ODB-0445 stop that repair after a tree can hit in this OpenROAD. We have not tried the default rules. The flow resizes two cells that the RTL instantiates on the core clock. The mux becomes an AO22x2 SLVT, because the AO22x1 took 130 ps at SS on the first tree, and a BUFx16f is put halfway from it to the core centre. Beside the mux, as in run route-1, that buffer was followed by a repeater that the tree builder added 58 um further north (27 ps). The clock gate of the response buffer becomes an ICGx4 SLVT, because the ICGx1 took 61 ps with a 121 ps slew, and the tree builder then delayed every other core register by two delay buffers (some 40 ps) to match that branch. Function and structure are unchanged.
+Clock buffers are SLVT (BUFx4, BUFx8, BUFx12f, root BUFx12f). The trees are built without non-default rules (``-apply_ndr none``), to stay clear of the ODB-0445 stop that repair after a tree can hit in this OpenROAD. The default rules have not been tried. The flow resizes two cells that the RTL instantiates on the core clock. The mux becomes an AO22x2 SLVT, because the AO22x1 took 130 ps at SS on the first tree, and a BUFx16f is put halfway from it to the core centre. Beside the mux, as in run route-1, that buffer was followed by a repeater that the tree builder added 58 um further north (27 ps). The clock gate of the response buffer becomes an ICGx4 SLVT, because the ICGx1 took 61 ps with a 121 ps slew, and the tree builder then delayed every other core register by two delay buffers (some 40 ps) to match that branch. Function and structure are unchanged.
 
 The tree builder gives macros a tree of their own, which clocks them well ahead of the registers. The stage therefore takes the macros' clock pins off before the tree is built. Afterwards each one gets a BUFx16f of its own, driven from a parent net of the leaf buffers of the same clock (a lane's FIFO write clocks from that lane's tree): the one whose driver is nearest the macro pin, with the buffer halfway between that driver and the pin. A leaf shared with the macro would carry its 25 fF clock pin. At the pin, as in run route-1, the buffer's input wire added 29 ps; beside the driver, its output wire added 85 ps.
 
 The tree builder splits the core clock's sinks into registers and others (the response buffer's clock gate), and gives the register tree a root buffer of its own that drives only the tree's first buffer beside it. The stage removes that buffer (20 ps at SS). Buffers stand every 60 um along the branches (``-distance_between_buffers 60``): with the builder's default spacing each level-1 branch carried two buffers. These changes brought the latest core clock arrival after the tree from 359.7 to 319.7 ps; runs/clock_tree_2.rst has the experiments.
 
-After the tree ``::clock_tree_built`` is set and constraints/func.sdc is read again, so that the port delays count from the registers' mean arrival. Then come setup repair at SS, hold repair at SS and FF with a margin of 5 ps, and detailed placement (cts_func.odb). A margin of 15 ps took 7,421 hold buffers on our first tree, 5,048 of them on chain hops between neighbouring scan registers. A margin of 5 ps took 1,524 in the run of the Results section.
+After the tree ``::clock_tree_built`` is set and constraints/func.sdc is read again, so that the port delays count from the registers' mean arrival. Then come setup repair at SS, hold repair at SS and FF with a margin of 5 ps, and detailed placement (cts_func.odb). A margin of 15 ps took 7,421 hold buffers on the first tree, 5,048 of them on chain hops between neighbouring scan registers. A margin of 5 ps took 1,524 in the run of the Results section.
 
 A second session (cts_shift.tcl) reads constraints/shift.sdc and repairs hold at SS and FF once more. In ``shift`` every register runs on ``scan_clk``, and the core tree is much longer than a lane tree (about 350 against 135 ps from the pin at SS). The Gray pointers from a lane into the core then miss hold at their first stage (by up to 163 ps in the run of the Results section), which the functional constraints do not time, since their hold is cut there. These buffers lie on paths that ``func`` bounds at 1 ns, and the global route stage times ``func`` again. OpenSTA crashes in its fanout check under the shift constraints, so that session reports no electrical figures.
 
@@ -345,7 +345,7 @@ The ``shift`` session on route-3's eco_func.odb, with the same 849 open nets and
      - 53, of them 22 shorts
      - -23.4
 
-Without the global routes of any kept net (eco-dev-b), the open nets of the new hold buffers ended in shorts on M2 with kept wires over those cells, as in run eco-1, and the stage took longer. The 23 kept nets of those shorts are all in eco-dev-a's set. Run route-3's figures were taken at eight threads, and its old flow was not run again at six. The ``func`` setup of eco-dev-a is 3.6 ps worse than route-3's, on a long open net that both runs route afresh, and we have not explained it yet. Pin access and the two full-die iterations still take about 39 of the 44 minutes.
+Without the global routes of any kept net (eco-dev-b), the open nets of the new hold buffers ended in shorts on M2 with kept wires over those cells, as in run eco-1, and the stage took longer. The 23 kept nets of those shorts are all in eco-dev-a's set. Run route-3's figures were taken at eight threads, and its old flow was not run again at six. The ``func`` setup of eco-dev-a is 3.6 ps worse than route-3's, on a long open net that both runs route afresh, and it is not explained yet. Pin access and the two full-die iterations still take about 39 of the 44 minutes.
 
 Fill, GDS and extraction
 ------------------------

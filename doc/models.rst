@@ -4,7 +4,7 @@ Protocol models
 Every frame slot passes from the free list to a frame writer, to the queue of
 its connection, to an egress port's reader and back to the free list. The
 queue manager keeps those queues as linked lists in two macros and updates them
-in a four-stage pipeline with two bypasses. We checked both levels with Murphi
+in a four-stage pipeline with two bypasses. Both levels were checked with Murphi
 models before the queue manager RTL was written. The models follow the
 specification and read no RTL.
 
@@ -204,7 +204,7 @@ Runs of the ``model`` target with rumur 2025.02.02 and gcc 12.4, four threads.
      - no error, every cover point reached
 
 The whole target takes about three minutes. With three slots the pipeline model
-has 551,814 states and also reaches every cover point. We keep four, so that
+has 551,814 states and also reaches every cover point. Four are kept, so that
 one connection can hold three frames while a fourth slot is in use elsewhere.
 
 The pipeline model found no counterexample in the queue manager as

@@ -46,7 +46,7 @@ Data flow
      - ``core_clk``
      - command execution, counters, the 24 x 64-bit response buffer
 
-Every kit cell and macro sits behind a wrapper: ``ram_256x128``, ``ram_256x32``, ``ram_rf_32x46``, ``ram_rf_64x64``, ``clock_gate``, ``clock_mux``, ``reset_synchronizer`` and ``bit_synchronizer``. The kit's behavioural models of the macros OR each write into the old word, and those of the register files have the wrong ports, so we write our own models in rtl/macros/.
+Every kit cell and macro sits behind a wrapper: ``ram_256x128``, ``ram_256x32``, ``ram_rf_32x46``, ``ram_rf_64x64``, ``clock_gate``, ``clock_mux``, ``reset_synchronizer`` and ``bit_synchronizer``. The kit's behavioural models of the macros OR each write into the old word, and those of the register files have the wrong ports, so the project writes its own models in rtl/macros/.
 
 A frame's 24 words are packed in pairs into twelve 128-bit words (64-bit word 2i in bits 63:0 of word i). Word i of every frame is held in bank i, at the address of the frame's slot. So a frame is written and read as a sweep across the twelve banks, and the load is spread evenly.
 
@@ -85,7 +85,7 @@ Rates and budgets
      - a worst wait of 7 cycles is 2.7 words; the staging buffer must hold that lag, the word in flight and the arriving word, so at least 4 words. After a lane restart the FIFO hands over its backlog at up to one 64-bit word a cycle, which the bench showed to overflow 4 words, so ``STAGING_DEPTH`` is 6 (5 was the most the bench reached)
    * - reader need
      - one 128-bit word per 2 cycles
-     - a worst wait of 3 cycles (three other readers) and a read latency of 3 cycles need 4 words of egress buffer; we build 6
+     - a worst wait of 3 cycles (three other readers) and a read latency of 3 cycles need 4 words of egress buffer; the design has 6
    * - credit loop
      - at most 5 cycles from a credit at the pin to the next word leaving
      - the send decision uses the registered credit input directly, and data leaves from the egress buffer, never from a bank; the loop is 2 cycles
@@ -171,7 +171,7 @@ Those outputs release two edges before the write side's own reset clears the wri
 
 A writer frees its slot from a registered reset pulse. In exactly that cycle its requests are withheld and the slot that it holds (prefetched or in use) is freed, with its occupancy count if admitted. Lookups and admissions that return while the writer's reset is high are ignored.
 
-Minimum reset length. A reset must pass the two synchronizer stages, the two stages after them and the register in the slowest clock involved (5 x 1.28 ns = 6.4 ns for a lane), reach the other side of the FIFO through its ``bit_synchronizer`` (2 to 3 cycles of the other clock, at most 3.84 ns), and hold the writer's reset long enough for its label lookup and admission to drain (4 core cycles). The sum is 14.2 ns, 2.6 ns more than without the stages, and the 16 ns that we specify for every reset leaves 1.8 ns of margin.
+Minimum reset length. A reset must pass the two synchronizer stages, the two stages after them and the register in the slowest clock involved (5 x 1.28 ns = 6.4 ns for a lane), reach the other side of the FIFO through its ``bit_synchronizer`` (2 to 3 cycles of the other clock, at most 3.84 ns), and hold the writer's reset long enough for its label lookup and admission to drain (4 core cycles). The sum is 14.2 ns, 2.6 ns more than without the stages, and the 16 ns specified for every reset leaves 1.8 ns of margin.
 
 The first accepted transfer after each reset is given in the interface note, and is derived here with a late synchronizer release (3 edges) at each crossing:
 

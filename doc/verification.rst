@@ -255,7 +255,7 @@ Lines and branches not reached, by module:
 Mutants
 ~~~~~~~
 
-Sign-off draws its mutants from the text of each expression, so the changes of C5 and C6 gave a new draw. Of the four survivors before (run so_mut), ``port_enable_q`` stuck at 1 is no longer drawn, and the other three survive in so_full. We looked for a test from the interface note for each of the four:
+Sign-off draws its mutants from the text of each expression, so the changes of C5 and C6 gave a new draw. Of the four survivors before (run so_mut), ``port_enable_q`` stuck at 1 is no longer drawn, and the other three survive in so_full. For each of the four, a test from the interface note was sought:
 
 .. list-table::
    :header-rows: 1

@@ -17,7 +17,7 @@ The plan's bound of 4 words counts a writer's worst wait (7 cycles, 2.7 words at
 Fix
 ---
 
-We tried other depths with the bench's ``aligned`` run on a copy of the RTL:
+Other depths were tried with the bench's ``aligned`` run on a copy of the RTL:
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +35,7 @@ We tried other depths with the bench's ``aligned`` run on a copy of the RTL:
      - passed
      - 5
 
-Depth 5 is just enough for what the bench reached and leaves nothing for a case it did not reach, so we set 6, within the specification's range of 4 to 8. At commit 416734e all nine runs pass (run so_d6, 17 of 17 bench items, coverage 3 of 3), and mutants pass at 27 of 30 and 19 of 20 (run so_mut).
+Depth 5 is just enough for what the bench reached and leaves nothing for a case it did not reach, so the depth is 6, within the specification's range of 4 to 8. At commit 416734e all nine runs pass (run so_d6, 17 of 17 bench items, coverage 3 of 3), and mutants pass at 27 of 30 and 19 of 20 (run so_mut).
 
 Cost
 ----

@@ -110,14 +110,14 @@ Trials that failed
       8# drt::io::GuideProcessor::coverPins(drt::frNet*, std::vector<drt::frRect, ...>&) in /usr/local/bin/openroad.bin
 
   ``pin_access`` alone took 11.2 minutes at six threads. The 416 unique instance patterns took 19 seconds, and the rest went to the 46,997 groups of abutting cells. Creating a cell inside a session that had already read the design did not give that cell access points either. Reuse within a session still works, which is what a second pass would need.
-- A schedule of our own through ``-single_step_dr`` and ``drt::step_dr``, so that only iteration 0 visits the whole die and later iterations only visit the tiles with markers (trial eco-dev-steps). With our guess at the arguments of the built-in iteration 0 (size 7, offset 0, 3 maze iterations, costs 8, 0 and 8), 154 nets were left with unconnected pins and the router stopped (``[ERROR DRT-0206] checkConnectivity error.``), with or without ``followGuide``. A first ``detailed_route -droute_end_iter 0`` followed by a single-step run in the same session carries the markers across (7,018), but marker-only iterations then did not bring them down (7,046 at half of the next iteration), and those tiles cover most of the die anyway.
+- A schedule of the project's own through ``-single_step_dr`` and ``drt::step_dr``, so that only iteration 0 visits the whole die and later iterations only visit the tiles with markers (trial eco-dev-steps). With a guess at the arguments of the built-in iteration 0 (size 7, offset 0, 3 maze iterations, costs 8, 0 and 8), 154 nets were left with unconnected pins and the router stopped (``[ERROR DRT-0206] checkConnectivity error.``), with or without ``followGuide``. A first ``detailed_route -droute_end_iter 0`` followed by a single-step run in the same session carries the markers across (7,018), but marker-only iterations then did not bring them down (7,046 at half of the next iteration), and those tiles cover most of the die anyway.
 - Iteration 0 with tiles of 21 global cells took 8.0 minutes, against about 16 with tiles of 7 in a like trial. It was only tried through the step interface, which left nets unconnected, as above.
 
 Not checked
 -----------
 
 - Route-3's old flow was not run again at six threads, so its times in the table are at eight.
-- ``func`` setup in eco-dev-a is 3.6 ps worse than in route-3. The worst path ends at bank 4's ``wd_in[63]`` (-17.5 ps, -13.5 ps in route-3), and 5.1 ps of the difference is in AO222x2 ``_072786_``, fed by net15933, a 127 um open net that both runs route afresh. Its length differs by less than 1 um, so its layers or its neighbours differ. We have not traced it further, nor checked whether the neighbourhood rule makes such differences worse in general.
+- ``func`` setup in eco-dev-a is 3.6 ps worse than in route-3. The worst path ends at bank 4's ``wd_in[63]`` (-17.5 ps, -13.5 ps in route-3), and 5.1 ps of the difference is in AO222x2 ``_072786_``, fed by net15933, a 127 um open net that both runs route afresh. Its length differs by less than 1 um, so its layers or its neighbours differ. It has not been traced further, nor has it been checked whether the neighbourhood rule makes such differences worse in general.
 - Sign-off, the final stage and a full-die ``check_drc`` were not run on eco-dev-a's database. Markers are the router's own, over the tiles that it visited, and iterations 0 and 1 visit them all.
 - The two-site margin was not swept, and the rule was tried on route-3's database only.
 - The FIFO keep-outs at x = 18.239 um come from the detailed route stage and remain.

@@ -3,7 +3,7 @@ Staging depth
 
 ``STAGING_DEPTH`` sizes each writer's staging buffer and is the design's only sizing parameter. The specification allows 4 to 8 words, and 4 is the least that holds a writer's worst wait of 7 cycles at a bank. The plan counts about 48,000 placed cells.
 
-We synthesized the RTL at SS with the project's Yosys script (flow/synth.tcl) at three depths. The runs were made on the working tree that became commit fec5ba2, before the writer arbitration change, and their folders are gone; the figures were copied from Yosys's statistics at the time.
+The RTL was synthesized at SS with the project's Yosys script (flow/synth.tcl) at three depths. The runs were made on the working tree that became commit fec5ba2, before the writer arbitration change, and their folders are gone; the figures were copied from Yosys's statistics at the time.
 
 .. list-table::
    :header-rows: 1
