@@ -55,17 +55,22 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-# The resizer sizes new wires from the platform's layer RC; the nets that it
-# does not touch keep their extracted parasitics.
+# The nets that the repair does not touch keep their extracted parasitics,
+# and a net that it makes has none until the stage extracts again: the
+# resizer times it as an ideal wire. On route-4's database, buffers that
+# repair_design put in here left a BUFx3 driving 230 um, and hold buffers
+# then went onto that path; after routing, setup at SS fell from -22.2 to
+# -109.9 ps (runs/eco_4.rst). Setup repair therefore only resizes and swaps
+# threshold voltages and pins, which keep every net, and slew is repaired
+# before routing. Hold buffers make short nets beside their loads.
 set_wire_parasitics
 dict for {layers adjustment} $routing_adjustment {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 global_route -start_incremental
 if {$mode eq "func"} {
-  set_flow_fanout_limit
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $max_utilization
-  repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+  repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
 }
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 
