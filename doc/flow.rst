@@ -246,6 +246,9 @@ Placement
    * - maximum utilization for repair
      - 70%
      -
+   * - fanout limit for repair (the flow's own; the constraints set none)
+     - 24
+     - route-4's select nets of 101 to 119 loads slewed at 422 ps against 320 once routed, where the global-route estimate gave 120 ps (runs/slew_fanout.rst)
    * - port buffers
      - BUFx4_ASAP7_75t_L
      - the drive that the constraints assume outside
@@ -299,7 +302,7 @@ Repair after routing
 
 The detailed route stage writes its database and then extracts its wires with OpenRCX into detail_route.spef. Extraction drops the router's patches from the session's wires, so no stage extracts before it has written its database.
 
-The ``eco`` stage (flow/eco.tcl) repairs the routed database in two sessions, one a mode, and routes once. The first reads detail_route.odb with that SPEF and constraints/func.sdc, and repairs slew and capacitance (repair_design), setup at SS and hold at SS and FF with a margin of 5 ps. The second reads its result with the same SPEF and constraints/shift.sdc and repairs hold only, since in ``shift`` the Gray pointers and the lane chains' last registers meet the core tree's registers and ``scan_out`` on one clock. Nets that the resizer does not touch keep their extracted parasitics; new wires are estimated from the platform's layer RC, and in the second session the nets that the first one changed count as ideal wires.
+The ``eco`` stage (flow/eco.tcl) repairs the routed database in two sessions, one a mode, and routes once. The first reads detail_route.odb with that SPEF and constraints/func.sdc, and repairs setup at SS, by resizing and by swapping threshold voltages and pins only, and hold at SS and FF with a margin of 5 ps. The second reads its result with the same SPEF and constraints/shift.sdc and repairs hold only, since in ``shift`` the Gray pointers and the lane chains' last registers meet the core tree's registers and ``scan_out`` on one clock. Nets that the resizer does not touch keep their extracted parasitics. A net that it makes has none until the stage extracts again, and counts as an ideal wire; in the second session so do the nets that the first one changed. With repair_design and buffering setup repair in this stage, route-4's database lost 88 ps of setup at SS (run eco-4, runs/eco_4.rst): a new BUFx3 drove a 230 um net, and hold buffers went onto the same path. Slew is therefore repaired before routing, and this stage changes no net for setup. Hold buffers make short nets beside their loads.
 
 After each repair, every cell that kept its master and place is locked for detailed placement, so only new and resized cells move. Each session then compares every signal net's pins, and the place and master of each cell on it, with the state before its repair, removes the wires of every net that differs and updates their global routes (``global_route -start_incremental`` before the repair, ``-end_incremental`` after). The second session then runs one detailed route, of at most 20 iterations, for the open nets of both sessions. The router moves a kept net out of an open net's way only when the kept net has global routes and a marker names it. The session therefore takes the global routes off every kept net except those that can stand in the way of an open net. These have a wire on M1, V1, M2, V2 or M3 over a new, moved or resized cell widened by two sites (0.108 um) on each side, or a pin on a cell that touches that widened box. The new, moved and resized cells of both sessions are found as the cells whose every signal pin is on an open net. The session then checks placement, routing and antennas, counts the router's markers, writes eco.odb, extracts again and reports the ``shift`` timing. The final stage reports ``func``.
 
