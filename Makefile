@@ -62,5 +62,9 @@ signoff:
 doc/images/osu_xc_place.png: $(FLOW_BUILD)/place.odb
 	convert $(FLOW_BUILD)/place.png -resize 640x -strip -colors 64 $@
 
+# The final picture leaves out signal and supply wiring, so that the macros,
+# the cell rows and the clock wires stay legible at README size.
 doc/images/osu_xc_final.png: $(FLOW_BUILD)/final.odb
-	convert $(FLOW_BUILD)/final.png -resize 640x -strip -colors 64 $@
+	PICTURE_DB=$(FLOW_BUILD)/final.odb PICTURE_OUT=$(FLOW_BUILD)/layout_picture.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/layout_picture.tcl > $(FLOW_BUILD)/layout_picture.log 2>&1
+	convert $(FLOW_BUILD)/layout_picture.png -resize 640x -strip -colors 64 $@
