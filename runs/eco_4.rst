@@ -36,4 +36,39 @@ Fix (commit d5fcb84): the ECO stage's setup repair only resizes and swaps thresh
 Eco-4b
 ------
 
-@ECO4B@
+Run eco-4b ran the ECO stage of commit d5fcb84 on the same database at four threads, from a clone of that commit, then the final stage.
+
+- ``func`` session (7 minutes): setup repair found 76 endpoints and resized 64 cells (60 threshold-voltage swaps, 4 larger sizes); hold repair put in 80 buffers.
+- ``shift`` session: 57 hold buffers, 112 nets changed, 649 open nets; the detailed route took 46.2 minutes at four threads and ended with 0 markers.
+
+.. list-table:: Slow corner (SS), ``func``, extracted
+   :header-rows: 1
+
+   * - figure
+     - before the ECO stage
+     - eco-4
+     - eco-4b
+   * - setup WNS
+     - -22.2 ps
+     - -109.9 ps
+     - +0.4 ps
+   * - hold WNS at FF
+     - -7.6 ps
+     - +3.0 ps
+     - +3.2 ps
+   * - pins over the slew limit
+     - 331
+     - 133
+     - 371
+   * - cells without taps and fill
+     - \-
+     - 70,887
+     - 70,802
+
+Without repair_design in the ECO stage, route-4's slew misses stay (371 pins, on the select nets that the fanout limit now buffers before routing; route-4 was placed without it). Setup met on route-4's layout with the sizing-only repair. No sign-off run was made on eco-4b.
+
+Sign-off on eco-4
+-----------------
+
+Run so-4 ran ``signoff run --only equiv,rtl,structure,crossings,placement,routing,slack,clocks,electrical,sdc,constrained,exceptions -j 5`` on eco-4's final database (a clone of commit 6c76bac, whose sign-off configuration and constraints equal those of 690aa9e). On the netlist of the new RTL, ``equiv``, ``rtl``, ``structure``, ``crossings``, ``placement``, ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` passed. ``routing`` passed every item (0 rule markers, no open or short) and failed only on the pending row of route-3's end-of-line markers, under which nothing failed any more; the row was removed. ``slack`` missed setup at SS by 109.9 ps (102 endpoints) and ``electrical`` had 117 slew misses at SS, both on pending rows.
+

@@ -246,3 +246,23 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - 674 and 564 clock tree cells (route-4: 3,028)
      - `Core clock insertion on the new RTL <clock_tree_3.rst>`_; latest sink 328.4 and 333.5 ps at the estimate (route-4: 338.4), not taken
+   * - eco-4, so-4
+     - route-4's routed database, ECO and final stages of 690aa9e, six and five threads; sign-off from a clone of 6c76bac
+     - ECO, final, and sign-off's logic, layout and timing groups
+     - -109.9 (before the ECO stage: -22.2)
+     - -1,974.0
+     - +3.0 at FF
+     - \-
+     - 0 router markers, sign-off's routing check clean
+     - 70,887 cells
+     - `ECO stage on route-4 <eco_4.rst>`_; the ECO's repair_design timed its new nets as ideal wires; equiv and rtl pass on the new RTL's netlist; 117 slew misses at SS
+   * - eco-4b
+     - route-4's routed database, ECO stage of d5fcb84, four threads
+     - ECO and final
+     - +0.4
+     - 0.0
+     - +3.2 at FF
+     - \-
+     - 0 router markers
+     - 70,802 cells
+     - `ECO stage on route-4 <eco_4.rst>`_; sizing-only setup repair; 371 slew misses at SS (route-4 placed without the fanout limit)
