@@ -43,23 +43,23 @@ Power
 
 The block has one supply, VDD, and ground, VSS. Both are brought out as north-south M9 straps, 1.6 um wide and 7.2 um apart for each net, across the full height of the core. The block assumes that the chip feeds it from its bump array, with the bumps of each rail 50 um apart, VDD and VSS alternating east-west (VDD at x = 25 + 50k um and VSS at x = 50 + 50k um, k = 0 to 5, die coordinates), in four rows at y = 20, 70, 120 and 170 um. Each bump is a 16 um pad that joins every M9 strap of its net under it: two or three straps. The feed points given to sign-off's IR-drop analysis are points every 3.6 um along those straps under each pad, written by flow/feed_points.tcl from the floorplan (256 a rail). A chip that feeds the block more sparsely, or with smaller pads, must repeat that analysis with its own points, since the block's limit of 3% a rail assumes these.
 
-Sign-off's power analysis of run so-2 on the layout of run route-3 gives 167.5 mW for the bench's workload (15,161 ns in mode ``func``, typical corner):
+Sign-off's power analysis of run close-1 gives 169.2 mW for the bench's workload (15,043 ns in mode ``func``, typical corner):
 
 .. list-table::
    :header-rows: 1
 
    * - part
      - power (mW)
-   * - standard cells: clock tree 17.9, registers 14.9, other logic 3.5
-     - 36.3
-   * - the 24 macros at their Liberty power (estimate)
+   * - standard cells: clock tree 19.4, registers 15.1, other logic 3.4
+     - 37.9
+   * - the 24 macros at their Liberty power (estimate; 131.3 in all less the specification's 43.9)
      - 87.4
    * - the 24 macros at the specification's estimates, added by sign-off (estimate)
      - 43.9
    * - total
-     - 167.5
+     - 169.2
 
-The macro figures are estimates. The kit's fakeram and fakeregfile views carry placeholder power, and sign-off adds the specification's estimate of each macro on top of it, so the total counts the macros twice. With the estimates alone the block draws about 80 mW. The activity comes from a simulation without cell delays, so glitch power is left out.
+The macro figures are estimates. The kit's fakeram and fakeregfile views carry placeholder power, and sign-off adds the specification's estimate of each macro on top of it, so the total counts the macros twice. With the estimates alone the block draws about 82 mW. The activity comes from a simulation without cell delays, so glitch power is left out.
 
 Clocks
 ------
@@ -84,9 +84,9 @@ Clocks
      - not balanced against ``core_clk``
      - 100 MHz tester clock, used only with ``scan_mode`` high
 
-The chip's trees balance against the arrivals of the rising edge at the block's registers, counted from the edge at the block's clock pin. The figures below are from the extracted layout of run route-3 with the functional constraints (derates of 5%, ``BUFx4_ASAP7_75t_R`` driving each clock pin), written by ``make views`` to osu_xc_clocks.rpt. The earliest arrival is the early one at the first register, the latest the late one at the last register, and the mean is the mean over the registers of the point midway between early and late, from which the egress budgets count. Macro clock pins are left out. ``check-clocks``, which counts them, reads 363.5 ps for ``core_clk`` and 124.7 to 139.9 ps for the lanes at SS on the same run.
+The chip's trees balance against the arrivals of the rising edge at the block's sinks, counted from the edge at the block's clock pin. The figures below are from the extracted layout of run close-1 with the functional constraints (derates of 5%, ``BUFx4_ASAP7_75t_R`` driving each clock pin), written by ``make views`` to osu_xc_clocks.rpt. The earliest and latest arrivals are OpenSTA's network latency over all sinks, macro clock pins included (the latest ``core_clk`` sink is bank 3's macro), and the mean is the mean over the registers of the point midway between early and late, from which the egress budgets count. ``check-clocks`` reads 393.1 ps for ``core_clk`` and 139.9 to 144.2 ps for the lanes at SS on the same run.
 
-.. list-table:: Clock arrivals at the registers, run route-3 (ps)
+.. list-table:: Clock arrivals, run close-1 (ps)
    :header-rows: 1
 
    * - clock
@@ -97,42 +97,42 @@ The chip's trees balance against the arrivals of the rising edge at the block's 
      - FF mean
      - FF latest
    * - ``core_clk``
-     - 259.5
-     - 298.2
-     - 363.5
-     - 175.1
-     - 204.6
-     - 254.7
+     - 248.7
+     - 288.4
+     - 393.1
+     - 162.9
+     - 191.6
+     - 281.8
    * - ``rx_fclk0``
-     - 93.8
-     - 111.8
-     - 126.7
-     - 55.0
+     - 101.3
+     - 116.9
+     - 133.8
+     - 58.9
      - 69.3
-     - 79.3
+     - 80.3
    * - ``rx_fclk1``
-     - 90.7
-     - 102.0
-     - 114.2
-     - 51.9
-     - 58.5
-     - 65.7
+     - 97.8
+     - 111.9
+     - 127.5
+     - 55.4
+     - 64.7
+     - 75.6
    * - ``rx_fclk2``
-     - 91.6
-     - 103.9
-     - 119.4
-     - 52.5
-     - 59.9
-     - 70.4
+     - 98.7
+     - 113.6
+     - 127.6
+     - 56.3
+     - 66.6
+     - 75.4
    * - ``rx_fclk3``
-     - 95.3
-     - 109.5
-     - 125.1
-     - 54.7
-     - 63.8
-     - 75.0
+     - 104.1
+     - 120.3
+     - 138.9
+     - 59.5
+     - 70.2
+     - 83.3
 
-The chip's tree to the mapper registers of the egress ports must therefore reach them 298.2 ps (SS) and 204.6 ps (FF) after the edge at the block's ``core_clk`` pin. The latest ``core_clk`` arrival at SS is over the 350 ps target. The lanes are timed against the forwarded clock at the pins, so their insertion needs no match on the chip and is given for reference.
+The chip's tree to the mapper registers of the egress ports must therefore reach them 288.4 ps (SS) and 191.6 ps (FF) after the edge at the block's ``core_clk`` pin. The latest ``core_clk`` arrival at SS is over the 350 ps target. The lanes are timed against the forwarded clock at the pins, so their insertion needs no match on the chip and is given for reference.
 
 Port budgets
 ------------
@@ -289,7 +289,7 @@ The kit ships no layout for any of the four SRAM macros, so the GDS holds each o
      - next pointers
      - empty cell
 
-In the GDS of run route-3 the top cell ``osu_xc`` spans the die exactly, and its only empty cells are these four masters (``make check-views``).
+In the GDS of runs route-3 and close-1 the top cell ``osu_xc`` spans the die exactly, and its only empty cells are these four masters (``make check-views``; close-1: 173 cells under ``osu_xc``, 24 macros placed).
 
 The LEF has every pin on the edge and layer that the floorplan gives and obstructions on M1 to M9. They cover the bounding box of the block's shapes, which ends at y = 190.949 um in run route-3, so the top 0.48 um of the die is open on every layer although the block has nothing there.
 

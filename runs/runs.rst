@@ -266,3 +266,23 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - 0 router markers
      - 70,802 cells
      - `ECO stage on route-4 <eco_4.rst>`_; sizing-only setup repair; 371 slew misses at SS (route-4 placed without the fanout limit)
+   * - close-1
+     - 47f9756 (clean clone; aebb605 to detailed route, d5fcb84 from the ECO stage, see the record), ``THREADS=8``
+     - ``make signoff``: every stage to GDS and views, the full sign-off with ``--record``, the project's checks
+     - -15.1 (sign-off; -9.8 extracted before the ECO stage, +1.3 at global route)
+     - -29.2
+     - +2.6 at FF
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 11,232 cells, 18,958 macros; 73,615 placed cells
+     - `Close-1 <close_1.rst>`_; ``SIGNOFF FAIL``: clock-pin slew at TT (75.9 ps at one pin) failed; slack, electrical (72 slew pins at SS) and ir ('tool:') open; ``core_clk`` 393.1 ps, skew 86.6 ps
+   * - ci-4
+     - 9b0effc
+     - the CI steps from a clean clone, empty HOME, ``THREADS=4``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all four steps passed in 1,137 s (19.0 minutes, on a machine shared with close-1's sign-off)

@@ -2,62 +2,57 @@
 
 `osu_xc` is the label-switched OSU cross-connect core of a 200G OTN metro switch chip. It takes fixed 192-byte OSU frames from four 50G ingress lanes, each with its own forwarded clock, maps each frame's lane and label to one of 256 connections, holds it in a twelve-bank frame memory, and sends each connection out of one of four credit-based egress ports at the rate that the port's calendar gives it. Tables and calendars are written in band, by configuration frames on lane 0. The block is built in ASAP7 at 1.0 GHz, with 24 SRAM macros, in two modes (`func` and `shift`).
 
-![osu_xc routed, before fill, run route-3](doc/images/osu_xc_final.png)
+![osu_xc routed, before fill, run close-1](doc/images/osu_xc_final.png)
 
-The picture shows run route-3 after routing: lane FIFOs and label table in the west band, the twelve frame-memory banks in three facing pairs a row, and the calendar, descriptor and next-pointer macros in the east band.
+The picture shows run close-1 after routing, before fill: lane FIFOs and label table in the west band, the twelve frame-memory banks in three facing pairs a row, and the calendar, descriptor and next-pointer macros in the east band.
 
 ## Targets and results
 
-Figures at the slow corner (SS, 0.63 V, 100 C) unless noted. Runs are described in runs/runs.rst. Run route-3 is the current layout and so-2 its full sign-off run.
+Figures at the slow corner (SS, 0.63 V, 100 C) unless noted, all from run close-1: `make signoff` from a clean clone, built as commit 47f9756 (runs/close_1.rst). The sign-off figures are from its `signoff run --record`, the others from the project's checks that `make signoff` ran after it.
 
-| target | limit | measured | run, commit |
+| target | limit | measured in close-1 | source |
 | --- | --- | --- | --- |
-| setup slack, `func`, SS, routed and extracted | >= 0 | -13.9 ps, 27 endpoints, TNS -159.6 ps (route-1: -46.0 ps) | so-2 on route-3, 8835e63 |
-| hold slack, `func` and `shift`, SS, TT and FF | >= 0 | met in both modes at every corner (route-1: -19.1 ps in `shift`) | so-2 on route-3, 8835e63 |
-| slew, capacitance, fanout | 0 misses | 32 slew misses at SS (worst 452 ps against 320), 19 at TT, 18 at FF | so-2 on route-3, 8835e63 |
-| router markers, DRC, LVS | 0, pass, pass | 4 markers by sign-off's checker (M4 end-of-line keep-outs at one FIFO macro's pins); DRC and LVS pass | so-2 on route-3, 8835e63 |
-| static IR drop per rail (sign-off, macros at Liberty power plus the estimates) | at most 3% | 8.9% VDD, 10.1% VSS (route-1's grid: 17.8%, 19.3%); the command counts each macro twice, a 'tool:' row in signoff/pending | so-2 on route-3, 8835e63 |
-| static IR drop per rail (`check-ir`, macros at the specification's estimates) | at most 3% | 1.25% VDD, 1.50% VSS (route-1's grid and feed points: 5.17%) | route-3 with so-2's power table, f6c2540 |
-| `core_clk` insertion, skew (`check-clocks`, routed and extracted) | at most 350 ps, 80 ps | 363.5 ps, 64.5 ps (route-1: 394.5 ps) | route-3, f6c2540 |
-| `rx_fclk` insertion from the pin, skew at the capture registers | at most 250 ps, 25 ps | 124.7 to 139.9 ps, 3.5 to 11.7 ps | route-3, f6c2540 |
-| lane window (per-lane timing sheet, SS and FF, extracted) | at most 450 ps | 124.8 ps (lane 3, SS) | route-3, f6c2540 |
-| SLVT share | at most 35% of cells | 8.57% placed (11.7% routed in route-1) | route-3, f6c2540 |
-| placed cells | about 48,000 (ceiling 96,000) | 64,380 placed, 69,732 routed without taps and fill | route-3, 8835e63 |
-| starting utilization, outline | 48%, about 1.6:1 | 48.0% at the floorplan, 50.7% routed; core 314.064 x 187.11 um (1.68) | route-3, 8835e63 |
-| scan chains shifting through | 16 of 16 | 16 of 16 (13,018 registers) on the routed netlist | route-3, f6c2540 |
-| no unknown control output after reset (four-state) | 0 cycles | 0 of 790 cycles | check-xprop, f6c2540 |
-| frames lost in the workload | 0 | 0 | so-full, 201f6e6 |
-| cycles per frame, slowest backlogged port | at most 24 | 24 | so-full, 201f6e6 |
-| coverage, lines and branches | at least 90% | 99.8%, 99.2% | so-full, 201f6e6 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | so-full, 201f6e6 |
+| setup slack, `func`, routed and extracted | >= 0 | -15.1 ps, 2 endpoints, TNS -29.2 ps (so-2 on route-3: -13.9 ps, 27 endpoints) | sign-off `slack` |
+| hold slack, `func` and `shift`, SS, TT and FF | >= 0 | met everywhere, worst +2.6 ps at FF | sign-off `slack` |
+| slew, capacitance, fanout (Liberty and SDC) | 0 misses | 72 slew misses at SS (worst 375.6 ps against 320), 20 at TT, 19 at FF; capacitance and fanout met | sign-off `electrical` |
+| clock-pin slew at TT | at most 60 ps | 75.9 ps at one register clock pin of 13,274 | sign-off `clocks` |
+| router markers, DRC, LVS | 0, pass, pass | 0, pass, pass | sign-off `routing`, `drc`, `lvs` |
+| static IR drop per rail (sign-off, macros counted twice) | at most 3% | 7.5% VDD, 9.0% VSS: a 'tool:' row, see below | sign-off `ir` |
+| static IR drop per rail (`check-ir`, macros at the specification's estimates) | at most 3% | 1.43% VDD, 1.50% VSS (margin 1.5 points) | `check-ir` |
+| `core_clk` insertion and skew (routed, extracted) | at most 350 ps, 80 ps | 393.1 ps (bank 3's clock pin), 86.6 ps | `check-clocks` |
+| `rx_fclk` insertion from the pin, skew at the capture registers | at most 250 ps, 25 ps | 139.9 to 144.2 ps, 5.6 to 11.2 ps | `check-clocks` |
+| lane window (lane timing sheet, SS and FF) | at most 450 ps | 129.4 ps worst (lane 3 at SS) | `check-lane-sheet` |
+| SLVT share | at most 35% of cells | 9.39% at placement | `check-slvt` |
+| placed cells | about 48,000 (size check: 1.5 times the plan) | 64,931 after synthesis, 73,615 routed without taps and fill | sign-off `size`, `placement` |
+| utilization, outline | 48% at the start, about 1.6:1 | 48.26% at the floorplan, 50.63% placed, 51.9% routed (sign-off); die 318.384 x 191.43 um, core 314.064 x 187.11 um (1.68) | `check-utilization`, sign-off `goals` |
+| scan chains shifting through | 16 of 16 | 16 of 16 (13,167 registers) on the routed netlist | `check-scan` |
+| no unknown control output after reset (four-state) | 0 cycles | 0 of 790 cycles | `check-xprop` |
+| frames lost in the workload; cycles per frame, slowest backlogged port | 0; at most 24 | 0; 24 | sign-off `bench` |
+| coverage, lines and branches | at least 90% | 99.8%, 99.2% | sign-off `coverage` |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 95.0% (19 of 20) | sign-off `mutants` |
+| workload power (TT) | reported | 169.2 mW, 131.3 mW of it in the macros (estimates) | sign-off `power` |
 
-`STAGING_DEPTH` is 6, within the specification's 4 to 8. Depth 4 gave 56,628 cells after synthesis, nearest the plan's 48,000 placed cells, but dropped clean frames with aligned lanes (runs/bench_staging_depth_6.rst), so the design is 34% above the planned cell count.
+`STAGING_DEPTH` is 6, within the specification's 4 to 8. Depth 4 gave 56,628 cells after synthesis, nearest the plan's 48,000 placed cells, but dropped clean frames with aligned lanes (runs/bench_staging_depth_6.rst), so the design is 35% above the planned cell count after synthesis and 53% above it routed.
 
 ## Status
 
-The RTL was frozen at commit 416734e (doc/plan.rst, RTL freeze), and with it the outline: die 318.384 x 191.43 um (60,948 um2, a goal of the limits now), core 314.064 x 187.11 um (58,765 um2). Three review cases found after the freeze changed it at commit 201f6e6, each with its reason in the plan's freeze section and in doc/design_review.rst: a two-stage synchronizer after every reset synchronizer (C6), a lane FIFO that discards until the next word 0 after an overflow and counts the frames lost (C5), and the rule that the core reset also empties the line-side mapper (C4, specification only). The figures in the table above are of route-3 and so-2, built from the RTL before that change; no full sign-off run has been made on the new RTL yet.
+**The block is not signed off.** Run close-1 ended with the tool's line
 
-Closed: the specification, interface and review table; the two Murphi models; the RTL at full size; the bench (eleven runs in sign-off's list), coverage, mutants (28 of 30) and the fault demonstrations of review rows R1 to R6 and C5, all passing on the new RTL (run so-full); constraints for both modes; the flow from synthesis to GDS and hand-off views with an ECO stage on the routed database (run route-3); full sign-off runs on routed layouts (so-1 on route-1, so-2 on route-3; lvs, drc, grid, crossings, equiv, gatesim, power, clocks, sdc and the rest pass); the project's own checks (xprop, SLVT, clocks, lane sheet, utilization, scan shift, IR), each seen to fail on a bad input.
+    SIGNOFF FAIL osu_xc (not signed off): 25 passed; failed: clocks; open: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, record
 
-Work since so-2, tested in run route-4 (new RTL, synthesis to detailed route, runs/route_4.rst) but not yet through the ECO stage and sign-off:
+Closed: the specification, interface and review table, with review cases C4 to C6 answered in the RTL and the specification (doc/design_review.rst); the two Murphi models; the RTL at full size; the bench (eleven runs in sign-off's list), coverage, mutants and the fault demonstrations; equivalence and the RTL match on the final netlist; crossings, constraints of both modes, exceptions; placement, grid, routing with no marker, DRC and LVS; hold in both modes at every corner; the router markers of route-3 (the M5 straps now stand clear of the macro pin edges); the estimate-to-extraction gap at global route (11 ps in close-1, 35 ps in route-4), by buffering select nets to a fanout of 24; CI. Hand-off views, the lane timing sheet and integration notes are built from close-1 (doc/integration.rst, doc/lane_timing.rst), and release 1.0 is described in doc/release.rst.
 
-- The router markers of route-3 sat 0.42 um in front of an M5 strap pair at lane 0's upper FIFO pins. The floorplan now picks the M5 strap offset that leaves at least 1.17 um in front of every macro pin edge, and route-4's detailed route ended with 0 markers.
-- Estimates were compared with the extraction on route-3 (runs/estimate_calibration.rst, run est-1). The flow now uses layer RC fitted to the extraction and repairs at global route with a 35 ps setup margin, the mean loss of the 30 worst endpoints. In route-4 the global-route slack less that margin (+12.7 - 35 ps) predicted the extracted -22.2 ps within 0.1 ps; the repair stopped short of its margin, so setup still misses at the far banks' write data before any ECO.
-- Route-4 has 331 slew misses at SS after detailed routing (none at global route), against 35 in route-3, and the same `core_clk` insertion (363.8 ps).
+Open, each with its figure and cause (signoff/pending holds the rows of the next run):
 
-CI (`bash .ci/run`) passed from a clean clone of commit 56c92ad with an empty HOME in 24.8 minutes at four threads, on a shared machine (run ci-3; ci-2 took 19.5 minutes on 8835e63).
-
-Open, each in signoff/pending with its figure:
-
-- `core_clk` insertion is 363 ps against 350 on route-3's routed layout. The clock tree stage's estimate is 30 to 45 ps early at the far registers (est-1), so the tree is built against the wrong numbers; the tree itself has not been changed since runs/clock_tree_2.rst.
-- Setup misses by 13.9 ps at SS (27 endpoints), and 32 pins exceed the slew limit at SS (so-2).
-- Four router markers at one FIFO macro's pins in route-3 (fix above, not yet routed).
-- Sign-off's IR check fails by a fault of the command, listed with a reason that starts with 'tool:'. It adds the limits' `power.macro_mw` to each macro's Liberty power, and the kit's fakeram and fakeregfile Liberty carries placeholder power, so every macro is counted twice and so-2 read 8.9% (VDD) and 10.1% (VSS). The project's `check-ir` stands in, with the specification's estimates alone on sign-off's feed points and power table: 1.50% on route-3 against 3%, a margin of 1.5 points.
+- Clock-pin slew at TT: 75.9 ps against 60 at `g_port[0].u_egress_port.read_data[82]_reg`, which hangs on a leaf 47 um from the rest of it (113.6 um of wire on a `BUFx8`). New in close-1; no stage after the tree repairs clock nets. Not yet attempted, so it has no pending row in close-1 and made the verdict FAIL.
+- `core_clk` insertion 393.1 ps against 350 at bank 3's clock pin, whose buffer hangs on a leaf parent net far from it, and register skew 86.6 ps against 80. Missed in route-1, route-3, route-4 and close-1 (runs/clock_tree_2.rst, runs/clock_tree_3.rst).
+- Setup at SS: -15.1 ps at two endpoints of bank 10 and 11's write data. Before the ECO stage the layout missed by 9.8 ps; the ECO's hold buffers (126 ps on the worst path) cost the rest.
+- Slew: 72 pins at SS over 320 ps, on select pins of the bank write-data muxes. Route-4's 331 sat on select nets of up to 119 loads, now buffered at placement; the ECO stage no longer repairs slew, because the nets that it makes are timed as ideal wires (runs/eco_4.rst).
+- Sign-off's IR check fails by a fault of the command, listed with a reason that starts with 'tool:'. It adds the limits' `power.macro_mw` to each macro's Liberty power, and the kit's fakeram and fakeregfile Liberty carries placeholder power, so every macro is counted twice: close-1 read 7.5% (VDD) and 9.0% (VSS). The project's `check-ir` stands in, with the specification's estimates alone on sign-off's feed points and power table: 1.43% (VDD) and 1.50% (VSS) in close-1 against 3%, a margin of 1.5 points.
 - The run `unmapped_runts` fails: the design counts a short runt with an unmapped label under `runt`, where the interface note puts `unmapped` first. It is in the bench but not in sign-off's list, and stays a listed miss (doc/verification.rst).
-- Three mutants survive (doc/verification.rst gives the reason for each).
-- The ECO stage's detailed route took about 70 minutes in route-3 and touched 39,000 kept nets.
+- Two mutants of the 30 and one of the 20 in control survive (doc/verification.rst gives the reason for each).
 
-Run so-2 ended `SIGNOFF FAIL osu_xc (not signed off): 25 passed; failed: routing, ir, slack; open: electrical`. The block is not signed off.
+CI (`bash .ci/run`) passed from a clean clone of commit 9b0effc with an empty HOME, four threads, in 19.0 minutes on a machine shared with other runs (run ci-4). The commits after it up to release 1.0 change documents, run records, the README and signoff/pending only.
 
 ## Tools
 
@@ -82,6 +77,7 @@ Other targets: `make final` runs the flow through routing, the ECO stage and the
 - doc/flow.rst: the flow, stage by stage
 - doc/checks.rst: the project's own checks
 - doc/integration.rst: what chip integration needs: pins, clocks and insertion delays, port budgets, resets, supply feed points, and the views with the make target that builds each and where it lands
-- doc/lane_timing.rst: the per-lane timing sheet, generated by `make lane-sheet-doc` (from route-3 so far)
+- doc/lane_timing.rst: the per-lane timing sheet, generated by `make lane-sheet-doc` from run close-1's final database
+- doc/release.rst: release 1.0, its views, verdict, open items and known weaknesses
 - doc/verification.rst: the bench, coverage and mutants
 - runs/runs.rst: the table of runs and their records
