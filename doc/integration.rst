@@ -310,7 +310,7 @@ Each data input has setup and hold against the rising edge of its clock at the b
 - ``scan_mode`` and ``scan_enable``, which have no arcs in ``func``. The chip must tie them to 0.
 - the constraints' derates and clock uncertainty, which ``write_timing_model`` ignores. The arcs are nominal delays at their corner, and the chip must add its own uncertainty and on-chip variation at these pins.
 
-``make views-compare`` times each port group on final.odb with final.spef in OpenSTA, one session a corner, with the models' constraints and the 10 fF load of the outputs, and sets the group's worst figure against the model's (the output table read at 10 fF plus the pin's own capacitance). Both count from the clock edge at the block's pin. The block's figures below include the constraints' uncertainty and derates, and the model's do not. Run route-3 gave:
+``make views-compare`` times each port group on final.odb with final.spef in OpenSTA, one session a corner, with the models' constraints and the 10 fF load of the outputs, and sets the group's worst figure against the model's (the output table read at 10 fF plus the pin's own capacitance). Both count from the clock edge at the block's pin. The block's figures below include the constraints' uncertainty and derates, and the model's do not. Run close-1 gave:
 
 .. list-table:: Setup and hold at the pins, model / block (ps)
    :header-rows: 1
@@ -321,45 +321,45 @@ Each data input has setup and hold against the rising edge of its clock at the b
      - FF setup
      - FF hold
    * - ``rx0``
-     - -40.8 / 5.7
-     - 87.4 / 104.2
-     - -28.0 / 15.3
-     - 62.4 / 76.5
+     - -46.3 / 0.3
+     - 94.3 / 111.5
+     - -30.7 / 12.9
+     - 63.5 / 77.8
    * - ``rx1``
-     - -28.5 / 17.6
-     - 79.6 / 95.9
-     - -20.2 / 23.4
-     - 51.9 / 65.5
+     - -35.2 / 11.4
+     - 87.3 / 104.0
+     - -26.7 / 17.2
+     - 55.5 / 69.4
    * - ``rx2``
-     - -28.7 / 17.2
-     - 79.7 / 96.0
-     - -19.8 / 23.8
-     - 51.9 / 65.6
+     - -35.1 / 11.6
+     - 87.5 / 104.3
+     - -26.4 / 17.5
+     - 57.9 / 72.0
    * - ``rx3``
-     - -28.6 / 17.5
-     - 88.2 / 104.8
-     - -21.0 / 22.7
-     - 60.3 / 74.3
+     - -34.6 / 12.0
+     - 97.9 / 115.0
+     - -25.0 / 18.9
+     - 67.1 / 81.5
    * - ``tx_credit0``
-     - -107.5 / -56.1
-     - 147.3 / 178.9
-     - -110.7 / -67.4
-     - 137.1 / 160.7
+     - -96.9 / -47.2
+     - 136.9 / 167.1
+     - -86.6 / -44.2
+     - 113.4 / 136.2
    * - ``tx_credit1``
-     - -104.7 / -53.4
-     - 144.7 / 176.1
-     - -109.4 / -66.2
-     - 135.7 / 159.2
+     - -60.3 / -8.7
+     - 105.0 / 136.2
+     - -79.0 / -36.3
+     - 104.9 / 128.0
    * - ``tx_credit2``
-     - -86.3 / -34.1
-     - 132.0 / 163.6
-     - -102.2 / -58.7
-     - 128.0 / 152.0
+     - -99.2 / -48.0
+     - 141.3 / 172.5
+     - -92.6 / -49.2
+     - 120.2 / 144.0
    * - ``tx_credit3``
-     - -107.0 / -55.6
-     - 147.9 / 178.9
-     - -107.8 / -64.6
-     - 133.5 / 157.1
+     - -62.7 / -10.1
+     - 110.8 / 142.9
+     - -84.8 / -41.2
+     - 111.0 / 135.1
 
 .. list-table:: Clock to output, model / block (ps)
    :header-rows: 1
@@ -370,30 +370,30 @@ Each data input has setup and hold against the rising edge of its clock at the b
      - FF latest
      - FF earliest
    * - ``tx0``
-     - 457.7 / 481.3
-     - 415.9 / 377.7
-     - 288.4 / 303.4
-     - 267.5 / 244.5
+     - 450.4 / 473.7
+     - 399.9 / 363.1
+     - 274.9 / 289.3
+     - 250.8 / 228.9
    * - ``tx1``
-     - 446.2 / 469.4
-     - 412.4 / 375.2
-     - 283.4 / 298.3
-     - 263.6 / 241.4
+     - 445.0 / 468.2
+     - 395.6 / 358.1
+     - 278.4 / 293.1
+     - 247.2 / 225.3
    * - ``tx2``
-     - 457.1 / 480.6
-     - 413.7 / 375.7
-     - 288.8 / 303.8
-     - 265.3 / 242.4
+     - 475.1 / 499.5
+     - 404.1 / 365.4
+     - 292.5 / 307.8
+     - 256.7 / 233.4
    * - ``tx3``
-     - 456.4 / 479.8
-     - 416.9 / 378.8
-     - 288.2 / 303.3
-     - 268.5 / 245.5
+     - 451.7 / 475.3
+     - 414.9 / 374.6
+     - 282.7 / 297.6
+     - 264.0 / 239.8
 
 The differences are explained as follows:
 
-- Setup and hold. The block's figures are the model's plus the uncertainty (40 ps setup for the lanes, 30 ps for ``core_clk``, 10 ps hold) plus the 5% derates of the data and clock paths (up to 7 ps for the lanes, whose capture registers are near the pins, and up to 22 ps for the credits). With derates and uncertainty taken out of the block's timing, each figure equals the model's within 0.1 ps.
-- Latest output. The block is 15 to 24 ps later, which is the 5% late derate. Without it, the model is within 0.8 ps of the block.
-- Earliest output. The model has one arc for each edge, made from the late arrival, so its earliest output is no early arrival. Even without derates the block's early arrival is 17.5 to 18.4 ps (SS) and 9.5 to 10.1 ps (FF) before the model's, mostly in the clock tree (12.6 ps of it at ``tx_data0[4]`` at SS), and 37 to 38 ps (SS) and 22 to 23 ps (FF) with the derates. The chip must not take the models for hold at the egress pins. The ``func`` SDC's minimum output delay of 0 from the mean arrival, which sign-off checks, is what the mapper can rely on.
+- Setup and hold. The block's figures are the model's plus the uncertainty (40 ps setup for the lanes, 30 ps for ``core_clk``, 10 ps hold) plus the 5% derates of the data and clock paths (up to 7 ps for the lanes, whose capture registers are near the pins, and up to 22 ps for the credits). With derates and uncertainty taken out of the block's timing, the largest difference of any setup, hold or latest figure in close-1 is 0.9 ps (``tx1`` latest at SS).
+- Latest output. The block is 14 to 25 ps later, which is the 5% late derate. Without it, the model is within 0.9 ps of the block (close-1).
+- Earliest output. The model has one arc for each edge, made from the late arrival, so its earliest output is no early arrival. Even without derates the block's early arrival is 17.7 to 20.5 ps (SS) and 9.9 to 11.5 ps (FF) before the model's in close-1 (route-3: 17.5 to 18.4 and 9.5 to 10.1 ps, mostly in the clock tree), and 37 to 40 ps (SS) and 22 to 24 ps (FF) with the derates. The chip must not take the models for hold at the egress pins. The ``func`` SDC's minimum output delay of 0 from the mean arrival, which sign-off checks, is what the mapper can rely on.
 
 The script fails when a setup, hold or latest figure of the model differs by more than 3 ps from the block's timing without derates and uncertainty.

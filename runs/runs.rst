@@ -285,4 +285,4 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - \-
      - \-
-     - all four steps passed in 1,137 s (19.0 minutes, on a machine shared with close-1's sign-off)
+     - all four steps passed in 1,137 s (19.0 minutes, on a machine shared with close-1's project checks)
