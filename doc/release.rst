@@ -12,7 +12,7 @@ The block is not signed off. Sign-off's last line in close-1:
 
    SIGNOFF FAIL osu_xc (not signed off): 25 passed; failed: clocks; open: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, record
 
-Of the project's checks, ``check-xprop`` and ``check-slvt`` passed and ``check-clocks`` failed; the others are listed in the README with their figures.
+Of the project's checks that ``make signoff`` runs, ``check-xprop``, ``check-slvt``, ``check-lane-sheet`` (129.4 ps against 450), ``check-utilization``, ``check-scan`` (16 of 16 chains) and ``check-ir`` (1.50% against 3%) passed, and ``check-clocks`` failed (``core_clk`` 393.1 ps against 350, skew 86.6 ps against 80). On close-1's views, ``make check-views`` and ``make views-compare`` passed (largest difference between the models and the block 0.9 ps without derates), and ``make check-views-cases`` saw each bad LEF input fail.
 
 Views and documents
 -------------------
