@@ -350,6 +350,11 @@ The ``shift`` session on route-3's eco_func.odb, with the same 849 open nets and
 
 Without the global routes of any kept net (eco-dev-b), the open nets of the new hold buffers ended in shorts on M2 with kept wires over those cells, as in run eco-1, and the stage took longer. The 23 kept nets of those shorts are all in eco-dev-a's set. Run route-3's figures were taken at eight threads, and its old flow was not run again at six. The ``func`` setup of eco-dev-a is 3.6 ps worse than route-3's, on a long open net that both runs route afresh, and it is not explained yet. Pin access and the two full-die iterations still take about 39 of the 44 minutes.
 
+Threshold-voltage ECO
+---------------------
+
+Added after release 1.0 and not yet run inside ``make signoff``. The ``eco_vt`` stage (flow/eco_vt.tcl) reads eco.odb with eco.spef and constraints/func.sdc, and swaps each L or R cell on the paths that miss setup at SS to its SL master, in up to five passes; a swap is taken back when a path through the cell misses hold at SS or FF. The L, R and SL masters of a cell share their size and pins, so no wire changes and the extraction stays valid. The stage stops if any other change appears or hold misses, and writes eco_vt.odb, which the final stage reads. On close-1's ECO database it swapped 15 cells and took setup at SS from -15.1 to +0.3 ps in the flow's timing (runs/eco_vt_1.rst).
+
 Fill, GDS and extraction
 ------------------------
 

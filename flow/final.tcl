@@ -1,6 +1,6 @@
 set flow_corners {ss ff}
 source [file dirname [info script]]/open.tcl
-open_checkpoint eco
+open_checkpoint eco_vt
 set ::clock_tree_built 1
 read_constraints $repository/constraints/func.sdc
 

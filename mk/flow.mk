@@ -10,7 +10,7 @@ RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(f for f in json
 settings = $(shell awk -v keep='$(1)' '/^. [A-Z ]+$$/ { on = ($$0 ~ ("^. (" keep ")$$")) } on' flow/settings.tcl | sha256sum)
 export FLOW_BUILD THREADS STAGING_DEPTH
 
-.PHONY: synth floorplan scan global_place place cts global_route detail_route eco final views feed-points check-floorplan check-floorplan-cases check-global-place-cases \
+.PHONY: synth floorplan scan global_place place cts global_route detail_route eco eco_vt final views feed-points check-floorplan check-floorplan-cases check-global-place-cases \
   flow-clean FORCE
 .DELETE_ON_ERROR:
 
@@ -23,6 +23,7 @@ cts: $(FLOW_BUILD)/cts.odb
 global_route: $(FLOW_BUILD)/global_route.odb
 detail_route: $(FLOW_BUILD)/detail_route.odb
 eco: $(FLOW_BUILD)/eco.odb
+eco_vt: $(FLOW_BUILD)/eco_vt.odb
 final: $(FLOW_BUILD)/final.odb
 views: $(FLOW_BUILD)/views/osu_xc.lef
 
@@ -106,9 +107,18 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs
 	$(call run,eco_func,ECO_MODE=func openroad -no_init -exit flow/eco.tcl)
 	$(call run,eco_shift,ECO_MODE=shift openroad -no_init -exit flow/eco.tcl)
 
+# Threshold-voltage swaps on the routed database for the setup misses that
+# the ECO stage leaves: eco_vt.odb, with eco.odb's wires.
+$(FLOW_BUILD)/eco_vt.inputs: $(FLOW_BUILD)/eco.odb flow/open.tcl constraints/func.sdc flow/eco_vt.tcl \
+    flow/report.tcl FORCE
+	$(call stamp,$(call settings,PLATFORM|ROUTING|PLACEMENT))
+
+$(FLOW_BUILD)/eco_vt.odb: $(FLOW_BUILD)/eco_vt.inputs
+	$(call run,eco_vt,openroad -no_init -exit flow/eco_vt.tcl)
+
 # The final stage writes final.odb, final.def, final.v, final.spef and
 # final.gds.
-$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/eco.odb flow/open.tcl constraints/func.sdc flow/final.tcl \
+$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/eco_vt.odb flow/open.tcl constraints/func.sdc flow/final.tcl \
     flow/report.tcl FORCE
 	$(call stamp,$(call settings,PLATFORM|PLACEMENT|CLOCK TREE|ROUTING STAGES))
 
