@@ -2,9 +2,9 @@
 
 `osu_xc` is the label-switched OSU cross-connect core of a 200G OTN metro switch chip. It takes fixed 192-byte OSU frames from four 50G ingress lanes, each with its own forwarded clock, maps each frame's lane and label to one of 256 connections, holds it in a twelve-bank frame memory, and sends each connection out of one of four credit-based egress ports at the rate that the port's calendar gives it. Tables and calendars are written in band, by configuration frames on lane 0. The block is built in ASAP7 at 1.0 GHz, with 24 SRAM macros, in two modes (`func` and `shift`).
 
-![osu_xc routed, before fill, run close-1](doc/images/osu_xc_final.png)
+![osu_xc final layout, run close-1](doc/images/osu_xc_final.png)
 
-The picture shows run close-1 after routing, before fill: lane FIFOs and label table in the west band, the twelve frame-memory banks in three facing pairs a row, and the calendar, descriptor and next-pointer macros in the east band.
+The picture shows run close-1's final layout without signal and supply wiring (drawn by scripts/layout_picture.tcl; the filled core is grey): lane FIFOs and label table in the west band, the twelve frame-memory banks in three facing pairs a row, the calendar, descriptor and next-pointer macros in the east band, and the clock wires, with the `core_clk` trunk from the south pin.
 
 ## Targets and results
 
@@ -40,7 +40,7 @@ Figures at the slow corner (SS, 0.63 V, 100 C) unless noted, all from run close-
 
     SIGNOFF FAIL osu_xc (not signed off): 25 passed; failed: clocks; open: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, record
 
-Closed: the specification, interface and review table, with review cases C4 to C6 answered in the RTL and the specification (doc/design_review.rst); the two Murphi models; the RTL at full size; the bench (eleven runs in sign-off's list), coverage, mutants and the fault demonstrations; equivalence and the RTL match on the final netlist; crossings, constraints of both modes, exceptions; placement, grid, routing with no marker, DRC and LVS; hold in both modes at every corner; the router markers of route-3 (the M5 straps now stand clear of the macro pin edges); the estimate-to-extraction gap at global route (11 ps in close-1, 35 ps in route-4), by buffering select nets to a fanout of 24; CI. Hand-off views, the lane timing sheet and integration notes are built from close-1 (doc/integration.rst, doc/lane_timing.rst), and release 1.0 is described in doc/release.rst.
+Closed: the specification, interface and review table, with review cases C4 to C6 answered in the RTL and the specification (doc/design_review.rst); the two Murphi models; the RTL at full size; the bench (eleven runs in sign-off's list), coverage, mutants and the fault demonstrations; equivalence and the RTL match on the final netlist; crossings, constraints of both modes, exceptions; placement, grid, routing with no marker, DRC and LVS; hold in both modes at every corner; the router markers of route-3 (the M5 straps now stand clear of the macro pin edges); the estimate-to-extraction gap at global route (11 ps in close-1, 35 ps in route-4), by buffering select nets to a fanout of 24; CI. Hand-off views, the lane timing sheet and integration notes are built from close-1 (doc/integration.rst, doc/lane_timing.rst), and release 1.0 (tag `v1.0`) is described in doc/release.rst.
 
 Open, each with its figure and cause (signoff/pending holds the rows of the next run):
 
