@@ -28,6 +28,14 @@ Runs
      - 72
      - 72
 
-The margin at the worst endpoint is 0.3 ps in the flow's timing, and sign-off extracts the layout again.
+The final stage on eco_vt.odb (vt-2, extracted afresh) reported the same: setup +0.3 ps at SS, hold +20.4 ps (SS) and +2.6 ps (FF), 72 slew pins, 73,615 cells.
+
+Run so-5 ran ``signoff run --only equiv,structure,slack,clocks,electrical,sdc,constrained,exceptions -j 8`` on vt-2's final database, from the same clone (sign-off configuration and pending list of commit 71dc2cc). Its line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL osu_xc (not signed off): 5 passed; failed: slack; open: clocks, electrical; not run: lock, design, ...
+
+``slack`` failed only on its pending row: "nothing fails under the pending row osu_xc:slack:setup/func/SS: remove the row". Setup at SS is +0.35 ps (lane 0's ``stage_read_pointer[1]`` to bank 10's ``wd_in[53]``), +89.4 ps at TT and +136.7 ps at FF; hold is +20.4 ps at SS and +2.6 ps at FF in both modes, as in close-1. ``equiv`` and ``structure`` passed on the swapped netlist. ``clocks`` (the one clock pin at 75.9 ps) and ``electrical`` (72 slew pins) stayed open on their rows. The setup row was then removed from signoff/pending. The margin of 0.35 ps is thin: a change anywhere before the routed database can take it away.
 
 Not done: ``make signoff`` from a clean checkout with this stage, so the README's figures stay those of close-1 and release 1.0.

@@ -286,3 +286,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - \-
      - all four steps passed in 1,137 s (19.0 minutes, on a machine shared with close-1's project checks)
+   * - vt-1, vt-2, so-5
+     - close-1's eco.odb, threshold-voltage stage of d4d4513, three and five threads; sign-off from a clone with the stage
+     - threshold-voltage swaps, final stage, sign-off's timing groups with equiv and structure
+     - +0.35 (sign-off; close-1: -15.1)
+     - 0.0
+     - +2.6 at FF
+     - \-
+     - wires unchanged
+     - 15 cells swapped to SL
+     - `Threshold-voltage ECO on close-1 <eco_vt_1.rst>`_; slack passed but for its stale pending row; clocks and electrical open

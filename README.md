@@ -46,7 +46,7 @@ Open, each with its figure and cause (signoff/pending holds the rows of the next
 
 - Clock-pin slew at TT: 75.9 ps against 60 at `g_port[0].u_egress_port.read_data[82]_reg`, which hangs on a leaf 47 um from the rest of it (113.6 um of wire on a `BUFx8`). New in close-1; no stage after the tree repairs clock nets. Not yet attempted, so it has no pending row in close-1 and made the verdict FAIL.
 - `core_clk` insertion 393.1 ps against 350 at bank 3's clock pin, whose buffer hangs on a leaf parent net far from it, and register skew 86.6 ps against 80. Missed in route-1, route-3, route-4 and close-1 (runs/clock_tree_2.rst, runs/clock_tree_3.rst).
-- Setup at SS: -15.1 ps at two endpoints of bank 10 and 11's write data. Before the ECO stage the layout missed by 9.8 ps; the ECO's hold buffers (126 ps on the worst path) cost the rest. After release 1.0 a threshold-voltage stage on the routed database (``make eco_vt``) swapped 15 cells to SL on close-1's ECO database and met setup in the flow's timing (+0.3 ps, runs/eco_vt_1.rst); it has not been through `make signoff` yet, and the figures above are without it.
+- Setup at SS: -15.1 ps at two endpoints of bank 10 and 11's write data. Before the ECO stage the layout missed by 9.8 ps; the ECO's hold buffers (126 ps on the worst path) cost the rest. After release 1.0 a threshold-voltage stage on the routed database (``make eco_vt``) swapped 15 cells to SL on close-1's ECO database and met setup in the flow's timing (+0.3 ps); sign-off's timing groups on that layout (run so-5) read +0.35 ps at SS with hold unchanged (runs/eco_vt_1.rst). It has not been through a whole `make signoff` yet, and the figures above are without it.
 - Slew: 72 pins at SS over 320 ps, on select pins of the bank write-data muxes. Route-4's 331 sat on select nets of up to 119 loads, now buffered at placement; the ECO stage no longer repairs slew, because the nets that it makes are timed as ideal wires (runs/eco_4.rst).
 - Sign-off's IR check fails by a fault of the command, listed with a reason that starts with 'tool:'. It adds the limits' `power.macro_mw` to each macro's Liberty power, and the kit's fakeram and fakeregfile Liberty carries placeholder power, so every macro is counted twice: close-1 read 7.5% (VDD) and 9.0% (VSS). The project's `check-ir` stands in, with the specification's estimates alone on sign-off's feed points and power table: 1.43% (VDD) and 1.50% (VSS) in close-1 against 3%, a margin of 1.5 points.
 - The run `unmapped_runts` fails: the design counts a short runt with an unmapped label under `runt`, where the interface note puts `unmapped` first. It is in the bench but not in sign-off's list, and stays a listed miss (doc/verification.rst).
