@@ -296,3 +296,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - wires unchanged
      - 15 cells swapped to SL
      - `Threshold-voltage ECO on close-1 <eco_vt_1.rst>`_; slack passed but for its stale pending row; clocks and electrical open
+   * - ci-5
+     - eef8c32
+     - the CI steps from a clean clone, empty HOME, ``THREADS=8``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all four steps passed in 998 s (16.6 minutes)

@@ -52,7 +52,7 @@ Open, each with its figure and cause (signoff/pending holds the rows of the next
 - The run `unmapped_runts` fails: the design counts a short runt with an unmapped label under `runt`, where the interface note puts `unmapped` first. It is in the bench but not in sign-off's list, and stays a listed miss (doc/verification.rst).
 - Two mutants of the 30 and one of the 20 in control survive (doc/verification.rst gives the reason for each).
 
-CI (`bash .ci/run`) passed from a clean clone of commit 9b0effc with an empty HOME, four threads, in 19.0 minutes on a machine shared with other runs (run ci-4). The commits after it up to release 1.0 change documents, run records, the README and signoff/pending only.
+CI (`bash .ci/run`) passed from a clean clone of commit 9b0effc with an empty HOME, four threads, in 19.0 minutes on a machine shared with other runs (run ci-4). The commits after it up to release 1.0 change documents, run records, the README and signoff/pending only. After the release, with the threshold-voltage stage in the flow, CI passed again from a clean clone of eef8c32 in 16.6 minutes at eight threads (run ci-5).
 
 ## Tools
 
