@@ -34,10 +34,15 @@ insert_buffer -net [get_nets -of_objects [get_pins u_core_clock_mux.u_mux/Y]] -b
 # ahead of the registers. Their clock pins are taken off before the tree is
 # built. After it, each gets a strong buffer of its own on the parent net of
 # the nearest leaf buffer of its clock, because a macro clock pin (25 fF)
-# would slow a shared leaf net. Of those parent nets, the one whose driver is
-# nearest the macro pin is taken, and the buffer stands halfway between that
-# driver and the pin. Placed at the pin in run route-1, its input wire added
-# 29 ps at SS; beside the driver, its output wire added 85 ps.
+# would slow a shared leaf net. Of those parent nets, the one with the least
+# clock arrival at its driver plus clock_macro_wire_ps_per_um for each um
+# from the driver to the macro pin is taken, and the buffer stands halfway
+# between that driver and the pin. Until run close-1 the nearest driver was
+# taken: bank 3's was 65.5 um away on the latest branch of the tree, its
+# buffer's input loaded that branch further, and its pin was the latest
+# sink (393.1 ps at SS, routed). Placed at the pin in run route-1, the
+# buffer's input wire added 29 ps at SS; beside the driver, its output wire
+# added 85 ps.
 set macro_clocks {}
 foreach instance [$block getInsts] {
   if {![[$instance getMaster] isBlock]} {
@@ -90,6 +95,74 @@ odb::dbNet_destroy $root_out
 $first connect $root_in
 puts "removed [lindex $root_buffers 0]: [[$first getInst] getName] now on [$root_in getName]"
 
+# FAR SINKS
+# The tree builder's clustering can leave a register far from the rest of
+# its leaf: in run close-1 one egress register sat 51.5 um from its leaf
+# buffer (113.6 um of routed wire on a BUFx8), and sign-off read 75.9 ps of
+# clock slew at TT against 60 at its pin. A register farther than
+# clock_sink_reach from its leaf buffer moves to the nearest leaf net of
+# the same tree (the same source, through buffers only) whose buffer is
+# within reach.
+proc clock_source {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  error "clock net [$net getName] is deeper than 32 buffers"
+}
+proc centre {instance} {
+  set box [$instance getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[string match clknet_leaf_* [$net getName]] && [$net getFirstOutput] ne "NULL"} {
+    lassign [centre [[$net getFirstOutput] getInst]] x y
+    dict lappend leaf_nets [clock_source $net] [list $net $x $y]
+  }
+}
+set reach [ord::microns_to_dbu $clock_sink_reach]
+set moved 0
+dict for {source nets} $leaf_nets {
+  foreach entry $nets {
+    lassign $entry net driver_x driver_y
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal] || ![[[$term getInst] getMaster] isSequential]} {
+        continue
+      }
+      lassign [centre [$term getInst]] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance <= $reach} {
+        continue
+      }
+      set best ""
+      foreach other $nets {
+        lassign $other other_net other_x other_y
+        set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$other_net ne $net && ($best eq "" || $other_distance < $best)} {
+          set best $other_distance
+          set chosen $other_net
+        }
+      }
+      if {$best eq "" || $best > $reach} {
+        error "[[$term getInst] getName] is [ord::dbu_to_microns $distance] um from its leaf buffer and no leaf of its tree is within reach"
+      }
+      $term disconnect
+      $term connect $chosen
+      puts [format "%s moved from %s (%.1f um) to %s (%.1f um)" [[$term getInst] getName] [$net getName] \
+        [ord::dbu_to_microns $distance] [$chosen getName] [ord::dbu_to_microns $best]]
+      incr moved
+    }
+  }
+}
+puts "$moved registers moved to a nearer leaf"
+
 # Leaf nets by clock, for the macros. A net below the response buffer's
 # clock gate is no leaf of the free-running tree.
 proc gated {net} {
@@ -139,6 +212,9 @@ foreach pin [all_registers -clock_pins] {
 }
 
 # Parent nets of the leaf buffers, by clock, with the place of their driver
+# and the clock's arrival at its output (placement estimate)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set parents {}
 dict for {clock clock_leaves} $leaves {
   set seen {}
@@ -149,9 +225,11 @@ dict for {clock clock_leaves} $leaves {
       continue
     }
     dict set seen [$parent_net getName] 1
-    set driver_box [[$parent_net getFirstOutput] getBBox]
+    set driver [$parent_net getFirstOutput]
+    set driver_box [$driver getBBox]
+    set arrival [get_property [get_pins [string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]] arrival_max_rise]
     dict lappend parents $clock [list $parent_net [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}] \
-      [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]]
+      [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}] $arrival]
   }
 }
 
@@ -163,13 +241,16 @@ foreach entry $macro_clocks {
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   foreach parent [dict get $parents $clock] {
-    lassign $parent net x y
+    lassign $parent net x y arrival
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
+    set cost [expr {$arrival + $clock_macro_wire_ps_per_um * [ord::dbu_to_microns $distance]}]
+    if {$best eq "" || $cost < $best} {
+      set best $cost
       set chosen $net
       set chosen_x $x
       set chosen_y $y
+      set chosen_distance $distance
+      set chosen_arrival $arrival
     }
   }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_trunk_buffer] clkbuf_macro_$index]
@@ -180,8 +261,8 @@ foreach entry $macro_clocks {
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $terminal connect $net
-  puts [format "%s/%s on %s, from %s, whose driver is %.1f um away" [[$terminal getInst] getName] \
-    [[$terminal getMTerm] getName] [$net getName] [$chosen getName] [ord::dbu_to_microns $best]]
+  puts [format "%s/%s on %s, from %s, whose driver is %.1f um away with the clock at %.1f ps" [[$terminal getInst] getName] \
+    [[$terminal getMTerm] getName] [$net getName] [$chosen getName] [ord::dbu_to_microns $chosen_distance] $chosen_arrival]
   incr index
 }
 global_connect

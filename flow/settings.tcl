@@ -141,6 +141,13 @@ set clock_trunk_fraction 0.5
 set clock_tree_options {-distance_between_buffers 60}
 set clock_mux_cell AO22x2_ASAP7_75t_SL
 set clock_gate_cell ICGx4_ASAP7_75t_SL
+# A register farther than this from its leaf buffer moves to a nearer leaf
+# of its tree (um)
+set clock_sink_reach 30
+# Weight of the distance from a leaf parent's driver to a macro clock pin
+# against the clock arrival at that driver, when a macro's clock buffer
+# chooses its parent net (ps per um)
+set clock_macro_wire_ps_per_um 0.5
 set hold_margin 5
 
 # ROUTING STAGES
