@@ -29,10 +29,14 @@ source [file dirname [info script]]/report.tcl
 set report [open $build/global_route_before_repair.rpt w]
 puts $report [join [slack_lines] \n]
 close $report
+# Slew is repaired with a wider margin than at placement (see the
+# settings), and a second pass mends what timing repair left over the
+# limits.
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $max_utilization
+repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin -max_utilization $max_utilization
 repair_timing -setup -setup_margin $route_setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin -max_utilization $max_utilization
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/global_route_congestion_repair.rpt
 global_connect

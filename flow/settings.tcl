@@ -163,6 +163,16 @@ set congestion_iterations 20
 # are longer and carry more vias than their global routes.
 set route_setup_margin 35
 set router_iterations 64
+# Slew margin of the repair on global routes (percent of the limit). In run
+# close-1 all 72 slew misses at SS sat on 11 nets of 129 to 217 um (select
+# nets of the bank write-data muxes and their buffers), whose extracted slew
+# was up to 1.49 times the global-route estimate (233.8 ps estimated, 349.2
+# extracted), while over all 5,261 pins above 200 ps the median ratio was
+# 1.00 and the 90th percentile 1.14 (runs/slew_route.rst). At 30% the repair
+# aims at 224 ps. A wire-length limit for the same repair
+# (repair_design -max_wire_length 120) had not finished its first pass
+# after 17 minutes and was dropped.
+set route_slew_margin 30
 # Each threshold voltage needs fill of its own implant.
 set fill_cells [concat {*}[lmap tag {L R SL} {list FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag}]]
 set stdcell_gds [lmap tag {L R SL} {string cat $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds}]
