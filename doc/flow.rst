@@ -282,7 +282,9 @@ Each clock gets its own tree from its pin. The stage loads SS and FF together an
 
 Clock buffers are SLVT (BUFx4, BUFx8, BUFx12f, root BUFx12f). The trees are built without non-default rules (``-apply_ndr none``), to stay clear of the ODB-0445 stop that repair after a tree can hit in this OpenROAD. The default rules have not been tried. The flow resizes two cells that the RTL instantiates on the core clock. The mux becomes an AO22x2 SLVT, because the AO22x1 took 130 ps at SS on the first tree, and a BUFx16f is put halfway from it to the core centre. Beside the mux, as in run route-1, that buffer was followed by a repeater that the tree builder added 58 um further north (27 ps). The clock gate of the response buffer becomes an ICGx4 SLVT, because the ICGx1 took 61 ps with a 121 ps slew, and the tree builder then delayed every other core register by two delay buffers (some 40 ps) to match that branch. Function and structure are unchanged.
 
-The tree builder gives macros a tree of their own, which clocks them well ahead of the registers. The stage therefore takes the macros' clock pins off before the tree is built. Afterwards each one gets a BUFx16f of its own, driven from a parent net of the leaf buffers of the same clock (a lane's FIFO write clocks from that lane's tree): the one whose driver is nearest the macro pin, with the buffer halfway between that driver and the pin. A leaf shared with the macro would carry its 25 fF clock pin. At the pin, as in run route-1, the buffer's input wire added 29 ps; beside the driver, its output wire added 85 ps.
+The tree builder gives macros a tree of their own, which clocks them well ahead of the registers. The stage therefore takes the macros' clock pins off before the tree is built. Afterwards each one gets a BUFx16f of its own, driven from a parent net of the leaf buffers of the same clock (a lane's FIFO write clocks from that lane's tree), with the buffer halfway between that net's driver and the pin. A leaf shared with the macro would carry its 25 fF clock pin. At the pin, as in run route-1, the buffer's input wire added 29 ps; beside the driver, its output wire added 85 ps. The parent net is the one with the least sum of the clock's arrival at its driver (placement estimate) and 0.5 ps for each um from the driver to the macro pin (``clock_macro_wire_ps_per_um``). Up to run close-1 it was the one whose driver was nearest: bank 3's buffer then loaded the latest branch of the tree, and bank 3's pin was the latest sink at 393.1 ps (runs/clock_tree_4.rst).
+
+Before the macros are joined, a register more than 30 um from its leaf buffer (``clock_sink_reach``) moves to the nearest leaf of the same tree, that is the same source through buffers only, so that a register below the response buffer's clock gate stays below it. In run close-1 the tree builder had left one egress register 51.5 um from its leaf buffer, and sign-off read 75.9 ps of clock slew at its pin at TT.
 
 The tree builder splits the core clock's sinks into registers and others (the response buffer's clock gate), and gives the register tree a root buffer of its own that drives only the tree's first buffer beside it. The stage removes that buffer (20 ps at SS). Buffers stand every 60 um along the branches (``-distance_between_buffers 60``): with the builder's default spacing each level-1 branch carried two buffers. These changes brought the latest core clock arrival after the tree from 359.7 to 319.7 ps; runs/clock_tree_2.rst has the experiments.
 
@@ -295,7 +297,7 @@ Routing
 
 Signals and clocks are routed on M2 to M7 (clocks from M4), and M8 and M9 carry only the grid. The global router keeps 25% of the tracks of M2 to M5 for pin access and vias, and 5% of M6 and M7. M6 is the only layer that runs east-west over the banks. At 25% it overflowed by 8,948 over banks 1, 2, 7 and 8, the back-to-back pair between the two western channels, where the read data of the western channel crosses, and the router had not cleared it after 6 of its 50 extra iterations. At 5% the same database had 12 overflows left after 10 iterations.
 
-After global routing the stage repairs slew, setup and hold once more with parasitics from the routed wires, and routes the changed nets again. The kit's technology LEF has no antenna rules and the platform has no diode cell, so check_antennas finds nothing and repair_antennas is not run. A violation would stop the stage. Detailed routing then runs until it is clean or has run 64 iterations. Its markers are counted, not judged, so that a layout with markers still reaches the GDS.
+After global routing the stage repairs slew, setup and hold once more with parasitics from the routed wires, repairs slew again after the timing repair, and routes the changed nets again. Slew is repaired here to a margin of 30% of the limit (224 ps at SS), where placement uses 10%: on a few long nets the extracted slew reached 1.49 times this estimate in run close-1, while the median ratio was 1.00 (runs/slew_route.rst). The kit's technology LEF has no antenna rules and the platform has no diode cell, so check_antennas finds nothing and repair_antennas is not run. A violation would stop the stage. Detailed routing then runs until it is clean or has run 64 iterations. Its markers are counted, not judged, so that a layout with markers still reaches the GDS.
 
 Repair after routing
 --------------------
