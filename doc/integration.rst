@@ -8,7 +8,7 @@ Outline and pins
 
 The die is 318.384 x 191.43 um and the core 314.064 x 187.11 um, with the core 2.16 um inside the die on every side. Signals are routed on M1 to M7 inside the block, and M8 and M9 carry only the power grid, so the chip may route over the block on layers above M9 only.
 
-The floorplan allows M4 and M6 for the pins of the west and east edges and M5 and M7 for those of the south edge. Each lane and each egress port keeps to its quarter of the die height, with lane 0 and port 0 at the north, and the south pins stay within 40 um of ``core_clk`` at the middle of the edge. Run route-3 placed them as follows (pin centres, on a pitch of 0.096 um on the west and east edges and 0.128 um on the south edge):
+The floorplan allows M4 and M6 for the pins of the west and east edges and M5 and M7 for those of the south edge. Each lane and each egress port keeps to its quarter of the die height, with lane 0 and port 0 at the north, and the south pins stay within 40 um of ``core_clk`` at the middle of the edge. They stand as follows (pin centres, on a pitch of 0.096 um on the west and east edges and 0.128 um on the south edge). The spans were read from the block terminals of run route-3's database, and again from close-1's final database and close-2's floorplan, with the same figures:
 
 .. list-table::
    :header-rows: 1

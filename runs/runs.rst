@@ -306,3 +306,33 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - \-
      - all four steps passed in 998 s (16.6 minutes)
+   * - so-ir
+     - close-1's final layout, signoff 1.6d
+     - ``signoff run --only ir`` again, for the 'tool:' row
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 7.5431% (VDD) and 8.9614% (VSS), as in close-1; sign-off's current table holds each lane FIFO at 5.53 mW (the Liberty's 4.93 mW plus the specification's 0.6 mW), so the double count stands
+   * - B, E0 to E3, F1 to F3
+     - close-1's placed database, tree stage of 74dda99 and its changes, two or three threads
+     - clock tree stage; arrivals by placement and global-route estimate
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Core clock: the latest branch, bank 3 and a far register <clock_tree_4.rst>`_; E0 taken (commit edf7876): latest ``core_clk`` sink 345.8 ps against 379.9 in the global-route estimate
+   * - G
+     - close-1's tree stage database, global-route stage with ``repair_design -max_wire_length 120``, four threads
+     - global route and repair, stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Slew: global-route estimate against extraction <slew_route.rst>`_; the repair's first pass had not ended after 17 minutes, so a 30% slew margin was taken instead (commit 00d4340)
