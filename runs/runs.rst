@@ -336,3 +336,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - \-
      - `Slew: global-route estimate against extraction <slew_route.rst>`_; the repair's first pass had not ended after 17 minutes, so a 30% slew margin was taken instead (commit 00d4340)
+   * - ci-6
+     - 00d4340
+     - the CI steps from a clean clone, empty HOME, ``THREADS=4``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all four steps passed in 1,134 s (18.9 minutes, beside close-2's global route)
