@@ -213,7 +213,7 @@ scripts/check_views.py judges the LEF abstract that ``make views`` writes, and `
 - the LEF's size is not the frozen die, 318.384 x 191.43 um,
 - a pin of ``rx_*`` is not on the west edge, a pin of ``tx_*`` not on the east edge, or ``core_clk``, ``core_rst_n`` or a scan pin not on the south edge (a shape must reach the edge),
 - a pin is on another layer than M4 or M6 (west and east) or M5 or M7 (south), or VDD or VSS has a shape off M9 or another use than power or ground,
-- a layer from M1 to M7 has no obstruction, or its obstructions leave part of the core open (tested at points every 2 um),
+- a layer from M1 to M7 has no obstruction, or its obstructions leave part of the die open (tested at points every 2 um and on the die's edges and corners),
 - a port of the netlist has no pin in the LEF, or a pin is no port,
 - the GDS has another top cell than ``osu_xc``, another outline than the die, an empty cell other than the four SRAM macros, which the kit ships without a layout, or no instance of one of them.
 
@@ -239,10 +239,13 @@ Seen to fail: ``make check-views-cases`` edits a copy of the LEF with each sed s
    * - die_shorter.sed
      - the die 1 um lower
      - size 318.384 x 190.43 um, not the frozen die 318.384 x 191.43 um
+   * - m6_short_of_top.sed (added after close-1)
+     - the M6 obstruction ending at y = 191.057 um, where the abstract writer ends every layer
+     - obstruction on M6 leaves 161 points of the die open, the first at 0.00 191.43
 
 The same run's views passed: 643 pins, obstructions on M1 to M9 (and the implant layers), and a GDS whose only empty cells are the 24 macro instances of the four masters.
 
 Limits of the check:
 
 - It tests the edge and layer of each pin, not its order along the edge or its distance from its neighbours.
-- The obstructions cover the bounding box of the block's shapes, which ends at y = 190.949 um, so the top 0.48 um of the die is open on every layer. The check covers the core only and does not see this strip.
+- Up to run close-1 the obstructions covered the bounding box of the block's shapes, which ended at y = 190.949 um in route-3 and 191.057 um in close-1, so a strip along the die's top edge was open on every layer, and the check, which covered the core only, did not see it. The views stage now sets every obstruction rectangle to the die (flow/views.tcl), and the check covers the die. On close-1's LEF the new check fails on M1 to M9 with 161 open points each, and on the same LEF with the rectangles set to the die it passes.

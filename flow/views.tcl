@@ -42,6 +42,30 @@ write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $v
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/$design_top.lef
 
+  # The abstract's obstructions cover the bounding box of the block's
+  # shapes, which ended 0.373 um below the die's top edge in run close-1
+  # and left a strip of every layer open to the chip's router. Each
+  # obstruction rectangle is set to the die, which holds them all.
+  set die [[ord::get_db_block] getDieArea]
+  set die_rect [format "RECT  %s %s %s %s ;" {*}[lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] \
+    {expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}}]]
+  set handle [open $views/$design_top.lef]
+  set lef [read $handle]
+  close $handle
+  if {![regexp -indices {\n  OBS\n.*?\n  END\n} $lef obstruction]} {
+    error "no obstructions in $views/$design_top.lef"
+  }
+  lassign $obstruction first last
+  set section [string range $lef $first $last]
+  set rectangles [regsub -all -line {^(\s+)RECT\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s*;$} $section "\\1$die_rect" section]
+  if {$rectangles == 0} {
+    error "no obstruction rectangles in $views/$design_top.lef"
+  }
+  set handle [open $views/$design_top.lef w]
+  puts -nonewline $handle [string replace $lef $first $last $section]
+  close $handle
+  puts "$rectangles obstruction rectangles set to the die"
+
   set physical_only {}
   foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {

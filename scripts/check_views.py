@@ -4,7 +4,6 @@ import sys
 
 DIE_WIDTH = 318.384
 DIE_HEIGHT = 191.43
-CORE_MARGIN = 2.16
 TOLERANCE = 0.0005
 
 EDGE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "south": {"M5", "M7"}}
@@ -126,12 +125,11 @@ def check_lef(macro, problems):
         if supply not in macro["pins"]:
             problems.append(f"supply pin {supply} is missing")
 
-    # Every routed layer must be blocked over the whole core, which a grid
-    # of points every 2 um stands for.
-    core = (CORE_MARGIN, CORE_MARGIN, DIE_WIDTH - CORE_MARGIN, DIE_HEIGHT - CORE_MARGIN)
-    points = [(core[0] + 2.0 * i, core[1] + 2.0 * j)
-              for i in range(int((core[2] - core[0]) / 2.0) + 1)
-              for j in range(int((core[3] - core[1]) / 2.0) + 1)]
+    # Every routed layer must be blocked over the whole die, which a grid
+    # of points every 2 um stands for, with the die's edges and corners.
+    xs = sorted({min(2.0 * i, DIE_WIDTH) for i in range(int(DIE_WIDTH / 2.0) + 2)})
+    ys = sorted({min(2.0 * j, DIE_HEIGHT) for j in range(int(DIE_HEIGHT / 2.0) + 2)})
+    points = [(x, y) for x in xs for y in ys]
     for layer in ROUTED_LAYERS:
         boxes = macro["obstructions"].get(layer, [])
         if not boxes:
@@ -140,7 +138,7 @@ def check_lef(macro, problems):
         open_points = [point for point in points if not covers(boxes, *point)]
         if open_points:
             x, y = open_points[0]
-            problems.append(f"obstruction on {layer} leaves {len(open_points)} points of the core open, the first at {x:.1f} {y:.1f}")
+            problems.append(f"obstruction on {layer} leaves {len(open_points)} points of the die open, the first at {x:.2f} {y:.2f}")
 
 
 # NETLIST
