@@ -114,7 +114,12 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO $mode: $changed nets changed"
-global_route -end_incremental -congestion_report_file $build/${output}_congestion.rpt
+# The incremental route sees the detailed routes of the kept nets, which
+# fill some cells beyond the global router's capacity. In run close-2 it
+# ended with congestion after 261 changed nets (GRT-0116), which stopped
+# the stage; the detailed router settles it, as after the global route
+# stage, and its markers are counted.
+global_route -end_incremental -allow_congestion -congestion_report_file $build/${output}_congestion.rpt
 global_connect
 if {$mode eq "func"} {
   write_db $build/$output.odb
