@@ -90,13 +90,29 @@ foreach instance $held {
 }
 
 # Nets whose pins changed, or whose cells moved or were resized, lose their
-# wires and get new global routes.
+# wires and get new global routes, and so do the nets that an earlier
+# attempt of this session left with a pin that the detailed router found no
+# access point for (see ROUTE).
+set access_file $build/${output}_access_nets.txt
+set access_nets [dict create]
+if {[file exists $access_file]} {
+  set handle [open $access_file]
+  foreach name [split [string trim [read $handle]] \n] {
+    if {[$block findNet $name] eq "NULL"} {
+      error "$access_file names $name, which is no net"
+    }
+    dict set access_nets $name 1
+  }
+  close $handle
+  puts "ECO $mode: [dict size $access_nets] nets rerouted for pin access, from $access_file"
+}
 set changed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
     continue
   }
-  set touched [expr {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net]}]
+  set touched [expr {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net]
+    || [dict exists $access_nets [$net getName]]}]
   foreach term [$net getITerms] {
     set instance [$term getInst]
     set name [$instance getName]
@@ -237,9 +253,34 @@ puts "ECO: [dict size $open_nets] open nets, $eco_cells cells added or moved, [d
 # number of open nets (about 14 minutes each at six threads), the later
 # ones only the tiles with markers. A second pass would pay for pin access
 # and those two iterations again.
+# The router can stop with DRT-1231, a pin without an access point, on a
+# net that the session did not touch: in run close-2 on the SE pins of two
+# scan registers, 1.5 minutes in. The nets of those pins are then written
+# to the access file and the session ends with status 3; make runs it again
+# (mk/flow.mk), and that attempt reroutes those nets as well.
 set eco_router_iterations 20
-detailed_route -output_drc $build/${output}_drc.rpt -droute_end_iter $eco_router_iterations -drc_report_iter_step 10 \
-  -verbose 1
+if {[catch {tee -variable route_log [list detailed_route -output_drc $build/${output}_drc.rpt \
+      -droute_end_iter $eco_router_iterations -drc_report_iter_step 10 -verbose 1]} message]} {
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {$message ne "DRT-1231" || [llength $pins] == 0} {
+    error $message
+  }
+  set handle [open $access_file a]
+  foreach {- pin} $pins {
+    if {![regexp {^(.*)/([^/]+)$} $pin -> instance_name terminal_name] ||
+        [set instance [$block findInst $instance_name]] eq "NULL"} {
+      error "router names pin $pin, which the database does not hold"
+    }
+    set net [[$instance findITerm $terminal_name] getNet]
+    if {$net eq "NULL" || [dict exists $access_nets [$net getName]]} {
+      error "pin $pin has no access point although its net was rerouted"
+    }
+    puts $handle [$net getName]
+    puts "no access point at $pin: its net [$net getName] goes to $access_file"
+  }
+  close $handle
+  exit 3
+}
 set markers [drt::detailed_route_num_drvs]
 
 # CHECKS

@@ -103,9 +103,19 @@ $(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/detail_route.odb flow/open.tcl constrain
     flow/eco.tcl flow/report.tcl FORCE
 	$(call stamp,$(call settings,PLATFORM|ROUTING|PLACEMENT|CLOCK TREE|ROUTING STAGES))
 
+# The shift session, which routes, runs up to three times: it ends with
+# status 3 when the router finds a pin without an access point, and writes
+# that pin's net to eco_access_nets.txt for the next attempt.
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs
+	@rm -f $(FLOW_BUILD)/eco_func_access_nets.txt $(FLOW_BUILD)/eco_access_nets.txt
 	$(call run,eco_func,ECO_MODE=func openroad -no_init -exit flow/eco.tcl)
-	$(call run,eco_shift,ECO_MODE=shift openroad -no_init -exit flow/eco.tcl)
+	@for attempt in 1 2 3; do \
+	  echo "eco_shift: attempt $$attempt, log in $(FLOW_BUILD)/eco_shift.log"; \
+	  ECO_MODE=shift openroad -no_init -exit flow/eco.tcl > $(FLOW_BUILD)/eco_shift.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  cp $(FLOW_BUILD)/eco_shift.log $(FLOW_BUILD)/eco_shift_attempt$$attempt.log; \
+	  if [ $$status -ne 3 ] || [ $$attempt -eq 3 ]; then tail -40 $(FLOW_BUILD)/eco_shift.log; exit 1; fi; \
+	done
 
 # Threshold-voltage swaps on the routed database for the setup misses that
 # the ECO stage leaves: eco_vt.odb, with eco.odb's wires.
