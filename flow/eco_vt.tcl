@@ -97,6 +97,50 @@ for {set pass 1} {$pass <= 5} {incr pass} {
   }
 }
 
+# SLEW
+# A net whose loads see more than the slew limit at SS gets the SL master
+# of its driver, which drives harder with the same size, pins and wires.
+# In run close-2, 8 select pins of the bank write-data muxes were 2 to 11 ps
+# over the 320 ps limit after extraction. A swap is taken back when a path
+# through its cell then misses hold at SS or FF.
+proc slew_pins {} {
+  tee -quiet -variable report {report_check_types -max_slew -violators}
+  return [lmap {- pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $report] {set pin}]
+}
+set slew_before [llength [slew_pins]]
+set slew_swaps {}
+foreach pin_name [slew_pins] {
+  set pin [get_pins $pin_name]
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+  if {$driver eq ""} {
+    continue
+  }
+  set cell [$driver instance]
+  set name [get_full_name $cell]
+  set master [get_property $cell ref_name]
+  set target [slvt_master $master]
+  if {$target eq "" || [dict exists $swaps $name] || [string match clk* $name]} {
+    continue
+  }
+  replace_cell $cell [lindex [get_lib_cells */$target] 0]
+  dict set swaps $name $master
+  lappend slew_swaps $name
+}
+set slew_undone 0
+foreach scene {ss ff} {
+  foreach end [failing_ends $scene min] {
+    dict for {name cell} [path_instances $end] {
+      if {[lsearch -exact $slew_swaps $name] >= 0 && [dict exists $swaps $name]} {
+        replace_cell $cell [lindex [get_lib_cells */[dict get $swaps $name]] 0]
+        dict unset swaps $name
+        incr slew_undone
+      }
+    }
+  }
+}
+puts [format "slew: %d pins over the limit, %d drivers swapped to SL, %d taken back for hold, %d pins over after" \
+  $slew_before [llength $slew_swaps] $slew_undone [llength [slew_pins]]]
+
 # CHECKS
 # Every changed cell must keep its size, place and pins: only the flavour
 # suffix of its master may differ.
