@@ -346,3 +346,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - \-
      - all four steps passed in 1,134 s (18.9 minutes, beside close-2's global route)
+   * - V
+     - close-1's eco.odb, threshold-voltage stage of d0dd401, four threads
+     - threshold-voltage swaps for setup, then for slew
+     - +0.3 (flow, SS)
+     - 0.0
+     - +2.6 at FF
+     - \-
+     - wires unchanged
+     - 26 cells swapped to SL (15 for setup, 11 slew drivers)
+     - slew misses at SS 72 before, 28 after, none taken back for hold (flow/eco_vt.tcl)
