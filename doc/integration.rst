@@ -84,9 +84,9 @@ Clocks
      - not balanced against ``core_clk``
      - 100 MHz tester clock, used only with ``scan_mode`` high
 
-The chip's trees balance against the arrivals of the rising edge at the block's sinks, counted from the edge at the block's clock pin. The figures below are from the extracted layout of run close-1 with the functional constraints (derates of 5%, ``BUFx4_ASAP7_75t_R`` driving each clock pin), written by ``make views`` to osu_xc_clocks.rpt. The earliest and latest arrivals are OpenSTA's network latency over all sinks, macro clock pins included (the latest ``core_clk`` sink is bank 3's macro), and the mean is the mean over the registers of the point midway between early and late, from which the egress budgets count. ``check-clocks`` reads 393.1 ps for ``core_clk`` and 139.9 to 144.2 ps for the lanes at SS on the same run.
+The chip's trees balance against the arrivals of the rising edge at the block's sinks, counted from the edge at the block's clock pin. The figures below are from the extracted layout of run close-2 with the functional constraints (derates of 5%, ``BUFx4_ASAP7_75t_R`` driving each clock pin), written by ``make views`` to osu_xc_clocks.rpt. The earliest and latest arrivals are OpenSTA's network latency over all sinks, macro clock pins included (the latest ``core_clk`` sink at SS is a bank 1 reader register, at FF bank 4's macro), and the mean is the mean over the registers of the point midway between early and late, from which the egress budgets count. The ``core_clk`` figures of run close-1 were 248.7, 288.4 and 393.1 ps at SS.
 
-.. list-table:: Clock arrivals, run close-1 (ps)
+.. list-table:: Clock arrivals, run close-2 (ps)
    :header-rows: 1
 
    * - clock
@@ -97,42 +97,42 @@ The chip's trees balance against the arrivals of the rising edge at the block's 
      - FF mean
      - FF latest
    * - ``core_clk``
-     - 248.7
-     - 288.4
-     - 393.1
-     - 162.9
-     - 191.6
-     - 281.8
+     - 248.5
+     - 290.3
+     - 345.9
+     - 163.1
+     - 193.6
+     - 237.4
    * - ``rx_fclk0``
-     - 101.3
-     - 116.9
-     - 133.8
-     - 58.9
-     - 69.3
-     - 80.3
+     - 101.1
+     - 116.6
+     - 133.5
+     - 58.8
+     - 69.2
+     - 80.4
    * - ``rx_fclk1``
-     - 97.8
+     - 97.5
      - 111.9
-     - 127.5
-     - 55.4
-     - 64.7
-     - 75.6
+     - 128.5
+     - 55.1
+     - 64.8
+     - 76.6
    * - ``rx_fclk2``
-     - 98.7
-     - 113.6
-     - 127.6
+     - 98.6
+     - 113.5
+     - 127.5
      - 56.3
-     - 66.6
+     - 66.5
      - 75.4
    * - ``rx_fclk3``
-     - 104.1
-     - 120.3
-     - 138.9
-     - 59.5
-     - 70.2
-     - 83.3
+     - 104.3
+     - 120.1
+     - 138.1
+     - 59.7
+     - 69.9
+     - 82.3
 
-The chip's tree to the mapper registers of the egress ports must therefore reach them 288.4 ps (SS) and 191.6 ps (FF) after the edge at the block's ``core_clk`` pin. The latest ``core_clk`` arrival at SS is over the 350 ps target. The lanes are timed against the forwarded clock at the pins, so their insertion needs no match on the chip and is given for reference.
+The chip's tree to the mapper registers of the egress ports must therefore reach them 290.3 ps (SS) and 193.6 ps (FF) after the edge at the block's ``core_clk`` pin (run close-2). The latest ``core_clk`` arrival at SS, 345.9 ps, is within the 350 ps target. The lanes are timed against the forwarded clock at the pins, so their insertion needs no match on the chip and is given for reference.
 
 Port budgets
 ------------
@@ -258,7 +258,7 @@ Views
 
 The SDC views hold SDC commands alone. The rule stops when a line of either file starts with anything but an SDC command (``create_clock``, ``create_generated_clock``, ``current_design``, ``group_path`` or a ``set_`` command), or holds a path from the root of a file system, so neither the procedures that constraints/ sources nor a path of this machine reach the chip. Times are in ps and loads in fF, the units of the kit's libraries.
 
-Read back alone on the final database of run route-3, with both corners and the extraction, each SDC view loaded without a warning. The ``func`` view gave the final stage's worst slacks, -13.9 ps setup at SS (at ``wd_in[75]`` of bank 5) and +5.0 ps hold at FF. The ``shift`` view gave +2.5 ps hold at FF at ``scan_out[2]``. Each session that reads constraints/ picks the reference registers of the port budgets anew, so slack at the ports can differ by a few ps between the views, the flow's reports and sign-off.
+Read back alone on the final database of run close-2, with both corners and the extraction, each SDC view loaded without a warning. The ``func`` view gave the final stage's worst slacks, +1.3 ps setup at SS and +4.6 ps hold at FF (+17.3 ps at SS). The ``shift`` view gave +3.4 ps hold at FF and +24.0 ps at SS. (Route-3's views read -13.9 ps setup and +5.0 ps hold in ``func``.) Each session that reads constraints/ picks the reference registers of the port budgets anew, so slack at the ports can differ by a few ps between the views, the flow's reports and sign-off.
 
 Layout and macros
 ~~~~~~~~~~~~~~~~~
@@ -289,9 +289,9 @@ The kit ships no layout for any of the four SRAM macros, so the GDS holds each o
      - next pointers
      - empty cell
 
-In the GDS of runs route-3 and close-1 the top cell ``osu_xc`` spans the die exactly, and its only empty cells are these four masters (``make check-views``; close-1: 173 cells under ``osu_xc``, 24 macros placed).
+In the GDS of runs route-3, close-1 and close-2 the top cell ``osu_xc`` spans the die exactly, and its only empty cells are these four masters (``make check-views``; 24 macros placed).
 
-The LEF has every pin on the edge and layer that the floorplan gives and obstructions on M1 to M9. They cover the bounding box of the block's shapes, which ends at y = 190.949 um in run route-3, so the top 0.48 um of the die is open on every layer although the block has nothing there.
+The LEF has every pin on the edge and layer that the floorplan gives and obstructions on M1 to M9 over the whole die. The abstract writer makes them cover the bounding box of the block's shapes, which ended at y = 191.057 um in close-1 and left a strip along the top edge open; the views stage sets them to the die (close-2, ``make check-views`` passed on the whole die).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -310,7 +310,7 @@ Each data input has setup and hold against the rising edge of its clock at the b
 - ``scan_mode`` and ``scan_enable``, which have no arcs in ``func``. The chip must tie them to 0.
 - the constraints' derates and clock uncertainty, which ``write_timing_model`` ignores. The arcs are nominal delays at their corner, and the chip must add its own uncertainty and on-chip variation at these pins.
 
-``make views-compare`` times each port group on final.odb with final.spef in OpenSTA, one session a corner, with the models' constraints and the 10 fF load of the outputs, and sets the group's worst figure against the model's (the output table read at 10 fF plus the pin's own capacitance). Both count from the clock edge at the block's pin. The block's figures below include the constraints' uncertainty and derates, and the model's do not. Run close-1 gave:
+``make views-compare`` times each port group on final.odb with final.spef in OpenSTA, one session a corner, with the models' constraints and the 10 fF load of the outputs, and sets the group's worst figure against the model's (the output table read at 10 fF plus the pin's own capacitance). Both count from the clock edge at the block's pin. The block's figures below include the constraints' uncertainty and derates, and the model's do not. Run close-2 gave:
 
 .. list-table:: Setup and hold at the pins, model / block (ps)
    :header-rows: 1
@@ -321,45 +321,45 @@ Each data input has setup and hold against the rising edge of its clock at the b
      - FF setup
      - FF hold
    * - ``rx0``
-     - -46.3 / 0.3
-     - 94.3 / 111.5
-     - -30.7 / 12.9
-     - 63.5 / 77.8
+     - -45.7 / 0.9
+     - 94.0 / 111.3
+     - -30.9 / 12.6
+     - 63.3 / 77.7
    * - ``rx1``
-     - -35.2 / 11.4
-     - 87.3 / 104.0
-     - -26.7 / 17.2
-     - 55.5 / 69.4
+     - -35.8 / 10.9
+     - 86.4 / 103.1
+     - -27.6 / 16.4
+     - 55.8 / 70.1
    * - ``rx2``
-     - -35.1 / 11.6
-     - 87.5 / 104.3
-     - -26.4 / 17.5
-     - 57.9 / 72.0
+     - -32.2 / 14.4
+     - 87.1 / 103.9
+     - -25.5 / 18.6
+     - 57.4 / 71.5
    * - ``rx3``
-     - -34.6 / 12.0
-     - 97.9 / 115.0
-     - -25.0 / 18.9
-     - 67.1 / 81.5
+     - -34.9 / 11.7
+     - 97.2 / 114.3
+     - -25.3 / 18.5
+     - 66.2 / 80.5
    * - ``tx_credit0``
-     - -96.9 / -47.2
-     - 136.9 / 167.1
-     - -86.6 / -44.2
-     - 113.4 / 136.2
+     - -64.9 / -13.5
+     - 110.0 / 140.9
+     - -82.7 / -39.9
+     - 108.5 / 131.6
    * - ``tx_credit1``
-     - -60.3 / -8.7
-     - 105.0 / 136.2
-     - -79.0 / -36.3
-     - 104.9 / 128.0
+     - -63.5 / -12.0
+     - 108.4 / 139.4
+     - -81.0 / -38.3
+     - 106.7 / 129.8
    * - ``tx_credit2``
-     - -99.2 / -48.0
-     - 141.3 / 172.5
-     - -92.6 / -49.2
-     - 120.2 / 144.0
+     - -55.9 / -2.4
+     - 106.5 / 139.4
+     - -86.3 / -42.3
+     - 113.1 / 137.5
    * - ``tx_credit3``
-     - -62.7 / -10.1
-     - 110.8 / 142.9
-     - -84.8 / -41.2
-     - 111.0 / 135.1
+     - -94.9 / -43.8
+     - 136.1 / 167.0
+     - -89.3 / -45.9
+     - 116.4 / 140.2
 
 .. list-table:: Clock to output, model / block (ps)
    :header-rows: 1
@@ -370,30 +370,30 @@ Each data input has setup and hold against the rising edge of its clock at the b
      - FF latest
      - FF earliest
    * - ``tx0``
-     - 450.4 / 473.7
-     - 399.9 / 363.1
-     - 274.9 / 289.3
-     - 250.8 / 228.9
+     - 451.9 / 475.2
+     - 400.8 / 364.0
+     - 276.0 / 290.4
+     - 251.7 / 229.8
    * - ``tx1``
-     - 445.0 / 468.2
-     - 395.6 / 358.1
-     - 278.4 / 293.1
-     - 247.2 / 225.3
+     - 448.0 / 471.1
+     - 396.4 / 358.9
+     - 281.1 / 295.8
+     - 248.0 / 226.1
    * - ``tx2``
-     - 475.1 / 499.5
-     - 404.1 / 365.4
-     - 292.5 / 307.8
-     - 256.7 / 233.4
+     - 474.3 / 498.8
+     - 404.2 / 365.7
+     - 292.4 / 307.9
+     - 256.3 / 233.4
    * - ``tx3``
-     - 451.7 / 475.3
-     - 414.9 / 374.6
-     - 282.7 / 297.6
-     - 264.0 / 239.8
+     - 452.1 / 475.6
+     - 415.7 / 375.8
+     - 283.4 / 298.4
+     - 264.4 / 240.4
 
 The differences are explained as follows:
 
-- Setup and hold. The block's figures are the model's plus the uncertainty (40 ps setup for the lanes, 30 ps for ``core_clk``, 10 ps hold) plus the 5% derates of the data and clock paths (up to 7 ps for the lanes, whose capture registers are near the pins, and up to 22 ps for the credits). With derates and uncertainty taken out of the block's timing, the largest difference of any setup, hold or latest figure in close-1 is 0.9 ps (``tx1`` latest at SS).
-- Latest output. The block is 14 to 25 ps later, which is the 5% late derate. Without it, the model is within 0.9 ps of the block (close-1).
-- Earliest output. The model has one arc for each edge, made from the late arrival, so its earliest output is no early arrival. Even without derates the block's early arrival is 17.7 to 20.5 ps (SS) and 9.9 to 11.5 ps (FF) before the model's in close-1 (route-3: 17.5 to 18.4 and 9.5 to 10.1 ps, mostly in the clock tree), and 37 to 40 ps (SS) and 22 to 24 ps (FF) with the derates. The chip must not take the models for hold at the egress pins. The ``func`` SDC's minimum output delay of 0 from the mean arrival, which sign-off checks, is what the mapper can rely on.
+- Setup and hold. The block's figures are the model's plus the uncertainty (40 ps setup for the lanes, 30 ps for ``core_clk``, 10 ps hold) plus the 5% derates of the data and clock paths (up to 7 ps for the lanes, whose capture registers are near the pins, and up to 22 ps for the credits). With derates and uncertainty taken out of the block's timing, the largest difference of any setup, hold or latest figure in close-2 is 0.8 ps (``tx3`` latest at SS; close-1: 0.9 ps).
+- Latest output. The block is 14 to 25 ps later, which is the 5% late derate. Without it, the model is within 0.8 ps of the block (close-2).
+- Earliest output. The model has one arc for each edge, made from the late arrival, so its earliest output is no early arrival. Even without derates the block's early arrival is 17.6 to 20.2 ps (SS) and 9.7 to 11.4 ps (FF) before the model's in close-2 (close-1: 17.7 to 20.5 and 9.9 to 11.5 ps, mostly in the clock tree), and 37 to 40 ps (SS) and 22 to 24 ps (FF) with the derates. The chip must not take the models for hold at the egress pins. The ``func`` SDC's minimum output delay of 0 from the mean arrival, which sign-off checks, is what the mapper can rely on.
 
 The script fails when a setup, hold or latest figure of the model differs by more than 3 ps from the block's timing without derates and uncertainty.
