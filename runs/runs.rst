@@ -356,3 +356,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - wires unchanged
      - 26 cells swapped to SL (15 for setup, 11 slew drivers)
      - slew misses at SS 72 before, 28 after, none taken back for hold (flow/eco_vt.tcl)
+   * - close-2
+     - 28092be (clean clone, moved forward while it ran; see the record), ``THREADS=8``
+     - ``make signoff``: every stage to GDS and views, the full sign-off with ``--record``, the project's checks
+     - +1.342 (sign-off; -19.2 extracted before the ECO stage, +5.8 at global route)
+     - 0.0
+     - +2.752 (``shift``, FF)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 11,250 cells, 18,958 macros; 73,456 placed cells
+     - `Close-2 <close_2.rst>`_; ``SIGNOFF OPEN``: 27 passed, electrical (8 slew pins at SS, worst 322.8 ps) and ir ('tool:') open; ``core_clk`` 345.9 ps, spread 59.0 ps
