@@ -355,7 +355,9 @@ Without the global routes of any kept net (eco-dev-b), the open nets of the new 
 Threshold-voltage ECO
 ---------------------
 
-Added after release 1.0 and not yet run inside ``make signoff``. The ``eco_vt`` stage (flow/eco_vt.tcl) reads eco.odb with eco.spef and constraints/func.sdc, and swaps each L or R cell on the paths that miss setup at SS to its SL master, in up to five passes; a swap is taken back when a path through the cell misses hold at SS or FF. The L, R and SL masters of a cell share their size and pins, so no wire changes and the extraction stays valid. The stage stops if any other change appears or hold misses, and writes eco_vt.odb, which the final stage reads. On close-1's ECO database it swapped 15 cells and took setup at SS from -15.1 to +0.3 ps in the flow's timing (runs/eco_vt_1.rst).
+Added after release 1.0 and first run inside ``make signoff`` in close-2. The ``eco_vt`` stage (flow/eco_vt.tcl) reads eco.odb with eco.spef and constraints/func.sdc, and swaps each L or R cell on the paths that miss setup at SS to its SL master, in up to five passes; a swap is taken back when a path through the cell misses hold at SS or FF. The L, R and SL masters of a cell share their size and pins, so no wire changes and the extraction stays valid. The stage stops if any other change appears or hold misses, and writes eco_vt.odb, which the final stage reads. On close-1's ECO database it swapped 15 cells and took setup at SS from -15.1 to +0.3 ps in the flow's timing (runs/eco_vt_1.rst). It then gives the driver of each net whose loads exceed the slew limit at SS its SL master, with the same take-back on a hold miss: on close-1's ECO database 11 drivers took the slew misses from 72 to 28 (run V); in close-2 two drivers were swapped and the 8 misses stayed, 2.8 ps over at worst in sign-off.
+
+The ECO stage's incremental global route allows congestion, as the global route stage does: in close-2 it ended congested after 261 changed nets (GRT-0116) and stopped the stage. Its detailed route can stop with DRT-1231, a pin without an access point, on a net that the session did not touch; the shift session then writes that pin's net to eco_access_nets.txt and ends with status 3, and make runs it again with those nets rerouted as well, up to three attempts. In close-2 the first attempt stopped on two SE pins of the scan enable tree, the second on a third, and the third routed with 0 markers.
 
 Fill, GDS and extraction
 ------------------------

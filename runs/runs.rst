@@ -366,3 +366,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - 0 router markers; DRC and LVS pass
      - 11,250 cells, 18,958 macros; 73,456 placed cells
      - `Close-2 <close_2.rst>`_; ``SIGNOFF OPEN``: 27 passed, electrical (8 slew pins at SS, worst 322.8 ps) and ir ('tool:') open; ``core_clk`` 345.9 ps, spread 59.0 ps
+   * - ci-7
+     - 7d7aa2a
+     - the CI steps from a clean clone, empty HOME, ``THREADS=4``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all four steps passed in 1,262 s (21.0 minutes, beside close-2's project checks)
