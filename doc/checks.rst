@@ -219,7 +219,7 @@ scripts/check_views.py judges the LEF abstract that ``make views`` writes, and `
 
 A file that cannot be read, and a LEF shape that the script does not read (a polygon or a via), fail too. The GDS part lists the cells that the top cell holds and the count of each macro.
 
-Seen to fail: ``make check-views-cases`` edits a copy of the LEF with each sed script of tests/cases/views and passes only when the check fails with the message on the script's ``# expect:`` line. On the views of run route-3 all four failed as intended, each with its one problem:
+Seen to fail: ``make check-views-cases`` edits a copy of the LEF with each sed script of tests/cases/views and passes only when the check fails with the message on the script's ``# expect:`` line. On the views of run route-3 the first four failed as intended, each with its one problem, and on those of close-2 all five did:
 
 .. list-table::
    :header-rows: 1

@@ -51,7 +51,7 @@ Open, each with its figure and cause (signoff/pending holds the rows):
 - The bank macros' own clock pins see up to 63.2 ps of slew at TT (bank 2), behind their BUFx16f and 40 to 70 um of wire; sign-off counts register clock pins only, so this is a weakness found by reading, not a failed check.
 - Setup at SS has 1.3 ps of margin and the `core_clk` insertion 4.1 ps; the global-route estimate of setup was 25 ps optimistic against extraction in close-2 (11 ps in close-1).
 
-CI (`bash .ci/run`) passed from a clean clone of commit 00d4340, which holds every flow change of close-2 but the ECO and threshold-voltage stages (not run by CI), with an empty HOME, four threads, in 18.9 minutes (run ci-6). It passed again from a clean clone of 7d7aa2a, whose code, constraints and flow equal those of close-2 and of release 1.1 (the later commits change documents and the text of pending rows), in 21.0 minutes at four threads beside close-2's project checks (run ci-7).
+CI (`bash .ci/run`) passed from a clean clone of commit 00d4340, which holds the clock-tree and global-route changes of close-2 but not its later ECO, threshold-voltage and views changes, with an empty HOME, four threads, in 18.9 minutes (run ci-6). It passed again from a clean clone of 7d7aa2a, whose code, constraints and flow equal those of close-2 and of release 1.1 (the later commits change documents and the text of pending rows), in 21.0 minutes at four threads beside close-2's project checks (run ci-7).
 
 ## Tools
 
