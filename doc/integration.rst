@@ -43,7 +43,7 @@ Power
 
 The block has one supply, VDD, and ground, VSS. Both are brought out as north-south M9 straps, 1.6 um wide and 7.2 um apart for each net, across the full height of the core. The block assumes that the chip feeds it from its bump array, with the bumps of each rail 50 um apart, VDD and VSS alternating east-west (VDD at x = 25 + 50k um and VSS at x = 50 + 50k um, k = 0 to 5, die coordinates), in four rows at y = 20, 70, 120 and 170 um. Each bump is a 16 um pad that joins every M9 strap of its net under it: two or three straps. The feed points given to sign-off's IR-drop analysis are points every 3.6 um along those straps under each pad, written by flow/feed_points.tcl from the floorplan (256 a rail). A chip that feeds the block more sparsely, or with smaller pads, must repeat that analysis with its own points, since the block's limit of 3% a rail assumes these.
 
-Sign-off's power analysis of run close-1 gives 169.2 mW for the bench's workload (15,043 ns in mode ``func``, typical corner):
+Sign-off's power analysis of run close-1 gives 169.2 mW for the bench's workload (close-2: 169.2 mW as well; the breakdown below is close-1's) (15,043 ns in mode ``func``, typical corner):
 
 .. list-table::
    :header-rows: 1
