@@ -46,7 +46,7 @@ Running
 
 The database scripts take the newest database of the flow's stage in its build folder (``FLOW_BUILD``, ``build/flow`` by default) unless one is named:
 
-- ``check-slvt`` reads the newest ``*place*.odb``, or ``CHECKS_SLVT_INPUT`` (a database or a netlist).
+- ``check-slvt`` reads ``final.odb``, or ``CHECKS_SLVT_INPUT`` (a database or a netlist).
 - ``check-clocks`` and ``check-lane-sheet`` read the newest database after clock tree synthesis (``*cts*``, ``*route*`` or ``*final*``), or ``CHECKS_CTS_DB``.
 - ``check-utilization`` reads ``floorplan.odb`` and the newest placed database, or ``CHECKS_FLOORPLAN_DB`` and ``CHECKS_PLACED_DB``.
 
@@ -76,7 +76,7 @@ SLVT share
 
 scripts/check_slvt.sh counts the standard cells of a database or netlist by the threshold voltage suffix of their master (``_L``, ``_R`` or ``_SL``). Macros, taps, fill and decaps are left out, and a cell without one of the three suffixes stops the check. The figure is the SLVT count as a percentage of all counted cells, against the specification's 35%.
 
-The default input is the placed database, which has no clock tree and no repair after placement yet. The count moves with those, so the final database should be checked too (``CHECKS_SLVT_INPUT``). The share is of cells, not of area or leakage.
+The default input is the final database, since the clock tree, the repairs after placement and the threshold-voltage stage all change the count after placement. The share is of cells, not of area or leakage.
 
 Seen to fail: tests/cases/checks/slvt_rvt_swapped.tcl swaps every RVT cell for its SLVT twin. On the flow's placed database the check reported 67.44% of 57,814 cells, against 9.65% without the case.
 

@@ -297,7 +297,7 @@ Routing
 
 Signals and clocks are routed on M2 to M7 (clocks from M4), and M8 and M9 carry only the grid. The global router keeps 25% of the tracks of M2 to M5 for pin access and vias, and 5% of M6 and M7. M6 is the only layer that runs east-west over the banks. At 25% it overflowed by 8,948 over banks 1, 2, 7 and 8, the back-to-back pair between the two western channels, where the read data of the western channel crosses, and the router had not cleared it after 6 of its 50 extra iterations. At 5% the same database had 12 overflows left after 10 iterations.
 
-After global routing the stage repairs slew, setup and hold once more with parasitics from the routed wires, repairs slew again after the timing repair, and routes the changed nets again. Slew is repaired here to a margin of 30% of the limit (224 ps at SS), where placement uses 10%: on a few long nets the extracted slew reached 1.49 times this estimate in run close-1, while the median ratio was 1.00 (runs/slew_route.rst). The kit's technology LEF has no antenna rules and the platform has no diode cell, so check_antennas finds nothing and repair_antennas is not run. A violation would stop the stage. Detailed routing then runs until it is clean or has run 64 iterations. Its markers are counted, not judged, so that a layout with markers still reaches the GDS.
+After global routing the stage repairs slew, setup and hold once more with parasitics from the routed wires, repairs slew again after the timing repair, and routes the changed nets again. Slew is repaired here to a margin of 30% of the limit (224 ps at SS), where placement uses 10%: on a few long nets the extracted slew reached 1.49 times this estimate in run close-1, while the median ratio was 1.00 (runs/slew_route.rst). Before that repair, each net with a load more than 100 um from its driver (``long_net_reach``) whose estimated slew exceeds 200 ps (``long_net_slew``) gets a repeater (a BUFx6f, flow/repeaters.tcl). The repeater stands halfway between the driver and the centroid of the loads that lie beyond half the farthest load's distance, and takes those loads, so each half of the net carries about a quarter of the wire's RC. The long nets run mostly on M3 over or between the banks, and their extraction exceeds the global-route estimate by more than the repair's margin: the only net over the limit in run close-2 (``net15475``, a BUFx5 driving select pins of banks 1 and 2 from 155 um away, 105.6 um of it on M3 as its global route planned) read 212 ps estimated and 322.8 ps extracted, with 21% more wire capacitance and a longer RC delay than the estimate. The kit's technology LEF has no antenna rules and the platform has no diode cell, so check_antennas finds nothing and repair_antennas is not run. A violation would stop the stage. Detailed routing then runs until it is clean or has run 64 iterations. Its markers are counted, not judged, so that a layout with markers still reaches the GDS.
 
 Repair after routing
 --------------------
@@ -305,6 +305,8 @@ Repair after routing
 The detailed route stage writes its database and then extracts its wires with OpenRCX into detail_route.spef. Extraction drops the router's patches from the session's wires, so no stage extracts before it has written its database.
 
 The ``eco`` stage (flow/eco.tcl) repairs the routed database in two sessions, one a mode, and routes once. The first reads detail_route.odb with that SPEF and constraints/func.sdc, and repairs setup at SS, by resizing and by swapping threshold voltages and pins only, and hold at SS and FF with a margin of 5 ps. The second reads its result with the same SPEF and constraints/shift.sdc and repairs hold only, since in ``shift`` the Gray pointers and the lane chains' last registers meet the core tree's registers and ``scan_out`` on one clock. Nets that the resizer does not touch keep their extracted parasitics. A net that it makes has none until the stage extracts again, and counts as an ideal wire; in the second session so do the nets that the first one changed. With repair_design and buffering setup repair in this stage, route-4's database lost 88 ps of setup at SS (run eco-4, runs/eco_4.rst): a new BUFx3 drove a 230 um net, and hold buffers went onto the same path. Slew is therefore repaired before routing, and this stage changes no net for setup. Hold buffers make short nets beside their loads.
+
+Slew and capacitance misses that the extraction still shows are repaired on their extracted nets. Before its timing repair the first session reads the misses at SS and FF from detail_route.spef. The driver of each such net gets the weakest stronger master of its function (buffers and inverters only, SLVT) that leaves 5% of the limit at every load of the extracted net (``eco_slew_margin``), since the net is routed again. A net that no master clears keeps its driver and gets a repeater halfway to its far loads, as in the global route stage. After the second session, flow/eco_check.tcl reads eco.odb's extraction at SS, TT and FF in each mode and ends with status 4 on a slew or capacitance miss. make then runs an electrical round (``ECO_MODE=electrical``): the same repair on eco.spef under constraints/func.sdc, hold repair at SS and FF, a detailed route of the changed nets and a new extraction, and checks again, up to two rounds (``ECO_ELECTRICAL_ROUNDS``). Misses left after them are reported in eco_electrical_func.rpt and eco_electrical_shift.rpt and judged by sign-off. OpenSTA's fanout check crashes on this database, so fanout is left to sign-off.
 
 After each repair, every cell that kept its master and place is locked for detailed placement, so only new and resized cells move. Each session then compares every signal net's pins, and the place and master of each cell on it, with the state before its repair, removes the wires of every net that differs and updates their global routes (``global_route -start_incremental`` before the repair, ``-end_incremental`` after). The second session then runs one detailed route, of at most 20 iterations, for the open nets of both sessions. The router moves a kept net out of an open net's way only when the kept net has global routes and a marker names it. The session therefore takes the global routes off every kept net except those that can stand in the way of an open net. These have a wire on M1, V1, M2, V2 or M3 over a new, moved or resized cell widened by two sites (0.108 um) on each side, or a pin on a cell that touches that widened box. The new, moved and resized cells of both sessions are found as the cells whose every signal pin is on an open net. The session then checks placement, routing and antennas, counts the router's markers, writes eco.odb, extracts again and reports the ``shift`` timing. The final stage reports ``func``.
 

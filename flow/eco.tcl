@@ -7,18 +7,28 @@
 set flow_corners {ss ff}
 source [file dirname [info script]]/open.tcl
 set mode $::env(ECO_MODE)
+source [file dirname [info script]]/repeaters.tcl
+# An electrical round repairs the slew and capacitance misses that the
+# extraction of eco.odb shows, under the functional constraints, and routes
+# and extracts again (mk/flow.mk runs the rounds).
 if {$mode eq "func"} {
   set input detail_route
   set output eco_func
+  set constraints func
 } elseif {$mode eq "shift"} {
   set input eco_func
   set output eco
+  set constraints shift
+} elseif {$mode eq "electrical"} {
+  set input eco
+  set output eco
+  set constraints func
 } else {
-  error "ECO_MODE is $mode, not func or shift"
+  error "ECO_MODE is $mode, not func, shift or electrical"
 }
 open_checkpoint $input
 set ::clock_tree_built 1
-read_constraints $repository/constraints/$mode.sdc
+read_constraints $repository/constraints/$constraints.sdc
 apply_dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 source [file dirname [info script]]/report.tcl
@@ -26,8 +36,9 @@ source [file dirname [info script]]/report.tcl
 set block [ord::get_db_block]
 
 # The kit has one set of extraction rules, so both corners read the same SPEF.
+set extraction [expr {$mode eq "electrical" ? "eco" : "detail_route"}]
 foreach corner $flow_corners {
-  read_spef -corner $corner $build/detail_route.spef
+  read_spef -corner $corner $build/$extraction.spef
 }
 
 # Master and place of each cell, to hold the cells that the repair leaves alone
@@ -68,6 +79,97 @@ dict for {layers adjustment} $routing_adjustment {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 global_route -start_incremental
+
+# ELECTRICAL REPAIR
+# Slew and capacitance misses are read from the extraction. The driver of
+# each net that misses first gets the weakest stronger master of its own
+# function that leaves eco_slew_margin of the limit at every load on the
+# extracted net, since the net is routed again. A net that no master clears
+# keeps its driver and gets a repeater halfway to its far loads
+# (repeaters.tcl).
+if {$mode in {func electrical}} {
+  proc miss_nets {} {
+    set nets [dict create]
+    foreach scene $::flow_corners {
+      tee -quiet -variable report [list report_check_types -max_slew -max_capacitance -violators -scenes $scene \
+        -max_count 100000 -digits 2 -no_line_splits]
+      foreach {- pin_name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $report] {
+        dict set nets [get_full_name [get_nets -of_objects [get_pins $pin_name]]] 1
+      }
+    }
+    return [dict keys $nets]
+  }
+  # Least slack of a net's slew and capacitance checks over the corners, as
+  # a share of the limit
+  proc electrical_slack {net_name} {
+    set least ""
+    foreach scene $::flow_corners {
+      tee -quiet -variable report [list report_check_types -max_slew -max_capacitance -net $net_name -scenes $scene -digits 2]
+      foreach {- limit value slack} [regexp -all -inline -line {^\S+\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $report] {
+        set share [expr {$slack / $limit}]
+        if {$least eq "" || $share < $least} {
+          set least $share
+        }
+      }
+    }
+    if {$least eq ""} {
+      error "no slew or capacitance check read on $net_name"
+    }
+    return $least
+  }
+  # Masters of the same function (name up to the drive) that drive harder,
+  # weakest first, without the cells that the flow does not use
+  proc stronger_masters {master} {
+    if {![regexp {^(BUF|INV)x(\d+)(f?)_ASAP7_75t_(L|R|SL)$} $master -> function drive - -]} {
+      return {}
+    }
+    set candidates {}
+    foreach cell [get_lib_cells -quiet */${function}x*_ASAP7_75t_SL] {
+      set name [get_name $cell]
+      if {[regexp "^${function}x(\\d+)f?_ASAP7_75t_SL\$" $name -> size] && $size > $drive &&
+          ![get_property $cell dont_use]} {
+        lappend candidates [list $size $name]
+      }
+    }
+    return [lmap candidate [lsort -integer -index 0 [lsort -unique $candidates]] {lindex $candidate 1}]
+  }
+  set margin_share [expr {$eco_slew_margin / 100.0}]
+  set sized 0
+  set repeated 0
+  set miss_nets [miss_nets]
+  check_placement
+  foreach net_name $miss_nets {
+    set net [$block findNet $net_name]
+    set driver [lindex [net_ends $net] 0]
+    if {$driver eq ""} {
+      error "net $net_name misses its slew or capacitance limit and has no driver"
+    }
+    set instance [[lindex $driver 0] getInst]
+    set cell [get_cells [$instance getName]]
+    set original [get_property $cell ref_name]
+    set chosen ""
+    foreach master [stronger_masters $original] {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      if {[electrical_slack $net_name] >= $margin_share} {
+        set chosen $master
+        break
+      }
+    }
+    if {$chosen ne ""} {
+      puts "ECO $mode: $net_name driver [$instance getName] $original -> $chosen"
+      incr sized
+      continue
+    }
+    if {[get_property $cell ref_name] ne $original} {
+      replace_cell $cell [lindex [get_lib_cells */$original] 0]
+    }
+    lassign [insert_repeater $net $long_net_buffer eco_repeater] repeater loads
+    puts "ECO $mode: $net_name gets repeater $repeater for $loads far loads"
+    incr repeated
+  }
+  puts "ECO $mode: [llength $miss_nets] nets over a slew or capacitance limit, $sized drivers sized, $repeated repeaters"
+}
+
 if {$mode eq "func"} {
   repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal

@@ -33,6 +33,25 @@ close $report
 # settings), and a second pass mends what timing repair left over the
 # limits.
 global_route -start_incremental
+
+# LONG NETS
+# Repeaters go on the long nets whose estimate the extraction is known to
+# exceed (settings, ROUTING STAGES), ahead of the repair.
+source [file dirname [info script]]/repeaters.tcl
+set long_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && ![$net isSpecial] && [farthest_load_um $net] > $long_net_reach &&
+      [worst_load_slew $net] > $long_net_slew} {
+    lappend long_nets $net
+  }
+}
+check_placement
+foreach net $long_nets {
+  lassign [insert_repeater $net $long_net_buffer long_net_repeater] repeater loads
+  puts "[$net getName]: repeater $repeater for $loads far loads"
+}
+puts "long nets: [llength $long_nets] repeaters"
+
 repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin -max_utilization $max_utilization
 repair_timing -setup -setup_margin $route_setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization

@@ -127,7 +127,9 @@ set signal_max_fanout 24
 # CLOCK TREE
 # Fast corner (FF, 0.77 V, 0 C) for hold, from the clock tree on
 set fast_stdcell_liberty [lmap file $stdcell_liberty {string map {_SS_ _FF_} $file}]
-set corner_liberty [dict create ss $stdcell_liberty ff $fast_stdcell_liberty]
+# Typical corner (TT, 0.7 V, 25 C) for the electrical checks of the ECO stage
+set typical_stdcell_liberty [lmap file $stdcell_liberty {string map {_SS_ _TT_} $file}]
+set corner_liberty [dict create ss $stdcell_liberty tt $typical_stdcell_liberty ff $fast_stdcell_liberty]
 
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
@@ -173,6 +175,17 @@ set router_iterations 64
 # (repair_design -max_wire_length 120) had not finished its first pass
 # after 17 minutes and was dropped.
 set route_slew_margin 30
+# Nets with a load farther than long_net_reach (um) from the driver whose
+# global-route slew estimate exceeds long_net_slew (ps) get a repeater
+# before repair (flow/repeaters.tcl). The estimate read 1.52 times too low
+# on run close-2's only net over the limit (212 ps estimated, 322.8 ps
+# extracted), so 200 ps keeps such a net under 320 ps once extracted.
+set long_net_reach 100
+set long_net_slew 200
+set long_net_buffer BUFx6f_ASAP7_75t_L
+# Share of the limit (percent) that a driver sized in the ECO stage leaves
+# at every load of its extracted net, for the change of the net's route
+set eco_slew_margin 5
 # Each threshold voltage needs fill of its own implant.
 set fill_cells [concat {*}[lmap tag {L R SL} {list FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag}]]
 set stdcell_gds [lmap tag {L R SL} {string cat $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds}]

@@ -84,7 +84,7 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs
 	$(call run,cts_shift,openroad -no_init -exit flow/cts_shift.tcl)
 
 $(FLOW_BUILD)/global_route.inputs: $(FLOW_BUILD)/cts.odb flow/open.tcl constraints/func.sdc flow/global_route.tcl \
-    flow/report.tcl FORCE
+    flow/repeaters.tcl flow/report.tcl FORCE
 	$(call stamp,$(call settings,PLATFORM|ROUTING|PLACEMENT|CLOCK TREE|ROUTING STAGES))
 
 $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/global_route.inputs
@@ -98,23 +98,53 @@ $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/detail_route.inputs
 	$(call run,detail_route,openroad -no_init -exit flow/detail_route.tcl)
 
 # Repair on the routed database, one session a mode: eco_func.odb, then
-# eco.odb.
+# eco.odb; then electrical rounds on eco.odb.
 $(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/detail_route.odb flow/open.tcl constraints/func.sdc constraints/shift.sdc \
-    flow/eco.tcl flow/report.tcl FORCE
-	$(call stamp,$(call settings,PLATFORM|ROUTING|PLACEMENT|CLOCK TREE|ROUTING STAGES))
+    flow/eco.tcl flow/eco_check.tcl flow/repeaters.tcl flow/report.tcl FORCE
+	$(call stamp,$(call settings,PLATFORM|ROUTING|PLACEMENT|CLOCK TREE|ROUTING STAGES) ECO_ELECTRICAL_ROUNDS=$(ECO_ELECTRICAL_ROUNDS))
 
-# The shift session, which routes, runs up to three times: it ends with
-# status 3 when the router finds a pin without an access point, and writes
-# that pin's net to eco_access_nets.txt for the next attempt.
+# A session that routes runs up to three times: it ends with status 3 when
+# the router finds a pin without an access point, and writes that pin's net
+# to eco_access_nets.txt for the next attempt. The electrical rounds keep
+# the nets that the shift session named.
+# After the shift session, eco_check.tcl reads the extraction at SS, TT and
+# FF in each mode. While it finds a slew or capacitance miss, an electrical
+# round (ECO_MODE=electrical) repairs the nets on their extracted
+# parasitics, routes what changed and extracts again, up to
+# ECO_ELECTRICAL_ROUNDS rounds; misses left after them are reported and
+# judged by sign-off.
+ECO_ELECTRICAL_ROUNDS ?= 2
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs
-	@rm -f $(FLOW_BUILD)/eco_func_access_nets.txt $(FLOW_BUILD)/eco_access_nets.txt
+	@rm -f $(FLOW_BUILD)/eco_func_access_nets.txt $(FLOW_BUILD)/eco_access_nets.txt $(FLOW_BUILD)/eco_electrical_*.rpt
 	$(call run,eco_func,ECO_MODE=func openroad -no_init -exit flow/eco.tcl)
-	@for attempt in 1 2 3; do \
-	  echo "eco_shift: attempt $$attempt, log in $(FLOW_BUILD)/eco_shift.log"; \
-	  ECO_MODE=shift openroad -no_init -exit flow/eco.tcl > $(FLOW_BUILD)/eco_shift.log 2>&1; status=$$?; \
-	  if [ $$status -eq 0 ]; then break; fi; \
-	  cp $(FLOW_BUILD)/eco_shift.log $(FLOW_BUILD)/eco_shift_attempt$$attempt.log; \
-	  if [ $$status -ne 3 ] || [ $$attempt -eq 3 ]; then tail -40 $(FLOW_BUILD)/eco_shift.log; exit 1; fi; \
+	@routed_session() { \
+	  session=$$1; \
+	  for attempt in 1 2 3; do \
+	    echo "eco_$$session: attempt $$attempt, log in $(FLOW_BUILD)/eco_$$session.log"; \
+	    ECO_MODE=$$session openroad -no_init -exit flow/eco.tcl > $(FLOW_BUILD)/eco_$$session.log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ]; then return 0; fi; \
+	    cp $(FLOW_BUILD)/eco_$$session.log $(FLOW_BUILD)/eco_$${session}_attempt$$attempt.log; \
+	    if [ $$status -ne 3 ] || [ $$attempt -eq 3 ]; then tail -40 $(FLOW_BUILD)/eco_$$session.log; return 1; fi; \
+	  done; \
+	}; \
+	routed_session shift || exit 1; \
+	round=0; \
+	while true; do \
+	  misses=0; \
+	  for mode in func shift; do \
+	    log=$(FLOW_BUILD)/eco_check_$${mode}_$$round.log; \
+	    ECO_MODE=$$mode openroad -no_init -exit flow/eco_check.tcl > $$log 2>&1; status=$$?; \
+	    if [ $$status -eq 4 ]; then misses=1; elif [ $$status -ne 0 ]; then tail -40 $$log; exit 1; fi; \
+	    grep -E '^(func|shift) (ss|tt|ff): ' $$log; \
+	  done; \
+	  if [ $$misses -eq 0 ]; then echo "eco: no slew or capacitance miss after $$round electrical rounds"; break; fi; \
+	  if [ $$round -ge $(ECO_ELECTRICAL_ROUNDS) ]; then \
+	    echo "eco: slew or capacitance misses remain after $$round electrical rounds (eco_electrical_*.rpt)"; break; \
+	  fi; \
+	  round=$$((round + 1)); \
+	  cp $(FLOW_BUILD)/eco.rpt $(FLOW_BUILD)/eco_before_electrical_$$round.rpt; \
+	  routed_session electrical || exit 1; \
+	  cp $(FLOW_BUILD)/eco_electrical.log $(FLOW_BUILD)/eco_electrical_$$round.log; \
 	done
 
 # Threshold-voltage swaps on the routed database for the setup misses that
