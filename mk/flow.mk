@@ -136,9 +136,13 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.inputs
 	$(call run,final,QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/final.tcl)
 
 # HAND-OFF VIEWS
-# One session for each corner, so that a model never mixes two corners.
+# One session for each corner, so that a model never mixes two corners. The
+# hold model of a corner (osu_xc_ss_min.lib, osu_xc_ff_min.lib) is the setup
+# model with its output arcs taken from the early arrival. It has a session
+# of its own, because it takes the derates off and changes the port loads,
+# and the setup model's session is left as it was.
 $(FLOW_BUILD)/views.inputs: $(FLOW_BUILD)/final.odb flow/open.tcl constraints/func.sdc constraints/shift.sdc \
-    flow/views.tcl flow/views_sdc.tcl FORCE
+    flow/views.tcl flow/views_min.tcl flow/views_sdc.tcl FORCE
 	$(call stamp,$(call settings,PLATFORM|CLOCK TREE))
 
 # An SDC view must hold SDC commands alone, with no path of this machine and
@@ -149,6 +153,8 @@ $(FLOW_BUILD)/views/osu_xc.lef: $(FLOW_BUILD)/views.inputs
 	@mkdir -p $(FLOW_BUILD)/views
 	$(call run,views_ss,VIEW_CORNER=ss openroad -no_init -exit flow/views.tcl)
 	$(call run,views_ff,VIEW_CORNER=ff openroad -no_init -exit flow/views.tcl)
+	$(call run,views_ss_min,VIEW_CORNER=ss openroad -no_init -exit flow/views_min.tcl)
+	$(call run,views_ff_min,VIEW_CORNER=ff openroad -no_init -exit flow/views_min.tcl)
 	$(call run,views_func,VIEW_MODE=func openroad -no_init -exit flow/views_sdc.tcl)
 	$(call run,views_shift,VIEW_MODE=shift openroad -no_init -exit flow/views_sdc.tcl)
 	@for sdc in $(FLOW_BUILD)/views/osu_xc_func.sdc $(FLOW_BUILD)/views/osu_xc_shift.sdc; do \
