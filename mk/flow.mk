@@ -191,16 +191,20 @@ check-views-cases: $(FLOW_BUILD)/views/osu_xc.lef
 	  fi; \
 	done
 
-# Each port group's figures in the Liberty views against the block's own
-# timing at the same corner
+# Each port group's figures in the Liberty views, setup and hold models,
+# against the block's own timing at the same corner
+compare_folder := $(FLOW_BUILD)/views_compare
+compare_inputs := --model ss=$(FLOW_BUILD)/views/osu_xc_ss.lib --model ff=$(FLOW_BUILD)/views/osu_xc_ff.lib \
+  --block $(compare_folder)/block_ss.csv --block $(compare_folder)/block_ff.csv
+
 views-compare: $(FLOW_BUILD)/views/osu_xc.lef
-	@mkdir -p $(FLOW_BUILD)/views_compare
+	@mkdir -p $(compare_folder)
+	@rm -f $(compare_folder)/block_ss.csv $(compare_folder)/block_ff.csv
 	$(call run,compare_ss,COMPARE_CORNER=ss openroad -no_init -exit scripts/compare_timing_model.tcl)
 	$(call run,compare_ff,COMPARE_CORNER=ff openroad -no_init -exit scripts/compare_timing_model.tcl)
-	python3 scripts/compare_timing_model.py \
-	  --model ss=$(FLOW_BUILD)/views/osu_xc_ss.lib --model ff=$(FLOW_BUILD)/views/osu_xc_ff.lib \
-	  --block $(FLOW_BUILD)/views_compare/block_ss.csv --block $(FLOW_BUILD)/views_compare/block_ff.csv \
-	  --csv $(FLOW_BUILD)/views_compare/compare.csv --rst $(FLOW_BUILD)/views_compare/compare.rst
+	python3 scripts/compare_timing_model.py $(compare_inputs) \
+	  --hold-model ss=$(FLOW_BUILD)/views/osu_xc_ss_min.lib --hold-model ff=$(FLOW_BUILD)/views/osu_xc_ff_min.lib \
+	  --csv $(compare_folder)/compare.csv --rst $(compare_folder)/compare.rst
 
 # LANE TIMING SHEET
 # doc/lane_timing.rst, from the sessions of the lane sheet check on the final
