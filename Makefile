@@ -19,7 +19,7 @@ help:
 	@echo "fit-layer-rc   layer RC fitted to the extraction of a routed run (printed)"
 	@echo "views          hand-off views (build a folder holding only final.* with -o DIR/final.odb)"
 	@echo "check-views    the views judged; check-views-cases its bad inputs"
-	@echo "views-compare  the setup and hold Liberty models against the block's own timing"
+	@echo "views-compare  the setup and hold Liberty models against the block's own timing; views-compare-cases its bad inputs"
 	@echo "lane-sheet-doc doc/lane_timing.rst from the final database (RUN_NAME=run)"
 	@echo "check-all      the project's own checks"
 	@echo "check-cases    each own check on its bad input, which must fail"

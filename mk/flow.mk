@@ -168,7 +168,7 @@ $(FLOW_BUILD)/views/osu_xc.lef: $(FLOW_BUILD)/views.inputs
 # A build folder that holds only the final stage's files makes its views
 # with 'make views FLOW_BUILD=DIR -o DIR/final.odb', so that make leaves the
 # earlier stages alone.
-.PHONY: check-views check-views-cases views-compare lane-sheet-doc
+.PHONY: check-views check-views-cases views-compare views-compare-cases lane-sheet-doc
 
 check-views: $(FLOW_BUILD)/views/osu_xc.lef
 	$${PYTHON_EXE:-python3} scripts/check_views.py $(FLOW_BUILD)/views/osu_xc.lef \
@@ -205,6 +205,31 @@ views-compare: $(FLOW_BUILD)/views/osu_xc.lef
 	python3 scripts/compare_timing_model.py $(compare_inputs) \
 	  --hold-model ss=$(FLOW_BUILD)/views/osu_xc_ss_min.lib --hold-model ff=$(FLOW_BUILD)/views/osu_xc_ff_min.lib \
 	  --csv $(compare_folder)/compare.csv --rst $(compare_folder)/compare.rst
+
+# Each bad case edits a copy of both hold models with its awk script and must
+# fail the comparison with the failure that it names. The block's timing is
+# that of the last views-compare.
+views-compare-cases: $(FLOW_BUILD)/views/osu_xc.lef
+	@for corner in ss ff; do \
+	  [ -f $(compare_folder)/block_$$corner.csv ] || { echo "no $(compare_folder)/block_$$corner.csv: run make views-compare"; exit 1; }; \
+	done; \
+	cases="$(wildcard tests/cases/views_compare/*.awk)"; [ -n "$$cases" ] || { echo "no cases in tests/cases/views_compare"; exit 1; }; \
+	for case in $$cases; do \
+	  name=$(compare_folder)/case_$$(basename $$case .awk); \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  [ -n "$$expected" ] || { echo "$$case: no '# expect:' line"; exit 1; }; \
+	  for corner in ss ff; do \
+	    awk -f $$case $(FLOW_BUILD)/views/osu_xc_$${corner}_min.lib > $${name}_$$corner.lib || exit 1; \
+	  done; \
+	  if python3 scripts/compare_timing_model.py $(compare_inputs) --hold-model ss=$${name}_ss.lib \
+	      --hold-model ff=$${name}_ff.lib --csv $$name.csv --rst $$name.rst > $$name.log 2>&1; then \
+	    echo "$$case: the comparison passed a bad input"; exit 1; \
+	  elif ! grep -qF -- "$$expected" $$name.log; then \
+	    echo "$$case: failed without '$$expected'"; cat $$name.log; exit 1; \
+	  else \
+	    echo "$$case: failed as expected"; \
+	  fi; \
+	done
 
 # LANE TIMING SHEET
 # doc/lane_timing.rst, from the sessions of the lane sheet check on the final
