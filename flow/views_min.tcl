@@ -53,6 +53,10 @@ set loads [lmap value [split [lindex $indexes 0] ,] {string trim $value}]
 # A tool that reads the model looks its tables up at the external load plus
 # the pin's own capacitance, so the entry at each index is timed with that
 # capacitance taken off the port load.
+# OpenSTA drops the extracted parasitics of a port's net when the port load
+# changes after timing, and then times the driver against the bare load, so
+# the extraction is read again at every load. Without that, tx_data1[49]
+# came 1.5 ps early at SS and 10 fF.
 set early [dict create]
 foreach load $loads {
   dict for {port entry} $outputs {
@@ -62,6 +66,7 @@ foreach load $loads {
     }
     set_load [expr {$load - $capacitance}] [get_ports $port]
   }
+  read_spef $build/final.spef
   dict for {port entry} $outputs {
     lassign $entry capacitance clock
     foreach edge {rise fall} {
