@@ -54,9 +54,9 @@ Stages
      - final.odb, final.def, final.v, final.spef, final.gds
      - fill, grid check, extraction and timing at SS and FF, GDS by KLayout
    * - ``views``
-     - views.tcl, views_sdc.tcl
+     - views.tcl, views_min.tcl, views_sdc.tcl
      - views/
-     - hand-off views: GDS, LEF abstract, Liberty and SPEF for SS and FF, netlist, SDC of both modes
+     - hand-off views: GDS, LEF abstract, Liberty for setup and for hold and SPEF for SS and FF, netlist, SDC of both modes
 
 A stage reruns when the content of one of its inputs changes: its script, the sections of the settings that it reads, the constraints, the RTL or the previous checkpoint. Each stage keeps a stamp of their hashes (``*.inputs``), which is rewritten only when a hash differs. ``THREADS`` (default 8) is passed to ``set_thread_count`` and to read_slang. ``make place`` works from a clean checkout, and ``make final`` carries it on to the GDS. From the clock tree on, a stage loads the SS and the FF Liberty as two corners (``ss`` and ``ff``) in one session, and the macros' typical view in both.
 
@@ -383,9 +383,12 @@ Hand-off views
    * - abstract
      - osu_xc.lef
      - write_abstract_lef with occupied layers bloated, in the SS session
-   * - timing models
+   * - timing models for setup
      - osu_xc_ss.lib, osu_xc_ff.lib
      - write_timing_model, one OpenROAD session a corner
+   * - timing models for hold
+     - osu_xc_ss_min.lib, osu_xc_ff_min.lib
+     - the setup model of the corner with its output tables from the earliest arrival (views_min.tcl), one more session a corner
    * - parasitics
      - osu_xc_ss.spef, osu_xc_ff.spef
      - copies of final.spef (the kit has one rule set, so both carry the same RC)
@@ -396,7 +399,7 @@ Hand-off views
      - osu_xc_func.sdc, osu_xc_shift.sdc
      - write_sdc after reading each mode's SDC on the extracted layout
 
-Each timing model comes from its own session with only its corner loaded, so that no model mixes the two corners. The models are written from a copy of constraints/func.sdc without ``set_driving_cell`` (views/func_model.sdc), because write_timing_model counts the clock port's driving cell into every arc.
+Each timing model comes from its own session with only its corner loaded, so that no model mixes the two corners. write_timing_model writes each output's arcs from the late arrival only, so a second session a corner rewrites them from the early arrival for the hold model (the integration note of osu_xc, section Timing models). The models are written from a copy of constraints/func.sdc without ``set_driving_cell`` (views/func_model.sdc), because write_timing_model counts the clock port's driving cell into every arc.
 
 Checks
 ------

@@ -1,7 +1,7 @@
 Integration of osu_xc
 =====================
 
-``osu_xc`` is handed to chip integration as a hard block with its GDS, LEF abstract, Liberty timing views for the slow and fast corners, netlist, SPEF and the constraints of both modes. This note gives what the chip must provide and what it can rely on. Ports and protocols are in the interface note of osu_xc, and the internal plan in the plan of osu_xc.
+``osu_xc`` is handed to chip integration as a hard block with its GDS, LEF abstract, Liberty timing views for setup and for hold at the slow and fast corners, netlist, SPEF and the constraints of both modes. This note gives what the chip must provide and what it can rely on. Ports and protocols are in the interface note of osu_xc, and the internal plan in the plan of osu_xc.
 
 Outline and pins
 ----------------
@@ -235,10 +235,14 @@ Views
      - ``make views``
      - views/osu_xc_func.sdc, views/osu_xc_shift.sdc
      - ``write_sdc`` after the mode's constraints are read on the extracted layout with both corners
-   * - timing models at SS and FF
+   * - setup timing models at SS and FF
      - ``make views``
      - views/osu_xc_ss.lib, views/osu_xc_ff.lib
      - ``write_timing_model``, one session a corner
+   * - hold timing models at SS and FF
+     - ``make views``
+     - views/osu_xc_ss_min.lib, views/osu_xc_ff_min.lib
+     - the corner's setup model with its output arcs from the earliest arrival (flow/views_min.tcl), one more session a corner
    * - clock arrivals
      - ``make views``
      - views/osu_xc_clocks.rpt
@@ -248,7 +252,7 @@ Views
      - the console
      - scripts/check_views.py (see the project checks of osu_xc)
    * - models against the block
-     - ``make views-compare``
+     - ``make views-compare``, ``make views-compare-cases``
      - views_compare/compare.rst and compare.csv
      - scripts/compare_timing_model.tcl and .py
    * - lane timing sheet
@@ -296,13 +300,37 @@ The LEF has every pin on the edge and layer that the floorplan gives and obstruc
 Timing models
 ~~~~~~~~~~~~~
 
-Each Liberty model is written by OpenSTA's ``write_timing_model`` in a session that loads only its own corner (SS at 0.63 V and 100 C, FF at 0.77 V and 0 C), because with both corners loaded the fast model takes the slow delays. The session reads final.odb, final.spef and the ``func`` constraints with three changes:
+Each corner (SS at 0.63 V and 100 C, FF at 0.77 V and 0 C) has two Liberty models of the cell ``osu_xc``, with the same pins and arcs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - the chip uses it for
+     - clock to output
+     - input setup and hold
+   * - osu_xc_ss.lib, osu_xc_ff.lib
+     - setup, as the corner's maximum library
+     - from the latest arrival
+     - as ``write_timing_model`` writes them
+   * - osu_xc_ss_min.lib, osu_xc_ff_min.lib
+     - hold, as the corner's minimum library
+     - from the earliest arrival
+     - copied from the setup model
+
+In OpenSTA the two files of a corner are read as ``read_liberty -max osu_xc_ff.lib`` and ``read_liberty -min osu_xc_ff_min.lib`` (with ``-corner`` where the chip defines several).
+
+The setup model is written by OpenSTA's ``write_timing_model`` in a session that loads only its own corner, because with both corners loaded the fast model takes the slow delays. The session reads final.odb, final.spef and the ``func`` constraints with three changes:
 
 - no ``set_driving_cell``, since the tool counts the driving cell of the clock pins into every arc,
 - no ``set_load`` on the outputs, since the tool counts that load into the arrival at an output and then adds the load of its table on top (the outputs of run route-3 came out about 15 ps late at 10 fF at SS before this change),
 - the resets cut by ``set_false_path``, since their bound is a maximum delay from the pins, which a model can only state as a setup time to one clock.
 
-Each data input has setup and hold against the rising edge of its clock at the block's pin, each output a delay from the rising edge of its clock as a table over the load, and each clock its earliest and latest insertion. The models leave out:
+Each data input has setup and hold against the rising edge of its clock at the block's pin, each output a delay from the rising edge of its clock as a table over the load, and each clock its earliest and latest insertion. Each output has one arc, with a rise and a fall table, and both come from the late arrival. The tool writes no arc for the early one. Each input's hold constraint is the late arrival of the capture clock plus the register's hold time less the early data arrival, and its setup constraint takes the late data and the early clock. For ``rx_data0[0]`` falling at SS, for example, the capture clock arrives at 110.16 ps, the register holds for 4.01 ps and the data takes 27.15 ps, which gives the model's 87.02 ps. The input arcs are therefore right for hold as they are, and only the outputs need a second model (run views-hold-1).
+
+The hold model is written in a second session of the same corner (flow/views_min.tcl), after the setup model. It reads the setup model's constraints, takes the derates off as ``write_timing_model`` does, and times the earliest rising and falling arrival at every output at each load of the tables. The port load is the table's load less the pin's own capacitance, because a tool that reads the model adds that capacitance to the chip's load. OpenSTA drops a port net's extracted parasitics when the port load changes after timing, so the session reads the extraction again at each load. Only the output delay and slew tables are replaced, and the rest is copied from the setup model.
+
+The models leave out:
 
 - mode ``shift``. The chip times scan shifting with the ``shift`` SDC, the netlist and the SPEF.
 - the asynchronous resets, which have no arcs. The block bounds them itself, and the chip must meet the rules under Resets.
@@ -310,7 +338,7 @@ Each data input has setup and hold against the rising edge of its clock at the b
 - ``scan_mode`` and ``scan_enable``, which have no arcs in ``func``. The chip must tie them to 0.
 - the constraints' derates and clock uncertainty, which ``write_timing_model`` ignores. The arcs are nominal delays at their corner, and the chip must add its own uncertainty and on-chip variation at these pins.
 
-``make views-compare`` times each port group on final.odb with final.spef in OpenSTA, one session a corner, with the models' constraints and the 10 fF load of the outputs, and sets the group's worst figure against the model's (the output table read at 10 fF plus the pin's own capacitance). Both count from the clock edge at the block's pin. The block's figures below include the constraints' uncertainty and derates, and the model's do not. Run close-2 gave:
+``make views-compare`` times each port group on final.odb with final.spef in OpenSTA, one session a corner, with the ``func`` constraints without driving cells and with the 10 fF load of the outputs. It sets the group's worst figure against the setup model's, and the input hold and earliest output also against the hold model's (each output table read at 10 fF plus the pin's own capacitance). Both count from the clock edge at the block's pin. In the first two tables the block's figures include the constraints' uncertainty and derates, and the model's do not. Run views-hold-1, the views of close-2's final database made again with the hold models, gave:
 
 .. list-table:: Setup and hold at the pins, model / block (ps)
    :header-rows: 1
@@ -390,10 +418,89 @@ Each data input has setup and hold against the rising edge of its clock at the b
      - 283.4 / 298.4
      - 264.4 / 240.4
 
+.. list-table:: Hold models, model / block without derates and uncertainty (ps)
+   :header-rows: 1
+
+   * - port group
+     - figure
+     - SS
+     - FF
+   * - ``rx0``
+     - hold
+     - 94.0 / 94.0
+     - 63.3 / 63.3
+   * - ``rx1``
+     - hold
+     - 86.4 / 86.4
+     - 55.8 / 55.8
+   * - ``rx2``
+     - hold
+     - 87.1 / 87.1
+     - 57.4 / 57.5
+   * - ``rx3``
+     - hold
+     - 97.2 / 97.2
+     - 66.2 / 66.2
+   * - ``tx_credit0``
+     - hold
+     - 110.0 / 110.0
+     - 108.5 / 108.5
+   * - ``tx_credit1``
+     - hold
+     - 108.4 / 108.4
+     - 106.7 / 106.7
+   * - ``tx_credit2``
+     - hold
+     - 106.5 / 106.5
+     - 113.1 / 113.1
+   * - ``tx_credit3``
+     - hold
+     - 136.1 / 136.2
+     - 116.4 / 116.4
+   * - ``tx0``
+     - earliest output
+     - 383.2 / 383.2
+     - 242.0 / 241.9
+   * - ``tx1``
+     - earliest output
+     - 377.8 / 377.8
+     - 238.0 / 238.0
+   * - ``tx2``
+     - earliest output
+     - 384.9 / 384.9
+     - 245.7 / 245.7
+   * - ``tx3``
+     - earliest output
+     - 395.6 / 395.6
+     - 253.0 / 253.0
+
 The differences are explained as follows:
 
-- Setup and hold. The block's figures are the model's plus the uncertainty (40 ps setup for the lanes, 30 ps for ``core_clk``, 10 ps hold) plus the 5% derates of the data and clock paths (up to 7 ps for the lanes, whose capture registers are near the pins, and up to 22 ps for the credits). With derates and uncertainty taken out of the block's timing, the largest difference of any setup, hold or latest figure in close-2 is 0.8 ps (``tx3`` latest at SS; close-1: 0.9 ps).
-- Latest output. The block is 14 to 25 ps later, which is the 5% late derate. Without it, the model is within 0.8 ps of the block (close-2).
-- Earliest output. The model has one arc for each edge, made from the late arrival, so its earliest output is no early arrival. Even without derates the block's early arrival is 17.6 to 20.2 ps (SS) and 9.7 to 11.4 ps (FF) before the model's in close-2 (close-1: 17.7 to 20.5 and 9.9 to 11.5 ps, mostly in the clock tree), and 37 to 40 ps (SS) and 22 to 24 ps (FF) with the derates. The chip must not take the models for hold at the egress pins. The ``func`` SDC's minimum output delay of 0 from the mean arrival, which sign-off checks, is what the mapper can rely on.
+- Setup and hold. The block's figures are the model's plus the uncertainty (40 ps setup for the lanes, 30 ps for ``core_clk``, 10 ps hold) plus the 5% derates of the data and clock paths (up to 7 ps for the lanes, whose capture registers are near the pins, and up to 22 ps for the credits). With derates and uncertainty taken out of the block's timing, the largest difference of any setup, hold or latest figure is 0.8 ps (``tx3`` latest at SS, as in close-2; close-1: 0.9 ps).
+- Latest output. The block is 14 to 25 ps later, which is the 5% late derate. Without it, the setup model is within 0.8 ps of the block.
+- Earliest output, setup model. Its arcs come from the late arrival, so its earliest output is no early arrival. Even without derates the block's early arrival is 17.6 to 20.2 ps (SS) and 9.7 to 11.4 ps (FF) before it (close-1: 17.7 to 20.5 and 9.9 to 11.5 ps, mostly in the clock tree).
+- Earliest output, hold model. Without derates it equals the block's early arrival within 0.1 ps at both corners. The block's 5% early derate moves the earliest output a further 19 to 20 ps (SS) and 12 to 13 ps (FF) earlier. The chip adds its own on-chip variation on top of the hold model, as it does for the setup model.
+- Input hold. The hold model keeps the setup model's hold constraints, which equal the block's without derates and uncertainty within 0.1 ps.
 
-The script fails when a setup, hold or latest figure of the model differs by more than 3 ps from the block's timing without derates and uncertainty.
+The chip therefore times setup at the block's pins with osu_xc_ss.lib and osu_xc_ff.lib, and hold with osu_xc_ss_min.lib and osu_xc_ff_min.lib. The ``func`` SDC's minimum output delay of 0 from the mean arrival, which sign-off checks, stays the budget that the mapper can rely on.
+
+The script fails when a setup, hold or latest figure of the setup model, or a hold or earliest figure of the hold model, differs by more than 3 ps from the block's timing without derates and uncertainty. It also fails when a model, a pin of a group, an arc, a rise or fall table or a figure of the block is missing or cannot be read. ``make views-compare-cases`` runs it on bad copies of the hold models (tests/cases/views_compare), and each must fail with the message that its script names. On the views of run views-hold-1 all four failed as intended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - edit of both hold models
+     - the comparison's message
+   * - outputs_10ps_late.awk
+     - every output delay 10 ps later
+     - tx0 early at ss: hold model 393.2 ps, block without derates and uncertainty 383.2 ps (and the other groups at both corners)
+   * - rx_hold_10ps_short.awk
+     - every hold constraint of lane 2 10 ps shorter
+     - rx2 hold at ss: hold model 77.1 ps, block without derates and uncertainty 87.1 ps (and at FF)
+   * - credit_hold_arc_removed.awk
+     - the hold arc of ``tx_credit2`` removed
+     - the model has 0 hold arcs of tx_credit2 against core_clk, not one
+   * - truncated.awk
+     - the file cut after 5,000 lines
+     - case_truncated_ss.lib does not end where its library group ends
