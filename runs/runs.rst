@@ -376,3 +376,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - \-
      - all four steps passed in 1,262 s (21.0 minutes, beside close-2's project checks)
+   * - views-hold-1
+     - close-2's final database, views and comparison of 2eb3620, ``THREADS=4``
+     - hand-off views with hold models, their comparison and its bad inputs
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Views-hold-1 <views_hold_1.rst>`_; hold models within 0.1 ps of the block's early timing without derates at both corners (setup models: the earliest output 17.6 to 20.2 ps late at SS); four bad hold models failed as intended
