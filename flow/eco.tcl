@@ -247,6 +247,50 @@ puts "ECO $mode: $changed nets changed"
 # stage, and its markers are counted.
 global_route -end_incremental -allow_congestion -congestion_report_file $build/${output}_congestion.rpt
 global_connect
+
+# The incremental router can leave a changed net without global routes: in
+# a trial round on close-2's eco.odb, the input net of a hold buffer two
+# cells from its driver, which the detailed router then left open. Such a
+# net gets guides on M1 to M3 over the gcells of its pins.
+set tech [[ord::get_db] getTech]
+set grid [$block getGCellGrid]
+proc grid_below {value lines} {
+  set below [lindex $lines 0]
+  foreach line $lines {
+    if {$line > $value} {
+      break
+    }
+    set below $line
+  }
+  return $below
+}
+proc grid_above {value lines} {
+  foreach line $lines {
+    if {$line > $value} {
+      return $line
+    }
+  }
+  return [lindex $lines end]
+}
+set guided 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL" ||
+      [llength [$net getGuides]] > 0 || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] < 2} {
+    continue
+  }
+  set boxes [lmap term [$net getITerms] {$term getBBox}]
+  set box [odb::Rect]
+  $box init [grid_below [tcl::mathfunc::min {*}[lmap b $boxes {$b xMin}]] [$grid getGridX]] \
+    [grid_below [tcl::mathfunc::min {*}[lmap b $boxes {$b yMin}]] [$grid getGridY]] \
+    [grid_above [tcl::mathfunc::max {*}[lmap b $boxes {$b xMax}]] [$grid getGridX]] \
+    [grid_above [tcl::mathfunc::max {*}[lmap b $boxes {$b yMax}]] [$grid getGridY]]
+  foreach layer {M1 M2 M3} {
+    odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $layer] $box 0
+  }
+  puts "ECO $mode: guides for [$net getName], which the incremental route left without"
+  incr guided
+}
+puts "ECO $mode: $guided nets given guides over their pins"
 if {$mode eq "func"} {
   write_db $build/$output.odb
   exit

@@ -112,7 +112,8 @@ $(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/detail_route.odb flow/open.tcl constrain
 # round (ECO_MODE=electrical) repairs the nets on their extracted
 # parasitics, routes what changed and extracts again, up to
 # ECO_ELECTRICAL_ROUNDS rounds; misses left after them are reported and
-# judged by sign-off.
+# judged by sign-off. A round that fails leaves the database as it was
+# before it, and the rounds stop.
 ECO_ELECTRICAL_ROUNDS ?= 2
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs
 	@rm -f $(FLOW_BUILD)/eco_func_access_nets.txt $(FLOW_BUILD)/eco_access_nets.txt $(FLOW_BUILD)/eco_electrical_*.rpt
@@ -142,8 +143,12 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs
 	    echo "eco: slew or capacitance misses remain after $$round electrical rounds (eco_electrical_*.rpt)"; break; \
 	  fi; \
 	  round=$$((round + 1)); \
-	  cp $(FLOW_BUILD)/eco.rpt $(FLOW_BUILD)/eco_before_electrical_$$round.rpt; \
-	  routed_session electrical || exit 1; \
+	  for file in odb spef rpt; do cp $(FLOW_BUILD)/eco.$$file $(FLOW_BUILD)/eco_before_electrical_$$round.$$file; done; \
+	  if ! routed_session electrical; then \
+	    for file in odb spef rpt; do cp $(FLOW_BUILD)/eco_before_electrical_$$round.$$file $(FLOW_BUILD)/eco.$$file; done; \
+	    cp $(FLOW_BUILD)/eco_electrical.log $(FLOW_BUILD)/eco_electrical_$$round.log; \
+	    echo "eco: electrical round $$round failed (eco_electrical_$$round.log); eco.odb is the database before it"; break; \
+	  fi; \
 	  cp $(FLOW_BUILD)/eco_electrical.log $(FLOW_BUILD)/eco_electrical_$$round.log; \
 	done
 
