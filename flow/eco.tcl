@@ -78,14 +78,6 @@ set_wire_parasitics
 dict for {layers adjustment} $routing_adjustment {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-# The shift session leaves global routes only on the nets that its route
-# could move (KEPT NETS below), and the incremental router routes a changed
-# net again only if it has global routes: on close-2's eco.odb an electrical
-# round left a hold buffer's input net open. A round therefore routes every
-# net globally first.
-if {$mode eq "electrical"} {
-  global_route -congestion_iterations $congestion_iterations -allow_congestion
-}
 global_route -start_incremental
 
 # ELECTRICAL REPAIR
