@@ -32,17 +32,17 @@ insert_buffer -net [get_nets -of_objects [get_pins u_core_clock_mux.u_mux/Y]] -b
 # MACRO CLOCK PINS
 # The tree builder gives macros a tree of their own, which clocks them well
 # ahead of the registers. Their clock pins are taken off before the tree is
-# built. After it, each gets a strong buffer of its own on the parent net of
-# the nearest leaf buffer of its clock, because a macro clock pin (25 fF)
-# would slow a shared leaf net. Of those parent nets, the one with the least
-# clock arrival at its driver plus clock_macro_wire_ps_per_um for each um
-# from the driver to the macro pin is taken, and the buffer stands halfway
-# between that driver and the pin. Until run close-1 the nearest driver was
-# taken: bank 3's was 65.5 um away on the latest branch of the tree, its
-# buffer's input loaded that branch further, and its pin was the latest
-# sink (393.1 ps at SS, routed). Placed at the pin in run route-1, the
-# buffer's input wire added 29 ps at SS; beside the driver, its output wire
-# added 85 ps.
+# built. After it, each gets a strong buffer of its own on a parent net of
+# the leaf buffers of its clock, because a macro clock pin (25 fF) would slow
+# a shared leaf net. The buffer stands just outside the macro, at the pin,
+# and of those parent nets the one with the least clock arrival at its
+# driver plus clock_macro_wire_ps_per_um for each um from the driver to the
+# buffer is taken. Up to run close-2 the buffer stood halfway between driver
+# and pin, and bank 2's pin, 42 um of wire from its buffer, read 63.2 ps of
+# slew at TT, routed. In run route-1 a buffer at the pin on the nearest
+# parent added 29 ps at SS, and the arrival term now keeps the buffers off
+# the late branches (run records "Core clock: the latest branch, bank 3 and
+# a far register" and "Macro clock pins: slew at the bank macros").
 set macro_clocks {}
 foreach instance [$block getInsts] {
   if {![[$instance getMaster] isBlock]} {
@@ -233,35 +233,51 @@ dict for {clock clock_leaves} $leaves {
   }
 }
 
+# Each macro's buffer stands clock_macro_buffer_gap outside the macro edge
+# that holds the pin, level with the pin.
+set buffer_master [[ord::get_db] findMaster $clock_trunk_buffer]
+set gap [ord::microns_to_dbu $clock_macro_buffer_gap]
 set index 0
 foreach entry $macro_clocks {
   lassign $entry terminal clock
   set box [$terminal getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set macro_box [[$terminal getInst] getBBox]
+  set nearest ""
+  foreach {edge_distance x y} [list \
+      [expr {$pin_x - [$macro_box xMin]}] [expr {[$macro_box xMin] - $gap}] $pin_y \
+      [expr {[$macro_box xMax] - $pin_x}] [expr {[$macro_box xMax] + $gap}] $pin_y \
+      [expr {$pin_y - [$macro_box yMin]}] $pin_x [expr {[$macro_box yMin] - $gap}] \
+      [expr {[$macro_box yMax] - $pin_y}] $pin_x [expr {[$macro_box yMax] + $gap}]] {
+    if {$nearest eq "" || $edge_distance < $nearest} {
+      set nearest $edge_distance
+      set buffer_x $x
+      set buffer_y $y
+    }
+  }
+
   set best ""
   foreach parent [dict get $parents $clock] {
     lassign $parent net x y arrival
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
     set cost [expr {$arrival + $clock_macro_wire_ps_per_um * [ord::dbu_to_microns $distance]}]
     if {$best eq "" || $cost < $best} {
       set best $cost
       set chosen $net
-      set chosen_x $x
-      set chosen_y $y
       set chosen_distance $distance
       set chosen_arrival $arrival
     }
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_trunk_buffer] clkbuf_macro_$index]
-  $buffer setLocation [expr {($chosen_x + $pin_x) / 2}] [expr {($chosen_y + $pin_y) / 2}]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
+  $buffer setLocation [expr {$buffer_x - [$buffer_master getWidth] / 2}] [expr {$buffer_y - [$buffer_master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $chosen
   set net [odb::dbNet_create $block clknet_macro_$index]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $terminal connect $net
-  puts [format "%s/%s on %s, from %s, whose driver is %.1f um away with the clock at %.1f ps" [[$terminal getInst] getName] \
+  puts [format "%s/%s on %s, from %s, whose driver is %.1f um from the buffer with the clock at %.1f ps" [[$terminal getInst] getName] \
     [[$terminal getMTerm] getName] [$net getName] [$chosen getName] [ord::dbu_to_microns $chosen_distance] $chosen_arrival]
   incr index
 }

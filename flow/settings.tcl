@@ -144,10 +144,20 @@ set clock_gate_cell ICGx4_ASAP7_75t_SL
 # A register farther than this from its leaf buffer moves to a nearer leaf
 # of its tree (um)
 set clock_sink_reach 30
-# Weight of the distance from a leaf parent's driver to a macro clock pin
-# against the clock arrival at that driver, when a macro's clock buffer
-# chooses its parent net (ps per um)
-set clock_macro_wire_ps_per_um 0.5
+# A macro's clock buffer stands this far outside the macro edge that holds
+# its clock pin (um), clear of the 2 um keep-out. Halfway between its parent
+# driver and the pin, as up to run close-2, it left bank 2's pin 42 um of
+# output wire and 63.2 ps of slew at TT, routed and extracted, where the
+# placement estimate read 44.1 ps (run record "Macro clock pins: slew at
+# the bank macros").
+set clock_macro_buffer_gap 3.0
+# Weight of the distance from a leaf parent's driver to a macro's clock
+# buffer against the clock arrival at that driver, when the buffer chooses
+# its parent net (ps per um). The parent drives the whole wire since the
+# buffer stands at the pin. At 0.5 bank 5's buffer took a parent 57 um away
+# that it shared with bank 4, and its pin came 8 ps later in the placement
+# estimate.
+set clock_macro_wire_ps_per_um 1.0
 set hold_margin 5
 
 # ROUTING STAGES
