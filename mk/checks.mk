@@ -52,6 +52,7 @@ check-all:
 CHECK_CASES := xprop:tests/cases/checks/xprop_buffer_count_unreset.diff \
   slvt:tests/cases/checks/slvt_rvt_swapped.tcl \
   clocks:tests/cases/checks/late_capture_clock.tcl \
+  clocks:tests/cases/checks/macro_clock_buffer_weak.tcl \
   lane-sheet:tests/cases/checks/late_capture_clock.tcl \
   utilization:tests/cases/checks/utilization_half_cells.tcl \
   ir:tests/cases/checks/ir_one_feed_point.tcl

@@ -4,6 +4,7 @@ set core_insertion_ps 350.0
 set core_skew_ps 80.0
 set lane_insertion_ps 250.0
 set lane_skew_ps 25.0
+set clock_pin_slew_ps 60.0
 
 # DESIGN AT THE SLOW CORNER
 read_corner SS
@@ -71,15 +72,85 @@ proc spread {arrivals} {
 set items {}
 set misses {}
 set margin Inf
-proc judge {name figure value limit} {
+proc judge {name figure value limit {pin ""}} {
   set value [format %.1f $value]
-  lappend ::items [json_object [list \
-    tree [json_string $name] figure [json_string $figure] \
-    value_ps [json_number $value] limit_ps [json_number $limit]]]
+  set pairs [list tree [json_string $name] figure [json_string $figure] \
+    value_ps [json_number $value] limit_ps [json_number $limit]]
+  if {$pin ne ""} {
+    lappend pairs pin [json_string $pin]
+  }
+  lappend ::items [json_object $pairs]
   if {$value > $limit} {
-    lappend ::misses "$name $figure $value ps over $limit ps"
+    lappend ::misses "$name $figure $value ps over $limit ps[expr {$pin eq "" ? "" : " at $pin"}]"
   }
   set ::margin [expr {min($::margin, $limit - $value)}]
+}
+
+# CLOCK PIN SLEW AT TT
+# The session at TT (scripts/clock_pin_slew.tcl) writes the slew of every
+# register and macro clock pin, and it must list the same pins as this one.
+set slew_file $check_out/clock_pin_slew_TT.csv
+require_file $slew_file "clock pin slew at TT (see $check_out/clock_pin_slew_TT.log)"
+set handle [open $slew_file]
+set lines [split [string trim [read $handle]] \n]
+close $handle
+if {[lindex $lines 0] ne "kind,clock,pin,slew_ps"} {
+  error "$slew_file has no header"
+}
+set slews_tt {}
+foreach line [lrange $lines 1 end] {
+  set fields [split $line ,]
+  if {[llength $fields] != 4 || [lindex $fields 0] ni {register macro}} {
+    error "line not understood in $slew_file: $line"
+  }
+  lassign $fields kind clock pin slew
+  json_number $slew
+  dict set slews_tt $clock $kind $pin $slew
+}
+
+set macro_pins {}
+proc judge_slew {clock registers macros} {
+  if {![dict exists $::slews_tt $clock register]} {
+    error "no clock pin of $clock in $::slew_file"
+  }
+  set register_slews [dict get $::slews_tt $clock register]
+  set macro_slews [expr {[dict exists $::slews_tt $clock macro] ? [dict get $::slews_tt $clock macro] : {}}]
+  if {[dict size $register_slews] != [dict size $registers] || [dict size $macro_slews] != [dict size $macros]} {
+    error "$clock: [dict size $register_slews] register and [dict size $macro_slews] macro clock pins at TT,\
+      [dict size $registers] and [dict size $macros] at SS"
+  }
+
+  set worst -Inf
+  dict for {pin slew} $register_slews {
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin $pin
+    }
+  }
+  judge $clock register_pin_slew_tt $worst $::clock_pin_slew_ps $worst_pin
+
+  set worst -Inf
+  dict for {pin arrival} $macros {
+    if {![dict exists $macro_slews $pin]} {
+      error "macro clock pin $pin of $clock has no slew at TT"
+    }
+    set slew [dict get $macro_slews $pin]
+    set slew_ss [expr {max([get_property [get_pins $pin] slew_max_rise], [get_property [get_pins $pin] slew_max_fall])}]
+    lappend ::macro_pins [json_object [list \
+      pin [json_string $pin] clock [json_string $clock] \
+      arrival_ps [json_number [format %.1f $arrival]] \
+      slew_ss_ps [json_number [format %.1f [picoseconds [expr {$slew_ss * [sta::unit_scale time]}]]]] \
+      slew_tt_ps [json_number $slew]]]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin $pin
+    }
+  }
+  if {[dict size $macros]} {
+    judge $clock macro_pin_slew_tt $worst $::clock_pin_slew_ps $worst_pin
+    return [list $worst $worst_pin]
+  }
+  return {}
 }
 
 # CORE CLOCK
@@ -91,11 +162,13 @@ if {[dict size $macros]} {
 }
 judge core_clk insertion $insertion $core_insertion_ps
 judge core_clk skew [expr {$latest - $earliest}] $core_skew_ps
+set worst_macro [judge_slew core_clk $registers $macros]
 set trees [list [json_object [list \
   clock [json_string core_clk] \
   registers [json_number [dict size $registers]] macros [json_number [dict size $macros]] \
   register_arrival_ps [json_array [list [json_number [format %.1f $earliest]] [json_number [format %.1f $latest]]]]]]]
-set summary [format "core_clk insertion %.1f ps, skew %.1f ps" $insertion [expr {$latest - $earliest}]]
+set summary [format "core_clk insertion %.1f ps, skew %.1f ps, macro pin slew at TT %.1f ps (%s)" $insertion \
+  [expr {$latest - $earliest}] {*}$worst_macro]
 
 # FORWARDED CLOCKS
 # The capture registers of a lane are the endpoints of the timing paths from
@@ -129,12 +202,16 @@ foreach lane {0 1 2 3} {
   lassign [spread $capture] earliest latest
   judge $clock insertion $insertion $lane_insertion_ps
   judge $clock capture_skew [expr {$latest - $earliest}] $lane_skew_ps
+  set worst_macro [judge_slew $clock $registers $macros]
   lappend trees [json_object [list \
     clock [json_string $clock] \
     registers [json_number [dict size $registers]] macros [json_number [dict size $macros]] \
     capture_registers [json_number [dict size $capture]] \
     capture_arrival_ps [json_array [list [json_number [format %.1f $earliest]] [json_number [format %.1f $latest]]]]]]
   append summary [format ", %s %.1f ps, %.1f ps" $clock $insertion [expr {$latest - $earliest}]]
+  if {[llength $worst_macro]} {
+    append summary [format ", %.1f ps" [lindex $worst_macro 0]]
+  }
 }
 
 # VERDICT
@@ -142,9 +219,11 @@ set details [json_object [list \
   input [json_string $input] \
   corner [json_string SS] \
   parasitics [json_string $parasitics] \
+  slew_corner [json_string TT] \
   items [json_array $items] \
-  trees [json_array $trees]]]
-set message "$summary (insertion, skew), in [file tail $input]"
+  trees [json_array $trees] \
+  macro_pins [json_array $macro_pins]]]
+set message "$summary (insertion, skew, macro pin slew at TT), in [file tail $input]"
 if {[llength $misses]} {
   set message "[join $misses {; }]; $message"
 }
