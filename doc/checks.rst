@@ -50,7 +50,7 @@ The database scripts take the newest database of the flow's stage in its build f
 - ``check-clocks`` and ``check-lane-sheet`` read the newest database after clock tree synthesis (``*cts*``, ``*route*`` or ``*final*``), or ``CHECKS_CTS_DB``.
 - ``check-utilization`` reads ``floorplan.odb`` and the newest placed database, or ``CHECKS_FLOORPLAN_DB`` and ``CHECKS_PLACED_DB``.
 
-Wire parasitics are estimated from placement with the platform's layer RC and clock nets on M5, as the flow estimates them. A SPEF can be given as the second argument of scripts/check_clocks.sh, and as the second (SS) and third (FF) argument of scripts/check_lane_sheet.sh.
+Wire parasitics are estimated from placement with the platform's layer RC and clock nets on M5, as the flow estimates them. A SPEF can be given as the second argument of scripts/check_clocks.sh (both of its sessions read it), and as the second (SS) and third (FF) argument of scripts/check_lane_sheet.sh.
 
 A check never passes when it cannot run. A missing input, a missing library, an unparsed line or value, a tool that stops with an error and a run over its time limit all give ``FAIL`` with the reason in the result. scripts/checks_lib.sh holds the runner that enforces this, and it passes a run only on exit status 0 with exactly one ``FIGURE`` line, a ``PASS`` line and a result that says ``PASS``.
 
@@ -83,7 +83,10 @@ Seen to fail: tests/cases/checks/slvt_rvt_swapped.tcl swaps every RVT cell for i
 Clock trees
 -----------
 
-scripts/check_clocks.sh loads the SS libraries of every flavour and the typical macro views, reads the database after clock tree synthesis and then constraints/func.sdc with the tree marked as built, and stops unless every clock is propagated. For each clock pin it takes the late arrival of the rising edge from the clock's source pin, with the constraints' derates, and it stops when that arrival does not come from the expected clock as a propagated clock.
+scripts/check_clocks.sh runs two OpenROAD sessions on the same database, each with one corner loaded, the typical macro views and constraints/func.sdc read with the tree marked as built. Both stop unless every clock is propagated.
+
+- The first loads the TT libraries of every flavour (the kit's ``_TT_`` files beside the SS ones) and writes the slew of every register and macro clock pin of ``core_clk`` and ``rx_fclk0`` to ``rx_fclk3``, the worse of rise and fall, to ``clock_pin_slew_TT.csv`` beside the result (scripts/clock_pin_slew.tcl).
+- The second loads the SS libraries and judges. For each clock pin it takes the late arrival of the rising edge from the clock's source pin, with the constraints' derates, and it stops when that arrival does not come from the expected clock as a propagated clock. It then reads the TT table, which must hold exactly the register and macro clock pins that it found itself, each with a number.
 
 .. list-table::
    :header-rows: 1
@@ -91,21 +94,30 @@ scripts/check_clocks.sh loads the SS libraries of every flavour and the typical 
    * - tree
      - insertion, over
      - skew, over
+     - slew at TT, over
      - limits (ps)
    * - ``core_clk``
      - every register and macro clock pin
      - every register
-     - 350, 80
+     - every register clock pin, and every macro clock pin
+     - 350, 80, 60 and 60
    * - ``rx_fclkL``
      - every register and macro clock pin of the lane
      - the lane's capture registers
-     - 250, 25
+     - every register clock pin of the lane, and every macro clock pin
+     - 250, 25, 60 and 60
 
-The capture registers of a lane are the endpoints of the timing paths from its 74 input pins (``rx_dataL``, ``rx_sofL``, ``rx_validL``, ``rx_parityL``). Every pin must reach at least one register, and each of those must be on ``rx_fclkL``. The write clocks of the register file macros are not register clocks in OpenSTA, so macro clock pins are found by the clocks that reach them. The figure is the smallest margin (limit less value) over the ten items.
+The slew limit is sign-off's limit for register clock pins at TT. Sign-off counts register pins only, so the macro clock pins are judged here. Register and macro pins are separate items (``register_pin_slew_tt`` and ``macro_pin_slew_tt``), each naming its worst pin, and the result lists every macro clock pin with its arrival at SS and its slew at SS and TT (``macro_pins``).
+
+The capture registers of a lane are the endpoints of the timing paths from its 74 input pins (``rx_dataL``, ``rx_sofL``, ``rx_validL``, ``rx_parityL``). Every pin must reach at least one register, and each of those must be on ``rx_fclkL``. The write clocks of the register file macros are not register clocks in OpenSTA, so macro clock pins are found by the clocks that reach them. The figure is the smallest margin (limit less value) over the twenty items.
 
 Skew here is the spread of arrivals over the set, which is the figure that the tree is built to. It is not OpenSTA's skew between launching and capturing registers. The 5% late derate makes every arrival about 5% above its nominal value, and so the check is a little pessimistic.
 
+On a database with estimated wires the slew figures read low for a macro pin with a long wire from its buffer. On close-2's clock tree database (the flow's estimate) against its extracted final database, the bank macros' pins read up to 1.43 times the estimate at TT (bank 2, 42 um of wire), while pins within 10 um of their buffer read 0.94 to 1.25 times it. The check's own estimate, with the platform's layer RC, read 0.87 to 1.31 times the extracted slew (72.4 ps for bank 2's pin against 63.2 ps). A figure near the limit on a clock tree database is therefore no pass for the routed layout.
+
 Seen to fail: tests/cases/checks/late_capture_clock.tcl clocks the ``rx_sof2`` capture register through eight ``HB4xp67`` delay cells. On a stock clock tree built on the flow's placed database, ``rx_fclk2`` insertion rose from 167.7 to 859.7 ps and its capture skew from 6.1 to 698.1 ps, and both were reported as misses.
+
+tests/cases/checks/macro_clock_buffer_weak.tcl sizes the write clock buffer of lane 0's upper FIFO macro down to a BUFx2. On the clock tree database of run clock-tree-5 that pin's slew at TT rose from 17.6 to 70.3 ps, which was the only miss (``rx_fclk0`` insertion 194.3 ps, under 250 ps), and the figure fell from 13.8 to -10.3 ps. Close-2's final database with its SPEF fails without a case, on bank 2's pin at 63.2 ps (``clock_tree_margin_ps`` -3.2). Every other figure of that run is as the close-2 record gives it, and its worst register clock pin reads 26.1 ps at TT, as in sign-off.
 
 Lane timing sheet
 -----------------
@@ -190,6 +202,12 @@ Until the flow had placed the design, the scripts were tried on a scratch databa
    * - ``check-scan-case``
      - the same netlist with every SE tied to 0
      - FAIL as intended, 16 of 16 chains wrong
+   * - ``check-clocks`` with the slew items
+     - final.odb and final.spef of run close-2
+     - FAIL, bank 2's clock pin 63.2 ps at TT (limit 60); ``core_clk`` 345.9 ps and 59.0 ps, lanes 139.6 to 143.9 ps and 5.8 to 10.1 ps, worst register clock pin 26.1 ps at TT
+   * - ``check-clocks`` with the slew items
+     - cts.odb of run clock-tree-5 (macro buffers at the pin)
+     - PASS, margin 13.8 ps; macro clock pins at most 17.6 ps at TT, ``core_clk`` 313.4 ps and 41.9 ps
 
 Scan shift
 ----------

@@ -282,7 +282,9 @@ Each clock gets its own tree from its pin. The stage loads SS and FF together an
 
 Clock buffers are SLVT (BUFx4, BUFx8, BUFx12f, root BUFx12f). The trees are built without non-default rules (``-apply_ndr none``), to stay clear of the ODB-0445 stop that repair after a tree can hit in this OpenROAD. The default rules have not been tried. The flow resizes two cells that the RTL instantiates on the core clock. The mux becomes an AO22x2 SLVT, because the AO22x1 took 130 ps at SS on the first tree, and a BUFx16f is put halfway from it to the core centre. Beside the mux, as in run route-1, that buffer was followed by a repeater that the tree builder added 58 um further north (27 ps). The clock gate of the response buffer becomes an ICGx4 SLVT, because the ICGx1 took 61 ps with a 121 ps slew, and the tree builder then delayed every other core register by two delay buffers (some 40 ps) to match that branch. Function and structure are unchanged.
 
-The tree builder gives macros a tree of their own, which clocks them well ahead of the registers. The stage therefore takes the macros' clock pins off before the tree is built. Afterwards each one gets a BUFx16f of its own, driven from a parent net of the leaf buffers of the same clock (a lane's FIFO write clocks from that lane's tree), with the buffer halfway between that net's driver and the pin. A leaf shared with the macro would carry its 25 fF clock pin. At the pin, as in run route-1, the buffer's input wire added 29 ps; beside the driver, its output wire added 85 ps. The parent net is the one with the least sum of the clock's arrival at its driver (placement estimate) and 0.5 ps for each um from the driver to the macro pin (``clock_macro_wire_ps_per_um``). Up to run close-1 it was the one whose driver was nearest: bank 3's buffer then loaded the latest branch of the tree, and bank 3's pin was the latest sink at 393.1 ps (runs/clock_tree_4.rst).
+The tree builder gives macros a tree of their own, which clocks them well ahead of the registers. The stage therefore takes the macros' clock pins off before the tree is built. Afterwards each one gets a BUFx16f of its own, driven from a parent net of the leaf buffers of the same clock (a lane's FIFO write clocks from that lane's tree). A leaf shared with the macro would carry its 25 fF clock pin. The buffer stands 3 um outside the macro edge that holds the pin, level with it (``clock_macro_buffer_gap``), so that the long wire lies on the buffer's input, whose far end carries only the buffer's 2.5 fF, and the pin's 25 fF sits at the end of a short output wire. The parent net is the one with the least sum of the clock's arrival at its driver (placement estimate) and 1.0 ps for each um from the driver to the buffer (``clock_macro_wire_ps_per_um``).
+
+Up to run close-1 the parent was the one whose driver was nearest: bank 3's buffer then loaded the latest branch of the tree, and bank 3's pin was the latest sink at 393.1 ps. In close-2 the parent was chosen by arrival plus 0.5 ps per um, with the buffer halfway between driver and pin. The bank macros' pins then read up to 63.2 ps of slew at TT, routed and extracted (bank 2, 42 um from its buffer), against the 60 ps that sign-off holds register clock pins to. With the buffer at the pin the stage's placement estimate read at most 17.7 ps at TT on close-2's placed database, where close-2's own tree read 44.6 ps. In run route-1 a buffer at the pin on the nearest parent had added 29 ps at SS. The arrival term keeps the buffers off the late branches, and at 1.0 ps per um, where close-2 used 0.5, bank 4 leaves the parent net that it would share with bank 5. The run records "Core clock: the latest branch, bank 3 and a far register" and "Macro clock pins: slew at the bank macros" give the figures.
 
 Before the macros are joined, a register more than 30 um from its leaf buffer (``clock_sink_reach``) moves to the nearest leaf of the same tree, that is the same source through buffers only, so that a register below the response buffer's clock gate stays below it. In run close-1 the tree builder had left one egress register 51.5 um from its leaf buffer, and sign-off read 75.9 ps of clock slew at its pin at TT.
 

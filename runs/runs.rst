@@ -376,3 +376,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - \-
      - all four steps passed in 1,262 s (21.0 minutes, beside close-2's project checks)
+   * - clock-tree-5
+     - 8619e3d, ``THREADS=4``
+     - clock tree and global route on a copy of close-2's place.odb
+     - +11.7 at global route (+0.3 after the tree)
+     - 0.0
+     - +4.9 (FF, global route)
+     - 0
+     - \-
+     - 11,246 cells, 18,958 macros
+     - `Macro clock pins <clock_tree_5.rst>`_; macro clock pin slew at TT at most 17.7 ps (estimate after the tree; close-2 44.6 ps), ``check-clocks`` PASS on cts.odb, FAIL on close-2's final database (bank 2 at 63.2 ps)
