@@ -49,7 +49,7 @@ We read every macro clock pin of close-2 twice with OpenSTA and the constraints'
 
 Over all 33 macro clock pins the extracted slew at TT was 0.92 to 1.43 times the estimate. The ratio grows with the output wire: 0.94 to 1.25 for the 18 pins within 10 um of their buffer, 1.29 to 1.43 for the three banks above 34 um. The check's own estimate (platform layer RC) read 0.87 to 1.31 times the extracted slew, and 72.4 ps for bank 2. The ``core_clk`` macro pins arrived 3 to 27 ps later at SS extracted than estimated, the most at bank 2.
 
-Taking the worst ratio, 1.43, a pin stays under 60 ps routed when the flow's estimate reads under 42 ps at TT. We aimed for a third of that margin again, under 30 ps estimated. Only a short output wire gets there: every pin with its buffer within 10 um read at most 25.8 ps extracted at TT.
+Taking the worst ratio, 1.43, a pin stays under 60 ps routed when the flow's estimate reads under 42 ps at TT. We aimed lower, under 30 ps estimated, which would hold up to a ratio of 2. Only a short output wire gets there: every pin with its buffer within 10 um read at most 25.8 ps extracted at TT.
 
 Change
 ------
@@ -97,7 +97,7 @@ At 0.5 ps/um banks 4 and 5 both hung on ``clknet_7_106__leaf_clock_regs``, 71 an
 The clock tree stage
 --------------------
 
-``make cts`` ran on a copy of close-2's place.odb with ``THREADS=4`` (commit 8619e3d). The tree up to the macro buffers is close-2's: the same two registers moved to a nearer leaf, and the leaf parents' arrivals are the same to 0.1 ps. Every macro buffer stands 2.9 to 3.5 um from its pin after detailed placement. The figures below are read the same way as the calibration, on close-2's cts.odb and on the new one.
+``make cts`` ran on a copy of close-2's place.odb with ``THREADS=4`` (commit 8619e3d). The tree up to the macro buffers is close-2's: the same two registers moved to a nearer leaf, and the leaf parents' arrivals are the same to 0.1 ps. Every macro buffer stands 2.9 to 3.5 um from its pin after detailed placement. A first start of the stage stopped at once with a Tcl parse error, because flow/cts.tcl was edited while OpenROAD was still reading it, and the run above is the second start, with the committed script. The figures below are read the same way as the calibration, on close-2's cts.odb and on the new one.
 
 .. list-table:: Clock tree stage, flow's estimate
    :header-rows: 1
@@ -138,7 +138,7 @@ The clock tree stage
 
 The label table's pin comes 10.2 ps later (310.5 ps), on a parent whose driver is 13 um from the buffer (46 um from the pin in close-2), and stays 13 ps under the latest register. The registers of lanes 0 to 2 come up to 3.4 ps later and those of lane 3 within 0.2 ps, because the write clock buffers of the FIFO macros hang on each lane's root net with a longer input wire. The lane trees keep about 100 ps of margin under 250 ps, and the spread of each lane's arrivals grew by at most 1.0 ps.
 
-``check-clocks`` on the new cts.odb, with its own estimate:
+``check-clocks`` of commit eecea2f on the new cts.odb, with its own estimate:
 
 .. code-block:: text
 
@@ -202,7 +202,7 @@ The clock pins were read on both global_route.odb files with the global-route es
      - 26.8 ps
      - 26.9 ps
 
-The macro pins are where they should be, but every ``core_clk`` register came 10 to 18 ps later in this global route than in close-2's, and the latest one 7.6 ps over the 350 ps limit. Nearly all of it lies above the macro buffers. The register tree's root net, ``clknet_0_clock_regs`` from ``clkbuf_0_clock_regs`` to the two level-1 buffers, has the same pins in both runs, but this global route gave it 35.3 um of M3 and 29.6 um of M2 where close-2's used 1.7 um of each, although the clock layers are set to M4 to M7, so the level-1 buffers' inputs arrive 5.9 and 9.6 ps later and every leaf below follows. The long input wires of this change show at the buffers that drive a macro buffer's parent net: ``clkbuf_7_104__f`` and ``clkbuf_7_106__f`` (banks 4 and 5 and the calendar) took 2.9 and 2.5 ps longer than in close-2 from input to output, where the level-7 buffers without a macro took at most 1.4 ps longer. The root net's layers are chosen by the global router from the congestion of the whole design, so this run cannot say whether the next closing run will see them again.
+The macro pins read as intended, but every ``core_clk`` register came 10 to 18 ps later in this global route than in close-2's, and the latest one 7.6 ps over the 350 ps limit. Nearly all of it lies above the macro buffers. The register tree's root net, ``clknet_0_clock_regs`` from ``clkbuf_0_clock_regs`` to the two level-1 buffers, has the same pins in both runs, but this global route gave it 35.3 um of M3 and 29.6 um of M2 where close-2's used 1.7 um of each, although the clock layers are set to M4 to M7, so the level-1 buffers' inputs arrive 5.9 and 9.6 ps later and every leaf below follows. The long input wires of this change show at the buffers that drive a macro buffer's parent net: ``clkbuf_7_104__f`` and ``clkbuf_7_106__f`` (banks 4 and 5 and the calendar) took 2.9 and 2.5 ps longer than in close-2 from input to output, where the level-7 buffers without a macro took at most 1.4 ps longer. The root net's layers are chosen by the global router from the congestion of the whole design, so this run cannot say whether the next closing run will see them again.
 
 Not run
 -------
