@@ -117,7 +117,7 @@ On a database with estimated wires the slew figures read low for a macro pin wit
 
 Seen to fail: tests/cases/checks/late_capture_clock.tcl clocks the ``rx_sof2`` capture register through eight ``HB4xp67`` delay cells. On a stock clock tree built on the flow's placed database, ``rx_fclk2`` insertion rose from 167.7 to 859.7 ps and its capture skew from 6.1 to 698.1 ps, and both were reported as misses.
 
-tests/cases/checks/macro_clock_buffer_weak.tcl sizes the write clock buffer of lane 0's upper FIFO macro down to a BUFx2. On the clock tree database of run clock-tree-5 that pin's slew at TT rose from 17.6 to 70.3 ps, which was the only miss (``rx_fclk0`` insertion 194.3 ps, under 250 ps), and the figure fell from 13.8 to -10.3 ps. Close-2's final database with its SPEF fails without a case, on bank 2's pin at 63.2 ps (``clock_tree_margin_ps`` -3.2). Every other figure of that run is as the close-2 record gives it, and its worst register clock pin reads 26.1 ps at TT, as in sign-off.
+tests/cases/checks/macro_clock_buffer_weak.tcl sizes the write clock buffer of lane 0's upper FIFO macro down to a BUFx2. On the clock tree database of run clock-tree-5 that pin's slew at TT rose from 17.6 to 70.3 ps, which was the only miss (``rx_fclk0`` insertion 194.3 ps, under 250 ps), and the figure fell from 13.8 to -10.3 ps. ``make check-cases`` with only this entry printed ``check-clocks failed as expected``. On the same database late_capture_clock.tcl still fails on its own two items (``rx_fclk2`` insertion 824.5 ps, capture skew 689.3 ps). Close-2's final database with its SPEF fails without a case, on bank 2's pin at 63.2 ps (``clock_tree_margin_ps`` -3.2). Every other figure of that run is as the close-2 record gives it, and its worst register clock pin reads 26.1 ps at TT, as in sign-off.
 
 Lane timing sheet
 -----------------
