@@ -84,7 +84,7 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs
 	$(call run,cts_shift,openroad -no_init -exit flow/cts_shift.tcl)
 
 $(FLOW_BUILD)/global_route.inputs: $(FLOW_BUILD)/cts.odb flow/open.tcl constraints/func.sdc flow/global_route.tcl \
-    flow/report.tcl FORCE
+    flow/repeaters.tcl flow/report.tcl FORCE
 	$(call stamp,$(call settings,PLATFORM|ROUTING|PLACEMENT|CLOCK TREE|ROUTING STAGES))
 
 $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/global_route.inputs
@@ -98,23 +98,53 @@ $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/detail_route.inputs
 	$(call run,detail_route,openroad -no_init -exit flow/detail_route.tcl)
 
 # Repair on the routed database, one session a mode: eco_func.odb, then
-# eco.odb.
+# eco.odb; then electrical rounds on eco.odb.
 $(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/detail_route.odb flow/open.tcl constraints/func.sdc constraints/shift.sdc \
-    flow/eco.tcl flow/report.tcl FORCE
-	$(call stamp,$(call settings,PLATFORM|ROUTING|PLACEMENT|CLOCK TREE|ROUTING STAGES))
+    flow/eco.tcl flow/eco_check.tcl flow/repeaters.tcl flow/report.tcl FORCE
+	$(call stamp,$(call settings,PLATFORM|ROUTING|PLACEMENT|CLOCK TREE|ROUTING STAGES) ECO_ELECTRICAL_ROUNDS=$(ECO_ELECTRICAL_ROUNDS))
 
-# The shift session, which routes, runs up to three times: it ends with
-# status 3 when the router finds a pin without an access point, and writes
-# that pin's net to eco_access_nets.txt for the next attempt.
+# A session that routes runs up to three times: it ends with status 3 when
+# the router finds a pin without an access point, and writes that pin's net
+# to eco_access_nets.txt for the next attempt. The electrical rounds keep
+# the nets that the shift session named.
+# After the shift session, eco_check.tcl reads the extraction at SS, TT and
+# FF in each mode. While it finds a slew or capacitance miss, an electrical
+# round (ECO_MODE=electrical) repairs the nets on their extracted
+# parasitics, routes what changed and extracts again, up to
+# ECO_ELECTRICAL_ROUNDS rounds; misses left after them are reported and
+# judged by sign-off.
+ECO_ELECTRICAL_ROUNDS ?= 2
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs
-	@rm -f $(FLOW_BUILD)/eco_func_access_nets.txt $(FLOW_BUILD)/eco_access_nets.txt
+	@rm -f $(FLOW_BUILD)/eco_func_access_nets.txt $(FLOW_BUILD)/eco_access_nets.txt $(FLOW_BUILD)/eco_electrical_*.rpt
 	$(call run,eco_func,ECO_MODE=func openroad -no_init -exit flow/eco.tcl)
-	@for attempt in 1 2 3; do \
-	  echo "eco_shift: attempt $$attempt, log in $(FLOW_BUILD)/eco_shift.log"; \
-	  ECO_MODE=shift openroad -no_init -exit flow/eco.tcl > $(FLOW_BUILD)/eco_shift.log 2>&1; status=$$?; \
-	  if [ $$status -eq 0 ]; then break; fi; \
-	  cp $(FLOW_BUILD)/eco_shift.log $(FLOW_BUILD)/eco_shift_attempt$$attempt.log; \
-	  if [ $$status -ne 3 ] || [ $$attempt -eq 3 ]; then tail -40 $(FLOW_BUILD)/eco_shift.log; exit 1; fi; \
+	@routed_session() { \
+	  session=$$1; \
+	  for attempt in 1 2 3; do \
+	    echo "eco_$$session: attempt $$attempt, log in $(FLOW_BUILD)/eco_$$session.log"; \
+	    ECO_MODE=$$session openroad -no_init -exit flow/eco.tcl > $(FLOW_BUILD)/eco_$$session.log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ]; then return 0; fi; \
+	    cp $(FLOW_BUILD)/eco_$$session.log $(FLOW_BUILD)/eco_$${session}_attempt$$attempt.log; \
+	    if [ $$status -ne 3 ] || [ $$attempt -eq 3 ]; then tail -40 $(FLOW_BUILD)/eco_$$session.log; return 1; fi; \
+	  done; \
+	}; \
+	routed_session shift || exit 1; \
+	round=0; \
+	while true; do \
+	  misses=0; \
+	  for mode in func shift; do \
+	    log=$(FLOW_BUILD)/eco_check_$${mode}_$$round.log; \
+	    ECO_MODE=$$mode openroad -no_init -exit flow/eco_check.tcl > $$log 2>&1; status=$$?; \
+	    if [ $$status -eq 4 ]; then misses=1; elif [ $$status -ne 0 ]; then tail -40 $$log; exit 1; fi; \
+	    grep -E '^(func|shift) (ss|tt|ff): ' $$log; \
+	  done; \
+	  if [ $$misses -eq 0 ]; then echo "eco: no slew or capacitance miss after $$round electrical rounds"; break; fi; \
+	  if [ $$round -ge $(ECO_ELECTRICAL_ROUNDS) ]; then \
+	    echo "eco: slew or capacitance misses remain after $$round electrical rounds (eco_electrical_*.rpt)"; break; \
+	  fi; \
+	  round=$$((round + 1)); \
+	  cp $(FLOW_BUILD)/eco.rpt $(FLOW_BUILD)/eco_before_electrical_$$round.rpt; \
+	  routed_session electrical || exit 1; \
+	  cp $(FLOW_BUILD)/eco_electrical.log $(FLOW_BUILD)/eco_electrical_$$round.log; \
 	done
 
 # Threshold-voltage swaps on the routed database for the setup misses that
@@ -136,9 +166,13 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.inputs
 	$(call run,final,QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/final.tcl)
 
 # HAND-OFF VIEWS
-# One session for each corner, so that a model never mixes two corners.
+# One session for each corner, so that a model never mixes two corners. The
+# hold model of a corner (osu_xc_ss_min.lib, osu_xc_ff_min.lib) is the setup
+# model with its output arcs taken from the early arrival. It has a session
+# of its own, because it takes the derates off and changes the port loads,
+# and the setup model's session is left as it was.
 $(FLOW_BUILD)/views.inputs: $(FLOW_BUILD)/final.odb flow/open.tcl constraints/func.sdc constraints/shift.sdc \
-    flow/views.tcl flow/views_sdc.tcl FORCE
+    flow/views.tcl flow/views_min.tcl flow/views_sdc.tcl FORCE
 	$(call stamp,$(call settings,PLATFORM|CLOCK TREE))
 
 # An SDC view must hold SDC commands alone, with no path of this machine and
@@ -149,6 +183,8 @@ $(FLOW_BUILD)/views/osu_xc.lef: $(FLOW_BUILD)/views.inputs
 	@mkdir -p $(FLOW_BUILD)/views
 	$(call run,views_ss,VIEW_CORNER=ss openroad -no_init -exit flow/views.tcl)
 	$(call run,views_ff,VIEW_CORNER=ff openroad -no_init -exit flow/views.tcl)
+	$(call run,views_ss_min,VIEW_CORNER=ss openroad -no_init -exit flow/views_min.tcl)
+	$(call run,views_ff_min,VIEW_CORNER=ff openroad -no_init -exit flow/views_min.tcl)
 	$(call run,views_func,VIEW_MODE=func openroad -no_init -exit flow/views_sdc.tcl)
 	$(call run,views_shift,VIEW_MODE=shift openroad -no_init -exit flow/views_sdc.tcl)
 	@for sdc in $(FLOW_BUILD)/views/osu_xc_func.sdc $(FLOW_BUILD)/views/osu_xc_shift.sdc; do \
@@ -162,7 +198,7 @@ $(FLOW_BUILD)/views/osu_xc.lef: $(FLOW_BUILD)/views.inputs
 # A build folder that holds only the final stage's files makes its views
 # with 'make views FLOW_BUILD=DIR -o DIR/final.odb', so that make leaves the
 # earlier stages alone.
-.PHONY: check-views check-views-cases views-compare lane-sheet-doc
+.PHONY: check-views check-views-cases views-compare views-compare-cases lane-sheet-doc
 
 check-views: $(FLOW_BUILD)/views/osu_xc.lef
 	$${PYTHON_EXE:-python3} scripts/check_views.py $(FLOW_BUILD)/views/osu_xc.lef \
@@ -185,16 +221,45 @@ check-views-cases: $(FLOW_BUILD)/views/osu_xc.lef
 	  fi; \
 	done
 
-# Each port group's figures in the Liberty views against the block's own
-# timing at the same corner
+# Each port group's figures in the Liberty views, setup and hold models,
+# against the block's own timing at the same corner
+compare_folder := $(FLOW_BUILD)/views_compare
+compare_inputs := --model ss=$(FLOW_BUILD)/views/osu_xc_ss.lib --model ff=$(FLOW_BUILD)/views/osu_xc_ff.lib \
+  --block $(compare_folder)/block_ss.csv --block $(compare_folder)/block_ff.csv
+
 views-compare: $(FLOW_BUILD)/views/osu_xc.lef
-	@mkdir -p $(FLOW_BUILD)/views_compare
+	@mkdir -p $(compare_folder)
+	@rm -f $(compare_folder)/block_ss.csv $(compare_folder)/block_ff.csv
 	$(call run,compare_ss,COMPARE_CORNER=ss openroad -no_init -exit scripts/compare_timing_model.tcl)
 	$(call run,compare_ff,COMPARE_CORNER=ff openroad -no_init -exit scripts/compare_timing_model.tcl)
-	python3 scripts/compare_timing_model.py \
-	  --model ss=$(FLOW_BUILD)/views/osu_xc_ss.lib --model ff=$(FLOW_BUILD)/views/osu_xc_ff.lib \
-	  --block $(FLOW_BUILD)/views_compare/block_ss.csv --block $(FLOW_BUILD)/views_compare/block_ff.csv \
-	  --csv $(FLOW_BUILD)/views_compare/compare.csv --rst $(FLOW_BUILD)/views_compare/compare.rst
+	python3 scripts/compare_timing_model.py $(compare_inputs) \
+	  --hold-model ss=$(FLOW_BUILD)/views/osu_xc_ss_min.lib --hold-model ff=$(FLOW_BUILD)/views/osu_xc_ff_min.lib \
+	  --csv $(compare_folder)/compare.csv --rst $(compare_folder)/compare.rst
+
+# Each bad case edits a copy of both hold models with its awk script and must
+# fail the comparison with the failure that it names. The block's timing is
+# that of the last views-compare.
+views-compare-cases: $(FLOW_BUILD)/views/osu_xc.lef
+	@for corner in ss ff; do \
+	  [ -f $(compare_folder)/block_$$corner.csv ] || { echo "no $(compare_folder)/block_$$corner.csv: run make views-compare"; exit 1; }; \
+	done; \
+	cases="$(wildcard tests/cases/views_compare/*.awk)"; [ -n "$$cases" ] || { echo "no cases in tests/cases/views_compare"; exit 1; }; \
+	for case in $$cases; do \
+	  name=$(compare_folder)/case_$$(basename $$case .awk); \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  [ -n "$$expected" ] || { echo "$$case: no '# expect:' line"; exit 1; }; \
+	  for corner in ss ff; do \
+	    awk -f $$case $(FLOW_BUILD)/views/osu_xc_$${corner}_min.lib > $${name}_$$corner.lib || exit 1; \
+	  done; \
+	  if python3 scripts/compare_timing_model.py $(compare_inputs) --hold-model ss=$${name}_ss.lib \
+	      --hold-model ff=$${name}_ff.lib --csv $$name.csv --rst $$name.rst > $$name.log 2>&1; then \
+	    echo "$$case: the comparison passed a bad input"; exit 1; \
+	  elif ! grep -qF -- "$$expected" $$name.log; then \
+	    echo "$$case: failed without '$$expected'"; cat $$name.log; exit 1; \
+	  else \
+	    echo "$$case: failed as expected"; \
+	  fi; \
+	done
 
 # LANE TIMING SHEET
 # doc/lane_timing.rst, from the sessions of the lane sheet check on the final
