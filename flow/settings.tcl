@@ -104,7 +104,14 @@ set layer_rc {
 # Placement-stage wires take the mean of the layers that most signal wire uses
 set signal_estimate_layers {M3 M4 M5 M6}
 set signal_layers {M2 M7}
-set clock_layers {M4 M7}
+# The clock tree above its leaves is routed on M5 to M7 (the global router
+# gives a clock net that drives registers the signal layers). Where the
+# layers of its range are full, the router puts a clock net on lower layers
+# without counting overflow. With M4 to M7 the core tree's root net ran
+# 29.6 um on M2 and 35.3 um on M3 in the central channel, whose M4 the
+# signals fill to 91% of its tracks, and every core register came 10 to
+# 18 ps later (run record "Clock layers in the central channel").
+set clock_layers {M5 M7}
 set power_layers {M8 M9}
 
 # PLACEMENT
