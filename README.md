@@ -22,7 +22,7 @@ Figures at the slow corner (SS, 0.63 V, 100 C) unless noted, all from run close-
 | `core_clk` insertion and skew (routed, extracted) | at most 350 ps, 80 ps | 345.9 ps (a bank 1 reader register), 59.0 ps (close-1: 393.1 ps, 86.6 ps) | `check-clocks` |
 | `rx_fclk` insertion from the pin, skew at the capture registers | at most 250 ps, 25 ps | 139.6 to 143.9 ps, 5.8 to 10.1 ps | `check-clocks` |
 | lane window (lane timing sheet, SS and FF) | at most 450 ps | 128.3 ps worst (lane 3 at SS) | `check-lane-sheet` |
-| SLVT share | at most 35% of cells | 9.39% at placement | `check-slvt` |
+| SLVT share | at most 35% of cells | 13.38% of 73,456 cells on the final database (9.39% at placement); `check-slvt` now reads the final database, and ran on close-2's after the run | `check-slvt` |
 | placed cells | about 48,000 (size check: 1.5 times the plan) | 64,931 after synthesis, 73,456 routed without taps and fill | sign-off `size`, `placement` |
 | utilization, outline | 48% at the start, about 1.6:1 | 48.26% at the floorplan, 50.63% placed (`check-utilization`), 51.4% after the final stage (flow report); die 318.384 x 191.43 um, core 314.064 x 187.11 um (1.68) | `check-utilization`, sign-off `goals` |
 | scan chains shifting through | 16 of 16 | 16 of 16 (13,167 registers) on the routed netlist | `check-scan` |
@@ -44,7 +44,7 @@ Closed: the specification, interface and review table, with review cases C4 to C
 
 Open, each with its figure and cause (signoff/pending holds the rows):
 
-- Slew: 8 pins at SS over 320 ps, worst 322.8 ps, on select pins of the bank write-data muxes; none at TT or FF. Three attempts, each recorded: a fanout limit of 24 at placement (route-4's 331 misses to close-1's 72, runs/slew_fanout.rst), a 30% slew margin for the repair on global routes, since a few long nets extract at up to 1.49 times the estimate (close-2: 8, runs/slew_route.rst), and SL drivers on the routed database (two drivers swapped, still 8). The ECO stage repairs no slew, because the nets that it makes are timed as ideal wires (runs/eco_4.rst).
+- Slew: 8 pins at SS over 320 ps in close-2, worst 322.8 ps, on select pins of the bank write-data muxes (two nets of 155 and 171 um); none at TT or FF. Three attempts are recorded: a fanout limit of 24 at placement (runs/slew_fanout.rst), a 30% slew margin at global route (runs/slew_route.rst) and SL drivers on the routed database. The flow has since changed at the cause and on the routed layout (runs/slew_eco_1.rst): long nets get a repeater at global route (99 on close-2's tree), and the ECO stage repairs misses on the extracted parasitics, stronger driver first and repeater otherwise, in rounds checked at SS, TT and FF in both modes. One round on close-2's eco.odb took the 8 pins to 181.0 and 90.6 ps. No full build has read the change yet, so the row stays open.
 - Sign-off's IR check fails by a fault of the command, listed with a reason that starts with 'tool:'. It adds the limits' `power.macro_mw` to each macro's Liberty power, and the kit's fakeram and fakeregfile Liberty carries placeholder power, so every macro is counted twice: close-2 read 7.5% (VDD) and 9.0% (VSS), and signoff 1.6d gave the same figures on close-1 (run so-ir). The project's `check-ir` stands in, with the specification's estimates alone on sign-off's feed points and power table: 1.42% (VDD) and 1.56% (VSS) in close-2 against 3%, a margin of 1.4 points.
 - The run `unmapped_runts` fails: the design counts a short runt with an unmapped label under `runt`, where the interface note puts `unmapped` first. It is in the bench but not in sign-off's list, and stays a listed miss (doc/verification.rst).
 - Two mutants of the 30 and one of the 20 in control survive (doc/verification.rst gives the reason for each).
