@@ -186,7 +186,7 @@ Power grid
      - 7.2
      - mesh and the block's supply pins
 
-Every macro has its supply pins on M4, as stripes across its width. A macro grid adds the M4 to M5 vias where the core's M5 straps cross them. The V6 arrays use a cut pitch of 0.078 um and the V8 arrays 0.114 um, because the default arrays break the kit's cut spacing rules. The platform gives M8 and M9 no resistance, which the grid check needs, so the flow sets 8.4e-3 and 8.9e-3 before it. Signals are routed on M2 to M7 and clocks on M4 to M7, so M8 and M9 carry only the grid.
+Every macro has its supply pins on M4, as stripes across its width. A macro grid adds the M4 to M5 vias where the core's M5 straps cross them. The V6 arrays use a cut pitch of 0.078 um and the V8 arrays 0.114 um, because the default arrays break the kit's cut spacing rules. The platform gives M8 and M9 no resistance, which the grid check needs, so the flow sets 8.4e-3 and 8.9e-3 before it. Signals are routed on M2 to M7 and the clock trees above their leaves on M5 to M7, so M8 and M9 carry only the grid.
 
 The pitches of M5, M8 and M9 come from the static drop of run route-1, whose grid had M5 every 10.8 um and M8 and M9 every 21.6 um: 5.2% of VDD with the specification's macro power, most of it in M8, M9 and at the feed points, the rest between the cell rails and the M5 straps around the core clock's buffers (runs/power_grid_2.rst). M8 and M9 straps stay 1.6 um wide, below the layers' maximum width of 2.0 um, and come three times as often; M5 comes twice as often, which takes about 4% more of the M5 tracks.
 
@@ -297,7 +297,7 @@ A second session (cts_shift.tcl) reads constraints/shift.sdc and repairs hold at
 Routing
 -------
 
-Signals and clocks are routed on M2 to M7 (clocks from M4), and M8 and M9 carry only the grid. The global router keeps 25% of the tracks of M2 to M5 for pin access and vias, and 5% of M6 and M7. M6 is the only layer that runs east-west over the banks. At 25% it overflowed by 8,948 over banks 1, 2, 7 and 8, the back-to-back pair between the two western channels, where the read data of the western channel crosses, and the router had not cleared it after 6 of its 50 extra iterations. At 5% the same database had 12 overflows left after 10 iterations.
+Signals are routed on M2 to M7, and M8 and M9 carry only the grid. Clock nets that drive only clock buffers are routed on M5 to M7. The global router gives a clock net that drives registers the signal layers, and where the layers of a clock net's range are full it puts parts of the net on lower layers without counting overflow. The central channel between the bank rows holds the core tree's root and its first levels, and the signals fill about 91% of its M4 tracks. With clocks on M4 to M7 the root net took 29.6 um of M2 and 35.3 um of M3 there in run clock-tree-5, and every core register came 10 to 18 ps later. Which clock nets lose in the channel changes with the order of the route, so the tree is kept off M4, and its east-west runs take M6 (run record "Clock layers in the central channel"). The global router keeps 25% of the tracks of M2 to M5 for pin access and vias, and 5% of M6 and M7. M6 is the only layer that runs east-west over the banks. At 25% it overflowed by 8,948 over banks 1, 2, 7 and 8, the back-to-back pair between the two western channels, where the read data of the western channel crosses, and the router had not cleared it after 6 of its 50 extra iterations. At 5% the same database had 12 overflows left after 10 iterations.
 
 After global routing the stage repairs slew, setup and hold once more with parasitics from the routed wires, repairs slew again after the timing repair, and routes the changed nets again. Slew is repaired here to a margin of 30% of the limit (224 ps at SS), where placement uses 10%: on a few long nets the extracted slew reached 1.49 times this estimate in run close-1, while the median ratio was 1.00 (runs/slew_route.rst). Before that repair, each net with a load more than 100 um from its driver (``long_net_reach``) whose estimated slew exceeds 200 ps (``long_net_slew``) gets a repeater (a BUFx6f, flow/repeaters.tcl). The repeater stands halfway between the driver and the centroid of the loads that lie beyond half the farthest load's distance, and takes those loads, so each half of the net carries about a quarter of the wire's RC. The long nets run mostly on M3 over or between the banks, and their extraction exceeds the global-route estimate by more than the repair's margin: the only net over the limit in run close-2 (``net15475``, a BUFx5 driving select pins of banks 1 and 2 from 155 um away, 105.6 um of it on M3 as its global route planned) read 212 ps estimated and 322.8 ps extracted, with 21% more wire capacitance and a longer RC delay than the estimate. The kit's technology LEF has no antenna rules and the platform has no diode cell, so check_antennas finds nothing and repair_antennas is not run. A violation would stop the stage. Detailed routing then runs until it is clean or has run 64 iterations. Its markers are counted, not judged, so that a layout with markers still reaches the GDS.
 
