@@ -202,7 +202,7 @@ The clock pins were read on both global_route.odb files with the global-route es
      - 26.8 ps
      - 26.9 ps
 
-The macro pins read as intended, but every ``core_clk`` register came 10 to 18 ps later in this global route than in close-2's, and the latest one 7.6 ps over the 350 ps limit. Nearly all of it lies above the macro buffers. The register tree's root net, ``clknet_0_clock_regs`` from ``clkbuf_0_clock_regs`` to the two level-1 buffers, has the same pins in both runs, but this global route gave it 35.3 um of M3 and 29.6 um of M2 where close-2's used 1.7 um of each, although the clock layers are set to M4 to M7, so the level-1 buffers' inputs arrive 5.9 and 9.6 ps later and every leaf below follows. The long input wires of this change show at the buffers that drive a macro buffer's parent net: ``clkbuf_7_104__f`` and ``clkbuf_7_106__f`` (banks 4 and 5 and the calendar) took 2.9 and 2.5 ps longer than in close-2 from input to output, where the level-7 buffers without a macro took at most 1.4 ps longer. A global route alone (the stage's layer adjustments and iterations, no repair) on each clock tree database gave the same: the detour and 358.4 ps on this run's cts.odb, 1.7 um of M2 and M3 and 339.9 ps on close-2's. It therefore comes with the new clock tree database, before any repair at global route. The 66 M2 and M3 guides of the root net lie along the gap between two rows of banks (x 99.8 to 218.9 um, y 87.2 to 98.0 um), and five of the new macro buffers (banks 7 to 11) stand at its southern edge, at y 85.6 um. With those five buffers set back to close-2's places (y 85.1 to 92.9 um, in the same gap) and legalized, another global route alone gave the root net 10.3 um of M2 and 19.4 um of M3, and the latest register 345.6 ps. The root net's layers therefore depend closely on the placement near that gap: close-2's kept it on M4 to M7, and neither this run's nor the mixed one did. The change is not ready for a closing run until the root net is held to the clock layers, or its route is read at global route and found clean.
+The macro pins read as intended, but every ``core_clk`` register came 10 to 18 ps later in this global route than in close-2's, and the latest one 7.6 ps over the 350 ps limit. Nearly all of it lies above the macro buffers. The register tree's root net, ``clknet_0_clock_regs`` from ``clkbuf_0_clock_regs`` to the two level-1 buffers, has the same pins in both runs, but this global route gave it 35.3 um of M3 and 29.6 um of M2 where close-2's used 1.7 um of each, although the clock layers are set to M4 to M7, so the level-1 buffers' inputs arrive 5.9 and 9.6 ps later and every leaf below follows. The long input wires of this change show at the buffers that drive a macro buffer's parent net: ``clkbuf_7_104__f`` and ``clkbuf_7_106__f`` (banks 4 and 5 and the calendar) took 2.9 and 2.5 ps longer than in close-2 from input to output, where the level-7 buffers without a macro took at most 1.4 ps longer. A global route alone (the stage's layer adjustments and iterations, no repair) on each clock tree database gave the same: the detour and 358.4 ps on this run's cts.odb, 1.7 um of M2 and M3 and 339.9 ps on close-2's. It therefore comes with the new clock tree database, before any repair at global route. The 66 M2 and M3 guides of the root net lie along the gap between two rows of banks (x 99.8 to 218.9 um, y 87.2 to 98.0 um), and five of the new macro buffers (banks 7 to 11) stand at its southern edge, at y 85.6 um. With those five buffers set back to close-2's places (y 85.1 to 92.9 um, in the same gap) and legalized, another global route alone gave the root net 10.3 um of M2 and 19.4 um of M3, and the latest register 345.6 ps. The root net's layers therefore depend closely on the placement near that gap: close-2's kept it on M4 to M7, and neither this run's nor the mixed one did. The change is not ready for a closing run until the root net is held to the clock layers, or its route is read at global route and found clean. The run record "Clock layers in the central channel" finds the cause and moves the tree above its leaves to M5 to M7.
 
 Not run
 -------

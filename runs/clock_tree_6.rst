@@ -75,4 +75,51 @@ The stages
 
 After the merge of main's global route stage (long-net repeaters), ``make cts`` and ``make global_route`` ran on a copy of close-2's place.odb with ``THREADS=4`` (commit 5c5fd31, ``-o`` on place.odb). The clock tree stage estimates wires from set_wire_rc alone, and its database came out as clock-tree-5's: cts.rpt, cts_shift.rpt and cts_latency.rpt are the same to the last digit. Its clock figures are therefore those of the clock-tree-5 record (latest register 323.4 ps at SS, worst macro clock pin slew 17.7 ps at TT). The global route of the stage is the same route as the two-thread session above (1,063,288 um, overflow 0).
 
-GLOBAL ROUTE FIGURES
+The clock pins were read on global_route.odb with the global-route estimate (the flow's layer RC), one session at SS and one at TT, as in the clock-tree-5 record. The middle column is clock-tree-5's global route stage, before main's long-net repeaters.
+
+.. list-table:: Global route stage, close-2's placed database
+   :header-rows: 1
+
+   * - figure
+     - close-2
+     - clock-tree-5 (M4 to M7)
+     - this run (M5 to M7)
+   * - root net, M2 and M3 (um)
+     - 1.7, 1.7
+     - 29.6, 35.3
+     - 1.7, 1.7 (131.1 on M6)
+   * - ``core_clk`` registers, SS, earliest and latest
+     - 285.7 to 339.9 ps
+     - 295.9 to 357.6 ps
+     - 284.8 to 336.3 ps
+   * - latest ``core_clk`` macro pin, SS
+     - 343.7 ps
+     - 339.2 ps
+     - 326.2 ps
+   * - worst macro clock pin slew, TT and SS
+     - 67.0, 70.5 ps
+     - 19.0, 24.4 ps
+     - 19.0, 24.4 ps (banks 18.4, 23.7 ps)
+   * - ``rx_fclk0`` to ``rx_fclk3`` registers, SS, latest and spread
+     - 148.6, 138.5, 142.2, 152.1 ps; 10.6 ps at most
+     - \-
+     - 149.6, 139.4, 145.1, 150.2 ps; 12.2 ps at most
+   * - setup WNS at SS before repair
+     - -82.2 ps
+     - -110.1 ps
+     - -100.0 ps
+   * - after repair: setup WNS at SS, hold WNS at SS and FF
+     - +5.8, +12.9, +3.9 ps
+     - +11.7, +24.2, +4.9 ps
+     - +8.8, +20.0, +4.8 ps
+   * - overflow; slew, capacitance and fanout misses
+     - 0; 0, 0, 4
+     - 0; 0, 0, 4
+     - 0; 0, 0, 4
+
+The stage put 98 long-net repeaters, 301 slew buffers on 150 nets and 125 hold buffers. The latest register is 3.6 ps earlier than in close-2's global route, and the macro pins keep the slew of clock-tree-5. The latest lane macro pin (``rx_fclk0``) reads 157.2 ps.
+
+Not run
+-------
+
+Detailed routing, the ECO and final stages, extraction, the project's checks and sign-off were not run on this database, so the routed insertion is not known (close-2 routed 6 ps later than its global-route estimate). The change also reaches placement, whose stamp reads the routing settings, and the ECO stage's global routes. Neither a placement nor an ECO stage was run with it. Every global route with M5 to M7 here is of one database. We did not route close-2's own clock tree database with M5 to M7, so whether the root and the first levels stay clean on another placement is not shown.

@@ -396,3 +396,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - 11,246 cells, 18,958 macros
      - `Macro clock pins <clock_tree_5.rst>`_; macro clock pin slew at TT at most 17.7 ps (estimate after the tree; close-2 44.6 ps), ``check-clocks`` PASS on cts.odb, FAIL on close-2's final database (bank 2 at 63.2 ps)
+   * - clock-tree-6
+     - 5c5fd31, ``THREADS=4``
+     - clock tree and global route on a copy of close-2's place.odb
+     - +8.8 at global route
+     - 0.0
+     - +4.8 (FF, global route)
+     - 0
+     - \-
+     - 11,236 cells, 18,958 macros
+     - `Clock layers in the central channel <clock_tree_6.rst>`_; clocks above the leaves on M5 to M7, root net off M2 and M3, latest ``core_clk`` register 336.3 ps at global route (close-2 339.9 ps, clock-tree-5 357.6 ps)

@@ -48,7 +48,7 @@ Open, each with its figure and cause (signoff/pending holds the rows):
 - Sign-off's IR check fails by a fault of the command, listed with a reason that starts with 'tool:'. It adds the limits' `power.macro_mw` to each macro's Liberty power, and the kit's fakeram and fakeregfile Liberty carries placeholder power, so every macro is counted twice: close-2 read 7.5% (VDD) and 9.0% (VSS), and signoff 1.6d gave the same figures on close-1 (run so-ir). The project's `check-ir` stands in, with the specification's estimates alone on sign-off's feed points and power table: 1.42% (VDD) and 1.56% (VSS) in close-2 against 3%, a margin of 1.4 points.
 - The run `unmapped_runts` fails: the design counts a short runt with an unmapped label under `runt`, where the interface note puts `unmapped` first. It is in the bench but not in sign-off's list, and stays a listed miss (doc/verification.rst).
 - Two mutants of the 30 and one of the 20 in control survive (doc/verification.rst gives the reason for each).
-- The bank macros' own clock pins see up to 63.2 ps of slew at TT (bank 2), behind their BUFx16f and 40 to 70 um of wire. Sign-off counts register clock pins only. `check-clocks` now judges macro clock pins against the same 60 ps at TT and fails on close-2's final database. The clock tree stage now puts each macro's buffer at its pin (17.7 ps at most after the tree and 19.0 ps at global route, estimated, in run clock-tree-5), which has not been routed yet. In that run's global route the latest `core_clk` register read 357.6 ps at SS, over 350, because the register tree's root net took a detour on M2 and M3 (run record "Macro clock pins: slew at the bank macros").
+- The bank macros' own clock pins see up to 63.2 ps of slew at TT (bank 2), behind their BUFx16f and 40 to 70 um of wire. Sign-off counts register clock pins only. `check-clocks` now judges macro clock pins against the same 60 ps at TT and fails on close-2's final database. The clock tree stage now puts each macro's buffer at its pin (17.7 ps at most after the tree and 19.0 ps at global route, estimated, in run clock-tree-5), which has not been routed yet. In that run's global route the latest `core_clk` register read 357.6 ps at SS, over 350, because the register tree's root net took a detour on M2 and M3 (run record "Macro clock pins: slew at the bank macros"). With the clock tree above its leaves on M5 to M7 the root net stays on its layers and the latest register reads 336.3 ps at global route (run clock-tree-6); detailed routing has not been run.
 - Setup at SS has 1.3 ps of margin and the `core_clk` insertion 4.1 ps; the global-route estimate of setup was 25 ps optimistic against extraction in close-2 (11 ps in close-1).
 
 CI (`bash .ci/run`) passed from a clean clone of commit 00d4340, which holds the clock-tree and global-route changes of close-2 but not its later ECO, threshold-voltage and views changes, with an empty HOME, four threads, in 18.9 minutes (run ci-6). It passed again from a clean clone of 7d7aa2a, whose code, constraints and flow equal those of close-2 and of release 1.1 (the later commits change documents and the text of pending rows), in 21.0 minutes at four threads beside close-2's project checks (run ci-7).
