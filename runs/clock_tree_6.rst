@@ -12,7 +12,7 @@ We global-routed the clock tree database of clock-tree-5 (commit 8619e3d) in ses
 - In the full route the root net's M2 and M3 guides are runs of up to 2.3 um between jogs in y from 87.2 to 98.0 um, spread along the whole net, not at its pins. The router placed parts of the net below its range and reported no overflow.
 - Between x 99.8 and 218.9 um and y 87.2 and 98.0 um, the global routes of every net filled about 91% of the M4 tracks left after the layer adjustment, 87% on M2 and 77% on M6, in clock-tree-5's global route and in close-2's alike. Close-2's root net ran on M4 through the same channel.
 
-Which clock nets lose in that channel depends on the order of the route, not on the macro buffers. Global routes of the same database that differed only in ``-critical_nets_percentage`` (which changes the order of the nets) moved the root net between its pin vias only and 22.2 um of M2, and the latest register between 338.6 and 355.7 ps. A clean root net did not give an early register: at 2% and 5% the root net was clean and the latest register came 10 to 35 ps late on level-5 and level-7 nets of the same channel (``clknet_5_13_0_clock_regs`` took 35 ps from its driver to ``clkbuf_7_55__f_clock_regs`` at 2%, 5.7 ps in close-2).
+Which clock nets lose in that channel depends on the order of the route more than on the macro buffers. Global routes of the same database that differed only in ``-critical_nets_percentage`` (which changes the order of the nets) moved the root net between its pin vias only and 22.2 um of M2, and the latest register between 338.6 and 355.7 ps. A clean root net did not give an early register: at 2% and 5% the root net was clean and the latest register came 10.8 and 15.8 ps later than in close-2, on level-5 and level-7 nets of the same channel whose pins are those of close-2 (at 2%, ``clknet_5_13_0_clock_regs`` took 34.8 ps from its driver to ``clkbuf_7_55__f_clock_regs``, where close-2's took 5.7 ps to the nearer ``clkbuf_7_53__f_clock_regs``).
 
 Fix
 ---
@@ -122,4 +122,4 @@ The stage put 98 long-net repeaters, 301 slew buffers on 150 nets and 125 hold b
 Not run
 -------
 
-Detailed routing, the ECO and final stages, extraction, the project's checks and sign-off were not run on this database, so the routed insertion is not known (close-2 routed 6 ps later than its global-route estimate). The change also reaches placement, whose stamp reads the routing settings, and the ECO stage's global routes. Neither a placement nor an ECO stage was run with it. Every global route with M5 to M7 here is of one database. We did not route close-2's own clock tree database with M5 to M7, so whether the root and the first levels stay clean on another placement is not shown.
+Detailed routing, the ECO and final stages, extraction, the project's checks and sign-off were not run on this database, so the routed insertion is not known (close-2 routed 6 ps later than its global-route estimate). The change also reaches placement, whose stamp reads the routing settings, and the ECO stage's global routes. Neither a placement nor an ECO stage was run with it. A global route alone of close-2's own cts.odb with M5 to M7 (four threads, no repair) kept that root net on its pin vias in M2 and M3 as well (120.8 um on M6), with overflow 0, and put the latest register at 342.5 ps, where the same route with M4 to M7 read 339.9 ps (clock-tree-5 record). The layers hold the root net on two trees, but the latest register still moves by a few ps with the route, so a closing run should read the clock nets at global route before detailed routing.
