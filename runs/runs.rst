@@ -406,3 +406,53 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - 11,236 cells, 18,958 macros
      - `Clock layers in the central channel <clock_tree_6.rst>`_; clocks above the leaves on M5 to M7, root net off M2 and M3, latest ``core_clk`` register 336.3 ps at global route (close-2 339.9 ps, clock-tree-5 357.6 ps)
+   * - gr-1
+     - dbbde4b, ``THREADS=3``
+     - global route stage on a copy of close-2's cts.odb
+     - +20.8 at global route (-82.2 before repair)
+     - 0.0
+     - +3.9 (FF, global route)
+     - 0
+     - \-
+     - 11,234 cells, 18,958 macros
+     - `Slew on extracted wires <slew_eco_1.rst>`_; 99 long-net repeaters, then 286 slew buffers on 141 nets (close-2: 348 on 192)
+   * - exp-1
+     - scratch copy of the ECO stage of dbbde4b, ``THREADS=3``
+     - repeaters on close-2's detail_route.odb for the 54 long nets, route, extraction
+     - -18.2 (extracted, no setup repair)
+     - -30.7
+     - -2.0 (FF)
+     - \-
+     - 0 router markers
+     - 11,254 cells, 18,958 macros
+     - `Slew on extracted wires <slew_eco_1.rst>`_; worst slew of the 54 nets 330.8 ps before, 172.7 ps after; extracted over estimated, median 1.07, largest 1.50; the first attempt stopped on DRT-1231
+   * - t-2
+     - ECO stage of c7a2550, ``THREADS=5``
+     - one electrical round on close-2's eco.odb
+     - +1.3 (extracted)
+     - 0.0
+     - +5.0 (FF)
+     - \-
+     - 0 router markers; one net left unrouted
+     - 11,251 cells, 18,958 macros
+     - `Slew on extracted wires <slew_eco_1.rst>`_; the 8 pins from 330.8 and 327.5 to 181.0 and 90.6 ps; 0 slew and capacitance misses at SS, TT and FF in ``func``; the stage's check failed on the open net (as in test-1 before it)
+   * - t-4
+     - ECO stage of 2b0f5cb, ``THREADS=5``
+     - one electrical round on close-2's eco.odb
+     - +1.3 (extracted)
+     - 0.0
+     - +5.0 (FF)
+     - \-
+     - 0 router markers
+     - 11,251 cells, 18,958 macros
+     - `Slew on extracted wires <slew_eco_1.rst>`_; the net that the incremental route left without guides got guides over its pins and was routed; the stage's checks passed
+   * - trial-3
+     - f0afc82, then 2b0f5cb (ECO stage only), ``THREADS=8``
+     - ``make signoff`` in a clean clone, stopped during detailed routing
+     - +20.8 at global route
+     - 0.0
+     - +3.9 (FF, global route)
+     - 0
+     - \-
+     - 11,234 cells, 18,958 macros
+     - stopped at 16:57 UTC to free the machine for close-3, which holds the clock tree change as well; its global route equalled gr-1's

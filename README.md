@@ -42,13 +42,15 @@ Figures at the slow corner (SS, 0.63 V, 100 C) unless noted, all from run close-
 
 Closed: the specification, interface and review table, with review cases C4 to C6 answered in the RTL and the specification (doc/design_review.rst); the two Murphi models; the RTL at full size; the bench (eleven runs in sign-off's list), coverage, mutants and the fault demonstrations; equivalence and the RTL match on the final netlist; crossings, constraints of both modes, exceptions; placement, grid, routing with no marker, DRC and LVS; setup and hold in both modes at every corner; the clock trees (`core_clk` within 350 ps and 80 ps since close-2: a register far from its leaf now moves to a nearer leaf, and each macro's clock buffer takes the leaf parent with the least arrival plus distance, runs/clock_tree_4.rst); clock-pin slew; the router markers of route-3; CI. Hand-off views, the lane timing sheet and integration notes are built from close-2 (doc/integration.rst, doc/lane_timing.rst), and releases 1.0 and 1.1 are described in doc/release.rst.
 
-Open, each with its figure and cause (signoff/pending holds the rows):
+Since release 1.1 the flow has changed in four places, each tried on close-2's databases and none yet read on a full build: long nets get a repeater at global route and the ECO stage repairs slew and capacitance misses on the extracted parasitics in checked rounds (runs/slew_eco_1.rst); each macro's clock buffer stands at its pin (runs/clock_tree_5.rst) and the clock tree above its leaves is routed on M5 to M7 (runs/clock_tree_6.rst); the hand-off views add a Liberty model for hold at each corner, whose output arcs come from the earliest arrival, and `views-compare` judges them within 3 ps (runs/views_hold_1.rst); `check-clocks` judges macro clock pins and `check-slvt` the final database. Run close-3, `make signoff` from a clean clone of commit 04e8c3c at twelve threads, was started at 16:57 UTC on 2026-12-25 and had not ended when this was written; its code equals this commit's. signoff/pending holds the IR row alone ahead of its sign-off.
 
-- Slew: 8 pins at SS over 320 ps in close-2, worst 322.8 ps, on select pins of the bank write-data muxes (two nets of 155 and 171 um); none at TT or FF. Three attempts are recorded: a fanout limit of 24 at placement (runs/slew_fanout.rst), a 30% slew margin at global route (runs/slew_route.rst) and SL drivers on the routed database. The flow has since changed at the cause and on the routed layout (runs/slew_eco_1.rst): long nets get a repeater at global route (99 on close-2's tree), and the ECO stage repairs misses on the extracted parasitics, stronger driver first and repeater otherwise, in rounds checked at SS, TT and FF in both modes. One round on close-2's eco.odb took the 8 pins to 181.0 and 90.6 ps. No full build has read the change yet, so the row stays open.
+Open after close-2, each with its figure and cause:
+
+- Slew: 8 pins at SS over 320 ps in close-2, worst 322.8 ps, on select pins of the bank write-data muxes (two nets of 155 and 171 um); none at TT or FF. Three attempts are recorded: a fanout limit of 24 at placement (runs/slew_fanout.rst), a 30% slew margin at global route (runs/slew_route.rst) and SL drivers on the routed database. The flow has since changed at the cause and on the routed layout (runs/slew_eco_1.rst): long nets get a repeater at global route (99 on close-2's tree), and the ECO stage repairs misses on the extracted parasitics, stronger driver first and repeater otherwise, in rounds checked at SS, TT and FF in both modes. One round on close-2's eco.odb took the 8 pins to 181.0 and 90.6 ps. No full build has read the change yet, so the item stays open until close-3 reads it; its pending row was taken out ahead of close-3's sign-off, which would otherwise fail a passing check on a stale row.
 - Sign-off's IR check fails by a fault of the command, listed with a reason that starts with 'tool:'. It adds the limits' `power.macro_mw` to each macro's Liberty power, and the kit's fakeram and fakeregfile Liberty carries placeholder power, so every macro is counted twice: close-2 read 7.5% (VDD) and 9.0% (VSS), and signoff 1.6d gave the same figures on close-1 (run so-ir). The project's `check-ir` stands in, with the specification's estimates alone on sign-off's feed points and power table: 1.42% (VDD) and 1.56% (VSS) in close-2 against 3%, a margin of 1.4 points.
 - The run `unmapped_runts` fails: the design counts a short runt with an unmapped label under `runt`, where the interface note puts `unmapped` first. It is in the bench but not in sign-off's list, and stays a listed miss (doc/verification.rst).
 - Two mutants of the 30 and one of the 20 in control survive (doc/verification.rst gives the reason for each).
-- The bank macros' own clock pins see up to 63.2 ps of slew at TT (bank 2), behind their BUFx16f and 40 to 70 um of wire. Sign-off counts register clock pins only. `check-clocks` now judges macro clock pins against the same 60 ps at TT and fails on close-2's final database. The clock tree stage now puts each macro's buffer at its pin (17.7 ps at most after the tree and 19.0 ps at global route, estimated, in run clock-tree-5), which has not been routed yet. In that run's global route the latest `core_clk` register read 357.6 ps at SS, over 350, because the register tree's root net took a detour on M2 and M3 (run record "Macro clock pins: slew at the bank macros"). With the clock tree above its leaves on M5 to M7 the root net stays on its layers and the latest register reads 336.3 ps at global route (run clock-tree-6); detailed routing has not been run.
+- The bank macros' own clock pins see up to 63.2 ps of slew at TT on close-2's layout (bank 2), behind their BUFx16f and 40 to 70 um of wire. Sign-off counts register clock pins only; `check-clocks` now judges macro clock pins against the same 60 ps at TT and fails on close-2's final database. With the buffer at the pin the global-route estimate reads 19.0 ps at TT (run clock-tree-5), but that run's global route put the register tree's root net on M2 and M3 in the channel between the bank rows and the latest `core_clk` register at 357.6 ps. With the tree above its leaves on M5 to M7 the root net keeps to its layers and the latest register reads 336.3 ps at global route (run clock-tree-6); close-2's own tree read 342.5 ps with the same setting, so the figure moves by a few ps from one route to the next and close-3 has to show it routed.
 - Setup at SS has 1.3 ps of margin and the `core_clk` insertion 4.1 ps; the global-route estimate of setup was 25 ps optimistic against extraction in close-2 (11 ps in close-1).
 
 CI (`bash .ci/run`) passed from a clean clone of commit 00d4340, which holds the clock-tree and global-route changes of close-2 but not its later ECO, threshold-voltage and views changes, with an empty HOME, four threads, in 18.9 minutes (run ci-6). It passed again from a clean clone of 7d7aa2a, whose code, constraints and flow equal those of close-2 and of release 1.1 (the later commits change documents and the text of pending rows), in 21.0 minutes at four threads beside close-2's project checks (run ci-7).
