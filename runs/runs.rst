@@ -456,3 +456,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - 11,234 cells, 18,958 macros
      - stopped at 16:57 UTC to free the machine for close-3, which holds the clock tree change as well; its global route equalled gr-1's
+   * - ci-8
+     - 6f126ce
+     - the CI steps from a clean clone, empty HOME, ``THREADS=3``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all four steps passed in 846 s (14.1 minutes, beside close-3's clock tree stage)

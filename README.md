@@ -53,7 +53,7 @@ Open after close-2, each with its figure and cause:
 - The bank macros' own clock pins see up to 63.2 ps of slew at TT on close-2's layout (bank 2), behind their BUFx16f and 40 to 70 um of wire. Sign-off counts register clock pins only; `check-clocks` now judges macro clock pins against the same 60 ps at TT and fails on close-2's final database. With the buffer at the pin the global-route estimate reads 19.0 ps at TT (run clock-tree-5), but that run's global route put the register tree's root net on M2 and M3 in the channel between the bank rows and the latest `core_clk` register at 357.6 ps. With the tree above its leaves on M5 to M7 the root net keeps to its layers and the latest register reads 336.3 ps at global route (run clock-tree-6); close-2's own tree read 342.5 ps with the same setting, so the figure moves by a few ps from one route to the next and close-3 has to show it routed.
 - Setup at SS has 1.3 ps of margin and the `core_clk` insertion 4.1 ps; the global-route estimate of setup was 25 ps optimistic against extraction in close-2 (11 ps in close-1).
 
-CI (`bash .ci/run`) passed from a clean clone of commit 00d4340, which holds the clock-tree and global-route changes of close-2 but not its later ECO, threshold-voltage and views changes, with an empty HOME, four threads, in 18.9 minutes (run ci-6). It passed again from a clean clone of 7d7aa2a, whose code, constraints and flow equal those of close-2 and of release 1.1 (the later commits change documents and the text of pending rows), in 21.0 minutes at four threads beside close-2's project checks (run ci-7).
+CI (`bash .ci/run`) passed from a clean clone of commit 6f126ce, whose code, constraints and flow equal close-3's commit 04e8c3c and this one's, with an empty HOME at three threads, in 14.1 minutes beside close-3's clock tree stage (run ci-8). Earlier it passed on 00d4340 (ci-6) and on 7d7aa2a, whose code equals release 1.1's (ci-7).
 
 ## Tools
 
