@@ -100,3 +100,38 @@ Cases C1 to C3 came from a second reading of the plan. The RTL was written with 
 Cases C4 to C6 were found after the RTL freeze, and the changes that they made are listed in the plan's freeze section. C5 has a fault patch like the serious rows above, declared with run ``fifo_overflow``. C6 has none, because a metastable flop cannot be planted in simulation, and C4 changed no RTL.
 
 The staging depth of R1 turned out too small. With four aligned lanes, lane restarts and every port draining, a depth of 4 overflowed and dropped clean frames, because a lane's FIFO hands over its backlog at the core rate after a restart. The depth is now 6 (runs/bench_staging_depth_6.rst).
+
+Weaknesses of release 1.1
+-------------------------
+
+Reading release 1.1's layout and views gave four more cases. They change no part of the plan's architecture, and each is answered in the flow, the views or, for W4, a functional change to come after release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - Eight select pins of the bank write-data muxes at 322.8 ps against 320 ps at SS. Their two nets run 155 and 171 um, mostly on M3, and extract at 1.56 times the global-route estimate, which the repair took as met. The flow repaired no slew on extracted wires.
+     - moderate
+     - A repeater halfway to the far loads of each long net at global route, and electrical rounds on the extracted parasitics in the ECO stage (runs/slew_eco_1.rst).
+     - sign-off's ``electrical`` at every corner in both modes; the ECO stage's own check at SS, TT and FF
+   * - W2
+     - The bank macros' own clock pins at up to 63.2 ps of slew at TT, over the 60 ps held for register clock pins, behind a buffer 40 to 70 um away.
+     - moderate
+     - A buffer at each macro clock pin, and the clock tree above its leaves on M5 to M7, so that its root net keeps to the clock layers in the channel between the bank rows (runs/clock_tree_5.rst, runs/clock_tree_6.rst).
+     - ``check-clocks`` with macro pins, and its bad case ``macro_clock_buffer_weak``
+   * - W3
+     - The Liberty models' output arcs are the late arrival, so a chip timing hold at the egress pins reads them 18 to 20 ps late at SS and 10 to 11 ps at FF.
+     - serious
+     - A hold model for each corner, whose output arcs come from the earliest arrival (runs/views_hold_1.rst).
+     - ``views-compare`` on the earliest output and input hold, within 3 ps, and its four bad cases
+   * - W4
+     - A short runt with an unmapped label is counted under ``runt``, where the interface note puts ``unmapped`` first. Run ``unmapped_runts`` fails.
+     - moderate
+     - Open: a fix in the frame writer, to be brought into the routed layout of release 1.2 as a functional ECO.
+     - run ``unmapped_runts``
