@@ -126,7 +126,7 @@ Reading release 1.1's layout and views gave four more cases. They change no part
      - A buffer at each macro clock pin, and the clock tree above its leaves on M5 to M7, so that its root net keeps to the clock layers in the channel between the bank rows (runs/clock_tree_5.rst, runs/clock_tree_6.rst).
      - ``check-clocks`` with macro pins, and its bad case ``macro_clock_buffer_weak``
    * - W3
-     - The Liberty models' output arcs are the late arrival, so a chip timing hold at the egress pins reads them 18 to 20 ps late at SS and 10 to 11 ps at FF.
+     - The Liberty models' output arcs are the late arrival, so a chip timing hold at the egress pins reads them 17.6 to 20.2 ps late at SS and 9.7 to 11.4 ps at FF (close-2).
      - serious
      - A hold model for each corner, whose output arcs come from the earliest arrival (runs/views_hold_1.rst).
      - ``views-compare`` on the earliest output and input hold, within 3 ps, and its four bad cases
