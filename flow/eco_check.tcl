@@ -1,8 +1,8 @@
-# ELECTRICAL CHECK OF THE ECO STAGE
+# ELECTRICAL AND HOLD CHECK OF THE ECO STAGE
 # Slew and capacitance misses on eco.odb's extraction at SS, TT and FF in
-# one mode, written to eco_electrical_MODE.rpt. The session ends with
-# status 4 when there is a miss, so that make runs another electrical
-# round. OpenSTA's fanout check crashes on this database, so fanout is left
+# one mode, and hold at SS and FF, written to eco_electrical_MODE.rpt. The
+# session ends with status 4 when there is a miss, so that make runs
+# another round. OpenSTA's fanout check crashes on this database, so fanout is left
 # to sign-off, which judges it from Liberty's limits.
 set flow_corners {ss tt ff}
 source [file dirname [info script]]/open.tcl
@@ -43,6 +43,19 @@ foreach corner $flow_corners {
     lappend lines [string trim $report]
   }
   incr misses [expr {$slew + $capacitance}]
+
+  # Hold on the extracted routes of the stage's own hold buffers, which it
+  # timed as ideal wires: in run close-3 a lane 3 FIFO input missed by
+  # 1.8 ps at FF after the shift session's route.
+  if {$corner in {ss ff}} {
+    set hold [expr {1e12 * [sta::worst_slack_scene $corner min]}]
+    lappend lines [format "%s %s: hold worst %.1f ps" $mode $corner $hold]
+    if {$hold < 0} {
+      report_checks -path_delay min -scenes $corner -group_path_count 5 -endpoint_path_count 1 -digits 1 > \
+        $build/eco_check_hold_${mode}_$corner.rpt
+      incr misses
+    }
+  }
 }
 set handle [open $build/eco_electrical_$mode.rpt w]
 puts $handle [join $lines \n]

@@ -108,9 +108,10 @@ $(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/detail_route.odb flow/open.tcl constrain
 # to eco_access_nets.txt for the next attempt. The electrical rounds keep
 # the nets that the shift session named.
 # After the shift session, eco_check.tcl reads the extraction at SS, TT and
-# FF in each mode. While it finds a slew or capacitance miss, an electrical
-# round (ECO_MODE=electrical) repairs the nets on their extracted
-# parasitics, routes what changed and extracts again, up to
+# FF in each mode. While it finds a slew or capacitance miss, or a hold miss
+# at SS or FF, an electrical round (ECO_MODE=electrical) repairs the nets on
+# their extracted parasitics and hold under the functional constraints,
+# routes what changed and extracts again, up to
 # ECO_ELECTRICAL_ROUNDS rounds; misses left after them are reported and
 # judged by sign-off. A round that fails leaves the database as it was
 # before it, and the rounds stop.
@@ -138,9 +139,9 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs
 	    if [ $$status -eq 4 ]; then misses=1; elif [ $$status -ne 0 ]; then tail -40 $$log; exit 1; fi; \
 	    grep -E '^(func|shift) (ss|tt|ff): ' $$log; \
 	  done; \
-	  if [ $$misses -eq 0 ]; then echo "eco: no slew or capacitance miss after $$round electrical rounds"; break; fi; \
+	  if [ $$misses -eq 0 ]; then echo "eco: no slew, capacitance or hold miss after $$round electrical rounds"; break; fi; \
 	  if [ $$round -ge $(ECO_ELECTRICAL_ROUNDS) ]; then \
-	    echo "eco: slew or capacitance misses remain after $$round electrical rounds (eco_electrical_*.rpt)"; break; \
+	    echo "eco: slew, capacitance or hold misses remain after $$round electrical rounds (eco_electrical_*.rpt)"; break; \
 	  fi; \
 	  round=$$((round + 1)); \
 	  for file in odb spef rpt; do cp $(FLOW_BUILD)/eco.$$file $(FLOW_BUILD)/eco_before_electrical_$$round.$$file; done; \
