@@ -466,3 +466,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - \-
      - all four steps passed in 846 s (14.1 minutes, beside close-3's clock tree stage)
+   * - close-3
+     - 04e8c3c (clean clone, not moved), ``THREADS=12``
+     - ``make signoff``, stopped in the threshold-voltage stage
+     - +8.8 at global route, -3.3 extracted before the ECO stage, -0.1 after it
+     - -0.1
+     - -1.8 (FF, both modes)
+     - 0
+     - 8 router markers after the ECO route (2 after detailed routing)
+     - 11,247 cells, 18,958 macros; 73,446 placed cells
+     - `Close-3 <close_3.rst>`_; no slew or capacitance miss at SS, TT or FF after extraction; stopped on hold at FF (``eco_vt checks failed``)
