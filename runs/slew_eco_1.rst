@@ -141,4 +141,9 @@ What failed on the way
 - The round's detailed route stopped with DRT-1231 on the scan enable pins that close-2's shift session had met (``net22159``, then ``net22152`` and ``net21857``); the retry on pin access serves the round as well, and the round keeps the nets that the shift session named.
 - The first round (test-1) ended with ``unrouted nets remain``: the input net of a new hold buffer (``_031478_``, two cells from its driver) had no global routes after the incremental route, although its pins had changed, and the detailed router left it open. Routing every net globally before the round (t-2) did not change that. Every session now gives such a net guides on M1 to M3 over the gcells of its pins, and a round that fails restores the database before it. The next round (t-4, scripts of commit 2b0f5cb, which still routed every net globally first) gave ``_031478_`` those guides, routed with 0 markers in 20 iterations and passed its checks: setup +1.3 ps at SS, hold +5.0 ps at FF. The global route of every net was then taken out again (commit a826b13), since it changed nothing.
 
-Not checked here: the electrical round's shift-mode check, and the effect of both changes on a full build, which the closing run gives.
+Not checked here: the electrical round's shift-mode check.
+
+On a full build
+---------------
+
+Run close-3 (runs/close_3.rst) built both changes from a clean clone. Its global route gave 98 nets a repeater, and the extraction after detailed routing showed no slew or capacitance miss at SS or FF in the ECO stage's first session, nor at SS, TT or FF in either mode after its route, so no electrical round ran. Setup at SS read +8.8 ps at global route and -3.3 ps extracted, 12 ps apart where close-2's were 25 ps apart. The run stopped later on a hold miss, before sign-off, so sign-off's electrical check has not yet read the change.
