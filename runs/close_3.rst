@@ -67,4 +67,4 @@ Against close-2's final layout, the latest ``core_clk`` sink came 8.7 ps earlier
 Fix and what follows
 --------------------
 
-The ECO stage's check (flow/eco_check.tcl) now also reads hold at SS and FF in each mode, and a miss starts a round, which repairs hold under the functional constraints on the extracted parasitics and routes again (commit 0f3550c). ROUND_LINE The markers at lane 0's upper FIFO pins are not fixed: the ECO route met them in route-3 and cleared them in close-1 and close-2, so they come and go with the route, and a round does not aim at them.
+The ECO stage's check (flow/eco_check.tcl) now also reads hold at SS and FF in each mode, and a miss starts a round, which repairs hold under the functional constraints on the extracted parasitics and routes again (commit 0f3550c). The check and one round of commit 0f3550c's scripts were then run by hand on close-3's eco.odb (ten threads): the check read the hold miss in both modes (-1.8 ps at FF) and no slew or capacitance miss, and ended with status 4; the round's hold repair found 3 endpoints and inserted 2 hold buffers, its route ended with 13 markers (29 after its first iteration), and the check after it read the same -1.8 ps at FF in ``func``. So the round does not yet mend this miss, and why the repair leaves it has not been read yet. The net into the first hold buffer (``_012450_``, from ``capture_parity[1]_reg/QN``) is the one that the global router warned about in each session (GRT-0304), which is where the next reading starts. The markers at lane 0's upper FIFO pins are not fixed: the ECO route met them in route-3 and cleared them in close-1 and close-2, so they come and go with the route, and a round does not aim at them.
