@@ -308,7 +308,7 @@ The detailed route stage writes its database and then extracts its wires with Op
 
 The ``eco`` stage (flow/eco.tcl) repairs the routed database in two sessions, one a mode, and routes once. The first reads detail_route.odb with that SPEF and constraints/func.sdc, and repairs setup at SS, by resizing and by swapping threshold voltages and pins only, and hold at SS and FF with a margin of 5 ps. The second reads its result with the same SPEF and constraints/shift.sdc and repairs hold only, since in ``shift`` the Gray pointers and the lane chains' last registers meet the core tree's registers and ``scan_out`` on one clock. Nets that the resizer does not touch keep their extracted parasitics. A net that it makes has none until the stage extracts again, and counts as an ideal wire; in the second session so do the nets that the first one changed. With repair_design and buffering setup repair in this stage, route-4's database lost 88 ps of setup at SS (run eco-4, runs/eco_4.rst): a new BUFx3 drove a 230 um net, and hold buffers went onto the same path. Slew is therefore repaired before routing, and this stage changes no net for setup. Hold buffers make short nets beside their loads.
 
-Slew and capacitance misses that the extraction still shows are repaired on their extracted nets. Before its timing repair the first session reads the misses at SS and FF from detail_route.spef. The driver of each such net gets the weakest stronger master of its function (buffers and inverters only, SLVT) that leaves 5% of the limit at every load of the extracted net (``eco_slew_margin``), since the net is routed again. A net that no master clears keeps its driver and gets a repeater halfway to its far loads, as in the global route stage. After the second session, flow/eco_check.tcl reads eco.odb's extraction at SS, TT and FF in each mode and ends with status 4 on a slew or capacitance miss, or on a hold miss at SS or FF: in run close-3 a hold buffer that the first session had timed as an ideal wire left a lane 3 FIFO input 1.8 ps short at FF once routed, and the threshold-voltage stage then stopped the run. make then runs an electrical round (``ECO_MODE=electrical``): the same repair on eco.spef under constraints/func.sdc, hold repair at SS and FF, a detailed route of the changed nets and a new extraction, and checks again, up to two rounds (``ECO_ELECTRICAL_ROUNDS``). A round that fails leaves eco.odb as it was before it, and the rounds stop. In that trial the incremental router also left the input net of a new hold buffer, two cells from its driver, without global routes, and the detailed router left it open; every session now gives such a net guides on M1 to M3 over the gcells of its pins before it routes. Misses left after them are reported in eco_electrical_func.rpt and eco_electrical_shift.rpt and judged by sign-off. OpenSTA's fanout check crashes on this database, so fanout is left to sign-off.
+Slew and capacitance misses that the extraction still shows are repaired on their extracted nets. Before its timing repair the first session reads the misses at SS and FF from detail_route.spef. The driver of each such net gets the weakest stronger master of its function (buffers and inverters only, SLVT) that leaves 5% of the limit at every load of the extracted net (``eco_slew_margin``), since the net is routed again. A net that no master clears keeps its driver and gets a repeater halfway to its far loads, as in the global route stage. After the second session, flow/eco_check.tcl reads eco.odb's extraction at SS, TT and FF in each mode and ends with status 4 on a slew or capacitance miss, or on a hold miss at SS or FF: in run close-3 a hold buffer that the first session had timed as an ideal wire left a lane 3 FIFO input 1.8 ps short at FF once routed, and the threshold-voltage stage then stopped the run. The check also writes the data pins short of hold to eco_hold_pins_func.txt and eco_hold_pins_shift.txt, and the round puts a delay buffer (a BUFx2, ``eco_hold_buffer``) right before each of them whose setup slack at SS is at least 50 ps, besides its own hold repair: on close-3's database the resizer's repair had called that FIFO input met, and one round left it at -1.8 ps. make then runs an electrical round (``ECO_MODE=electrical``): the same repair on eco.spef under constraints/func.sdc, hold repair at SS and FF, a detailed route of the changed nets and a new extraction, and checks again, up to two rounds (``ECO_ELECTRICAL_ROUNDS``). A round that fails leaves eco.odb as it was before it, and the rounds stop. In that trial the incremental router also left the input net of a new hold buffer, two cells from its driver, without global routes, and the detailed router left it open; every session now gives such a net guides on M1 to M3 over the gcells of its pins before it routes. Misses left after them are reported in eco_electrical_func.rpt and eco_electrical_shift.rpt and judged by sign-off. OpenSTA's fanout check crashes on this database, so fanout is left to sign-off.
 
 After each repair, every cell that kept its master and place is locked for detailed placement, so only new and resized cells move. Each session then compares every signal net's pins, and the place and master of each cell on it, with the state before its repair, removes the wires of every net that differs and updates their global routes (``global_route -start_incremental`` before the repair, ``-end_incremental`` after). The second session then runs one detailed route, of at most 20 iterations, for the open nets of both sessions. The router moves a kept net out of an open net's way only when the kept net has global routes and a marker names it. The session therefore takes the global routes off every kept net except those that can stand in the way of an open net. These have a wire on M1, V1, M2, V2 or M3 over a new, moved or resized cell widened by two sites (0.108 um) on each side, or a pin on a cell that touches that widened box. The new, moved and resized cells of both sessions are found as the cells whose every signal pin is on an open net. The session then checks placement, routing and antennas, counts the router's markers, writes eco.odb, extracts again and reports the ``shift`` timing. The final stage reports ``func``.
 

@@ -176,6 +176,48 @@ if {$mode eq "func"} {
 }
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 
+# The resizer can report an endpoint mended that still misses hold once
+# routed: in run close-3 a lane 3 FIFO macro input stayed 1.8 ps short at
+# FF through a round whose repair had called it met. In a round, each data
+# pin that the extraction's check found short (eco_hold_pins_MODE.txt,
+# written by eco_check.tcl) gets a delay buffer right before it, while its
+# setup slack at SS covers the buffer.
+set delay_buffers 0
+set hold_pins [dict create]
+if {$mode eq "electrical"} {
+  foreach check_mode {func shift} {
+    set file $build/eco_hold_pins_$check_mode.txt
+    if {[file exists $file]} {
+      set handle [open $file]
+      foreach name [split [string trim [read $handle]] \n] {
+        if {$name ne ""} {
+          dict set hold_pins $name 1
+        }
+      }
+      close $handle
+    }
+  }
+}
+foreach name [dict keys $hold_pins] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    error "the hold check names $name, which is no pin"
+  }
+  set setup [get_property $pin slack_max]
+  if {$setup ne "INF" && $setup < 50.0} {
+    puts "ECO $mode: $name misses hold with [format %.1f $setup] ps of setup slack, left"
+    continue
+  }
+  if {$delay_buffers == 0} {
+    check_placement
+  }
+  insert_buffer -buffer_cell [lindex [get_lib_cells */$eco_hold_buffer] 0] -net [get_nets -of_objects $pin] \
+    -load_pins $pin -buffer_name eco_hold_delay -net_name eco_hold_delay_net
+  puts "ECO $mode: delay buffer before $name"
+  incr delay_buffers
+}
+puts "ECO $mode: $delay_buffers delay buffers for hold"
+
 # Only new and resized cells are legalized; every other cell is held.
 set held {}
 foreach instance [$block getInsts] {

@@ -19,6 +19,7 @@ foreach corner $flow_corners {
 
 set lines {}
 set misses 0
+set hold_pins [dict create]
 foreach corner $flow_corners {
   tee -quiet -variable report [list report_check_types -max_slew -max_capacitance -violators -scenes $corner \
     -max_count 100000 -digits 1 -no_line_splits]
@@ -53,10 +54,19 @@ foreach corner $flow_corners {
     if {$hold < 0} {
       report_checks -path_delay min -scenes $corner -group_path_count 5 -endpoint_path_count 1 -digits 1 > \
         $build/eco_check_hold_${mode}_$corner.rpt
+      foreach end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 -endpoint_path_count 1 \
+          -slack_max 0.0] {
+        dict set hold_pins [get_full_name [$end pin]] 1
+      }
       incr misses
     }
   }
 }
+# Data pins short of hold, for the next round's delay buffers
+set handle [open $build/eco_hold_pins_$mode.txt w]
+puts -nonewline $handle [join [dict keys $hold_pins] \n]
+close $handle
+
 set handle [open $build/eco_electrical_$mode.rpt w]
 puts $handle [join $lines \n]
 close $handle

@@ -203,6 +203,9 @@ set long_net_buffer BUFx6f_ASAP7_75t_L
 # Share of the limit (percent) that a driver sized in the ECO stage leaves
 # at every load of its extracted net, for the change of the net's route
 set eco_slew_margin 5
+# Delay cell that the ECO stage puts before a data pin that hold repair
+# leaves short (the kit's HB delay cells are on the dont-use list)
+set eco_hold_buffer BUFx2_ASAP7_75t_R
 # Each threshold voltage needs fill of its own implant.
 set fill_cells [concat {*}[lmap tag {L R SL} {list FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag}]]
 set stdcell_gds [lmap tag {L R SL} {string cat $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds}]

@@ -117,7 +117,7 @@ $(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/detail_route.odb flow/open.tcl constrain
 # before it, and the rounds stop.
 ECO_ELECTRICAL_ROUNDS ?= 2
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs
-	@rm -f $(FLOW_BUILD)/eco_func_access_nets.txt $(FLOW_BUILD)/eco_access_nets.txt $(FLOW_BUILD)/eco_electrical_*.rpt
+	@rm -f $(FLOW_BUILD)/eco_func_access_nets.txt $(FLOW_BUILD)/eco_access_nets.txt $(FLOW_BUILD)/eco_electrical_*.rpt $(FLOW_BUILD)/eco_hold_pins_*.txt
 	$(call run,eco_func,ECO_MODE=func openroad -no_init -exit flow/eco.tcl)
 	@routed_session() { \
 	  session=$$1; \
