@@ -42,7 +42,7 @@ Figures at the slow corner (SS, 0.63 V, 100 C) unless noted, all from run close-
 
 Closed: the specification, interface and review table, with review cases C4 to C6 answered in the RTL and the specification (doc/design_review.rst); the two Murphi models; the RTL at full size; the bench (eleven runs in sign-off's list), coverage, mutants and the fault demonstrations; equivalence and the RTL match on the final netlist; crossings, constraints of both modes, exceptions; placement, grid, routing with no marker, DRC and LVS; setup and hold in both modes at every corner; the clock trees (`core_clk` within 350 ps and 80 ps since close-2: a register far from its leaf now moves to a nearer leaf, and each macro's clock buffer takes the leaf parent with the least arrival plus distance, runs/clock_tree_4.rst); clock-pin slew; the router markers of route-3; CI. Hand-off views, the lane timing sheet and integration notes are built from close-2 (doc/integration.rst, doc/lane_timing.rst), and releases 1.0 and 1.1 are described in doc/release.rst.
 
-Since release 1.1 the flow has changed in four places, each tried on close-2's databases and none yet read on a full build: long nets get a repeater at global route and the ECO stage repairs slew and capacitance misses on the extracted parasitics in checked rounds (runs/slew_eco_1.rst); each macro's clock buffer stands at its pin (runs/clock_tree_5.rst) and the clock tree above its leaves is routed on M5 to M7 (runs/clock_tree_6.rst); the hand-off views add a Liberty model for hold at each corner, whose output arcs come from the earliest arrival, and `views-compare` judges them within 3 ps (runs/views_hold_1.rst); `check-clocks` judges macro clock pins and `check-slvt` the final database. Run close-3, `make signoff` from a clean clone of commit 04e8c3c at twelve threads, stopped in the threshold-voltage stage after the ECO stage (runs/close_3.rst): the extraction before the ECO stage had no slew or capacitance miss at any corner and setup 12 ps from the global-route estimate, but a hold buffer of the ECO stage left a lane 3 FIFO input 1.8 ps short at FF once routed, and the ECO route ended with 8 end-of-line markers at lane 0's upper FIFO pins. The ECO stage now checks hold after its route as well and runs a round on a miss (commit 0f3550c), but one such round on close-3's database left the same -1.8 ps and 13 markers, so both items are open. Release 1.2 waits on a closing run that passes. signoff/pending holds the IR row alone, ahead of that run's sign-off.
+Since release 1.1 the flow has changed in four places, each tried on close-2's databases and none yet read on a full build: long nets get a repeater at global route and the ECO stage repairs slew and capacitance misses on the extracted parasitics in checked rounds (runs/slew_eco_1.rst); each macro's clock buffer stands at its pin (runs/clock_tree_5.rst) and the clock tree above its leaves is routed on M5 to M7 (runs/clock_tree_6.rst); the hand-off views add a Liberty model for hold at each corner, whose output arcs come from the earliest arrival, and `views-compare` judges them within 3 ps (runs/views_hold_1.rst); `check-clocks` judges macro clock pins and `check-slvt` the final database. Run close-3, `make signoff` from a clean clone of commit 04e8c3c at twelve threads, stopped in the threshold-voltage stage after the ECO stage (runs/close_3.rst): the extraction before the ECO stage had no slew or capacitance miss at any corner and setup 12 ps from the global-route estimate, but a hold buffer of the ECO stage left a lane 3 FIFO input 1.8 ps short at FF once routed, and the ECO route ended with 8 end-of-line markers at lane 0's upper FIFO pins. The ECO stage now checks hold after its route as well and runs a round on a miss, in which each data pin that the extraction found short gets a delay buffer (commits 0f3550c and c3c92d0): by hand on close-3's database, the first round without the delay buffers left the same -1.8 ps, and a second with them took hold at FF to +5.0 ps in both modes. The markers at lane 0's upper FIFO pins (14 after those rounds) are not fixed, so the routing item is open. Release 1.2 waits on a closing run that passes. signoff/pending holds the IR row alone, ahead of that run's sign-off.
 
 Open after close-2, each with its figure and cause:
 
