@@ -476,3 +476,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - 8 router markers after the ECO route (2 after detailed routing)
      - 11,247 cells, 18,958 macros; 73,446 placed cells
      - `Close-3 <close_3.rst>`_; no slew or capacitance miss at SS, TT or FF after extraction; stopped on hold at FF (``eco_vt checks failed``)
+   * - close-3-rounds
+     - 0f3550c, then c3c92d0 (ECO stage by hand on close-3's eco.odb), ``THREADS=10``
+     - the ECO stage's check and two rounds
+     - -0.1 (extracted)
+     - -0.2
+     - -1.8, then +5.0 (FF, both modes)
+     - \-
+     - 13, then 14 router markers, all at lane 0's upper FIFO pins
+     - 11,247 cells, 18,958 macros
+     - `Close-3 <close_3.rst>`_; the first round's resizer called the FIFO input met and left it; the second put a delay buffer before it
