@@ -42,18 +42,19 @@ Figures at the slow corner (SS, 0.63 V, 100 C) unless noted, all from run close-
 
 Closed: the specification, interface and review table, with review cases C4 to C6 answered in the RTL and the specification (doc/design_review.rst); the two Murphi models; the RTL at full size; the bench (eleven runs in sign-off's list), coverage, mutants and the fault demonstrations; equivalence and the RTL match on the final netlist; crossings, constraints of both modes, exceptions; placement, grid, routing with no marker, DRC and LVS; setup and hold in both modes at every corner; the clock trees (`core_clk` within 350 ps and 80 ps since close-2: a register far from its leaf now moves to a nearer leaf, and each macro's clock buffer takes the leaf parent with the least arrival plus distance, runs/clock_tree_4.rst); clock-pin slew; the router markers of route-3; CI. Hand-off views, the lane timing sheet and integration notes are built from close-2 (doc/integration.rst, doc/lane_timing.rst), and releases 1.0 and 1.1 are described in doc/release.rst.
 
-Since release 1.1 the flow has changed in four places, each tried on close-2's databases and none yet read on a full build: long nets get a repeater at global route and the ECO stage repairs slew and capacitance misses on the extracted parasitics in checked rounds (runs/slew_eco_1.rst); each macro's clock buffer stands at its pin (runs/clock_tree_5.rst) and the clock tree above its leaves is routed on M5 to M7 (runs/clock_tree_6.rst); the hand-off views add a Liberty model for hold at each corner, whose output arcs come from the earliest arrival, and `views-compare` judges them within 3 ps (runs/views_hold_1.rst); `check-clocks` judges macro clock pins and `check-slvt` the final database. Run close-3, `make signoff` from a clean clone of commit 04e8c3c at twelve threads, stopped in the threshold-voltage stage after the ECO stage (runs/close_3.rst): the extraction before the ECO stage had no slew or capacitance miss at any corner and setup 12 ps from the global-route estimate, but a hold buffer of the ECO stage left a lane 3 FIFO input 1.8 ps short at FF once routed, and the ECO route ended with 8 end-of-line markers at lane 0's upper FIFO pins. The ECO stage now checks hold after its route as well and runs a round on a miss, in which each data pin that the extraction found short gets a delay buffer (commits 0f3550c and c3c92d0): by hand on close-3's database, the first round without the delay buffers left the same -1.8 ps, and a second with them took hold at FF to +5.0 ps in both modes. The markers at lane 0's upper FIFO pins (14 after those rounds) are not fixed, so the routing item is open. Release 1.2 waits on a closing run that passes. signoff/pending holds the IR row alone, ahead of that run's sign-off.
+Since release 1.1 the flow has changed in four places, each tried on close-2's databases and read in part by run close-3: long nets get a repeater at global route and the ECO stage repairs slew and capacitance misses on the extracted parasitics in checked rounds (runs/slew_eco_1.rst); each macro's clock buffer stands at its pin (runs/clock_tree_5.rst) and the clock tree above its leaves is routed on M5 to M7 (runs/clock_tree_6.rst); the hand-off views add a Liberty model for hold at each corner, whose output arcs come from the earliest arrival, and `views-compare` judges them within 3 ps (runs/views_hold_1.rst); `check-clocks` judges macro clock pins and `check-slvt` the final database. Run close-3, `make signoff` from a clean clone of commit 04e8c3c at twelve threads, stopped in the threshold-voltage stage after the ECO stage (runs/close_3.rst): the extraction before the ECO stage had no slew or capacitance miss at any corner and setup 12 ps from the global-route estimate, but a hold buffer of the ECO stage left a lane 3 FIFO input 1.8 ps short at FF once routed, and the ECO route ended with 8 end-of-line markers at lane 0's upper FIFO pins. The ECO stage now checks hold after its route as well and runs a round on a miss, in which each data pin that the extraction found short gets a delay buffer (commits 0f3550c and c3c92d0): by hand on close-3's database, the first round without the delay buffers left the same -1.8 ps, and a second with them took hold at FF to +5.0 ps in both modes. The markers at lane 0's upper FIFO pins (14 after those rounds) are not fixed, so the routing item is open. Release 1.2 waits on a closing run that passes. signoff/pending holds the IR row alone, ahead of that run's sign-off.
 
 Open after close-2, each with its figure and cause:
 
-- Slew: 8 pins at SS over 320 ps in close-2, worst 322.8 ps, on select pins of the bank write-data muxes (two nets of 155 and 171 um); none at TT or FF. Three attempts are recorded: a fanout limit of 24 at placement (runs/slew_fanout.rst), a 30% slew margin at global route (runs/slew_route.rst) and SL drivers on the routed database. The flow has since changed at the cause and on the routed layout (runs/slew_eco_1.rst): long nets get a repeater at global route (99 on close-2's tree), and the ECO stage repairs misses on the extracted parasitics, stronger driver first and repeater otherwise, in rounds checked at SS, TT and FF in both modes. One round on close-2's eco.odb took the 8 pins to 181.0 and 90.6 ps. No full build has read the change yet, so the item stays open until close-3 reads it; its pending row was taken out ahead of close-3's sign-off, which would otherwise fail a passing check on a stale row.
+- Slew: 8 pins at SS over 320 ps in close-2, worst 322.8 ps, on select pins of the bank write-data muxes (two nets of 155 and 171 um); none at TT or FF. Three attempts are recorded: a fanout limit of 24 at placement (runs/slew_fanout.rst), a 30% slew margin at global route (runs/slew_route.rst) and SL drivers on the routed database. The flow has since changed at the cause and on the routed layout (runs/slew_eco_1.rst): long nets get a repeater at global route (99 on close-2's tree), and the ECO stage repairs misses on the extracted parasitics, stronger driver first and repeater otherwise, in rounds checked at SS, TT and FF in both modes. One round on close-2's eco.odb took the 8 pins to 181.0 and 90.6 ps. Close-3's extraction showed no slew or capacitance miss at SS, TT or FF, in both modes, before and after its ECO stage, so no round was needed; the item closes when a closing run's sign-off reads it. Its pending row was taken out ahead of close-3's sign-off, which would otherwise fail a passing check on a stale row.
 - Sign-off's IR check fails by a fault of the command, listed with a reason that starts with 'tool:'. It adds the limits' `power.macro_mw` to each macro's Liberty power, and the kit's fakeram and fakeregfile Liberty carries placeholder power, so every macro is counted twice: close-2 read 7.5% (VDD) and 9.0% (VSS), and signoff 1.6d gave the same figures on close-1 (run so-ir). The project's `check-ir` stands in, with the specification's estimates alone on sign-off's feed points and power table: 1.42% (VDD) and 1.56% (VSS) in close-2 against 3%, a margin of 1.4 points.
 - The run `unmapped_runts` fails: the design counts a short runt with an unmapped label under `runt`, where the interface note puts `unmapped` first. It is in the bench but not in sign-off's list, and stays a listed miss (doc/verification.rst).
 - Two mutants of the 30 and one of the 20 in control survive (doc/verification.rst gives the reason for each).
 - The bank macros' own clock pins see up to 63.2 ps of slew at TT on close-2's layout (bank 2), behind their BUFx16f and 40 to 70 um of wire. Sign-off counts register clock pins only; `check-clocks` now judges macro clock pins against the same 60 ps at TT and fails on close-2's final database. The clock tree stage now puts each macro's buffer at its pin, and the tree above its leaves is routed on M5 to M7 so that its root net keeps to its layers in the channel between the bank rows (runs/clock_tree_5.rst, runs/clock_tree_6.rst). On close-3's routed and extracted ECO database `check-clocks` passed: bank 2's pin at 18.1 ps, `core_clk` insertion 337.2 ps and skew 54.1 ps, lanes at most 141.0 ps and 10.5 ps. The item closes with the first closing run that passes.
+- Router markers: close-3's ECO route ended with 8 end-of-line markers on M4 and M3 at the read-data pins of lane 0's upper FIFO macro (14 after the rounds by hand), the markers that failed sign-off's routing check in route-3 and that close-1's and close-2's routes cleared. They are not fixed.
 - Setup at SS has 1.3 ps of margin and the `core_clk` insertion 4.1 ps; the global-route estimate of setup was 25 ps optimistic against extraction in close-2 (11 ps in close-1).
 
-CI (`bash .ci/run`) passed from a clean clone of commit 6f126ce, whose code, constraints and flow equal close-3's commit 04e8c3c and this one's, with an empty HOME at three threads, in 14.1 minutes beside close-3's clock tree stage (run ci-8). Earlier it passed on 00d4340 (ci-6) and on 7d7aa2a, whose code equals release 1.1's (ci-7).
+CI (`bash .ci/run`) passed from a clean clone of commit 6f126ce, whose code, constraints and flow equal close-3's commit 04e8c3c (the later ECO changes of 0f3550c and c3c92d0 lie after global placement, where CI's steps end, and CI has not run on them), with an empty HOME at three threads, in 14.1 minutes beside close-3's clock tree stage (run ci-8). Earlier it passed on 00d4340 (ci-6) and on 7d7aa2a, whose code equals release 1.1's (ci-7).
 
 ## Tools
 
