@@ -44,7 +44,7 @@ Closed: the specification, interface and review table, with review cases C4 to C
 
 Since release 1.1 the flow has changed in four places, each tried on close-2's databases and read in part by run close-3: long nets get a repeater at global route and the ECO stage repairs slew and capacitance misses on the extracted parasitics in checked rounds (runs/slew_eco_1.rst); each macro's clock buffer stands at its pin (runs/clock_tree_5.rst) and the clock tree above its leaves is routed on M5 to M7 (runs/clock_tree_6.rst); the hand-off views add a Liberty model for hold at each corner, whose output arcs come from the earliest arrival, and `views-compare` judges them within 3 ps (runs/views_hold_1.rst); `check-clocks` judges macro clock pins and `check-slvt` the final database. Run close-3, `make signoff` from a clean clone of commit 04e8c3c at twelve threads, stopped in the threshold-voltage stage after the ECO stage (runs/close_3.rst): the extraction before the ECO stage had no slew or capacitance miss at any corner and setup 12 ps from the global-route estimate, but a hold buffer of the ECO stage left a lane 3 FIFO input 1.8 ps short at FF once routed, and the ECO route ended with 8 end-of-line markers at lane 0's upper FIFO pins. The ECO stage now checks hold after its route as well and runs a round on a miss, in which each data pin that the extraction found short gets a delay buffer (commits 0f3550c and c3c92d0): by hand on close-3's database, the first round without the delay buffers left the same -1.8 ps, and a second with them took hold at FF to +5.0 ps in both modes. The markers at lane 0's upper FIFO pins (14 after those rounds) are not fixed, so the routing item is open. Release 1.2 waits on a closing run that passes. signoff/pending holds the IR row alone, ahead of that run's sign-off.
 
-Open after close-2, each with its figure and cause:
+Open, each with its figure and cause (close-2 unless noted):
 
 - Slew: 8 pins at SS over 320 ps in close-2, worst 322.8 ps, on select pins of the bank write-data muxes (two nets of 155 and 171 um); none at TT or FF. Three attempts are recorded: a fanout limit of 24 at placement (runs/slew_fanout.rst), a 30% slew margin at global route (runs/slew_route.rst) and SL drivers on the routed database. The flow has since changed at the cause and on the routed layout (runs/slew_eco_1.rst): long nets get a repeater at global route (99 on close-2's tree), and the ECO stage repairs misses on the extracted parasitics, stronger driver first and repeater otherwise, in rounds checked at SS, TT and FF in both modes. One round on close-2's eco.odb took the 8 pins to 181.0 and 90.6 ps. Close-3's extraction showed no slew or capacitance miss at SS, TT or FF, in both modes, before and after its ECO stage, so no round was needed; the item closes when a closing run's sign-off reads it. Its pending row was taken out ahead of close-3's sign-off, which would otherwise fail a passing check on a stale row.
 - Sign-off's IR check fails by a fault of the command, listed with a reason that starts with 'tool:'. It adds the limits' `power.macro_mw` to each macro's Liberty power, and the kit's fakeram and fakeregfile Liberty carries placeholder power, so every macro is counted twice: close-2 read 7.5% (VDD) and 9.0% (VSS), and signoff 1.6d gave the same figures on close-1 (run so-ir). The project's `check-ir` stands in, with the specification's estimates alone on sign-off's feed points and power table: 1.42% (VDD) and 1.56% (VSS) in close-2 against 3%, a margin of 1.4 points.
