@@ -67,4 +67,4 @@ Against close-2's final layout, the latest ``core_clk`` sink came 8.7 ps earlier
 Fix and what follows
 --------------------
 
-The ECO stage's check (flow/eco_check.tcl) now also reads hold at SS and FF in each mode, and a miss starts a round, which repairs hold under the functional constraints on the extracted parasitics and routes again (commit 0f3550c). The check and one round of commit 0f3550c's scripts were then run by hand on close-3's eco.odb (ten threads): the check read the hold miss in both modes (-1.8 ps at FF) and no slew or capacitance miss, and ended with status 4; the round's hold repair found 3 endpoints and inserted 2 hold buffers, its route ended with 13 markers (29 after its first iteration), and the check after it read the same -1.8 ps at FF in ``func``. So the round does not yet mend this miss, and why the repair leaves it has not been read yet. The resizer's log of that round had called the FIFO input met (hold WNS +5.0 ps after 2 buffers, neither on this path). The check now also writes the data pins that it finds short of hold, and a round puts a delay buffer (BUFx2) right before each of them while the pin's setup slack at SS covers it (commit c3c92d0). A second round by hand with that change, on the database that the first had left, put one buffer before ``wdata_in[19]``, routed, and the check then read hold at FF +5.0 ps in ``func`` and in ``shift``, hold at SS +19.9 and +23.5 ps, no slew or capacitance miss at SS, TT or FF, setup at SS -0.1 ps (which the threshold-voltage stage mends by swaps) and 14 router markers, all at lane 0's upper FIFO pins. A closing run from a clean clone has not yet run the change. The markers at lane 0's upper FIFO pins are not fixed: the ECO route met them in route-3 and cleared them in close-1 and close-2, so they come and go with the route, and a round does not aim at them.
+The ECO stage's check (flow/eco_check.tcl) now also reads hold at SS and FF in each mode, and a miss starts a round, which repairs hold under the functional constraints on the extracted parasitics and routes again (commit 0f3550c). The check and one round of commit 0f3550c's scripts were then run by hand on close-3's eco.odb (ten threads): the check read the hold miss in both modes (-1.8 ps at FF) and no slew or capacitance miss, and ended with status 4; the round's hold repair found 3 endpoints and inserted 2 hold buffers, its route ended with 13 markers (29 after its first iteration), and the check after it read the same -1.8 ps at FF in ``func``. So the round does not yet mend this miss, and why the repair leaves it has not been read yet. The resizer's log of that round had called the FIFO input met (hold WNS +5.0 ps after 2 buffers, neither on this path). The check now also writes the data pins that it finds short of hold, and a round puts a delay buffer (BUFx2) right before each of them while the pin's setup slack at SS covers it (commit c3c92d0). A second round by hand with that change, on the database that the first had left, put one buffer before ``wdata_in[19]``, routed, and the check then read hold at FF +5.0 ps in ``func`` and in ``shift``, hold at SS +19.9 and +23.5 ps, no slew or capacitance miss at SS, TT or FF, setup at SS -0.1 ps (which the threshold-voltage stage mends by swaps) and 14 router markers, all at lane 0's upper FIFO pins. A closing run from a clean clone has not yet run the change. Read on close-3's eco.odb after the rounds: the nets beside the marked pins, ``_013401_`` and ``_009835_``, join lane 0's capture registers west of the FIFO macros (``capture_sof_reg`` at x = 3.7 um, ``capture_data[48]_reg`` and ``[55]`` as scan hops) to cells east of them (hold buffers and gates at x = 21 to 24 um), so they cross the macro (x = 12.16 to 18.24 um, y = 167.4 to 184.2 um) and come down to M4 beside its read-data pins at y = 171 to 174 um. The other lanes' FIFO pins had no marker in this run. The markers at lane 0's upper FIFO pins are not fixed: the ECO route met them in route-3 and cleared them in close-1 and close-2, so they come and go with the route, and a round does not aim at them.
