@@ -8,8 +8,10 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 
 # DETAILED ROUTE
+set keepouts [add_pin_keepouts]
 detailed_route -output_drc $build/detail_route_drc.rpt -output_maze $build/detail_route_maze.log \
   -droute_end_iter $router_iterations -drc_report_iter_step 10 -verbose 1
+remove_pin_keepouts $keepouts
 
 # CHECKS
 set failures {}

@@ -447,6 +447,7 @@ puts "ECO: [dict size $open_nets] open nets, $eco_cells cells added or moved, [d
 # to the access file and the session ends with status 3; make runs it again
 # (mk/flow.mk), and that attempt reroutes those nets as well.
 set eco_router_iterations 20
+set keepouts [add_pin_keepouts]
 if {[catch {tee -variable route_log [list detailed_route -output_drc $build/${output}_drc.rpt \
       -droute_end_iter $eco_router_iterations -drc_report_iter_step 10 -verbose 1]} message]} {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
@@ -469,6 +470,7 @@ if {[catch {tee -variable route_log [list detailed_route -output_drc $build/${ou
   close $handle
   exit 3
 }
+remove_pin_keepouts $keepouts
 set markers [drt::detailed_route_num_drvs]
 
 # CHECKS

@@ -63,3 +63,46 @@ proc read_constraints {file} {
 proc set_flow_fanout_limit {} {
   set_max_fanout $::signal_max_fanout [current_design]
 }
+
+# Routing keep-outs in front of the macro pin edges (pin_keepout_layer and
+# pin_keepout_width in the settings), set around each detailed route and
+# removed after it, so that no database, DEF or GDS holds them. Each strip
+# spans the macro's height. Pins face west when they lie on the macro's west
+# edge, east otherwise.
+proc add_pin_keepouts {} {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer $::pin_keepout_layer]
+  set width [ord::microns_to_dbu $::pin_keepout_width]
+  set keepouts {}
+  foreach instance [$block getInsts] {
+    if {![[$instance getMaster] isBlock]} {
+      continue
+    }
+    set box [$instance getBBox]
+    set pin_x {}
+    foreach term [$instance getITerms] {
+      if {[$term getSigType] ni {POWER GROUND}} {
+        lappend pin_x [[$term getBBox] xMin]
+      }
+    }
+    if {![llength $pin_x]} {
+      error "macro [$instance getName] has no signal pins"
+    }
+    if {abs([tcl::mathfunc::min {*}$pin_x] - [$box xMin]) < [ord::microns_to_dbu 0.1]} {
+      set x0 [expr {[$box xMin] - $width}]
+      set x1 [$box xMin]
+    } else {
+      set x0 [$box xMax]
+      set x1 [expr {[$box xMax] + $width}]
+    }
+    lappend keepouts [odb::dbObstruction_create $block $layer $x0 [$box yMin] $x1 [$box yMax]]
+  }
+  puts "[llength $keepouts] pin keep-outs on $::pin_keepout_layer, $::pin_keepout_width um wide"
+  return $keepouts
+}
+
+proc remove_pin_keepouts {keepouts} {
+  foreach keepout $keepouts {
+    odb::dbObstruction_destroy $keepout
+  }
+}

@@ -182,6 +182,17 @@ set congestion_iterations 20
 # are longer and carry more vias than their global routes.
 set route_setup_margin 35
 set router_iterations 64
+# Keep-out strip on M5 in front of every macro pin edge, closed to signal
+# routing while the detailed router runs. The macro pins are M4 stubs that
+# end at the macro edge, and M4's end-of-line keep-out reaches 0.048 um
+# beyond each end. In run close-3 a net that crossed lane 0's upper FIFO on
+# M6 came down through M5 at 0.06 um from the pin edge, and its M4 landing
+# (0.023 um either side of the via) lay in the keep-out of two pin ends:
+# the detailed route left 2 such markers after 64 iterations and the ECO
+# route 8 (runs/close_3.rst). A strip of two M5 pitches keeps every landing
+# clear of the pin ends, and the pins keep their M4 escapes.
+set pin_keepout_layer M5
+set pin_keepout_width 0.096
 # Slew margin of the repair on global routes (percent of the limit). In run
 # close-1 all 72 slew misses at SS sat on 11 nets of 129 to 217 um (select
 # nets of the bank write-data muxes and their buffers), whose extracted slew
