@@ -84,9 +84,9 @@ Clocks
      - not balanced against ``core_clk``
      - 100 MHz tester clock, used only with ``scan_mode`` high
 
-The chip's trees balance against the arrivals of the rising edge at the block's sinks, counted from the edge at the block's clock pin. The figures below are from the extracted layout of run close-2 with the functional constraints (derates of 5%, ``BUFx4_ASAP7_75t_R`` driving each clock pin), written by ``make views`` to osu_xc_clocks.rpt. The earliest and latest arrivals are OpenSTA's network latency over all sinks, macro clock pins included (the latest ``core_clk`` sink at SS is a bank 1 reader register, at FF bank 4's macro), and the mean is the mean over the registers of the point midway between early and late, from which the egress budgets count. The ``core_clk`` figures of run close-1 were 248.7, 288.4 and 393.1 ps at SS.
+The chip's trees balance against the arrivals of the rising edge at the block's sinks, counted from the edge at the block's clock pin. The figures below are from the extracted layout of run close-4, the build of release 1.2, with the functional constraints (derates of 5%, ``BUFx4_ASAP7_75t_R`` driving each clock pin), written by ``make views`` to osu_xc_clocks.rpt. The earliest and latest arrivals are OpenSTA's network latency over all sinks, macro clock pins included (the latest ``core_clk`` sink at SS is the configuration unit's ``config_word_data[14]_reg``, at FF lane 2's ``header_connection[3]_reg``), and the mean is the mean over the registers of the point midway between early and late, from which the egress budgets count. The ``core_clk`` figures at SS were 248.5, 290.3 and 345.9 ps in run close-2 (release 1.1) and 248.7, 288.4 and 393.1 ps in close-1.
 
-.. list-table:: Clock arrivals, run close-2 (ps)
+.. list-table:: Clock arrivals, run close-4 (ps)
    :header-rows: 1
 
    * - clock
@@ -97,42 +97,42 @@ The chip's trees balance against the arrivals of the rising edge at the block's 
      - FF mean
      - FF latest
    * - ``core_clk``
-     - 248.5
-     - 290.3
-     - 345.9
-     - 163.1
-     - 193.6
-     - 237.4
+     - 245.1
+     - 284.8
+     - 337.3
+     - 158.5
+     - 187.6
+     - 227.9
    * - ``rx_fclk0``
-     - 101.1
-     - 116.6
+     - 101.0
+     - 116.3
      - 133.5
-     - 58.8
-     - 69.2
-     - 80.4
+     - 58.2
+     - 68.4
+     - 79.5
    * - ``rx_fclk1``
-     - 97.5
-     - 111.9
-     - 128.5
-     - 55.1
+     - 98.4
+     - 112.1
+     - 127.2
+     - 56.1
      - 64.8
-     - 76.6
+     - 75.0
    * - ``rx_fclk2``
-     - 98.6
-     - 113.5
-     - 127.5
-     - 56.3
-     - 66.5
-     - 75.4
+     - 100.8
+     - 115.2
+     - 130.0
+     - 57.7
+     - 67.4
+     - 77.5
    * - ``rx_fclk3``
-     - 104.3
-     - 120.1
-     - 138.1
-     - 59.7
-     - 69.9
-     - 82.3
+     - 103.5
+     - 120.0
+     - 137.9
+     - 58.5
+     - 69.7
+     - 82.2
 
-The chip's tree to the mapper registers of the egress ports must therefore reach them 290.3 ps (SS) and 193.6 ps (FF) after the edge at the block's ``core_clk`` pin (run close-2). The latest ``core_clk`` arrival at SS, 345.9 ps, is within the 350 ps target. The lanes are timed against the forwarded clock at the pins, so their insertion needs no match on the chip and is given for reference.
+The chip's tree to the mapper registers of the egress ports must therefore reach them 284.8 ps (SS) and 187.6 ps (FF) after the edge at the block's ``core_clk`` pin (run close-4). The latest ``core_clk`` arrival at SS, 337.3 ps, is within the 350 ps target. The lanes are timed against the forwarded clock at the pins, so their insertion needs no match on the chip and is given for reference.
 
 Port budgets
 ------------
@@ -338,7 +338,7 @@ The models leave out:
 - ``scan_mode`` and ``scan_enable``, which have no arcs in ``func``. The chip must tie them to 0.
 - the constraints' derates and clock uncertainty, which ``write_timing_model`` ignores. The arcs are nominal delays at their corner, and the chip must add its own uncertainty and on-chip variation at these pins.
 
-``make views-compare`` times each port group on final.odb with final.spef in OpenSTA, one session a corner, with the ``func`` constraints without driving cells and with the 10 fF load of the outputs. It sets the group's worst figure against the setup model's, and the input hold and earliest output also against the hold model's (each output table read at 10 fF plus the pin's own capacitance). Both count from the clock edge at the block's pin. In the first two tables the block's figures include the constraints' uncertainty and derates, and the model's do not. Run views-hold-1, the views of close-2's final database made again with the hold models, gave:
+``make views-compare`` times each port group on final.odb with final.spef in OpenSTA, one session a corner, with the ``func`` constraints without driving cells and with the 10 fF load of the outputs. It sets the group's worst figure against the setup model's, and the input hold and earliest output also against the hold model's (each output table read at 10 fF plus the pin's own capacitance). Both count from the clock edge at the block's pin. In the first two tables the block's figures include the constraints' uncertainty and derates, and the model's do not. On the views of run close-4, the build of release 1.2, it gave (``PASS compare: 48 figures``; run views-hold-1, the views of close-2's final database made again with the hold models, was within 0.8 ps):
 
 .. list-table:: Setup and hold at the pins, model / block (ps)
    :header-rows: 1
@@ -349,45 +349,45 @@ The models leave out:
      - FF setup
      - FF hold
    * - ``rx0``
-     - -45.7 / 0.9
-     - 94.0 / 111.3
-     - -30.9 / 12.6
-     - 63.3 / 77.7
+     - -45.8 / 0.8
+     - 94.4 / 111.7
+     - -30.3 / 13.2
+     - 63.2 / 77.5
    * - ``rx1``
-     - -35.8 / 10.9
-     - 86.4 / 103.1
-     - -27.6 / 16.4
-     - 55.8 / 70.1
+     - -36.1 / 10.7
+     - 86.8 / 103.5
+     - -26.1 / 17.6
+     - 56.1 / 70.3
    * - ``rx2``
-     - -32.2 / 14.4
-     - 87.1 / 103.9
-     - -25.5 / 18.6
-     - 57.4 / 71.5
+     - -35.8 / 11.0
+     - 86.6 / 103.5
+     - -27.7 / 16.2
+     - 56.9 / 71.2
    * - ``rx3``
-     - -34.9 / 11.7
-     - 97.2 / 114.3
-     - -25.3 / 18.5
-     - 66.2 / 80.5
+     - -36.3 / 10.4
+     - 96.9 / 114.1
+     - -27.8 / 16.2
+     - 65.9 / 80.2
    * - ``tx_credit0``
-     - -64.9 / -13.5
-     - 110.0 / 140.9
-     - -82.7 / -39.9
-     - 108.5 / 131.6
+     - -63.0 / -11.7
+     - 107.6 / 138.3
+     - -79.2 / -36.6
+     - 104.4 / 127.4
    * - ``tx_credit1``
-     - -63.5 / -12.0
-     - 108.4 / 139.4
-     - -81.0 / -38.3
-     - 106.7 / 129.8
+     - -61.7 / -10.2
+     - 106.0 / 137.0
+     - -77.9 / -35.4
+     - 103.1 / 126.1
    * - ``tx_credit2``
-     - -55.9 / -2.4
-     - 106.5 / 139.4
-     - -86.3 / -42.3
-     - 113.1 / 137.5
+     - -47.4 / 5.8
+     - 96.8 / 129.3
+     - -76.5 / -33.0
+     - 102.0 / 126.0
    * - ``tx_credit3``
-     - -94.9 / -43.8
-     - 136.1 / 167.0
-     - -89.3 / -45.9
-     - 116.4 / 140.2
+     - -47.0 / 6.1
+     - 96.2 / 128.6
+     - -76.6 / -33.0
+     - 102.1 / 126.1
 
 .. list-table:: Clock to output, model / block (ps)
    :header-rows: 1
@@ -398,25 +398,25 @@ The models leave out:
      - FF latest
      - FF earliest
    * - ``tx0``
-     - 451.9 / 475.2
-     - 400.8 / 364.0
-     - 276.0 / 290.4
-     - 251.7 / 229.8
+     - 448.5 / 471.6
+     - 397.4 / 361.5
+     - 271.6 / 285.9
+     - 247.1 / 226.1
    * - ``tx1``
-     - 448.0 / 471.1
-     - 396.4 / 358.9
-     - 281.1 / 295.8
-     - 248.0 / 226.1
+     - 437.3 / 459.9
+     - 394.4 / 358.1
+     - 270.1 / 284.2
+     - 244.1 / 223.4
    * - ``tx2``
-     - 474.3 / 498.8
-     - 404.2 / 365.7
-     - 292.4 / 307.9
-     - 256.3 / 233.4
+     - 472.6 / 497.1
+     - 399.5 / 361.9
+     - 287.4 / 302.6
+     - 250.4 / 228.1
    * - ``tx3``
-     - 452.1 / 475.6
-     - 415.7 / 375.8
-     - 283.4 / 298.4
-     - 264.4 / 240.4
+     - 446.8 / 470.3
+     - 410.1 / 371.3
+     - 276.8 / 291.7
+     - 257.4 / 234.4
 
 .. list-table:: Hold models, model / block without derates and uncertainty (ps)
    :header-rows: 1
@@ -427,64 +427,66 @@ The models leave out:
      - FF
    * - ``rx0``
      - hold
-     - 94.0 / 94.0
-     - 63.3 / 63.3
+     - 94.4 / 94.4
+     - 63.2 / 63.2
    * - ``rx1``
      - hold
-     - 86.4 / 86.4
-     - 55.8 / 55.8
+     - 86.8 / 86.8
+     - 56.1 / 56.1
    * - ``rx2``
      - hold
-     - 87.1 / 87.1
-     - 57.4 / 57.5
+     - 86.6 / 86.6
+     - 56.9 / 56.9
    * - ``rx3``
      - hold
-     - 97.2 / 97.2
-     - 66.2 / 66.2
+     - 96.9 / 97.0
+     - 65.9 / 65.9
    * - ``tx_credit0``
      - hold
-     - 110.0 / 110.0
-     - 108.5 / 108.5
+     - 107.6 / 107.6
+     - 104.4 / 104.5
    * - ``tx_credit1``
      - hold
-     - 108.4 / 108.4
-     - 106.7 / 106.7
+     - 106.0 / 106.0
+     - 103.1 / 103.1
    * - ``tx_credit2``
      - hold
-     - 106.5 / 106.5
-     - 113.1 / 113.1
+     - 96.8 / 96.8
+     - 102.0 / 102.0
    * - ``tx_credit3``
      - hold
-     - 136.1 / 136.2
-     - 116.4 / 116.4
+     - 96.2 / 96.2
+     - 102.1 / 102.1
    * - ``tx0``
      - earliest output
-     - 383.2 / 383.2
-     - 242.0 / 241.9
+     - 380.5 / 380.5
+     - 238.0 / 238.0
    * - ``tx1``
      - earliest output
-     - 377.8 / 377.8
-     - 238.0 / 238.0
+     - 376.9 / 376.9
+     - 235.1 / 235.1
    * - ``tx2``
      - earliest output
-     - 384.9 / 384.9
-     - 245.7 / 245.7
+     - 381.0 / 381.0
+     - 240.1 / 240.1
    * - ``tx3``
      - earliest output
-     - 395.6 / 395.6
-     - 253.0 / 253.0
+     - 390.9 / 390.9
+     - 246.8 / 246.8
 
 The differences are explained as follows:
 
-- Setup and hold. The block's figures are the model's plus the uncertainty (40 ps setup for the lanes, 30 ps for ``core_clk``, 10 ps hold) plus the 5% derates of the data and clock paths (up to 7 ps for the lanes, whose capture registers are near the pins, and up to 22 ps for the credits). With derates and uncertainty taken out of the block's timing, the largest difference of any setup, hold or latest figure is 0.8 ps (``tx3`` latest at SS, as in close-2; close-1: 0.9 ps).
-- Latest output. The block is 14 to 25 ps later, which is the 5% late derate. Without it, the setup model is within 0.8 ps of the block.
-- Earliest output, setup model. Its arcs come from the late arrival, so its earliest output is no early arrival. Even without derates the block's early arrival is 17.6 to 20.2 ps (SS) and 9.7 to 11.4 ps (FF) before it (close-1: 17.7 to 20.5 and 9.9 to 11.5 ps, mostly in the clock tree).
-- Earliest output, hold model. Without derates it equals the block's early arrival within 0.1 ps at both corners. The block's 5% early derate moves the earliest output a further 19 to 20 ps (SS) and 12 to 13 ps (FF) earlier. The chip adds its own on-chip variation on top of the hold model, as it does for the setup model.
+- Setup and hold. The block's figures are the model's plus the uncertainty (40 ps setup for the lanes, 30 ps for ``core_clk``, 10 ps hold) plus the 5% derates of the data and clock paths (up to 7 ps for the lanes, whose capture registers are near the pins, and up to 22 ps for the credits). With derates and uncertainty taken out of the block's timing, the largest difference of any setup, hold or latest figure is 1.1 ps (``tx3`` latest at SS; close-2: 0.8 ps, close-1: 0.9 ps).
+- Latest output. The block is 14 to 25 ps later, which is the 5% late derate. Without it, the setup model is within 1.1 ps of the block.
+- Earliest output, setup model. Its arcs come from the late arrival, so its earliest output is no early arrival. Even without derates the block's early arrival is 16.9 to 19.3 ps (SS) and 8.9 to 10.7 ps (FF) before it in close-4 (close-2: 17.6 to 20.2 and 9.7 to 11.4 ps, mostly in the clock tree).
+- Earliest output, hold model. Without derates it equals the block's early arrival within 0.1 ps at both corners. The block's 5% early derate moves the earliest output a further 18.8 to 19.6 ps (SS) and 11.7 to 12.4 ps (FF) earlier (close-4). The chip adds its own on-chip variation on top of the hold model, as it does for the setup model.
 - Input hold. The hold model keeps the setup model's hold constraints, which equal the block's without derates and uncertainty within 0.1 ps.
 
 The chip therefore times setup at the block's pins with osu_xc_ss.lib and osu_xc_ff.lib, and hold with osu_xc_ss_min.lib and osu_xc_ff_min.lib. The ``func`` SDC's minimum output delay of 0 from the mean arrival, which sign-off checks, stays the budget that the mapper can rely on.
 
-The script fails when a setup, hold or latest figure of the setup model, or a hold or earliest figure of the hold model, differs by more than 3 ps from the block's timing without derates and uncertainty. It also fails when a model, a pin of a group, an arc, a rise or fall table or a figure of the block is missing or cannot be read. ``make views-compare-cases`` runs it on bad copies of the hold models (tests/cases/views_compare), and each must fail with the message that its script names. On the views of run views-hold-1 all four failed as intended:
+Inside the block, release 1.2 meets hold by +5.0 ps at FF (both modes) and setup by +0.1 ps at SS, on sign-off's timing of the block alone (run close-4). The ECO stage repairs hold to a margin of 5 ps. In flat timing of a chip, with the block's netlist and SPEF read into the top, hold inside a block can read a few ps worse than alone (``signoff help closing`` gives 4 to 6 ps), so the chip team should time the block flat at FF at least once before tape-out; the block's +5.0 ps covers such a loss and no more.
+
+The script fails when a setup, hold or latest figure of the setup model, or a hold or earliest figure of the hold model, differs by more than 3 ps from the block's timing without derates and uncertainty. It also fails when a model, a pin of a group, an arc, a rise or fall table or a figure of the block is missing or cannot be read. ``make views-compare-cases`` runs it on bad copies of the hold models (tests/cases/views_compare), and each must fail with the message that its script names. On the views of run views-hold-1 all four failed as intended, and again on close-4's views (the messages below are views-hold-1's):
 
 .. list-table::
    :header-rows: 1

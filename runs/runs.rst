@@ -486,3 +486,23 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - 13, then 14 router markers, all at lane 0's upper FIFO pins
      - 11,247 cells, 18,958 macros
      - `Close-3 <close_3.rst>`_; the first round's resizer called the FIFO input met and left it; the second put a delay buffer before it
+   * - close-4
+     - 673fff2 (clean clone, not moved), ``THREADS=12``
+     - ``make signoff``: every stage, views, sign-off and the project checks, 4 h 9 min
+     - +8.8 at global route, -8.8 extracted before the ECO stage, +0.098 at sign-off
+     - 0.0
+     - +5.0 (FF, both modes; -0.9 before the ECO stage's round)
+     - 0
+     - 0 router markers after detailed routing, the ECO route and its round; sign-off drc passed
+     - 11,247 cells, 18,958 macros; 73,446 placed cells
+     - `Close-4 <close_4.rst>`_; SIGNOFF OPEN with the IR 'tool:' row alone; release 1.2
+   * - close-4-views
+     - 673fff2, on close-4's build folder
+     - ``make views-compare``, ``make views-compare-cases``, ``make check-views``, ``make lane-sheet-doc``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - setup models within 1.1 ps of the block, hold models within 0.0 ps; the four bad cases failed; views passed; lane sheet 126.6 ps
