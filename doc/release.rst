@@ -1,6 +1,73 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of ``osu_xc`` is the commit tagged ``v1.2``. Its RTL, bench, constraints, flow, sign-off configuration and project checks are those of commit 673fff2, which run close-4 built with ``make signoff THREADS=12`` in a fresh clone with an empty build folder, not moved while it ran (runs/close_4.rst); the commits after 673fff2 up to the tag change documents, run records, the README, the lane timing sheet and the layout picture only. Every figure in this section is from close-4 unless it names another run.
+
+What changed against 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL, bench and constraints are unchanged. The flow changed at the cause of each of release 1.1's open electrical items:
+
+- Slew: at global route, each net with a load more than 100 um from its driver whose estimated slew exceeds 200 ps gets a repeater before repair (98 in close-4), so the extracted slew keeps to the estimate (runs/slew_eco_1.rst). In the ECO stage, an electrical round repairs slew, capacitance and hold misses that the extraction still shows at SS, TT or FF in either mode (a stronger driver first, else a repeater; a delay buffer before each data pin short of hold), routes the changed nets, extracts and checks again, up to two rounds; a failed round restores the database (runs/slew_eco_1.rst, runs/close_3.rst). Close-4's extraction had no slew or capacitance miss before the ECO stage, and one round took a lane 3 FIFO input from -0.9 to +5.0 ps of hold at FF.
+- Macro clock pins: each macro's clock buffer stands 3 um outside its clock pin, and the clock tree above its leaves is routed on M5 to M7 (runs/clock_tree_5.rst, runs/clock_tree_6.rst). ``check-clocks`` judges the macro clock pins against 60 ps at TT and fails on a bad case (tests/cases/checks/macro_clock_buffer_weak.tcl).
+- Router markers at the macro pins: while the router runs, a strip of M5 0.096 um wide in front of each macro's pin edge is closed to routing (runs/close_4.rst). The detailed route converged to 0 markers, where close-3 left 2 at lane 0's upper FIFO and its ECO route 8.
+- Views: a Liberty model for hold at SS and at FF (osu_xc_ss_min.lib, osu_xc_ff_min.lib), whose output arcs come from the earliest arrival, one session a corner (runs/views_hold_1.rst); ``views-compare`` judges both kinds within 3 ps and fails on four bad cases.
+- ``check-slvt`` reads the final database.
+
+Verdict
+~~~~~~~
+
+Sign-off's last line in close-4 (signoff 1.6d):
+
+.. code-block:: text
+
+   SIGNOFF OPEN osu_xc (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, record
+
+The open item is the IR row, whose reason starts with 'tool:'. Only SIGNOFF PASS counts as signed off, so release 1.2 is not signed off; every other check passed, ``electrical`` and ``clocks`` at every corner in both modes. The project's checks that ``make signoff`` runs all passed: ``check-xprop`` (0 unknown cycles of 790), ``check-slvt`` (13.48% of 73,446 cells), ``check-clocks`` (``core_clk`` 337.3 ps against 350, skew 54.8 ps against 80, macro clock pins at most 18.1 ps at TT; lanes 139.0 to 141.1 ps and 5.8 to 10.5 ps), ``check-lane-sheet`` (126.6 ps against 450), ``check-utilization`` (48.26% at the floorplan), ``check-scan`` (16 of 16 chains, 13,167 registers) and ``check-ir`` (1.42% VDD, 1.44% VSS against 3%). On close-4's views, ``make check-views`` and ``make views-compare`` passed (largest difference 1.1 ps for the setup models and 0.0 ps for the hold models, without derates), and ``make views-compare-cases`` saw each of its four bad inputs fail.
+
+CI (``bash .ci/run``) passed on commit 26eddd6, whose code equals 673fff2, with an empty HOME (run ci-9, 13.5 minutes).
+
+Figures: setup +0.098 ps at SS, +86.6 ps at TT, +134.6 ps at FF; hold +18.8, +11.9 and +5.0 ps at SS, TT and FF in both modes; worst slew 292 ps at SS against 320; register clock-pin slew 25.1 ps at TT; 0 router markers; workload power 169.1 mW at TT; 64,931 cells after synthesis and 73,446 routed.
+
+DRC beyond sign-off's sample
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's drc reads 128 of the die's 640 windows. Six more runs on close-4's GDS, ``signoff run signoff/osu_xc.toml --only drc --seed N -j 4`` for N = 1 to 6, each with its own ``--out`` (28 minutes each), and sign-off's own sample covered 338 distinct windows, 53% of the die, counted by matching each window's clipped layout by its centre across the runs. Seeds 1, 2, 4 and 6 passed. Seeds 3 and 5 failed on the same two markers:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1697 s
+         fail rule/M5.W.3: 2 of 'M5 horizontal width may not be an even integer multiple of its minimum width'
+         at (159.17, 0.00) in osu_xc, (159.17, 0.40) in osu_xc; stock blocks have none
+
+The markers are the ``core_clk`` pin, which the floorplan places on M5 as a rectangle 0.048 um wide (``place_pin -pin_size {0.048 0.4}``), twice M5's minimum width of 0.024 um. The pin has had that size since the first flow commit, so releases 1.0 and 1.1 carry the same violation; their sign-off samples did not include that window. The router reaches the pin with an M5 wire 0.024 um wide at x = 159.168 to 159.192 um. The release's GDS therefore breaks M5.W.3 at the clock pin (open item below). The fix is a pin of M5's width on the wire's track. Release 1.2's scripts stay as they are so that make rebuilds its database, so the fix is a metal-only change of the pin on release 1.2's routed database in the next ECO, and the floorplan's pin size for any new implementation.
+
+Views and documents
+~~~~~~~~~~~~~~~~~~~
+
+As for release 1.0 below, with the hold models added: GDS, LEF abstract (obstructions over the whole die), Liberty models for setup (osu_xc_ss.lib, osu_xc_ff.lib) and for hold (osu_xc_ss_min.lib, osu_xc_ff_min.lib), logical and physical netlists, SPEF, the SDC of both modes and the clock report, all built by ``make views`` from close-4's final database. doc/integration.rst (clock arrivals, the model comparison) and doc/lane_timing.rst are from close-4.
+
+Open items
+~~~~~~~~~~
+
+- IR drop: sign-off reads 7.54% (VDD) and 8.96% (VSS) because it adds the specification's estimate of each macro to the kit's placeholder Liberty power ('tool:' row, tried again with signoff 1.6d in close-4); ``check-ir``, with the estimates alone, stands in at 1.42% and 1.44%.
+- The bench run ``unmapped_runts`` fails: short runts with unmapped labels are counted under ``runt`` against the interface note's cause order. It is outside sign-off's list.
+- DRC: the ``core_clk`` pin breaks rule M5.W.3 (an M5 width of twice the minimum), found by drc runs with seeds 3 and 5 and outside sign-off's own sample (above).
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- Thin margins: setup +0.1 ps at SS, hold +5.0 ps at FF (flat timing of a top can lose 4 to 6 ps of hold inside a block, doc/integration.rst). The extraction before the ECO stage read setup 17.6 ps below the global-route estimate (-8.8 against +8.8 ps), and the ECO stage's sizing closed it.
+- The ECO stage needed two attempts of its shift session (a scan-enable net without a pin access point, as in close-2) and one electrical round for a hold buffer that its first session had timed as an ideal wire.
+- Surviving mutants: 2 of sign-off's 30 and 1 of its 20 in control logic, as in release 1.0 (doc/verification.rst).
+- The first stages of the 60 synchronizers stay outside the scan chains.
+- The SRAM macros have typical-only timing and power from the kit, derated by 10% at both corners; every macro path and the macros' share of the workload's 169.1 mW are estimates.
+- Cell count: 64,931 cells after synthesis and 73,446 routed against the plan's 48,000.
+- Sign-off's drc sees a sample of the die's windows. With six more seeds, 338 of the 640 windows were read (53%); the rest of the die has not been read by the deck.
+
 Release 1.1
 -----------
 

@@ -121,7 +121,17 @@ Margins and what they mean
 
 Setup at SS is met by 0.1 ps. The worst paths are the lane writers' bank write data, as in close-2; the extraction before the ECO stage read -8.8 ps there, and the ECO stage's sizing took it to +0.1 ps, so the threshold-voltage stage had nothing to swap. Hold at FF is +5.0 ps in both modes, at the hold margin that the ECO stage repairs to. ``signoff help closing`` notes that hold inside a block read 4 to 6 ps worse in flat timing of a top than alone; at +5.0 ps this block has that margin and no more, which doc/integration.rst states.
 
-What was not run in close-4
----------------------------
+After the run
+-------------
 
-The views-compare check, its bad cases and the drc runs with other seeds ran after the run, on its build folder; their results are in runs/runs.rst and doc/release.rst.
+On close-4's build folder, after the run and with its commit: ``make views-compare`` passed (setup models within 1.1 ps of the block without derates, hold models within 0.0 ps), ``make views-compare-cases`` saw its four bad inputs fail, ``make check-views`` passed, and ``make lane-sheet-doc RUN_NAME=close-4`` wrote doc/lane_timing.rst (126.6 ps worst window).
+
+Six drc runs with other seeds, ``signoff run signoff/osu_xc.toml --only drc --seed N -j 4 --out build/signoff/drc_seedN`` for N = 1 to 6 (three at a time, 28 minutes each), read 128 windows each. With sign-off's own sample they covered 338 distinct windows of 640 (53%), counted by matching each window's clipped layout by its centre across the runs. Seeds 1, 2, 4 and 6 passed; seeds 3 and 5 failed on the same markers:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1697 s
+         fail rule/M5.W.3: 2 of 'M5 horizontal width may not be an even integer multiple of its minimum width'
+         at (159.17, 0.00) in osu_xc, (159.17, 0.40) in osu_xc; stock blocks have none
+
+Read on final.odb: the ``core_clk`` pin is an M5 rectangle from x = 159.144 to 159.192 um and y = 0 to 0.4 um, 0.048 um wide, as flow/floorplan.tcl places it (``-pin_size {0.048 0.4}``, unchanged since the first flow commit), and the router reaches it with an M5 wire 0.024 um wide at x = 159.168 to 159.192 um, up to a via to M6 at y = 0.336 um. M5's width may not be an even multiple of 0.024 um. The violation is in the release's GDS (doc/release.rst, release 1.2).

@@ -506,3 +506,23 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - \-
      - setup models within 1.1 ps of the block, hold models within 0.0 ps; the four bad cases failed; views passed; lane sheet 126.6 ps
+   * - drc-seeds-4
+     - 673fff2, on close-4's GDS
+     - ``signoff run --only drc --seed N`` for N = 1 to 6, ``-j 4``
+     - \-
+     - \-
+     - \-
+     - \-
+     - seeds 1, 2, 4, 6 passed; seeds 3 and 5 failed: 2 markers of M5.W.3 at the ``core_clk`` pin
+     - \-
+     - `Close-4 <close_4.rst>`_; with sign-off's sample, 338 of 640 windows read
+   * - ci-9
+     - 26eddd6 (code equal to 673fff2)
+     - the CI steps from a clean clone, empty HOME, ``THREADS=3``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all four steps passed in 808 s (13.5 minutes, beside the drc runs)
