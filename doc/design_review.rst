@@ -104,7 +104,7 @@ The staging depth of R1 turned out too small. With four aligned lanes, lane rest
 Weaknesses of release 1.1
 -------------------------
 
-Reading release 1.1's layout and views gave four more cases. They change no part of the plan's architecture, and each is answered in the flow, the views or, for W4, a functional change to come after release 1.2.
+Reading release 1.1's layout and views gave four more cases, and release 1.2's drc runs with other seeds a fifth. They change no part of the plan's architecture, and each is answered in the flow, the views or, for W4 and W5, a change to come after release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -133,5 +133,10 @@ Reading release 1.1's layout and views gave four more cases. They change no part
    * - W4
      - A short runt with an unmapped label is counted under ``runt``, where the interface note puts ``unmapped`` first. Run ``unmapped_runts`` fails.
      - moderate
-     - Open: a fix in the frame writer, to be brought into the routed layout of release 1.2 as a functional ECO.
-     - run ``unmapped_runts``
+     - A late register in the frame writer holds the label and parity of a pending frame that ends before the header unit is free, and the header unit looks it up and admits it first, so the drop counts its first cause (patch eco/frame_writer_runt_cause.patch, runs/eco_runt_1.rst). To be brought into the routed layout of release 1.2 as a functional ECO; not in a layout yet. A third short runt while the register is held is still counted without a lookup.
+     - run ``unmapped_runts`` (fails on release 1.2's RTL, passes on the patched RTL in runs/eco_runt_1.rst)
+   * - W5
+     - The ``core_clk`` pin is an M5 rectangle 0.048 um wide, twice M5's minimum width, which the deck's rule M5.W.3 forbids. Sign-off's drc samples 128 of 640 windows and missed it in every release; drc runs with seeds 3 and 5 on release 1.2's GDS found it (runs/close_4.rst).
+     - moderate
+     - Open: a pin of M5's width on its wire's track, as a metal change on release 1.2's routed database in the next ECO.
+     - drc with seeds 3 and 5 on the patched GDS

@@ -526,3 +526,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - \-
      - all four steps passed in 808 s (13.5 minutes, beside the drc runs)
+   * - eco-runt-1
+     - 2d9b1d8 with eco/frame_writer_runt_cause.patch applied to a copy
+     - bench runs by hand with sign-off's Verilator command lines
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `ECO runt-1 <eco_runt_1.rst>`_; ``unmapped_runts`` passes on the patched RTL (seeds 1 to 5) and fails on release 1.2's; the other eleven runs pass
