@@ -1,5 +1,5 @@
 ECO runt-1: the frame writer's patch for the cause order of short runts
-=====================================================================
+=======================================================================
 
 The run ``unmapped_runts`` has failed on every release: a pending frame that ends before the frame writer's header unit is free is dropped without a lookup and counted under ``runt`` or ``parity``, where the interface note counts a dropped frame under the first cause that applies and ``unmapped`` comes first (doc/verification.rst, section Cause order of short runts). This record is the first step of bringing the fix into release 1.2's layout as a functional ECO: the RTL patch and its bench runs. The ECO stage on the routed database, its sign-off configuration and the release run have not been made yet.
 
