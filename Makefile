@@ -28,6 +28,7 @@ help:
 include mk/model.mk
 include mk/flow.mk
 include mk/checks.mk
+include mk/eco.mk
 
 # FUNCTION
 bench:

@@ -281,7 +281,7 @@ The interface note counts a dropped frame under the first cause that applies, an
   BENCH FAIL 19038.000 ns: counter 2 read 141, expected 200 to 200
   BENCH FAIL 19038.000 ns: counter 3 read 59, expected 0 to 0
 
-The same pattern with a first runt of 4 words passed on the design, and with ``load_start`` of lane 0 tied to 0 in a copy of the RTL it failed on 1 of lane 0's 200 runts. ``unmapped_runts`` is in the bench but not in the list that sign-off runs. A failing run would stop the mutant and fault checks, which need every run to pass without a planted change. Either the interface note takes this case as an exception or the frame writer looks up a runt that ends early. Until then it is an open miss.
+The same pattern with a first runt of 4 words passed on the design, and with ``load_start`` of lane 0 tied to 0 in a copy of the RTL it failed on 1 of lane 0's 200 runts. ``unmapped_runts`` is in the bench but not in the list that sign-off runs. A failing run would stop the mutant and fault checks, which need every run to pass without a planted change. Either the interface note takes this case as an exception or the frame writer looks up a runt that ends early. Until then it is an open miss. Release 1.2's RTL still has the miss. A patch for the frame writer (eco/frame_writer_runt_cause.patch, to be brought into release 1.2's layout as a functional ECO) keeps the label of a pending frame that ends early in a late register and looks it up once the header unit is free; on the patched copy that ``make eco-rtl`` writes, ``unmapped_runts`` passes and sign-off's bench, coverage, mutants and faults pass with it in the list (``make eco-function``, runs/eco_runt_1.rst). A third short runt while the late register is held is still counted without a lookup.
 
 Earlier runs
 ~~~~~~~~~~~~

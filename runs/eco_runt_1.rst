@@ -38,4 +38,28 @@ By hand, on a copy of the repository's rtl/, model/ and tb/ with the patch appli
      - \-
      - pass
 
-Not run yet on the patched RTL: sign-off's ``bench`` (all seeds it draws), ``coverage``, ``mutants`` and ``faults``, equivalence, synthesis and anything of the layout. Whether lane 0's surviving ``load_start`` mutant is caught has not been tried.
+Sign-off's function checks on the patched RTL
+---------------------------------------------
+
+``make eco-function`` writes the patched copy (``make eco-rtl``: rtl/ copied to build/eco/rtl, each patch of eco/ applied with no fuzz, and build/eco/design.json with the copy's paths and ``unmapped_runts`` added to the bench's list) and runs ``signoff run signoff/osu_xc_eco.toml --only lock,design,bench,coverage,mutants,faults``. signoff/osu_xc_eco.toml is written by scripts/eco_config.py from the release's configuration: the patched design, the ECO stage's netlist and layout as its files (build/eco/flow, not made yet), and each fault rebuilt into the copy with ``make eco-rtl`` after it is planted in rtl/. ``make eco-config-check`` compares the committed file with the generator's output; it passed, failed on a copy with a stray line added, and passed again once the copy was restored.
+
+Result (signoff 1.6d, on commit 872561a's scripts with the patch):
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 7 s
+   PASS  bench        20 of 20 items passed, 26 s
+   PASS  coverage     3 of 3 items passed, 29 s
+   PASS  mutants      2 of 2 items passed, 138 s
+   PASS  faults       7 of 7 items passed, 90 s
+   SIGNOFF PARTIAL osu_xc_eco (not signed off): 6 passed; not run: gatesim, size, equiv, rtl, ...
+
+``run/test=unmapped_runts`` passed among the bench's items. Coverage: 99.8% of lines, 99.25% of branches. Mutants: 28 of 30 (93.3%) and 20 of 20 in control logic. The two survivors are those of release 1.2 (``error_late_q[11]`` of the departure scheduler, and a bit of the staging count in lane 1's ``urgent_keep``). The seven faults were caught by the same runs as on release 1.2.
+
+Lane 0's ``load_start`` mutant
+------------------------------
+
+The draw on the patched RTL did not include lane 0's ``load_start`` stuck at 0 (its mutant 109 is now an inversion in the lane receiver, caught). It was therefore planted by hand in the patched copy (``load_start`` tied to 0 for lane 0 only) and the twelve runs were run with seed 1: all twelve passed, so the mutant survives on the patched RTL as well. With ``load_start`` at 0, a new frame waits one cycle in the pending register and the header unit loads it from there, so its lookup starts one cycle later; with the late register, a pending frame that ends early still gets its lookup. The only output that this delay can change is the cause of a third short runt that finds the late register held, where the patched design itself counts without a lookup. The test that should catch it is a run of three or more one-word runts with unmapped labels back to back, each pattern followed by a clean frame, which expects every runt under ``unmapped``; such a run would also fail on the patched design, whose late register holds one frame (the weakness above), so it is not in the bench yet.
+
+Not run yet on the patched RTL: synthesis, equivalence and anything of the layout.

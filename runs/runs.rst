@@ -536,3 +536,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - \-
      - `ECO runt-1 <eco_runt_1.rst>`_; ``unmapped_runts`` passes on the patched RTL (seeds 1 to 5) and fails on release 1.2's; the other eleven runs pass
+   * - eco-function-1
+     - 872561a's scripts with eco/frame_writer_runt_cause.patch (``make eco-function``)
+     - sign-off's lock, design, bench, coverage, mutants and faults on the patched RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `ECO runt-1 <eco_runt_1.rst>`_; all six passed: bench 20 of 20 with ``unmapped_runts``, mutants 28 of 30 and 20 of 20; lane 0's ``load_start`` mutant, planted by hand, survives all twelve runs

@@ -49,7 +49,7 @@ Closed: the specification, interface and review table (doc/design_review.rst); t
 Open, each with its figure and cause:
 
 - Sign-off's IR check fails by a fault of the command, listed with a reason that starts with 'tool:'. It adds the limits' `power.macro_mw` to each macro's Liberty power, and the kit's fakeram and fakeregfile Liberty carries placeholder power, so every macro is counted twice: close-4 read 7.54% (VDD) and 8.96% (VSS) with signoff 1.6d, as close-1 and close-2 did. The project's `check-ir` stands in, with the specification's estimates alone on sign-off's feed points and power table: 1.42% (VDD) and 1.44% (VSS) in close-4 against 3%.
-- The run `unmapped_runts` fails: the design counts a short runt with an unmapped label under `runt`, where the interface note puts `unmapped` first. It is in the bench but not in sign-off's list, and stays a listed miss (doc/verification.rst). It is the next change, as a functional ECO on release 1.2's routed database.
+- The run `unmapped_runts` fails: the design counts a short runt with an unmapped label under `runt`, where the interface note puts `unmapped` first. It is in the bench but not in sign-off's list, and stays a listed miss (doc/verification.rst). It is the next change, as a functional ECO on release 1.2's routed database: the frame writer's patch is in eco/, and on the patched copy (`make eco-function`) `unmapped_runts` and sign-off's bench, coverage, mutants and faults pass (runs/eco_runt_1.rst); the ECO stage on the layout is not written yet.
 - Two mutants of the 30 and one of the 20 in control survive (doc/verification.rst gives the reason for each).
 - Thin margins: setup at SS is met by 0.1 ps and hold at FF by 5.0 ps, which is the 4 to 6 ps that flat timing of a top can lose against the block alone (doc/integration.rst). The extraction before the ECO stage read -8.8 ps of setup, 17.6 ps below the global-route estimate.
 - DRC: rule M5.W.3 at the `core_clk` pin, found by drc runs with other seeds (below). Sign-off's drc samples a fifth of the die's windows, and its sample in close-4 did not include that window.
