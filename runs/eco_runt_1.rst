@@ -43,7 +43,7 @@ Sign-off's function checks on the patched RTL
 
 ``make eco-function`` writes the patched copy (``make eco-rtl``: rtl/ copied to build/eco/rtl, each patch of eco/ applied with no fuzz, and build/eco/design.json with the copy's paths and ``unmapped_runts`` added to the bench's list) and runs ``signoff run signoff/osu_xc_eco.toml --only lock,design,bench,coverage,mutants,faults``. signoff/osu_xc_eco.toml is written by scripts/eco_config.py from the release's configuration: the patched design, the ECO stage's netlist and layout as its files (build/eco/flow, not made yet), and each fault rebuilt into the copy with ``make eco-rtl`` after it is planted in rtl/. ``make eco-config-check`` compares the committed file with the generator's output; it passed, failed on a copy with a stray line added, and passed again once the copy was restored.
 
-Result (signoff 1.6d, on commit 872561a's scripts with the patch):
+Result (signoff 1.6d; the scripts and configuration were run from the working tree just before commit a1b3d00, with the content that it holds):
 
 .. code-block:: text
 

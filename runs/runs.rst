@@ -537,7 +537,7 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - `ECO runt-1 <eco_runt_1.rst>`_; ``unmapped_runts`` passes on the patched RTL (seeds 1 to 5) and fails on release 1.2's; the other eleven runs pass
    * - eco-function-1
-     - 872561a's scripts with eco/frame_writer_runt_cause.patch (``make eco-function``)
+     - a1b3d00's scripts with eco/frame_writer_runt_cause.patch (``make eco-function``, run from the working tree just before that commit, with the same content)
      - sign-off's lock, design, bench, coverage, mutants and faults on the patched RTL
      - \-
      - \-
