@@ -138,5 +138,5 @@ Reading release 1.1's layout and views gave four more cases, and release 1.2's d
    * - W5
      - The ``core_clk`` pin is an M5 rectangle 0.048 um wide, twice M5's minimum width, which the deck's rule M5.W.3 forbids. Sign-off's drc samples 128 of 640 windows and missed it in every release; drc runs with seeds 3 and 5 on release 1.2's GDS found it (runs/close_4.rst).
      - moderate
-     - Open: a pin of M5's width on its wire's track, as a metal change on release 1.2's routed database in the next ECO.
+     - Open: a pin of M5's width on the track of the via that lands on it, as a metal change on release 1.2's routed database in the next ECO (flow/clock_pin_fix.tcl; on close-4's final database drc with seed 3 then passed, runs/pin_fix_1.rst).
      - drc with seeds 3 and 5 on the patched GDS

@@ -546,3 +546,23 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - \-
      - `ECO runt-1 <eco_runt_1.rst>`_; all six passed: bench 20 of 20 with ``unmapped_runts``, mutants 28 of 30 and 20 of 20; lane 0's ``load_start`` mutant, planted by hand, survives all twelve runs
+   * - pin-fix-1
+     - flow/clock_pin_fix.tcl by hand on close-4's final.odb
+     - the ``core_clk`` pin narrowed to M5's width on its via's track, GDS written, ``--only drc --seed 3``
+     - \-
+     - \-
+     - \-
+     - \-
+     - drc passed on seed 3's windows, 0 M5.W.3 markers (close-4: 2)
+     - \-
+     - `Pin-fix-1 <pin_fix_1.rst>`_; only drc was run on the changed database
+   * - ci-10
+     - 0dc0791
+     - the CI steps from a clean clone, empty HOME, ``THREADS=3``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all four steps passed in 845 s (14.1 minutes, beside the pin-fix-1 drc run)
