@@ -23,7 +23,9 @@ help:
 	@echo "lane-sheet-doc doc/lane_timing.rst from the final database (RUN_NAME=run)"
 	@echo "check-all      the project's own checks"
 	@echo "check-cases    each own check on its bad input, which must fail"
-	@echo "signoff        every stage from a clean checkout, the full sign-off run and the own checks"
+	@echo "signoff        every stage from a clean checkout, the full sign-off run and the own checks, then the ECO's"
+	@echo "eco-flow       the functional ECO on the release's final database (build/eco/flow)"
+	@echo "eco-signoff    the ECO, its sign-off run and the own checks on it"
 
 include mk/model.mk
 include mk/flow.mk
@@ -53,10 +55,12 @@ ci-floorplan: ci-flow
 	$(MAKE) check-floorplan-cases PLACED_DB=global_place
 
 # SIGN-OFF
+# The release's layout and its sign-off, then the functional ECO on it and
+# the ECO's sign-off (mk/eco.mk).
 signoff:
 	$(MAKE) final views feed-points
 	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_BUILD)/osu_xc; \
-	  status=$$?; $(MAKE) check-all || status=1; exit $$status
+	  status=$$?; $(MAKE) check-all || status=1; $(MAKE) eco-signoff || status=1; exit $$status
 
 # PICTURES
 # The committed pictures are made from the flow's images by these rules.

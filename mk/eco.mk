@@ -20,3 +20,47 @@ eco-config-check:
 	@mkdir -p $(ECO_BUILD) && python3 scripts/eco_config.py signoff/osu_xc.toml $(ECO_BUILD)/osu_xc_eco.toml.new && \
 	  cmp -s $(ECO_BUILD)/osu_xc_eco.toml.new $(ECO_CONFIG) && echo "PASS eco config: $(ECO_CONFIG) is current" || \
 	  { echo "FAIL eco config: $(ECO_CONFIG) differs from scripts/eco_config.py's output"; exit 1; }
+
+# FUNCTIONAL ECO FLOW
+# The patched RTL is synthesized with the release's script into
+# build/eco/flow, and the ECO stage works on the release's final database
+# (ECO_BASE, build/flow by default): flow/eco_function.tcl copies the
+# changed cones in and routes what changed, then the release's electrical
+# and hold rounds run on it (scripts/eco_rounds.sh). The threshold-voltage
+# swaps, the final stage and the views are the release's stages, run in
+# build/eco/flow.
+ECO_FLOW := $(ECO_BUILD)/flow
+ECO_BASE ?= build/flow
+ECO_ELECTRICAL_ROUNDS ?= 2
+
+.PHONY: eco-flow
+eco-flow: eco-rtl
+	$(MAKE) FLOW_BUILD=$(ECO_FLOW) FLOW_DESIGN=$(ECO_BUILD)/design.json FUNCTIONAL_ECO=1 ECO_BASE=$(ECO_BASE) final views
+
+ifneq ($(FUNCTIONAL_ECO),)
+$(FLOW_BUILD)/eco.inputs: $(ECO_BASE)/final.odb $(ECO_BASE)/final.spef $(ECO_BASE)/synth.v $(ECO_BASE)/scan_chains.txt \
+    $(FLOW_BUILD)/synth.v flow/open.tcl constraints/func.sdc constraints/shift.sdc flow/eco_function.tcl \
+    flow/clock_pin_fix.tcl scripts/eco_cones.py scripts/eco_rounds.sh flow/eco.tcl flow/eco_check.tcl flow/repeaters.tcl \
+    flow/report.tcl FORCE
+	$(call stamp,$(call settings,PLATFORM|ROUTING|PLACEMENT|CLOCK TREE|ROUTING STAGES) ECO_ELECTRICAL_ROUNDS=$(ECO_ELECTRICAL_ROUNDS))
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs
+	ECO_BASE=$(ECO_BASE) scripts/eco_rounds.sh $(FLOW_BUILD) $(ECO_ELECTRICAL_ROUNDS)
+endif
+
+# ECO SIGN-OFF
+# The ECO's sign-off run and the project's checks on the patched layout:
+# the patched RTL for the four-state run, the release's floorplan with the
+# ECO's placed database for utilization, and the ECO run's power table for
+# the drop.
+ECO_SIGNOFF := $(SIGNOFF_BUILD)/osu_xc_eco
+
+.PHONY: eco-signoff eco-check-all
+eco-signoff: eco-flow
+	signoff run $(ECO_CONFIG) --record --out $(ECO_SIGNOFF); \
+	  status=$$?; $(MAKE) eco-check-all || status=1; exit $$status
+
+eco-check-all:
+	$(MAKE) check-all CHECKS_FLOW_BUILD=$(ECO_FLOW) CHECKS_DESIGN=$(ECO_BUILD)/design.json \
+	  CHECKS_FLOORPLAN_DB=$(FLOW_BUILD)/floorplan.odb CHECKS_PLACED_DB=$(ECO_FLOW)/eco_vt.odb \
+	  CHECKS_POWER_TABLE=$(ECO_SIGNOFF)/power/instances.tsv

@@ -13,9 +13,11 @@ if [ "${1:-}" = "--steps" ]; then
   mkdir -p "$work"
 
   # RTL COPY
-  files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') ||
-    step_fail "no file list in design.json"
-  [ -n "$files" ] || step_fail "empty file list in design.json"
+  # CHECKS_DESIGN names another design file, such as the ECO's patched copy.
+  design=${CHECKS_DESIGN:-design.json}
+  files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") ||
+    step_fail "no file list in $design"
+  [ -n "$files" ] || step_fail "empty file list in $design"
   cp --parents $files rtl/macros/*.sv "$work"/ || step_fail "RTL files missing"
   if [ -n "${CHECK_CASE:-}" ]; then
     echo "case $(basename "$CHECK_CASE")"

@@ -7,7 +7,10 @@ The ECO's configuration is the release's with the patched design (the copy
 that make eco-rtl writes to build/eco), the ECO stage's netlist and layout as
 its files, and every fault rebuilt into that copy after it is planted. Each
 substitution must match exactly once, so a change of the release's file stops
-the generator instead of passing through unnoticed.
+the generator instead of passing through unnoticed. The ECO adds its own
+fault, its [frozen] table against the release's final database, with the
+cells that the patch removes (eco/removed_cells.txt) as exceptions, and its
+own goals.
 """
 import sys
 
@@ -24,6 +27,47 @@ SUBSTITUTIONS = [
 ]
 
 
+REMOVED = "eco/removed_cells.txt"
+
+ECO_FAULT = """
+[[fault]]
+build = "make eco-rtl"
+patch = "tests/cases/faults/eco_lane0_load_start.patch"
+fails = "bench:run/test=unmapped_runts"
+"""
+
+
+def frozen(removed):
+    names = ", ".join(f'"{name}"' for name in ["core_clk"] + removed)
+    return f"""
+# FROZEN AGAINST RELEASE 1.2
+[frozen]
+start = "build/flow/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = [{names}]
+reason = "core_clk: its M5 pin is narrowed to the layer's minimum width on the track of its via (rule M5.W.3, found by drc with other seeds on release 1.2); the {len(removed)} cells are the gates that the patch leaves dead, removed by flow/eco_function.tcl (eco/removed_cells.txt)"
+"""
+
+
+# The ECO's own bounds: at most 2% of the release's 73,446 cells added, none
+# of its cells moved, and at most 5% of its nets routed again. The timing,
+# electrical and layout bars are the included limits, as for the release.
+ECO_GOALS = """
+# ECO SIZE
+[[goal]]
+figure = "cells_added"
+max = 1500
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3700
+"""
+
+
 def main():
     source, target = sys.argv[1], sys.argv[2]
     text = open(source).read()
@@ -36,6 +80,10 @@ def main():
     if faults == 0:
         sys.exit(f"eco_config: no [[fault]] with a patch in {source}")
     text = text.replace("[[fault]]\npatch = ", '[[fault]]\nbuild = "make eco-rtl"\npatch = ')
+    removed = [line.strip() for line in open(REMOVED) if line.strip() and not line.startswith("#")]
+    if not removed:
+        sys.exit(f"eco_config: no cell in {REMOVED}")
+    text += ECO_FAULT + frozen(removed) + ECO_GOALS
     with open(target, "w") as handle:
         handle.write(HEADER + text)
     print(f"eco_config: {target} written, {faults} faults rebuilt with make eco-rtl")

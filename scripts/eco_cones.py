@@ -1,0 +1,529 @@
+#!/usr/bin/env python3
+# Functional ECO patch from two synthesized netlists of the same design.
+#
+# Both netlists are simulated on the same random values of every register
+# output, macro output, clock-gate output and input port, 4,096 patterns at
+# once. An endpoint (a register or macro input, a clock-gate input or an
+# output port) whose value differs between them, or that only the new
+# netlist has, is changed, and the fan-in cone of each changed endpoint in
+# the new netlist, up to registers, macros and ports, is written as a patch.
+# Equal values on every pattern are no proof of equal functions: sign-off's
+# equiv check proves the patched layout against the new netlist.
+import argparse
+import gzip
+import hashlib
+import re
+import sys
+
+PATTERNS = 4096
+MASK = (1 << PATTERNS) - 1
+
+# CELL LIBRARY
+
+def read_liberty(paths, wanted):
+    cells = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = None
+        pin = None
+        with opener(path, "rt") as handle:
+            for line in handle:
+                match = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if match:
+                    cell = match.group(1) if match.group(1) in wanted else None
+                    if cell:
+                        cells[cell] = {"inputs": [], "outputs": {}}
+                    pin = None
+                    continue
+                if cell is None:
+                    continue
+                match = re.match(r"\s*(pin|bus)\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if match:
+                    pin = match.group(2)
+                    continue
+                match = re.match(r"\s*direction\s*:\s*(\w+)", line)
+                if match and pin:
+                    if match.group(1) == "input":
+                        cells[cell]["inputs"].append(pin)
+                    else:
+                        cells[cell]["outputs"].setdefault(pin, None)
+                    continue
+                match = re.match(r"\s*function\s*:\s*\"([^\"]*)\"", line)
+                if match and pin and pin in cells[cell]["outputs"]:
+                    cells[cell]["outputs"][pin] = match.group(1)
+    missing = sorted(set(wanted) - set(cells))
+    if missing:
+        sys.exit(f"eco_cones: no Liberty cell for {', '.join(missing)}")
+    return cells
+
+
+def compile_function(text, inputs):
+    expression = text.replace("!", " ~").replace("*", "&").replace("+", "|")
+    for name in re.findall(r"[A-Za-z_]\w*", expression):
+        if name not in inputs:
+            raise ValueError(f"function {text} reads {name}")
+    expression = re.sub(r"([A-Za-z_]\w*)", r"v['\1']", expression)
+    return compile(f"({expression}) & MASK", text, "eval")
+
+
+# Registers, clock gates and macros hold state: their outputs are the cuts.
+def cell_kind(master):
+    if master.startswith(("DFF", "SDF")):
+        return "register"
+    if master.startswith("ICG"):
+        return "gate"
+    if master.startswith("fake"):
+        return "macro"
+    if master.startswith("TIEHI"):
+        return "high"
+    if master.startswith("TIELO"):
+        return "low"
+    return "logic"
+
+
+# NETLIST
+
+TOKEN = re.compile(r"\\(\S+)\s|([A-Za-z_][\w$]*)|(\d+)'b([01xz]+)|(\d+)|([\[\]{}(),.:;=])")
+
+
+def tokens(text):
+    position = 0
+    result = []
+    while position < len(text):
+        if text[position].isspace():
+            position += 1
+            continue
+        match = TOKEN.match(text, position)
+        if not match:
+            raise ValueError(f"unparsed netlist text: {text[position:position + 60]}")
+        position = match.end()
+        if match.group(1) is not None:
+            result.append(("name", match.group(1)))
+        elif match.group(2) is not None:
+            result.append(("name", match.group(2)))
+        elif match.group(3) is not None:
+            result.append(("const", match.group(4)))
+        elif match.group(5) is not None:
+            result.append(("number", int(match.group(5))))
+        else:
+            result.append(("mark", match.group(6)))
+    return result
+
+
+class Netlist:
+    def __init__(self, path):
+        self.ranges = {}
+        self.inputs = []
+        self.outputs = []
+        self.cells = {}
+        self.aliases = []
+        with open(path) as handle:
+            text = handle.read()
+        body = text[text.index(");", text.index("module ")) + 2:text.rindex("endmodule")]
+        for statement in self.statements(body):
+            self.parse(statement)
+
+    @staticmethod
+    def statements(body):
+        start = 0
+        depth = 0
+        for index, char in enumerate(body):
+            if char == "(":
+                depth += 1
+            elif char == ")":
+                depth -= 1
+            elif char == ";" and depth == 0:
+                yield body[start:index]
+                start = index + 1
+
+    def bits(self, items, position):
+        kind, value = items[position]
+        if kind == "mark" and value == "{":
+            result = []
+            position += 1
+            while True:
+                part, position = self.bits(items, position)
+                result.extend(part)
+                kind, value = items[position]
+                position += 1
+                if value == "}":
+                    return result, position
+        if kind == "const":
+            return [f"const:{bit}" for bit in value], position + 1
+        if kind != "name":
+            raise ValueError(f"unexpected {value}")
+        name = value
+        position += 1
+        if position < len(items) and items[position] == ("mark", "["):
+            high = items[position + 1][1]
+            if items[position + 2] == ("mark", ":"):
+                low = items[position + 3][1]
+                position += 5
+            else:
+                low = high
+                position += 3
+            step = -1 if high >= low else 1
+            return [f"{name}[{index}]" for index in range(high, low + step, step)], position
+        if name in self.ranges:
+            high, low = self.ranges[name]
+            step = -1 if high >= low else 1
+            return [f"{name}[{index}]" for index in range(high, low + step, step)], position
+        return [name], position
+
+    def parse(self, statement):
+        items = tokens(statement)
+        if not items:
+            return
+        head = items[0][1]
+        if head in ("input", "output", "wire"):
+            if items[1] == ("mark", "["):
+                high, low = items[2][1], items[4][1]
+                name = items[6][1]
+                self.ranges[name] = (high, low)
+                names = [f"{name}[{index}]" for index in range(min(high, low), max(high, low) + 1)]
+            else:
+                names = [items[1][1]]
+            if head == "input":
+                self.inputs.extend(names)
+            elif head == "output":
+                self.outputs.extend(names)
+            return
+        if head == "assign":
+            equal = items.index(("mark", "="))
+            left, _ = self.bits(items, 1)
+            right, _ = self.bits(items, equal + 1)
+            if len(left) != len(right):
+                raise ValueError(f"assign widths differ: {statement.strip()[:80]}")
+            self.aliases.extend(zip(left, right))
+            return
+        master = head
+        name = items[1][1]
+        pins = {}
+        position = 3
+        while position < len(items):
+            if items[position] == ("mark", "."):
+                pin = items[position + 1][1]
+                if items[position + 3] == ("mark", ")"):
+                    pins[pin] = []
+                    position += 4
+                    continue
+                connected, position = self.bits(items, position + 3)
+                pins[pin] = connected
+                position += 1
+            else:
+                position += 1
+        self.cells[name] = (master, pins)
+
+
+def leaf_value(key):
+    digest = hashlib.shake_256(key.encode()).digest(PATTERNS // 8)
+    return int.from_bytes(digest, "little")
+
+
+class Design:
+    def __init__(self, netlist, library, functions, common=(), aliases=None):
+        self.netlist = netlist
+        self.library = library
+        self.alias = {}
+        for left, right in netlist.aliases:
+            self.alias[left] = right
+        self.driver = {}
+        self.leaves = {}
+        self.endpoints = {}
+        for port in netlist.inputs:
+            self.leaves[port] = f"port:{port}"
+        for name, (master, pins) in netlist.cells.items():
+            kind = cell_kind(master)
+            cell = library[master]
+            for pin, nets in pins.items():
+                is_output = pin in cell["outputs"]
+                for index, net in enumerate(nets):
+                    pin_name = pin if len(nets) == 1 else f"{pin}[{len(nets) - 1 - index}]"
+                    if is_output:
+                        if kind == "logic":
+                            self.driver[net] = name
+                        elif kind == "high":
+                            self.leaves[net] = "const:1"
+                        elif kind == "low":
+                            self.leaves[net] = "const:0"
+                        elif name in common:
+                            self.leaves[net] = f"common:{pin_name}"
+                        elif aliases is not None and name in aliases:
+                            self.leaves[net] = f"pin:{aliases[name]}/{pin_name}" if aliases[name] else f"new:{name}/{pin_name}"
+                        else:
+                            self.leaves[net] = f"pin:{name}/{pin_name}"
+                    elif kind in ("register", "gate", "macro"):
+                        self.endpoints[f"{name}/{pin_name}"] = net
+        for port in netlist.outputs:
+            self.endpoints[f"port:{port}"] = port
+        self.functions = functions
+        self.values = {}
+
+    def resolve(self, net):
+        seen = 0
+        while net in self.alias:
+            net = self.alias[net]
+            seen += 1
+            if seen > 100:
+                raise ValueError(f"alias loop at {net}")
+        return net
+
+    def value(self, net):
+        net = self.resolve(net)
+        if net in self.values:
+            return self.values[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            if current.startswith("const:"):
+                self.values[current] = MASK if current == "const:1" else 0
+                stack.pop()
+                continue
+            if current in self.leaves:
+                key = self.leaves[current]
+                if key == "const:1":
+                    self.values[current] = MASK
+                elif key == "const:0":
+                    self.values[current] = 0
+                else:
+                    self.values[current] = leaf_value(key)
+                stack.pop()
+                continue
+            if current not in self.driver:
+                raise ValueError(f"net {current} has no driver")
+            master, pins = self.netlist.cells[self.driver[current]]
+            waiting = [self.resolve(pins[pin][0]) for pin in self.functions[master]["inputs"] if pin in pins]
+            waiting = [item for item in waiting if item not in self.values]
+            if waiting:
+                if len(stack) > 200000:
+                    raise ValueError("combinational loop")
+                stack.extend(waiting)
+                continue
+            values = {pin: self.values[self.resolve(nets[0])] for pin, nets in pins.items()
+                      if pin in self.functions[master]["inputs"]}
+            for pin, code in self.functions[master]["outputs"].items():
+                if pin in pins and pins[pin]:
+                    self.values[self.resolve(pins[pin][0])] = eval(code, {"MASK": MASK}, {"v": values})
+            stack.pop()
+        return self.values[net]
+
+    def cone(self, net):
+        cells = set()
+        stack = [self.resolve(net)]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if current in self.driver:
+                name = self.driver[current]
+                cells.add(name)
+                master, pins = self.netlist.cells[name]
+                for pin in self.functions[master]["inputs"]:
+                    if pin in pins:
+                        stack.append(self.resolve(pins[pin][0]))
+        return cells
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--old", required=True)
+    parser.add_argument("--new", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--prefix", default="eco_")
+    arguments = parser.parse_args()
+
+    old = Netlist(arguments.old)
+    new = Netlist(arguments.new)
+    masters = {master for netlist in (old, new) for master, _ in netlist.cells.values()}
+    library = read_liberty(arguments.liberty, masters)
+    functions = {}
+    for master, cell in library.items():
+        if cell_kind(master) != "logic":
+            continue
+        outputs = {}
+        for pin, text in cell["outputs"].items():
+            if text is None:
+                sys.exit(f"eco_cones: {master}/{pin} has no function")
+            outputs[pin] = compile_function(text, cell["inputs"])
+        functions[master] = {"inputs": cell["inputs"], "outputs": outputs}
+
+    # REGISTER CORRESPONDENCE
+    # Synthesis can give a register another name in the new netlist: the
+    # numbered ones, and the words of a register array (egress port 0's
+    # buffer is named in another order). Registers are first paired by name.
+    # Those whose inputs then differ, and those without a partner, are
+    # suspects, and every suspect's output reads one common value. Each
+    # suspect of the new netlist is paired with the one suspect of the old
+    # whose inputs have the same value, if there is exactly one, and the
+    # suspects are found again, until they stay the same. A suspect left
+    # without a partner keeps the register of its own name (its function
+    # changed), or else is a new register. An old register left without a
+    # partner stops the patch.
+    old_registers = {name for name, (master, _) in old.cells.items() if cell_kind(master) == "register"}
+    new_registers = {name for name, (master, _) in new.cells.items() if cell_kind(master) == "register"}
+    partner = {name: (name if name in old_registers else None) for name in new_registers}
+
+    def inputs_value(design, name):
+        master, pins = design.netlist.cells[name]
+        return tuple(design.value(pins[pin][0]) for pin in sorted(design.library[master]["inputs"])
+                     if pins.get(pin) and pin != "CLK")
+
+    def designs(suspects):
+        old_suspects = old_registers - {partner[name] for name in new_registers - suspects}
+        return (old_suspects, Design(old, library, functions, common=old_suspects),
+                Design(new, library, functions, common=suspects, aliases=partner))
+
+    suspects = {name for name in new_registers if partner[name] is None}
+    previous = None
+    for _ in range(10):
+        _, old_design, new_design = designs(suspects)
+        found = suspects | {name for name in new_registers - suspects
+                            if inputs_value(new_design, name) != inputs_value(old_design, partner[name])}
+        if found == previous:
+            suspects = found
+            break
+        previous = found
+        suspects = found
+        old_suspects, old_design, new_design = designs(suspects)
+        old_values = {}
+        for name in old_suspects:
+            old_values.setdefault(inputs_value(old_design, name), []).append(name)
+        new_values = {}
+        for name in suspects:
+            new_values.setdefault(inputs_value(new_design, name), []).append(name)
+        paired = set()
+        for value, names in new_values.items():
+            if len(names) == 1 and len(old_values.get(value, [])) == 1:
+                partner[names[0]] = old_values[value][0]
+                paired.add(names[0])
+        for name in suspects - paired:
+            partner[name] = None
+        suspects = suspects - paired
+    else:
+        sys.exit("eco_cones: the register correspondence does not settle in 10 rounds")
+    taken = {old_name for old_name in partner.values() if old_name is not None}
+    for name in suspects:
+        if name in old_registers and name not in taken:
+            partner[name] = name
+            taken.add(name)
+    unpaired_old = sorted(old_registers - taken)
+    if unpaired_old:
+        sys.exit(f"eco_cones: {len(unpaired_old)} registers of the old netlist have no partner in the new, "
+                 f"such as {unpaired_old[0]}; this patch does not remove registers")
+    renamed = {name: old_name for name, old_name in partner.items() if old_name is not None and old_name != name}
+    added_registers = sorted(name for name, old_name in partner.items() if old_name is None)
+
+    # The new netlist takes the old names, so that the patch names the
+    # layout's registers. A cell that holds such a name already moves aside.
+    cells = new.cells
+    new.cells = {}
+    for name, cell in cells.items():
+        if name in renamed:
+            new.cells[renamed[name]] = cell
+        elif name in set(renamed.values()) or (name in old_registers and name not in partner):
+            new.cells[name + "_new"] = cell
+        else:
+            new.cells[name] = cell
+    old_design = Design(old, library, functions)
+    new_design = Design(new, library, functions)
+
+    # CHANGED ENDPOINTS
+    changed = []
+    added = []
+    for endpoint, net in sorted(new_design.endpoints.items()):
+        if endpoint not in old_design.endpoints:
+            added.append(endpoint)
+        elif new_design.value(net) != old_design.value(old_design.endpoints[endpoint]):
+            changed.append(endpoint)
+    removed = sorted(set(old_design.endpoints) - set(new_design.endpoints))
+
+    # CONES
+    # Each changed data, reset or enable input gets its whole fan-in cone,
+    # copied under new names. A new register's clock pin is left to the
+    # stage, which joins the clock tree.
+    patched = [endpoint for endpoint in changed + added if not endpoint.endswith("/CLK")]
+    for endpoint in changed:
+        if endpoint.endswith("/CLK"):
+            sys.exit(f"eco_cones: clock of {endpoint} changed, which this patch does not handle")
+    cone_cells = set()
+    for endpoint in patched:
+        cone_cells |= new_design.cone(new_design.endpoints[endpoint])
+
+    def net_of(net):
+        net = new_design.resolve(net)
+        if net.startswith("const:"):
+            return ("const", net[6:])
+        if net in new_design.driver and new_design.driver[net] in cone_cells:
+            return ("net", arguments.prefix + "net_" + re.sub(r"[^\w]", "_", net))
+        key = new_design.leaves.get(net)
+        if key is None:
+            raise ValueError(f"net {net} is neither in a cone nor a leaf")
+        if key.startswith("const:"):
+            return ("const", key[6:])
+        if key.startswith("port:"):
+            return ("port", key[5:])
+        instance, pin = key[4:].rsplit("/", 1)
+        return ("pin", instance, pin)
+
+    def cell_name(name):
+        return arguments.prefix + re.sub(r"[^\w]", "_", name)
+
+    with open(arguments.tcl, "w") as handle:
+        handle.write("# Generated by scripts/eco_cones.py from\n")
+        handle.write(f"# {arguments.old} and {arguments.new}\n")
+        # A new register is clocked and stitched like a register of its own
+        # unit that has the same clock in the new netlist.
+        for name in added_registers:
+            master, pins = new.cells[name]
+            unit = name.rsplit(".", 1)[0]
+            clock = new_design.resolve(pins["CLK"][0])
+            partners = sorted(other for other, (other_master, other_pins) in new.cells.items()
+                              if other.startswith(unit + ".") and other in old_registers and other != name and
+                              cell_kind(other_master) == "register" and other_pins.get("CLK") and
+                              new_design.resolve(other_pins["CLK"][0]) == clock)
+            if not partners:
+                sys.exit(f"eco_cones: new register {name} has no register of its unit on its clock")
+            handle.write(f"eco_register {{{name}}} {master} {{{' '.join('{' + other + '}' for other in partners)}}}\n")
+        for name in sorted(cone_cells):
+            master, _ = new.cells[name]
+            handle.write(f"eco_cell {{{cell_name(name)}}} {master}\n")
+        for name in sorted(cone_cells):
+            master, pins = new.cells[name]
+            instance = cell_name(name)
+            for pin, nets in sorted(pins.items()):
+                if nets:
+                    handle.write(f"eco_connect {{{instance}}} {pin} {' '.join('{' + item + '}' for item in net_of(nets[0]))}\n")
+        for endpoint in patched:
+            if endpoint.startswith("port:"):
+                sys.exit(f"eco_cones: output port {endpoint[5:]} changed, which this patch does not handle")
+            instance, pin = endpoint.rsplit("/", 1)
+            source = net_of(new_design.endpoints[endpoint])
+            handle.write(f"eco_endpoint {{{instance}}} {pin} {' '.join('{' + item + '}' for item in source)}\n")
+
+    with open(arguments.report, "w") as handle:
+        handle.write(f"patterns {PATTERNS}\n")
+        handle.write(f"endpoints {len(new_design.endpoints)} in the new netlist, {len(old_design.endpoints)} in the old\n")
+        handle.write(f"renamed registers {len(renamed)}\n")
+        handle.write(f"changed {len(changed)}\n")
+        handle.write(f"added {len(added)} (registers {len(added_registers)})\n")
+        handle.write(f"removed {len(removed)}\n")
+        handle.write(f"cone cells {len(cone_cells)}\n")
+        for endpoint in changed:
+            handle.write(f"changed {endpoint}\n")
+        for endpoint in added:
+            handle.write(f"added {endpoint}\n")
+        for endpoint in removed:
+            handle.write(f"removed {endpoint}\n")
+    print(f"eco_cones: {len(changed)} endpoints changed, {len(added)} added ({len(added_registers)} registers), "
+          f"{len(removed)} removed, {len(cone_cells)} cells in their cones")
+
+
+if __name__ == "__main__":
+    main()
