@@ -55,12 +55,17 @@ ci-floorplan: ci-flow
 	$(MAKE) check-floorplan-cases PLACED_DB=global_place
 
 # SIGN-OFF
-# The release's layout and its sign-off, then the functional ECO on it and
-# the ECO's sign-off (mk/eco.mk).
+# The release's layout, then its sign-off beside the functional ECO on it
+# and the ECO's sign-off (mk/eco.mk). Each sign-off is followed by the
+# project's checks on its layout.
+.PHONY: release-signoff
 signoff:
 	$(MAKE) final views feed-points
+	$(MAKE) -k -j2 release-signoff eco-signoff
+
+release-signoff:
 	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_BUILD)/osu_xc; \
-	  status=$$?; $(MAKE) check-all || status=1; $(MAKE) eco-signoff || status=1; exit $$status
+	  status=$$?; $(MAKE) check-all || status=1; exit $$status
 
 # PICTURES
 # The committed pictures are made from the flow's images by these rules.

@@ -133,10 +133,15 @@ Reading release 1.1's layout and views gave four more cases, and release 1.2's d
    * - W4
      - A short runt with an unmapped label is counted under ``runt``, where the interface note puts ``unmapped`` first. Run ``unmapped_runts`` fails.
      - moderate
-     - A late register in the frame writer holds the label and parity of a pending frame that ends before the header unit is free, and the header unit looks it up and admits it first, so the drop counts its first cause (patch eco/frame_writer_runt_cause.patch, runs/eco_runt_1.rst). To be brought into the routed layout of release 1.2 as a functional ECO; not in a layout yet. A third short runt while the register is held is still counted without a lookup.
-     - run ``unmapped_runts`` (fails on release 1.2's RTL, passes on the patched RTL in runs/eco_runt_1.rst)
+     - A late register in the frame writer holds the label and parity of a pending frame that ends before the header unit is free, and the header unit looks it up and admits it first, so the drop counts its first cause (patch eco/frame_writer_runt_cause.patch, runs/eco_runt_1.rst). Brought into release 1.2's routed layout by the functional ECO of release 1.3 (runs/eco_function_1.rst).
+     - run ``unmapped_runts`` with its second phase of three back-to-back runts (fails on release 1.2's RTL, passes on the patched RTL); fault ``eco_lane0_load_start``; ``equiv`` and ``frozen`` on the patched layout
+   * - W6
+     - Bursts of short runts beyond the late register: three one-word unmapped runts back to back on all four lanes at once, or four on one lane, leave some counted under ``runt`` on the patched RTL (about 20 of 300 a lane, and 84 of 400, run runt-bursts-1).
+     - minor
+     - Open. The late register holds one frame and the four lanes share the label table's lookups, so a burst that outruns them is still counted without a lookup. The interface note is not changed to fit.
+     - none yet; the runs would fail on the design
    * - W5
      - The ``core_clk`` pin is an M5 rectangle 0.048 um wide, twice M5's minimum width, which the deck's rule M5.W.3 forbids. Sign-off's drc samples 128 of 640 windows and missed it in every release; drc runs with seeds 3 and 5 on release 1.2's GDS found it (runs/close_4.rst).
      - moderate
-     - Open: a pin of M5's width on the track of the via that lands on it, as a metal change on release 1.2's routed database in the next ECO (flow/clock_pin_fix.tcl; on close-4's final database drc with seed 3 then passed, runs/pin_fix_1.rst).
+     - A pin of M5's width on the track of the via that lands on it, as a metal change on release 1.2's routed database in the functional ECO of release 1.3 (flow/clock_pin_fix.tcl; on close-4's final database drc with seed 3 then passed, runs/pin_fix_1.rst).
      - drc with seeds 3 and 5 on the patched GDS

@@ -363,6 +363,47 @@ Added after release 1.0 and first run inside ``make signoff`` in close-2. The ``
 
 The ECO stage's incremental global route allows congestion, as the global route stage does: in close-2 it ended congested after 261 changed nets (GRT-0116) and stopped the stage. Its detailed route can stop with DRT-1231, a pin without an access point, on a net that the session did not touch; the shift session then writes that pin's net to eco_access_nets.txt and ends with status 3, and make runs it again with those nets rerouted as well, up to three attempts. In close-2 the first attempt stopped on two SE pins of the scan enable tree, the second on a third, and the third routed with 0 markers.
 
+Functional ECO
+--------------
+
+Added for release 1.3, after release 1.2 was tagged. A change of function after a release is brought into the release's routed database, not into a new implementation: rtl/, tb/ and the stages above stay as the release has them, so that ``make final`` still rebuilds its layout. Each change of the RTL or the bench is a patch in eco/, and ``make eco-rtl`` applies them to copies in build/eco/rtl and build/eco/tb and writes build/eco/design.json for them. ``make eco-flow`` then runs the ECO in build/eco/flow (mk/eco.mk):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - script
+     - writes
+     - work
+   * - synthesis
+     - synth.tcl
+     - synth.v
+     - the release's synthesis of the patched RTL
+   * - cones
+     - scripts/eco_cones.py
+     - eco_cones.rpt, eco_patch.tcl
+     - the register and macro inputs whose function changed, and the new registers, with the fan-in cones that feed them
+   * - patch
+     - eco_function.tcl
+     - eco.odb, eco.spef, eco_removed_cells.txt, scan_chains.txt
+     - the cones copied into the release's final database, dead gates removed, new cells placed with every other cell held, new registers clocked and stitched, the ``core_clk`` pin narrowed, changed nets routed, extraction
+   * - electrical and hold rounds
+     - eco_check.tcl, eco.tcl
+     - eco.odb, eco.spef
+     - the release's rounds (Repair after routing, above)
+   * - ``eco_vt``, ``final``, ``views``
+     - as for the release
+     - eco_vt.odb, final.*, views/
+     - as for the release
+
+No tool computes a functional patch, so scripts/eco_cones.py compares the two netlists itself. It simulates both on the same 4,096 random values of every register, macro and clock-gate output and every input port, and an endpoint whose value differs, or that only the new netlist has, is changed. Equal values are no proof: sign-off's ``equiv`` proves the patched layout against the new netlist. Registers are paired by name first. Synthesis names some registers differently in the two netlists (a few numbered ones, and the words of egress port 0's buffer in another order), so the registers whose inputs then differ, or that lack a partner, are paired again by the value of their inputs while all of their outputs read one common value, until the pairing settles. For the runt patch it found 706 registers renamed, 72 changed register inputs and 32 new registers, all in the four frame writers, and 788 gates in their cones.
+
+flow/eco_function.tcl reads the release's final database with its extraction, removes the fill, and creates the cones' gates under the prefix ``eco_`` and the new registers under their RTL names, as SDFH cells like every other register. The inputs of the cones are the database's register outputs, found by name. Each changed input is then disconnected and joined to its new cone. A gate that drives nothing after that is removed, and so on backwards; the cells that drove nothing before the patch stay, since they are the clock tree's dummy loads (``clkload*``). The new cells start at the mean place of the cells that they connect to and are legalized with every other cell locked, so no cell of the release moves. Each new register takes the clock leaf and scan enable of the nearest register of its own unit on the same clock, and follows that register in its scan chain; the stage writes the chain list of the ECO's build.
+
+The stage also narrows the ``core_clk`` pin to M5's minimum width on the track of the via that reaches it (flow/clock_pin_fix.tcl), which mends rule M5.W.3 at the pin (release 1.2's open item). Nets whose pins changed or whose cells are new lose their wires and are routed again by an incremental global route and the detailed router, with the kept nets near new cells left movable, as in the release's ECO stage. A new cell can sit under a kept net's M2 wire: when the router ends with markers, the kept nets in them are written to the access file and the session ends with status 3, so that make runs it again with those nets routed afresh as well, up to three attempts.
+
+``make eco-signoff`` runs sign-off on the ECO's configuration (signoff/osu_xc_eco.toml, written by scripts/eco_config.py from the release's) and the project's checks on the patched layout, into build/checks/eco. The configuration has the release's limits, the patched RTL and bench, the ECO's netlist and layout, a ``[frozen]`` table against the release's final database (ports, pins, pin order, outline and placement kept; the ``core_clk`` pin and the removed gates of eco/removed_cells.txt excepted) and the ECO's own goals: at most 1,500 cells added, none moved, and at most 3,700 nets routed again. ``make signoff`` runs the release's sign-off beside the ECO and its sign-off.
+
 Fill, GDS and extraction
 ------------------------
 

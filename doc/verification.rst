@@ -269,7 +269,7 @@ Sign-off draws its mutants from the text of each expression, so the changes of C
    * - bit 0 of the staging count in lane 1's urgency stuck at 0 (``frame_writer``), survivor 22
      - Urgency only orders the writers at a bank. The interface note leaves that order free, and its visible consequence is throughput: no frame lost, 24 cycles a frame while backlogged. In a copy of the RTL with urgency removed from every writer, ``aligned``, ``workload``, ``errors`` and ``reset_min`` passed for seeds 1 to 4, so a depth of 6 absorbs the waits whichever writer goes first, and the mutant cannot show.
    * - ``load_start`` of lane 0 stuck at 0 (``frame_writer``), survivor 109
-     - Every word 0 of lane 0 then waits one cycle as pending, so its lookup starts a cycle later. Lookup order between lanes is free, and the model allows a decision window of 60 ns. The one visible effect is on short runts, where the delay makes more of them end while the header unit is still busy. Such a runt is dropped without a lookup and counted under ``runt``, even when its label is unmapped. The RTL does this without the mutant too (see below), so a test of the cause order fails on the design as well and cannot tell the two apart.
+     - Every word 0 of lane 0 then waits one cycle as pending, so its lookup starts a cycle later. Lookup order between lanes is free, and the model allows a decision window of 60 ns. The one visible effect is on short runts, where the delay makes more of them end while the header unit is still busy. Such a runt is dropped without a lookup and counted under ``runt``, even when its label is unmapped. The RTL does this without the mutant too (see below), so a test of the cause order fails on the design as well and cannot tell the two apart. On the ECO's patched RTL the second phase of ``unmapped_runts`` catches it (fault ``eco_lane0_load_start``, below).
 
 Cause order of short runts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -281,7 +281,17 @@ The interface note counts a dropped frame under the first cause that applies, an
   BENCH FAIL 19038.000 ns: counter 2 read 141, expected 200 to 200
   BENCH FAIL 19038.000 ns: counter 3 read 59, expected 0 to 0
 
-The same pattern with a first runt of 4 words passed on the design, and with ``load_start`` of lane 0 tied to 0 in a copy of the RTL it failed on 1 of lane 0's 200 runts. ``unmapped_runts`` is in the bench but not in the list that sign-off runs. A failing run would stop the mutant and fault checks, which need every run to pass without a planted change. Either the interface note takes this case as an exception or the frame writer looks up a runt that ends early. Until then it is an open miss. Release 1.2's RTL still has the miss. A patch for the frame writer (eco/frame_writer_runt_cause.patch, to be brought into release 1.2's layout as a functional ECO) keeps the label of a pending frame that ends early in a late register and looks it up once the header unit is free; on the patched copy that ``make eco-rtl`` writes, ``unmapped_runts`` passes and sign-off's bench, coverage, mutants and faults pass with it in the list (``make eco-function``, runs/eco_runt_1.rst). A third short runt while the late register is held is still counted without a lookup.
+The same pattern with a first runt of 4 words passed on the design, and with ``load_start`` of lane 0 tied to 0 in a copy of the RTL it failed on 1 of lane 0's 200 runts. ``unmapped_runts`` is in the bench but not in the list that sign-off runs for the release, because a failing run would stop the mutant and fault checks, which need every run to pass without a planted change. Release 1.2's RTL still has the miss.
+
+The functional ECO of release 1.3 fixes it (doc/flow.rst, Functional ECO). The frame writer patch (eco/frame_writer_runt_cause.patch) keeps the label and parity of a pending frame that ends before the header unit takes it in a late register, and the header unit looks it up once it is free, ahead of any newer frame, so the drop is counted under its first cause. The ECO's bench patch (eco/bench_unmapped_runts.patch) adds a second phase to ``unmapped_runts``: three one-word runts with unmapped labels back to back after an idle gap, then a clean frame, 100 times on lane 0 alone. Sign-off's ECO configuration runs ``unmapped_runts`` with the other eleven runs, and ``make eco-function`` (run eco-function-2) passed bench (20 of 20 items), coverage (lines 99.8%, branches 99.25%), mutants (28 of 30, and 20 of 20 in control logic) and faults (8 of 8).
+
+With ``load_start`` of lane 0 tied to 0 on top of the patch, the second phase fails, because lane 0's first runt then waits a cycle as pending and the third one ends while the late register still holds the second. The ECO configuration plants that change as a fault (tests/cases/faults/eco_lane0_load_start.patch, which changes the frame writer patch) and sign-off saw it caught:
+
+::
+
+  caught by bench:run/test=unmapped_runts: BENCH FAIL 27006.000 ns: counter 2 read 479, expected 500 to 500
+
+The late register holds one frame, and lookups of the four lanes share the label table. Run runt-bursts-1, a variant of the bench that is not committed (three runts back to back on all four lanes at once, and four runts back to back on lane 0 alone, 100 rounds each, seed 1), showed the limit on the patched RTL: about 20 of each lane's 300 runts in the first case, and 84 of lane 0's 400 in the second, were still counted under ``runt``. Those bursts are open misses against the interface note's cause order, and no run of the bench covers them. Lanes 1 to 3 stay idle in the second phase of ``unmapped_runts`` for that reason.
 
 Earlier runs
 ~~~~~~~~~~~~
@@ -300,5 +310,5 @@ Not covered
 - The credit-loop assertion only fires when a frame is half sent and the port has been idle for 16 cycles, so the word surely waits in the egress buffer. A slow loop with the buffer empty is not checked.
 - Credits in flight at a core reset are tested with return delays of 40 and 120 cycles only.
 - The rounding of fractional slot starts is not specified, so the bench checks only the mean rate of a connection (within 1%), not the cycle in which each slot starts.
-- Short runts with unmapped labels are counted under ``runt`` by the design (run ``unmapped_runts``, above), and that run is not in the sign-off list.
+- Short runts with unmapped labels are counted under ``runt`` by release 1.2's design (run ``unmapped_runts``, above), and that run is not in the release's sign-off list. The ECO of release 1.3 fixes the case of up to three back-to-back runts on one lane; longer bursts, and bursts on several lanes at once, are still counted under ``runt`` in part and are not covered by a run.
 - Gate-level runs (gatesim) were not run here.

@@ -440,7 +440,7 @@ if {[file exists $access_file]} {
     dict set access_nets $name 1
   }
   close $handle
-  puts "ECO function: [dict size $access_nets] nets rerouted for pin access, from $access_file"
+  puts "ECO function: [dict size $access_nets] nets routed afresh for pin access or markers, from $access_file"
 }
 set changed {}
 foreach net [$block getNets] {
@@ -630,6 +630,41 @@ if {[catch {tee -variable route_log [list detailed_route -output_drc $build/eco_
 }
 remove_pin_keepouts $keepouts
 set markers [drt::detailed_route_num_drvs]
+
+# A new cell can sit under a kept net's M2 wire, and the router did not
+# move such wires out of the way: the first attempt on close-4's database
+# stalled at 120 markers, shorts on M2 between kept nets and new nets or
+# cells. Every kept net in a marker is written to the access file, and the
+# session ends with status 3, so that the next attempt routes those nets
+# afresh too; the third attempt keeps what it has.
+set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 3}]
+if {$markers > 0 && $attempt < 3} {
+  set routed [dict create]
+  foreach name $changed {
+    dict set routed $name 1
+  }
+  set kept [dict create]
+  set handle [open $build/eco_function_drc.rpt]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+        if {![dict exists $routed $name] && [$block findNet $name] ne "NULL"} {
+          dict set kept $name 1
+        }
+      }
+    }
+  }
+  close $handle
+  if {[dict size $kept] > 0} {
+    set handle [open $access_file a]
+    foreach name [dict keys $kept] {
+      puts $handle $name
+    }
+    close $handle
+    puts "ECO function: $markers markers, [dict size $kept] kept nets in them go to $access_file"
+    exit 3
+  }
+}
 
 # CHECKS
 set failures {}

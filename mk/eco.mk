@@ -61,6 +61,6 @@ eco-signoff: eco-flow
 	  status=$$?; $(MAKE) eco-check-all || status=1; exit $$status
 
 eco-check-all:
-	$(MAKE) check-all CHECKS_FLOW_BUILD=$(ECO_FLOW) CHECKS_DESIGN=$(ECO_BUILD)/design.json \
+	$(MAKE) check-all CHECKS_OUT=build/checks/eco CHECKS_FLOW_BUILD=$(ECO_FLOW) CHECKS_DESIGN=$(ECO_BUILD)/design.json \
 	  CHECKS_FLOORPLAN_DB=$(FLOW_BUILD)/floorplan.odb CHECKS_PLACED_DB=$(ECO_FLOW)/eco_vt.odb \
 	  CHECKS_POWER_TABLE=$(ECO_SIGNOFF)/power/instances.tsv

@@ -7,13 +7,14 @@ newest() {
 }
 
 # A run on a bad case writes under a folder of its own, so that it never
-# replaces the result that the pending list quotes.
+# replaces the result that the pending list quotes. CHECKS_OUT gives the
+# ECO's checks a folder of their own.
 check_folder() {
   local name=$1
   if [ -n "${CHECK_CASE:-}" ]; then
     echo "build/checks/case/$name-$(basename "${CHECK_CASE%.*}")"
   else
-    echo build/checks
+    echo "${CHECKS_OUT:-build/checks}"
   fi
 }
 

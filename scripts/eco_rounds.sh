@@ -3,7 +3,8 @@
 # The functional ECO session (flow/eco_function.tcl) and then the electrical
 # and hold rounds of the release's ECO stage, on BUILD/eco.odb. Sessions
 # that route run up to three times, as in the release's ECO stage: status 3
-# means a pin without an access point, whose net the next attempt reroutes.
+# means a pin without an access point, or in the functional session kept
+# nets in router markers, whose nets the next attempt reroutes.
 set -u
 build=$1
 rounds=$2
@@ -12,7 +13,7 @@ routed_session() {
   local session=$1 script=$2 mode=$3 attempt status
   for attempt in 1 2 3; do
     echo "eco_$session: attempt $attempt, log in $build/eco_$session.log"
-    ECO_MODE=$mode openroad -no_init -exit "$script" > "$build/eco_$session.log" 2>&1
+    ECO_ATTEMPT=$attempt ECO_MODE=$mode openroad -no_init -exit "$script" > "$build/eco_$session.log" 2>&1
     status=$?
     if [ $status -eq 0 ]; then
       return 0
