@@ -7,13 +7,17 @@ ECO_BUILD := build/eco
 ECO_CONFIG := signoff/osu_xc_eco.toml
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
-.PHONY: eco-rtl eco-function eco-config-check
+.PHONY: eco-rtl eco-function eco-bench eco-config-check
 eco-rtl:
 	@bash scripts/eco_rtl.sh $(ECO_BUILD) $(ECO_PATCHES)
 
 # Sign-off's function checks on the patched RTL, with unmapped_runts in the list
 eco-function: eco-rtl
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants,faults --out $(SIGNOFF_BUILD)/eco_function
+
+# The ECO's bench on the patched RTL, as CI runs it
+eco-bench: eco-rtl
+	signoff run $(ECO_CONFIG) --only design,bench --out $(SIGNOFF_BUILD)/eco_bench
 
 # The committed ECO configuration equals what its generator writes now
 eco-config-check:
