@@ -422,13 +422,71 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
 close $handle
 global_connect
 
+# TIMING OF THE NEW CONES
+# The cones come from synthesis unsized and unbuffered. In the first routed
+# attempt on close-4's database their paths missed setup by up to 233.5 ps
+# at SS, at x1 drivers of many loads. The resizer repairs them on placement
+# estimates with every cell and net of the release dont_touch, except the
+# nets that reach a new cell, so it can only size and buffer the new logic;
+# the new cells are then legalized again with every other cell held.
+set_wire_parasitics
+estimate_parasitics -placement
+set new_names [dict create]
+foreach instance $new_cells {
+  dict set new_names [$instance getName] 1
+}
+set_dont_touch [get_cells *]
+set_dont_touch [get_nets *]
+set open_cells {}
+set open_net_names [dict create]
+foreach instance $new_cells {
+  lappend open_cells [get_cells [db_name [$instance getName]]]
+  foreach term [$instance getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+      dict set open_net_names [$net getName] 1
+    }
+  }
+}
+unset_dont_touch $open_cells
+unset_dont_touch [lmap name [dict keys $open_net_names] {get_nets -quiet [db_name $name]}]
+report_worst_slack -max -digits 1
+repair_design -max_utilization $max_utilization
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+report_worst_slack -max -digits 1
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+
+set new_cells {}
+foreach instance [$block getInsts] {
+  if {![dict exists $places_before [$instance getName]]} {
+    lappend new_cells $instance
+  }
+}
+set held {}
+foreach instance [$block getInsts] {
+  if {![dict exists $places_before [$instance getName]]} {
+    continue
+  }
+  if {[$instance getPlacementStatus] eq "PLACED"} {
+    $instance setPlacementStatus LOCKED
+    lappend held $instance
+  }
+}
+detailed_placement
+foreach instance $held {
+  $instance setPlacementStatus PLACED
+}
+global_connect
+puts "ECO function: [llength $new_cells] cells added after the resizer, [expr {[llength $new_cells] - [dict size $new_names]}] of them its own"
+
 # CLOCK PIN
 narrow_pin_to_access core_clk M5
 
 # NETS TO ROUTE
 # Nets whose pins changed, or whose cells are new, lose their wires and get
 # new global routes, and so do the nets that an earlier attempt of this
-# session left with a pin without an access point.
+# session left with a pin without an access point or in a router marker.
 set access_file $build/eco_function_access_nets.txt
 set access_nets [dict create]
 if {[file exists $access_file]} {
@@ -442,13 +500,15 @@ if {[file exists $access_file]} {
   close $handle
   puts "ECO function: [dict size $access_nets] nets routed afresh for pin access or markers, from $access_file"
 }
+
+
 set changed {}
+set afresh_nets [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
     continue
   }
-  set touched [expr {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net]
-    || [dict exists $access_nets [$net getName]]}]
+  set touched [expr {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net]}]
   foreach term [$net getITerms] {
     set instance [$term getInst]
     set name [$instance getName]
@@ -457,12 +517,16 @@ foreach net [$block getNets] {
       set touched 1
     }
   }
-  if {$touched} {
+  set afresh [expr {!$touched && [dict exists $access_nets [$net getName]]}]
+  if {$touched || $afresh} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
     lappend changed [$net getName]
+  }
+  if {$afresh} {
+    dict set afresh_nets [$net getName] 1
   }
 }
 set handle [open $build/eco_function_nets.txt w]
@@ -472,8 +536,12 @@ puts "ECO function: [llength $changed] nets to route (eco_function_nets.txt)"
 global_route -end_incremental -allow_congestion -congestion_report_file $build/eco_function_congestion.rpt
 global_connect
 
-# A changed net that the incremental route left without global routes gets
-# guides on M1 to M3 over the gcells of its pins.
+# The incremental global route routes only the nets whose pins or cells
+# changed. A net routed afresh for another reason (a kept net in a marker or
+# at a pin without access in an earlier attempt) gets guides on M1 to M7
+# over the gcells of its pins, and a
+# changed net that the incremental route left without global routes gets
+# guides on M1 to M3 there, as in the release's ECO stage.
 set tech [[ord::get_db] getTech]
 set grid [$block getGCellGrid]
 proc grid_below {value lines} {
@@ -494,24 +562,48 @@ proc grid_above {value lines} {
   }
   return [lindex $lines end]
 }
-set guided 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL" ||
-      [llength [$net getGuides]] > 0 || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] < 2} {
+set signal_guide_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING"} {
     continue
   }
+  if {[$layer getName] in {M1 M2 M3 M4 M5 M6 M7}} {
+    lappend signal_guide_layers [$layer getName]
+  }
+}
+set guided 0
+set guided_afresh 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL" ||
+      [llength [$net getGuides]] > 0} {
+    continue
+  }
+  set afresh [dict exists $afresh_nets [$net getName]]
   set boxes [lmap term [$net getITerms] {$term getBBox}]
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      lappend boxes [$bpin getBBox]
+    }
+  }
+  if {[llength $boxes] < 2 || (!$afresh && [llength [$net getBTerms]] > 0)} {
+    continue
+  }
   set box [odb::Rect]
   $box init [grid_below [tcl::mathfunc::min {*}[lmap b $boxes {$b xMin}]] [$grid getGridX]] \
     [grid_below [tcl::mathfunc::min {*}[lmap b $boxes {$b yMin}]] [$grid getGridY]] \
     [grid_above [tcl::mathfunc::max {*}[lmap b $boxes {$b xMax}]] [$grid getGridX]] \
     [grid_above [tcl::mathfunc::max {*}[lmap b $boxes {$b yMax}]] [$grid getGridY]]
-  foreach layer {M1 M2 M3} {
+  foreach layer [expr {$afresh ? $signal_guide_layers : {M1 M2 M3}}] {
     odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $layer] $box 0
   }
-  puts "ECO function: guides for [$net getName], which the incremental route left without"
-  incr guided
+  if {$afresh} {
+    incr guided_afresh
+  } else {
+    puts "ECO function: guides for [$net getName], which the incremental route left without"
+    incr guided
+  }
 }
+puts "ECO function: $guided_afresh nets routed afresh given guides on M1 to M7 over their pins"
 puts "ECO function: $guided nets given guides over their pins"
 
 # KEPT NETS THE ROUTER MAY MOVE
@@ -598,6 +690,45 @@ foreach net [$block getNets] {
     $net clearGuides
   }
 }
+
+# The release's ECO sessions left guides only on the nets that they let the
+# router move, and the router moves no net without guides: in the first
+# attempt on close-4's database it stalled at 120 shorts on M2 between such
+# nets and new cells. Each movable kept net without guides gets them from
+# its own wires, the gcells of each wire on its layer and of each via on
+# both of its layers.
+set rebuilt 0
+foreach name [dict keys $movable] {
+  set net [$block findNet $name]
+  if {[llength [$net getGuides]] > 0 || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set boxes [dict create]
+  $path_iterator begin [$net getWire]
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set layers [list [[[$shape getTechVia] getBottomLayer] getName] [[[$shape getTechVia] getTopLayer] getName]]
+      } else {
+        set layers [list [[$shape getTechLayer] getName]]
+      }
+      set key [list [grid_below [$shape xMin] [$grid getGridX]] [grid_below [$shape yMin] [$grid getGridY]] \
+        [grid_above [$shape xMax] [$grid getGridX]] [grid_above [$shape yMax] [$grid getGridY]]]
+      foreach layer $layers {
+        dict set boxes [concat $layer $key] 1
+      }
+    }
+  }
+  foreach entry [dict keys $boxes] {
+    lassign $entry layer x0 y0 x1 y1
+    set box [odb::Rect]
+    $box init $x0 $y0 $x1 $y1
+    odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $layer] $box 0
+  }
+  incr rebuilt
+}
+puts "ECO function: $rebuilt movable kept nets given guides from their wires"
 puts "ECO function: [dict size $open_nets] open nets, [dict size $movable] kept nets movable"
 
 # ROUTE
@@ -648,7 +779,9 @@ if {$markers > 0 && $attempt < 3} {
   foreach line [split [read $handle] \n] {
     if {[regexp {^\s*srcs:} $line]} {
       foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-        if {![dict exists $routed $name] && [$block findNet $name] ne "NULL"} {
+        set net [$block findNet $name]
+        if {![dict exists $routed $name] && $net ne "NULL" && [$net getSigType] ne "CLOCK" &&
+            ![string match clknet* $name]} {
           dict set kept $name 1
         }
       }

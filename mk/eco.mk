@@ -1,8 +1,9 @@
 # FUNCTIONAL ECO AFTER RELEASE 1.2
 # rtl/ and the flow stay as release 1.2 has them, so that make rebuilds its
-# database. The ECO's RTL is a copy of rtl/ in build/eco/rtl with each patch
-# of eco/ applied, and build/eco/design.json names it; the ECO's sign-off
-# configuration is signoff/osu_xc_eco.toml (written by scripts/eco_config.py).
+# database. The ECO's RTL and bench are copies of rtl/ and tb/ in build/eco
+# with each patch of eco/ applied, and build/eco/design.json names them; the
+# ECO's sign-off configuration is signoff/osu_xc_eco.toml (written by
+# scripts/eco_config.py).
 ECO_BUILD := build/eco
 ECO_CONFIG := signoff/osu_xc_eco.toml
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))

@@ -1,0 +1,83 @@
+ECO function-1: the runt fix on release 1.2's layout
+====================================================
+
+The first runs of the functional ECO stage (flow/eco_function.tcl, doc/flow.rst, Functional ECO) on close-4's final database, which is release 1.2's. Each ran ``make eco-flow ECO_BASE=/var/cache/osu_xc_close4/flow`` in the working tree of /work/main, with build/eco/flow as its build folder, from the commits named below or from the working tree just before them. The patched RTL is release 1.2's with eco/frame_writer_runt_cause.patch and the bench has eco/bench_unmapped_runts.patch.
+
+Function on the patched RTL
+---------------------------
+
+``make eco-function`` (run eco-function-2, commit 99fa03b's content) passed all six checks that it runs:
+
+.. code-block:: text
+
+   PASS  bench        20 of 20 items passed, 42 s
+   PASS  coverage     3 of 3 items passed, 46 s
+   PASS  mutants      2 of 2 items passed, 177 s
+   PASS  faults       8 of 8 items passed, 166 s
+
+Coverage was 99.8% of lines and 99.25% of branches, mutants 28 of 30 and 20 of 20 in control logic. The new fault ``eco_lane0_load_start`` (``load_start`` of lane 0 tied to 0 on top of the patch) was caught by the second phase of ``unmapped_runts``: ``counter 2 read 479, expected 500 to 500``. The mutant that survived release 1.2's bench is therefore caught by the ECO's.
+
+The cones
+---------
+
+scripts/eco_cones.py compared the patched RTL's netlist (64,613 cells) with release 1.2's (64,931) on 4,096 random patterns:
+
+.. code-block:: text
+
+   endpoints 29776 in the new netlist, 29712 in the old
+   renamed registers 706
+   changed 72
+   added 64 (registers 32)
+   removed 0
+   cone cells 788
+
+The 72 changed inputs are the D pins of 18 registers in each frame writer (``header_state[0]``, ``header_label[0..5]``, ``header_parity``, ``header_runt``, ``header_complete``, ``header_is_open``, ``pending_valid``, ``event_parity``, ``event_runt``, ``parity_owed[0..1]`` and ``runt_owed[0..1]``), and the 32 new registers are ``late_valid``, ``late_parity`` and ``late_label[0..5]`` of each lane. No register outside the frame writers changed. The 706 renamed registers are two numbered ones and 704 of egress port 0's buffer, whose words synthesis named in another order in the two netlists; paired by name alone, they would have looked changed and their cones would have been copied too.
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what changed
+     - result
+   * - eco-layout-1
+     - first version
+     - stopped by hand: the dead-gate sweep removed 1,564 cells, 1,269 of them the clock tree's dummy loads (``clkload*``), which drive nothing by design. The sweep now keeps every cell that drove nothing before the patch.
+   * - eco-layout-2
+     - sweep fixed: 295 cells removed, 1,198 nets to route
+     - the detailed router stalled at 120 markers from its eighth iteration, 102 of them shorts on M2 between kept nets and new nets or new registers; stopped by hand
+   * - eco-layout-3
+     - commit 75d1bf3: the kept nets in markers are routed afresh in another attempt
+     - attempt 1 ended with 395 markers and sent 188 kept nets to attempt 2. Attempt 2 routed afresh also every kept net with a wire across a new cell, but the incremental global route gave 885 of them no guides, and they fell back to guides on M1 to M3; stopped by hand.
+   * - eco-layout-4
+     - a pin of each such net taken off and put back, to make the incremental route route it
+     - the incremental route still left 758 nets without guides; stopped by hand
+   * - eco-layout-5
+     - those nets given guides on M1 to M7 over their pins
+     - 22,224 markers after the first iteration, 7 after the fourth; then killed by the kernel for memory (44 GB) in the router's guide-tile iterations, while eco-layout-6 ran beside it
+   * - eco-layout-6
+     - no rip-up of kept nets across new cells; instead each movable kept net gets guides rebuilt from its own wires (THREADS=6)
+     - 0 markers in one attempt (3,353, 369, 291, 39, 11, 11, 0); but setup at SS -233.5 ps (TNS -13.5 ns) on the new cones
+   * - eco-layout-7
+     - the resizer sizes and buffers the new cones on placement estimates, with every cell and net of the release dont_touch, before routing (THREADS=12)
+     - see below
+
+The router moves no net without guides. The release's ECO sessions keep guides only on the nets that they let the router move and clear the others, so in release 1.2's final database almost no kept net has guides, and the kept wires under a new cell could not be moved: that is the stall of eco-layout-2. Guides rebuilt from each movable net's own wires give the router back the freedom that the release's ECO sessions had, without rerouting those nets.
+
+Timing of the new cones
+-----------------------
+
+On eco-layout-6's extraction, the new cones missed setup by up to 233.5 ps at SS, where the same 72 endpoints had 169.5 to 479.6 ps of setup slack in the release (eco_function_before.rpt and eco_function_after.rpt). The worst path ran from ``g_lane[0].u_frame_writer.finish_head_reg`` through 13 copied gates to ``header_parity_reg``, with x1 cells taking 116 to 174 ps each at nets of many loads:
+
+.. code-block:: text
+
+   118.0  586.7 ^ eco__077366_/Y (AO21x1_ASAP7_75t_R)
+   123.6  710.3 ^ eco__077367_/Y (AO32x1_ASAP7_75t_R)
+   116.4  957.4 ^ eco__080045_/Y (AND3x1_ASAP7_75t_R)
+   125.5 1082.9 v eco__080046_/Y (NOR2x1_ASAP7_75t_R)
+   174.2 1257.0 ^ eco__080105_/Y (NAND2x1_ASAP7_75t_R)
+  -233.5   slack (VIOLATED)
+
+The copied gates are synthesis's, which the release's placement and repair had sized and buffered. The ECO's electrical rounds repair slew and hold, and its threshold-voltage stage only swaps masters, so neither could close this. eco-layout-7 adds the repair to the patch session itself.
