@@ -61,8 +61,8 @@ Attempts
      - no rip-up of kept nets across new cells; instead each movable kept net gets guides rebuilt from its own wires (THREADS=6)
      - 0 markers in one attempt (3,353, 369, 291, 39, 11, 11, 0); but setup at SS -233.5 ps (TNS -13.5 ns) on the new cones
    * - eco-layout-7
-     - the resizer sizes and buffers the new cones on placement estimates, with every cell and net of the release dont_touch, before routing (THREADS=12)
-     - see below
+     - commit 0c6ca6d: the resizer sizes and buffers the new cones on placement estimates, with every cell and net of the release dont_touch, before routing (THREADS=12)
+     - 0 markers in one attempt; setup at SS -73.2 ps after the patch session and +2.0 ps after the threshold-voltage stage (below)
 
 The router moves no net without guides. The release's ECO sessions keep guides only on the nets that they let the router move and clear the others, so in release 1.2's final database almost no kept net has guides, and the kept wires under a new cell could not be moved: that is the stall of eco-layout-2. Guides rebuilt from each movable net's own wires give the router back the freedom that the release's ECO sessions had, without rerouting those nets.
 
@@ -81,3 +81,31 @@ On eco-layout-6's extraction, the new cones missed setup by up to 233.5 ps at SS
   -233.5   slack (VIOLATED)
 
 The copied gates are synthesis's, which the release's placement and repair had sized and buffered. The ECO's electrical rounds repair slew and hold, and its threshold-voltage stage only swaps masters, so neither could close this. eco-layout-7 adds the repair to the patch session itself.
+
+eco-layout-7
+------------
+
+``make eco-flow ECO_BASE=/var/cache/osu_xc_close4/flow THREADS=12`` on commit 0c6ca6d's scripts, started at 06:11 and through the final stage at 07:19 (68 minutes), with the views after it.
+
+On placement estimates the resizer found the cones at -148.2 ps and left them at +7.8 ps, with 8 buffers and 6 cells resized (5 of them to another threshold voltage); it could touch nothing of the release. Routed and extracted, the same cone path read -73.2 ps, so the estimate was 81 ps optimistic for the new nets. The router reached 0 markers in one attempt, with 1,355 movable kept nets given guides from their wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - minutes
+     - result
+   * - patch session (flow/eco_function.tcl)
+     - 27
+     - 828 cells added (820 of the cones and registers, 8 of the resizer), 295 removed, 1,206 nets routed again, 0 markers; setup at SS -73.2 ps (TNS -226 ps), hold +18.9 ps at SS and +4.6 ps at FF
+   * - electrical and hold round 1
+     - 31
+     - one slew miss at SS (322.1 ps against 320 at ``_101243_/A1``) mended by a repeater, 5 hold buffers from the resizer; then no slew, capacitance or hold miss at SS, TT or FF in either mode (hold +5.1 ps at FF in ``func``, +4.8 ps in ``shift``)
+   * - threshold-voltage stage
+     - 3
+     - 37 cells on 6 failing paths swapped to SL: setup at SS +2.0 ps, hold +17.7 ps at SS and +3.7 ps at FF
+   * - final stage
+     - 7
+     - fill, GDS, extraction
+
+The 72 changed register inputs had 169.5 to 479.6 ps of setup slack and at least 25.7 ps of hold slack in the release; after the patch session they had -73.2 to 430.2 ps of setup slack (eco_function_before.rpt and eco_function_after.rpt in the build folder).

@@ -566,3 +566,53 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - \-
      - all four steps passed in 845 s (14.1 minutes, beside the pin-fix-1 drc run)
+   * - ir-retry-1
+     - close-4's layout (673fff2), signoff 1.6d
+     - ``signoff run --only ir`` again on release 1.2's layout
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - the 'tool:' row tried again: 7.54% (VDD) and 8.96% (VSS), as in close-4; the row stays
+   * - eco-function-2
+     - 99fa03b
+     - sign-off's lock, design, bench, coverage, mutants and faults on the patched RTL and bench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `ECO function-1 <eco_function_1.rst>`_; all six passed: bench 20 of 20, coverage 99.8% and 99.25%, mutants 28 of 30 and 20 of 20, faults 8 of 8, the new fault ``eco_lane0_load_start`` caught by ``unmapped_runts``
+   * - runt-bursts-1
+     - a variant of the bench on 99fa03b's patched RTL, not committed
+     - bursts of short unmapped runts, 100 rounds each, seed 1
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - three runts back to back on lane 0 alone: all counted ``unmapped``; on all four lanes at once: about 20 of each lane's 300 under ``runt``; four on lane 0 alone: 84 of 400 under ``runt`` (doc/verification.rst)
+   * - ci-11
+     - 7f6cb3d
+     - the CI steps from a clean clone, empty HOME, ``THREADS=6``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all six steps passed in 14.4 minutes, with the ECO's configuration check and bench
+   * - eco-layout-1 to eco-layout-6
+     - 99fa03b to 0c6ca6d's scripts on close-4's final database
+     - the functional ECO stage, stopped by hand or by the kernel in its patch session, except eco-layout-6
+     - -233.5 (eco-layout-6, extracted)
+     - -13,488 (eco-layout-6)
+     - +4.7 at FF (eco-layout-6)
+     - \-
+     - 0 markers (eco-layout-6)
+     - \-
+     - `ECO function-1 <eco_function_1.rst>`_: the clock tree's dummy loads swept, a router stall under new cells, guides for nets routed afresh, an out-of-memory kill; guides rebuilt from wires routed clean

@@ -49,14 +49,16 @@ Closed: the specification, interface and review table (doc/design_review.rst); t
 Open, each with its figure and cause:
 
 - Sign-off's IR check fails by a fault of the command, listed with a reason that starts with 'tool:'. It adds the limits' `power.macro_mw` to each macro's Liberty power, and the kit's fakeram and fakeregfile Liberty carries placeholder power, so every macro is counted twice: close-4 read 7.54% (VDD) and 8.96% (VSS) with signoff 1.6d, as close-1 and close-2 did. The project's `check-ir` stands in, with the specification's estimates alone on sign-off's feed points and power table: 1.42% (VDD) and 1.44% (VSS) in close-4 against 3%.
-- The run `unmapped_runts` fails: the design counts a short runt with an unmapped label under `runt`, where the interface note puts `unmapped` first. It is in the bench but not in sign-off's list, and stays a listed miss (doc/verification.rst). It is the next change, as a functional ECO on release 1.2's routed database: the frame writer's patch is in eco/, and on the patched copy (`make eco-function`) `unmapped_runts` and sign-off's bench, coverage, mutants and faults pass (runs/eco_runt_1.rst); the ECO stage on the layout is not written yet.
+- The run `unmapped_runts` fails on release 1.2: the design counts a short runt with an unmapped label under `runt`, where the interface note puts `unmapped` first. It is in the bench but not in the release's sign-off list, and stays a listed miss of release 1.2 (doc/verification.rst). Release 1.3 brings the fix in as a functional ECO on release 1.2's routed database (below); it is not released yet.
 - Two mutants of the 30 and one of the 20 in control survive (doc/verification.rst gives the reason for each).
 - Thin margins: setup at SS is met by 0.1 ps and hold at FF by 5.0 ps, which is the 4 to 6 ps that flat timing of a top can lose against the block alone (doc/integration.rst). The extraction before the ECO stage read -8.8 ps of setup, 17.6 ps below the global-route estimate.
 - DRC: rule M5.W.3 at the `core_clk` pin, found by drc runs with other seeds (below). Sign-off's drc samples a fifth of the die's windows, and its sample in close-4 did not include that window.
 
+**Release 1.3, in preparation: the functional ECO.** The frame writer's fix and a bench phase that catches lane 0's surviving `load_start` mutant are patches in eco/, which `make eco-rtl` applies to copies of rtl/ and tb/; on them sign-off's bench (with `unmapped_runts`), coverage, mutants and faults pass, the mutant planted as a fault included (run eco-function-2, runs/eco_function_1.rst). `make eco-flow` (flow/eco_function.tcl, doc/flow.rst) compares the patched netlist with the release's, copies the fan-in cones of the 72 changed register inputs and of the 32 new registers into release 1.2's final database, removes the 295 gates left dead, places the new cells with every other cell held, stitches the new registers into their scan chains, sizes the new cones, narrows the `core_clk` pin (the M5.W.3 item below), routes only the changed nets and runs the release's electrical rounds, threshold-voltage stage, final stage and views. On close-4's final database (run eco-layout-7, commit 0c6ca6d, 68 minutes to the final stage) it added 834 cells, routed 1,206 nets again with 0 router markers, and ended at +2.0 ps of setup at SS and +3.7 ps of hold at FF in the flow's own timing. Its sign-off run (`make eco-signoff`: `frozen`, `equiv` and `rtl` against release 1.2 among the rest, on signoff/osu_xc_eco.toml) and the release 1.3 run from a fresh clone (`make signoff`, which rebuilds release 1.2 and then the ECO) are still to be recorded. Bursts of short runts longer than the late register can hold are still counted partly under `runt` (review row W6).
+
 Sign-off's drc reads a sample of 128 of the die's 640 windows. Six more drc runs on close-4's GDS (`signoff run --only drc --seed N` for N = 1 to 6, each with its own `--out`; 28 minutes each at four cores) together with sign-off's own sample covered 338 distinct windows, 53% of the die (windows matched across runs by the centre of their clipped layout). Seeds 1, 2, 4 and 6 passed. **Seeds 3 and 5 failed on one real violation**, the same two markers of rule M5.W.3 ('M5 horizontal width may not be an even integer multiple of its minimum width') at (159.17, 0.00) and (159.17, 0.40): the `core_clk` pin, an M5 rectangle that the floorplan places 0.048 um wide (twice M5's 0.024 um) with `place_pin -pin_size {0.048 0.4}`, since the first flow commit, so releases 1.0 and 1.1 carry it too. The router's M5 wire on the pin is 0.024 um wide at x = 159.168 to 159.192 um. This is an open item of release 1.2: the release's GDS breaks M5.W.3 at the clock pin. The fix is a pin of M5's width on the track of the via that lands on it, made on release 1.2's routed database as a metal-only change in the next ECO, since release 1.2's scripts stay as they are so that make rebuilds its database. Tried by hand on close-4's final database (flow/clock_pin_fix.tcl), drc with seed 3 then passed (runs/pin_fix_1.rst); no stage calls it yet.
 
-CI (`bash .ci/run`) passed from a clean clone of commit 26eddd6, whose code, constraints and flow equal close-4's commit 673fff2, with an empty HOME at three threads, in 13.5 minutes beside the drc runs (run ci-9). It passed again on 0dc0791, with the ECO's make targets added (ci-10, 14.1 minutes). Earlier it passed on 6f126ce (ci-8), 00d4340 (ci-6) and on 7d7aa2a, whose code equals release 1.1's (ci-7).
+CI (`bash .ci/run`) passed from a clean clone of commit 7f6cb3d, with the ECO's configuration check and bench, in 14.4 minutes at six threads (run ci-11). It passed from a clean clone of commit 26eddd6, whose code, constraints and flow equal close-4's commit 673fff2, with an empty HOME at three threads, in 13.5 minutes beside the drc runs (run ci-9). It passed again on 0dc0791, with the ECO's make targets added (ci-10, 14.1 minutes). Earlier it passed on 6f126ce (ci-8), 00d4340 (ci-6) and on 7d7aa2a, whose code equals release 1.1's (ci-7).
 
 ## Tools
 
@@ -68,9 +70,9 @@ The test command, which CI runs, is
 
     bash .ci/run
 
-It runs `make ci-function` (sign-off's lock, design, bench and mutant checks), `make ci-flow` (synthesis, floorplan, scan swap and global placement with their checks), `make ci-early` (the early sign-off on the placed database) and `make ci-floorplan` (the floorplan and scan check, and its bad inputs).
+It runs `make ci-function` (sign-off's lock, design, bench and mutant checks), `make ci-flow` (synthesis, floorplan, scan swap and global placement with their checks), `make ci-early` (the early sign-off on the placed database), `make ci-floorplan` (the floorplan and scan check, and its bad inputs), `make eco-config-check` (the ECO's sign-off configuration equals its generator's output) and `make eco-bench` (the ECO's bench on the patched RTL).
 
-Other targets: `make final` runs the flow through routing, the ECO stage and the GDS (`THREADS` sets the thread count, default 8), `make views` writes the hand-off views (GDS, LEF, Liberty for setup and for hold at SS and FF, netlists, SPEF, SDC of both modes) into views/ of the build folder, `make check-views` judges them, `make views-compare` sets the Liberty models against the block's own timing, `make check-all` runs the project's own checks and `make check-cases` their bad inputs, and `make signoff` rebuilds every stage, runs the full sign-off with `--record` and then the project's checks.
+Other targets: `make final` runs the flow through routing, the ECO stage and the GDS (`THREADS` sets the thread count, default 8), `make views` writes the hand-off views (GDS, LEF, Liberty for setup and for hold at SS and FF, netlists, SPEF, SDC of both modes) into views/ of the build folder, `make check-views` judges them, `make views-compare` sets the Liberty models against the block's own timing, `make check-all` runs the project's own checks and `make check-cases` their bad inputs, and `make signoff` rebuilds every stage, runs the full sign-off with `--record` and then the project's checks, and beside them the functional ECO (`make eco-signoff`: `make eco-flow`, the ECO's sign-off and the project's checks on the patched layout, into build/checks/eco).
 
 ## Documents
 
