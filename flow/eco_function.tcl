@@ -46,7 +46,8 @@ proc net_pins {net} {
 # extraction, for the comparison after the ECO (eco_function_paths.rpt).
 set patch $build/eco_patch.tcl
 exec python3 $repository/scripts/eco_cones.py --old $base/synth.v --new $build/synth.v \
-  --liberty {*}$stdcell_liberty {*}$macro_liberty --report $build/eco_cones.rpt --tcl $patch >@ stdout
+  --liberty {*}$stdcell_liberty {*}$macro_liberty --report $build/eco_cones.rpt --tcl $patch \
+  --work $build/eco_proof --names $build/synth_names.v >@ stdout 2>@ stderr
 set endpoints {}
 set handle [open $build/eco_cones.rpt]
 foreach line [split [read $handle] \n] {

@@ -109,3 +109,51 @@ On placement estimates the resizer found the cones at -148.2 ps and left them at
      - fill, GDS, extraction
 
 The 72 changed register inputs had 169.5 to 479.6 ps of setup slack and at least 25.7 ps of hold slack in the release; after the patch session they had -73.2 to 430.2 ps of setup slack (eco_function_before.rpt and eco_function_after.rpt in the build folder).
+
+Sign-off of eco-layout-7
+------------------------
+
+``signoff run signoff/osu_xc_eco.toml --record --out build/signoff/osu_xc_eco`` (run eco-signoff-1, commit 0c6ca6d's configuration, 07:21 to 08:14) on eco-layout-7's final database, with release 1.2's final database (close-4) as the ``[frozen]`` start:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 671 s
+   FAIL  equiv        5 of 6 items passed, 1156 s
+         fail registers: 556 of 13324 registers' next states differ from the synthesised netlist: g_lane[0].u_frame_writer.frame_doomed_reg, g_lane[0].u_frame_writer.frame_slot_valid_reg, g_lane[0].u_frame_writer.head_bank_q[0]_reg, g_lane[0].u_frame_writer.head_bank_q[1]_reg, g_lane[0].u_frame_writer.head_bank_q[2]_reg and 551 more
+   FAIL  rtl          5 of 6 items passed, 1882 s
+         fail registers: 1339 of 13359 registers' next states differ from the RTL: g_lane[0].u_frame_writer.frame_doomed, g_lane[0].u_frame_writer.frame_slot_valid, g_lane[0].u_frame_writer.head_bank_q[0], g_lane[0].u_frame_writer.head_bank_q[1], g_lane[0].u_frame_writer.head_bank_q[2] and 1334 more
+   FAIL  ir           0 of 2 items passed, 2174 s
+   SIGNOFF FAIL osu_xc_eco (not signed off): 27 passed; failed: equiv, rtl, ir; not applicable: antenna, rebuilt, levels, record
+
+Every other check passed: bench, coverage, mutants, faults (8 of 8), gatesim, size, structure, crossings, placement, macros, grid, routing (0 markers), drc and lvs, slack (setup +2.0 ps at SS, hold +3.7 ps at FF), corners, parasitics, electrical, clocks, sdc, constrained, exceptions and the goals. Its figures went to runs/signoff.csv under ``osu_xc_eco``. The frozen figures against release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - ECO goal
+   * - cells added
+     - 834
+     - at most 1,500
+   * - cells removed
+     - 295
+     - \-
+   * - cells resized
+     - 18
+     - \-
+   * - cells moved
+     - 0
+     - 0
+   * - nets rerouted
+     - 1,635
+     - at most 3,700
+
+Ports, pins, pin order and outline showed no change beyond the excepted ``core_clk`` pin. On the same GDS, ``--only drc --seed 3`` and ``--seed 5`` (runs eco-drc-3 and eco-drc-5, 4 cores each) passed; on release 1.2's GDS both had failed on rule M5.W.3 at the ``core_clk`` pin.
+
+The equiv failures have two causes. 164 of the 556 registers are frame-writer registers (``header_slot``, ``head_slot_q``, ``stage_used``, ``stage_live``, ``head_bank_q``, ``stage_write_pointer`` and six single registers in each lane) whose next state the patch changes only under rare conditions, such as a pending frame that ends while the late register is held; on 4,096 random patterns their values agreed, so scripts/eco_cones.py took them as unchanged and copied no cone for them. The other 392 are egress port 0's buffer registers and its ``tx_data0`` and ``tx_parity0`` registers: the new synthesis names the buffer's words in another order, and sign-off pairs registers by name, so the same name stands for different registers in the layout and in files.synth. The rtl failure was not analysed further; its first names are the same frame-writer registers.
+
+Fixes, not yet run on the layout:
+
+- scripts/eco_cones.py now proves every endpoint that simulated equal with Yosys (``equiv_make`` and ``equiv_simple`` on the two netlists cut at the same points). On the same two netlists (run eco-cones-proof-1) it proved 29,476 endpoints equal and left 164 unproved, exactly the 164 frame-writer registers of sign-off's list. The patch then holds 236 changed inputs and the 32 new registers, with 4,086 gates in their cones against 788 before, so the goal of at most 1,500 added cells, set from the simulation's count, no longer fits the patch and has to be set again.
+- The script writes the new netlist with its renamed registers under the layout's names (synth_names.v), which the ECO's configuration now names as ``files.synth``.

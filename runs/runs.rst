@@ -616,3 +616,33 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - 0 markers (eco-layout-6)
      - \-
      - `ECO function-1 <eco_function_1.rst>`_: the clock tree's dummy loads swept, a router stall under new cells, guides for nets routed afresh, an out-of-memory kill; guides rebuilt from wires routed clean
+   * - eco-layout-7
+     - 0c6ca6d
+     - the functional ECO on close-4's final database through the final stage and views, ``THREADS=12``
+     - +2.0
+     - 0
+     - +3.7 at FF
+     - \-
+     - 0 markers
+     - 11,301
+     - `ECO function-1 <eco_function_1.rst>`_: 834 cells added, 295 removed, 1,206 nets routed in the patch session; -73.2 ps after it, one electrical round, 37 SL swaps
+   * - eco-signoff-1
+     - 0c6ca6d's configuration on eco-layout-7
+     - ``signoff run signoff/osu_xc_eco.toml --record``
+     - +2.0
+     - 0
+     - +3.7
+     - \-
+     - 0 markers, drc and lvs pass
+     - 11,301
+     - SIGNOFF FAIL: equiv (556 registers), rtl (1,339) and ir ('tool:'); frozen passed (834 added, 295 removed, 18 resized, 0 moved, 1,635 nets rerouted); drc with seeds 3 and 5 passed (eco-drc-3, eco-drc-5)
+   * - eco-cones-proof-1
+     - scripts/eco_cones.py after 0c6ca6d, on the same two netlists
+     - the changed endpoints proved with Yosys
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 29,476 endpoints proved equal, 164 not (the frame-writer registers of eco-signoff-1's equiv list); 236 changed inputs and 4,086 cone cells

@@ -16,3 +16,20 @@ osu_xc,setup_slack_ns,9.8e-05
 osu_xc,synth_cells,64931
 osu_xc,timed_endpoints,58036
 osu_xc,wire_length_um,898773
+osu_xc_eco,bench_egress_frame_cycles,24
+osu_xc_eco,bench_lost_frames,0
+osu_xc_eco,bench_steady_end_ns,13966.5
+osu_xc_eco,bench_steady_start_ns,9966.5
+osu_xc_eco,cell_area_um2,11301.1
+osu_xc_eco,core_area_um2,58764.5
+osu_xc_eco,die_area_um2,60948.2
+osu_xc_eco,excepted_endpoints,180
+osu_xc_eco,exceptions,8
+osu_xc_eco,hold_slack_ns,0.003714
+osu_xc_eco,max_delays_ns,1
+osu_xc_eco,period_ns,1
+osu_xc_eco,power_mw,169.226
+osu_xc_eco,setup_slack_ns,0.002035
+osu_xc_eco,synth_cells,64613
+osu_xc_eco,timed_endpoints,58164
+osu_xc_eco,wire_length_um,907545

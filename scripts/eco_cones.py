@@ -12,7 +12,9 @@
 import argparse
 import gzip
 import hashlib
+import os
 import re
+import subprocess
 import sys
 
 PATTERNS = 4096
@@ -329,6 +331,92 @@ class Design:
         return cells
 
 
+def escaped(name):
+    return "\\" + name + " "
+
+
+def cut_netlist(design, module, inputs, endpoints, prefix):
+    lines = [f"module {module} ("]
+    ports = [escaped("in:" + key) for key in inputs] + [escaped("out:" + endpoint) for endpoint in endpoints]
+    lines.append(",\n".join("  " + port for port in ports))
+    lines.append(");")
+    for key in inputs:
+        lines.append(f"  input {escaped('in:' + key)};")
+    for endpoint in endpoints:
+        lines.append(f"  output {escaped('out:' + endpoint)};")
+
+    def wire(net):
+        net = design.resolve(net)
+        if net.startswith("const:"):
+            return "1'b1" if net == "const:1" else "1'b0"
+        key = design.leaves.get(net)
+        if key is not None:
+            if key.startswith("const:"):
+                return "1'b1" if key == "const:1" else "1'b0"
+            return escaped("in:" + key)
+        return escaped(prefix + net)
+
+    cells = set()
+    for endpoint in endpoints:
+        cells |= design.cone(design.endpoints[endpoint])
+    nets = set()
+    body = []
+    for name in sorted(cells):
+        master, pins = design.netlist.cells[name]
+        connections = []
+        for pin, bits in sorted(pins.items()):
+            if bits:
+                connection = wire(bits[0])
+                if connection.startswith("\\" + prefix):
+                    nets.add(connection)
+                connections.append(f".{pin}({connection})")
+        body.append(f"  {master} {escaped(prefix + 'cell:' + name)} ({', '.join(connections)});")
+    lines.extend(f"  wire {net};" for net in sorted(nets))
+    lines.extend(body)
+    for endpoint in endpoints:
+        lines.append(f"  assign {escaped('out:' + endpoint)} = {wire(design.endpoints[endpoint])};")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+def prove_equal(old_design, new_design, endpoints, liberty, work):
+    if not endpoints:
+        return []
+    os.makedirs(work, exist_ok=True)
+    inputs = sorted({key for design in (old_design, new_design) for key in design.leaves.values()
+                     if not key.startswith("const:")})
+    with open(os.path.join(work, "old_cut.v"), "w") as handle:
+        handle.write(cut_netlist(old_design, "old_cut", inputs, endpoints, "o:"))
+    with open(os.path.join(work, "new_cut.v"), "w") as handle:
+        handle.write(cut_netlist(new_design, "new_cut", inputs, endpoints, "n:"))
+    script = [f"read_liberty -overwrite -ignore_miss_func {path}" for path in liberty if "fake" not in path]
+    script += [f"read_verilog -noautowire {os.path.join(work, 'old_cut.v')}",
+               f"read_verilog -noautowire {os.path.join(work, 'new_cut.v')}",
+               "hierarchy -check", "flatten -wb old_cut new_cut", "opt_clean old_cut new_cut",
+               "equiv_make old_cut new_cut equiv", "equiv_simple equiv",
+               f"tee -o {os.path.join(work, 'equiv_status.txt')} equiv_status equiv"]
+    with open(os.path.join(work, "prove.ys"), "w") as handle:
+        handle.write("\n".join(script) + "\n")
+    result = subprocess.run(["yosys", "-q", "-l", os.path.join(work, "prove.log"), "-s", os.path.join(work, "prove.ys")],
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit(f"eco_cones: the equivalence proof did not run, see {work}/prove.log")
+    status = open(os.path.join(work, "equiv_status.txt")).read()
+    match = re.search(r"Of those cells (\d+) are proven and (\d+) are unproven", status)
+    if not match:
+        match = re.search(r"Found (\d+) \$equiv cells in equiv", status)
+        if not match or "unproven" in status:
+            sys.exit(f"eco_cones: unparsed equivalence status in {work}/equiv_status.txt")
+    unproved = []
+    for line in status.splitlines():
+        found = re.search(r"Unproven \$equiv \S+: \\out:(\S+)_gold ", line + " ")
+        if found:
+            unproved.append(found.group(1))
+    proved = len(endpoints) - len(unproved)
+    print(f"eco_cones: {proved} endpoints proved equal, {len(unproved)} not", file=sys.stderr)
+    return sorted(set(unproved))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--old", required=True)
@@ -337,6 +425,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--names", required=True)
     arguments = parser.parse_args()
 
     old = Netlist(arguments.old)
@@ -444,6 +534,18 @@ def main():
             changed.append(endpoint)
     removed = sorted(set(old_design.endpoints) - set(new_design.endpoints))
 
+    # PROOF OF THE UNCHANGED
+    # Random values miss a change that shows only under a rare condition (a
+    # frame writer's register whose next state differs only when a 5-bit
+    # count ends and two other conditions hold went unseen on 4,096
+    # patterns). Every endpoint that simulated equal is therefore proved
+    # equal by Yosys on the two netlists cut at the same points; one that is
+    # not proved counts as changed.
+    candidates = [endpoint for endpoint, net in sorted(new_design.endpoints.items())
+                  if endpoint in old_design.endpoints and endpoint not in changed]
+    unproved = prove_equal(old_design, new_design, candidates, arguments.liberty, arguments.work)
+    changed = sorted(changed + unproved)
+
     # CONES
     # Each changed data, reset or enable input gets its whole fan-in cone,
     # copied under new names. A new register's clock pin is left to the
@@ -506,6 +608,25 @@ def main():
             instance, pin = endpoint.rsplit("/", 1)
             source = net_of(new_design.endpoints[endpoint])
             handle.write(f"eco_endpoint {{{instance}}} {pin} {' '.join('{' + item + '}' for item in source)}\n")
+
+    # LAYOUT NAMES
+    # The new netlist with its renamed registers under the names that the
+    # layout gives them, for sign-off's equiv, which pairs registers by name:
+    # egress port 0's buffer words are named in another order in the two
+    # netlists, so the same name would stand for different registers.
+    layout_names = {new_name: old_name for new_name, old_name in renamed.items()}
+    taken_names = set(layout_names.values())
+    header = re.compile(r"^(  \S+ )(\\\S+|[A-Za-z_][\w$]*)( +\($)")
+    with open(arguments.new) as source, open(arguments.names, "w") as target:
+        for line in source:
+            match = header.match(line)
+            if match:
+                name = match.group(2)[1:] if match.group(2).startswith("\\") else match.group(2)
+                if name in layout_names:
+                    line = f"{match.group(1)}\\{layout_names[name]} {match.group(3).lstrip()}\n"
+                elif name in taken_names:
+                    line = f"{match.group(1)}\\{name}_new {match.group(3).lstrip()}\n"
+            target.write(line)
 
     with open(arguments.report, "w") as handle:
         handle.write(f"patterns {PATTERNS}\n")

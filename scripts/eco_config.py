@@ -5,7 +5,9 @@ Usage: eco_config.py signoff/osu_xc.toml OUT
 
 The ECO's configuration is the release's with the patched design (the copy
 that make eco-rtl writes to build/eco), the ECO stage's netlist and layout as
-its files, and every fault rebuilt into that copy after it is planted. Each
+its files (the netlist with its renamed registers under the layout's names,
+as scripts/eco_cones.py writes it), and every fault rebuilt into that copy
+after it is planted. Each
 substitution must match exactly once, so a change of the release's file stops
 the generator instead of passing through unnoticed. The ECO adds its own
 fault, its [frozen] table against the release's final database, with the
@@ -21,7 +23,7 @@ HEADER = """# Sign-off configuration of the functional ECO on release 1.2's layo
 
 SUBSTITUTIONS = [
     ('design = "design.json"\n', 'design = "build/eco/design.json"\n'),
-    ('synth = "build/flow/synth.v"\n', 'synth = "build/eco/flow/synth.v"\n'),
+    ('synth = "build/flow/synth.v"\n', 'synth = "build/eco/flow/synth_names.v"\n'),
     ('odb = "build/flow/final.odb"\n', 'odb = "build/eco/flow/final.odb"\n'),
     ('gds = "build/flow/final.gds"\n', 'gds = "build/eco/flow/final.gds"\n'),
 ]
