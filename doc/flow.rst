@@ -402,7 +402,7 @@ flow/eco_function.tcl reads the release's final database with its extraction, re
 
 The stage also narrows the ``core_clk`` pin to M5's minimum width on the track of the via that reaches it (flow/clock_pin_fix.tcl), which mends rule M5.W.3 at the pin (release 1.2's open item). Nets whose pins changed or whose cells are new lose their wires and are routed again by an incremental global route and the detailed router. The kept nets near new cells stay movable, as in the release's ECO stage, but the router moves no net without guides, and the release's ECO sessions left guides only on the nets that they let it move. Each movable kept net therefore gets guides rebuilt from its own wires: the gcells of each wire on its layer and of each via on both of its layers. Without them the router stalled at 120 shorts on M2 between kept wires and new cells (runs/eco_function_1.rst). When the router still ends with markers, the kept nets in them are written to the access file and the session ends with status 3, so that make runs it again with those nets routed afresh (guides on M1 to M7 over the gcells of their pins), up to three attempts.
 
-``make eco-signoff`` runs sign-off on the ECO's configuration (signoff/osu_xc_eco.toml, written by scripts/eco_config.py from the release's) and the project's checks on the patched layout, into build/checks/eco. The configuration has the release's limits, the patched RTL and bench, the ECO's netlist and layout, a ``[frozen]`` table against the release's final database (ports, pins, pin order, outline and placement kept; the ``core_clk`` pin and the removed gates of eco/removed_cells.txt excepted) and the ECO's own goals: at most 1,500 cells added, none moved, and at most 3,700 nets routed again. ``make signoff`` runs the release's sign-off beside the ECO and its sign-off.
+``make eco-signoff`` runs sign-off on the ECO's configuration (signoff/osu_xc_eco.toml, written by scripts/eco_config.py from the release's) and the project's checks on the patched layout, into build/checks/eco. The configuration has the release's limits, the patched RTL and bench, the ECO's netlist and layout, a ``[frozen]`` table against the release's final database (ports, pins, pin order, outline and placement kept; the ``core_clk`` pin and the removed gates of eco/removed_cells.txt excepted) and the ECO's own goals: at most 5,000 cells added (the proved cones hold 4,118 cells with the new registers), none moved, and at most 8,000 nets routed again. ``make signoff`` runs the release's sign-off beside the ECO and its sign-off.
 
 Fill, GDS and extraction
 ------------------------

@@ -155,5 +155,5 @@ The equiv failures have two causes. 164 of the 556 registers are frame-writer re
 
 Fixes, not yet run on the layout:
 
-- scripts/eco_cones.py now proves every endpoint that simulated equal with Yosys (``equiv_make`` and ``equiv_simple`` on the two netlists cut at the same points). On the same two netlists (run eco-cones-proof-1) it proved 29,476 endpoints equal and left 164 unproved, exactly the 164 frame-writer registers of sign-off's list. The patch then holds 236 changed inputs and the 32 new registers, with 4,086 gates in their cones against 788 before, so the goal of at most 1,500 added cells, set from the simulation's count, no longer fits the patch and has to be set again.
+- scripts/eco_cones.py now proves every endpoint that simulated equal with Yosys (``equiv_make`` and ``equiv_simple`` on the two netlists cut at the same points). On the same two netlists (run eco-cones-proof-1) it proved 29,476 endpoints equal and left 164 unproved, exactly the 164 frame-writer registers of sign-off's list. The patch then holds 236 changed inputs and the 32 new registers, with 4,086 gates in their cones against 788 before, so the goal of at most 1,500 added cells, set from the simulation's count, no longer fits the patch: it is now at most 5,000 (the proved cones and a fifth more for the resizer and the electrical rounds), and nets routed again at most 8,000.
 - The script writes the new netlist with its renamed registers under the layout's names (synth_names.v), which the ECO's configuration now names as ``files.synth``.
