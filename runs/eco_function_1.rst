@@ -157,3 +157,16 @@ Fixes, not yet run on the layout:
 
 - scripts/eco_cones.py now proves every endpoint that simulated equal with Yosys (``equiv_make`` and ``equiv_simple`` on the two netlists cut at the same points). On the same two netlists (run eco-cones-proof-1) it proved 29,476 endpoints equal and left 164 unproved, exactly the 164 frame-writer registers of sign-off's list. The patch then holds 236 changed inputs and the 32 new registers, with 4,086 gates in their cones against 788 before, so the goal of at most 1,500 added cells, set from the simulation's count, no longer fits the patch: it is now at most 5,000 (the proved cones and a fifth more for the resizer and the electrical rounds), and nets routed again at most 8,000.
 - The script writes the new netlist with its renamed registers under the layout's names (synth_names.v), which the ECO's configuration now names as ``files.synth``.
+
+eco-layout-8
+------------
+
+``make eco-flow ECO_BASE=/var/cache/osu_xc_close4/flow THREADS=12`` on commit 6eafc81, with the proved cones: 4,118 cells added (4,086 gates and 32 registers), 268 register and macro inputs rewired and 2,371 dead cells removed. The resizer found the new cones at -394.8 ps on placement estimates (1,516 endpoints) and the session stopped in its first setup pass:
+
+.. code-block:: text
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin '_078166_/A' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net _000518_
+   Error: eco_function.tcl, 456 RSZ-3006
+
+The session opens every net that reaches a new cell to the resizer, and ``_000518_`` is a release net that feeds both new cells and held ones; splitting its loads with a buffer needs the held pins too. Not yet fixed: the next attempt opens to the resizer only the nets whose every pin is on a new cell, so that boundary nets keep their drivers and loads. The patch is also five times eco-layout-7's, because each changed register gets its whole fan-in cone; reusing the release's gates where a cone's net is proved equal to an existing one would shrink it, and is not written.

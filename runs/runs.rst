@@ -646,3 +646,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - \-
      - 29,476 endpoints proved equal, 164 not (the frame-writer registers of eco-signoff-1's equiv list); 236 changed inputs and 4,086 cone cells
+   * - eco-layout-8
+     - 6eafc81
+     - the functional ECO with the proved cones, stopped in the patch session by the resizer
+     - -394.8 (placement estimate)
+     - -117,968 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - `ECO function-1 <eco_function_1.rst>`_: 4,118 cells added, 2,371 removed; RSZ-3006 on a release net that feeds new and held cells
