@@ -170,3 +170,15 @@ eco-layout-8
    Error: eco_function.tcl, 456 RSZ-3006
 
 The session opens every net that reaches a new cell to the resizer, and ``_000518_`` is a release net that feeds both new cells and held ones; splitting its loads with a buffer needs the held pins too. Not yet fixed: the next attempt opens to the resizer only the nets whose every pin is on a new cell, so that boundary nets keep their drivers and loads. The patch is also five times eco-layout-7's, because each changed register gets its whole fan-in cone; reusing the release's gates where a cone's net is proved equal to an existing one would shrink it, and is not written.
+
+eco-layout-9
+------------
+
+The same run with only the nets whose every pin is on a new cell opened to the resizer (a working-tree change to flow/eco_function.tcl after 12b283d, not committed). It stopped in the same setup pass the other way round:
+
+.. code-block:: text
+
+   [ERROR ODB-0372] Attempt to disconnect iterm eco__071474_/A of dont_touch net _000130_
+   Error: eco_function.tcl, 468 ODB-0372
+
+Sizing a new cell disconnects its pins, so the nets at the cones' edges must stay open; splitting a net's loads needs every load open. The next attempt keeps every net that reaches a new cell open and runs the setup repair without buffering, gate cloning and buffer removal (``-skip_buffering -skip_gate_cloning -skip_buffer_removal``), so that it only sizes and swaps the new cells, as the release's ECO stage does on routed databases. Neither that nor the reuse of the release's gates is written yet; the committed stage is eco-layout-8's.

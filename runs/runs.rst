@@ -656,3 +656,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - \-
      - `ECO function-1 <eco_function_1.rst>`_: 4,118 cells added, 2,371 removed; RSZ-3006 on a release net that feeds new and held cells
+   * - eco-layout-9
+     - 12b283d with only the new cones' inner nets opened to the resizer (not committed)
+     - the functional ECO with the proved cones, stopped in the patch session by the resizer
+     - -394.8 (placement estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `ECO function-1 <eco_function_1.rst>`_: ODB-0372, a new cell's pin on a dont_touch edge net
