@@ -182,3 +182,8 @@ The same run with only the nets whose every pin is on a new cell opened to the r
    Error: eco_function.tcl, 468 ODB-0372
 
 Sizing a new cell disconnects its pins, so the nets at the cones' edges must stay open; splitting a net's loads needs every load open. The next attempt keeps every net that reaches a new cell open and runs the setup repair without buffering, gate cloning and buffer removal (``-skip_buffering -skip_gate_cloning -skip_buffer_removal``), so that it only sizes and swaps the new cells, as the release's ECO stage does on routed databases. Neither that nor the reuse of the release's gates is written yet; the committed stage is eco-layout-8's.
+
+eco-layout-10
+-------------
+
+eco-layout-8 with the setup repair limited to sizing and threshold-voltage swaps (``-skip_buffering -skip_gate_cloning -skip_buffer_removal``, in a scratch clone of 1ebb6fc, not committed). The resizer ran through: 183 new cells resized (49 up, 134 to another threshold voltage), the cones from -394.8 to -133.6 ps on placement estimates, which eco-layout-7 showed to be about 80 ps optimistic once routed. 5,491 nets were then to be routed, and the incremental global route had not ended after 25 minutes when the run was stopped by hand at the session's end. Copying whole cones does not close here: most of the 4,086 gates repeat release logic that placement and repair had timed. The next step is to reuse the release's net wherever a cone's net is proved equal to one, so that only the logic that the patch changes is copied.

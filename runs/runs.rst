@@ -666,3 +666,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - \-
      - `ECO function-1 <eco_function_1.rst>`_: ODB-0372, a new cell's pin on a dont_touch edge net
+   * - eco-layout-10
+     - 1ebb6fc with the cone repair limited to sizing (not committed)
+     - the functional ECO with the proved cones, stopped by hand in the incremental global route
+     - -133.6 (placement estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `ECO function-1 <eco_function_1.rst>`_: whole-cone copies of 4,086 gates do not close; reuse of proved-equal release nets is the next step
