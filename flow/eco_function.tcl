@@ -2,11 +2,12 @@
 # The patched RTL's netlist (synth.v of this build) is compared with the
 # release's (ECO_BASE/synth.v) by scripts/eco_cones.py. The fan-in cones of
 # the registers whose next state changed, and of the new registers, are
-# copied into the release's final database, the gates left dead are
-# removed, the new cells are placed while every other cell is held, and
-# only the nets that changed are routed again. The output is eco.odb with
-# its extraction eco.spef, which the ECO stage's electrical and hold rounds
-# take over (mk/flow.mk).
+# copied into the release's final database up to the nets that the layout
+# already has (proved equal on its netlist, ECO_BASE/final.v), the gates
+# left dead are removed, the new cells are placed while every other cell is
+# held, and only the nets that changed are routed again. The output is
+# eco.odb with its extraction eco.spef, which the ECO stage's electrical and
+# hold rounds take over (mk/flow.mk).
 set flow_corners {ss ff}
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/clock_pin_fix.tcl
@@ -45,7 +46,7 @@ proc net_pins {net} {
 # The paths into every register that the patch changes, on the release's
 # extraction, for the comparison after the ECO (eco_function_paths.rpt).
 set patch $build/eco_patch.tcl
-exec python3 $repository/scripts/eco_cones.py --old $base/synth.v --new $build/synth.v \
+exec python3 $repository/scripts/eco_cones.py --old $base/synth.v --new $build/synth.v --layout $base/final.v \
   --liberty {*}$stdcell_liberty {*}$macro_liberty --report $build/eco_cones.rpt --tcl $patch \
   --work $build/eco_proof --names $build/synth_names.v >@ stdout 2>@ stderr
 set endpoints {}
@@ -429,7 +430,9 @@ global_connect
 # at SS, at x1 drivers of many loads. The resizer repairs them on placement
 # estimates with every cell and net of the release dont_touch, except the
 # nets that reach a new cell, so it can only size and buffer the new logic;
-# the new cells are then legalized again with every other cell held.
+# the new cells are then legalized again with every other cell held. The
+# setup repair only sizes: buffering a release net that feeds new and held
+# cells stopped it with RSZ-3006 (eco-layout-8).
 set_wire_parasitics
 estimate_parasitics -placement
 set new_names [dict create]
@@ -453,7 +456,8 @@ unset_dont_touch $open_cells
 unset_dont_touch [lmap name [dict keys $open_net_names] {get_nets -quiet [db_name $name]}]
 report_worst_slack -max -digits 1
 repair_design -max_utilization $max_utilization
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal
 report_worst_slack -max -digits 1
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]

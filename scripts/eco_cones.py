@@ -18,6 +18,7 @@ import subprocess
 import sys
 
 PATTERNS = 4096
+INVERTER = "INVx1_ASAP7_75t_R"
 MASK = (1 << PATTERNS) - 1
 
 # CELL LIBRARY
@@ -335,15 +336,16 @@ def escaped(name):
     return "\\" + name + " "
 
 
-def cut_netlist(design, module, inputs, endpoints, prefix):
+def cut_netlist(design, module, inputs, outputs, prefix):
+    """outputs: name -> (net, inverted)"""
     lines = [f"module {module} ("]
-    ports = [escaped("in:" + key) for key in inputs] + [escaped("out:" + endpoint) for endpoint in endpoints]
+    ports = [escaped("in:" + key) for key in inputs] + [escaped("out:" + name) for name in outputs]
     lines.append(",\n".join("  " + port for port in ports))
     lines.append(");")
     for key in inputs:
         lines.append(f"  input {escaped('in:' + key)};")
-    for endpoint in endpoints:
-        lines.append(f"  output {escaped('out:' + endpoint)};")
+    for name in outputs:
+        lines.append(f"  output {escaped('out:' + name)};")
 
     def wire(net):
         net = design.resolve(net)
@@ -357,8 +359,8 @@ def cut_netlist(design, module, inputs, endpoints, prefix):
         return escaped(prefix + net)
 
     cells = set()
-    for endpoint in endpoints:
-        cells |= design.cone(design.endpoints[endpoint])
+    for net, _ in outputs.values():
+        cells |= design.cone(net)
     nets = set()
     body = []
     for name in sorted(cells):
@@ -373,22 +375,24 @@ def cut_netlist(design, module, inputs, endpoints, prefix):
         body.append(f"  {master} {escaped(prefix + 'cell:' + name)} ({', '.join(connections)});")
     lines.extend(f"  wire {net};" for net in sorted(nets))
     lines.extend(body)
-    for endpoint in endpoints:
-        lines.append(f"  assign {escaped('out:' + endpoint)} = {wire(design.endpoints[endpoint])};")
+    for name, (net, inverted) in outputs.items():
+        lines.append(f"  assign {escaped('out:' + name)} = {'~' if inverted else ''}{wire(net)};")
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
 
 
-def prove_equal(old_design, new_design, endpoints, liberty, work):
-    if not endpoints:
+def prove_pairs(old_design, new_design, old_outputs, new_outputs, liberty, work, what):
+    """Proves each output of the old cut equal to the same-named output of
+    the new cut; returns the names not proved."""
+    if not old_outputs:
         return []
     os.makedirs(work, exist_ok=True)
     inputs = sorted({key for design in (old_design, new_design) for key in design.leaves.values()
                      if not key.startswith("const:")})
     with open(os.path.join(work, "old_cut.v"), "w") as handle:
-        handle.write(cut_netlist(old_design, "old_cut", inputs, endpoints, "o:"))
+        handle.write(cut_netlist(old_design, "old_cut", inputs, old_outputs, "o:"))
     with open(os.path.join(work, "new_cut.v"), "w") as handle:
-        handle.write(cut_netlist(new_design, "new_cut", inputs, endpoints, "n:"))
+        handle.write(cut_netlist(new_design, "new_cut", inputs, new_outputs, "n:"))
     script = [f"read_liberty -overwrite -ignore_miss_func {path}" for path in liberty if "fake" not in path]
     script += [f"read_verilog -noautowire {os.path.join(work, 'old_cut.v')}",
                f"read_verilog -noautowire {os.path.join(work, 'new_cut.v')}",
@@ -412,9 +416,16 @@ def prove_equal(old_design, new_design, endpoints, liberty, work):
         found = re.search(r"Unproven \$equiv \S+: \\out:(\S+)_gold ", line + " ")
         if found:
             unproved.append(found.group(1))
-    proved = len(endpoints) - len(unproved)
-    print(f"eco_cones: {proved} endpoints proved equal, {len(unproved)} not", file=sys.stderr)
+    if match.lastindex and match.lastindex > 1 and len(unproved) != int(match.group(2)):
+        sys.exit(f"eco_cones: {match.group(2)} unproven in {work}/equiv_status.txt, {len(unproved)} named")
+    print(f"eco_cones: {len(old_outputs) - len(unproved)} {what} proved equal, {len(unproved)} not", file=sys.stderr)
     return sorted(set(unproved))
+
+
+def prove_equal(old_design, new_design, endpoints, liberty, work):
+    old_outputs = {endpoint: (old_design.endpoints[endpoint], False) for endpoint in endpoints}
+    new_outputs = {endpoint: (new_design.endpoints[endpoint], False) for endpoint in endpoints}
+    return prove_pairs(old_design, new_design, old_outputs, new_outputs, liberty, work, "endpoints")
 
 
 def main():
@@ -427,11 +438,13 @@ def main():
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--work", required=True)
     parser.add_argument("--names", required=True)
+    parser.add_argument("--layout", help="the layout's netlist, whose proved-equal nets the patch reuses")
     arguments = parser.parse_args()
 
     old = Netlist(arguments.old)
     new = Netlist(arguments.new)
-    masters = {master for netlist in (old, new) for master, _ in netlist.cells.values()}
+    layout = Netlist(arguments.layout) if arguments.layout else None
+    masters = {master for netlist in (old, new, layout) if netlist for master, _ in netlist.cells.values()}
     library = read_liberty(arguments.liberty, masters)
     functions = {}
     for master, cell in library.items():
@@ -554,14 +567,127 @@ def main():
     for endpoint in changed:
         if endpoint.endswith("/CLK"):
             sys.exit(f"eco_cones: clock of {endpoint} changed, which this patch does not handle")
-    cone_cells = set()
-    for endpoint in patched:
-        cone_cells |= new_design.cone(new_design.endpoints[endpoint])
+
+    # REUSE OF THE LAYOUT'S NETS
+    # Most of a changed endpoint's new cone computes functions that the
+    # layout already has: a copy of the whole cone added 4,086 unsized gates
+    # (eco-layout-8) for a patch of a few dozen. Each net of the new cones
+    # is looked up, by its value on the same random patterns, among the nets
+    # of the layout's own netlist (buffers and sizing included), directly or
+    # inverted. A cone is copied only up to the nets so found, and each net
+    # where the copy stops is proved equal to its layout net by Yosys on the
+    # two netlists cut at registers, macros and ports; a pair not proved is
+    # dropped and the copy goes on behind it.
+    reuse = {}
+    layout_nets = 0
+    if layout:
+        layout_design = Design(layout, library, functions)
+        driver_pin = {}
+        for name, (master, pins) in layout.cells.items():
+            if cell_kind(master) != "logic":
+                continue
+            for pin in library[master]["outputs"]:
+                if pins.get(pin):
+                    driver_pin[layout_design.resolve(pins[pin][0])] = (name, pin)
+        loads = {}
+        for name, (master, pins) in layout.cells.items():
+            for pin, nets in pins.items():
+                if pin not in library[master]["outputs"]:
+                    for net in nets:
+                        net = layout_design.resolve(net)
+                        loads[net] = loads.get(net, 0) + 1
+        by_value = {}
+        unvalued = 0
+        for net, (name, pin) in sorted(driver_pin.items()):
+            if net.startswith("clknet") or name.startswith(("clkbuf", "clkload")):
+                continue
+            try:
+                value = layout_design.value(net)
+            except (ValueError, IndexError, KeyError):
+                unvalued += 1
+                continue
+            if value in (0, MASK):
+                continue
+            best = by_value.get(value)
+            if best is None or loads.get(net, 0) < loads.get(best, 0):
+                by_value[value] = net
+        layout_nets = len(by_value)
+        print(f"eco_cones: {layout_nets} distinct functions among the layout's nets, {unvalued} nets not valued",
+              file=sys.stderr)
+
+        rejected = set()
+
+        def lookup(net):
+            value = new_design.value(net)
+            for candidate, inverted in ((value, False), (MASK ^ value, True)):
+                found = by_value.get(candidate)
+                if found is not None and (net, found, inverted) not in rejected:
+                    return found, inverted
+            return None
+
+        def plan():
+            copied = set()
+            used = {}
+            stack = [new_design.resolve(new_design.endpoints[endpoint]) for endpoint in patched]
+            seen = set()
+            while stack:
+                net = stack.pop()
+                if net in seen:
+                    continue
+                seen.add(net)
+                if net not in new_design.driver:
+                    continue
+                found = lookup(net)
+                if found:
+                    used[net] = found
+                    continue
+                name = new_design.driver[net]
+                copied.add(name)
+                master, pins = new.cells[name]
+                for pin in functions[master]["inputs"]:
+                    if pins.get(pin):
+                        stack.append(new_design.resolve(pins[pin][0]))
+            return copied, used
+
+        proved = set()
+        for attempt in range(1, 11):
+            cone_cells, reuse = plan()
+            pending = sorted((net, found, inverted) for net, (found, inverted) in reuse.items()
+                             if (net, found, inverted) not in proved)
+            if not pending:
+                break
+            old_outputs = {f"r{index}": (found, False) for index, (net, found, inverted) in enumerate(pending)}
+            new_outputs = {f"r{index}": (net, inverted) for index, (net, found, inverted) in enumerate(pending)}
+            unproved = set(prove_pairs(layout_design, new_design, old_outputs, new_outputs, arguments.liberty,
+                                       os.path.join(arguments.work, f"reuse_{attempt}"), "reused nets"))
+            for index, item in enumerate(pending):
+                if f"r{index}" in unproved:
+                    rejected.add(item)
+                else:
+                    proved.add(item)
+        else:
+            sys.exit("eco_cones: the reused nets are not all proved after 10 rounds")
+    else:
+        cone_cells = set()
+        for endpoint in patched:
+            cone_cells |= new_design.cone(new_design.endpoints[endpoint])
+
+    # One inverter for each layout net that the patch reads inverted
+    inverters = {}
+    for net, (found, inverted) in sorted(reuse.items()):
+        if inverted and found not in inverters:
+            inverters[found] = arguments.prefix + f"inv_{len(inverters)}"
 
     def net_of(net):
         net = new_design.resolve(net)
         if net.startswith("const:"):
             return ("const", net[6:])
+        if net in reuse:
+            found, inverted = reuse[net]
+            if inverted:
+                return ("net", inverters[found] + "_net")
+            name, pin = driver_pin[found]
+            return ("pin", name, pin)
         if net in new_design.driver and new_design.driver[net] in cone_cells:
             return ("net", arguments.prefix + "net_" + re.sub(r"[^\w]", "_", net))
         key = new_design.leaves.get(net)
@@ -596,6 +722,11 @@ def main():
         for name in sorted(cone_cells):
             master, _ = new.cells[name]
             handle.write(f"eco_cell {{{cell_name(name)}}} {master}\n")
+        for found, name in sorted(inverters.items(), key=lambda item: item[1]):
+            handle.write(f"eco_cell {{{name}}} {INVERTER}\n")
+            driver, pin = driver_pin[found]
+            handle.write(f"eco_connect {{{name}}} A pin {{{driver}}} {{{pin}}}\n")
+            handle.write(f"eco_connect {{{name}}} Y net {{{name}_net}}\n")
         for name in sorted(cone_cells):
             master, pins = new.cells[name]
             instance = cell_name(name)
@@ -636,6 +767,8 @@ def main():
         handle.write(f"added {len(added)} (registers {len(added_registers)})\n")
         handle.write(f"removed {len(removed)}\n")
         handle.write(f"cone cells {len(cone_cells)}\n")
+        handle.write(f"reused layout nets {len(reuse)} ({len(inverters)} through a new inverter), "
+                     f"of {layout_nets} distinct functions\n")
         for endpoint in changed:
             handle.write(f"changed {endpoint}\n")
         for endpoint in added:
@@ -643,7 +776,8 @@ def main():
         for endpoint in removed:
             handle.write(f"removed {endpoint}\n")
     print(f"eco_cones: {len(changed)} endpoints changed, {len(added)} added ({len(added_registers)} registers), "
-          f"{len(removed)} removed, {len(cone_cells)} cells in their cones")
+          f"{len(removed)} removed, {len(cone_cells)} cells copied from their cones, {len(reuse)} layout nets reused, "
+          f"{len(inverters)} inverters")
 
 
 if __name__ == "__main__":
