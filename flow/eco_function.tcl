@@ -46,7 +46,7 @@ proc net_pins {net} {
 # The paths into every register that the patch changes, on the release's
 # extraction, for the comparison after the ECO (eco_function_paths.rpt).
 set patch $build/eco_patch.tcl
-exec python3 $repository/scripts/eco_cones.py --old $base/synth.v --new $build/synth.v --layout $base/final.v \
+exec python3 $repository/scripts/eco_cones.py --old $base/synth.v --new $build/synth.v --layout $base/final.v --def $base/final.def \
   --liberty {*}$stdcell_liberty {*}$macro_liberty --report $build/eco_cones.rpt --tcl $patch \
   --work $build/eco_proof --names $build/synth_names.v >@ stdout 2>@ stderr
 set endpoints {}
@@ -459,6 +459,8 @@ repair_design -max_utilization $max_utilization
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal
 report_worst_slack -max -digits 1
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} \
+  -digits 1 > $build/eco_function_estimate_paths.rpt
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
 
@@ -831,8 +833,10 @@ set report [open $build/eco_function_after.rpt w]
 puts $report [join [slack_lines] \n]
 puts $report [join [endpoint_slacks $endpoints] \n]
 close $report
-report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 -digits 1 > $build/eco_function_paths.rpt
-report_checks -path_delay min -scenes ff -group_path_count 20 -endpoint_path_count 1 -digits 1 > $build/eco_function_hold_paths.rpt
+report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} \
+  -digits 1 > $build/eco_function_paths.rpt
+report_checks -path_delay min -scenes ff -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} \
+  -digits 1 > $build/eco_function_hold_paths.rpt
 stage_report eco $failures 0
 set report [open $build/eco.rpt a]
 puts $report [format "patch: %d cells added, %d removed, %d nets routed again, router markers %d" \

@@ -43,7 +43,7 @@ eco-flow: eco-rtl
 	$(MAKE) FLOW_BUILD=$(ECO_FLOW) FLOW_DESIGN=$(ECO_BUILD)/design.json FUNCTIONAL_ECO=1 ECO_BASE=$(ECO_BASE) final views
 
 ifneq ($(FUNCTIONAL_ECO),)
-$(FLOW_BUILD)/eco.inputs: $(ECO_BASE)/final.odb $(ECO_BASE)/final.spef $(ECO_BASE)/final.v $(ECO_BASE)/synth.v $(ECO_BASE)/scan_chains.txt \
+$(FLOW_BUILD)/eco.inputs: $(ECO_BASE)/final.odb $(ECO_BASE)/final.spef $(ECO_BASE)/final.v $(ECO_BASE)/final.def $(ECO_BASE)/synth.v $(ECO_BASE)/scan_chains.txt \
     $(FLOW_BUILD)/synth.v flow/open.tcl constraints/func.sdc constraints/shift.sdc flow/eco_function.tcl \
     flow/clock_pin_fix.tcl scripts/eco_cones.py scripts/eco_rounds.sh flow/eco.tcl flow/eco_check.tcl flow/repeaters.tcl \
     flow/report.tcl FORCE

@@ -187,3 +187,19 @@ eco-layout-10
 -------------
 
 eco-layout-8 with the setup repair limited to sizing and threshold-voltage swaps (``-skip_buffering -skip_gate_cloning -skip_buffer_removal``, in a scratch clone of 1ebb6fc, not committed). The resizer ran through: 183 new cells resized (49 up, 134 to another threshold voltage), the cones from -394.8 to -133.6 ps on placement estimates, which eco-layout-7 showed to be about 80 ps optimistic once routed. 5,491 nets were then to be routed, and the incremental global route had not ended after 25 minutes when the run was stopped by hand at the session's end. Copying whole cones does not close here: most of the 4,086 gates repeat release logic that placement and repair had timed. The next step is to reuse the release's net wherever a cone's net is proved equal to one, so that only the logic that the patch changes is copied.
+
+eco-cones-reuse-1
+-----------------
+
+scripts/eco_cones.py of commit ca50c4e, run alone on close-4's synth.v and final.v and on the patched netlist (7 minutes, one core). Each net of the new cones is looked up by its value among the 46,674 distinct functions of the layout's nets, as it is or inverted, and the copy stops at a net so found once Yosys has proved the pair on the two netlists cut at registers, macros and ports:
+
+.. code-block:: text
+
+   eco_cones: 29476 endpoints proved equal, 164 not
+   eco_cones: 46674 distinct functions among the layout's nets, 0 nets not valued
+   eco_cones: 186 reused nets proved equal, 141 not
+   ...
+   eco_cones: 1 reused nets proved equal, 0 not
+   eco_cones: 236 endpoints changed, 64 added (32 registers), 0 removed, 1252 cells copied from their cones, 788 layout nets reused, 124 inverters
+
+Nine proof rounds dropped 543 pairs that were equal on the 4,096 random patterns but not proved, most of them nets of the frame writers whose function changes only under the rare conditions of the patch. The copy shrinks from 4,086 gates to 1,252 gates and 124 inverters.

@@ -676,3 +676,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - \-
      - `ECO function-1 <eco_function_1.rst>`_: whole-cone copies of 4,086 gates do not close; reuse of proved-equal release nets is the next step
+   * - eco-cones-reuse-1
+     - scripts/eco_cones.py of ca50c4e, on close-4's synth.v and final.v and the patched netlist
+     - the patch computed with reuse of the layout's nets
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `ECO function-1 <eco_function_1.rst>`_: 1,252 gates copied and 124 inverters, 788 layout nets reused (of 46,674 distinct functions), after nine proof rounds that dropped 543 pairs equal on the random values but not proved; 7 minutes

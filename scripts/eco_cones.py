@@ -218,6 +218,25 @@ class Netlist:
         self.cells[name] = (master, pins)
 
 
+def read_places(path):
+    places = {}
+    inside = False
+    component = re.compile(r"^\s*-\s+(\S+)\s+(\S+).*\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                match = component.match(line)
+                if match:
+                    places[match.group(1).replace("\\", "")] = (int(match.group(4)), int(match.group(5)))
+    if not places:
+        sys.exit(f"eco_cones: no placed components in {path}")
+    return places
+
+
 def leaf_value(key):
     digest = hashlib.shake_256(key.encode()).digest(PATTERNS // 8)
     return int.from_bytes(digest, "little")
@@ -439,6 +458,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--names", required=True)
     parser.add_argument("--layout", help="the layout's netlist, whose proved-equal nets the patch reuses")
+    parser.add_argument("--def", dest="def_file", help="the layout's DEF, for the places of the reused nets' drivers")
     arguments = parser.parse_args()
 
     old = Netlist(arguments.old)
@@ -608,20 +628,47 @@ def main():
                 continue
             if value in (0, MASK):
                 continue
-            best = by_value.get(value)
-            if best is None or loads.get(net, 0) < loads.get(best, 0):
-                by_value[value] = net
+            by_value.setdefault(value, []).append(net)
         layout_nets = len(by_value)
         print(f"eco_cones: {layout_nets} distinct functions among the layout's nets, {unvalued} nets not valued",
               file=sys.stderr)
 
+        # Several layout nets can carry one function (a buffer tree, a
+        # cloned gate). The patch takes the one whose driver is nearest to
+        # the registers that the new net feeds, so that its loads do not
+        # stretch a far branch across the die.
+        places = read_places(arguments.def_file) if arguments.def_file else {}
+        reach = {}
+        for endpoint in patched:
+            instance = endpoint.rsplit("/", 1)[0]
+            if instance not in places:
+                continue
+            for name in new_design.cone(new_design.endpoints[endpoint]):
+                master, pins = new.cells[name]
+                for pin in functions[master]["outputs"]:
+                    if pins.get(pin):
+                        net = new_design.resolve(pins[pin][0])
+                        total = reach.setdefault(net, [0.0, 0.0, 0])
+                        total[0] += places[instance][0]
+                        total[1] += places[instance][1]
+                        total[2] += 1
+
+        def distance(net, candidate):
+            if net not in reach or driver_pin[candidate][0] not in places:
+                return 0.0
+            x, y, count = reach[net]
+            place = places[driver_pin[candidate][0]]
+            return abs(place[0] - x / count) + abs(place[1] - y / count)
+
+        # A pair that is not proved rules out every layout net of that
+        # value for the new net, since they carry one function.
         rejected = set()
 
         def lookup(net):
             value = new_design.value(net)
             for candidate, inverted in ((value, False), (MASK ^ value, True)):
-                found = by_value.get(candidate)
-                if found is not None and (net, found, inverted) not in rejected:
+                if (net, inverted) not in rejected and candidate in by_value:
+                    found = min(by_value[candidate], key=lambda item: (distance(net, item), loads.get(item, 0), item))
                     return found, inverted
             return None
 
@@ -650,7 +697,7 @@ def main():
             return copied, used
 
         proved = set()
-        for attempt in range(1, 11):
+        for attempt in range(1, 21):
             cone_cells, reuse = plan()
             pending = sorted((net, found, inverted) for net, (found, inverted) in reuse.items()
                              if (net, found, inverted) not in proved)
@@ -662,11 +709,11 @@ def main():
                                        os.path.join(arguments.work, f"reuse_{attempt}"), "reused nets"))
             for index, item in enumerate(pending):
                 if f"r{index}" in unproved:
-                    rejected.add(item)
+                    rejected.add((item[0], item[2]))
                 else:
                     proved.add(item)
         else:
-            sys.exit("eco_cones: the reused nets are not all proved after 10 rounds")
+            sys.exit("eco_cones: the reused nets are not all proved after 20 rounds")
     else:
         cone_cells = set()
         for endpoint in patched:
