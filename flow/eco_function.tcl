@@ -45,10 +45,17 @@ proc net_pins {net} {
 # RELEASE TIMING
 # The paths into every register that the patch changes, on the release's
 # extraction, for the comparison after the ECO (eco_function_paths.rpt).
+# A later attempt of this session takes the patch of the first, which the
+# same inputs give again.
 set patch $build/eco_patch.tcl
-exec python3 $repository/scripts/eco_cones.py --old $base/synth.v --new $build/synth.v --layout $base/final.v --def $base/final.def \
-  --liberty {*}$stdcell_liberty {*}$macro_liberty --report $build/eco_cones.rpt --tcl $patch \
-  --work $build/eco_proof --names $build/synth_names.v >@ stdout 2>@ stderr
+if {[info exists ::env(ECO_ATTEMPT)] && $::env(ECO_ATTEMPT) > 1 && [file exists $patch]} {
+  puts "ECO function: attempt $::env(ECO_ATTEMPT) takes $patch of the first attempt"
+} else {
+  file delete -force $patch
+  exec python3 $repository/scripts/eco_cones.py --old $base/synth.v --new $build/synth.v --layout $base/final.v \
+    --def $base/final.def --liberty {*}$stdcell_liberty {*}$macro_liberty --report $build/eco_cones.rpt --tcl $patch \
+    --work $build/eco_proof --names $build/synth_names.v >@ stdout 2>@ stderr
+}
 set endpoints {}
 set handle [open $build/eco_cones.rpt]
 foreach line [split [read $handle] \n] {

@@ -203,3 +203,15 @@ scripts/eco_cones.py of commit ca50c4e, run alone on close-4's synth.v and final
    eco_cones: 236 endpoints changed, 64 added (32 registers), 0 removed, 1252 cells copied from their cones, 788 layout nets reused, 124 inverters
 
 Nine proof rounds dropped 543 pairs that were equal on the 4,096 random patterns but not proved, most of them nets of the frame writers whose function changes only under the rare conditions of the patch. The copy shrinks from 4,086 gates to 1,252 gates and 124 inverters.
+
+eco-layout-11
+-------------
+
+``make eco-flow ECO_BASE=/var/cache/osu_xc_close4/flow THREADS=12`` on commit ca50c4e, the first run with reuse: 1,408 cells added (1,252 copied gates, 124 inverters and 32 registers), 268 register and macro inputs rewired, 907 dead cells removed. The resizer, limited to sizing, took the new cones from -261.0 to -46.7 ps on placement estimates (142 cells resized, 111 of them to another threshold voltage). The first attempt stopped in detailed routing with DRT-1231 on a register's D pin (``g_lane[1].u_frame_writer.flush_free_slot[1]_reg/D``); the second, with that net routed afresh, reached 0 markers (14,587, 845, 667, ..., 29, 1, 1, 0). Extracted, setup had collapsed:
+
+.. code-block:: text
+
+   ss: setup worst -1696.2 ps, total -483726.6 ps; hold worst 18.9 ps, total 0.0 ps
+   ff: setup worst -744.7 ps, total -5014.1 ps; hold worst -0.7 ps, total -0.7 ps
+
+The worst path runs from ``header_state[2]`` through the release's ``_078166_`` (AND3x1, 390.8 ps) and 16 new cells, three of which take 453.5, 681.3 and 333.9 ps, into ``head_slot_q[3]``. Delays of that size come from long, heavily loaded new wires. Of the several layout nets that carry one function (a buffer tree, a cloned gate), this version took the one with the fewest loads, which is often a far branch of a buffer tree, so new cells were placed between a far driver and their own loads. The run was stopped in its first electrical check, and make deleted eco.odb with it, so the wires were not examined further. The next version takes the layout net whose driver is nearest to the registers that the new net feeds (read from final.def); on placement estimates the same patch then reads -194.8 ps before sizing and -5.9 ps after, the worst path being a release path into bank 11 that reads +0.1 ps extracted in release 1.2 (scratch run eco-estimate-1).

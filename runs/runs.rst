@@ -686,3 +686,23 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - \-
      - `ECO function-1 <eco_function_1.rst>`_: 1,252 gates copied and 124 inverters, 788 layout nets reused (of 46,674 distinct functions), after nine proof rounds that dropped 543 pairs equal on the random values but not proved; 7 minutes
+   * - eco-layout-11
+     - ca50c4e
+     - the functional ECO with reuse, routed (second attempt) and stopped in its first electrical check
+     - -1,696.2
+     - -483,727
+     - -0.7 (FF)
+     - \-
+     - 0 markers
+     - \-
+     - `ECO function-1 <eco_function_1.rst>`_: 1,408 cells added, 907 removed; reused nets chosen by fewest loads stretched new cells across far branches
+   * - eco-estimate-1
+     - e1dc0b1's cone script with the patch session cut after the resizer (scratch)
+     - the patch placed and sized, on placement estimates
+     - -5.9 (estimate, a release path)
+     - -7.4 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - `ECO function-1 <eco_function_1.rst>`_: 1,080 gates copied and 120 inverters with the nearest layout driver; new-cone paths at -0.9 ps and better on estimates

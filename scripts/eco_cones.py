@@ -19,6 +19,8 @@ import sys
 
 PATTERNS = 4096
 INVERTER = "INVx1_ASAP7_75t_R"
+BUFFER = "BUFx2_ASAP7_75t_R"
+BUFFER_LOADS = 4
 MASK = (1 << PATTERNS) - 1
 
 # CELL LIBRARY
@@ -719,11 +721,27 @@ def main():
         for endpoint in patched:
             cone_cells |= new_design.cone(new_design.endpoints[endpoint])
 
-    # One inverter for each layout net that the patch reads inverted
+    # One inverter for each layout net that the patch reads inverted. A
+    # layout net that the patch gives several loads feeds them through a new
+    # buffer, which the stage can size: the release's drivers are held, and
+    # an INVx1 of the release with 13 new loads took 138 ps (eco-layout-12).
     inverters = {}
     for net, (found, inverted) in sorted(reuse.items()):
         if inverted and found not in inverters:
             inverters[found] = arguments.prefix + f"inv_{len(inverters)}"
+    new_loads = {}
+    sources = [new_design.endpoints[endpoint] for endpoint in patched]
+    for name in cone_cells:
+        master, pins = new.cells[name]
+        sources += [pins[pin][0] for pin in functions[master]["inputs"] if pins.get(pin)]
+    for net in sources:
+        net = new_design.resolve(net)
+        if net in reuse and not reuse[net][1]:
+            new_loads[reuse[net][0]] = new_loads.get(reuse[net][0], 0) + 1
+    buffers = {}
+    for found, count in sorted(new_loads.items()):
+        if count >= BUFFER_LOADS:
+            buffers[found] = arguments.prefix + f"buf_{len(buffers)}"
 
     def net_of(net):
         net = new_design.resolve(net)
@@ -733,6 +751,8 @@ def main():
             found, inverted = reuse[net]
             if inverted:
                 return ("net", inverters[found] + "_net")
+            if found in buffers:
+                return ("net", buffers[found] + "_net")
             name, pin = driver_pin[found]
             return ("pin", name, pin)
         if net in new_design.driver and new_design.driver[net] in cone_cells:
@@ -771,6 +791,11 @@ def main():
             handle.write(f"eco_cell {{{cell_name(name)}}} {master}\n")
         for found, name in sorted(inverters.items(), key=lambda item: item[1]):
             handle.write(f"eco_cell {{{name}}} {INVERTER}\n")
+            driver, pin = driver_pin[found]
+            handle.write(f"eco_connect {{{name}}} A pin {{{driver}}} {{{pin}}}\n")
+            handle.write(f"eco_connect {{{name}}} Y net {{{name}_net}}\n")
+        for found, name in sorted(buffers.items(), key=lambda item: item[1]):
+            handle.write(f"eco_cell {{{name}}} {BUFFER}\n")
             driver, pin = driver_pin[found]
             handle.write(f"eco_connect {{{name}}} A pin {{{driver}}} {{{pin}}}\n")
             handle.write(f"eco_connect {{{name}}} Y net {{{name}_net}}\n")
@@ -814,7 +839,8 @@ def main():
         handle.write(f"added {len(added)} (registers {len(added_registers)})\n")
         handle.write(f"removed {len(removed)}\n")
         handle.write(f"cone cells {len(cone_cells)}\n")
-        handle.write(f"reused layout nets {len(reuse)} ({len(inverters)} through a new inverter), "
+        handle.write(f"reused layout nets {len(reuse)} ({len(inverters)} through a new inverter, "
+                     f"{len(buffers)} through a new buffer), "
                      f"of {layout_nets} distinct functions\n")
         for endpoint in changed:
             handle.write(f"changed {endpoint}\n")
@@ -824,7 +850,7 @@ def main():
             handle.write(f"removed {endpoint}\n")
     print(f"eco_cones: {len(changed)} endpoints changed, {len(added)} added ({len(added_registers)} registers), "
           f"{len(removed)} removed, {len(cone_cells)} cells copied from their cones, {len(reuse)} layout nets reused, "
-          f"{len(inverters)} inverters")
+          f"{len(inverters)} inverters, {len(buffers)} buffers")
 
 
 if __name__ == "__main__":
