@@ -87,10 +87,13 @@ foreach net [$block getNets] {
   }
 }
 
+# The release's layer adjustments hold back a quarter of M2 to M5 for the
+# detailed router. On the routed database the kept wires already fill much
+# of the frame writers' region, so with them the incremental route saw it as
+# overflowed and took new nets around it: fanout-1 nets of 77 fF and setup
+# at -1,130 ps in eco-layout-13. The ECO's route uses every free track.
 set_wire_parasitics
-dict for {layers adjustment} $routing_adjustment {
-  set_global_routing_layer_adjustment $layers $adjustment
-}
+set_global_routing_layer_adjustment M2-M7 0
 global_route -start_incremental
 
 # PATCH

@@ -215,3 +215,8 @@ eco-layout-11
    ff: setup worst -744.7 ps, total -5014.1 ps; hold worst -0.7 ps, total -0.7 ps
 
 The worst path runs from ``header_state[2]`` through the release's ``_078166_`` (AND3x1, 390.8 ps) and 16 new cells, three of which take 453.5, 681.3 and 333.9 ps, into ``head_slot_q[3]``. Delays of that size come from long, heavily loaded new wires. Of the several layout nets that carry one function (a buffer tree, a cloned gate), this version took the one with the fewest loads, which is often a far branch of a buffer tree, so new cells were placed between a far driver and their own loads. The run was stopped in its first electrical check, and make deleted eco.odb with it, so the wires were not examined further. The next version takes the layout net whose driver is nearest to the registers that the new net feeds (read from final.def); on placement estimates the same patch then reads -194.8 ps before sizing and -5.9 ps after, the worst path being a release path into bank 11 that reads +0.1 ps extracted in release 1.2 (scratch run eco-estimate-1).
+
+eco-layout-12
+-------------
+
+The same make target on commit e1dc0b1, with the nearest layout driver: 1,232 cells added (1,080 copied gates, 120 inverters, 32 registers), 753 dead cells removed, the new cones from -194.8 to -5.9 ps on placement estimates, and 2,318 nets to route. The worst new-cone path on estimates (-0.9 ps into ``g_lane[2].u_frame_writer.head_slot_q[5]``) spent 138.1 ps in a release INVx1, ``_077225_``, whose net the patch had given 13 new loads (21 in all, 18.4 fF, 279 ps of slew). The resizer cannot size a release cell, so the next version feeds the new loads of a reused net through a new buffer when there are four or more. The first attempt stopped in detailed routing with DRT-1231 on ``g_lane[1].u_frame_writer.flush_free_slot[1]_reg/D``, as in eco-layout-11, and the run was stopped by hand at the start of its second attempt, in favour of eco-layout-13.

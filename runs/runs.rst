@@ -706,3 +706,23 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - \-
      - `ECO function-1 <eco_function_1.rst>`_: 1,080 gates copied and 120 inverters with the nearest layout driver; new-cone paths at -0.9 ps and better on estimates
+   * - eco-layout-12
+     - e1dc0b1
+     - the functional ECO with the nearest layout driver, stopped by hand after the first attempt's DRT-1231
+     - -5.9 (placement estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `ECO function-1 <eco_function_1.rst>`_: 1,232 cells added, 753 removed; a held INVx1 with 13 new loads on the worst new path
+   * - ci-12
+     - 7849fa2
+     - the CI steps from a clean clone, empty HOME, ``THREADS=3``, beside eco-layout-13
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all six steps passed in 18.3 minutes, with the configuration of 753 removed cells
