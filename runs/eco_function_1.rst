@@ -220,3 +220,41 @@ eco-layout-12
 -------------
 
 The same make target on commit e1dc0b1, with the nearest layout driver: 1,232 cells added (1,080 copied gates, 120 inverters, 32 registers), 753 dead cells removed, the new cones from -194.8 to -5.9 ps on placement estimates, and 2,318 nets to route. The worst new-cone path on estimates (-0.9 ps into ``g_lane[2].u_frame_writer.head_slot_q[5]``) spent 138.1 ps in a release INVx1, ``_077225_``, whose net the patch had given 13 new loads (21 in all, 18.4 fF, 279 ps of slew). The resizer cannot size a release cell, so the next version feeds the new loads of a reused net through a new buffer when there are four or more. The first attempt stopped in detailed routing with DRT-1231 on ``g_lane[1].u_frame_writer.flush_free_slot[1]_reg/D``, as in eco-layout-11, and the run was stopped by hand at the start of its second attempt, in favour of eco-layout-13.
+
+eco-layout-13
+-------------
+
+Commit 5d08b7a, with a new buffer in front of the new loads of each reused net that gets four or more: 1,287 cells added (1,080 copied gates, 120 inverters, 55 buffers, 32 registers), 753 dead cells removed, 2,372 nets to route. On placement estimates the resizer took the design from -196.4 to +0.1 ps (56 cells resized, 41 of them to another threshold voltage), with no new-cone path below +0.1 ps. The first attempt again stopped with DRT-1231 on ``flush_free_slot[1]_reg/D``; the second reached 0 markers (12,302, 733, 466, 15, 0). Extracted, setup collapsed again:
+
+.. code-block:: text
+
+   ss: setup worst -1130.4 ps, total -37598.1 ps; hold worst 18.9 ps, total 0.0 ps
+   ff: setup worst -319.6 ps, total -1272.4 ps; hold worst -1.4 ps, total -1.5 ps
+
+The worst path, into ``g_lane[0].u_frame_writer.head_slot_q[4]``, shows where: new nets of one load carry 77.0 and 24.8 fF, and a release AND3x1's net with four loads 57.0 fF, where the estimate had a few fF. That is a few hundred micrometres of wire for a net inside one frame writer. The incremental global route had reported ``[WARNING GRT-0115] Global routing finished with congestion``. The session sets the release's layer adjustments (a quarter of M2 to M5 held back for the detailed router) before it, and on the routed database the kept wires of the frame writers' region already use most of the tracks, so the global router saw the region as overflowed and took new nets around it; the detailed router follows those guides. The next run routes the ECO without the adjustments. The run was stopped in its electrical checks; eco.odb was kept (/var/cache, not committed) for sign-off's ``equiv`` and ``rtl`` checks alone (run eco-logic-13).
+
+eco-logic-13: equiv and rtl on eco-layout-13's patch
+----------------------------------------------------
+
+Sign-off's ``equiv`` and ``rtl`` alone (``signoff run --only equiv,rtl`` with its own ``--out``, on a copy of the ECO's configuration that names eco-layout-13's eco.odb and its synth_names.v; 151 s and 316 s):
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 151 s
+           fail registers: 144 of 13306 registers' next states differ from the synthesised netlist: g_lane[0].u_frame_writer.frame_slot_valid_reg, ...
+   FAIL  rtl          5 of 6 items passed, 316 s
+           fail registers: 1318 of 13359 registers' next states differ from the RTL: ...
+           note: 578 registers of the final netlist have no partner: _111405_, _111406_, g_port[1].u_egress_port.buffer_q[0][100]_reg, ...
+
+The 144 are frame-writer registers that the patch does change (``header_slot``, ``head_slot_q``, ``stage_used``, ``head_bank_q``, ``stage_live`` and others). The reuse had taken layout nets whose proofs rested on pairs that failed: ``equiv_simple`` proves each ``$equiv`` cell with the cells in its cone taken as equal, and scripts/eco_cones.py proved only the new pairs of each round. It now proves every pair in use again in each round and takes the patch from the first round that proves all of them (the endpoint proof likewise; its second round proved all 29,476 endpoints).
+
+``rtl`` differs on the same frame-writer registers and, apart from them, on every buffer register of egress ports 1 to 3 and on their ``tx_data`` and ``tx_parity`` registers (960, 192 and 24), with 578 of the layout's registers left without a partner, as in eco-signoff-1. These registers, their cells and their cones are release 1.2's, untouched by the patch; release 1.2's ``rtl`` passed on them against the same egress-port RTL; ``equiv`` passes on them against the new netlist, whose synthesis gives them the release's names. The buffer is an inferred memory whose word registers the RTL elaboration names by memory mapping, and the names that sign-off's elaboration of the patched RTL gives to ports 1 to 3 are not the layout's, while its matching of renamed registers does not pair them. Not yet resolved; listed in signoff/pending.
+
+eco-cones-reuse-4 and eco-logic-4
+---------------------------------
+
+scripts/eco_cones.py with the proof repeated until a round proves every pair (14 minutes): the endpoints in two rounds (29,476 proved and 164 not, then 29,476 and 0), the reused nets in seven rounds (the last: 730 proved, 0 not). The patch copies 1,443 gates and adds 121 inverters and 68 buffers, with the 32 registers 1,664 cells, and 1,143 cells are left dead. The patch session cut after the resizer (scratch, as eco-estimate-1) read -244.0 ps before sizing and -3.9 ps after, on placement estimates. Sign-off's ``equiv`` on that placed database against the new netlist under the layout's names passed:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 68 s

@@ -726,3 +726,33 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - \-
      - all six steps passed in 18.3 minutes, with the configuration of 753 removed cells
+   * - eco-layout-13
+     - 5d08b7a
+     - the functional ECO with buffers in front of reused nets, routed (second attempt), stopped in its electrical checks
+     - -1,130.4
+     - -37,598
+     - -1.4 (FF)
+     - congestion in the incremental global route
+     - 0 markers
+     - \-
+     - `ECO function-1 <eco_function_1.rst>`_: 1,287 cells added, 753 removed; +0.1 ps on estimates; new nets detoured around the frame writers
+   * - eco-logic-13
+     - 5d08b7a's patch on eco-layout-13's eco.odb (scratch configuration)
+     - sign-off's ``equiv`` and ``rtl`` alone
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `ECO function-1 <eco_function_1.rst>`_: equiv 144 frame-writer registers differ (reuse proofs that rested on failed pairs); rtl also 1,176 registers of egress ports 1 to 3 and 578 without partner
+   * - eco-cones-reuse-4
+     - scripts/eco_cones.py with every pair proved in one round (this commit)
+     - the patch, then placed and sized (scratch), then sign-off's ``equiv``
+     - -3.9 (placement estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `ECO function-1 <eco_function_1.rst>`_: 1,443 gates copied, 121 inverters, 68 buffers, 730 layout nets reused, 1,143 cells dead; equiv passed (eco-logic-4)

@@ -578,7 +578,18 @@ def main():
     # not proved counts as changed.
     candidates = [endpoint for endpoint, net in sorted(new_design.endpoints.items())
                   if endpoint in old_design.endpoints and endpoint not in changed]
-    unproved = prove_equal(old_design, new_design, candidates, arguments.liberty, arguments.work)
+    # The same holds here: the endpoints not proved are taken out and the
+    # rest proved again, until a round proves all that it compares.
+    unproved = []
+    for attempt in range(1, 11):
+        failed = prove_equal(old_design, new_design, candidates, arguments.liberty,
+                             os.path.join(arguments.work, f"endpoints_{attempt}"))
+        if not failed:
+            break
+        unproved += failed
+        candidates = [endpoint for endpoint in candidates if endpoint not in failed]
+    else:
+        sys.exit("eco_cones: the unchanged endpoints are not all proved in one round after 10 rounds")
     changed = sorted(changed + unproved)
 
     # CONES
@@ -698,24 +709,24 @@ def main():
                         stack.append(new_design.resolve(pins[pin][0]))
             return copied, used
 
-        proved = set()
-        for attempt in range(1, 21):
+        # equiv_simple proves each pair with the pairs in its cone taken as
+        # equal, so a round's proofs hold only when none of its pairs fails.
+        # Every round therefore proves all pairs in use again, and the patch
+        # is taken from the first round in which all of them are proved.
+        for attempt in range(1, 31):
             cone_cells, reuse = plan()
-            pending = sorted((net, found, inverted) for net, (found, inverted) in reuse.items()
-                             if (net, found, inverted) not in proved)
-            if not pending:
-                break
-            old_outputs = {f"r{index}": (found, False) for index, (net, found, inverted) in enumerate(pending)}
-            new_outputs = {f"r{index}": (net, inverted) for index, (net, found, inverted) in enumerate(pending)}
+            pairs = sorted((net, found, inverted) for net, (found, inverted) in reuse.items())
+            old_outputs = {f"r{index}": (found, False) for index, (net, found, inverted) in enumerate(pairs)}
+            new_outputs = {f"r{index}": (net, inverted) for index, (net, found, inverted) in enumerate(pairs)}
             unproved = set(prove_pairs(layout_design, new_design, old_outputs, new_outputs, arguments.liberty,
                                        os.path.join(arguments.work, f"reuse_{attempt}"), "reused nets"))
-            for index, item in enumerate(pending):
+            if not unproved:
+                break
+            for index, item in enumerate(pairs):
                 if f"r{index}" in unproved:
                     rejected.add((item[0], item[2]))
-                else:
-                    proved.add(item)
         else:
-            sys.exit("eco_cones: the reused nets are not all proved after 20 rounds")
+            sys.exit("eco_cones: the reused nets are not all proved in one round after 30 rounds")
     else:
         cone_cells = set()
         for endpoint in patched:

@@ -51,12 +51,12 @@ reason = "core_clk: its M5 pin is narrowed to the layer's minimum width on the t
 """
 
 
-# The ECO's own bounds. The patch copies 1,080 gates and adds 120 inverters,
-# 55 buffers and 32 registers, 1,287 cells (run eco-layout-13); at most 2,000
-# cells may be added, with room for the resizer and the electrical rounds,
-# none of the release's cells may move, and at most 6,000 nets (about 8% of
-# the release's) may be routed again. The timing, electrical and layout bars
-# are the included limits, as for the release.
+# The ECO's own bounds. The patch copies 1,443 gates and adds 121 inverters,
+# 68 buffers and 32 registers, 1,664 cells (run eco-cones-reuse-4); at most
+# 2,000 cells may be added, a fifth more for the resizer and the electrical
+# rounds, none of the release's cells may move, and at most 6,000 nets (about
+# 8% of the release's) may be routed again. The timing, electrical and layout
+# bars are the included limits, as for the release.
 ECO_GOALS = """
 # ECO SIZE
 [[goal]]
