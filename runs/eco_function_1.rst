@@ -248,13 +248,14 @@ Sign-off's ``equiv`` and ``rtl`` alone (``signoff run --only equiv,rtl`` with it
 
 The 144 are frame-writer registers that the patch does change (``header_slot``, ``head_slot_q``, ``stage_used``, ``head_bank_q``, ``stage_live`` and others). The reuse had taken layout nets whose proofs rested on pairs that failed: ``equiv_simple`` proves each ``$equiv`` cell with the cells in its cone taken as equal, and scripts/eco_cones.py proved only the new pairs of each round. It now proves every pair in use again in each round and takes the patch from the first round that proves all of them (the endpoint proof likewise; its second round proved all 29,476 endpoints).
 
-``rtl`` differs on the same frame-writer registers and, apart from them, on every buffer register of egress ports 1 to 3 and on their ``tx_data`` and ``tx_parity`` registers (960, 192 and 24), with 578 of the layout's registers left without a partner, as in eco-signoff-1. These registers, their cells and their cones are release 1.2's, untouched by the patch; release 1.2's ``rtl`` passed on them against the same egress-port RTL; ``equiv`` passes on them against the new netlist, whose synthesis gives them the release's names. The buffer is an inferred memory whose word registers the RTL elaboration names by memory mapping, and the names that sign-off's elaboration of the patched RTL gives to ports 1 to 3 are not the layout's, while its matching of renamed registers does not pair them. Not yet resolved; listed in signoff/pending.
+``rtl`` differs on the same frame-writer registers and, apart from them, on every buffer register of egress ports 1 to 3 and on their ``tx_data`` and ``tx_parity`` registers (960, 192 and 24), with 578 of the layout's registers left without a partner, as in eco-signoff-1. These registers, their cells and their cones are release 1.2's, untouched by the patch. With the frame writers right (eco-logic-4, below) sign-off paired them and ``rtl`` passed, so their failure here followed from the frame writers' and was not a fault of their own.
 
 eco-cones-reuse-4 and eco-logic-4
 ---------------------------------
 
-scripts/eco_cones.py with the proof repeated until a round proves every pair (14 minutes): the endpoints in two rounds (29,476 proved and 164 not, then 29,476 and 0), the reused nets in seven rounds (the last: 730 proved, 0 not). The patch copies 1,443 gates and adds 121 inverters and 68 buffers, with the 32 registers 1,664 cells, and 1,143 cells are left dead. The patch session cut after the resizer (scratch, as eco-estimate-1) read -244.0 ps before sizing and -3.9 ps after, on placement estimates. Sign-off's ``equiv`` on that placed database against the new netlist under the layout's names passed:
+scripts/eco_cones.py with the proof repeated until a round proves every pair (14 minutes): the endpoints in two rounds (29,476 proved and 164 not, then 29,476 and 0), the reused nets in seven rounds (the last: 730 proved, 0 not). The patch copies 1,443 gates and adds 121 inverters and 68 buffers, with the 32 registers 1,664 cells, and 1,143 cells are left dead. The patch session cut after the resizer (scratch, as eco-estimate-1) read -244.0 ps before sizing and -3.9 ps after, on placement estimates. Sign-off's ``equiv`` (against the new netlist under the layout's names) and ``rtl`` (against the patched RTL) on that placed database both passed:
 
 .. code-block:: text
 
    PASS  equiv        6 of 6 items passed, 68 s
+   PASS  rtl          6 of 6 items passed, 410 s

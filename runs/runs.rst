@@ -755,4 +755,4 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - \-
      - \-
-     - `ECO function-1 <eco_function_1.rst>`_: 1,443 gates copied, 121 inverters, 68 buffers, 730 layout nets reused, 1,143 cells dead; equiv passed (eco-logic-4)
+     - `ECO function-1 <eco_function_1.rst>`_: 1,443 gates copied, 121 inverters, 68 buffers, 730 layout nets reused, 1,143 cells dead; equiv and rtl passed (eco-logic-4)
