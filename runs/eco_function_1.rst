@@ -259,3 +259,15 @@ scripts/eco_cones.py with the proof repeated until a round proves every pair (14
 
    PASS  equiv        6 of 6 items passed, 68 s
    PASS  rtl          6 of 6 items passed, 410 s
+
+eco-layout-14
+-------------
+
+Commit 7fa2979, eco-layout-13's patch (before the proof fix) with the incremental global route free of the release's layer adjustments. The global route still reported ``GRT-0115`` (congestion). Three attempts were needed: DRT-1231 on ``flush_free_slot[1]_reg/D`` in the first and on ``g_lane[1].u_frame_writer.stage_data[641]_reg/SI`` in the second; the third reached 0 markers (11,699, 841, ..., 6, 0). Extracted:
+
+.. code-block:: text
+
+   ss: setup worst -777.5 ps, total -16738.2 ps; hold worst 19.0 ps, total 0.0 ps
+   ff: setup worst 16.6 ps, total 0.0 ps; hold worst 2.6 ps, total 0.0 ps
+
+Better than eco-layout-13's -1,130.4 ps but far from closing. The worst path, into ``g_lane[3].u_frame_writer.head_bank_q[3]``, still carries routed loads that the estimate did not see: a release buffer's net with 20 loads at 52.2 fF, a release NAND2x1's net with 5 loads at 35.9 fF (573.5 ps of slew), and a new single-load net at 27.2 fF. Reused release nets are routed again whole once they get new loads, and new and rerouted nets alike go around the frame writers' full tracks. The run was stopped after the patch session (its patch is eco-layout-13's, which ``equiv`` rejects). Not yet tried: feeding every reused net's new loads through a new buffer beside its driver, so that the release net keeps its route and gains one short branch; steering new nets to M6 and M7, which carry little of the release's wiring (51,717 um on M7 against 234,088 um on M3); and placing new cells away from the most crowded gcells.

@@ -756,3 +756,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - \-
      - `ECO function-1 <eco_function_1.rst>`_: 1,443 gates copied, 121 inverters, 68 buffers, 730 layout nets reused, 1,143 cells dead; equiv and rtl passed (eco-logic-4)
+   * - eco-layout-14
+     - 7fa2979
+     - the functional ECO (eco-layout-13's patch) routed without layer adjustments, third attempt; stopped after the patch session
+     - -777.5
+     - -16,738
+     - +2.6 (FF)
+     - congestion in the incremental global route
+     - 0 markers
+     - \-
+     - `ECO function-1 <eco_function_1.rst>`_: routed release nets with new loads and new nets still detour around the frame writers
