@@ -766,3 +766,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - 0 markers
      - \-
      - `ECO function-1 <eco_function_1.rst>`_: routed release nets with new loads and new nets still detour around the frame writers
+   * - ci-13
+     - 5e7d7a0
+     - the CI steps from a clean clone, empty HOME, ``THREADS=3``, beside eco-layout-15
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all six steps passed in 19.7 minutes, with the configuration of 1,143 removed cells

@@ -58,7 +58,7 @@ Open, each with its figure and cause:
 
 Sign-off's drc reads a sample of 128 of the die's 640 windows. Six more drc runs on close-4's GDS (`signoff run --only drc --seed N` for N = 1 to 6, each with its own `--out`; 28 minutes each at four cores) together with sign-off's own sample covered 338 distinct windows, 53% of the die (windows matched across runs by the centre of their clipped layout). Seeds 1, 2, 4 and 6 passed. **Seeds 3 and 5 failed on one real violation**, the same two markers of rule M5.W.3 ('M5 horizontal width may not be an even integer multiple of its minimum width') at (159.17, 0.00) and (159.17, 0.40): the `core_clk` pin, an M5 rectangle that the floorplan places 0.048 um wide (twice M5's 0.024 um) with `place_pin -pin_size {0.048 0.4}`, since the first flow commit, so releases 1.0 and 1.1 carry it too. The router's M5 wire on the pin is 0.024 um wide at x = 159.168 to 159.192 um. This is an open item of release 1.2: the release's GDS breaks M5.W.3 at the clock pin. The fix is a pin of M5's width on the track of the via that lands on it, made on release 1.2's routed database as a metal-only change in the next ECO, since release 1.2's scripts stay as they are so that make rebuilds its database. Tried by hand on close-4's final database (flow/clock_pin_fix.tcl), drc with seed 3 then passed (runs/pin_fix_1.rst); the functional ECO stage now calls it, and on eco-layout-7's GDS drc with seeds 3 and 5 passed (runs eco-drc-3 and eco-drc-5).
 
-CI (`bash .ci/run`) passed from a clean clone of commit 7f6cb3d, with the ECO's configuration check and bench, in 14.4 minutes at six threads (run ci-11). It passed from a clean clone of commit 26eddd6, whose code, constraints and flow equal close-4's commit 673fff2, with an empty HOME at three threads, in 13.5 minutes beside the drc runs (run ci-9). It passed again on 0dc0791, with the ECO's make targets added (ci-10, 14.1 minutes). Earlier it passed on 6f126ce (ci-8), 00d4340 (ci-6) and on 7d7aa2a, whose code equals release 1.1's (ci-7).
+CI (`bash .ci/run`) passed from a clean clone of commit 5e7d7a0, with the ECO's configuration check and bench, in 19.7 minutes at three threads beside an ECO run (run ci-13), and on 7f6cb3d in 14.4 minutes at six threads (ci-11). It passed from a clean clone of commit 26eddd6, whose code, constraints and flow equal close-4's commit 673fff2, with an empty HOME at three threads, in 13.5 minutes beside the drc runs (run ci-9). It passed again on 0dc0791, with the ECO's make targets added (ci-10, 14.1 minutes). Earlier it passed on 6f126ce (ci-8), 00d4340 (ci-6) and on 7d7aa2a, whose code equals release 1.1's (ci-7).
 
 ## Tools
 
