@@ -271,3 +271,15 @@ Commit 7fa2979, eco-layout-13's patch (before the proof fix) with the incrementa
    ff: setup worst 16.6 ps, total 0.0 ps; hold worst 2.6 ps, total 0.0 ps
 
 Better than eco-layout-13's -1,130.4 ps but far from closing. The worst path, into ``g_lane[3].u_frame_writer.head_bank_q[3]``, still carries routed loads that the estimate did not see: a release buffer's net with 20 loads at 52.2 fF, a release NAND2x1's net with 5 loads at 35.9 fF (573.5 ps of slew), and a new single-load net at 27.2 fF. Reused release nets are routed again whole once they get new loads, and new and rerouted nets alike go around the frame writers' full tracks. The run was stopped after the patch session (its patch is eco-layout-13's, which ``equiv`` rejects). Not yet tried: feeding every reused net's new loads through a new buffer beside its driver, so that the release net keeps its route and gains one short branch; steering new nets to M6 and M7, which carry little of the release's wiring (51,717 um on M7 against 234,088 um on M3); and placing new cells away from the most crowded gcells.
+
+eco-layout-15
+-------------
+
+``make eco-flow THREADS=12`` in a clone of commit b6b3579, the corrected patch (every reused net proved in one round) with the route free of layer adjustments: 1,664 cells added, 1,143 removed (the list in eco/removed_cells.txt), 2,802 nets routed again, -244.0 ps before sizing and -3.9 ps after on placement estimates. The detailed router needed the same three attempts as eco-layout-14 (DRT-1231 on ``flush_free_slot[1]_reg/D``, then on ``stage_data[641]_reg/SI``) and reached 0 markers. Extracted:
+
+.. code-block:: text
+
+   ss: setup worst -877.6 ps, total -63042.3 ps; hold worst 18.9 ps, total 0.0 ps
+   ff: setup worst -119.3 ps, total -207.8 ps; hold worst 1.6 ps, total 0.0 ps
+
+The worst path ends at ``g_lane[1].u_frame_writer.write_urgent_reg``. Its last new gate stands 23 um from the register, and the routed net between them is 300.1 um long (41.4 fF); a new inverter's single-load net 24 um long in placement is 231.7 um routed, and the release net ``_036389_``, whose pins span 48 um, 308.4 um (read from eco.odb with the database's wire lengths). The new cells are where the estimate put them; the routes go around the full tracks of lane 1's frame writer (near x = 96 to 144 um, y = 100 um) and come back. The run was stopped after the patch session. The causes to work on next are in the router's resources, not in the patch: steering new nets to M6 and M7, giving the kept nets of the crowded gcells back to the global router so that it can spread the load, and feeding reused release nets through a buffer at their driver so that they keep their routes.

@@ -776,3 +776,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - \-
      - all six steps passed in 19.7 minutes, with the configuration of 1,143 removed cells
+   * - eco-layout-15
+     - b6b3579
+     - the functional ECO with the corrected patch, third attempt; stopped after the patch session
+     - -877.6
+     - -63,042
+     - +1.6 (FF)
+     - congestion in the incremental global route
+     - 0 markers
+     - \-
+     - `ECO function-1 <eco_function_1.rst>`_: 1,664 cells added, 1,143 removed, 2,802 nets routed; new nets routed 10 times their pin distance
