@@ -87,14 +87,7 @@ foreach net [$block getNets] {
   }
 }
 
-# The release's layer adjustments hold back a quarter of M2 to M5 for the
-# detailed router. On the routed database the kept wires already fill much
-# of the frame writers' region, so with them the incremental route saw it as
-# overflowed and took new nets around it: fanout-1 nets of 77 fF and setup
-# at -1,130 ps in eco-layout-13. The ECO's route uses every free track.
 set_wire_parasitics
-set_global_routing_layer_adjustment M2-M7 0
-global_route -start_incremental
 
 # PATCH
 # New cells take the patch's names, new registers their RTL names. A net
@@ -550,15 +543,31 @@ set handle [open $build/eco_function_nets.txt w]
 puts $handle [join [lsort $changed] \n]
 close $handle
 puts "ECO function: [llength $changed] nets to route (eco_function_nets.txt)"
-global_route -end_incremental -allow_congestion -congestion_report_file $build/eco_function_congestion.rpt
+# GLOBAL ROUTE OF THE OPEN NETS
+# The global router routes the nets without wires, that is the changed nets
+# and those routed afresh, and reads the kept nets' detailed wires as no
+# load. An incremental route (global_route -start_incremental and
+# -end_incremental) instead counts the kept wires in each gcell, and in the
+# frame writers' region, where they fill most tracks at gcells of 0.57 um,
+# it took new nets around the region: with the release's layer adjustments
+# (a quarter of M2 to M5 held back) setup read -1,130.4 ps at SS once routed
+# (eco-layout-13), without them -877.6 ps (eco-layout-15), where a net
+# between cells 23 um apart had guides down to the die's south edge and a
+# wire of 300 um. Routed from guides that ignore the kept wires, the
+# detailed router fits the new nets between them (it moves the movable kept
+# nets below) and reached 0 markers with the same patch, and setup read
+# -74.8 ps before the electrical rounds (eco-route-2). Guides on M4 to M7
+# alone, to spare M2 and M3, did worse: -742.8 ps (eco-route-1). The
+# adjustments stay at zero, since the only load that the router sees is
+# the open nets'.
+set_global_routing_layer_adjustment M2-M7 0
+global_route -allow_congestion -verbose -congestion_report_file $build/eco_function_congestion.rpt
 global_connect
 
-# The incremental global route routes only the nets whose pins or cells
-# changed. A net routed afresh for another reason (a kept net in a marker or
-# at a pin without access in an earlier attempt) gets guides on M1 to M7
-# over the gcells of its pins, and a
-# changed net that the incremental route left without global routes gets
-# guides on M1 to M3 there, as in the release's ECO stage.
+# A net that the global route left without guides gets them over the
+# gcells of its pins: on M1 to M7 for a net routed afresh (a kept net in a
+# marker or at a pin without access in an earlier attempt), on M1 to M3 for
+# a changed net, as in the release's ECO stage.
 set tech [[ord::get_db] getTech]
 set grid [$block getGCellGrid]
 proc grid_below {value lines} {
@@ -616,7 +625,7 @@ foreach net [$block getNets] {
   if {$afresh} {
     incr guided_afresh
   } else {
-    puts "ECO function: guides for [$net getName], which the incremental route left without"
+    puts "ECO function: guides for [$net getName], which the global route left without"
     incr guided
   }
 }
