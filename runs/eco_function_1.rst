@@ -283,3 +283,24 @@ eco-layout-15
    ff: setup worst -119.3 ps, total -207.8 ps; hold worst 1.6 ps, total 0.0 ps
 
 The worst path ends at ``g_lane[1].u_frame_writer.write_urgent_reg``. Its last new gate stands 23 um from the register, and the routed net between them is 300.1 um long (41.4 fF); a new inverter's single-load net 24 um long in placement is 231.7 um routed, and the release net ``_036389_``, whose pins span 48 um, 308.4 um (read from eco.odb with the database's wire lengths). The new cells are where the estimate put them; the routes go around the full tracks of lane 1's frame writer (near x = 96 to 144 um, y = 100 um) and come back. The run was stopped after the patch session. The causes to work on next are in the router's resources, not in the patch: steering new nets to M6 and M7, giving the kept nets of the crowded gcells back to the global router so that it can spread the load, and feeding reused release nets through a buffer at their driver so that they keep their routes.
+
+eco-grt-1: what the incremental global route counts
+---------------------------------------------------
+
+A scratch OpenROAD session on the placed patch of eco-logic-4 (eco-layout-15's patch, placed and sized, before any routing) destroyed the wires of the 2,802 nets that eco-layout-15 routed and ran the global router without adjustments, once as the stage did (``-start_incremental``, the edits, ``-end_incremental``) and once as a plain ``global_route``. The plain route routed exactly the 2,802 nets without wires (``Routed nets: 2802``), left the resources of every layer unreduced and ended without overflow: 39,972 um of global routes, at most 1.63% of M2's resources used, 33 s at eight threads. It reads the kept nets' detailed wires as no load at all. The incremental route instead counts them: in eco-layout-15's database the new net ``eco_net__000044_``, whose two pins stand 23 um apart at y = 100 um, has guides (gcells of 0.57 um) that run west to x = 78 um, down to the die's south edge and back. The detailed router follows its guides, so the detours of eco-layout-13 to 15 were the global router's.
+
+eco-route-1 and eco-route-2
+---------------------------
+
+Two scratch runs of the patch session (flow/eco_function.tcl with a plain ``global_route`` of the open nets in place of the incremental one; seven threads each, side by side), on eco-layout-15's patch and with eco-layout-15's two access nets (``_023209_``, ``_008428_``) routed afresh from the start, so each needed one attempt. eco-route-1 routed the open nets on M4 to M7 globally, to spare M2 and M3 (guides on the lower layers only over the pins); eco-route-2 on M2 to M7, as the release routes.
+
+.. code-block:: text
+
+   eco-route-1 (M4-M7): markers 11795, 1035, 811, 137, 6, 0
+     ss: setup worst -742.8 ps, total -15813.1 ps; hold worst 18.9 ps
+     ff: setup worst 65.5 ps, total 0.0 ps; hold worst 3.7 ps
+   eco-route-2 (M2-M7): markers 8733, 1581, 1388, 195, 62, 30, 26, 25, 25, 0 (30 min)
+     ss: setup worst -74.8 ps, total -3287.9 ps; hold worst 18.8 ps
+     ff: setup worst 136.5 ps, total 0.0 ps; hold worst 4.8 ps
+
+eco-route-1's worst path still has new single-load nets of 27.9 fF and a release NAND2x1 net of 30.1 fF: guides kept off M2 and M3 make the detailed router climb and come back at each pin through the crowded M4 and M5 of the frame writers. In eco-route-2 the 2,802 nets are 32,892 um long routed, against 59,050 um in eco-layout-15 (database wire lengths); ``eco_net__000044_`` is 35.3 um long (300.1 um in eco-layout-15) and ``_036389_`` 60.8 um (308.4 um). Its worst path, from ``g_lane[3].u_frame_writer.header_state[2]`` to ``head_bank_q[3]``, is 16 cells deep, eleven of them new, with no net above 17 fF: the estimate's -3.9 ps against -74.8 ps routed is now the cones' depth and the estimate's usual optimism, not the route. The electrical check after it found three slew misses at SS (``eco__080149_/C`` 333.6 ps, ``eco__100466_/A1`` 330.3 ps, ``_080061_/Y`` 330.2 ps, against 320 ps) and no hold miss. The plain global route went into the stage (commit fe74360); the scratch run continues with the electrical rounds, the threshold-voltage stage and the final stage below.
