@@ -402,7 +402,7 @@ Most of a changed endpoint's new cone computes functions that the layout already
 
 flow/eco_function.tcl reads the release's final database with its extraction, removes the fill, and creates the cones' gates under the prefix ``eco_`` and the new registers under their RTL names, as SDFH cells like every other register. The inputs of the cones are the database's register outputs, found by name. Each changed input is then disconnected and joined to its new cone. A gate that drives nothing after that is removed, and so on backwards; the cells that drove nothing before the patch stay, since they are the clock tree's dummy loads (``clkload*``). The new cells start at the mean place of the cells that they connect to and are legalized with every other cell locked, so no cell of the release moves. The copied gates are synthesis's, unsized and unbuffered, and their paths missed setup by up to 233.5 ps at SS once routed (runs/eco_function_1.rst). The resizer therefore repairs them on placement estimates before routing, with every cell and net of the release dont_touch except the nets that reach a new cell, so that it can only size the new cells and buffer the new logic. Its setup repair only sizes, since buffering a release net that feeds new and held cells stopped it (RSZ-3006 in eco-layout-8). The new cells are then legalized again with every other cell locked. The estimate is optimistic for the new nets: the worst cone path read +7.8 ps after the resizer and -73.2 ps once routed and extracted in eco-layout-7, which the release's threshold-voltage stage then has to close. Each new register takes the clock leaf and scan enable of the nearest register of its own unit on the same clock, and follows that register in its scan chain; the stage writes the chain list of the ECO's build.
 
-The incremental global route runs without the release's layer adjustments. They hold back a quarter of M2 to M5 for the detailed router, and on the routed database the kept wires already use most of the frame writers' tracks, so with them the router saw the region as full and took new nets around it (eco-layout-13). The stage also narrows the ``core_clk`` pin to M5's minimum width on the track of the via that reaches it (flow/clock_pin_fix.tcl), which mends rule M5.W.3 at the pin (release 1.2's open item). Nets whose pins changed or whose cells are new lose their wires and are routed again by an incremental global route and the detailed router. The kept nets near new cells stay movable, as in the release's ECO stage, but the router moves no net without guides, and the release's ECO sessions left guides only on the nets that they let it move. Each movable kept net therefore gets guides rebuilt from its own wires: the gcells of each wire on its layer and of each via on both of its layers. Without them the router stalled at 120 shorts on M2 between kept wires and new cells (runs/eco_function_1.rst). When the router still ends with markers, the kept nets in them are written to the access file and the session ends with status 3, so that make runs it again with those nets routed afresh (guides on M1 to M7 over the gcells of their pins), up to three attempts.
+The open nets (changed, or routed afresh) are routed globally by a plain ``global_route``, which routes only nets without wires and reads the kept nets' detailed wires as no load, with no layer adjustment. The release's ECO stage uses an incremental route, which counts the kept wires gcell by gcell (0.57 um); in the frame writers' region they fill most tracks, and the incremental route took new nets around the region, up to ten times the distance between their pins: setup read -1,130.4 ps at SS with the release's adjustments (eco-layout-13) and -877.6 ps without them (eco-layout-15). From the plain route's guides the detailed router fits the new nets between the kept wires, moving the movable kept nets described below, and with the same patch it reached 0 markers at -74.8 ps before the electrical rounds, the new nets' routed length halved (eco-route-2, runs/eco_function_1.rst). The stage also narrows the ``core_clk`` pin to M5's minimum width on the track of the via that reaches it (flow/clock_pin_fix.tcl), which mends rule M5.W.3 at the pin (release 1.2's open item). Nets whose pins changed or whose cells are new lose their wires and are routed again by that global route and the detailed router. The kept nets near new cells stay movable, as in the release's ECO stage, but the router moves no net without guides, and the release's ECO sessions left guides only on the nets that they let it move. Each movable kept net therefore gets guides rebuilt from its own wires: the gcells of each wire on its layer and of each via on both of its layers. Without them the router stalled at 120 shorts on M2 between kept wires and new cells (runs/eco_function_1.rst). When the router still ends with markers, the kept nets in them are written to the access file and the session ends with status 3, so that make runs it again with those nets routed afresh (guides on M1 to M7 over the gcells of their pins), up to three attempts.
 
 ``make eco-signoff`` runs sign-off on the ECO's configuration (signoff/osu_xc_eco.toml, written by scripts/eco_config.py from the release's) and the project's checks on the patched layout, into build/checks/eco. The configuration has the release's limits, the patched RTL and bench, the ECO's netlist and layout, a ``[frozen]`` table against the release's final database (ports, pins, pin order, outline and placement kept; the ``core_clk`` pin and the removed gates of eco/removed_cells.txt excepted) and the ECO's own goals: at most 2,000 cells added (the patch holds 1,664 with the new registers), none moved, and at most 6,000 nets routed again. ``make signoff`` runs the release's sign-off beside the ECO and its sign-off.
 

@@ -304,3 +304,73 @@ Two scratch runs of the patch session (flow/eco_function.tcl with a plain ``glob
      ff: setup worst 136.5 ps, total 0.0 ps; hold worst 4.8 ps
 
 eco-route-1's worst path still has new single-load nets of 27.9 fF and a release NAND2x1 net of 30.1 fF: guides kept off M2 and M3 make the detailed router climb and come back at each pin through the crowded M4 and M5 of the frame writers. In eco-route-2 the 2,802 nets are 32,892 um long routed, against 59,050 um in eco-layout-15 (database wire lengths); ``eco_net__000044_`` is 35.3 um long (300.1 um in eco-layout-15) and ``_036389_`` 60.8 um (308.4 um). Its worst path, from ``g_lane[3].u_frame_writer.header_state[2]`` to ``head_bank_q[3]``, is 16 cells deep, eleven of them new, with no net above 17 fF: the estimate's -3.9 ps against -74.8 ps routed is now the cones' depth and the estimate's usual optimism, not the route. The electrical check after it found three slew misses at SS (``eco__080149_/C`` 333.6 ps, ``eco__100466_/A1`` 330.3 ps, ``_080061_/Y`` 330.2 ps, against 320 ps) and no hold miss. The plain global route went into the stage (commit fe74360); the scratch run continues with the electrical rounds, the threshold-voltage stage and the final stage below.
+
+eco-layout-16: eco-route-2 through the rounds, and its sign-off
+---------------------------------------------------------------
+
+eco-route-2's database taken on, in the same scratch build, by the stages that ``make eco-flow`` runs after the patch session (scripts/eco_rounds.sh without its first session, then flow/eco_vt.tcl and flow/final.tcl; twelve threads, scripts of commit 7401f4b, which equal fe74360's). The electrical check found three slew misses at SS in both modes and no hold miss; each of two electrical rounds sized one release inverter that drives new loads (``_080061_``, then ``_080060_``, INVx1 R to INVx2 SL; 10 and 2 nets routed again, markers 55, 1, 0 and 76, 7, 0) and the hold repair put in 4 buffers. After round 2 the check found no slew, capacitance or hold miss in either mode. The threshold-voltage stage swapped 328 cells to SL in its first pass (82 paths under 0 ps) and 6 in its second, and took no swap back for hold. Minutes: patch session 46 (seven threads, one attempt, patch taken from the first run), checks and two rounds 59, threshold-voltage stage 9, final stage 9.
+
+.. code-block:: text
+
+   after the patch session:  ss: setup worst -74.8 ps, total -3287.9 ps; hold worst 18.8 ps
+                             ff: setup worst 136.5 ps; hold worst 4.8 ps
+   after the rounds:         ss: setup worst -74.8 ps, total -3249.3 ps; hold worst 18.8 ps
+                             ff: setup worst 136.5 ps; hold worst 5.1 ps
+   after the Vt stage:       ss: setup worst 5.4 ps, total 0.0 ps; hold worst 18.8 ps
+                             ff: setup worst 136.5 ps; hold worst 2.5 ps
+
+Sign-off on it (run eco-signoff-16): ``signoff run`` with its own ``--out`` on a scratch copy of the ECO's configuration whose ``files`` name this build's final.odb, final.gds and synth_names.v (46 minutes). Every check passed except two: ``ir``, whose 'tool:' row is on the pending list under the ECO's configuration's name and so did not match the scratch copy's, and ``record``, which has no row for a scratch run:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 294 s
+   PASS  frozen       6 of 6 items passed, 626 s
+           note: pins: frozen.except allows 1 changes
+           note: placement: frozen.except allows 1143 changes
+   PASS  electrical   13 of 13 items passed, 1258 s
+   PASS  slack        42 of 42 items passed, 1265 s
+   PASS  drc          3 of 3 items passed, 1410 s
+   PASS  rtl          6 of 6 items passed, 1435 s
+   FAIL  ir           0 of 2 items passed, 1617 s
+           fail drop/VDD: 7.5403 % (at most 3), 52.8 mV at g_lane[1].u_lane_receiver.u_fifo_ram_lo.u_macro (15.2, 109.344)
+           fail drop/VSS: 8.9586 % (at most 3), 62.7 mV at g_lane[1].u_lane_receiver.u_fifo_ram_lo.u_macro (15.2, 108.576)
+   PASS  clocks       22 of 22 items passed, 1923 s
+   PASS  goals        6 of 6 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL scratch (not signed off): 29 passed; failed: ir, record; not applicable: antenna, rebuilt, levels
+
+.. list-table:: eco-signoff-16, from its report.json
+   :header-rows: 1
+
+   * - figure
+     - value
+     - ECO goal or bar
+   * - cells added
+     - 1,668 (the patch's 1,664 and 4 hold buffers)
+     - at most 2,000
+   * - cells removed
+     - 1,143
+     - \-
+   * - cells resized
+     - 261 (threshold-voltage swaps and the two inverters)
+     - \-
+   * - cells moved
+     - 0
+     - 0
+   * - nets rerouted
+     - 4,467
+     - at most 6,000
+   * - setup, func, SS / TT / FF
+     - +5.401 / +88.4 / +136.5 ps
+     - >= 0
+   * - hold, func, SS / TT / FF
+     - +18.8 / +8.3 / +2.488 ps
+     - >= 0
+   * - ``core_clk`` insertion at SS
+     - 285.0 ps
+     - \-
+   * - power
+     - 169.26 mW (release 1.2: 169.19 mW)
+     - \-
+
+This is the first routed layout of the ECO that passes ``equiv``, ``rtl``, ``frozen``, ``slack``, ``electrical`` and ``clocks`` together. It is a scratch run, not the release: its patch session ran at seven threads with the access nets of eco-layout-15 given from the start, and the stages were run by hand in order. The release 1.3 run (``make signoff`` in a fresh clone) has not been made.
