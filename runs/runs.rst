@@ -786,3 +786,53 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - 0 markers
      - \-
      - `ECO function-1 <eco_function_1.rst>`_: 1,664 cells added, 1,143 removed, 2,802 nets routed; new nets routed 10 times their pin distance
+   * - eco-route-1
+     - aff373f (scratch change)
+     - the patch session with a plain global route of the open nets on M4 to M7, seven threads, eco-layout-15's access nets given
+     - -742.8
+     - -15,813
+     - +3.7 (FF)
+     - no overflow
+     - 0 markers
+     - \-
+     - `ECO function-1 <eco_function_1.rst>`_: guides off M2 and M3 make the router climb through crowded M4 and M5
+   * - eco-route-2
+     - aff373f (scratch change, as fe74360)
+     - the patch session with a plain global route of the open nets on M2 to M7, seven threads, eco-layout-15's access nets given
+     - -74.8
+     - -3,288
+     - +4.8 (FF)
+     - no overflow
+     - 0 markers
+     - \-
+     - `ECO function-1 <eco_function_1.rst>`_: routed length of the 2,802 nets 32,892 um against 59,050 um in eco-layout-15
+   * - eco-layout-16
+     - 7401f4b (scripts as fe74360)
+     - eco-route-2's database through the electrical rounds, the threshold-voltage stage and the final stage, by hand, twelve threads
+     - +5.4
+     - 0
+     - +2.5 (FF)
+     - \-
+     - 0 markers
+     - 11,295
+     - `ECO function-1 <eco_function_1.rst>`_: two rounds sized two release inverters and added 4 hold buffers; 334 Vt swaps
+   * - eco-signoff-16
+     - 7401f4b
+     - sign-off on eco-layout-16 with a scratch copy of the ECO's configuration naming its files
+     - +5.401
+     - \-
+     - +2.488 (FF)
+     - \-
+     - 0 markers
+     - 11,295
+     - `ECO function-1 <eco_function_1.rst>`_: 29 passed, equiv, rtl, frozen, slack, electrical and clocks among them; ir ('tool:', 7.54% and 8.96%) and record failed; 1,668 added, 1,143 removed, 261 resized, 0 moved, 4,467 nets rerouted
+   * - ci-14
+     - 7a04982
+     - the CI steps from a clean clone, empty HOME, ``THREADS=3``, beside eco-layout-17
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all six steps passed in 13.8 minutes
