@@ -373,4 +373,16 @@ Sign-off on it (run eco-signoff-16): ``signoff run`` with its own ``--out`` on a
      - 169.26 mW (release 1.2: 169.19 mW)
      - \-
 
+The project's checks on the same layout (``make eco-check-all`` with ``ECO_FLOW`` and ``ECO_SIGNOFF`` pointed at the scratch build) all passed:
+
+.. code-block:: text
+
+   PASS xprop: no unknown tx_valid, tx_sof or scan_out in 790 cycles after the reset acted
+   PASS slvt: SLVT 13.99% of 73971 cells (limit 35.0%), LVT 22469, RVT 41154, SLVT 10348, in final.odb
+   PASS clocks: core_clk insertion 337.7 ps, skew 55.3 ps, macro pin slew at TT 18.1 ps (u_frame_memory.g_bank[2].u_bank.u_ram.u_macro/clk), rx_fclk0 141.0 ps, 10.1 ps, 17.4 ps, ...
+   PASS lane_sheet: worst window 126.6 ps (lane 3 at SS, limit 450.0 ps), sheet in build/checks/eco/lane_sheet.rst, from final.odb
+   PASS utilization: floorplan 48.26% (target 48% +/- 3), placed 51.99%, core 314.064 x 187.110 um, aspect 1.678, die 318.384 x 191.430 um
+   PASS scan: all 16 chains (13199 registers) shift the stream through with their lengths and inversions
+   PASS ir: VDD 1.46% (10.2 mV), VSS 1.44% (10.1 mV), limit 3.0%, cells 38.0 mW and macros 43.9 mW, in final.odb
+
 This is the first routed layout of the ECO that passes ``equiv``, ``rtl``, ``frozen``, ``slack``, ``electrical`` and ``clocks`` together. It is a scratch run, not the release: its patch session ran at seven threads with the access nets of eco-layout-15 given from the start, and the stages were run by hand in order. The release 1.3 run (``make signoff`` in a fresh clone) has not been made.
