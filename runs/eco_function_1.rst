@@ -386,3 +386,25 @@ The project's checks on the same layout (``make eco-check-all`` with ``ECO_FLOW`
    PASS ir: VDD 1.46% (10.2 mV), VSS 1.44% (10.1 mV), limit 3.0%, cells 38.0 mW and macros 43.9 mW, in final.odb
 
 This is the first routed layout of the ECO that passes ``equiv``, ``rtl``, ``frozen``, ``slack``, ``electrical`` and ``clocks`` together. It is a scratch run, not the release: its patch session ran at seven threads with the access nets of eco-layout-15 given from the start, and the stages were run by hand in order. The release 1.3 run (``make signoff`` in a fresh clone) has not been made.
+
+eco-layout-17 and eco-signoff-17: the ECO by make in a fresh clone
+------------------------------------------------------------------
+
+``make eco-flow THREADS=8`` in a fresh clone of commit fe74360 with an empty build folder whose ``flow`` is release 1.2's close-4 build (the ECO's base), then ``signoff run signoff/osu_xc_eco.toml`` with its own ``--out`` (not recorded). The patch session needed one attempt: with the plain global route the detailed router raised no DRT-1231, where eco-layout-14 and 15 needed three. Minutes: synthesis 1.3, cone proofs 15.6, patch session 38, checks and two electrical rounds 64 (one release inverter sized and one repeater in the first, one inverter in the second), threshold-voltage stage 11 (335 swaps in one pass), final stage 5.
+
+.. code-block:: text
+
+   after the patch session:  ss: setup worst -76.2 ps, total -3471.6 ps; hold worst 18.8 ps
+                             ff: setup worst 133.3 ps; hold worst 4.6 ps
+   after the Vt stage:       ss: setup worst 0.8 ps, total 0.0 ps; hold worst 18.8 ps
+                             ff: setup worst 133.4 ps; hold worst 2.5 ps
+
+   FAIL  equiv        6 of 7 items passed, 222 s
+           fail pending/registers: nothing fails under the pending row osu_xc_eco:equiv:registers: remove the row
+   FAIL  rtl          6 of 7 items passed, 1186 s
+           fail pending/registers: nothing fails under the pending row osu_xc_eco:rtl:registers: remove the row
+   OPEN  ir           0 of 2 items passed, 1275 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL osu_xc_eco (not signed off): 28 passed; failed: equiv, rtl; open: ir; not applicable: antenna, rebuilt, levels
+
+Every other check passed, ``frozen``, ``slack``, ``electrical``, ``clocks``, ``drc``, ``goals`` and ``faults`` among them. ``equiv`` and ``rtl`` passed on the layout and failed only on their pending rows, which nothing failed under any more; commit adb2aad removed both rows, after eco-signoff-16. Figures from report.json: 1,669 cells added (at most 2,000), 1,143 removed, 263 resized, 0 moved, 4,448 nets rerouted (at most 6,000); setup +0.791 ps at SS, +85.3 ps at TT, +133.4 ps at FF; hold +18.8, +8.3 and +2.477 ps; ``core_clk`` insertion 285.0 ps at SS; 169.26 mW. The setup margin at SS is thin by the threshold-voltage stage's construction: it swaps cells until no path misses, so it stops just above 0 ps (eco-layout-16 stopped at +5.4 ps). Like eco-layout-16 this is not the release run: it is the ECO alone on a copy of close-4, at eight threads, where the release run uses twelve.

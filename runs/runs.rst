@@ -836,3 +836,23 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - \-
      - all six steps passed in 13.8 minutes
+   * - eco-layout-17
+     - fe74360
+     - ``make eco-flow THREADS=8`` in a fresh clone on close-4's build, one attempt, to the views
+     - +0.8
+     - 0
+     - +2.5 (FF)
+     - no overflow
+     - 0 markers
+     - 11,295
+     - `ECO function-1 <eco_function_1.rst>`_: 335 Vt swaps; no DRT-1231 with the plain global route
+   * - eco-signoff-17
+     - fe74360
+     - sign-off on eco-layout-17 with the ECO's configuration of that commit
+     - +0.791
+     - \-
+     - +2.477 (FF)
+     - \-
+     - 0 markers
+     - 11,295
+     - `ECO function-1 <eco_function_1.rst>`_: SIGNOFF FAIL on equiv and rtl pending rows that nothing failed under (removed in adb2aad); ir open ('tool:'); 1,669 added, 4,448 nets rerouted
