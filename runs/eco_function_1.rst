@@ -408,3 +408,16 @@ eco-layout-17 and eco-signoff-17: the ECO by make in a fresh clone
    SIGNOFF FAIL osu_xc_eco (not signed off): 28 passed; failed: equiv, rtl; open: ir; not applicable: antenna, rebuilt, levels
 
 Every other check passed, ``frozen``, ``slack``, ``electrical``, ``clocks``, ``drc``, ``goals`` and ``faults`` among them. ``equiv`` and ``rtl`` passed on the layout and failed only on their pending rows, which nothing failed under any more; commit adb2aad removed both rows, after eco-signoff-16. Figures from report.json: 1,669 cells added (at most 2,000), 1,143 removed, 263 resized, 0 moved, 4,448 nets rerouted (at most 6,000); setup +0.791 ps at SS, +85.3 ps at TT, +133.4 ps at FF; hold +18.8, +8.3 and +2.477 ps; ``core_clk`` insertion 285.0 ps at SS; 169.26 mW. The setup margin at SS is thin by the threshold-voltage stage's construction: it swaps cells until no path misses, so it stops just above 0 ps (eco-layout-16 stopped at +5.4 ps). Like eco-layout-16 this is not the release run: it is the ECO alone on a copy of close-4, at eight threads, where the release run uses twelve.
+
+eco-logic-17: equiv and rtl on eco-layout-17 without the old rows
+-----------------------------------------------------------------
+
+The same clone moved to commit 07f96fd, whose pending list no longer has the ``equiv`` and ``rtl`` rows, and ``signoff run signoff/osu_xc_eco.toml --only equiv,rtl`` with its own ``--out`` on eco-layout-17's final database:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 61 s
+   PASS  rtl          6 of 6 items passed, 338 s
+   SIGNOFF PARTIAL osu_xc_eco (not signed off): 2 passed; not run: ...
+
+With eco-signoff-17's other results, the ECO's configuration at this commit would leave only the ``ir`` row open on that layout; no full sign-off run has been made at this commit.

@@ -856,3 +856,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - 0 markers
      - 11,295
      - `ECO function-1 <eco_function_1.rst>`_: SIGNOFF FAIL on equiv and rtl pending rows that nothing failed under (removed in adb2aad); ir open ('tool:'); 1,669 added, 4,448 nets rerouted
+   * - eco-logic-17
+     - 07f96fd
+     - sign-off's equiv and rtl alone on eco-layout-17, pending rows for them removed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `ECO function-1 <eco_function_1.rst>`_: both passed
