@@ -26,6 +26,7 @@ help:
 	@echo "signoff        every stage from a clean checkout, the full sign-off run and the own checks, then the ECO's"
 	@echo "eco-flow       the functional ECO on the release's final database (build/eco/flow)"
 	@echo "eco-signoff    the ECO, its sign-off run and the own checks on it"
+	@echo "eco-endpoints  the changed registers' setup and hold on the ECO's final layout, beside release 1.2 and the patch route"
 
 include mk/model.mk
 include mk/flow.mk

@@ -53,6 +53,15 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs
 	ECO_BASE=$(ECO_BASE) scripts/eco_rounds.sh $(FLOW_BUILD) $(ECO_ELECTRICAL_ROUNDS)
 endif
 
+# TIMING OF THE CHANGED REGISTERS
+# The ECO's changed register inputs on the final layout, beside their timing
+# on release 1.2 and after the patch route (for the ECO's run record).
+.PHONY: eco-endpoints
+eco-endpoints:
+	FLOW_BUILD=$(ECO_FLOW) openroad -no_init -exit scripts/eco_endpoint_timing.tcl > $(ECO_FLOW)/eco_function_final.log 2>&1 || \
+	  { tail -5 $(ECO_FLOW)/eco_function_final.log; exit 1; }
+	python3 scripts/eco_timing_compare.py $(ECO_FLOW) 8
+
 # ECO SIGN-OFF
 # The ECO's sign-off run and the project's checks on the patched layout:
 # the patched RTL for the four-state run, the release's floorplan with the
