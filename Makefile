@@ -27,6 +27,7 @@ help:
 	@echo "eco-flow       the functional ECO on the release's final database (build/eco/flow)"
 	@echo "eco-signoff    the ECO, its sign-off run and the own checks on it"
 	@echo "eco-endpoints  the changed registers' setup and hold on the ECO's final layout, beside release 1.2 and the patch route"
+	@echo "eco-views-check  check-views, views-compare and its bad cases on the ECO's views; eco-lane-sheet-doc the lane sheet from the ECO"
 
 include mk/model.mk
 include mk/flow.mk

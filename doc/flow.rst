@@ -398,6 +398,8 @@ Added for release 1.3, after release 1.2 was tagged. A change of function after 
 
 ``make eco-endpoints``, run after the ECO, times the changed register inputs again on its final layout (scripts/eco_endpoint_timing.tcl, eco_function_final.rpt, in the session set-up of the patch step) and prints them beside eco_function_before.rpt (release 1.2's extraction) and eco_function_after.rpt (the patch route's extraction), by scripts/eco_timing_compare.py: the same endpoints at three points of the ECO, for its run record. It is a report, not a check, and ``make signoff`` does not run it.
 
+``make eco-views-check`` runs ``check-views``, ``views-compare`` and ``views-compare-cases`` on the ECO's views, and ``make eco-lane-sheet-doc`` writes doc/lane_timing.rst from the ECO's final database, each with the ECO's make variables, so that the ECO's build folder is taken as it is. ``make check-views FLOW_BUILD=build/eco/flow`` alone would not do: with the release's design file and no ECO variables, make finds the stage inputs changed and runs the release's stages in the ECO's folder again.
+
 No tool computes a functional patch, so scripts/eco_cones.py compares the two netlists itself. It simulates both on the same 4,096 random values of every register, macro and clock-gate output and every input port, and an endpoint whose value differs, or that only the new netlist has, is changed. Equal values are no proof: a change that shows only under a rare condition went unseen by them (eco-signoff-1 in runs/eco_function_1.rst), so every endpoint that simulated equal is then proved equal by Yosys (``equiv_make`` and ``equiv_simple``) on the two netlists cut at the same registers, macros and ports, and one that is not proved counts as changed. Sign-off's ``equiv`` then proves the patched layout against the new netlist. Registers are paired by name first. Synthesis names some registers differently in the two netlists (a few numbered ones, and the words of egress port 0's buffer in another order), so the registers whose inputs then differ, or that lack a partner, are paired again by the value of their inputs while all of their outputs read one common value, until the pairing settles. Sign-off's ``equiv`` pairs registers by name, so the script also writes the new netlist with its renamed registers under the layout's names (synth_names.v), and the ECO's configuration names that file as ``files.synth``; only instance names of registers differ from synth.v.
 
 Most of a changed endpoint's new cone computes functions that the layout already has. Copied whole, the cones of the 236 changed endpoints and 32 new registers were 4,086 unsized gates (eco-layout-8), and setup could not be repaired on them. The script therefore also simulates the layout's own netlist (the release's final.v, with its buffers and sizes) and looks each net of the new cones up among the layout's nets by value, as it is or inverted. A cone is copied only as far as the nets so found, and the layout net takes the copy's loads, through a new inverter where the match is inverted. Where several layout nets carry the function (a buffer tree, a cloned gate), the patch takes the one whose driver is nearest to the registers that the new net feeds, by the places in the release's final.def; taking the one with the fewest loads put new cells between far branches and their own loads, and the routed patch missed setup by 1.7 ns (eco-layout-11). Each net where a copy stops is proved equal to its layout net by Yosys on the two netlists cut at registers, macros and ports. A pair that is not proved rules that function out for the new net, and the copy continues behind it. Yosys's ``equiv_simple`` proves each pair with the pairs in its cone taken as equal, so a round's proofs hold only when none of its pairs fails: every round proves all pairs in use again, and the patch is taken from the first round in which all of them are proved (the endpoint proof above is repeated in the same way). Without that rule, pairs proved on the strength of pairs that later failed stayed in the patch, and sign-off's ``equiv`` found 144 frame-writer registers of eco-layout-13 unequal to the new netlist (run eco-logic-13). A new buffer drives the new loads of a reused net that gets four or more, so that the stage can size it, since the release's own driver is held. On release 1.2's layout the patch copies 1,443 gates, adds 121 inverters and 68 buffers, and reuses 730 layout nets, against 4,086 gates for whole cones (run eco-cones-reuse-4).

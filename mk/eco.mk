@@ -62,6 +62,19 @@ eco-endpoints:
 	  { tail -5 $(ECO_FLOW)/eco_function_final.log; exit 1; }
 	python3 scripts/eco_timing_compare.py $(ECO_FLOW) 8
 
+# THE ECO'S VIEWS JUDGED
+# check-views, views-compare and views-compare-cases on the ECO's views, and
+# the lane timing sheet from its final database, with the ECO's variables,
+# so that make rebuilds nothing of the ECO's build folder (run with
+# FLOW_BUILD alone, the release's stages would run there again).
+eco_make := $(MAKE) FLOW_BUILD=$(ECO_FLOW) FLOW_DESIGN=$(ECO_BUILD)/design.json FUNCTIONAL_ECO=1 ECO_BASE=$(ECO_BASE)
+.PHONY: eco-views-check eco-lane-sheet-doc
+eco-views-check:
+	$(eco_make) check-views views-compare views-compare-cases
+
+eco-lane-sheet-doc:
+	$(eco_make) lane-sheet-doc
+
 # ECO SIGN-OFF
 # The ECO's sign-off run and the project's checks on the patched layout:
 # the patched RTL for the four-state run, the release's floorplan with the
