@@ -866,3 +866,23 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - \-
      - `ECO function-1 <eco_function_1.rst>`_: both passed
+   * - ci-15
+     - 62730fc
+     - the CI steps from a clean clone, empty HOME, ``THREADS=3``, beside close-5
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all six steps passed in 931 s (15.5 minutes)
+   * - close-5
+     - 52ff0a3 (clean clone, not moved), ``THREADS=12``
+     - ``make signoff``: release 1.2 rebuilt, its sign-off and checks; the ECO, its sign-off and checks
+     - +0.098 for release 1.2 (as close-4); -76.2 after the ECO's patch route
+     - 0.0; -3,471.6 after the patch route
+     - +5.0 (FF, release 1.2); +4.6 after the patch route
+     - 0
+     - 0 router markers in release 1.2 and after the ECO's patch route
+     - 11,247 cells, 18,958 macros (release 1.2)
+     - `Close-5 <close_5.rst>`_; release 1.2's part equals close-4 (109 of 110 sign-off figures, DEF and netlist byte for byte); SIGNOFF OPEN with the IR 'tool:' row alone

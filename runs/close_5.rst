@@ -1,0 +1,63 @@
+Close-5: the closing run of release 1.3
+=======================================
+
+Run close-5 is ``make signoff THREADS=12`` in a fresh clone of commit 52ff0a3 with an empty build folder (its own folder under /var/cache, linked as build/), started at 22:41 UTC on 2026-12-26 and not moved while it ran. ``make signoff`` first rebuilds release 1.2 from its unchanged RTL, constraints and flow (``make final views feed-points``), then runs, two at a time, release 1.2's sign-off with the project's checks (``release-signoff``) and the functional ECO on the rebuilt database with its own sign-off and the project's checks on the patched layout (``eco-signoff``: ``make eco-flow``, then ``signoff run signoff/osu_xc_eco.toml --record``, then ``make eco-check-all``). Commit 52ff0a3 holds the ECO stage of commit fe74360 (the plain global route of the open nets, runs/eco_function_1.rst) and the pending list without the ``equiv`` and ``rtl`` rows of the ECO's configuration; the commits after it change run records, documents, the README and three report targets of the ECO (``eco-endpoints``, ``eco-views-check``, ``eco-lane-sheet-doc``), which ``make signoff`` does not run.
+
+Release 1.2 rebuilt
+-------------------
+
+The rebuild of release 1.2 repeated close-4 exactly at the same thread count. Every stage report (cts, global_route, detail_route, eco, eco_vt, final) equals close-4's line for line, the netlist (final.v), the DEF (final.def), the Liberty models and the extraction (final.spef, apart from the date in its header) are byte for byte close-4's, and the detailed route again converged to 0 markers in its seventh iteration. As in close-4, the ECO stage's shift session ran twice and one electrical round put a delay buffer before lane 3's FIFO input (-0.9 to +5.0 ps of hold at FF).
+
+Times (UTC, file dates in the build folder): synthesis and floorplan 22:42, placement 22:52, clock trees 22:59, global route 23:19, detailed route 00:08, ECO stage 01:28 (shift session twice), threshold-voltage stage 01:47, final stage and GDS 01:57, views and feed points 02:33. Close-4 took 3 hours 14 minutes to the same point, close-5 3 hours 52 minutes.
+
+Release 1.2's sign-off and checks
+---------------------------------
+
+``signoff run signoff/osu_xc.toml --record`` (signoff 1.6d) from 02:33 to about 03:23 ended with the tool's line
+
+.. code-block:: text
+
+   SIGNOFF OPEN osu_xc (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, record
+
+as close-4's did. Of the 110 figures in its report.json, 109 equal close-4's; the one that differs is the bench's simulation time (9.5 s against 8.1 s). ``--record`` wrote the same 17 figures to runs/signoff.csv that close-4 had written, so that file did not change. The IR row, tried again with signoff 1.6d as the tool's notes ask, read the same as in close-4:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 1905 s
+           fail drop/VDD: 7.5393 % (at most 3), 52.8 mV at g_lane[1].u_lane_receiver.u_fifo_ram_lo.u_macro (15.2, 109.344)
+           fail drop/VSS: 8.9577 % (at most 3), 62.7 mV at g_lane[1].u_lane_receiver.u_fifo_ram_lo.u_macro (15.2, 108.576)
+
+The project's checks after it (``make check-all``) all passed, with close-4's figures:
+
+.. code-block:: text
+
+   PASS xprop: no unknown tx_valid, tx_sof or scan_out in 790 cycles after the reset acted
+   PASS slvt: SLVT 13.48% of 73446 cells (limit 35.0%), LVT 22597, RVT 40945, SLVT 9904, in final.odb
+   PASS clocks: core_clk insertion 337.3 ps, skew 54.8 ps, macro pin slew at TT 18.1 ps (u_frame_memory.g_bank[2].u_bank.u_ram.u_macro/clk), ...
+   PASS lane_sheet: worst window 126.6 ps (lane 3 at SS, limit 450.0 ps), sheet in build/checks/lane_sheet.rst, from final.odb
+   PASS utilization: floorplan 48.26% (target 48% +/- 3), placed 50.63%, core 314.064 x 187.110 um, aspect 1.678, die 318.384 x 191.430 um
+   PASS scan: all 16 chains (13167 registers) shift the stream through with their lengths and inversions
+   PASS ir: VDD 1.42% (9.9 mV), VSS 1.44% (10.1 mV), limit 3.0%, cells 37.8 mW and macros 43.9 mW, in final.odb
+
+Figures (the same as close-4): setup +0.098 ps at SS, +86.6 ps at TT, +134.6 ps at FF; hold +18.8, +11.9 and +5.0 ps at SS, TT and FF in both modes; 64,931 cells after synthesis, 73,446 placed; 898,773 um of signal wire and 937,855 vias; 0 router markers; 169.15 mW of workload power at TT.
+
+The ECO
+-------
+
+``make eco-flow`` started at 02:33, beside release 1.2's sign-off, on close-5's own rebuilt release 1.2 database (``ECO_BASE`` is build/flow). Its first steps gave eco-layout-17's figures exactly (eco-layout-17 ran the same ECO scripts at eight threads on close-4's build, runs/eco_function_1.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - close-5
+   * - synthesis of the patched RTL (synth.v at 02:34)
+     - 64,637 cells in Yosys's count
+   * - cones (eco_cones.rpt at 02:56, 22 minutes beside release 1.2's sign-off)
+     - 236 register inputs changed and 64 endpoints added (32 registers) on 4,096 patterns, none removed, 706 registers renamed; 1,443 cone cells copied, 730 layout nets reused (121 through a new inverter, 68 through a new buffer)
+   * - patch session (eco.odb at 03:34, one attempt)
+     - 1,664 cells added, 1,143 removed, 2,800 nets routed again, 0 router markers
+   * - extraction after the patch route
+     - setup -76.2 ps at SS (total -3,471.6 ps), +133.3 ps at FF; hold +18.8 ps at SS, +4.6 ps at FF
+   * - ECO check before the rounds
+     - 6 slew misses at SS in both modes, none at TT or FF; no capacitance or hold miss; electrical round 1 from 03:46
