@@ -61,3 +61,98 @@ The ECO
      - setup -76.2 ps at SS (total -3,471.6 ps), +133.3 ps at FF; hold +18.8 ps at SS, +4.6 ps at FF
    * - ECO check before the rounds
      - 6 slew misses at SS in both modes, none at TT or FF; no capacitance or hold miss; electrical round 1 from 03:46
+
+The two electrical rounds then ran as in eco-layout-17 (scripts/eco_rounds.sh). Round 1 (03:46 to 04:14) sized the release inverter ``_080061_`` from INVx1 R to INVx2 SL, gave net ``_036709_`` a repeater for one far load, and the hold repair put in 4 buffers; 12 nets were routed again with 0 markers. The check after it (to 04:25) found 3 slew misses at SS in both modes. Round 2 (04:30 to 04:55) sized ``_080060_`` the same way and routed 2 nets again with guides over their pins; the check after it (to 05:08) found no slew, capacitance or hold miss at SS, TT or FF in either mode:
+
+.. code-block:: text
+
+   before round 1:  ss: setup worst -76.2 ps, total -3471.6 ps; hold worst 18.8 ps
+                    ff: setup worst 133.3 ps; hold worst 4.6 ps
+   after round 2:   ss: setup worst -76.2 ps, total -3431.5 ps; hold worst 18.8 ps
+                    ff: setup worst 133.4 ps; hold worst 5.0 ps
+
+The threshold-voltage stage (05:08 to 05:12) swapped 335 cells to SL in one pass (83 paths under 0 ps), took none back for hold and found no slew miss; the final stage (to 05:24) filled, wrote the GDS and extracted:
+
+.. code-block:: text
+
+   final:  ss: setup worst 0.8 ps, total 0.0 ps; hold worst 18.8 ps, total 0.0 ps
+           ff: setup worst 133.4 ps, total 0.0 ps; hold worst 2.5 ps, total 0.0 ps
+           cells 73972 without taps and fill, 3017 of them clock tree cells
+           max slew 0, max capacitance 0, max fanout violations 0
+
+Minutes of the ECO, from file dates: synthesis 1, cone proofs 22 (beside release 1.2's sign-off; 15.6 in eco-layout-17), patch session 38, checks and two electrical rounds 94 (64 in eco-layout-17, which ran alone), threshold-voltage stage 4, final stage 12; 171 minutes from the ECO's start to its final database. Every figure above equals eco-layout-17's, which ran at eight threads: the ECO gave the same layout at eight and twelve threads.
+
+Timing of the changed registers
+-------------------------------
+
+``make eco-endpoints`` (commit 44a3f97's script, run after the final stage on this build folder) timed the 236 changed register inputs again on the final layout and set them beside eco_function_before.rpt (release 1.2's extraction, written by the patch session before it changed anything) and eco_function_after.rpt (the patch route's extraction). The same endpoints, in the same session set-up (SS and FF loaded together; each figure is an endpoint's worst over the two):
+
+.. code-block:: text
+
+   before  ss: setup worst 0.1 ps, total 0.0 ps; hold worst 18.8 ps, total 0.0 ps
+   before  ff: setup worst 134.6 ps, total 0.0 ps; hold worst 5.0 ps, total 0.0 ps
+   after   ss: setup worst -76.2 ps, total -3471.6 ps; hold worst 18.8 ps, total 0.0 ps
+   after   ff: setup worst 133.3 ps, total 0.0 ps; hold worst 4.6 ps, total 0.0 ps
+   final   ss: setup worst 0.8 ps, total 0.0 ps; hold worst 18.8 ps, total 0.0 ps
+   final   ff: setup worst 133.4 ps, total 0.0 ps; hold worst 2.5 ps, total 0.0 ps
+
+.. list-table:: the changed registers' inputs, 236 endpoints (worst of SS and FF, ps)
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - after the patch route
+     - final
+   * - least setup slack
+     - 12.2
+     - -76.2
+     - 10.8
+   * - median setup slack
+     - 255.6
+     - 146.0
+     - 170.9
+   * - endpoints under 0 ps of setup
+     - 0
+     - 31
+     - 0
+   * - least hold slack
+     - 19.0
+     - 8.8
+     - 8.8
+   * - endpoints under 0 ps of hold
+     - 0
+     - 0
+     - 0
+
+.. list-table:: the 8 endpoints with the least setup slack on the final layout (ps)
+   :header-rows: 1
+
+   * - endpoint
+     - setup: release 1.2, patch route, final
+     - hold: release 1.2, patch route, final
+   * - ``g_lane[1].u_frame_writer.head_slot_q[7]_reg/D``
+     - 74.5, 9.0, 10.8
+     - 73.9, 59.8, 59.5
+   * - ``g_lane[1].u_frame_writer.write_urgent_reg/D``
+     - 100.1, 11.2, 12.8
+     - 86.4, 132.0, 132.1
+   * - ``g_lane[3].u_frame_writer.head_bank_q[1]_reg/D``
+     - 27.3, -70.6, 13.1
+     - 89.3, 106.7, 107.0
+   * - ``g_lane[3].u_frame_writer.head_slot_q[6]_reg/D``
+     - 37.5, -69.4, 17.8
+     - 40.0, 110.9, 104.6
+   * - ``g_lane[1].u_frame_writer.head_slot_q[2]_reg/D``
+     - 80.9, 16.8, 18.6
+     - 50.1, 81.0, 81.0
+   * - ``g_lane[3].u_frame_writer.write_urgent_reg/D``
+     - 97.7, 7.5, 21.1
+     - 106.0, 102.3, 99.0
+   * - ``g_lane[0].u_frame_writer.head_request_q_reg/D``
+     - 86.7, 23.3, 22.3
+     - 93.3, 106.1, 106.1
+   * - ``g_lane[1].u_frame_writer.head_slot_q[1]_reg/D``
+     - 77.0, 20.7, 22.4
+     - 49.9, 100.7, 100.9
+
+No changed register input misses setup or hold on the final layout; the least setup slack among them is +10.8 ps (release 1.2: +12.2 ps), and the block's worst setup path at SS (+0.8 ps) lies outside them. The patch route took 31 of them below 0 ps (to -76.2 ps); the electrical rounds left setup as it was, and the threshold-voltage stage recovered it.
