@@ -156,3 +156,45 @@ Timing of the changed registers
      - 49.9, 100.7, 100.9
 
 No changed register input misses setup or hold on the final layout; the least setup slack among them is +10.8 ps (release 1.2: +12.2 ps), and the block's worst setup path at SS (+0.8 ps) lies outside them. The patch route took 31 of them below 0 ps (to -76.2 ps); the electrical rounds left setup as it was, and the threshold-voltage stage recovered it.
+
+Sign-off of the patched layout
+------------------------------
+
+``make signoff`` runs the ECO's sign-off only after the ECO's views, which ended at about 06:00 UTC, seven hours and twenty minutes into the run, and that sign-off had not finished at this commit. To judge the patched layout sooner, the ECO's configuration was run by hand on close-5's ECO database from 05:25 (run eco-signoff-18: ``signoff run signoff/osu_xc_eco.toml --out build/signoff/osu_xc_eco_early`` from a second clone of 52ff0a3 whose build/ is close-5's folder, not recorded), with the project's checks beside it (``make check-all`` with the ECO's inputs, as ``eco-check-all`` passes them, and ``CHECKS_OUT=build/checks/eco_early``; ``check-ir`` once sign-off's power table was written). By 06:11 UTC it read:
+
+.. code-block:: text
+
+   PASS  bench        20 of 20 items passed, 110 s
+   PASS  design       14 of 14 items passed, 138 s
+   PASS  crossings    5 of 5 items passed, 313 s
+   PASS  equiv        6 of 6 items passed, 363 s
+   PASS  mutants      2 of 2 items passed, 393 s
+   PASS  coverage     3 of 3 items passed, 394 s
+   PASS  frozen       6 of 6 items passed, 812 s
+   PASS  gatesim      24 of 24 items passed, 899 s
+   PASS  grid         7 of 7 items passed, 1133 s
+   PASS  lvs          7 of 7 items passed, 1258 s
+   PASS  power        7 of 7 items passed, 1549 s
+   PASS  placement    4 of 4 items passed, 1574 s
+   PASS  electrical   13 of 13 items passed, 1840 s
+   PASS  parasitics   3 of 3 items passed, 1843 s
+   PASS  slack        42 of 42 items passed, 1855 s
+   PASS  corners      11 of 11 items passed, 1856 s
+   PASS  drc          3 of 3 items passed, 2105 s
+   PASS  rtl          6 of 6 items passed, 2195 s
+   OPEN  ir           0 of 2 items passed, 2268 s
+   PASS  macros       19 of 19 items passed, 2268 s
+
+with ``lock``, ``size`` and ``structure`` passed before them; ``clocks``, ``sdc``, ``exceptions``, ``constrained``, ``routing``, ``goals``, ``faults`` and ``record`` were still running at this commit, so this run has no verdict here. The project's checks on the patched layout all passed:
+
+.. code-block:: text
+
+   PASS xprop: no unknown tx_valid, tx_sof or scan_out in 790 cycles after the reset acted
+   PASS slvt: SLVT 13.99% of 73972 cells (limit 35.0%), LVT 22470, RVT 41153, SLVT 10349, in final.odb
+   PASS clocks: core_clk insertion 337.9 ps, skew 55.4 ps, macro pin slew at TT 18.1 ps (u_frame_memory.g_bank[2].u_bank.u_ram.u_macro/clk), rx_fclk0 141.0 ps, 10.1 ps, 17.4 ps, ...
+   PASS lane_sheet: worst window 126.6 ps (lane 3 at SS, limit 450.0 ps), sheet in build/checks/eco_early/lane_sheet.rst, from final.odb
+   PASS utilization: floorplan 48.26% (target 48% +/- 3), placed 51.99%, core 314.064 x 187.110 um, aspect 1.678, die 318.384 x 191.430 um
+   PASS scan: all 16 chains (13199 registers) shift the stream through with their lengths and inversions
+   PASS ir: VDD 1.46% (10.2 mV), VSS 1.44% (10.1 mV), limit 3.0%, cells 38.0 mW and macros 43.9 mW, in final.odb
+
+Release 1.3 is not tagged at this commit: the release condition is one ``make signoff`` run whose two configurations both end SIGNOFF PASS or SIGNOFF OPEN with the IR row alone, and close-5's own ECO sign-off and checks had not ended. Not run on this layout: ``make eco-views-check`` (views checks and model comparison of the ECO's views) and drc with other seeds.
