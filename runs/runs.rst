@@ -879,10 +879,20 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
    * - close-5
      - 52ff0a3 (clean clone, not moved), ``THREADS=12``
      - ``make signoff``: release 1.2 rebuilt, its sign-off and checks; the ECO, its sign-off and checks
-     - +0.098 for release 1.2 (as close-4); -76.2 after the ECO's patch route
-     - 0.0; -3,471.6 after the patch route
-     - +5.0 (FF, release 1.2); +4.6 after the patch route
+     - +0.098 for release 1.2 (as close-4); -76.2 after the ECO's patch route, +0.8 on its final layout
+     - 0.0; -3,471.6 after the patch route, 0.0 final
+     - +5.0 (FF, release 1.2); +2.5 (FF) on the ECO's final layout
      - 0
      - 0 router markers in release 1.2 and after the ECO's patch route
      - 11,247 cells, 18,958 macros (release 1.2)
-     - `Close-5 <close_5.rst>`_; release 1.2's part equals close-4 (109 of 110 sign-off figures, DEF and netlist byte for byte); SIGNOFF OPEN with the IR 'tool:' row alone
+     - `Close-5 <close_5.rst>`_; release 1.2's part equals close-4 (109 of 110 sign-off figures, DEF and netlist byte for byte); SIGNOFF OPEN with the IR 'tool:' row alone; the ECO equals eco-layout-17; the ECO's own sign-off had not ended at the last record
+   * - eco-signoff-18
+     - 52ff0a3 (second clone, close-5's build folder)
+     - the ECO's sign-off and the project's checks by hand on close-5's patched layout, own output folders
+     - +0.8 (flow report; sign-off ``slack`` passed)
+     - 0.0
+     - +2.5 (FF)
+     - 0
+     - drc and lvs passed
+     - \-
+     - `Close-5 <close_5.rst>`_; 22 checks passed and ir open ('tool:') by the last record, 8 still running; the seven project checks passed
