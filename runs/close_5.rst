@@ -160,7 +160,7 @@ No changed register input misses setup or hold on the final layout; the least se
 Sign-off of the patched layout
 ------------------------------
 
-``make signoff`` runs the ECO's sign-off only after the ECO's views, which ended at about 06:00 UTC, seven hours and twenty minutes into the run, and that sign-off had not finished at this commit. To judge the patched layout sooner, the ECO's configuration was run by hand on close-5's ECO database from 05:25 (run eco-signoff-18: ``signoff run signoff/osu_xc_eco.toml --out build/signoff/osu_xc_eco_early`` from a second clone of 52ff0a3 whose build/ is close-5's folder, not recorded), with the project's checks beside it (``make check-all`` with the ECO's inputs, as ``eco-check-all`` passes them, and ``CHECKS_OUT=build/checks/eco_early``; ``check-ir`` once sign-off's power table was written). By 06:25 UTC it read:
+``make signoff`` runs the ECO's sign-off only after the ECO's views, which ended at about 06:00 UTC, seven hours and twenty minutes into the run, and that sign-off had not finished at this commit. To judge the patched layout sooner, the ECO's configuration was run by hand on close-5's ECO database from 05:25 (run eco-signoff-18: ``signoff run signoff/osu_xc_eco.toml --out build/signoff/osu_xc_eco_early`` from a second clone of 52ff0a3 whose build/ is close-5's folder, not recorded), with the project's checks beside it (``make check-all`` with the ECO's inputs, as ``eco-check-all`` passes them, and ``CHECKS_OUT=build/checks/eco_early``; ``check-ir`` once sign-off's power table was written). By 06:31 UTC it read:
 
 .. code-block:: text
 
@@ -188,8 +188,10 @@ Sign-off of the patched layout
    PASS  clocks       22 of 22 items passed, 2777 s
    PASS  constrained  19 of 19 items passed, 2777 s
    PASS  sdc          27 of 27 items passed, 2780 s
+   PASS  routing      6 of 6 items passed, 3522 s
+   PASS  goals        6 of 6 items passed, 0 s
 
-with ``lock``, ``size`` and ``structure`` passed before them; ``routing``, ``goals``, ``faults`` and ``record`` were still running at this commit, so this run has no verdict here. The project's checks on the patched layout all passed:
+with ``lock``, ``size`` and ``structure`` passed before them; ``faults`` and ``record`` were still running at this commit, so this run has no verdict here. The project's checks on the patched layout all passed:
 
 .. code-block:: text
 

@@ -895,4 +895,4 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - 0
      - drc and lvs passed
      - \-
-     - `Close-5 <close_5.rst>`_; 26 checks passed and ir open ('tool:') by the last record; routing, goals, faults and record still running; the seven project checks passed
+     - `Close-5 <close_5.rst>`_; 28 checks passed and ir open ('tool:') by the last record; faults and record still running; the seven project checks passed
