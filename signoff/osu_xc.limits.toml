@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 96000                 # planned 48,000 placed cells; about 64,000 at staging depth 6 after trial synthesis
+cells = 48000                 # planned placed cells; the size check holds synthesis to 1.5 times this
 
 [limits]
 ir_drop_pct = 3               # static drop per rail
