@@ -23,16 +23,11 @@ help:
 	@echo "lane-sheet-doc doc/lane_timing.rst from the final database (RUN_NAME=run)"
 	@echo "check-all      the project's own checks"
 	@echo "check-cases    each own check on its bad input, which must fail"
-	@echo "signoff        every stage from a clean checkout, the full sign-off run and the own checks, then the ECO's"
-	@echo "eco-flow       the functional ECO on the release's final database (build/eco/flow)"
-	@echo "eco-signoff    the ECO, its sign-off run and the own checks on it"
-	@echo "eco-endpoints  the changed registers' setup and hold on the ECO's final layout, beside release 1.2 and the patch route"
-	@echo "eco-views-check  check-views, views-compare and its bad cases on the ECO's views; eco-lane-sheet-doc the lane sheet from the ECO"
+	@echo "signoff        every stage from a clean checkout, the full sign-off run and the own checks"
 
 include mk/model.mk
 include mk/flow.mk
 include mk/checks.mk
-include mk/eco.mk
 
 # FUNCTION
 bench:
@@ -57,13 +52,11 @@ ci-floorplan: ci-flow
 	$(MAKE) check-floorplan-cases PLACED_DB=global_place
 
 # SIGN-OFF
-# The release's layout, then its sign-off beside the functional ECO on it
-# and the ECO's sign-off (mk/eco.mk). Each sign-off is followed by the
-# project's checks on its layout.
+# The layout, then its sign-off and the project's checks on it
 .PHONY: release-signoff
 signoff:
 	$(MAKE) final views feed-points
-	$(MAKE) -k -j2 release-signoff eco-signoff
+	$(MAKE) release-signoff
 
 release-signoff:
 	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_BUILD)/osu_xc; \

@@ -105,7 +105,8 @@
       "+test=port_stalled",
       "+test=calendar",
       "+test=fifo_overflow",
-      "+test=core_reset_stalled"
+      "+test=core_reset_stalled",
+      "+test=unmapped_runts"
     ]
   },
   "spec": "doc/interface.rst",

@@ -17,6 +17,13 @@ save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {
 filler_placement $fill_cells
 global_connect
 
+# CLOCK PIN
+# The floorplan places core_clk as an M5 pin twice the layer's minimum width,
+# which rule M5.W.3 forbids. It is narrowed to the track of the via that
+# lands on it.
+source [file dirname [info script]]/clock_pin_fix.tcl
+narrow_pin_to_access core_clk M5
+
 # CHECKS
 set failures {}
 tee -variable placement_log {check_placement -verbose}

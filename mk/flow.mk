@@ -97,9 +97,6 @@ $(FLOW_BUILD)/detail_route.inputs: $(FLOW_BUILD)/global_route.odb flow/open.tcl 
 $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/detail_route.inputs
 	$(call run,detail_route,openroad -no_init -exit flow/detail_route.tcl)
 
-# A functional ECO build (FUNCTIONAL_ECO=1, mk/eco.mk) makes eco.odb from the
-# release's final database instead.
-ifeq ($(FUNCTIONAL_ECO),)
 # Repair on the routed database, one session a mode: eco_func.odb, then
 # eco.odb; then electrical rounds on eco.odb.
 $(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/detail_route.odb flow/open.tcl constraints/func.sdc constraints/shift.sdc \
@@ -155,7 +152,6 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs
 	  fi; \
 	  cp $(FLOW_BUILD)/eco_electrical.log $(FLOW_BUILD)/eco_electrical_$$round.log; \
 	done
-endif
 
 # Threshold-voltage swaps on the routed database for the setup misses that
 # the ECO stage leaves: eco_vt.odb, with eco.odb's wires.
@@ -169,7 +165,7 @@ $(FLOW_BUILD)/eco_vt.odb: $(FLOW_BUILD)/eco_vt.inputs
 # The final stage writes final.odb, final.def, final.v, final.spef and
 # final.gds.
 $(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/eco_vt.odb flow/open.tcl constraints/func.sdc flow/final.tcl \
-    flow/report.tcl FORCE
+    flow/clock_pin_fix.tcl flow/report.tcl FORCE
 	$(call stamp,$(call settings,PLATFORM|PLACEMENT|CLOCK TREE|ROUTING STAGES))
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.inputs

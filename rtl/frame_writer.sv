@@ -14,14 +14,23 @@ module frame_writer #(
 
   // SLOT ALLOCATION
   output logic         slot_request,
+  output logic         slot_urgent,
   input  logic         slot_grant,
   input  logic [7:0]   slot_grant_id,
+  input  logic         slot_hold,
+  input  logic         slot_recall,
 
   // LABEL LOOKUP
   output logic         lookup_request,
   output logic [5:0]   lookup_label,
   input  logic         lookup_done,
   input  logic [10:0]  lookup_entry,
+
+  // DROP CAUSES
+  output logic [5:0]   cause_label,
+  input  logic         cause_mapped,
+  input  logic [1:0]   cause_port,
+  input  logic [3:0]   port_full,
 
   // ADMISSION
   output logic         admit_request,
@@ -160,10 +169,17 @@ module frame_writer #(
   logic        frame_slot_valid;    // slot of the open data frame, or a leftover
   logic [7:0]  frame_slot;
   logic        slot_request_q;
+  logic        slot_returned;       // slot given back since the last word 0
+  logic [7:0]  idle_cycles;         // since the last word 0, saturating
+  logic        slot_hold_q;
+  logic        slot_recall_q;
 
   // Header of a data frame waiting for the header unit
   logic        pending_valid;
   logic [5:0]  pending_label;
+  logic        pending_mapped;      // label entry at word 0, from the table's copy
+  logic [1:0]  pending_port;
+  logic [3:0]  port_full_q;
 
   // Header unit
   header_state_t header_state;
@@ -223,6 +239,8 @@ module frame_writer #(
   logic       event_config_busy_q;
   logic [1:0] parity_owed;
   logic [1:0] runt_owed;
+  logic [1:0] unmapped_owed;
+  logic [1:0] cap_owed;
 
   // ===========================================================================
   // FRAME CHECKS
@@ -292,8 +310,8 @@ module frame_writer #(
   assign header_free    = (header_state == HEADER_IDLE) | header_done;
 
   // A pending frame that ends before the header unit can take it is dropped
-  // without a lookup. Only frames shorter than the lookup and admission time
-  // get here, so the cause is taken as parity or runt.
+  // without a lookup. Its cause comes from the label entry read at its word 0
+  // and from the port's cap state, so runts in a burst keep their first cause.
   assign pending_drop = pending_valid & frame_ends & ~header_free;
 
   assign doom_now = open_data & (parity_now | overflow_now | cut_word | pending_drop | (header_is_open & header_bad));
@@ -343,9 +361,25 @@ module frame_writer #(
   logic frame_open_next;
   frame_kind_t frame_kind_next;
   logic slot_granted;
+  logic give_back;
+  logic give_spare;
+  logic give_leftover;
+  logic returned_next;
 
+  assign cause_label  = word_label;
   assign slot_request = slot_request_q & ~reset;
+  assign slot_urgent  = ~slot_returned;
   assign slot_granted = slot_request & slot_grant;
+
+  // On a recall a lane that has started no frame for 255 cycles gives the
+  // slot held for its next frame back to the free list, one a cycle, the
+  // spare first. A busy lane keeps its slot, because a slot taken from it
+  // would be taken back before either lane could use it.
+  assign give_back     = slot_recall_q & (&idle_cycles) & (spare_valid | (frame_slot_valid & ~open_data)) &
+                         ~start_word & ~(header_bad & header_complete) & ~reset;
+  assign give_spare    = give_back & spare_valid;
+  assign give_leftover = give_back & ~spare_valid;
+  assign returned_next = ~start_word & (slot_returned | give_back);
 
   assign frame_open_next       = start_word | (frame_open & ~last_word);
 
@@ -356,8 +390,8 @@ module frame_writer #(
       frame_kind_next = frame_kind;
   end
 
-  assign frame_slot_valid_next = take_spare | (frame_slot_valid & ~complete_good);
-  assign spare_valid_next      = (spare_valid & ~take_spare) | slot_granted;
+  assign frame_slot_valid_next = take_spare | (frame_slot_valid & ~complete_good & ~give_leftover);
+  assign spare_valid_next      = (spare_valid & ~take_spare & ~give_spare) | slot_granted;
   assign leftover_next         = frame_slot_valid_next & ~(frame_open_next & (frame_kind_next == KIND_DATA));
 
   always_ff @(posedge clock) begin
@@ -371,13 +405,24 @@ module frame_writer #(
       frame_slot_valid <= 1'b0;
       spare_valid      <= 1'b0;
       slot_request_q   <= 1'b0;
+      slot_returned    <= 1'b0;
+      idle_cycles      <= 8'd0;
+      slot_hold_q      <= 1'b0;
+      slot_recall_q    <= 1'b0;
       pending_valid    <= 1'b0;
     end else begin
       frame_open       <= frame_open_next;
       frame_kind       <= frame_kind_next;
       frame_slot_valid <= frame_slot_valid_next;
       spare_valid      <= spare_valid_next;
-      slot_request_q   <= ~spare_valid_next & ~leftover_next;
+      slot_request_q   <= ~spare_valid_next & ~leftover_next & ~(returned_next & slot_hold_q);
+      slot_returned    <= returned_next;
+      if (start_word)
+        idle_cycles <= 8'd0;
+      else if (~&idle_cycles)
+        idle_cycles <= idle_cycles + 8'd1;
+      slot_hold_q      <= slot_hold;
+      slot_recall_q    <= slot_recall;
       pending_valid    <= (start_data & ~load_start) | (pending_valid & ~header_free & ~frame_ends);
 
       if (start_word) begin
@@ -402,8 +447,12 @@ module frame_writer #(
       frame_slot <= spare_slot;
     if (slot_granted)
       spare_slot <= slot_grant_id;
-    if (start_data)
-      pending_label <= word_label;
+    if (start_data) begin
+      pending_label  <= word_label;
+      pending_mapped <= cause_mapped;
+      pending_port   <= cause_port;
+    end
+    port_full_q <= port_full;
   end
 
   // ===========================================================================
@@ -742,14 +791,15 @@ module frame_writer #(
     end
   end
 
-  // A complete frame that fails its header after its end is the only free in
-  // normal operation. It waits while a flush is still running.
+  // A complete frame that fails its header after its end and a slot given
+  // back on a recall are the frees of normal operation. They wait while a
+  // flush is still running.
   always_ff @(posedge clock) begin
     if (reset) begin
       free_q    <= 1'b0;
       release_q <= 1'b0;
     end else begin
-      free_q    <= (free_q & flush_free_valid[0]) | (header_bad & header_complete);
+      free_q    <= (free_q & flush_free_valid[0]) | (header_bad & header_complete) | give_back;
       release_q <= (release_q & flush_release_valid[0]) | header_drop;
     end
   end
@@ -757,6 +807,8 @@ module frame_writer #(
   always_ff @(posedge clock) begin
     if (header_bad & header_complete)
       free_slot_q <= header_slot;
+    else if (give_back)
+      free_slot_q <= give_spare ? spare_slot : frame_slot;
     if (header_drop)
       release_port_q <= header_port;
   end
@@ -770,23 +822,33 @@ module frame_writer #(
   // EVENTS
   // ===========================================================================
 
+  logic       pending_unmapped;
+  logic       pending_cap;
+  logic       pending_checked;
   logic       frame_parity_event;
   logic       frame_runt_event;
   logic       header_parity_event;
   logic       header_runt_event;
   logic [2:0] parity_total;
   logic [2:0] runt_total;
+  logic [2:0] unmapped_total;
+  logic [2:0] cap_total;
 
   // Causes found on the frame side, for a pending frame or a configuration frame
-  assign frame_parity_event  = (pending_drop & frame_parity_total) |
+  assign pending_unmapped    = pending_drop & ~pending_mapped;
+  assign pending_cap         = pending_drop & pending_mapped & port_full_q[pending_port];
+  assign pending_checked     = pending_drop & pending_mapped & ~port_full_q[pending_port];
+  assign frame_parity_event  = (pending_checked & frame_parity_total) |
                                (open_config & frame_ends & frame_parity_total);
-  assign frame_runt_event    = (pending_drop & ~frame_parity_total) |
+  assign frame_runt_event    = (pending_checked & ~frame_parity_total) |
                                (open_config & cut_word & ~frame_parity_total);
   assign header_parity_event = header_drop & header_parity;
   assign header_runt_event   = header_drop & ~header_parity;
 
-  assign parity_total = event_total(parity_owed, frame_parity_event, header_parity_event);
-  assign runt_total   = event_total(runt_owed, frame_runt_event, header_runt_event);
+  assign parity_total   = event_total(parity_owed, frame_parity_event, header_parity_event);
+  assign runt_total     = event_total(runt_owed, frame_runt_event, header_runt_event);
+  assign unmapped_total = event_total(unmapped_owed, pending_unmapped, header_state == HEADER_UNMAPPED);
+  assign cap_total      = event_total(cap_owed, pending_cap, header_state == HEADER_CAP);
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -800,17 +862,21 @@ module frame_writer #(
       event_config_busy_q <= 1'b0;
       parity_owed         <= 2'd0;
       runt_owed           <= 2'd0;
+      unmapped_owed       <= 2'd0;
+      cap_owed            <= 2'd0;
     end else begin
       event_accepted_q    <= enqueue_done;
       event_parity_q      <= parity_total != 3'd0;
-      event_unmapped_q    <= header_state == HEADER_UNMAPPED;
+      event_unmapped_q    <= unmapped_total != 3'd0;
       event_runt_q        <= runt_total != 3'd0;
       event_no_slot_q     <= start_word & (start_kind == KIND_NO_SLOT);
-      event_cap_q         <= header_state == HEADER_CAP;
+      event_cap_q         <= cap_total != 3'd0;
       event_stray_q       <= stray_word;
       event_config_busy_q <= start_word & (start_kind == KIND_CONFIG_DROP);
       parity_owed         <= event_owed(parity_total);
       runt_owed           <= event_owed(runt_total);
+      unmapped_owed       <= event_owed(unmapped_total);
+      cap_owed            <= event_owed(cap_total);
     end
   end
 

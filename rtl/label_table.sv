@@ -11,6 +11,10 @@ module label_table (
   output logic [3:0]      lookup_done,
   output logic [10:0]     lookup_entry,
 
+  input  logic [3:0][5:0] cause_label,
+  output logic [3:0]      cause_mapped,
+  output logic [3:0][1:0] cause_port,
+
   input  logic            config_request,
   input  logic            config_write,
   input  logic [7:0]      config_address,
@@ -103,6 +107,45 @@ module label_table (
     .write_data (ram_write_data),
     .read_data  (ram_read_data)
   );
+
+  // ENTRY COPY FOR DROP CAUSES
+  // Every entry's valid flag and port are also kept in flops, which each
+  // writer reads at word 0, so that a frame dropped before its lookup is
+  // still counted under unmapped or cap. The copy is written one cycle after
+  // the macro, to keep the arbitration off its enables.
+  logic              copy_write_q;
+  logic [7:0]        copy_address_q;
+  logic              copy_mapped_q;
+  logic [1:0]        copy_port_q;
+  logic [255:0]      copy_mapped;
+  logic [255:0][1:0] copy_port;
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      copy_write_q <= 1'b0;
+    else
+      copy_write_q <= clear_busy_q | (config_issue & config_write);
+  end
+
+  always_ff @(posedge clock) begin
+    copy_address_q <= clear_busy_q ? clear_address_q : config_address;
+    copy_mapped_q  <= ~clear_busy_q & config_write_data[10] & (config_write_data[9:2] != NO_CONNECTION);
+    copy_port_q    <= config_write_data[1:0];
+  end
+
+  always_ff @(posedge clock) begin
+    for (int entry = 0; entry < 256; entry++) begin
+      if (copy_write_q && copy_address_q == 8'(entry)) begin
+        copy_mapped[entry] <= copy_mapped_q;
+        copy_port[entry]   <= copy_port_q;
+      end
+    end
+  end
+
+  for (genvar w = 0; w < 4; w++) begin : g_cause
+    assign cause_mapped[w] = copy_mapped[{2'(w), cause_label[w]}];
+    assign cause_port[w]   = copy_port[{2'(w), cause_label[w]}];
+  end
 
   // RESULTS
   // Entries are stored as written. A lookup reports an entry valid only

@@ -168,8 +168,15 @@ module osu_xc #(
   logic [3:0][7:0]   lost_frame_count;
 
   logic [3:0]        slot_request;
+  logic [3:0]        slot_urgent;
   logic [3:0]        slot_grant;
   logic [7:0]        slot_grant_id;
+  logic              slot_hold;
+  logic              slot_recall;
+  logic [3:0][5:0]   cause_label;
+  logic [3:0]        cause_mapped;
+  logic [3:0][1:0]   cause_port;
+  logic [3:0]        port_full;
   logic [3:0]        lookup_request;
   logic [3:0][5:0]   lookup_label;
   logic [3:0]        lookup_done;
@@ -328,8 +335,15 @@ module osu_xc #(
         .word_parity        (word_parity[lane]),
         .word_sof           (word_sof[lane]),
         .slot_request       (slot_request[lane]),
+        .slot_urgent        (slot_urgent[lane]),
         .slot_grant         (slot_grant[lane]),
         .slot_grant_id      (slot_grant_id),
+        .slot_hold          (slot_hold),
+        .slot_recall        (slot_recall),
+        .cause_label        (cause_label[lane]),
+        .cause_mapped       (cause_mapped[lane]),
+        .cause_port         (cause_port[lane]),
+        .port_full          (port_full),
         .lookup_request     (lookup_request[lane]),
         .lookup_label       (lookup_label[lane]),
         .lookup_done        (lookup_done[lane]),
@@ -391,6 +405,9 @@ module osu_xc #(
     .lookup_label      (lookup_label),
     .lookup_done       (lookup_done),
     .lookup_entry      (lookup_entry),
+    .cause_label       (cause_label),
+    .cause_mapped      (cause_mapped),
+    .cause_port        (cause_port),
     .config_request    (table_request),
     .config_write      (table_write),
     .config_address    (table_address),
@@ -422,8 +439,11 @@ module osu_xc #(
     .clear_busy                 (clear_busy),
     .clear_address              (clear_address),
     .slot_request               (slot_request),
+    .slot_urgent                (slot_urgent),
     .slot_grant                 (slot_grant),
     .slot_grant_id              (slot_grant_id),
+    .slot_hold                  (slot_hold),
+    .slot_recall                (slot_recall),
     .free_valid                 (free_valid),
     .free_slot                  (free_slot),
     .admit_request              (admit_request),
@@ -438,6 +458,7 @@ module osu_xc #(
     .cap_write_data             (cap_write_data),
     .cap                        (cap),
     .occupancy                  (occupancy),
+    .port_full                  (port_full),
     .enqueue_request            (enqueue_request),
     .enqueue_connection         (enqueue_connection),
     .enqueue_slot               (enqueue_slot),

@@ -6,8 +6,11 @@ module queue_manager (
   input  logic [7:0]       clear_address,
 
   input  logic [3:0]       slot_request,
+  input  logic [3:0]       slot_urgent,
   output logic [3:0]       slot_grant,
   output logic [7:0]       slot_grant_id,
+  output logic             slot_hold,
+  output logic             slot_recall,
   input  logic [7:0]       free_valid,
   input  logic [7:0][7:0]  free_slot,
 
@@ -23,6 +26,7 @@ module queue_manager (
   input  logic [8:0]       cap_write_data,
   output logic [3:0][8:0]  cap,
   output logic [3:0][8:0]  occupancy,
+  output logic [3:0]       port_full,
 
   input  logic [3:0]       enqueue_request,
   input  logic [3:0][7:0]  enqueue_connection,
@@ -186,6 +190,32 @@ module queue_manager (
       candidate_slot <= {search_group, encode16(word_first)};
   end
 
+  // SLOTS HELD AHEAD
+  // A writer that has used its slot asks urgently. While such a request
+  // waits, writers that gave their slot back hold theirs off, and when no
+  // slot is left at all every writer gives back the slot it holds for its
+  // next frame, so that an idle lane keeps no slot from a lane that needs one.
+  logic urgent_waiting;
+  logic pool_empty;
+  logic slot_hold_q;
+  logic slot_recall_q;
+
+  assign urgent_waiting = |(slot_request & slot_urgent & ~slot_grant);
+  assign pool_empty     = ~candidate_valid & ~search_valid & ~|group_free & ~|free_valid_q & ~|free_valid;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      slot_hold_q   <= 1'b0;
+      slot_recall_q <= 1'b0;
+    end else begin
+      slot_hold_q   <= urgent_waiting;
+      slot_recall_q <= urgent_waiting & pool_empty;
+    end
+  end
+
+  assign slot_hold   = slot_hold_q;
+  assign slot_recall = slot_recall_q;
+
   // OCCUPANCY
   // An admission is added to the count one cycle late, and the check in that
   // cycle allows for it, so back-to-back checks on one port stay exact.
@@ -274,6 +304,7 @@ module queue_manager (
 
   assign cap = cap_q;
   assign occupancy = occupancy_q;
+  assign port_full = ~below_cap;
 
   // ENQUEUE HOLDING REGISTERS
   // Enqueues arrive from the writers across the die and wait here, one per
