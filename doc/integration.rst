@@ -192,7 +192,7 @@ Resets
 
 ``core_rst_n`` and ``rx_rst_n0`` to ``rx_rst_n3`` are asynchronous and active low. Each must stay low for at least 16 ns, with the clocks that it clears running, except that a lane may be reset with its forwarded clock stopped. A lane accepts a frame whose word 0 reaches the pins 40 ns or more after that lane's reset rises, with its forwarded clock running. After the core reset, frames are accepted from 300 ns after the release, and no port sends before 256 cycles after it. The egress ports stop sending within 5 core cycles after ``core_rst_n`` falls.
 
-The line-side mapper of each port must empty its buffer on ``core_rst_n`` and return no credit for the words that it discards. The block ignores ``tx_creditP`` during the reset and the clear after it, so credits that were in flight when the reset asserted are lost, and each credit counter restarts at 8. A mapper that kept its words, or returned credits for them, would be sent more than its eight words after the clear.
+The line-side mapper of each port must empty its buffer on ``core_rst_n``, return no credit for the words that it discards, and deliver a credit that is in flight at the reset to the pins while ``tx_creditP`` is still ignored (the interface note of osu_xc, Credits). A mapper that kept its words, or returned credits for them, would be sent more than its eight words after the clear.
 
 Test
 ----

@@ -177,7 +177,7 @@ The first accepted transfer after each reset is given in the interface note, and
 
 - After a lane reset, the write side's own reset ends 6 lane edges (7.7 ns) after the release, and the read side's state reaches the write side 11.1 ns after the release (6 core cycles, 3 lane edges to cross and 1 to register). The read side sees ``write_left_reset_q`` set 4 core cycles after 7.7 ns, at 11.7 ns. The 40 ns leaves 28 ns for the FIFO's pointer synchronization.
 - With the forwarded clock stopped, the synchronizer output releases on the second edge after the clock returns, the stages on the fourth, and ``write_left_reset_q`` is set on the fifth. The read side sees it within 4 core cycles, which is before the ninth lane edge, and the interface note gives 12 edges.
-- After the core reset, the reset ends 6 cycles after the release, and the clear takes 256 cycles more. The read sides follow 1 cycle later and the write sides 5.1 ns after that, at about 268 ns, so 300 ns leaves 32 ns.
+- After the core reset, the reset ends 6 cycles after the release. The label table and the descriptors are cleared in the 256 cycles after that and the calendars one cycle behind them, so the clear ends 263 cycles after the release. The read sides follow 1 cycle after the label table and the write sides 5.1 ns after that, at about 268 ns, so 300 ns leaves 32 ns.
 - At assertion, the stages and the register take up to 4 core cycles, and the egress pin register one more, so ``tx_validP`` falls within 5 cycles of ``core_rst_n``.
 
 Scan

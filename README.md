@@ -54,7 +54,7 @@ Open, each with its figure and cause:
 - Thin margins: setup at SS is met by 0.1 ps and hold at FF by 5.0 ps, which is the 4 to 6 ps that flat timing of a top can lose against the block alone (doc/integration.rst). The extraction before the ECO stage read -8.8 ps of setup, 17.6 ps below the global-route estimate.
 - DRC: rule M5.W.3 at the `core_clk` pin, found by drc runs with other seeds (below). Sign-off's drc samples a fifth of the die's windows, and its sample in close-4 did not include that window.
 
-**Release 1.3, in preparation: the functional ECO.** The frame writer's fix and a bench phase that catches lane 0's surviving `load_start` mutant are patches in eco/, which `make eco-rtl` applies to copies of rtl/ and tb/; on them sign-off's bench (with `unmapped_runts`), coverage, mutants and faults pass, the mutant planted as a fault included (run eco-function-2, runs/eco_function_1.rst). `make eco-flow` (flow/eco_function.tcl, doc/flow.rst) synthesizes the patched RTL, proves with Yosys which register inputs changed (236, and 32 new registers), copies their fan-in cones into release 1.2's final database only as far as nets that the layout already has (proved equal on its own netlist, the driver nearest to the registers taken), removes the gates left dead, places the new cells with every other cell held, stitches the new registers into their scan chains, sizes the new cells, narrows the `core_clk` pin (the M5.W.3 item below), routes only the changed nets and runs the release's electrical rounds, threshold-voltage stage, final stage and views. The patch is now 1,664 cells (1,443 copied gates, 121 inverters, 68 buffers, 32 registers) against 4,086 gates for whole cones, and sign-off's `equiv` and `rtl` pass on it once placed (eco-logic-4, commit b6b3579). The first routed layouts missed setup badly (-1,130 to -778 ps at SS in eco-layout-13 to 15): the incremental global route counted the kept wires gcell by gcell, saw the frame writers' region as full and took new nets up to ten times the distance between their pins. The stage now routes the open nets globally with a plain `global_route`, which reads the kept wires as no load, and lets the detailed router fit them between the kept wires (commit fe74360). In a scratch run of that stage and the ones after it (eco-layout-16), the same patch routed to 0 markers at -74.8 ps, two electrical rounds cleared three slew misses, and the threshold-voltage stage took setup to +5.4 ps at SS (hold +2.5 ps at FF). Sign-off on that layout, with a scratch copy of the ECO's configuration (eco-signoff-16), passed `equiv`, `rtl`, `frozen`, `slack`, `electrical`, `clocks`, `drc` and the rest, with 1,668 cells added, 1,143 removed, 261 resized, 0 moved and 4,467 nets rerouted; it failed only `ir` (the 'tool:' row, which names the ECO's configuration) and `record` (no row for a scratch run). `make eco-flow` in a fresh clone of fe74360 on release 1.2's build (eco-layout-17, eight threads) then closed at +0.8 ps at SS and +2.5 ps of hold at FF, and sign-off with the ECO's own configuration (eco-signoff-17) passed every check but `ir` (open, 'tool:') and `equiv` and `rtl`, which passed on the layout and failed only because their pending rows no longer matched a failure; those rows are removed. runs/eco_function_1.rst has the figures. The release 1.3 run, close-5, is `make signoff THREADS=12` in a fresh clone of commit 52ff0a3 with an empty build folder, started at 22:41 UTC on 2026-12-26 (runs/close_5.rst). Its rebuild of release 1.2 repeated close-4 exactly (the DEF, the netlist and 109 of sign-off's 110 figures; the other is the bench's run time), and release 1.2's sign-off again ended SIGNOFF OPEN with the IR row alone, every project check passing. Its ECO gave eco-layout-17's layout figure for figure (the ECO stage's reports, the cone list, the patch, the electrical rounds and the threshold-voltage swaps): 1,664 cells added and 1,143 removed by the patch, 2,800 nets routed with 0 markers, -76.2 ps at SS after the patch route, two electrical rounds that sized two release inverters and added a repeater and 4 hold buffers, 335 swaps to SL, and a final layout at +0.8 ps of setup at SS and +2.5 ps of hold at FF with no slew, capacitance or fanout miss. The 236 changed register inputs keep at least +10.8 ps of setup on it (release 1.2: +12.2 ps; `make eco-endpoints`, runs/close_5.rst). The run's own sign-off of the ECO waits for the ECO's views, so it started about seven hours and twenty minutes into the run, and it had not finished at this commit. To judge the patched layout sooner, the ECO's configuration was run by hand on close-5's ECO database (`signoff run signoff/osu_xc_eco.toml` from a second clone of 52ff0a3 with its own `--out`, run eco-signoff-18), with the project's checks beside it (`check-all` with the ECO's inputs and its own output folder). By 06:31 UTC it had passed `lock`, `size`, `structure`, `design`, `bench` (20 of 20 items, `unmapped_runts` among them), `crossings`, `equiv`, `mutants`, `coverage`, `frozen`, `gatesim`, `grid`, `lvs`, `power`, `placement`, `electrical`, `parasitics`, `slack`, `corners`, `drc`, `rtl`, `macros`, `exceptions`, `clocks`, `constrained` and `sdc`, `routing` and `goals` (the ECO's size goals among them), and read the IR row as before (open, 'tool:'); `faults` and `record` were still running at this commit. All seven project checks passed on the patched layout: `check-xprop` (0 of 790 cycles), `check-slvt` (13.99% of 73,972 cells), `check-clocks` (`core_clk` 337.9 ps and 55.4 ps of skew, macro clock pins at most 18.1 ps at TT), `check-lane-sheet` (126.6 ps), `check-utilization` (51.99% placed), `check-scan` (16 of 16 chains, 13,199 registers) and `check-ir` (1.46% VDD, 1.44% VSS). Release 1.3 is not tagged: its run's own ECO sign-off has not finished, so the release condition (both configurations of one `make signoff` run ending SIGNOFF PASS or SIGNOFF OPEN with the IR row alone) is not shown yet. Bursts of short runts longer than the late register can hold are still counted partly under `runt` (review row W6).
+**Release 1.3, in preparation: the functional ECO.** The frame writer's fix and a bench phase that catches lane 0's surviving `load_start` mutant are patches in eco/, which `make eco-rtl` applies to copies of rtl/ and tb/; on them sign-off's bench (with `unmapped_runts`), coverage, mutants and faults pass, the mutant planted as a fault included (run eco-function-2, runs/eco_function_1.rst). `make eco-flow` (flow/eco_function.tcl, doc/flow.rst) synthesizes the patched RTL, proves with Yosys which register inputs changed (236, and 32 new registers), copies their fan-in cones into release 1.2's final database only as far as nets that the layout already has (proved equal on its own netlist, the driver nearest to the registers taken), removes the gates left dead, places the new cells with every other cell held, stitches the new registers into their scan chains, sizes the new cells, narrows the `core_clk` pin (the M5.W.3 item below), routes only the changed nets and runs the release's electrical rounds, threshold-voltage stage, final stage and views. The patch is now 1,664 cells (1,443 copied gates, 121 inverters, 68 buffers, 32 registers) against 4,086 gates for whole cones, and sign-off's `equiv` and `rtl` pass on it once placed (eco-logic-4, commit b6b3579). The first routed layouts missed setup badly (-1,130 to -778 ps at SS in eco-layout-13 to 15): the incremental global route counted the kept wires gcell by gcell, saw the frame writers' region as full and took new nets up to ten times the distance between their pins. The stage now routes the open nets globally with a plain `global_route`, which reads the kept wires as no load, and lets the detailed router fit them between the kept wires (commit fe74360). In a scratch run of that stage and the ones after it (eco-layout-16), the same patch routed to 0 markers at -74.8 ps, two electrical rounds cleared three slew misses, and the threshold-voltage stage took setup to +5.4 ps at SS (hold +2.5 ps at FF). Sign-off on that layout, with a scratch copy of the ECO's configuration (eco-signoff-16), passed `equiv`, `rtl`, `frozen`, `slack`, `electrical`, `clocks`, `drc` and the rest, with 1,668 cells added, 1,143 removed, 261 resized, 0 moved and 4,467 nets rerouted; it failed only `ir` (the 'tool:' row, which names the ECO's configuration) and `record` (no row for a scratch run). `make eco-flow` in a fresh clone of fe74360 on release 1.2's build (eco-layout-17, eight threads) then closed at +0.8 ps at SS and +2.5 ps of hold at FF, and sign-off with the ECO's own configuration (eco-signoff-17) passed every check but `ir` (open, 'tool:') and `equiv` and `rtl`, which passed on the layout and failed only because their pending rows no longer matched a failure; those rows are removed. runs/eco_function_1.rst has the figures. The release 1.3 run, close-5, is `make signoff THREADS=12` in a fresh clone of commit 52ff0a3 with an empty build folder, started at 22:41 UTC on 2026-12-26 (runs/close_5.rst). Its rebuild of release 1.2 repeated close-4 exactly (the DEF, the netlist and 109 of sign-off's 110 figures; the other is the bench's run time), and release 1.2's sign-off again ended SIGNOFF OPEN with the IR row alone, every project check passing. Its ECO gave eco-layout-17's layout figure for figure (the ECO stage's reports, the cone list, the patch, the electrical rounds and the threshold-voltage swaps): 1,664 cells added and 1,143 removed by the patch, 2,800 nets routed with 0 markers, -76.2 ps at SS after the patch route, two electrical rounds that sized two release inverters and added a repeater and 4 hold buffers, 335 swaps to SL, and a final layout at +0.8 ps of setup at SS and +2.5 ps of hold at FF with no slew, capacitance or fanout miss. The 236 changed register inputs keep at least +10.8 ps of setup on it (release 1.2: +12.2 ps; `make eco-endpoints`, runs/close_5.rst). The run's own sign-off of the ECO waits for the ECO's views, so it started about seven hours and twenty minutes into the run, and it had not finished at this commit. To judge the patched layout sooner, the ECO's configuration was run by hand on close-5's ECO database (`signoff run signoff/osu_xc_eco.toml` from a second clone of 52ff0a3 with its own `--out`, run eco-signoff-18), with the project's checks beside it (`check-all` with the ECO's inputs and its own output folder). By 06:31 UTC it had passed `lock`, `size`, `structure`, `design`, `bench` (20 of 20 items, `unmapped_runts` among them), `crossings`, `equiv`, `mutants`, `coverage`, `frozen`, `gatesim`, `grid`, `lvs`, `power`, `placement`, `electrical`, `parasitics`, `slack`, `corners`, `drc`, `rtl`, `macros`, `exceptions`, `clocks`, `constrained` and `sdc`, `routing` and `goals` (the ECO's size goals among them), and read the IR row as before (open, 'tool:'); `faults` and `record` were still running at this commit. All seven project checks passed: `check-xprop` (0 of 790 cycles) on the patched RTL, which it simulates, and on the patched layout `check-slvt` (13.99% of 73,972 cells), `check-clocks` (`core_clk` 337.9 ps and 55.4 ps of skew, macro clock pins at most 18.1 ps at TT), `check-lane-sheet` (126.6 ps), `check-utilization` (51.99% placed), `check-scan` (16 of 16 chains, 13,199 registers) and `check-ir` (1.46% VDD, 1.44% VSS). Release 1.3 is not tagged: its run's own ECO sign-off has not finished, so the release condition (both configurations of one `make signoff` run ending SIGNOFF PASS or SIGNOFF OPEN with the IR row alone) is not shown yet. Bursts of short runts longer than the late register can hold are still counted partly under `runt` (review row W6).
 
 Sign-off's drc reads a sample of 128 of the die's 640 windows. Six more drc runs on close-4's GDS (`signoff run --only drc --seed N` for N = 1 to 6, each with its own `--out`; 28 minutes each at four cores) together with sign-off's own sample covered 338 distinct windows, 53% of the die (windows matched across runs by the centre of their clipped layout). Seeds 1, 2, 4 and 6 passed. **Seeds 3 and 5 failed on one real violation**, the same two markers of rule M5.W.3 ('M5 horizontal width may not be an even integer multiple of its minimum width') at (159.17, 0.00) and (159.17, 0.40): the `core_clk` pin, an M5 rectangle that the floorplan places 0.048 um wide (twice M5's 0.024 um) with `place_pin -pin_size {0.048 0.4}`, since the first flow commit, so releases 1.0 and 1.1 carry it too. The router's M5 wire on the pin is 0.024 um wide at x = 159.168 to 159.192 um. This is an open item of release 1.2: the release's GDS breaks M5.W.3 at the clock pin. The fix is a pin of M5's width on the track of the via that lands on it, made on release 1.2's routed database as a metal-only change in the next ECO, since release 1.2's scripts stay as they are so that make rebuilds its database. Tried by hand on close-4's final database (flow/clock_pin_fix.tcl), drc with seed 3 then passed (runs/pin_fix_1.rst); the functional ECO stage now calls it, and on eco-layout-7's GDS drc with seeds 3 and 5 passed (runs eco-drc-3 and eco-drc-5).
 
