@@ -106,7 +106,7 @@
       "+test=calendar",
       "+test=fifo_overflow",
       "+test=core_reset_stalled",
-      "+test=unmapped_runts"
+      "+test=unmapped_runts,runt_bursts,slot_fill"
     ]
   },
   "spec": "doc/interface.rst",

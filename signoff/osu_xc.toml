@@ -94,3 +94,11 @@ fails = "bench:run/test=port_stalled"
 [[fault]]
 patch = "tests/cases/faults/c5_full_fifo_keeps_writing.patch"
 fails = "bench:run/test=fifo_overflow"
+
+[[fault]]
+patch = "tests/cases/faults/w6_runts_without_copy.patch"
+fails = "bench:run/test=unmapped_runts,runt_bursts,slot_fill"
+
+[[fault]]
+patch = "tests/cases/faults/w7_no_slot_recall.patch"
+fails = "bench:run/test=unmapped_runts,runt_bursts,slot_fill"

@@ -91,7 +91,13 @@ package bench_pkg;
       item.sof = sof;
       item.data = data;
       item.parity = odd_parity(data);
-      if (bad_parity) item.parity[$urandom_range(0, 7)] ^= 1'b1;
+
+      // Draw the bit first: the parity often came out unchanged in Verilator when the draw was the index
+      // of a compound assignment to the struct member.
+      if (bad_parity) begin
+        int flipped = $urandom_range(0, 7);
+        item.parity[flipped] = ~item.parity[flipped];
+      end
       item.wake_time = 0.0;
       lane_queue[lane].push_back(item);
     endfunction

@@ -12,8 +12,24 @@ package bench_runs_pkg;
       this.test_name = test_name;
     endfunction
 
+    // +test= names one run, or several separated by commas, run in order in one simulation. Each run starts
+    // with its own reset of the core and the lanes.
     task run();
-      case (test_name)
+      string names[$];
+      int first = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+      end
+      foreach (names[i]) run_one(names[i]);
+      finish_run();
+    endtask
+
+    task run_one(string name);
+      $display("%0.1f ns: run %s starts", $realtime, name);
+      case (name)
         "workload": run_workload();
         "aligned": run_aligned();
         "config": run_config();
@@ -26,9 +42,10 @@ package bench_runs_pkg;
         "fifo_overflow": run_fifo_overflow();
         "core_reset_stalled": run_core_reset_stalled();
         "unmapped_runts": run_unmapped_runts();
-        default: fail($sformatf("no run named %s", test_name));
+        "runt_bursts": run_runt_bursts();
+        "slot_fill": run_slot_fill();
+        default: fail($sformatf("no run named %s", name));
       endcase
-      finish_run();
     endtask
 
     // Waits for the next rising edge of a lane's forwarded clock.
@@ -1222,9 +1239,8 @@ package bench_runs_pkg;
     // SHORT RUNTS WITH UNMAPPED LABELS
     // Two one-word runts with unmapped labels after an idle gap, then a clean frame, 100 times on every
     // lane. Each runt must be counted under unmapped, which outranks runt.
-    // Then three such runts back to back and a clean frame, 100 times on lane 0 alone. Lanes 1 to 3 stay
-    // idle: their lookups would delay lane 0's, and a third runt can then end while the frame writer still
-    // holds the second for its lookup, which the design counts under runt.
+    // Then three such runts back to back and a clean frame, 100 times on lane 0 alone with lanes 1 to 3
+    // idle, every runt again under unmapped.
     task run_unmapped_runts();
       int connections[$];
       start_up(20.0);
@@ -1247,6 +1263,231 @@ package bench_runs_pkg;
       end
       drain();
       standard_connections(connections);
+      final_checks(connections);
+    endtask
+
+    // LANE COUNTERS
+    function string counter_name(int index);
+      string causes[6] = '{"accepted", "parity", "unmapped", "runt", "no_slot", "cap"};
+      return $sformatf("counter %0d (lane %0d %s)", index, index / 8, causes[index % 8]);
+    endfunction
+
+    function string lane_list(int lanes);
+      string text = "";
+      for (int lane = 0; lane < 4; lane++) begin
+        if (!lanes[lane]) continue;
+        text = (text == "") ? $sformatf("%0d", lane) : $sformatf("%s,%0d", text, lane);
+      end
+      return ($countones(lanes) == 1) ? {"lane ", text} : {"lanes ", text};
+    endfunction
+
+    function string counters_of(int lanes[$], int cause);
+      string text = "";
+      foreach (lanes[i]) text = (i == 0) ? counter_name(8 * lanes[i] + cause)
+                                         : $sformatf("%s + %s", text, counter_name(8 * lanes[i] + cause));
+      return text;
+    endfunction
+
+    // Accepted and the five drop causes (8L to 8L + 5) of each lane in the mask, into their places in counts;
+    // the other lanes' entries are left as they were.
+    task read_lane_counters(input int lanes, inout longint counts[32]);
+      logic [63:0] commands[$];
+      logic [31:0] results[$];
+      int indices[$];
+      for (int lane = 0; lane < 4; lane++) begin
+        if (!lanes[lane]) continue;
+        for (int cause = 0; cause < 6; cause++) indices.push_back(8 * lane + cause);
+      end
+      foreach (indices[i]) commands.push_back(command(6, indices[i]));
+      configure(commands, results);
+      foreach (indices[i]) counts[indices[i]] = (results.size() > i) ? longint'(results[i]) : -1;
+    endtask
+
+    // RUNT BURSTS
+    // Label 2 is unmapped on every lane (connection 255), label 4 leads to port 3 at a cap of 0, label 5 to
+    // port 1 with room, and label 3 carries the clean frame that ends each burst, on port 2.
+    localparam int BURST_UNMAPPED = 2;
+    localparam int BURST_CLEAN = 3;
+    localparam int BURST_CAP = 4;
+    localparam int BURST_ROOM = 5;
+
+    longint burst_counts[32];
+    int burst_misses[string][$];
+
+    function int runt_cause(int label, bit bad_parity);
+      if (label == BURST_UNMAPPED) return 2;
+      if (label == BURST_CAP) return 5;
+      return bad_parity ? 1 : 3;
+    endfunction
+
+    task configure_runt_bursts();
+      logic [63:0] list[$];
+      logic [31:0] answers[$];
+      for (int lane = 0; lane < 4; lane++) begin
+        list.push_back(command(1, 64 * lane + BURST_UNMAPPED, 0, label_entry(255, 1)));
+        list.push_back(command(1, 64 * lane + BURST_CLEAN, 0, label_entry(9 + lane, 2)));
+        list.push_back(command(1, 64 * lane + BURST_CAP, 0, label_entry(20 + lane, 3)));
+        list.push_back(command(1, 64 * lane + BURST_ROOM, 0, label_entry(30 + lane, 1)));
+      end
+      list.push_back(command(7, 0, 3, 0));
+      for (int slot = 0; slot < 256; slot++) list.push_back(command(3, slot, 2, 9 + slot % 4));
+      configure(list, answers);
+    endtask
+
+    // Each lane of the mask sends `burst` runts with their word 0s on consecutive edges, then the clean
+    // frame whose word 0 ends the last one. Runt i takes its length and label from the lists, round robin.
+    task runt_burst(int lanes, int burst, int lengths[$], int labels[$], bit bad_parity, string what);
+      longint previous[32];
+      int expected[6];
+      string wrong = "";
+      previous = burst_counts;
+      expected = '{default: 0};
+      expected[0] = 1;
+      for (int i = 0; i < burst; i++) expected[runt_cause(labels[i % labels.size()], bad_parity)]++;
+
+      for (int lane = 0; lane < 4; lane++) begin
+        if (!lanes[lane]) continue;
+        for (int i = 0; i < burst; i++) begin
+          int length = lengths[i % lengths.size()];
+          void'(traffic::push_frame(lane, labels[i % labels.size()], length,
+                                    bad_parity ? $urandom_range(0, length - 1) : -1));
+        end
+        void'(traffic::push_frame(lane, BURST_CLEAN));
+      end
+      wait_queues_empty();
+      #(100.0);
+
+      // the clean frame accepted, each runt under its first cause
+      read_lane_counters(lanes, burst_counts);
+      for (int lane = 0; lane < 4; lane++) begin
+        if (!lanes[lane]) continue;
+        for (int cause = 0; cause < 6; cause++) begin
+          int index = 8 * lane + cause;
+          longint rise = burst_counts[index] - previous[index];
+          if (rise != expected[cause])
+            wrong = {wrong, (wrong == "") ? ": " : "; ",
+                     $sformatf("%s rose by %0d, expected %0d", counter_name(index), rise, expected[cause])};
+        end
+      end
+      if (wrong != "") begin
+        fail($sformatf("runt_bursts, %s on %s, burst of %0d%s", what, lane_list(lanes), burst, wrong));
+        burst_misses[$sformatf("%s on %s", what, lane_list(lanes))].push_back(burst);
+      end
+    endtask
+
+    // One line for each kind of burst that was counted wrongly, past the limit of printed failures.
+    function void report_burst_misses();
+      foreach (burst_misses[group]) begin
+        string sizes = "";
+        foreach (burst_misses[group][i]) sizes = {sizes, $sformatf(" %0d", burst_misses[group][i])};
+        $display("runt_bursts: %s counted wrongly in bursts of%s", group, sizes);
+      end
+    endfunction
+
+    task run_runt_bursts();
+      int connections[$];
+      int plain_lanes[2] = '{4'b0010, 4'b1111};
+      int parity_lanes[2] = '{4'b0001, 4'b1111};
+      start_up(20.0);
+      configure_runt_bursts();
+      burst_counts = '{default: 0};
+      read_lane_counters(4'b1111, burst_counts);
+
+      // one, two and three words, unmapped and at cap 0, on lane 1 and on all four lanes at once
+      foreach (plain_lanes[m]) begin
+        for (int length = 1; length <= 3; length++) begin
+          for (int burst = 1; burst <= 8; burst++) begin
+            runt_burst(plain_lanes[m], burst, '{length}, '{BURST_UNMAPPED}, 0,
+                       $sformatf("%0d-word runts, unmapped", length));
+            runt_burst(plain_lanes[m], burst, '{length}, '{BURST_CAP}, 0,
+                       $sformatf("%0d-word runts, port at cap 0", length));
+          end
+        end
+      end
+
+      // a bad parity bit in every runt, of mixed lengths, unmapped, at cap 0 and with room in turn
+      foreach (parity_lanes[m]) begin
+        for (int burst = 1; burst <= 8; burst++)
+          runt_burst(parity_lanes[m], burst, '{1, 2, 3}, '{BURST_UNMAPPED, BURST_CAP, BURST_ROOM}, 1,
+                     "runts with bad parity");
+      end
+
+      report_burst_misses();
+      drain();
+      connections = '{9, 10, 11, 12, 20, 21, 22, 23, 30, 31, 32, 33};
+      final_checks(connections);
+    endtask
+
+    // SLOT FILL
+    // Port 3 takes every frame at a cap of 256 and its calendar stays idle until the counters are read, so
+    // the empty memory fills with nothing leaving. Each listed lane brings `frames` frames back to back, the
+    // other lanes stay idle, and every frame past the 256th must count under no_slot.
+    task slot_fill(int lanes[$], int frames);
+      logic [63:0] list[$];
+      logic [31:0] answers[$];
+      int mask = 0;
+      longint counts[32];
+      longint accepted = 0;
+      longint no_slot = 0;
+      int offered = lanes.size() * frames;
+      int occupancy;
+      int sent_before;
+      string what;
+      foreach (lanes[i]) mask[lanes[i]] = 1'b1;
+      what = $sformatf("slot_fill, %0d frames on %s", offered, lane_list(mask));
+      start_up(20.0);
+
+      list.push_back(command(7, 0, 3, 256));
+      for (int slot = 0; slot < 256; slot++) list.push_back(command(3, slot, 3, 255));
+      foreach (lanes[i]) list.push_back(command(1, 64 * lanes[i] + 1, 0, label_entry(11 + i, 3)));
+      configure(list, answers);
+
+      foreach (lanes[i]) for (int n = 0; n < frames; n++) void'(traffic::push_frame(lanes[i], 1));
+      wait_queues_empty();
+      #(300.0);
+
+      // 256 held, the rest under no_slot and no other cause. The model lets the lanes hold up to
+      // PREFETCH_MARGIN slots ahead, so these counts are checked here exactly.
+      counts = '{default: 0};
+      read_lane_counters(mask, counts);
+      list.delete();
+      list.push_back(command(11, 0, 3));
+      configure(list, answers);
+      occupancy = (answers.size() > 0) ? answers[0] : -1;
+      foreach (lanes[i]) begin
+        accepted += counts[8 * lanes[i]];
+        no_slot += counts[8 * lanes[i] + 4];
+        for (int cause = 1; cause < 6; cause++) begin
+          int index = 8 * lanes[i] + cause;
+          if (cause != 4 && counts[index] != 0)
+            fail($sformatf("%s: %s read %0d, expected 0", what, counter_name(index), counts[index]));
+        end
+      end
+      $display("%s: %0d accepted, %0d no_slot, port 3 occupancy %0d", what, accepted, no_slot, occupancy);
+      if (accepted != 256)
+        fail($sformatf("%s: %s read %0d, expected 256", what, counters_of(lanes, 0), accepted));
+      if (no_slot != offered - 256)
+        fail($sformatf("%s: %s read %0d, expected %0d", what, counters_of(lanes, 4), no_slot, offered - 256));
+      if (occupancy != 256)
+        fail($sformatf("%s: port 3 occupancy (command 11) read %0d, expected 256", what, occupancy));
+
+      // the calendar opens and every frame held leaves
+      sent_before = model.sent_finished[3];
+      list.delete();
+      for (int slot = 0; slot < 256; slot++) list.push_back(command(3, slot, 3, 11 + slot % lanes.size()));
+      configure(list, answers);
+      drain();
+      if (model.sent_finished[3] - sent_before != accepted)
+        fail($sformatf("%s: port 3 sent %0d frames once its calendar opened, %0d accepted", what,
+                       model.sent_finished[3] - sent_before, accepted));
+    endtask
+
+    // lane 2 alone, then lanes 1 and 2 side by side
+    task run_slot_fill();
+      int connections[$];
+      connections = '{11, 12};
+      slot_fill('{2}, 260);
+      slot_fill('{1, 2}, 130);
       final_checks(connections);
     endtask
 
