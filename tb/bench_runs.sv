@@ -1482,12 +1482,85 @@ package bench_runs_pkg;
                        model.sent_finished[3] - sent_before, accepted));
     endtask
 
-    // lane 2 alone, then lanes 1 and 2 side by side
+    // Each lane of `dropping` first sends one full frame with a bad parity bit in word 20, which is dropped
+    // after it took the lane's spare, so the lane keeps that slot as its leftover and fetches no spare. After
+    // those lanes have started no frame for 600 cycles, `lane` brings `frames` frames back to back. The
+    // leftovers must come back to it on the recall, so that 256 frames still fit.
+    task slot_fill_leftovers(int dropping[$], int lane, int frames);
+      logic [63:0] list[$];
+      logic [31:0] answers[$];
+      int mask = 0;
+      longint counts[32];
+      int occupancy;
+      int sent_before;
+      string what;
+      foreach (dropping[i]) mask[dropping[i]] = 1'b1;
+      what = $sformatf("slot_fill, %0d frames on lane %0d after one dropped frame on %s", frames, lane,
+                       lane_list(mask));
+      mask[lane] = 1'b1;
+      start_up(20.0);
+
+      list.push_back(command(7, 0, 3, 256));
+      for (int slot = 0; slot < 256; slot++) list.push_back(command(3, slot, 3, 255));
+      list.push_back(command(1, 64 * lane + 1, 0, label_entry(11, 3)));
+      foreach (dropping[i]) list.push_back(command(1, 64 * dropping[i] + 1, 0, label_entry(12 + i, 3)));
+      configure(list, answers);
+
+      // a leftover on each dropping lane
+      foreach (dropping[i]) void'(traffic::push_frame(dropping[i], 1, 24, 20));
+      wait_queues_empty();
+      wait_cycles(600);
+
+      // the memory filled from one lane
+      for (int n = 0; n < frames; n++) void'(traffic::push_frame(lane, 1));
+      wait_queues_empty();
+      #(300.0);
+
+      counts = '{default: 0};
+      read_lane_counters(mask, counts);
+      list.delete();
+      list.push_back(command(11, 0, 3));
+      configure(list, answers);
+      occupancy = (answers.size() > 0) ? answers[0] : -1;
+      $display("%s: %0d accepted, %0d no_slot, port 3 occupancy %0d", what, counts[8 * lane], counts[8 * lane + 4],
+               occupancy);
+
+      // 256 held, with the leftovers given back; one parity drop on each dropping lane
+      for (int cause = 0; cause < 6; cause++) begin
+        int index = 8 * lane + cause;
+        longint expected = (cause == 0) ? 256 : (cause == 4) ? frames - 256 : 0;
+        if (counts[index] != expected)
+          fail($sformatf("%s: %s read %0d, expected %0d", what, counter_name(index), counts[index], expected));
+      end
+      foreach (dropping[i]) begin
+        for (int cause = 0; cause < 6; cause++) begin
+          int index = 8 * dropping[i] + cause;
+          longint expected = (cause == 1) ? 1 : 0;
+          if (counts[index] != expected)
+            fail($sformatf("%s: %s read %0d, expected %0d", what, counter_name(index), counts[index], expected));
+        end
+      end
+      if (occupancy != 256)
+        fail($sformatf("%s: port 3 occupancy (command 11) read %0d, expected 256", what, occupancy));
+
+      // the calendar opens and every frame held leaves
+      sent_before = model.sent_finished[3];
+      list.delete();
+      for (int slot = 0; slot < 256; slot++) list.push_back(command(3, slot, 3, 11));
+      configure(list, answers);
+      drain();
+      if (model.sent_finished[3] - sent_before != counts[8 * lane])
+        fail($sformatf("%s: port 3 sent %0d frames once its calendar opened, %0d accepted", what,
+                       model.sent_finished[3] - sent_before, counts[8 * lane]));
+    endtask
+
+    // lane 2 alone, then lanes 1 and 2 side by side, then lane 2 alone while lanes 0, 1 and 3 hold leftovers
     task run_slot_fill();
       int connections[$];
-      connections = '{11, 12};
+      connections = '{11, 12, 13, 14};
       slot_fill('{2}, 260);
       slot_fill('{1, 2}, 130);
+      slot_fill_leftovers('{0, 1, 3}, 2, 260);
       final_checks(connections);
     endtask
 
