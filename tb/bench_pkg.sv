@@ -138,11 +138,15 @@ package bench_pkg;
       return number;
     endfunction
 
-    static function int push_config(logic [63:0] commands[23], int length = 24, int bad_word = -1);
+    // Bits 31:0 of word 0 are random unless header_fixed gives them header_data.
+    static function int push_config(logic [63:0] commands[23], int length = 24, int bad_word = -1,
+                                    bit header_fixed = 0, logic [31:0] header_data = 0);
       int number = next_config;
+      logic [31:0] header_low = header_data;
       logic [63:0] word;
       next_config = (number + 1) % 65536;
-      word = {6'd63, CONFIG_MARK, 2'd0, number[15:0], $urandom()};
+      if (!header_fixed) header_low = $urandom();
+      word = {6'd63, CONFIG_MARK, 2'd0, number[15:0], header_low};
       push_word(0, word, 1, bad_word == 0);
       for (int i = 1; i < length; i++) push_word(0, commands[i - 1], 0, bad_word == i);
       return number;

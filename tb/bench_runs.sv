@@ -187,8 +187,9 @@ package bench_runs_pkg;
     // CONFIGURATION
 
     task send_config(input logic [63:0] commands[23], output logic [31:0] results[23], input bit timed = 1,
-                               input bit expect_run = 1);
-      int number = traffic::push_config(commands);
+                               input bit expect_run = 1, input bit header_fixed = 0,
+                               input logic [31:0] header_data = 0);
+      int number = traffic::push_config(commands, 24, -1, header_fixed, header_data);
       frame_record frame = null;
       real deadline;
       for (int i = 0; i < 23; i++) results[i] = 'x;
@@ -222,13 +223,14 @@ package bench_runs_pkg;
     endtask
 
     // Commands in frames of 23, padded with no-operations.
-    task configure(input logic [63:0] commands[$], output logic [31:0] results[$], input bit timed = 1);
+    task configure(input logic [63:0] commands[$], output logic [31:0] results[$], input bit timed = 1,
+                   input bit header_fixed = 0, input logic [31:0] header_data = 0);
       logic [63:0] frame_commands[23];
       logic [31:0] frame_results[23];
       results.delete();
       for (int first = 0; first < commands.size(); first += 23) begin
         for (int i = 0; i < 23; i++) frame_commands[i] = (first + i < commands.size()) ? commands[first + i] : command(0);
-        send_config(frame_commands, frame_results, timed);
+        send_config(frame_commands, frame_results, timed, 1, header_fixed, header_data);
         for (int i = 0; i < 23 && first + i < commands.size(); i++) results.push_back(frame_results[i]);
       end
     endtask
@@ -1384,6 +1386,104 @@ package bench_runs_pkg;
       end
     endfunction
 
+    // EVERY ENTRY
+    // Four passes, each mapping every label of every lane, lane 0's configuration label aside, to one of four
+    // kinds turned by one label a pass, so that each entry is every kind once: unmapped, port 3 at cap 0, port 1
+    // and port 2 with room. Unmapped is connection 255 in even passes and a cleared valid bit in odd ones, on
+    // port 3 either way.
+    localparam int KIND_UNMAPPED = 0;
+    localparam int KIND_CAP = 1;
+    localparam int KIND_PORT_1 = 2;
+    localparam int KIND_PORT_2 = 3;
+    localparam int SWEEP_BURST = 16;
+
+    function int entry_kind(int label, int pass);
+      return (label + pass) % 4;
+    endfunction
+
+    function logic [31:0] kind_entry(int kind, int lane, int pass);
+      case (kind)
+        KIND_UNMAPPED: return (pass % 2 == 0) ? label_entry(255, 3) : label_entry(20 + lane, 3, 0);
+        KIND_CAP: return label_entry(20 + lane, 3);
+        KIND_PORT_1: return label_entry(30 + lane, 1);
+        default: return label_entry(9 + lane, 2);
+      endcase
+    endfunction
+
+    function int kind_cause(int kind);
+      if (kind == KIND_UNMAPPED) return 2;
+      if (kind == KIND_CAP) return 5;
+      return 3;
+    endfunction
+
+    function bit entry_used(int lane, int label);
+      return !(lane == 0 && label == 63);
+    endfunction
+
+    // The table's write-data bus keeps bits 31:0 of the last configuration frame's word 0 while idle, so each
+    // pass puts an unmapped entry on port 3 there too. A copy entry that wrongly follows the bus then gives the
+    // wrong cause in the three passes where its entry is mapped, and a copy port alone does so in the two where
+    // the entry has room.
+    task configure_entry_pass(int pass);
+      logic [63:0] list[$];
+      logic [31:0] answers[$];
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int label = 0; label < 64; label++) begin
+          if (!entry_used(lane, label)) continue;
+          list.push_back(command(1, 64 * lane + label, 0, kind_entry(entry_kind(label, pass), lane, pass)));
+        end
+      end
+      configure(list, answers, 1, 1, kind_entry(KIND_UNMAPPED, 0, pass));
+    endtask
+
+    // One-word runts on every label of each lane from label `first` on, in bursts of SWEEP_BURST on consecutive
+    // edges, each ended by a clean frame on the lane's label of kind port 2. Adds the expected rises to expected.
+    function void entry_sweep(int pass, int first, ref int expected[4][6]);
+      int clean_label = (3 - pass + 4) % 4;
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int start = 0; start < 64; start += SWEEP_BURST) begin
+          for (int i = start; i < start + SWEEP_BURST; i++) begin
+            int label = (first + i) % 64;
+            if (!entry_used(lane, label)) continue;
+            void'(traffic::push_frame(lane, label, 1));
+            expected[lane][kind_cause(entry_kind(label, pass))]++;
+          end
+          void'(traffic::push_frame(lane, clean_label));
+          expected[lane][0]++;
+        end
+      end
+    endfunction
+
+    // Three sweeps a pass, each from another label, since the first runt of a burst and those the header unit
+    // takes up on the way are looked up in the table rather than dropped from the copy.
+    task every_entry_passes();
+      longint previous[32];
+      int expected[4][6];
+      for (int pass = 0; pass < 4; pass++) begin
+        previous = burst_counts;
+        expected = '{default: '{default: 0}};
+        configure_entry_pass(pass);
+        entry_sweep(pass, 0, expected);
+        entry_sweep(pass, 5, expected);
+        entry_sweep(pass, 11, expected);
+        wait_queues_empty();
+        #(100.0);
+
+        read_lane_counters(4'b1111, burst_counts);
+        for (int lane = 0; lane < 4; lane++) begin
+          string wrong = "";
+          for (int cause = 0; cause < 6; cause++) begin
+            int index = 8 * lane + cause;
+            longint rise = burst_counts[index] - previous[index];
+            if (rise != expected[lane][cause])
+              wrong = {wrong, (wrong == "") ? ": " : "; ",
+                       $sformatf("%s rose by %0d, expected %0d", counter_name(index), rise, expected[lane][cause])};
+          end
+          if (wrong != "") fail($sformatf("runt_bursts, every label, pass %0d on lane %0d%s", pass, lane, wrong));
+        end
+      end
+    endtask
+
     task run_runt_bursts();
       int connections[$];
       int plain_lanes[2] = '{4'b0010, 4'b1111};
@@ -1411,6 +1511,9 @@ package bench_runs_pkg;
           runt_burst(parity_lanes[m], burst, '{1, 2, 3}, '{BURST_UNMAPPED, BURST_CAP, BURST_ROOM}, 1,
                      "runts with bad parity");
       end
+
+      // every entry of the table, through its copy
+      every_entry_passes();
 
       report_burst_misses();
       drain();
