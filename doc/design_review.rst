@@ -104,7 +104,7 @@ The staging depth of R1 turned out too small. With four aligned lanes, lane rest
 Weaknesses of release 1.1
 -------------------------
 
-Reading release 1.1's layout and views gave four more cases, and release 1.2's drc runs with other seeds a fifth. They change no part of the plan's architecture, and each is answered in the flow, the views or, for W4 and W5, a change to come after release 1.2.
+Reading release 1.1's layout and views gave four more cases, release 1.2's drc runs with other seeds a fifth, and runs of the bench after release 1.2 two more (W6 and W7). W1 to W3 are answered in the flow and the views. W4, W6 and W7 are answered in the frame writer, the label table and the queue manager of release 1.3, which add a copy of the label table's valid flags and ports and a recall of the slots held ahead to the plan's architecture, and W5 in its final stage.
 
 .. list-table::
    :header-rows: 1
@@ -133,15 +133,20 @@ Reading release 1.1's layout and views gave four more cases, and release 1.2's d
    * - W4
      - A short runt with an unmapped label is counted under ``runt``, where the interface note puts ``unmapped`` first. Run ``unmapped_runts`` fails.
      - moderate
-     - A late register in the frame writer holds the label and parity of a pending frame that ends before the header unit is free, and the header unit looks it up and admits it first, so the drop counts its first cause (patch eco/frame_writer_runt_cause.patch, runs/eco_runt_1.rst). Brought into release 1.2's routed layout by the functional ECO of release 1.3 (runs/eco_function_1.rst).
-     - run ``unmapped_runts`` with its second phase of three back-to-back runts (fails on release 1.2's RTL, passes on the patched RTL); fault ``eco_lane0_load_start``; ``equiv`` and ``frozen`` on the patched layout
+     - The label table keeps each entry's valid flag and port in flops, and a pending frame that ends before its lookup takes its cause from that copy, read at its word 0, and from its port's at-cap flag (the plan, Frame writer). A late register for one such frame, made first as a functional ECO (runs/eco_runt_1.rst, runs/eco_function_1.rst), left longer bursts counted under ``runt`` (W6).
+     - run ``unmapped_runts`` with its second phase of three back-to-back runts (fails on release 1.2's RTL)
    * - W6
-     - Bursts of short runts beyond the late register: three one-word unmapped runts back to back on all four lanes at once, or four on one lane, leave some counted under ``runt`` on the patched RTL (about 20 of 300 a lane, and 84 of 400, run runt-bursts-1).
-     - minor
-     - Open. The late register holds one frame and the four lanes share the label table's lookups, so a burst that outruns them is still counted without a lookup. The interface note is not changed to fit.
-     - none yet; the runs would fail on the design
+     - Bursts of short runts beyond the late register of W4's first fix: with lane 1 label 2 unmapped, eight one-word runts on consecutive edges gave 5 under ``unmapped`` and 3 under ``runt``; to a port at cap 0, two-word runts went wrong from a burst of 7, and bursts on all four lanes at once failed too. The four lanes share one lookup a cycle, and ``cap`` also needs an admission, so no fixed number of late registers keeps up.
+     - moderate
+     - As W4: the cause of a frame dropped before its lookup comes from the label table's copy and the port's at-cap flag, so no lookup is needed for it.
+     - run ``runt_bursts`` (bursts of 1 to 8 runts of one, two and three words, unmapped and at cap 0, with and without parity errors, on lane 1 and on all four lanes, each counter checked exactly); fault ``w6_runts_without_copy``
+   * - W7
+     - Idle lanes hold frame slots. Each writer holds one slot ahead, so with port 3's cap at 256, its calendar idle and lanes 0, 1 and 3 idle, 260 frames on lane 2 gave 253 accepted, 7 under ``no_slot`` and an occupancy of 253 (254 from two lanes, 255 from three).
+     - moderate
+     - When no slot is free and a writer that has used its slot asks, the queue manager recalls, and each writer whose lane has started no frame for 255 cycles gives its slot back; writers that gave one back hold off while the urgent request waits (the plan, Queue manager). A first version recalled from every lane, and the last slots of a full memory then passed between busy lanes unused (run ``reset_min``: 254 frames held, 256 expected).
+     - run ``slot_fill`` (260 frames from lane 2 alone, then 130 each from lanes 1 and 2: 256 accepted, 4 ``no_slot``, occupancy 256); ``reset_min``; fault ``w7_no_slot_recall``
    * - W5
      - The ``core_clk`` pin is an M5 rectangle 0.048 um wide, twice M5's minimum width, which the deck's rule M5.W.3 forbids. Sign-off's drc samples 128 of 640 windows and missed it in every release; drc runs with seeds 3 and 5 on release 1.2's GDS found it (runs/close_4.rst).
      - moderate
-     - A pin of M5's width on the track of the via that lands on it, as a metal change on release 1.2's routed database in the functional ECO of release 1.3 (flow/clock_pin_fix.tcl; on close-4's final database drc with seed 3 then passed, runs/pin_fix_1.rst).
-     - drc with seeds 3 and 5 on the patched GDS
+     - A pin of M5's width on the track of the via that lands on it, made by the final stage on the routed database (flow/clock_pin_fix.tcl; on close-4's final database drc with seed 3 then passed, runs/pin_fix_1.rst).
+     - drc with seeds 3 and 5 on the GDS

@@ -52,7 +52,7 @@ Stages
    * - ``final``
      - final.tcl
      - final.odb, final.def, final.v, final.spef, final.gds
-     - fill, grid check, extraction and timing at SS and FF, GDS by KLayout
+     - fill, the ``core_clk`` pin narrowed, grid check, extraction and timing at SS and FF, GDS by KLayout
    * - ``views``
      - views.tcl, views_min.tcl, views_sdc.tcl
      - views/
@@ -366,7 +366,9 @@ The ECO stage's incremental global route allows congestion, as the global route 
 Functional ECO
 --------------
 
-Added for release 1.3, after release 1.2 was tagged. A change of function after a release is brought into the release's routed database, not into a new implementation: rtl/, tb/ and the stages above stay as the release has them, so that ``make final`` still rebuilds its layout. Each change of the RTL or the bench is a patch in eco/, and ``make eco-rtl`` applies them to copies in build/eco/rtl and build/eco/tb and writes build/eco/design.json for them. ``make eco-flow`` then runs the ECO in build/eco/flow (mk/eco.mk):
+The first change of function after release 1.2 was made as a functional ECO on release 1.2's routed database (flow/eco_function.tcl, scripts/eco_cones.py, scripts/eco_rounds.sh, scripts/eco_config.py, mk/eco.mk, the patches in eco/ and signoff/osu_xc_eco.toml). Release 1.3's repairs of the frame writer add about 800 registers, 768 of them in the label table's copy of its entries, and these need clock tree leaves of their own. The ECO hangs each new register on the clock leaf of the nearest register of its unit, and the label table has few registers. Release 1.3 is therefore a new implementation of the repaired RTL, and the ECO's scripts, patches and configuration stay in the tree outside the build and CI. They run at commit 2f1e3cf, where the Makefile includes mk/eco.mk, and the rest of this section describes them there.
+
+rtl/, tb/ and the stages above stay as release 1.2 has them, so that ``make final`` still rebuilds its layout. Each change of the RTL or the bench is a patch in eco/, and ``make eco-rtl`` applies them to copies in build/eco/rtl and build/eco/tb and writes build/eco/design.json for them. ``make eco-flow`` then runs the ECO in build/eco/flow (mk/eco.mk):
 
 .. list-table::
    :header-rows: 1
@@ -408,12 +410,12 @@ flow/eco_function.tcl reads the release's final database with its extraction, re
 
 The open nets (changed, or routed afresh) are routed globally by a plain ``global_route``, which routes only nets without wires and reads the kept nets' detailed wires as no load, with no layer adjustment. The release's ECO stage uses an incremental route, which counts the kept wires gcell by gcell (0.57 um); in the frame writers' region they fill most tracks, and the incremental route took new nets around the region, up to ten times the distance between their pins: setup read -1,130.4 ps at SS with the release's adjustments (eco-layout-13) and -877.6 ps without them (eco-layout-15). From the plain route's guides the detailed router fits the new nets between the kept wires, moving the movable kept nets described below, and with the same patch it reached 0 markers at -74.8 ps before the electrical rounds, the new nets' routed length halved (eco-route-2, runs/eco_function_1.rst). The stage also narrows the ``core_clk`` pin to M5's minimum width on the track of the via that reaches it (flow/clock_pin_fix.tcl), which mends rule M5.W.3 at the pin (release 1.2's open item). Nets whose pins changed or whose cells are new lose their wires and are routed again by that global route and the detailed router. The kept nets near new cells stay movable, as in the release's ECO stage, but the router moves no net without guides, and the release's ECO sessions left guides only on the nets that they let it move. Each movable kept net therefore gets guides rebuilt from its own wires: the gcells of each wire on its layer and of each via on both of its layers. Without them the router stalled at 120 shorts on M2 between kept wires and new cells (runs/eco_function_1.rst). When the router still ends with markers, the kept nets in them are written to the access file and the session ends with status 3, so that make runs it again with those nets routed afresh (guides on M1 to M7 over the gcells of their pins), up to three attempts.
 
-``make eco-signoff`` runs sign-off on the ECO's configuration (signoff/osu_xc_eco.toml, written by scripts/eco_config.py from the release's) and the project's checks on the patched layout, into build/checks/eco. The configuration has the release's limits, the patched RTL and bench, the ECO's netlist and layout, a ``[frozen]`` table against the release's final database (ports, pins, pin order, outline and placement kept; the ``core_clk`` pin and the removed gates of eco/removed_cells.txt excepted) and the ECO's own goals: at most 2,000 cells added (the patch holds 1,664 with the new registers), none moved, and at most 6,000 nets routed again. ``make signoff`` runs the release's sign-off beside the ECO and its sign-off.
+``make eco-signoff`` runs sign-off on the ECO's configuration (signoff/osu_xc_eco.toml, written by scripts/eco_config.py from the release's) and the project's checks on the patched layout, into build/checks/eco. The configuration has the release's limits, the patched RTL and bench, the ECO's netlist and layout, a ``[frozen]`` table against the release's final database (ports, pins, pin order, outline and placement kept; the ``core_clk`` pin and the removed gates of eco/removed_cells.txt excepted) and the ECO's own goals: at most 2,000 cells added (the patch holds 1,664 with the new registers), none moved, and at most 6,000 nets routed again. At commit 2f1e3cf ``make signoff`` runs release 1.2's sign-off beside the ECO and its sign-off.
 
 Fill, GDS and extraction
 ------------------------
 
-The final stage reads eco.odb, fills every free site with FILLER and FILLERxp5 cells (no decap after routing, since decap cells can break spacing to existing wires), checks the grid again, and writes final.odb, final.def and final.v (without taps and fill) before extraction, which drops the router's patches. The GDS is streamed by KLayout with the platform's def2stream.py from final.def, with the kit's GDS of the LVT, RVT and SLVT cells. KLayout reads the LEF files relative to the DEF, so the stage writes its technology file (klayout.lyt) beside the DEF. The kit ships no layout for the fakeram and fakeregfile macros, so they stay empty cells (``GDS_ALLOW_EMPTY=fake.*``). Any other cell without layout stops the stage.
+The final stage reads eco_vt.odb, fills every free site with FILLER and FILLERxp5 cells (no decap after routing, since decap cells can break spacing to existing wires), narrows the ``core_clk`` pin to M5's minimum width on the track of the via that reaches it (flow/clock_pin_fix.tcl), since the floorplan places it twice that width and rule M5.W.3 forbids it, checks the grid again, and writes final.odb, final.def and final.v (without taps and fill) before extraction, which drops the router's patches. The GDS is streamed by KLayout with the platform's def2stream.py from final.def, with the kit's GDS of the LVT, RVT and SLVT cells. KLayout reads the LEF files relative to the DEF, so the stage writes its technology file (klayout.lyt) beside the DEF. The kit ships no layout for the fakeram and fakeregfile macros, so they stay empty cells (``GDS_ALLOW_EMPTY=fake.*``). Any other cell without layout stops the stage.
 
 Parasitics are extracted by OpenRCX with the platform's rules. The kit has one set of rules, so the SS and FF corners read the same SPEF. The platform gives M8 and M9 no resistance, so the flow sets 8.4e-3 and 8.9e-3 ohm a square before its grid checks.
 

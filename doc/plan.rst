@@ -24,7 +24,7 @@ Data flow
    * - ``label_table``
      - 1
      - ``core_clk``
-     - 256 x 32 ``fakeram7_256x32`` at {lane, label}, arbiter for four writers and configuration, the 256-cycle clear after reset
+     - 256 x 32 ``fakeram7_256x32`` at {lane, label}, arbiter for four writers and configuration, the 256-cycle clear after reset, a flop copy of every entry's valid flag and port
    * - ``frame_memory``
      - 1
      - ``core_clk``
@@ -58,6 +58,11 @@ Each bank has an arbiter. Agents (four writers, four readers) hold their request
 Readers come first because the opposite order starves them. With writers first, two or more lanes moving in step hold a reader at every bank, so it reads at the writers' pace of one word per 2.56 cycles and a port sends a frame every 30.7 cycles instead of 24. With readers first, a writer waits at most 7 cycles at a bank (four readers and three writers ahead of it).
 
 The write crossbar is four 128-bit writer buses that run east along the array and are tapped at each channel. The read crossbar is an AND-OR tree per reader, one-hot by the grant of the previous cycle, and registered at the reader. A read granted in cycle t is at the reader's register in cycle t + 2.
+
+Frame writer
+------------
+
+Each writer checks a frame word by word, looks its label up, passes the cap check of its port (admission), packs its words and writes them through the staging buffer. The label table's macro serves one lookup a cycle for all four writers, so a writer keeps the next frame waiting (pending) while its header unit handles the one before. A pending frame that ends before the header unit takes it is dropped without a lookup. Its cause then comes from the label table's copy of its entry, read at its word 0, and from its port's at-cap flag, which the queue manager gives for each port. So every runt of a burst is counted under ``unmapped`` or ``cap`` where those apply, ahead of ``parity`` and ``runt``, on one lane or on all four at once. The copy holds the valid flag (valid and not connection 255) and the port of all 256 entries in 768 flops, and is written one cycle after the macro.
 
 Rates and budgets
 -----------------
@@ -119,7 +124,7 @@ Both bypasses come from the previous operation only, and no other is needed. The
 
 An enqueue writes the frame's egress port into the descriptor, and a dequeue by another port returns empty. When the port changes, the descriptor's count moves from the old port's occupancy to the new one's in the same operation, so a moved connection leaves no stale count behind.
 
-Free slots are a bitmap of 256 flops, searched in two registered steps (a 16-bit summary of 16-slot groups, then the slot within the chosen group). One slot is allocated a cycle, round robin over the writers that have no prefetched slot. Each writer holds one slot in advance, so it has a slot when word 0 arrives. Frees come from writers (drops and resets) and from egress ports (after the twelfth read), up to eight a cycle.
+Free slots are a bitmap of 256 flops, searched in two registered steps (a 16-bit summary of 16-slot groups, then the slot within the chosen group). Slots are allocated one at a time, round robin over the writers that ask. Each writer holds one slot ahead, so it has a slot when word 0 arrives, and asks for the next one once a frame has taken it. Such a request is urgent. A writer whose lane is idle would keep its slot from a lane that needs it, so when the bitmap is empty and an urgent request waits, the queue manager recalls. Each writer whose lane has started no frame for 255 cycles then gives its slot back through its free port, and a writer that gave a slot back asks again only while no urgent request waits. So 256 frames fit whichever lanes bring them. A lane that has started a frame within 255 cycles keeps its slot: a slot recalled from a busy lane was recalled back before either lane could use it, and the last slots of a full memory went unused. Frees come from writers (drops, resets and recalls) and from egress ports (after the twelfth read), up to eight a cycle.
 
 Admission is serialized, one check a cycle, so admissions never take a port's count past its cap. The count rises at admission and falls when an admitted frame is dropped or its last word has been read. The answer comes in the cycle in which the request is granted, so a writer always knows whether it holds a count when its reset pulse comes. A connection move can leave a port above its cap (the slot-ownership model reaches this case), and the port then admits nothing until its count falls below the cap.
 

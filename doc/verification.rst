@@ -1,7 +1,7 @@
 Verification of osu_xc
 ======================
 
-The testbench drives the four lanes and the four credit ports of ``osu_xc`` at the pins and compares every frame that leaves with a reference model of the interface note. It is built by Verilator (``--binary --timing``), and sign-off runs it eleven times, once for each ``+test=NAME``. A run prints ``BENCH PASS`` only when no check failed. A watchdog ends any run that is still going at 400 us of simulated time, and the run then fails.
+The testbench drives the four lanes and the four credit ports of ``osu_xc`` at the pins and compares every frame that leaves with a reference model of the interface note. It is built by Verilator (``--binary --timing``), and sign-off runs it twelve times, once for each ``+test=`` entry of design.json. Sign-off takes at most twelve entries, so an entry may name several runs separated by commas, which run in order in one simulation, each after its own reset. The twelfth entry is ``unmapped_runts,runt_bursts,slot_fill``. A run prints ``BENCH PASS`` only when no check failed. A watchdog ends any run that is still going at 400 us of simulated time, and the run then fails.
 
 Structure
 ---------
@@ -20,7 +20,7 @@ Structure
    * - tb/port_monitor.sv
      - the mapper of one port (credits and their return delay, depth, drain rate, the core reset), the checks made at the port, the frame intervals for the egress rate
    * - tb/bench_runs.sv
-     - class ``bench_runs``: resets, configuration, drain, the final counter checks and the eleven runs
+     - class ``bench_runs``: resets, configuration, drain, the final counter checks and the fourteen runs
    * - model/osu_xc_model.sv
      - the reference model
 
@@ -116,11 +116,18 @@ Every run starts from the registers' random state, with all resets low together 
    * - ``core_reset_stalled``
      - Port 2's mapper stalls with 8 words while the lanes run. Ports 0 and 3 return their credits 120 cycles late from 60 cycles before the reset, so credits reach them during the reset and the clear. Then ``core_rst_n`` alone for 16 ns, frames from release + 300 ns, the standard configuration again, and traffic on every port. Port 2's mapper stays stalled and must receive exactly 8 words after the clear. It then drains, and every frame after the reset must leave.
 
+   * - ``unmapped_runts``
+     - Two one-word runts with unmapped labels after an idle gap, then a clean frame, 100 times on every lane, and then three such runts back to back and a clean frame, 100 times on lane 0 alone. Every runt must be counted under ``unmapped``.
+   * - ``runt_bursts``
+     - Bursts of 1 to 8 runts of one, two and three words on consecutive edges, each burst ended by a clean frame, with an unmapped label and with a label of port 3 at a cap of 0, on lane 1 alone and on all four lanes at once. Then bursts of runts with parity errors, unmapped, at cap 0 and to a port with room in turn, on lane 0 and on all four lanes. After every burst each lane's accepted, ``parity``, ``unmapped``, ``runt``, ``no_slot`` and ``cap`` counters must have risen exactly by the burst's first causes.
+   * - ``slot_fill``
+     - After a core reset, port 3's cap at 256 and its calendar idle. 260 frames back to back on lane 2 with the other lanes idle must give 256 accepted, 4 under ``no_slot`` and an occupancy of 256, and then all 256 leave once the calendar is opened. The same with 130 frames each on lanes 1 and 2 at once, and with lanes 0, 1 and 3 holding the slots of frames that they dropped for a parity error, which they must give back. These counts are checked by the run itself, because the model allows for the slots that lanes hold ahead.
+
 Every run ends by draining, then reading counters 0 to 36 and 40 to 43, every port's occupancy (which must be 0) and the descriptors of its connections (which must be empty). The counters of each lane must add up to the frames it offered, less those that a reset may have left uncounted.
 
 A stream that stops just after a runt leaves that runt open until a word 0 ends it. The bench therefore follows such a runt with a clean frame before it drains, so that every frame offered has ended.
 
-At 1.2798 ns a lane cannot fill its FIFO, since the read side takes a word in every core cycle and the frame writer never holds it back. A runt storm on all four lanes at the lane rate, which needs 1.56 label lookups a cycle, left every FIFO below full (no word lost in 3000 cycles, seen with a probe on a copy of the bench). The frame writer drops a runt that ends before its header unit is free without a lookup, so the lookups never back up into the FIFO. The ``fifo_overflow`` run therefore drives its lanes at 0.8 ns, 1.6 times the rate that the interface note allows, for as long as it needs them full.
+At 1.2798 ns a lane cannot fill its FIFO, since the read side takes a word in every core cycle and the frame writer never holds it back. A runt storm on all four lanes at the lane rate, which needs 1.56 label lookups a cycle, left every FIFO below full (no word lost in 3000 cycles, seen with a probe on a copy of the bench). The frame writer drops a runt that ends before its header unit is free without a lookup, taking its cause from the label table's copy, so the lookups never back up into the FIFO. The ``fifo_overflow`` run therefore drives its lanes at 0.8 ns, 1.6 times the rate that the interface note allows, for as long as it needs them full.
 
 Design review rows
 ------------------
@@ -249,8 +256,8 @@ The word sent as word 4 is word 5 of the same frame. The frame was joined with t
 Lines and branches not reached, by module:
 
 - ``config_unit``, line 216: saturation of a lost-frame counter, which needs 65,535 word 0s lost on one lane.
-- ``frame_writer``, line 449: an admission request that is not granted. Lookups are granted one a cycle, so no two writers ask for admission in one cycle and the arm is not reachable.
-- ``frame_writer``, lines 758 and 759: a complete frame that fails its lookup or cap check after its last word. This needs the header unit to stay busy for a whole frame, which no run produces.
+- ``frame_writer``, line 498: an admission request that is not granted. Lookups are granted one a cycle, so no two writers ask for admission in one cycle and the arm is not reachable.
+- ``frame_writer``, lines 808 and 809: a complete frame that fails its lookup or cap check after its last word. This needs the header unit to stay busy for a whole frame, which no run produces.
 
 Mutants
 ~~~~~~~
@@ -274,24 +281,26 @@ Sign-off draws its mutants from the text of each expression, so the changes of C
 Cause order of short runts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The interface note counts a dropped frame under the first cause that applies, and ``unmapped`` comes before ``runt``. The frame writer drops a runt that ends before its header unit is free without a lookup and counts it under ``runt`` or ``parity``. Two one-word runts with unmapped labels after an idle gap are enough to show it. The run ``unmapped_runts`` (100 such pairs on each lane, each followed by a clean frame) fails on the RTL of so_full, with about a third of the runts counted under ``runt``:
+The interface note counts a dropped frame under the first cause that applies, and ``unmapped`` and ``cap`` come before ``parity`` and ``runt``. Release 1.2's frame writer dropped a runt that ends before its header unit is free without a lookup and counted it under ``runt`` or ``parity``. Two one-word runts with unmapped labels after an idle gap are enough to show it, and ``unmapped_runts`` failed on release 1.2's RTL with about a third of the runts counted under ``runt``:
 
 ::
 
   BENCH FAIL 19038.000 ns: counter 2 read 141, expected 200 to 200
   BENCH FAIL 19038.000 ns: counter 3 read 59, expected 0 to 0
 
-The same pattern with a first runt of 4 words passed on the design, and with ``load_start`` of lane 0 tied to 0 in a copy of the RTL it failed on 1 of lane 0's 200 runts. ``unmapped_runts`` is in the bench but not in the list that sign-off runs for the release, because a failing run would stop the mutant and fault checks, which need every run to pass without a planted change. Release 1.2's RTL still has the miss.
-
-The functional ECO of release 1.3 fixes it (doc/flow.rst, Functional ECO). The frame writer patch (eco/frame_writer_runt_cause.patch) keeps the label and parity of a pending frame that ends before the header unit takes it in a late register, and the header unit looks it up once it is free, ahead of any newer frame, so the drop is counted under its first cause. The ECO's bench patch (eco/bench_unmapped_runts.patch) adds a second phase to ``unmapped_runts``: three one-word runts with unmapped labels back to back after an idle gap, then a clean frame, 100 times on lane 0 alone. Sign-off's ECO configuration runs ``unmapped_runts`` with the other eleven runs, and ``make eco-function`` (run eco-function-2) passed bench (20 of 20 items), coverage (lines 99.8%, branches 99.25%), mutants (28 of 30, and 20 of 20 in control logic) and faults (8 of 8).
-
-With ``load_start`` of lane 0 tied to 0 on top of the patch, the second phase fails, because lane 0's first runt then waits a cycle as pending and the third one ends while the late register still holds the second. The ECO configuration plants that change as a fault (tests/cases/faults/eco_lane0_load_start.patch, which changes the frame writer patch) and sign-off saw it caught:
+A first fix, made as a functional ECO on release 1.2's layout (runs/eco_runt_1.rst), held one such frame in a late register until the header unit could look it up. The four lanes share one lookup a cycle, so a longer burst still outran it, and ``runt_bursts`` fails on that RTL at staging depths 6 and 8:
 
 ::
 
-  caught by bench:run/test=unmapped_runts: BENCH FAIL 27006.000 ns: counter 2 read 479, expected 500 to 500
+  runt_bursts, 1-word runts, unmapped on lane 1, burst of 4: counter 10 (lane 1 unmapped) rose by 3, expected 4;
+    counter 11 (lane 1 runt) rose by 1, expected 0
 
-The late register holds one frame, and lookups of the four lanes share the label table. Run runt-bursts-1, a variant of the bench that is not committed (three runts back to back on all four lanes at once, and four runts back to back on lane 0 alone, 100 rounds each, seed 1), showed the limit on the patched RTL: about 20 of each lane's 300 runts in the first case, and 84 of lane 0's 400 in the second, were still counted under ``runt``. Those bursts are open misses against the interface note's cause order, and no run of the bench covers them. Lanes 1 to 3 stay idle in the second phase of ``unmapped_runts`` for that reason.
+Release 1.3 takes the cause of such a frame from the label table's copy of its entry, read at its word 0, and from its port's at-cap flag (the plan, Frame writer), and all three runs pass. The fault ``w6_runts_without_copy`` counts those frames without the copy again and is caught by the twelfth entry (``counter 2 read 341, expected 500 to 500`` in ``unmapped_runts``).
+
+Slots held ahead
+~~~~~~~~~~~~~~~~
+
+Each writer holds one slot ahead for its next frame. Release 1.2's writers kept theirs while their lanes were idle, so one lane filling the memory fitted only 253 frames, and ``slot_fill`` fails on that RTL (``counter 16 (lane 2 accepted) read 253, expected 256``, with 7 under ``no_slot`` and an occupancy of 253; 254 from two lanes). In release 1.3 the queue manager recalls the slots of idle lanes when none is free (the plan, Queue manager), and the run passes. A first version of the recall took the held slot of every lane, busy or idle. ``reset_min`` then held 254 frames where every slot was taken, because the last slots passed between busy lanes faster than either could use them, so a lane now gives its slot back only when it has started no frame for 255 cycles. The fault ``w7_no_slot_recall`` turns the recall off and is caught by ``slot_fill`` (``counter 16 (lane 2 accepted) read 253, expected 256``).
 
 Earlier runs
 ~~~~~~~~~~~~
@@ -310,5 +319,5 @@ Not covered
 - The credit-loop assertion only fires when a frame is half sent and the port has been idle for 16 cycles, so the word surely waits in the egress buffer. A slow loop with the buffer empty is not checked.
 - Credits in flight at a core reset are tested with return delays of 40 and 120 cycles only.
 - The rounding of fractional slot starts is not specified, so the bench checks only the mean rate of a connection (within 1%), not the cycle in which each slot starts.
-- Short runts with unmapped labels are counted under ``runt`` by release 1.2's design (run ``unmapped_runts``, above), and that run is not in the release's sign-off list. The ECO of release 1.3 fixes the case of up to three back-to-back runts on one lane; longer bursts, and bursts on several lanes at once, are still counted under ``runt`` in part and are not covered by a run.
+- Staging depth 8 was run only from a scratch copy of the RTL with the parameter's default changed, since the bench cannot set it. ``runt_bursts`` and ``slot_fill`` passed there, and failed there on release 1.2's RTL and on the late-register RTL, as at depth 6.
 - Gate-level runs (gatesim) were not run here.
