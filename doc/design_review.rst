@@ -104,7 +104,7 @@ The staging depth of R1 turned out too small. With four aligned lanes, lane rest
 Weaknesses of release 1.1
 -------------------------
 
-Reading release 1.1's layout and views gave four more cases, release 1.2's drc runs with other seeds a fifth, and runs of the bench after release 1.2 two more (W6 and W7). W1 to W3 are answered in the flow and the views. W4, W6 and W7 are answered in the frame writer, the label table and the queue manager of release 1.3, which add a copy of the label table's valid flags and ports and a recall of the slots held ahead to the plan's architecture, and W5 in its final stage.
+Reading release 1.1's layout and views gave four more cases, release 1.2's drc runs with other seeds a fifth, and runs of the bench after release 1.2 two more (W6 and W7), and the slot-ownership model one more against W7's fix (W8). W1 to W3 are answered in the flow and the views. W4, W6 and W7 are answered in the frame writer, the label table and the queue manager of release 1.3, which add a copy of the label table's valid flags and ports and a recall of the slots held ahead to the plan's architecture, and W5 in its final stage.
 
 .. list-table::
    :header-rows: 1
@@ -145,6 +145,11 @@ Reading release 1.1's layout and views gave four more cases, release 1.2's drc r
      - moderate
      - When no slot is free and a writer that has used its slot asks, the queue manager recalls, and each writer whose lane has started no frame for 255 cycles gives its slot back; writers that gave one back hold off while the urgent request waits (the plan, Queue manager). A first version recalled from every lane, and the last slots of a full memory then passed between busy lanes unused (run ``reset_min``: 254 frames held, 256 expected).
      - run ``slot_fill`` (260 frames from lane 2 alone, then 130 each from lanes 1 and 2: 256 accepted, 4 ``no_slot``, occupancy 256); ``reset_min``; fault ``w7_no_slot_recall``
+   * - W8
+     - Slow lanes at the last slot. Lanes 1 and 2 bring frames into a full memory from which nothing leaves, their frames alternating between the lanes, each more than 255 cycles after the one before. Lane 1's frame finds no slot, and the recall takes the last slot from lane 2, which has been idle for 255 cycles. Lane 2's next frame then finds none, and the recall takes the slot back from lane 1, idle by then too. Only 255 frames fit. Found by the slot-ownership model (doc/models.rst).
+     - minor
+     - Open. A lane keeps its held slot only while it starts a frame at least every 255 cycles, and no fixed limit serves slower lanes without leaving slots at idle ones. The interface note states the case.
+     - the slot-ownership model's bounce run, which must fail; no bench run
    * - W5
      - The ``core_clk`` pin is an M5 rectangle 0.048 um wide, twice M5's minimum width, which the deck's rule M5.W.3 forbids. Sign-off's drc samples 128 of 640 windows and missed it in every release; drc runs with seeds 3 and 5 on release 1.2's GDS found it (runs/close_4.rst).
      - moderate

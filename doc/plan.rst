@@ -124,7 +124,7 @@ Both bypasses come from the previous operation only, and no other is needed. The
 
 An enqueue writes the frame's egress port into the descriptor, and a dequeue by another port returns empty. When the port changes, the descriptor's count moves from the old port's occupancy to the new one's in the same operation, so a moved connection leaves no stale count behind.
 
-Free slots are a bitmap of 256 flops, searched in two registered steps (a 16-bit summary of 16-slot groups, then the slot within the chosen group). Slots are allocated one at a time, round robin over the writers that ask. Each writer holds one slot ahead, so it has a slot when word 0 arrives, and asks for the next one once a frame has taken it. Such a request is urgent. A writer whose lane is idle would keep its slot from a lane that needs it, so when the bitmap is empty and an urgent request waits, the queue manager recalls. Each writer whose lane has started no frame for 255 cycles then gives its slot back through its free port, and a writer that gave a slot back asks again only while no urgent request waits. So 256 frames fit whichever lanes bring them. A lane that has started a frame within 255 cycles keeps its slot: a slot recalled from a busy lane was recalled back before either lane could use it, and the last slots of a full memory went unused. Frees come from writers (drops, resets and recalls) and from egress ports (after the twelfth read), up to eight a cycle.
+Free slots are a bitmap of 256 flops, searched in two registered steps (a 16-bit summary of 16-slot groups, then the slot within the chosen group). Slots are allocated one at a time, round robin over the writers that ask. Each writer holds one slot ahead, so it has a slot when word 0 arrives, and asks for the next one once a frame has taken it. Such a request is urgent. A writer whose lane is idle would keep its slot from a lane that needs it, so when the bitmap is empty and an urgent request waits, the queue manager recalls. Each writer whose lane has started no frame for 255 cycles then gives its slot back through its free port, and a writer that gave a slot back asks again only while no urgent request waits. So 256 frames fit whichever lanes bring them. A lane that has started a frame within 255 cycles keeps its slot: a slot recalled from a busy lane was recalled back before either lane could use it, and the last slots of a full memory went unused. Lanes whose frames come more than 255 cycles apart still pass the last slot between them in that way (review row W8). Frees come from writers (drops, resets and recalls) and from egress ports (after the twelfth read), up to eight a cycle.
 
 Admission is serialized, one check a cycle, so admissions never take a port's count past its cap. The count rises at admission and falls when an admitted frame is dropped or its last word has been read. The answer comes in the cycle in which the request is granted, so a writer always knows whether it holds a count when its reset pulse comes. A connection move can leave a port above its cap (the slot-ownership model reaches this case), and the port then admits nothing until its count falls below the cap.
 

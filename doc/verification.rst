@@ -276,7 +276,21 @@ Sign-off draws its mutants from the text of each expression, so the changes of C
    * - bit 0 of the staging count in lane 1's urgency stuck at 0 (``frame_writer``), survivor 22
      - Urgency only orders the writers at a bank. The interface note leaves that order free, and its visible consequence is throughput: no frame lost, 24 cycles a frame while backlogged. In a copy of the RTL with urgency removed from every writer, ``aligned``, ``workload``, ``errors`` and ``reset_min`` passed for seeds 1 to 4, so a depth of 6 absorbs the waits whichever writer goes first, and the mutant cannot show.
    * - ``load_start`` of lane 0 stuck at 0 (``frame_writer``), survivor 109
-     - Every word 0 of lane 0 then waits one cycle as pending, so its lookup starts a cycle later. Lookup order between lanes is free, and the model allows a decision window of 60 ns. The one visible effect is on short runts, where the delay makes more of them end while the header unit is still busy. Such a runt is dropped without a lookup and counted under ``runt``, even when its label is unmapped. The RTL does this without the mutant too (see below), so a test of the cause order fails on the design as well and cannot tell the two apart. On the ECO's patched RTL the second phase of ``unmapped_runts`` catches it (fault ``eco_lane0_load_start``, below).
+     - Every word 0 of lane 0 then waits one cycle as pending, so its lookup starts a cycle later. Lookup order between lanes is free, and the model allows a decision window of 60 ns. The one visible effect is on short runts, where the delay makes more of them end while the header unit is still busy. Such a runt is dropped without a lookup and counted under ``runt``, even when its label is unmapped. The RTL does this without the mutant too (see below), so a test of the cause order fails on the design as well and cannot tell the two apart. On the late-register RTL of the functional ECO the second phase of ``unmapped_runts`` caught it (fault ``eco_lane0_load_start`` of the ECO's configuration).
+
+The repairs of release 1.3 changed the text of the frame writer, the label table and the queue manager, which gave a new draw. On its first function run (repair-function-1, runs/frame_writer_repair_1.rst) four mutants survived: the late-start error bit and the urgency count above, and two in the new logic. One inverted the write condition of one entry of the label table's copy, so that entry followed the table's write-data bus. ``runt_bursts`` then sent runts on labels 2 to 5 only, and a phase now maps all 255 data labels of the four lanes in four passes (unmapped, at cap 0, or to a port with room, turned by one label a pass) and sweeps one-word runts through every label. With the condition inverted for any one of those entries in a scratch copy (each tried in turn), the run fails, for example ``runt_bursts, every label, pass 0 on lane 1: counter 10 (lane 1 unmapped) rose by 49, expected 48``, and the mutant is caught. Entry 63 of lane 0, the configuration label, is never read for a data frame, so the mutant there cannot show. The other survivor, and the two that remain with it, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no test catches it
+   * - the reset value of lane 3's ``slot_returned`` inverted (``frame_writer``)
+     - The writer then counts as having given a slot back until its first word 0, so its request is not urgent and waits while an urgent one does. That can only matter when no slot is free before lane 3's first frame, and which lane a freed slot goes to is free in the interface note.
+   * - the late-start error bit and the urgency count (above)
+     - As above. The interface note now gives the rounding of slot starts, but the error bit acts only after a late start, whose cycle follows from when the port has taken in the previous frame, which the pins do not show to the cycle.
+
+``load_start`` of lane 0 stuck at 0 is not in this draw. On release 1.3's RTL it would only delay a lookup by a cycle, since the cause of a runt dropped before its lookup no longer depends on the lookup.
 
 Cause order of short runts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
