@@ -8,17 +8,18 @@ in a four-stage pipeline with two bypasses. Both levels were checked with Murphi
 models before the queue manager RTL was written. The models follow the
 specification and read no RTL.
 
-* ``model/murphi/slot_ownership.m`` models the slot protocol as messages.
+* ``model/murphi/slot_ownership.m`` models the slot protocol as messages,
+  with the recall of idle slots that the frame writer ECO adds.
 * ``model/murphi/queue_pipeline.m`` models the queue manager cycle by cycle,
   with its tables, its two-cycle issue and its two bypasses.
 
 ``make model`` builds both with rumur (Debian package ``rumur``), compiles them
 with ``cc -O2 -mcx16`` and runs them on four threads with rumur's default
-checks, stuttering deadlock detection included. It then runs five broken
-variants, which must each fail on a named property. The target fails on any
-error, violated invariant, unreached cover point, deadlock, a variant that
-passes, or a run longer than five minutes. Logs are written to
-``build/model/``.
+checks, stuttering deadlock detection included. It then runs seven broken
+variants and the bounce run, which must each fail on a named property. The
+target fails on any error, violated invariant or liveness property,
+unreached cover point, deadlock, a variant that passes, or a run longer than
+five minutes. Logs are written to ``build/model/``.
 
 
 Slot ownership model
@@ -37,7 +38,11 @@ received by a procedure that asserts what the receiver expects.
      - Receiver checks
    * - allocate
      - free list to writer
-     - the writer holds no prefetched slot
+     - the writer holds no prefetched slot, and no urgent request waits
+       unless this one is urgent
+   * - recall
+     - every writer holding a prefetched slot to free list
+     - the slot is not already free
    * - admission
      - label table and cap check to writer
      - the answer is for the frame that the writer opened
@@ -77,6 +82,25 @@ reader holds the frame it reads and one frame dequeued ahead.
 Configuration maps, moves and unmaps a connection at any time. Readers may
 dequeue any connection at any time, which stands for every calendar content.
 
+Slot requests follow the frame writer ECO:
+
+* A writer without a prefetched slot requests one, also while its frame is
+  open. The request is urgent unless the writer has given a slot back since
+  its last sof (``returned``).
+* The free list grants urgent requests first, in any order, which covers the
+  round robin, and other requests only when no urgent request waits.
+* When no slot is free and an urgent request waits, the recall takes every
+  prefetched slot back to the free list in one step and sets ``returned`` on
+  each writer it took one from.
+* Every sof clears ``returned``, also one that finds no slot and is dropped
+  as ``no_slot``, and so does a lane reset.
+* A writer that starts a frame in the recall's cycle keeps its slot. Here
+  the start and the recall are separate steps, taken in either order.
+
+A lane may fall silent between frames. It then keeps its prefetched slot,
+brings no more frames and is not reset, as an idle lane does in the design.
+One lane at least goes on, and traffic is not stopped while a lane is silent.
+
 .. list-table:: Slot owners
    :header-rows: 1
 
@@ -107,16 +131,42 @@ Checks:
 * after traffic stops (no sof, configuration or lane reset), the system drains
   to free and prefetched slots with every count at zero, and a stuck drain is
   a deadlock for rumur
+* from every state, some path lets the lanes that still bring frames put a
+  frame into every slot (a rumur ``liveness`` property)
+
+The liveness property stands for the requirement that 256 frames fit
+whichever lanes bring them. Rumur decides it as "a state with every slot in a
+frame is reachable from every reached state", which needs the whole state
+space and a final pass on one thread. Without the recall, a silent lane's
+slot never holds a frame, and the property fails. It says that such a path
+exists, not that every schedule takes it. The bounce in Counterexamples is a
+schedule that never does. We did not state it as an invariant over the
+recall's condition (no urgent request waits on an empty pool while a writer
+holds a prefetched slot), because the recall is a step of its own and other
+steps may come before it, so the intact model would fail too.
 
 Cover points show that a connection moved with frames queued, a port went above
 its cap, frames were refused for an unmapped label and at the cap, a lane reset
 withdrew an enqueue request, an admitted answer arrived during a lane reset, a
-reader dequeued ahead, and every slot was in use.
+reader dequeued ahead, and every slot was in use. The recall has no cover
+point, because the variant without it would fail on that point before its
+liveness check. The liveness property cannot hold unless the recall fires.
 
 The model leaves out the bank arbiters and the staging buffer (a write is one
 step), the calendars, configuration frames and their responses, the lane
 FIFOs and the length of a reset. The queue manager acts in one step here, and
-its timing is the second model's subject.
+its timing is the second model's subject. For the recall it also leaves out:
+
+* the free path, the bitmap search and the candidate slot. A freed slot is
+  free at once, and the pool is empty when no slot is free.
+* the leftover slot of a dropped frame. The model frees it at the drop, so a
+  writer's only idle slot is its prefetched one, and a writer holding two idle
+  slots (a spare and a leftover) is not covered.
+* a recall in the cycle of a lane's reset pulse. The pulse lists the spare for
+  its flush, so the recall must not take it in that cycle. The model cannot
+  show this, since the two are separate steps.
+* frame timing. A silent lane and the bounce below both depend on when word 0
+  arrives, which the model leaves free.
 
 
 Queue manager pipeline model
@@ -171,9 +221,10 @@ the label table (a frame's port is chosen freely at admission, which covers
 every move). A reader takes one frame at a time, and because it may free its
 slot between two cycles, one port still issues dequeues two cycles apart.
 
-Neither model checks liveness. They show that nothing deadlocks and that a
-stopped system drains, but not that a waiting request is served in bounded
-time, which rests on the specification's queue manager budget.
+Apart from the slot model's one liveness property, the models show that
+nothing deadlocks and that a stopped system drains, but not that a waiting
+request is served in bounded time, which rests on the specification's queue
+manager budget.
 
 
 Results
@@ -191,27 +242,31 @@ Runs of the ``model`` target with rumur 2025.02.02 and gcc 12.4, four threads.
      - Time
      - Result
    * - slot ownership
-     - 150 bits
-     - 3,032,604
-     - 31,092,462
-     - 60 to 61 s
-     - no error, every cover point reached
+     - 164 bits
+     - 5,421,348
+     - 57,826,134
+     - 153 to 161 s
+     - no error, every cover point reached, liveness holds
    * - queue manager pipeline
      - 182 bits
      - 8,099,814
      - 32,884,678
-     - 83 to 88 s
+     - 78 to 90 s
      - no error, every cover point reached
 
-The whole target takes about three minutes. With three slots the pipeline model
-has 551,814 states and also reaches every cover point. Four are kept, so that
+Of the slot model's time, 115 to 121 s is the search and about 39 s rumur's
+final liveness pass on one thread. The recall, its flag and the ``no_slot`` sof
+took the model from 3,032,604 to 5,134,464 states, and the silent lane added
+286,884. The whole target takes about seven minutes. With three slots the
+pipeline model has 551,814 states and also reaches every cover point. Four are kept, so that
 one connection can hold three frames while a fourth slot is in use elsewhere.
 
 The pipeline model found no counterexample in the queue manager as
 specified. The slot ownership model found two faults in the specification
-text, given in the next section. The other errors seen while the models were
-written were reads of undefined fields and a range too small in the models
-themselves, and were fixed there.
+text and one in the recall of the frame writer ECO, given in the next
+section. The other errors seen while the models were written were reads of
+undefined fields and a range too small in the models themselves, and were
+fixed there.
 
 
 Counterexamples
@@ -247,13 +302,61 @@ The cap holds at admission only. After a move a port can be above its cap,
 and it admits nothing until its count is below the cap again. The model
 keeps this as a cover point that must be reached.
 
+**Recalled slot bouncing between two active lanes.** The recall takes a
+writer's prefetched slot even when its lane is bringing frames and would use
+the slot at its next word 0. A request turns urgent as soon as the writer's
+prefetched slot goes into a frame, so the recall also serves a lane that
+needs no slot before its own next word 0. The bounce run checks that the
+recall never takes back a slot that it handed to an urgent request before a
+frame was written into it, and its shortest trace is eleven steps long.
+Writer 0 opens a frame on slot 0 and prefetches slot 2, and writer 1 opens a
+frame on slot 1, which leaves no slot free with writer 1 urgent. The recall
+takes slot 2 from writer 0 and it goes to writer 1. Writer 0's frame is
+refused for its label, which frees slot 0. Writer 0 takes slot 0 back and
+opens a frame on it, and the recall takes slot 2 from writer 1.
+
+With admitted frames and nothing read, the bounce repeats for good. Frame A
+of writer 0 holds slot 0 and frame B of writer 1 holds slot 1, both written.
+Writer 1 holds slot 2 and writer 0 has given its slot back. Then:
+
+#. Writer 0's next word 0 finds no slot and is dropped as ``no_slot``,
+   which makes its request urgent.
+#. The recall takes slot 2 from writer 1, and the free list grants it to
+   writer 0, the only urgent request.
+#. Writer 1's next word 0 is dropped as ``no_slot``, and its request turns
+   urgent.
+#. The recall takes slot 2 from writer 0, and it goes to writer 1.
+
+After step 4 the state equals the one before step 1. Each round takes six
+steps, and each grant goes to the only requester, so a round robin does not
+break the loop. Slot 2 never holds a frame, and both lanes drop every
+frame. In the design, two lanes at full rate loop in the same way whenever
+the recall's round trip (free, bitmap search, grant) is shorter than the gaps
+between their word 0s, and no port reads a frame. The memory then holds 255
+frames, whereas without the recall the lane holding the last spare would
+have filled slot 256. A read ends the loop until the memory is full again.
+
+Open: the recall as specified does not meet its requirement for two or more
+active lanes. A lane that brings frames must keep its spare until its next
+word 0. One way is to recall only from writers whose lane has had no word 0
+for a frame time. The model would then need a lane's idle time, which it
+leaves free today. ``make model`` requires the bounce run to fail until the
+recall changes.
+
 
 Broken variants
 ---------------
 
 Each variant turns one switch of a model off and is checked on one thread, so
 the trace in its log is a shortest one. ``make model`` requires each to fail on
-the property below.
+the property below. The no-recall variant is the exception: rumur finds a
+liveness failure only after the whole state space, so it runs on four threads
+in 92 to 97 s, and its trace changes from run to run. The traces we saw end
+with writer 1 silent while it holds its prefetched slot, from where no path
+puts a frame into that slot. In the recall variant that leaves the writer its slot,
+both writers open frames, writer 0 holds slot 2 as its spare, and the recall
+frees slot 2 while writer 0 keeps it (six steps). The bounce run keeps the
+design intact and adds its check (see Counterexamples).
 
 .. list-table::
    :header-rows: 1
@@ -273,15 +376,27 @@ the property below.
    * - reset keeps the enqueue request's slot
      - ``RESET_FREES_REQUEST``
      - every slot has exactly one owner
-     - 12,613
+     - 14,169
    * - count stays on the old port
      - ``ENQUEUE_MOVES_COUNT``
      - occupancy equals the frames counted to each port
-     - 342,821
+     - 531,799
    * - ignored admission keeps its count
      - ``IGNORED_ADMISSION_RELEASES_COUNT``
      - occupancy equals the frames counted to each port
-     - 1,829
+     - 2,081
+   * - no recall
+     - ``RECALL_ON_EMPTY_POOL``
+     - the lanes still bringing frames can fill every slot (liveness)
+     - 3,093,624
+   * - recall leaves the writer its slot
+     - ``RECALL_RELEASES_PREFETCH``
+     - every slot has exactly one owner
+     - 4,169
+   * - bounce run
+     - ``RECALL_MAY_TAKE_BACK``
+     - recall took back a slot before a frame was written into it
+     - 159,945
 
 Each counterexample is a testbench case. Cycle *t* is the issue cycle of the
 first queue manager operation, and operations issued back to back are two
@@ -330,6 +445,20 @@ cycles apart.
      - An occupancy read of port 1 gives 2. The frame of Y is dropped as
        ``cap``. Once A and B have left on port 1, port 1 admits frames
        again.
+   * - one lane fills the memory
+     - Lanes 1 to 3 are idle after reset. Port 0 has a cap of 256 and no
+       calendar slot naming connection X. Lane 0 sends 257 frames of X at its
+       full rate, then lane 1 sends one frame of X.
+     - The first 256 frames of lane 0 are admitted, and its last frame and
+       lane 1's frame are dropped as ``no_slot``. An occupancy read of port 0
+       gives 256. Once port 0's calendar names X, the 256 frames leave intact
+       and in order, and every slot is free again.
+   * - two lanes at the last slot
+     - Port 0 has a cap of 256 and no calendar slot naming connection X.
+       Lanes 0 and 1 send frames of X at full rate, their word 0s half a
+       frame apart, and lanes 2 and 3 are idle.
+     - An occupancy read of port 0 gives 256 once the lanes stop. The
+       recall as now specified gives 255 (see Counterexamples).
 
 The bypass cover points of the pipeline model also name cases that the
 testbench should reach, each with two operations two cycles apart on one

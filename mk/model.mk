@@ -14,7 +14,9 @@ model_default_goal := $(.DEFAULT_GOAL)
 
 # VERIFIERS
 # Broken variants are checked on one thread, so the search is breadth first
-# and the counterexample in the log is a shortest one.
+# and the counterexample in the log is a shortest one. A liveness failure is
+# found only after the whole state space has been searched, so no_recall
+# runs on every thread, and its trace need not be a shortest one.
 
 $(MODEL_BUILD)/%.m: $(MODEL_SOURCE)/%.m
 	@mkdir -p $(@D)
@@ -23,8 +25,11 @@ $(MODEL_BUILD)/%.m: $(MODEL_SOURCE)/%.m
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	$(RUMUR) --threads $(MODEL_THREADS) --colour off --output $@ $<
 
+model_variant_threads := 1
+$(MODEL_BUILD)/variant/no_recall.c: model_variant_threads := $(MODEL_THREADS)
+
 $(MODEL_BUILD)/variant/%.c: $(MODEL_BUILD)/variant/%.m
-	$(RUMUR) --threads 1 --colour off --output $@ $<
+	$(RUMUR) --threads $(model_variant_threads) --colour off --output $@ $<
 
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 	cc -O2 -mcx16 -o $@ $< -lpthread
@@ -46,8 +51,15 @@ endef
 $(eval $(call model_variant,reset_keeps_request,slot_ownership,RESET_FREES_REQUEST))
 $(eval $(call model_variant,count_stays_on_old_port,slot_ownership,ENQUEUE_MOVES_COUNT))
 $(eval $(call model_variant,ignored_admission_keeps_count,slot_ownership,IGNORED_ADMISSION_RELEASES_COUNT))
+$(eval $(call model_variant,no_recall,slot_ownership,RECALL_ON_EMPTY_POOL))
+$(eval $(call model_variant,recall_keeps_prefetch,slot_ownership,RECALL_RELEASES_PREFETCH))
 $(eval $(call model_variant,no_descriptor_bypass,queue_pipeline,DESCRIPTOR_BYPASS))
 $(eval $(call model_variant,no_next_bypass,queue_pipeline,NEXT_BYPASS))
+
+# The bounce run keeps the design intact and adds a check that the recall
+# never takes back a slot that it handed to an urgent request before a
+# frame was written into it. It fails as long as the recall can do so.
+$(eval $(call model_variant,recall_bounce,slot_ownership,RECALL_MAY_TAKE_BACK))
 
 # RUNS
 # A run passes only on exit status 0 with "No error found". An unreached
@@ -71,7 +83,7 @@ define model_fail
 	echo "PASS $(2): counterexample found"
 endef
 
-# The seven runs share one recipe, so a parallel make never runs two
+# The ten runs share one recipe, so a parallel make never runs two
 # verifiers at once and the thread budget holds.
 model: \
 		$(MODEL_BUILD)/slot_ownership.verifier \
@@ -79,6 +91,9 @@ model: \
 		$(MODEL_BUILD)/variant/reset_keeps_request.verifier \
 		$(MODEL_BUILD)/variant/count_stays_on_old_port.verifier \
 		$(MODEL_BUILD)/variant/ignored_admission_keeps_count.verifier \
+		$(MODEL_BUILD)/variant/no_recall.verifier \
+		$(MODEL_BUILD)/variant/recall_keeps_prefetch.verifier \
+		$(MODEL_BUILD)/variant/recall_bounce.verifier \
 		$(MODEL_BUILD)/variant/no_descriptor_bypass.verifier \
 		$(MODEL_BUILD)/variant/no_next_bypass.verifier
 	$(call model_pass,$(MODEL_BUILD)/slot_ownership.verifier,$(MODEL_BUILD)/slot_ownership.log)
@@ -86,6 +101,9 @@ model: \
 	$(call model_fail,$(MODEL_BUILD)/variant/reset_keeps_request.verifier,$(MODEL_BUILD)/variant/reset_keeps_request.log,invariant "every slot has exactly one owner" failed)
 	$(call model_fail,$(MODEL_BUILD)/variant/count_stays_on_old_port.verifier,$(MODEL_BUILD)/variant/count_stays_on_old_port.log,invariant "occupancy equals the frames counted to each port" failed)
 	$(call model_fail,$(MODEL_BUILD)/variant/ignored_admission_keeps_count.verifier,$(MODEL_BUILD)/variant/ignored_admission_keeps_count.log,invariant "occupancy equals the frames counted to each port" failed)
+	$(call model_fail,$(MODEL_BUILD)/variant/no_recall.verifier,$(MODEL_BUILD)/variant/no_recall.log,liveness property "the lanes still bringing frames can fill every slot" violated)
+	$(call model_fail,$(MODEL_BUILD)/variant/recall_keeps_prefetch.verifier,$(MODEL_BUILD)/variant/recall_keeps_prefetch.log,invariant "every slot has exactly one owner" failed)
+	$(call model_fail,$(MODEL_BUILD)/variant/recall_bounce.verifier,$(MODEL_BUILD)/variant/recall_bounce.log,recall took back a slot before a frame was written into it)
 	$(call model_fail,$(MODEL_BUILD)/variant/no_descriptor_bypass.verifier,$(MODEL_BUILD)/variant/no_descriptor_bypass.log,dequeue hit differs from the reference queue)
 	$(call model_fail,$(MODEL_BUILD)/variant/no_next_bypass.verifier,$(MODEL_BUILD)/variant/no_next_bypass.log,dequeue took a next pointer that was never written)
 

@@ -10,6 +10,13 @@ const
   RESET_FREES_REQUEST: true;
   ENQUEUE_MOVES_COUNT: true;
   IGNORED_ADMISSION_RELEASES_COUNT: true;
+  RECALL_ON_EMPTY_POOL: true;
+  RECALL_RELEASES_PREFETCH: true;
+
+  -- The bounce run sets this one to false and checks that the recall never
+  -- takes back a slot that it handed to an urgent request before a frame
+  -- was written into it.
+  RECALL_MAY_TAKE_BACK: true;
 
 type
   Slot: 0..SLOTS-1;
@@ -38,6 +45,8 @@ type
     requesting: boolean;                -- enqueue request waiting at the queue manager
     complete: Frame;
     reset: boolean;                     -- writer's reset high after its pulse
+    returned: boolean;                  -- prefetched slot given back since the last sof
+    silent: boolean;                    -- no further frame arrives on the lane
   end;
 
   Route: record
@@ -77,6 +86,7 @@ var
   written: array [Slot] of WordCount;   -- words in the slot since its admission
   reference: array [Connection] of Queue;
   draining: boolean;
+  recalled: array [Slot] of boolean;    -- recalled and not yet in a frame, for the bounce run
 
 -- FREE LIST
 
@@ -187,6 +197,25 @@ begin
       cover "dequeue by another port returned empty" true;
     end;
   end;
+end;
+
+-- SLOT REQUESTS
+
+function Urgent(w: Writer): boolean;
+begin
+  return !lane[w].reset & isundefined(lane[w].prefetch) & !lane[w].returned;
+end;
+
+function UrgentWaits(): boolean;
+begin
+  return exists w: Writer do Urgent(w) end;
+end;
+
+-- The free path, the bitmap search and the candidate slot are folded into
+-- the free bits, so a freed slot is in the pool at once.
+function PoolEmpty(): boolean;
+begin
+  return forall s: Slot do !freeSlot[s] end;
 end;
 
 -- CHECK FUNCTIONS
@@ -321,11 +350,14 @@ begin
   undefine reference;
   for s: Slot do
     freeSlot[s] := true;
+    recalled[s] := false;
   end;
   for w: Writer do
     lane[w].phase := Idle;
     lane[w].requesting := false;
     lane[w].reset := false;
+    lane[w].returned := false;
+    lane[w].silent := false;
   end;
   for c: Connection do
     route[c].mapped := false;
@@ -344,25 +376,35 @@ end;
 
 ruleset w: Writer do
 
+  -- Any urgent request may win, which covers the round robin. A writer
+  -- that holds a slot requests nothing, and each way of giving the slot up
+  -- writes returned, so the flag is cleared here to merge states.
   ruleset s: Slot do
     rule "allocate"
-      !lane[w].reset & isundefined(lane[w].prefetch) & freeSlot[s]
+      !lane[w].reset & isundefined(lane[w].prefetch) & freeSlot[s] &
+      (!lane[w].returned | !UrgentWaits())
     ==>
     begin
+      if lane[w].returned then
+        recalled[s] := false;
+      end;
       freeSlot[s] := false;
       lane[w].prefetch := s;
+      lane[w].returned := false;
     end;
   end;
 
   -- The label lookup and the cap check happen here, and the count rises
   -- at the check. The answer reaches the writer in a later step. A frame
   -- that finds no prefetched slot at its sof is dropped without touching
-  -- any table, so it has no rule.
+  -- any table, and its rule below only clears returned.
   ruleset c: Connection do
     rule "start of frame"
-      !draining & !lane[w].reset & lane[w].phase = Idle & !isundefined(lane[w].prefetch)
+      !draining & !lane[w].silent & !lane[w].reset & lane[w].phase = Idle & !isundefined(lane[w].prefetch)
     ==>
     begin
+      lane[w].returned := false;
+      recalled[lane[w].prefetch] := false;
       lane[w].phase := Admitting;
       lane[w].frame.slot := lane[w].prefetch;
       lane[w].frame.connection := c;
@@ -379,6 +421,13 @@ ruleset w: Writer do
         lane[w].frame.port := route[c].port;
       end;
     end;
+  end;
+
+  rule "frame dropped for no slot"
+    !draining & !lane[w].silent & !lane[w].reset & lane[w].phase = Idle & isundefined(lane[w].prefetch)
+  ==>
+  begin
+    lane[w].returned := false;
   end;
 
   rule "admission answer"
@@ -441,11 +490,13 @@ ruleset w: Writer do
   -- The registered reset pulse. An admission answer still on its way is
   -- left to arrive while the reset is high.
   rule "lane reset"
-    !draining & !lane[w].reset
+    !draining & !lane[w].silent & !lane[w].reset
   ==>
   begin
     lane[w].reset := true;
+    lane[w].returned := false;
     if !isundefined(lane[w].prefetch) then
+      recalled[lane[w].prefetch] := false;
       ReleaseSlot(lane[w].prefetch);
       undefine lane[w].prefetch;
     end;
@@ -484,6 +535,18 @@ ruleset w: Writer do
     undefine lane[w].frame;
   end;
 
+  -- A lane that brings no more frames and keeps its prefetched slot, with
+  -- no reset to free it. One lane at least goes on. A silent lane has no
+  -- drain check, which keeps the state space small.
+  rule "lane falls silent"
+    !draining & !lane[w].silent & !lane[w].reset & lane[w].phase = Idle & !lane[w].requesting &
+    !isundefined(lane[w].prefetch) &
+    forall v: Writer do v = w | !lane[v].silent end
+  ==>
+  begin
+    lane[w].silent := true;
+  end;
+
   -- The minimum reset length lets every admission answer arrive first.
   rule "lane reset release"
     lane[w].reset & lane[w].phase != Admitting
@@ -492,6 +555,30 @@ ruleset w: Writer do
     lane[w].reset := false;
   end;
 
+end;
+
+-- RECALL
+
+-- A writer that starts a frame in the recall's cycle keeps its slot. Here
+-- the start and the recall are separate steps in either order.
+rule "recall idle slots"
+  RECALL_ON_EMPTY_POOL & PoolEmpty() & UrgentWaits() &
+  exists w: Writer do !isundefined(lane[w].prefetch) end
+==>
+begin
+  for w: Writer do
+    if !isundefined(lane[w].prefetch) then
+      if !RECALL_MAY_TAKE_BACK then
+        assert !recalled[lane[w].prefetch] "recall took back a slot before a frame was written into it";
+        recalled[lane[w].prefetch] := true;
+      end;
+      ReleaseSlot(lane[w].prefetch);
+      if RECALL_RELEASES_PREFETCH then
+        undefine lane[w].prefetch;
+      end;
+      lane[w].returned := true;
+    end;
+  end;
 end;
 
 -- READERS
@@ -561,7 +648,7 @@ end;
 -- TRAFFIC STOP
 
 rule "stop traffic"
-  !draining
+  !draining & forall w: Writer do !lane[w].silent end
 ==>
 begin
   draining := true;
@@ -581,6 +668,11 @@ cover "every slot in use"
 
 cover "a port above its cap"
   exists p: Port do occupancy[p] > CAP end;
+
+liveness "the lanes still bringing frames can fill every slot"
+  forall s: Slot do
+    !freeSlot[s] & forall w: Writer do isundefined(lane[w].prefetch) | lane[w].prefetch != s end
+  end;
 
 invariant "every slot has exactly one owner"
   forall s: Slot do Holders(s) = 1 end;
