@@ -53,12 +53,14 @@ $(eval $(call model_variant,count_stays_on_old_port,slot_ownership,ENQUEUE_MOVES
 $(eval $(call model_variant,ignored_admission_keeps_count,slot_ownership,IGNORED_ADMISSION_RELEASES_COUNT))
 $(eval $(call model_variant,no_recall,slot_ownership,RECALL_ON_EMPTY_POOL))
 $(eval $(call model_variant,recall_keeps_prefetch,slot_ownership,RECALL_RELEASES_PREFETCH))
+$(eval $(call model_variant,recall_busy_lanes,slot_ownership,RECALL_IDLE_ONLY))
 $(eval $(call model_variant,no_descriptor_bypass,queue_pipeline,DESCRIPTOR_BYPASS))
 $(eval $(call model_variant,no_next_bypass,queue_pipeline,NEXT_BYPASS))
 
 # The bounce run keeps the design intact and adds a check that the recall
 # never takes back a slot that it handed to an urgent request before a
-# frame was written into it. It fails as long as the recall can do so.
+# frame was written into it. It fails through lanes that go idle in turn,
+# a known weakness of the design.
 $(eval $(call model_variant,recall_bounce,slot_ownership,RECALL_MAY_TAKE_BACK))
 
 # RUNS
@@ -83,7 +85,7 @@ define model_fail
 	echo "PASS $(2): counterexample found"
 endef
 
-# The ten runs share one recipe, so a parallel make never runs two
+# The eleven runs share one recipe, so a parallel make never runs two
 # verifiers at once and the thread budget holds.
 model: \
 		$(MODEL_BUILD)/slot_ownership.verifier \
@@ -93,6 +95,7 @@ model: \
 		$(MODEL_BUILD)/variant/ignored_admission_keeps_count.verifier \
 		$(MODEL_BUILD)/variant/no_recall.verifier \
 		$(MODEL_BUILD)/variant/recall_keeps_prefetch.verifier \
+		$(MODEL_BUILD)/variant/recall_busy_lanes.verifier \
 		$(MODEL_BUILD)/variant/recall_bounce.verifier \
 		$(MODEL_BUILD)/variant/no_descriptor_bypass.verifier \
 		$(MODEL_BUILD)/variant/no_next_bypass.verifier
@@ -103,6 +106,7 @@ model: \
 	$(call model_fail,$(MODEL_BUILD)/variant/ignored_admission_keeps_count.verifier,$(MODEL_BUILD)/variant/ignored_admission_keeps_count.log,invariant "occupancy equals the frames counted to each port" failed)
 	$(call model_fail,$(MODEL_BUILD)/variant/no_recall.verifier,$(MODEL_BUILD)/variant/no_recall.log,liveness property "the lanes still bringing frames can fill every slot" violated)
 	$(call model_fail,$(MODEL_BUILD)/variant/recall_keeps_prefetch.verifier,$(MODEL_BUILD)/variant/recall_keeps_prefetch.log,invariant "every slot has exactly one owner" failed)
+	$(call model_fail,$(MODEL_BUILD)/variant/recall_busy_lanes.verifier,$(MODEL_BUILD)/variant/recall_busy_lanes.log,recall took the slot of a writer that is not idle)
 	$(call model_fail,$(MODEL_BUILD)/variant/recall_bounce.verifier,$(MODEL_BUILD)/variant/recall_bounce.log,recall took back a slot before a frame was written into it)
 	$(call model_fail,$(MODEL_BUILD)/variant/no_descriptor_bypass.verifier,$(MODEL_BUILD)/variant/no_descriptor_bypass.log,dequeue hit differs from the reference queue)
 	$(call model_fail,$(MODEL_BUILD)/variant/no_next_bypass.verifier,$(MODEL_BUILD)/variant/no_next_bypass.log,dequeue took a next pointer that was never written)

@@ -12,6 +12,7 @@ const
   IGNORED_ADMISSION_RELEASES_COUNT: true;
   RECALL_ON_EMPTY_POOL: true;
   RECALL_RELEASES_PREFETCH: true;
+  RECALL_IDLE_ONLY: true;
 
   -- The bounce run sets this one to false and checks that the recall never
   -- takes back a slot that it handed to an urgent request before a frame
@@ -46,6 +47,7 @@ type
     complete: Frame;
     reset: boolean;                     -- writer's reset high after its pulse
     returned: boolean;                  -- prefetched slot given back since the last sof
+    idle: boolean;                      -- no sof for 255 cycles, undefined without a prefetched slot
     silent: boolean;                    -- no further frame arrives on the lane
   end;
 
@@ -216,6 +218,11 @@ end;
 function PoolEmpty(): boolean;
 begin
   return forall s: Slot do !freeSlot[s] end;
+end;
+
+function Recalled(w: Writer): boolean;
+begin
+  return !isundefined(lane[w].prefetch) & (lane[w].idle | !RECALL_IDLE_ONLY);
 end;
 
 -- CHECK FUNCTIONS
@@ -390,6 +397,7 @@ ruleset w: Writer do
       end;
       freeSlot[s] := false;
       lane[w].prefetch := s;
+      lane[w].idle := false;
       lane[w].returned := false;
     end;
   end;
@@ -409,6 +417,7 @@ ruleset w: Writer do
       lane[w].frame.slot := lane[w].prefetch;
       lane[w].frame.connection := c;
       undefine lane[w].prefetch;
+      undefine lane[w].idle;
       if !route[c].mapped then
         cover "frame refused for an unmapped label" true;
         lane[w].frame.admitted := false;
@@ -499,6 +508,7 @@ ruleset w: Writer do
       recalled[lane[w].prefetch] := false;
       ReleaseSlot(lane[w].prefetch);
       undefine lane[w].prefetch;
+      undefine lane[w].idle;
     end;
     if lane[w].phase = Admitting then
       ReleaseSlot(lane[w].frame.slot);
@@ -547,6 +557,18 @@ ruleset w: Writer do
     lane[w].silent := true;
   end;
 
+  -- Stands for 255 cycles without a word 0, which only a lane between
+  -- frames can reach. The flag is kept only while the writer holds a
+  -- prefetched slot, the one thing the recall takes, so a writer granted a
+  -- slot while idle goes idle again in a later step.
+  rule "lane goes idle"
+    !lane[w].reset & lane[w].phase = Idle & !lane[w].requesting &
+    !isundefined(lane[w].prefetch) & !lane[w].idle
+  ==>
+  begin
+    lane[w].idle := true;
+  end;
+
   -- The minimum reset length lets every admission answer arrive first.
   rule "lane reset release"
     lane[w].reset & lane[w].phase != Admitting
@@ -563,11 +585,12 @@ end;
 -- the start and the recall are separate steps in either order.
 rule "recall idle slots"
   RECALL_ON_EMPTY_POOL & PoolEmpty() & UrgentWaits() &
-  exists w: Writer do !isundefined(lane[w].prefetch) end
+  exists w: Writer do Recalled(w) end
 ==>
 begin
   for w: Writer do
-    if !isundefined(lane[w].prefetch) then
+    if Recalled(w) then
+      assert lane[w].idle "recall took the slot of a writer that is not idle";
       if !RECALL_MAY_TAKE_BACK then
         assert !recalled[lane[w].prefetch] "recall took back a slot before a frame was written into it";
         recalled[lane[w].prefetch] := true;
@@ -575,6 +598,7 @@ begin
       ReleaseSlot(lane[w].prefetch);
       if RECALL_RELEASES_PREFETCH then
         undefine lane[w].prefetch;
+        undefine lane[w].idle;
       end;
       lane[w].returned := true;
     end;
