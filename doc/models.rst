@@ -9,14 +9,15 @@ models before the queue manager RTL was written. The models follow the
 specification and read no RTL.
 
 * ``model/murphi/slot_ownership.m`` models the slot protocol as messages,
-  with the recall of idle slots that the frame writer ECO adds.
+  with the recall that takes back the slots held by idle lanes.
 * ``model/murphi/queue_pipeline.m`` models the queue manager cycle by cycle,
   with its tables, its two-cycle issue and its two bypasses.
 
 ``make model`` builds both with rumur (Debian package ``rumur``), compiles them
-with ``cc -O2 -mcx16`` and runs them on four threads with rumur's default
-checks, stuttering deadlock detection included. It then runs seven broken
-variants and the bounce run, which must each fail on a named property. The
+with ``cc -O2 -mcx16`` and runs them on ``MODEL_THREADS`` threads (four by
+default) with rumur's default checks, stuttering deadlock detection included.
+It then runs eight broken variants and the bounce run, which must each fail
+on a named property. The
 target fails on any error, violated invariant or liveness property,
 unreached cover point, deadlock, a variant that passes, or a run longer than
 five minutes. Logs are written to ``build/model/``.
@@ -41,8 +42,8 @@ received by a procedure that asserts what the receiver expects.
      - the writer holds no prefetched slot, and no urgent request waits
        unless this one is urgent
    * - recall
-     - every writer holding a prefetched slot to free list
-     - the slot is not already free
+     - every idle writer holding a prefetched slot to free list
+     - the writer is idle, the slot is not already free
    * - admission
      - label table and cap check to writer
      - the answer is for the frame that the writer opened
@@ -82,24 +83,34 @@ reader holds the frame it reads and one frame dequeued ahead.
 Configuration maps, moves and unmaps a connection at any time. Readers may
 dequeue any connection at any time, which stands for every calendar content.
 
-Slot requests follow the frame writer ECO:
+Slot requests follow the Plan of osu_xc (Queue manager) and the frame writer:
 
 * A writer without a prefetched slot requests one, also while its frame is
   open. The request is urgent unless the writer has given a slot back since
   its last sof (``returned``).
 * The free list grants urgent requests first, in any order, which covers the
   round robin, and other requests only when no urgent request waits.
-* When no slot is free and an urgent request waits, the recall takes every
-  prefetched slot back to the free list in one step and sets ``returned`` on
-  each writer it took one from.
-* Every sof clears ``returned``, also one that finds no slot and is dropped
-  as ``no_slot``, and so does a lane reset.
+* A writer may go ``idle`` at any step while its lane is between frames,
+  not in reset and with no enqueue request waiting. The flag stands for 255
+  cycles without a word 0 (``idle_cycles`` saturated) and is the model's
+  only notion of time.
+* When no slot is free and an urgent request waits, the recall takes the
+  prefetched slot of every idle writer back to the free list in one step and
+  sets ``returned`` on each. A writer that is not idle keeps its slot.
+* Every sof clears ``returned`` and ``idle``, also one that finds no slot and
+  is dropped as ``no_slot``, and so does a lane reset.
 * A writer that starts a frame in the recall's cycle keeps its slot. Here
   the start and the recall are separate steps, taken in either order.
 
+The model keeps ``idle`` only while the writer holds a prefetched slot, the
+one thing the recall takes, and leaves it undefined otherwise. A writer that
+is granted a slot while idle is not idle at the grant and goes idle again in
+a later step, which reaches the same states and keeps the state space small.
+
 A lane may fall silent between frames. It then keeps its prefetched slot,
-brings no more frames and is not reset, as an idle lane does in the design.
-One lane at least goes on, and traffic is not stopped while a lane is silent.
+brings no more frames and is not reset. It can go idle like any other lane,
+and the recall can then take its slot. One lane at least goes on, and
+traffic is not stopped while a lane is silent.
 
 .. list-table:: Slot owners
    :header-rows: 1
@@ -131,6 +142,7 @@ Checks:
 * after traffic stops (no sof, configuration or lane reset), the system drains
   to free and prefetched slots with every count at zero, and a stuck drain is
   a deadlock for rumur
+* the recall never takes the slot of a writer that is not idle
 * from every state, some path lets the lanes that still bring frames put a
   frame into every slot (a rumur ``liveness`` property)
 
@@ -140,7 +152,7 @@ frame is reachable from every reached state", which needs the whole state
 space and a final pass on one thread. Without the recall, a silent lane's
 slot never holds a frame, and the property fails. It says that such a path
 exists, not that every schedule takes it. The bounce in Counterexamples is a
-schedule that never does. We did not state it as an invariant over the
+schedule that never does, and it needs lanes that go idle. We did not state it as an invariant over the
 recall's condition (no urgent request waits on an empty pool while a writer
 holds a prefetched slot), because the recall is a step of its own and other
 steps may come before it, so the intact model would fail too.
@@ -157,16 +169,19 @@ step), the calendars, configuration frames and their responses, the lane
 FIFOs and the length of a reset. The queue manager acts in one step here, and
 its timing is the second model's subject. For the recall it also leaves out:
 
-* the free path, the bitmap search and the candidate slot. A freed slot is
-  free at once, and the pool is empty when no slot is free.
+* the free path, the bitmap search and the candidate slot, which are folded
+  into the free bits. A freed slot is free at once, and the pool is empty
+  when no slot is free.
 * the leftover slot of a dropped frame. The model frees it at the drop, so a
-  writer's only idle slot is its prefetched one, and a writer holding two idle
-  slots (a spare and a leftover) is not covered.
-* a recall in the cycle of a lane's reset pulse. The pulse lists the spare for
-  its flush, so the recall must not take it in that cycle. The model cannot
-  show this, since the two are separate steps.
-* frame timing. A silent lane and the bounce below both depend on when word 0
-  arrives, which the model leaves free.
+  writer's only slot for the recall is its prefetched one, and a writer
+  holding a spare and a leftover, given back one a cycle, is not covered.
+* a recall in the cycle of a lane's reset pulse or of a word 0. The RTL
+  gives nothing back in either cycle. Here they are separate steps.
+* time. The ``idle`` flag stands for 255 cycles without a word 0, and
+  nothing else in the model counts cycles. A lane cannot go idle inside a
+  frame or while its enqueue request waits, whereas the RTL counts from
+  word 0 and would also give back the spare of a frame stalled for 255
+  cycles.
 
 
 Queue manager pipeline model
@@ -230,7 +245,8 @@ manager budget.
 Results
 -------
 
-Runs of the ``model`` target with rumur 2025.02.02 and gcc 12.4, four threads.
+Runs of ``make model MODEL_THREADS=3`` with rumur 2025.02.02 and gcc 12.4,
+on a machine shared with a layout run.
 
 .. list-table::
    :header-rows: 1
@@ -242,29 +258,30 @@ Runs of the ``model`` target with rumur 2025.02.02 and gcc 12.4, four threads.
      - Time
      - Result
    * - slot ownership
-     - 164 bits
-     - 5,421,348
-     - 57,826,134
-     - 153 to 161 s
+     - 168 bits
+     - 3,895,308
+     - 41,042,610
+     - 135 to 145 s
      - no error, every cover point reached, liveness holds
    * - queue manager pipeline
      - 182 bits
      - 8,099,814
      - 32,884,678
-     - 78 to 90 s
+     - 112 s
      - no error, every cover point reached
 
-Of the slot model's time, 115 to 121 s is the search and about 39 s rumur's
-final liveness pass on one thread. The recall, its flag and the ``no_slot`` sof
-took the model from 3,032,604 to 5,134,464 states, and the silent lane added
-286,884. The whole target takes about seven minutes. With three slots the
-pipeline model has 551,814 states and also reaches every cover point. Four are kept, so that
-one connection can hold three frames while a fourth slot is in use elsewhere.
+Of the slot model's time, about 33 s is rumur's final liveness pass on one
+thread. Recalling only from idle writers took the model from 5,421,348 to
+3,895,308 states. The whole target takes about eight minutes on three
+threads. With three slots the pipeline model has 551,814 states and also
+reaches every cover point. Four are kept, so that one connection can hold
+three frames while a fourth slot is in use elsewhere.
 
 The pipeline model found no counterexample in the queue manager as
 specified. The slot ownership model found two faults in the specification
-text and one in the recall of the frame writer ECO, given in the next
-section. The other errors seen while the models were written were reads of
+text, a fault in the first version of the recall, which the RTL has since
+changed, and a weakness that the changed recall keeps. All are given in the
+next section. The other errors seen while the models were written were reads of
 undefined fields and a range too small in the models themselves, and were
 fixed there.
 
@@ -302,46 +319,57 @@ The cap holds at admission only. After a move a port can be above its cap,
 and it admits nothing until its count is below the cap again. The model
 keeps this as a cover point that must be reached.
 
-**Recalled slot bouncing between two active lanes.** The recall takes a
-writer's prefetched slot even when its lane is bringing frames and would use
-the slot at its next word 0. A request turns urgent as soon as the writer's
-prefetched slot goes into a frame, so the recall also serves a lane that
-needs no slot before its own next word 0. The bounce run checks that the
-recall never takes back a slot that it handed to an urgent request before a
-frame was written into it, and its shortest trace is eleven steps long.
-Writer 0 opens a frame on slot 0 and prefetches slot 2, and writer 1 opens a
-frame on slot 1, which leaves no slot free with writer 1 urgent. The recall
-takes slot 2 from writer 0 and it goes to writer 1. Writer 0's frame is
-refused for its label, which frees slot 0. Writer 0 takes slot 0 back and
-opens a frame on it, and the recall takes slot 2 from writer 1.
+**Recall from busy lanes.** The first version of the recall took every
+prefetched slot, also from a lane that was bringing frames and would use its
+slot at its next word 0. A request turns urgent as soon as the writer's slot
+goes into a frame, so the recall also served lanes that needed no slot
+before their own next word 0, and the last slot passed back and forth
+between two lanes at full rate, each dropping every frame as ``no_slot``.
+With nothing read, the memory held 255 frames. A bench run found the same.
 
-With admitted frames and nothing read, the bounce repeats for good. Frame A
-of writer 0 holds slot 0 and frame B of writer 1 holds slot 1, both written.
-Writer 1 holds slot 2 and writer 0 has given its slot back. Then:
+Fix: the RTL now recalls only from a writer whose lane has started no frame
+for 255 cycles, so a lane that keeps sending never loses its slot. The model
+has the fix, and the variant ``recall_busy_lanes`` without it fails the
+check that the recall takes no busy writer's slot in six steps: both writers
+open a frame, writer 0 prefetches slot 2, and the recall takes it.
 
-#. Writer 0's next word 0 finds no slot and is dropped as ``no_slot``,
-   which makes its request urgent.
-#. The recall takes slot 2 from writer 1, and the free list grants it to
-   writer 0, the only urgent request.
-#. Writer 1's next word 0 is dropped as ``no_slot``, and its request turns
+**Recalled slot bouncing between idle lanes.** The bounce run checks that
+the recall never takes back a slot that it handed to an urgent request
+before a frame was written into it. It still fails, but only through writers
+that go idle while they hold the slot. Its shortest trace is 15 steps long:
+
+#. Writer 0 takes slot 0 and goes idle.
+#. Writer 1 opens a frame on slot 1, prefetches slot 2, writes the frame and
+   opens a frame on slot 2. No slot is free and writer 1 is urgent.
+#. The recall takes slot 0 from writer 0.
+#. Writer 0's next word 0 finds no slot and is dropped as ``no_slot``, which
+   makes writer 0 urgent as well, and the free list grants slot 0 to it.
+#. Writer 0 goes idle again, and the recall takes slot 0 back with no frame
+   written into it.
+
+In the design, writer 0's word 0 must fall between its give-back and the
+grant, a few cycles. The model lets any urgent request win, and the round
+robin would give the next grant to writer 1. The steady form needs two lanes.
+With frames A and B of writers 0 and 1 written into slots 0 and 1, nothing
+read, writer 1 holding slot 2 and writer 0 having given its slot back:
+
+#. Writer 0's word 0 is dropped as ``no_slot``, and writer 0 turns urgent.
+#. Writer 1 has had no word 0 for 255 cycles. The recall takes slot 2 from
+   it, and the free list grants it to writer 0.
+#. Writer 1's next word 0 is dropped as ``no_slot``, and writer 1 turns
    urgent.
-#. The recall takes slot 2 from writer 0, and it goes to writer 1.
+#. Writer 0 has had no word 0 for 255 cycles since step 1. The recall takes
+   slot 2 from it, and it goes to writer 1.
 
-After step 4 the state equals the one before step 1. Each round takes six
-steps, and each grant goes to the only requester, so a round robin does not
-break the loop. Slot 2 never holds a frame, and both lanes drop every
-frame. In the design, two lanes at full rate loop in the same way whenever
-the recall's round trip (free, bitmap search, grant) is shorter than the gaps
-between their word 0s, and no port reads a frame. The memory then holds 255
-frames, whereas without the recall the lane holding the last spare would
-have filled slot 256. A read ends the loop until the memory is full again.
+After step 4 the state equals the one before step 1, and each grant goes to
+the only urgent requester, so the round robin does not break the loop.
 
-Open: the recall as specified does not meet its requirement for two or more
-active lanes. A lane that brings frames must keep its spare until its next
-word 0. One way is to recall only from writers whose lane has had no word 0
-for a frame time. The model would then need a lane's idle time, which it
-leaves free today. ``make model`` requires the bounce run to fail until the
-recall changes.
+Known weakness: when two or more lanes bring frames with gaps of more than
+255 cycles between their word 0s into a full memory with nothing read, the
+last free slot can pass between them unused, so 255 frames fit. A read ends
+the loop until the memory is full again. Lanes sending closer than 255
+cycles are not affected. ``make model`` requires the bounce run to fail, so
+that a change to the recall shows in it.
 
 
 Broken variants
@@ -350,13 +378,15 @@ Broken variants
 Each variant turns one switch of a model off and is checked on one thread, so
 the trace in its log is a shortest one. ``make model`` requires each to fail on
 the property below. The no-recall variant is the exception: rumur finds a
-liveness failure only after the whole state space, so it runs on four threads
-in 92 to 97 s, and its trace changes from run to run. The traces we saw end
-with writer 1 silent while it holds its prefetched slot, from where no path
-puts a frame into that slot. In the recall variant that leaves the writer its slot,
-both writers open frames, writer 0 holds slot 2 as its spare, and the recall
-frees slot 2 while writer 0 keeps it (six steps). The bounce run keeps the
-design intact and adds its check (see Counterexamples).
+liveness failure only after the whole state space, so it runs on
+``MODEL_THREADS`` threads (125 s on three), and its trace changes from run to
+run. The traces we saw end with writer 1 silent and idle while it holds its
+prefetched slot, from where no path puts a frame into that slot. In the
+recall variant that leaves the writer its slot, writer 0 takes slot 0 and
+goes idle, writer 1 fills slots 1 and 2 as in the bounce trace, and the
+recall frees slot 0 while writer 0 keeps it (11 steps). The recall from busy
+lanes and the bounce run are given in Counterexamples. The bounce run keeps
+the design intact and adds its check.
 
 .. list-table::
    :header-rows: 1
@@ -376,27 +406,31 @@ design intact and adds its check (see Counterexamples).
    * - reset keeps the enqueue request's slot
      - ``RESET_FREES_REQUEST``
      - every slot has exactly one owner
-     - 14,169
+     - 16,753
    * - count stays on the old port
      - ``ENQUEUE_MOVES_COUNT``
      - occupancy equals the frames counted to each port
-     - 531,799
+     - 411,616
    * - ignored admission keeps its count
      - ``IGNORED_ADMISSION_RELEASES_COUNT``
      - occupancy equals the frames counted to each port
-     - 2,081
+     - 2,541
    * - no recall
      - ``RECALL_ON_EMPTY_POOL``
      - the lanes still bringing frames can fill every slot (liveness)
-     - 3,093,624
+     - 3,279,600
    * - recall leaves the writer its slot
      - ``RECALL_RELEASES_PREFETCH``
      - every slot has exactly one owner
-     - 4,169
+     - 119,624
+   * - recall from busy lanes
+     - ``RECALL_IDLE_ONLY``
+     - recall took the slot of a writer that is not idle
+     - 5,033
    * - bounce run
      - ``RECALL_MAY_TAKE_BACK``
      - recall took back a slot before a frame was written into it
-     - 159,945
+     - 611,803
 
 Each counterexample is a testbench case. Cycle *t* is the issue cycle of the
 first queue manager operation, and operations issued back to back are two
@@ -458,7 +492,12 @@ cycles apart.
        Lanes 0 and 1 send frames of X at full rate, their word 0s half a
        frame apart, and lanes 2 and 3 are idle.
      - An occupancy read of port 0 gives 256 once the lanes stop. The
-       recall as now specified gives 255 (see Counterexamples).
+       first version of the recall gave 255 (see Counterexamples).
+   * - two slow lanes at the last slot
+     - As above, but lanes 0 and 1 send a frame every 300 cycles of
+       ``core_clk``, their word 0s 150 cycles apart.
+     - The known weakness: an occupancy read of port 0 may give 255 once
+       the lanes stop (see Counterexamples).
 
 The bypass cover points of the pipeline model also name cases that the
 testbench should reach, each with two operations two cycles apart on one

@@ -220,7 +220,7 @@ begin
   return forall s: Slot do !freeSlot[s] end;
 end;
 
-function Recalled(w: Writer): boolean;
+function GivesBack(w: Writer): boolean;
 begin
   return !isundefined(lane[w].prefetch) & (lane[w].idle | !RECALL_IDLE_ONLY);
 end;
@@ -585,11 +585,11 @@ end;
 -- the start and the recall are separate steps in either order.
 rule "recall idle slots"
   RECALL_ON_EMPTY_POOL & PoolEmpty() & UrgentWaits() &
-  exists w: Writer do Recalled(w) end
+  exists w: Writer do GivesBack(w) end
 ==>
 begin
   for w: Writer do
-    if Recalled(w) then
+    if GivesBack(w) then
       assert lane[w].idle "recall took the slot of a writer that is not idle";
       if !RECALL_MAY_TAKE_BACK then
         assert !recalled[lane[w].prefetch] "recall took back a slot before a frame was written into it";
