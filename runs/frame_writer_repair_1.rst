@@ -78,4 +78,4 @@ Size
 Not run
 -------
 
-Gate-level simulation, and a Murphi model of the recall before the RTL was written: the slot-ownership model gained the recall afterwards (doc/models.rst).
+Gate-level simulation. The recall was written into the RTL before it was model-checked. The slot-ownership model gained it afterwards (doc/models.rst): modelled as first written, it found the bounce of the last slot between busy lanes that ``reset_min`` had shown; with the 255-cycle rule (an ``idle`` flag that a writer may take only between frames), ``make model MODEL_THREADS=3`` passed, 3,895,308 states of the slot model in 135 to 145 s, and its bounce run still fails through lanes that go idle while they hold the last slot (review row W8).

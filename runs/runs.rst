@@ -896,3 +896,43 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - drc and lvs passed
      - \-
      - `Close-5 <close_5.rst>`_; 28 checks passed and ir open ('tool:') by the last record; faults and record still running; the seven project checks passed
+   * - size-lock-1
+     - 97eae5e
+     - sign-off's ``lock`` and ``size`` on both configurations with the locked 48,000 planned cells
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release 1.2: 58,488 cells without buffers and ties (64,931) against at most 72,000; the functional ECO: 58,135 (64,613); lock passed on both
+   * - repair-function-1
+     - 2a7e82f (working tree)
+     - sign-off's lock, design, bench, coverage, mutants and faults on the repaired RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Frame writer repair 1 <frame_writer_repair_1.rst>`_; bench 20 of 20, coverage 99.804% and 99.024%, mutants 28 of 30 and 18 of 20, faults 9 of 9; survivor 99 then caught by commit ff55c04 (19 of 20)
+   * - repair-1
+     - 4571c3e (clean clone), ``THREADS=12``
+     - detailed route, stopped for close-6
+     - +0.7 (global route, after repair); -3.7 after the clock trees
+     - 0.0 (global route)
+     - +5.0 (FF, global route)
+     - \-
+     - \-
+     - 11,890 cells, 18,958 macros (global route); 69,149 cells after synthesis
+     - `Frame writer repair 1 <frame_writer_repair_1.rst>`_; floorplan utilization 49.2%, placed 51.7% (-0.9 ps)
+   * - ci-16
+     - 27a0441
+     - the CI steps from a clean clone, empty HOME, ``THREADS=3``, beside close-6
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all four steps passed in 694 s (11.6 minutes)
