@@ -51,7 +51,7 @@ The database scripts take the newest database of the flow's stage in its build f
 - ``check-utilization`` reads ``floorplan.odb`` and the newest placed database, or ``CHECKS_FLOORPLAN_DB`` and ``CHECKS_PLACED_DB``.
 - ``check-xprop`` reads the RTL that design.json names, or the design file ``CHECKS_DESIGN``.
 
-``make eco-check-all`` runs the same checks on the functional ECO (doc/flow.rst): the ECO's build folder (``CHECKS_FLOW_BUILD=build/eco/flow``), its patched RTL (``CHECKS_DESIGN=build/eco/design.json``), the release's floorplan with the ECO's database before fill for utilization, and the power table of the ECO's sign-off run for the drop. Its results go to ``build/checks/eco/`` (``CHECKS_OUT``).
+At commit 2f1e3cf, ``make eco-check-all`` runs the same checks on the functional ECO (doc/flow.rst): the ECO's build folder (``CHECKS_FLOW_BUILD=build/eco/flow``), its patched RTL (``CHECKS_DESIGN=build/eco/design.json``), the release's floorplan with the ECO's database before fill for utilization, and the power table of the ECO's sign-off run for the drop. Its results go to ``build/checks/eco/`` (``CHECKS_OUT``).
 
 Wire parasitics are estimated from placement with the platform's layer RC and clock nets on M5, as the flow estimates them. A SPEF can be given as the second argument of scripts/check_clocks.sh (both of its sessions read it), and as the second (SS) and third (FF) argument of scripts/check_lane_sheet.sh.
 

@@ -204,6 +204,8 @@ Changes after the freeze:
 
 - C5: a lane whose FIFO is full discards words up to the next word 0 that it can store, and counts the word 0s lost (counters 40 to 43), so two frames are never joined.
 - C6: two stages after each reset synchronizer, ahead of every register that samples it, and ``write_left_reset_q`` to hold a lane's read side until its write side has left reset.
+- W4 and W6 (release 1.3): the label table's copy of every entry's valid flag and port, and the causes of frames dropped before their lookup taken from it and from each port's at-cap flag (Frame writer, above).
+- W7 (release 1.3): urgent slot requests, the hold-off of writers that gave a slot back, and the recall of the slots held by lanes idle for 255 cycles (Queue manager, above).
 
 Review case C4 changed the interface and integration notes only.
 
