@@ -94,7 +94,7 @@ if {$mode in {func electrical}} {
       tee -quiet -variable report [list report_check_types -max_slew -max_capacitance -violators -scenes $scene \
         -max_count 100000 -digits 2 -no_line_splits]
       foreach {- pin_name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $report] {
-        dict set nets [get_full_name [get_nets -of_objects [get_pins $pin_name]]] 1
+        dict set nets [[sta::sta_to_db_net [get_nets -of_objects [get_pins $pin_name]]] getName] 1
       }
     }
     return [dict keys $nets]
