@@ -936,3 +936,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - \-
      - all four steps passed in 694 s (11.6 minutes)
+   * - close-6
+     - 27a0441 (clean clone), ``THREADS=12``
+     - detailed route; stopped in the ECO stage's first session (a net looked up by OpenSTA's name)
+     - +0.7 (global route)
+     - 0.0 (global route)
+     - +5.0 (FF, global route)
+     - 0
+     - 0 router markers
+     - 11,890 cells, 18,958 macros (global route)
+     - `Close-6 <close_6.rst>`_; fixed in 0ef431c
