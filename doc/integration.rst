@@ -84,9 +84,9 @@ Clocks
      - not balanced against ``core_clk``
      - 100 MHz tester clock, used only with ``scan_mode`` high
 
-The chip's trees balance against the arrivals of the rising edge at the block's sinks, counted from the edge at the block's clock pin. The figures below are from the extracted layout of run close-4, the build of release 1.2, with the functional constraints (derates of 5%, ``BUFx4_ASAP7_75t_R`` driving each clock pin), written by ``make views`` to osu_xc_clocks.rpt. The earliest and latest arrivals are OpenSTA's network latency over all sinks, macro clock pins included (the latest ``core_clk`` sink at SS is the configuration unit's ``config_word_data[14]_reg``, at FF lane 2's ``header_connection[3]_reg``), and the mean is the mean over the registers of the point midway between early and late, from which the egress budgets count. The ``core_clk`` figures at SS were 248.5, 290.3 and 345.9 ps in run close-2 (release 1.1) and 248.7, 288.4 and 393.1 ps in close-1.
+The chip's trees balance against the arrivals of the rising edge at the block's sinks, counted from the edge at the block's clock pin. The figures below are from the extracted layout of run repair-2, a build of release 1.3, with the functional constraints (derates of 5%, ``BUFx4_ASAP7_75t_R`` driving each clock pin), written by ``make views`` to osu_xc_clocks.rpt. The earliest and latest arrivals are OpenSTA's network latency over all sinks, macro clock pins included (the latest ``core_clk`` sink at SS is lane 0's frame writer register ``low_word[56]_reg``, at FF the same frame writer's ``head_slot_q[6]_reg``), and the mean is the mean over the registers of the point midway between early and late, from which the egress budgets count. The ``core_clk`` figures at SS were 245.1, 284.8 and 337.3 ps in run close-4 (release 1.2), 248.5, 290.3 and 345.9 ps in close-2 (release 1.1) and 248.7, 288.4 and 393.1 ps in close-1.
 
-.. list-table:: Clock arrivals, run close-4 (ps)
+.. list-table:: Clock arrivals, run repair-2 (ps)
    :header-rows: 1
 
    * - clock
@@ -97,42 +97,42 @@ The chip's trees balance against the arrivals of the rising edge at the block's 
      - FF mean
      - FF latest
    * - ``core_clk``
-     - 245.1
-     - 284.8
-     - 337.3
-     - 158.5
-     - 187.6
-     - 227.9
+     - 225.3
+     - 281.0
+     - 336.3
+     - 153.2
+     - 191.5
+     - 237.3
    * - ``rx_fclk0``
-     - 101.0
-     - 116.3
+     - 100.2
+     - 115.4
      - 133.5
-     - 58.2
-     - 68.4
-     - 79.5
+     - 57.8
+     - 67.6
+     - 79.7
    * - ``rx_fclk1``
-     - 98.4
-     - 112.1
-     - 127.2
-     - 56.1
-     - 64.8
-     - 75.0
-   * - ``rx_fclk2``
      - 100.8
-     - 115.2
-     - 130.0
-     - 57.7
-     - 67.4
-     - 77.5
+     - 116.7
+     - 133.9
+     - 58.3
+     - 69.3
+     - 81.9
+   * - ``rx_fclk2``
+     - 100.4
+     - 114.2
+     - 128.2
+     - 57.3
+     - 66.2
+     - 74.9
    * - ``rx_fclk3``
-     - 103.5
-     - 120.0
-     - 137.9
-     - 58.5
-     - 69.7
-     - 82.2
+     - 101.8
+     - 119.7
+     - 139.3
+     - 57.3
+     - 70.2
+     - 84.0
 
-The chip's tree to the mapper registers of the egress ports must therefore reach them 284.8 ps (SS) and 187.6 ps (FF) after the edge at the block's ``core_clk`` pin (run close-4). The latest ``core_clk`` arrival at SS, 337.3 ps, is within the 350 ps target. The lanes are timed against the forwarded clock at the pins, so their insertion needs no match on the chip and is given for reference.
+The chip's tree to the mapper registers of the egress ports must therefore reach them 281.0 ps (SS) and 191.5 ps (FF) after the edge at the block's ``core_clk`` pin (run repair-2). The latest ``core_clk`` arrival at SS, 336.3 ps, is within the 350 ps target. The lanes are timed against the forwarded clock at the pins, so their insertion needs no match on the chip and is given for reference.
 
 Port budgets
 ------------
@@ -293,9 +293,9 @@ The kit ships no layout for any of the four SRAM macros, so the GDS holds each o
      - next pointers
      - empty cell
 
-In the GDS of runs route-3, close-1 and close-2 the top cell ``osu_xc`` spans the die exactly, and its only empty cells are these four masters (``make check-views``; 24 macros placed).
+In the GDS of runs route-3, close-1, close-2 and repair-2 the top cell ``osu_xc`` spans the die exactly, and its only empty cells are these four masters (``make check-views``; 24 macros placed).
 
-The LEF has every pin on the edge and layer that the floorplan gives and obstructions on M1 to M9 over the whole die. The abstract writer makes them cover the bounding box of the block's shapes, which ended at y = 191.057 um in close-1 and left a strip along the top edge open; the views stage sets them to the die (close-2, ``make check-views`` passed on the whole die).
+The LEF has every pin on the edge and layer that the floorplan gives and obstructions on M1 to M9 over the whole die. The abstract writer makes them cover the bounding box of the block's shapes, which ended at y = 191.057 um in close-1 and left a strip along the top edge open; the views stage sets them to the die (repair-2, ``make check-views`` passed on the whole die).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -338,7 +338,7 @@ The models leave out:
 - ``scan_mode`` and ``scan_enable``, which have no arcs in ``func``. The chip must tie them to 0.
 - the constraints' derates and clock uncertainty, which ``write_timing_model`` ignores. The arcs are nominal delays at their corner, and the chip must add its own uncertainty and on-chip variation at these pins.
 
-``make views-compare`` times each port group on final.odb with final.spef in OpenSTA, one session a corner, with the ``func`` constraints without driving cells and with the 10 fF load of the outputs. It sets the group's worst figure against the setup model's, and the input hold and earliest output also against the hold model's (each output table read at 10 fF plus the pin's own capacitance). Both count from the clock edge at the block's pin. In the first two tables the block's figures include the constraints' uncertainty and derates, and the model's do not. On the views of run close-4, the build of release 1.2, it gave (``PASS compare: 48 figures``; run views-hold-1, the views of close-2's final database made again with the hold models, was within 0.8 ps):
+``make views-compare`` times each port group on final.odb with final.spef in OpenSTA, one session a corner, with the ``func`` constraints without driving cells and with the 10 fF load of the outputs. It sets the group's worst figure against the setup model's, and the input hold and earliest output also against the hold model's (each output table read at 10 fF plus the pin's own capacitance). Both count from the clock edge at the block's pin. In the first two tables the block's figures include the constraints' uncertainty and derates, and the model's do not. On the views of run repair-2, a build of release 1.3, it gave (``PASS compare: 48 figures``; run views-hold-1, the views of close-2's final database made again with the hold models, was within 0.8 ps):
 
 .. list-table:: Setup and hold at the pins, model / block (ps)
    :header-rows: 1
@@ -349,45 +349,45 @@ The models leave out:
      - FF setup
      - FF hold
    * - ``rx0``
-     - -45.8 / 0.8
-     - 94.4 / 111.7
-     - -30.3 / 13.2
+     - -46.9 / -0.9
+     - 94.5 / 111.8
+     - -29.6 / 14.0
      - 63.2 / 77.5
    * - ``rx1``
-     - -36.1 / 10.7
-     - 86.8 / 103.5
-     - -26.1 / 17.6
-     - 56.1 / 70.3
+     - -36.9 / 9.6
+     - 95.8 / 112.9
+     - -26.6 / 17.2
+     - 65.6 / 79.9
    * - ``rx2``
-     - -35.8 / 11.0
-     - 86.6 / 103.5
-     - -27.7 / 16.2
-     - 56.9 / 71.2
+     - -32.7 / 14.1
+     - 88.2 / 105.0
+     - -24.7 / 19.4
+     - 56.8 / 70.7
    * - ``rx3``
-     - -36.3 / 10.4
-     - 96.9 / 114.1
-     - -27.8 / 16.2
-     - 65.9 / 80.2
+     - -39.2 / 7.2
+     - 98.7 / 115.9
+     - -26.6 / 17.2
+     - 67.9 / 82.3
    * - ``tx_credit0``
-     - -63.0 / -11.7
-     - 107.6 / 138.3
-     - -79.2 / -36.6
-     - 104.4 / 127.4
+     - -84.3 / -34.4
+     - 124.4 / 153.9
+     - -91.5 / -49.5
+     - 117.4 / 139.8
    * - ``tx_credit1``
-     - -61.7 / -10.2
-     - 106.0 / 137.0
-     - -77.9 / -35.4
-     - 103.1 / 126.1
+     - -90.1 / -40.0
+     - 130.7 / 160.5
+     - -94.2 / -52.1
+     - 120.1 / 142.6
    * - ``tx_credit2``
-     - -47.4 / 5.8
-     - 96.8 / 129.3
-     - -76.5 / -33.0
-     - 102.0 / 126.0
+     - -85.5 / -35.2
+     - 125.4 / 155.5
+     - -92.5 / -50.2
+     - 118.5 / 141.2
    * - ``tx_credit3``
-     - -47.0 / 6.1
-     - 96.2 / 128.6
-     - -76.6 / -33.0
-     - 102.1 / 126.1
+     - -85.5 / -35.7
+     - 126.6 / 156.0
+     - -90.2 / -48.2
+     - 115.5 / 138.0
 
 .. list-table:: Clock to output, model / block (ps)
    :header-rows: 1
@@ -398,25 +398,25 @@ The models leave out:
      - FF latest
      - FF earliest
    * - ``tx0``
-     - 448.5 / 471.6
-     - 397.4 / 361.5
-     - 271.6 / 285.9
-     - 247.1 / 226.1
+     - 437.4 / 460.0
+     - 390.9 / 354.9
+     - 271.2 / 285.4
+     - 248.0 / 226.3
    * - ``tx1``
-     - 437.3 / 459.9
-     - 394.4 / 358.1
-     - 270.1 / 284.2
-     - 244.1 / 223.4
+     - 428.2 / 450.3
+     - 390.8 / 354.2
+     - 267.4 / 281.4
+     - 245.0 / 223.5
    * - ``tx2``
-     - 472.6 / 497.1
-     - 399.5 / 361.9
-     - 287.4 / 302.6
-     - 250.4 / 228.1
+     - 429.8 / 452.2
+     - 392.6 / 356.4
+     - 267.3 / 281.5
+     - 246.6 / 225.3
    * - ``tx3``
-     - 446.8 / 470.3
-     - 410.1 / 371.3
-     - 276.8 / 291.7
-     - 257.4 / 234.4
+     - 442.5 / 465.7
+     - 396.1 / 358.9
+     - 272.0 / 286.6
+     - 250.2 / 228.0
 
 .. list-table:: Hold models, model / block without derates and uncertainty (ps)
    :header-rows: 1
@@ -427,66 +427,66 @@ The models leave out:
      - FF
    * - ``rx0``
      - hold
-     - 94.4 / 94.4
+     - 94.5 / 94.5
      - 63.2 / 63.2
    * - ``rx1``
      - hold
-     - 86.8 / 86.8
-     - 56.1 / 56.1
+     - 95.8 / 95.8
+     - 65.6 / 65.6
    * - ``rx2``
      - hold
-     - 86.6 / 86.6
-     - 56.9 / 56.9
+     - 88.2 / 88.2
+     - 56.8 / 56.8
    * - ``rx3``
      - hold
-     - 96.9 / 97.0
-     - 65.9 / 65.9
+     - 98.7 / 98.7
+     - 67.9 / 67.9
    * - ``tx_credit0``
      - hold
-     - 107.6 / 107.6
-     - 104.4 / 104.5
+     - 124.4 / 124.4
+     - 117.4 / 117.4
    * - ``tx_credit1``
      - hold
-     - 106.0 / 106.0
-     - 103.1 / 103.1
+     - 130.7 / 130.7
+     - 120.1 / 120.1
    * - ``tx_credit2``
      - hold
-     - 96.8 / 96.8
-     - 102.0 / 102.0
+     - 125.4 / 125.4
+     - 118.5 / 118.5
    * - ``tx_credit3``
      - hold
-     - 96.2 / 96.2
-     - 102.1 / 102.1
+     - 126.6 / 126.6
+     - 115.5 / 115.5
    * - ``tx0``
      - earliest output
-     - 380.5 / 380.5
-     - 238.0 / 238.0
+     - 373.6 / 373.6
+     - 238.2 / 238.2
    * - ``tx1``
      - earliest output
-     - 376.9 / 376.9
-     - 235.1 / 235.1
+     - 372.8 / 372.8
+     - 235.3 / 235.2
    * - ``tx2``
      - earliest output
-     - 381.0 / 381.0
-     - 240.1 / 240.1
+     - 375.2 / 375.1
+     - 237.2 / 237.2
    * - ``tx3``
      - earliest output
-     - 390.9 / 390.9
-     - 246.8 / 246.8
+     - 377.8 / 377.8
+     - 240.0 / 240.0
 
 The differences are explained as follows:
 
-- Setup and hold. The block's figures are the model's plus the uncertainty (40 ps setup for the lanes, 30 ps for ``core_clk``, 10 ps hold) plus the 5% derates of the data and clock paths (up to 7 ps for the lanes, whose capture registers are near the pins, and up to 22 ps for the credits). With derates and uncertainty taken out of the block's timing, the largest difference of any setup, hold or latest figure is 1.1 ps (``tx3`` latest at SS; close-2: 0.8 ps, close-1: 0.9 ps).
-- Latest output. The block is 14 to 25 ps later, which is the 5% late derate. Without it, the setup model is within 1.1 ps of the block.
-- Earliest output, setup model. Its arcs come from the late arrival, so its earliest output is no early arrival. Even without derates the block's early arrival is 16.9 to 19.3 ps (SS) and 8.9 to 10.7 ps (FF) before it in close-4 (close-2: 17.6 to 20.2 and 9.7 to 11.4 ps, mostly in the clock tree).
-- Earliest output, hold model. Without derates it equals the block's early arrival within 0.1 ps at both corners. The block's 5% early derate moves the earliest output a further 18.8 to 19.6 ps (SS) and 11.7 to 12.4 ps (FF) earlier (close-4). The chip adds its own on-chip variation on top of the hold model, as it does for the setup model.
+- Setup and hold. The block's figures are the model's plus the uncertainty (40 ps setup for the lanes, 30 ps for ``core_clk``, 10 ps hold) plus the 5% derates of the data and clock paths (up to 7 ps for the lanes, whose capture registers are near the pins, and up to 20 ps for the credits). With derates and uncertainty taken out of the block's timing, the largest difference of any setup, hold or latest figure is 1.0 ps (``tx3`` latest at SS; close-4: 1.1 ps, close-2: 0.8 ps, close-1: 0.9 ps).
+- Latest output. The block is 14 to 23 ps later, which is the 5% late derate. Without it, the setup model is within 1.0 ps of the block.
+- Earliest output, setup model. Its arcs come from the late arrival, so its earliest output is no early arrival. Even without derates the block's early arrival is 17.3 to 18.3 ps (SS) and 9.4 to 10.2 ps (FF) before it in repair-2 (close-4: 16.9 to 19.3 and 8.9 to 10.7 ps, close-2: 17.6 to 20.2 and 9.7 to 11.4 ps, mostly in the clock tree).
+- Earliest output, hold model. Without derates it equals the block's early arrival within 0.1 ps at both corners. The block's 5% early derate moves the earliest output a further 18.6 to 18.9 ps (SS) and 11.8 to 12.0 ps (FF) earlier (repair-2). The chip adds its own on-chip variation on top of the hold model, as it does for the setup model.
 - Input hold. The hold model keeps the setup model's hold constraints, which equal the block's without derates and uncertainty within 0.1 ps.
 
 The chip therefore times setup at the block's pins with osu_xc_ss.lib and osu_xc_ff.lib, and hold with osu_xc_ss_min.lib and osu_xc_ff_min.lib. The ``func`` SDC's minimum output delay of 0 from the mean arrival, which sign-off checks, stays the budget that the mapper can rely on.
 
-Inside the block, release 1.2 meets hold by +5.0 ps at FF (both modes) and setup by +0.1 ps at SS, on sign-off's timing of the block alone (run close-4). The ECO stage repairs hold to a margin of 5 ps. In flat timing of a chip, with the block's netlist and SPEF read into the top, hold inside a block can read a few ps worse than alone (``signoff help closing`` gives 4 to 6 ps), so the chip team should time the block flat at FF at least once before tape-out; the block's +5.0 ps covers such a loss and no more.
+Inside the block, release 1.3 meets hold by +5.0 ps at FF (both modes) and setup by +0.1 ps at SS, on the flow's timing of the block alone with its extraction (run repair-2). The ECO stage repairs hold to a margin of 5 ps. In flat timing of a chip, with the block's netlist and SPEF read into the top, hold inside a block can read a few ps worse than alone (``signoff help closing`` gives 4 to 6 ps), so the chip team should time the block flat at FF at least once before tape-out; the block's +5.0 ps covers such a loss and no more.
 
-The script fails when a setup, hold or latest figure of the setup model, or a hold or earliest figure of the hold model, differs by more than 3 ps from the block's timing without derates and uncertainty. It also fails when a model, a pin of a group, an arc, a rise or fall table or a figure of the block is missing or cannot be read. ``make views-compare-cases`` runs it on bad copies of the hold models (tests/cases/views_compare), and each must fail with the message that its script names. On the views of run views-hold-1 all four failed as intended, and again on close-4's views (the messages below are views-hold-1's):
+The script fails when a setup, hold or latest figure of the setup model, or a hold or earliest figure of the hold model, differs by more than 3 ps from the block's timing without derates and uncertainty. It also fails when a model, a pin of a group, an arc, a rise or fall table or a figure of the block is missing or cannot be read. ``make views-compare-cases`` runs it on bad copies of the hold models (tests/cases/views_compare), and each must fail with the message that its script names. On the views of run views-hold-1 all four failed as intended, and again on repair-2's views (the messages below are views-hold-1's):
 
 .. list-table::
    :header-rows: 1
