@@ -1,6 +1,60 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of ``osu_xc`` is the commit tagged ``v1.3``. Its RTL, bench, constraints, flow, sign-off configuration and project checks are those of commit 0ef431c, which run close-7 built with ``make signoff THREADS=12`` in a fresh clone with an empty build folder, not moved while it ran (runs/close_7.rst); the commits after 27a0441 up to the tag change documents, run records, the README, the slot-ownership model, the lane timing sheet and the layout picture only. Every figure in this section is from close-7 unless it names another run.
+
+What changed against 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is a new implementation of repaired RTL, not an ECO on release 1.2's layout: the repairs add about 800 registers, which need clock tree leaves of their own (doc/flow.rst, Functional ECO).
+
+- Drop causes of short runts (review rows W4 and W6): the label table keeps every entry's valid flag and port in 768 flops, and a frame dropped before its lookup takes its cause from that copy, read at its word 0, and from its port's at-cap flag. Every runt of a burst is counted under its first cause, on one lane or on all four at once (runs ``unmapped_runts`` and ``runt_bursts``).
+- Slots held by idle lanes (W7): when no slot is free and a writer that has used its slot asks, the queue manager recalls the slots held ahead by lanes that have started no frame for 255 cycles, so 256 frames fit whichever lanes bring them (run ``slot_fill``). Lanes that take turns with frames more than 255 cycles apart can still pass the last slot between them (W8, open).
+- The final stage narrows the ``core_clk`` pin to M5's minimum width on the track of its via (W5, rule M5.W.3).
+- Bench: the three runs share sign-off's twelfth list entry; the parity flip of the bench's frame builder always flips a bit.
+- Faults ``w6_runts_without_copy`` and ``w7_no_slot_recall``.
+
+Verdict
+~~~~~~~
+
+Sign-off's last line in close-7 (signoff 1.6d):
+
+.. code-block:: text
+
+   SIGNOFF OPEN osu_xc (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, record
+
+The open item is the IR row, whose reason starts with 'tool:' (7.53% VDD and 8.97% VSS, tried again with signoff 1.6d). Only SIGNOFF PASS counts as signed off, so release 1.3 is not signed off; every other check passed, ``electrical`` and ``clocks`` at every corner in both modes, and the bench with the three new runs, coverage, mutants and the nine faults. The project's checks that ``make signoff`` runs all passed: ``check-xprop`` (0 unknown cycles of 790, on the RTL), ``check-slvt`` (11.76% of 77,651 cells), ``check-clocks`` (``core_clk`` 336.3 ps against 350, skew 75.7 ps against 80, macro clock pins at most 17.4 ps at TT; lanes 133.9 to 140.7 ps and 3.7 to 14.1 ps), ``check-lane-sheet`` (125.6 ps against 450), ``check-utilization`` (49.22% at the floorplan), ``check-scan`` (16 of 16 chains, 14,025 registers) and ``check-ir`` (1.51% VDD, 1.80% VSS against 3%). On close-7's views, ``make check-views`` and ``make views-compare`` passed (largest difference 1.0 ps for the setup models and 0.0 ps for the hold models, without derates), and ``make views-compare-cases`` saw each of its four bad inputs fail.
+
+CI (``bash .ci/run``) passed on commit 0ef431c from a clean clone with an empty HOME (run ci-17, 12.7 minutes).
+
+Figures: setup +0.102 ps at SS, +77.6 ps at TT, +116.6 ps at FF; hold +22.0, +11.8 and +5.0 ps at SS, TT and FF in both modes; worst slew 311 ps at SS against 320; register clock-pin slew 26.7 ps at TT; 0 router markers, 936,749 um of signal wire and 997,160 vias; workload power 171.3 mW at TT; 69,125 cells after synthesis (62,276 without buffers and ties, against the size check's 72,000) and 77,651 routed.
+
+Views and documents
+~~~~~~~~~~~~~~~~~~~
+
+As for release 1.2. doc/integration.rst and doc/lane_timing.rst give close-7's clock arrivals, model comparison and lane sheet.
+
+Open items
+~~~~~~~~~~
+
+- IR drop: sign-off reads 7.53% (VDD) and 8.97% (VSS) because it adds the specification's estimate of each macro to the kit's placeholder Liberty power ('tool:' row); ``check-ir``, with the estimates alone, stands in at 1.51% and 1.80%.
+- Review row W8: lanes that take turns to bring frames more than 255 cycles apart into a full memory from which nothing leaves can pass the last free slot between them unused (255 frames fit). Found by the slot-ownership model; no bench run covers it.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- Thin margins: setup +0.1 ps at SS, hold +5.0 ps at FF, ``core_clk`` skew 75.7 ps against 80 (close-4: 54.8 ps). The extraction before the ECO stage read setup 34.2 ps below the global-route estimate (-33.5 against +0.7 ps), and the ECO stage's sizing and 33 threshold-voltage swaps closed it.
+- Surviving mutants: 2 of sign-off's 30 and 1 of its 20 in control logic (doc/verification.rst).
+- Frames after a lane reset may be counted under ``no_slot`` even with free slots, since the writers fetch their slots one at a time after the release (interface note, Resets).
+- The first stages of the 60 synchronizers stay outside the scan chains.
+- The SRAM macros have typical-only timing and power from the kit, derated by 10% at both corners; every macro path and the macros' share of the workload's 171.3 mW are estimates.
+- Cell count: 69,125 cells after synthesis and 77,651 routed against the plan's 48,000.
+- Sign-off's drc sees a sample of the die's windows. With seeds 3 and 5, whose samples found rule M5.W.3 at the ``core_clk`` pin in release 1.2, drc passed on close-7's GDS, so the narrowed pin mends it (W5); the windows outside these samples have not been read by the deck.
+- Staging depth 8 was run only from a scratch copy of the RTL, not through sign-off.
+
 Release 1.2
 -----------
 

@@ -1,5 +1,5 @@
 Frame writer repair 1: drop causes from the label table's copy, and slots given back by idle lanes
-=================================================================================================
+==================================================================================================
 
 Two faults of the frame writer's front end, both found by runs of the bench after release 1.2, are repaired in release 1.3's RTL (design review rows W6 and W7; W6 replaces the late register of the first fix of W4).
 

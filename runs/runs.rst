@@ -946,3 +946,43 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - 0 router markers
      - 11,890 cells, 18,958 macros (global route)
      - `Close-6 <close_6.rst>`_; fixed in 0ef431c
+   * - ci-17
+     - 0ef431c
+     - the CI steps from a clean clone, empty HOME, ``THREADS=3``, beside close-7
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all four steps passed in 761 s (12.7 minutes)
+   * - repair-2
+     - close-6's clone with flow/eco.tcl of 0ef431c, ``THREADS=12``
+     - close-6's build carried on from the ECO stage through the final stage, views and feed points; sign-off's checks by hand in parts (``--only``)
+     - +0.1 (flow report); sign-off ``slack`` passed
+     - 0.0
+     - +5.0 (FF)
+     - 0
+     - 0 router markers; drc and lvs passed
+     - 11,903 cells, 18,958 macros
+     - `Close-7 <close_7.rst>`_; the same DEF and netlist as close-7, byte for byte
+   * - close-7
+     - 0ef431c (clean clone, not moved), ``THREADS=12``
+     - ``make signoff``: every stage, sign-off with ``--record`` and the project's checks
+     - +0.102 (sign-off)
+     - 0.0
+     - +5.0 (FF, both modes)
+     - 0
+     - 0 router markers, drc 0
+     - 11,903 cells, 18,958 macros
+     - `Close-7 <close_7.rst>`_; SIGNOFF OPEN with the IR 'tool:' row alone; every project check passed; the release run of 1.3
+   * - drc-seed-3, drc-seed-5
+     - 0ef431c (close-7's clone and GDS)
+     - sign-off's drc with seeds 3 and 5, own ``--out``, ``-j 6``
+     - \-
+     - \-
+     - \-
+     - \-
+     - both passed (935 and 953 s); no M5.W.3 marker at the ``core_clk`` pin
+     - \-
+     - `Close-7 <close_7.rst>`_
