@@ -4,7 +4,7 @@ Releases
 Release 1.3
 -----------
 
-Release 1.3 of ``osu_xc`` is the commit tagged ``v1.3``. Its RTL, bench, constraints, flow, sign-off configuration and project checks are those of commit 0ef431c, which run close-7 built with ``make signoff THREADS=12`` in a fresh clone with an empty build folder, not moved while it ran (runs/close_7.rst); the commits after 27a0441 up to the tag change documents, run records, the README, the slot-ownership model, the lane timing sheet and the layout picture only. Every figure in this section is from close-7 unless it names another run.
+Release 1.3 of ``osu_xc`` is the commit tagged ``v1.3``. Its RTL, bench, constraints, flow, sign-off configuration and project checks are those of commit 0ef431c, which run close-7 built with ``make signoff THREADS=12`` in a fresh clone with an empty build folder, not moved while it ran (runs/close_7.rst); the commits after 0ef431c up to the tag change documents, run records (runs/signoff.csv among them), the README, the lane timing sheet and the layout picture only. Every figure in this section is from close-7 unless it names another run.
 
 What changed against 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -25,7 +25,7 @@ Figures at the slow corner (SS, 0.63 V, 100 C) unless noted, all from run close-
 | lane window (lane timing sheet, SS and FF) | at most 450 ps | 125.6 ps worst (lane 3 at SS) | `check-lane-sheet` |
 | Liberty models against the block (setup and hold models, SS and FF) | within 3 ps | 1.0 ps (setup models), 0.0 ps (hold models) | `views-compare` |
 | SLVT share | at most 35% of cells | 11.76% of 77,651 cells on the final database | `check-slvt` |
-| placed cells | about 48,000; size check: at most 72,000 cells after synthesis, buffers and ties aside (1.5 times the plan's 48,000) | 62,276 (69,125 with buffers and ties) after synthesis, 77,651 routed without taps and fill (release 1.2: 58,488, 64,931 and 73,446) | sign-off `size`, `placement` |
+| placed cells | about 48,000; size check: at most 72,000 cells after synthesis, buffers and ties aside (1.5 times the plan's 48,000) | 62,276 (69,125 with buffers and ties) after synthesis, 77,651 routed without taps and fill (release 1.2: 58,488, 64,931 and 73,446; the functional ECO's configuration: 58,135 and 64,613, run size-lock-1) | sign-off `size`, `placement` |
 | utilization, outline | 48% at the start, about 1.6:1 | 49.22% at the floorplan, 51.70% placed (`check-utilization`), 52.5% after the final stage (flow report); die 318.384 x 191.43 um, core 314.064 x 187.11 um (1.68) | `check-utilization`, sign-off `goals` |
 | scan chains shifting through | 16 of 16 | 16 of 16 (14,025 registers) on the routed netlist | `check-scan` |
 | no unknown control output after reset (four-state, RTL) | 0 cycles | 0 of 790 cycles | `check-xprop` |
