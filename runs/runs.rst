@@ -986,3 +986,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - both passed (935 and 953 s); no M5.W.3 marker at the ``core_clk`` pin
      - \-
      - `Close-7 <close_7.rst>`_
+   * - ci-18
+     - 7eec390 (the code of 0ef431c)
+     - the CI steps from a clean clone, empty HOME, ``THREADS=6``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all four steps passed in 681 s (11.4 minutes)
