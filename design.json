@@ -11,6 +11,7 @@
     "rtl/ram_rf_64x64.sv",
     "rtl/lane_receiver.sv",
     "rtl/frame_writer.sv",
+    "rtl/slot_lender.sv",
     "rtl/label_table.sv",
     "rtl/bank.sv",
     "rtl/frame_memory.sv",

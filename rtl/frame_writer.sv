@@ -14,11 +14,16 @@ module frame_writer #(
 
   // SLOT ALLOCATION
   output logic         slot_request,
-  output logic         slot_urgent,
   input  logic         slot_grant,
   input  logic [7:0]   slot_grant_id,
-  input  logic         slot_hold,
-  input  logic         slot_recall,
+
+  // SLOTS LENT BETWEEN WRITERS
+  output logic         borrow_request,
+  input  logic         borrow_grant,
+  input  logic [7:0]   borrow_slot,
+  output logic         lend_valid,
+  output logic [7:0]   lend_slot,
+  input  logic         lend_take,
 
   // LABEL LOOKUP
   output logic         lookup_request,
@@ -169,10 +174,6 @@ module frame_writer #(
   logic        frame_slot_valid;    // slot of the open data frame, or a leftover
   logic [7:0]  frame_slot;
   logic        slot_request_q;
-  logic        slot_returned;       // slot given back since the last word 0
-  logic [7:0]  idle_cycles;         // since the last word 0, saturating
-  logic        slot_hold_q;
-  logic        slot_recall_q;
 
   // Header of a data frame waiting for the header unit
   logic        pending_valid;
@@ -275,6 +276,8 @@ module frame_writer #(
   logic       busy_effective;
   frame_kind_t start_kind;
   logic       start_data;
+  logic       own_slot;
+  logic       take_slot;
   logic       take_spare;
   logic       load_pending;
   logic       load_start;
@@ -340,14 +343,16 @@ module frame_writer #(
       start_kind = KIND_CONFIG_DROP;
     else if (config_label)
       start_kind = KIND_CONFIG;
-    else if (frame_slot_valid | spare_valid)
+    else if (own_slot | borrow_grant)
       start_kind = KIND_DATA;
     else
       start_kind = KIND_NO_SLOT;
   end
 
+  assign own_slot     = frame_slot_valid | spare_valid;
   assign start_data   = start_word & (start_kind == KIND_DATA);
-  assign take_spare   = start_data & ~frame_slot_valid;
+  assign take_slot    = start_data & ~frame_slot_valid;
+  assign take_spare   = take_slot & spare_valid;
   assign load_pending = header_free & pending_valid;
   assign load_start   = header_free & ~pending_valid & start_data;
 
@@ -361,25 +366,22 @@ module frame_writer #(
   logic frame_open_next;
   frame_kind_t frame_kind_next;
   logic slot_granted;
-  logic give_back;
-  logic give_spare;
-  logic give_leftover;
-  logic returned_next;
+  logic lend_spare;
+  logic lend_frame;
 
   assign cause_label  = word_label;
   assign slot_request = slot_request_q & ~reset;
-  assign slot_urgent  = ~slot_returned;
   assign slot_granted = slot_request & slot_grant;
 
-  // On a recall a lane that has started no frame for 255 cycles gives the
-  // slot held for its next frame back to the free list, one a cycle, the
-  // spare first. A busy lane keeps its slot, because a slot taken from it
-  // would be taken back before either lane could use it.
-  assign give_back     = slot_recall_q & (&idle_cycles) & (spare_valid | (frame_slot_valid & ~open_data)) &
-                         ~start_word & ~(header_bad & header_complete) & ~reset;
-  assign give_spare    = give_back & spare_valid;
-  assign give_leftover = give_back & ~spare_valid;
-  assign returned_next = ~start_word & (slot_returned | give_back);
+  // A slot held without a frame (the spare, a leftover, or the slot of an
+  // open frame already doomed, whose staged words are gone) is lent to a
+  // writer that meets word 0 with none, so that no frame is refused while
+  // a slot stands unused. A writer never lends in its own word 0 cycle.
+  assign borrow_request = start_word & ~config_label & ~own_slot & ~reset;
+  assign lend_valid     = (spare_valid | (frame_slot_valid & ~(open_data & ~frame_doomed))) & ~start_word & ~reset;
+  assign lend_slot      = spare_valid ? spare_slot : frame_slot;
+  assign lend_spare     = lend_take & spare_valid;
+  assign lend_frame     = lend_take & ~spare_valid;
 
   assign frame_open_next       = start_word | (frame_open & ~last_word);
 
@@ -390,8 +392,8 @@ module frame_writer #(
       frame_kind_next = frame_kind;
   end
 
-  assign frame_slot_valid_next = take_spare | (frame_slot_valid & ~complete_good & ~give_leftover);
-  assign spare_valid_next      = (spare_valid & ~take_spare & ~give_spare) | slot_granted;
+  assign frame_slot_valid_next = take_slot | (frame_slot_valid & ~complete_good & ~lend_frame);
+  assign spare_valid_next      = (spare_valid & ~take_spare & ~lend_spare) | slot_granted;
   assign leftover_next         = frame_slot_valid_next & ~(frame_open_next & (frame_kind_next == KIND_DATA));
 
   always_ff @(posedge clock) begin
@@ -405,24 +407,13 @@ module frame_writer #(
       frame_slot_valid <= 1'b0;
       spare_valid      <= 1'b0;
       slot_request_q   <= 1'b0;
-      slot_returned    <= 1'b0;
-      idle_cycles      <= 8'd0;
-      slot_hold_q      <= 1'b0;
-      slot_recall_q    <= 1'b0;
       pending_valid    <= 1'b0;
     end else begin
       frame_open       <= frame_open_next;
       frame_kind       <= frame_kind_next;
       frame_slot_valid <= frame_slot_valid_next;
       spare_valid      <= spare_valid_next;
-      slot_request_q   <= ~spare_valid_next & ~leftover_next & ~(returned_next & slot_hold_q);
-      slot_returned    <= returned_next;
-      if (start_word)
-        idle_cycles <= 8'd0;
-      else if (~&idle_cycles)
-        idle_cycles <= idle_cycles + 8'd1;
-      slot_hold_q      <= slot_hold;
-      slot_recall_q    <= slot_recall;
+      slot_request_q   <= ~spare_valid_next & ~leftover_next;
       pending_valid    <= (start_data & ~load_start) | (pending_valid & ~header_free & ~frame_ends);
 
       if (start_word) begin
@@ -443,8 +434,8 @@ module frame_writer #(
   always_ff @(posedge clock) begin
     if (start_word | (continue_word & ~word_index[0]))
       low_word <= word_q_data;
-    if (take_spare)
-      frame_slot <= spare_slot;
+    if (take_slot)
+      frame_slot <= spare_valid ? spare_slot : borrow_slot;
     if (slot_granted)
       spare_slot <= slot_grant_id;
     if (start_data) begin
@@ -791,15 +782,14 @@ module frame_writer #(
     end
   end
 
-  // A complete frame that fails its header after its end and a slot given
-  // back on a recall are the frees of normal operation. They wait while a
-  // flush is still running.
+  // A complete frame that fails its header after its end is the only free in
+  // normal operation. It waits while a flush is still running.
   always_ff @(posedge clock) begin
     if (reset) begin
       free_q    <= 1'b0;
       release_q <= 1'b0;
     end else begin
-      free_q    <= (free_q & flush_free_valid[0]) | (header_bad & header_complete) | give_back;
+      free_q    <= (free_q & flush_free_valid[0]) | (header_bad & header_complete);
       release_q <= (release_q & flush_release_valid[0]) | header_drop;
     end
   end
@@ -807,8 +797,6 @@ module frame_writer #(
   always_ff @(posedge clock) begin
     if (header_bad & header_complete)
       free_slot_q <= header_slot;
-    else if (give_back)
-      free_slot_q <= give_spare ? spare_slot : frame_slot;
     if (header_drop)
       release_port_q <= header_port;
   end

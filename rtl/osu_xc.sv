@@ -168,11 +168,14 @@ module osu_xc #(
   logic [3:0][7:0]   lost_frame_count;
 
   logic [3:0]        slot_request;
-  logic [3:0]        slot_urgent;
   logic [3:0]        slot_grant;
   logic [7:0]        slot_grant_id;
-  logic              slot_hold;
-  logic              slot_recall;
+  logic [3:0]        borrow_request;
+  logic [3:0]        borrow_grant;
+  logic [3:0][7:0]   borrow_slot;
+  logic [3:0]        lend_valid;
+  logic [3:0][7:0]   lend_slot;
+  logic [3:0]        lend_take;
   logic [3:0][5:0]   cause_label;
   logic [3:0]        cause_mapped;
   logic [3:0][1:0]   cause_port;
@@ -335,11 +338,14 @@ module osu_xc #(
         .word_parity        (word_parity[lane]),
         .word_sof           (word_sof[lane]),
         .slot_request       (slot_request[lane]),
-        .slot_urgent        (slot_urgent[lane]),
         .slot_grant         (slot_grant[lane]),
         .slot_grant_id      (slot_grant_id),
-        .slot_hold          (slot_hold),
-        .slot_recall        (slot_recall),
+        .borrow_request     (borrow_request[lane]),
+        .borrow_grant       (borrow_grant[lane]),
+        .borrow_slot        (borrow_slot[lane]),
+        .lend_valid         (lend_valid[lane]),
+        .lend_slot          (lend_slot[lane]),
+        .lend_take          (lend_take[lane]),
         .cause_label        (cause_label[lane]),
         .cause_mapped       (cause_mapped[lane]),
         .cause_port         (cause_port[lane]),
@@ -392,6 +398,15 @@ module osu_xc #(
                                  config_word_index[3:1], config_word_data[3:1], config_frame_ok[3:1],
                                  config_frame_abort[3:1]};
 
+  slot_lender u_slot_lender (
+    .borrow_request (borrow_request),
+    .borrow_grant   (borrow_grant),
+    .borrow_slot    (borrow_slot),
+    .lend_valid     (lend_valid),
+    .lend_slot      (lend_slot),
+    .lend_take      (lend_take)
+  );
+
   // ===========================================================================
   // TABLES, MEMORY AND QUEUES
   // ===========================================================================
@@ -439,11 +454,8 @@ module osu_xc #(
     .clear_busy                 (clear_busy),
     .clear_address              (clear_address),
     .slot_request               (slot_request),
-    .slot_urgent                (slot_urgent),
     .slot_grant                 (slot_grant),
     .slot_grant_id              (slot_grant_id),
-    .slot_hold                  (slot_hold),
-    .slot_recall                (slot_recall),
     .free_valid                 (free_valid),
     .free_slot                  (free_slot),
     .admit_request              (admit_request),

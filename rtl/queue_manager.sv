@@ -6,11 +6,8 @@ module queue_manager (
   input  logic [7:0]       clear_address,
 
   input  logic [3:0]       slot_request,
-  input  logic [3:0]       slot_urgent,
   output logic [3:0]       slot_grant,
   output logic [7:0]       slot_grant_id,
-  output logic             slot_hold,
-  output logic             slot_recall,
   input  logic [7:0]       free_valid,
   input  logic [7:0][7:0]  free_slot,
 
@@ -189,32 +186,6 @@ module queue_manager (
     if (search_valid)
       candidate_slot <= {search_group, encode16(word_first)};
   end
-
-  // SLOTS HELD AHEAD
-  // A writer that has used its slot asks urgently. While such a request
-  // waits, writers that gave their slot back hold theirs off, and when no
-  // slot is left at all every writer gives back the slot it holds for its
-  // next frame, so that an idle lane keeps no slot from a lane that needs one.
-  logic urgent_waiting;
-  logic pool_empty;
-  logic slot_hold_q;
-  logic slot_recall_q;
-
-  assign urgent_waiting = |(slot_request & slot_urgent & ~slot_grant);
-  assign pool_empty     = ~candidate_valid & ~search_valid & ~|group_free & ~|free_valid_q & ~|free_valid;
-
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      slot_hold_q   <= 1'b0;
-      slot_recall_q <= 1'b0;
-    end else begin
-      slot_hold_q   <= urgent_waiting;
-      slot_recall_q <= urgent_waiting & pool_empty;
-    end
-  end
-
-  assign slot_hold   = slot_hold_q;
-  assign slot_recall = slot_recall_q;
 
   // OCCUPANCY
   // An admission is added to the count one cycle late, and the check in that
