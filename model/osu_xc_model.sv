@@ -44,7 +44,6 @@ package osu_xc_model_pkg;
   localparam real RELEASE_LEAD = 60.0;
   localparam real DECISION_DELAY = DECISION_WINDOW + RELEASE_LEAD;
   localparam real ORDER_TOLERANCE = 40.0;
-  localparam int PREFETCH_MARGIN = 4;     // one slot held ahead by each lane
   localparam real OVERRUN_DRAIN = 300.0;  // a full lane FIFO surely empty again this long after the overrun
 
   function automatic logic [7:0] odd_parity(logic [63:0] data);
@@ -98,6 +97,7 @@ package osu_xc_model_pkg;
     logic [63:0] words[24];
     int length;
     bit parity_bad;
+    real parity_time;          // first word with a parity error
     bit is_config;
     real first_time;
     real last_time;
@@ -360,6 +360,7 @@ package osu_xc_model_pkg;
         frame.words[0] = data;
         frame.length = 1;
         frame.parity_bad = parity_bad;
+        frame.parity_time = now;
         frame.first_time = now;
         frame.last_time = now;
         frame.zone = zone;
@@ -397,6 +398,7 @@ package osu_xc_model_pkg;
         frame_record frame = open_frame[lane];
         frame.words[frame.length] = data;
         frame.length++;
+        if (parity_bad && !frame.parity_bad) frame.parity_time = now;
         frame.parity_bad |= parity_bad;
         frame.last_time = now;
         frame.overrun |= overrun_at(lane, now);
@@ -534,6 +536,7 @@ package osu_xc_model_pkg;
       set = word0_outcomes(frame, frame.mapped);
       if (frame.has_alternative) set |= word0_outcomes(frame, frame.alternative_mapped);
       if (frame.cut || frame.late_cut || frame.zone == ZONE_UNSURE) set |= UNCOUNTED;
+      if (frame.zone == ZONE_UNSURE) set |= NO_SLOT;
       if (frame.overrun) set |= FIFO_LOST | RUNT;
       if (frame.seen) set = ACCEPT;
       else if (frame.not_accepted || frame.killed) set &= ~ACCEPT;
@@ -572,9 +575,11 @@ package osu_xc_model_pkg;
         end_max = frame.first_time + DECISION_WINDOW + 4.0;
       end
       if ((set & (PARITY | RUNT)) != 0 && (frame.complete || frame.runt)) begin
-        end_min = min_time(end_min, frame.last_time);
+        // A parity error dooms the frame at its word, so its slot may be lent from there on.
+        real dropped_from = frame.parity_bad ? frame.parity_time : frame.last_time;
+        end_min = min_time(end_min, dropped_from);
         end_max = max_time(end_max, frame.last_time + DECISION_WINDOW);
-        port_end_min = min_time(port_end_min, frame.last_time);
+        port_end_min = min_time(port_end_min, dropped_from);
         port_end_max = max_time(port_end_max, frame.last_time + DECISION_WINDOW);
       end
       if (frame.cut || frame.late_cut) begin
@@ -735,13 +740,13 @@ package osu_xc_model_pkg;
       foreach (frame.port_spans[i]) if (frame.port_spans[i].port == frame.port) port_possible--;
 
       // no free slot
-      if (pool_possible + PREFETCH_MARGIN < SLOTS) begin
+      if (pool_possible < SLOTS) begin
         frame.no_slot_state = NEVER;
       end else begin
         span_count(-1, frame, 1, from, to, least, unused);
         span_count(-1, frame, 0, from, to, unused, most);
         if (least >= SLOTS) frame.no_slot_state = SURELY;
-        else if (most + PREFETCH_MARGIN < SLOTS) frame.no_slot_state = NEVER;
+        else if (most < SLOTS) frame.no_slot_state = NEVER;
         else frame.no_slot_state = MAYBE;
       end
 
