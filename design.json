@@ -107,7 +107,7 @@
       "+test=calendar",
       "+test=fifo_overflow",
       "+test=core_reset_stalled",
-      "+test=unmapped_runts,runt_bursts,slot_fill"
+      "+test=unmapped_runts,runt_bursts,slot_fill,dropping_lanes,caps_full,lanes_in_turn"
     ]
   },
   "spec": "doc/interface.rst",

@@ -97,8 +97,8 @@ fails = "bench:run/test=fifo_overflow"
 
 [[fault]]
 patch = "tests/cases/faults/w6_runts_without_copy.patch"
-fails = "bench:run/test=unmapped_runts,runt_bursts,slot_fill"
+fails = "bench:run/test=unmapped_runts,runt_bursts,slot_fill,dropping_lanes,caps_full,lanes_in_turn"
 
 [[fault]]
 patch = "tests/cases/faults/w7_no_slot_recall.patch"
-fails = "bench:run/test=unmapped_runts,runt_bursts,slot_fill"
+fails = "bench:run/test=unmapped_runts,runt_bursts,slot_fill,dropping_lanes,caps_full,lanes_in_turn"

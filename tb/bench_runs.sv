@@ -44,6 +44,9 @@ package bench_runs_pkg;
         "unmapped_runts": run_unmapped_runts();
         "runt_bursts": run_runt_bursts();
         "slot_fill": run_slot_fill();
+        "dropping_lanes": run_dropping_lanes();
+        "caps_full": run_caps_full();
+        "lanes_in_turn": run_lanes_in_turn();
         default: fail($sformatf("no run named %s", name));
       endcase
     endtask
@@ -1269,9 +1272,13 @@ package bench_runs_pkg;
     endtask
 
     // LANE COUNTERS
-    function string counter_name(int index);
+    function string cause_name(int cause);
       string causes[6] = '{"accepted", "parity", "unmapped", "runt", "no_slot", "cap"};
-      return $sformatf("counter %0d (lane %0d %s)", index, index / 8, causes[index % 8]);
+      return causes[cause];
+    endfunction
+
+    function string counter_name(int index);
+      return $sformatf("counter %0d (lane %0d %s)", index, index / 8, cause_name(index % 8));
     endfunction
 
     function string lane_list(int lanes);
@@ -1534,7 +1541,7 @@ package bench_runs_pkg;
       longint no_slot = 0;
       int offered = lanes.size() * frames;
       int occupancy;
-      int sent_before;
+      int connections[$];
       string what;
       foreach (lanes[i]) mask[lanes[i]] = 1'b1;
       what = $sformatf("slot_fill, %0d frames on %s", offered, lane_list(mask));
@@ -1542,15 +1549,18 @@ package bench_runs_pkg;
 
       list.push_back(command(7, 0, 3, 256));
       for (int slot = 0; slot < 256; slot++) list.push_back(command(3, slot, 3, 255));
-      foreach (lanes[i]) list.push_back(command(1, 64 * lanes[i] + 1, 0, label_entry(11 + i, 3)));
+      foreach (lanes[i]) begin
+        list.push_back(command(1, 64 * lanes[i] + 1, 0, label_entry(11 + i, 3)));
+        connections.push_back(11 + i);
+      end
       configure(list, answers);
 
       foreach (lanes[i]) for (int n = 0; n < frames; n++) void'(traffic::push_frame(lanes[i], 1));
       wait_queues_empty();
       #(300.0);
 
-      // 256 held, the rest under no_slot and no other cause. The model lets the lanes hold up to
-      // PREFETCH_MARGIN slots ahead, so these counts are checked here exactly.
+      // 256 held, the rest under no_slot and no other cause. The model leaves the frames around the last free
+      // slot open, so these counts are checked here exactly.
       counts = '{default: 0};
       read_lane_counters(mask, counts);
       list.delete();
@@ -1575,27 +1585,19 @@ package bench_runs_pkg;
         fail($sformatf("%s: port 3 occupancy (command 11) read %0d, expected 256", what, occupancy));
 
       // the calendar opens and every frame held leaves
-      sent_before = model.sent_finished[3];
-      list.delete();
-      for (int slot = 0; slot < 256; slot++) list.push_back(command(3, slot, 3, 11 + slot % lanes.size()));
-      configure(list, answers);
-      drain();
-      if (model.sent_finished[3] - sent_before != accepted)
-        fail($sformatf("%s: port 3 sent %0d frames once its calendar opened, %0d accepted", what,
-                       model.sent_finished[3] - sent_before, accepted));
+      release_port(what, 3, connections, accepted);
     endtask
 
     // Each lane of `dropping` first sends one full frame with a bad parity bit in word 20, which is dropped
     // after it took the lane's spare, so the lane keeps that slot as its leftover and fetches no spare. After
     // those lanes have started no frame for 600 cycles, `lane` brings `frames` frames back to back. The
-    // leftovers must come back to it on the recall, so that 256 frames still fit.
+    // leftovers hold no frame, so they must reach it and 256 frames still fit.
     task slot_fill_leftovers(int dropping[$], int lane, int frames);
       logic [63:0] list[$];
       logic [31:0] answers[$];
       int mask = 0;
       longint counts[32];
       int occupancy;
-      int sent_before;
       string what;
       foreach (dropping[i]) mask[dropping[i]] = 1'b1;
       what = $sformatf("slot_fill, %0d frames on lane %0d after one dropped frame on %s", frames, lane,
@@ -1628,7 +1630,7 @@ package bench_runs_pkg;
       $display("%s: %0d accepted, %0d no_slot, port 3 occupancy %0d", what, counts[8 * lane], counts[8 * lane + 4],
                occupancy);
 
-      // 256 held, with the leftovers given back; one parity drop on each dropping lane
+      // 256 held, the leftovers used too; one parity drop on each dropping lane
       for (int cause = 0; cause < 6; cause++) begin
         int index = 8 * lane + cause;
         longint expected = (cause == 0) ? 256 : (cause == 4) ? frames - 256 : 0;
@@ -1647,14 +1649,7 @@ package bench_runs_pkg;
         fail($sformatf("%s: port 3 occupancy (command 11) read %0d, expected 256", what, occupancy));
 
       // the calendar opens and every frame held leaves
-      sent_before = model.sent_finished[3];
-      list.delete();
-      for (int slot = 0; slot < 256; slot++) list.push_back(command(3, slot, 3, 11));
-      configure(list, answers);
-      drain();
-      if (model.sent_finished[3] - sent_before != counts[8 * lane])
-        fail($sformatf("%s: port 3 sent %0d frames once its calendar opened, %0d accepted", what,
-                       model.sent_finished[3] - sent_before, counts[8 * lane]));
+      release_port(what, 3, '{11}, counts[8 * lane]);
     endtask
 
     // lane 2 alone, then lanes 1 and 2 side by side, then lane 2 alone while lanes 0, 1 and 3 hold leftovers
@@ -1664,6 +1659,297 @@ package bench_runs_pkg;
       slot_fill('{2}, 260);
       slot_fill('{1, 2}, 130);
       slot_fill_leftovers('{0, 1, 3}, 2, 260);
+      final_checks(connections);
+    endtask
+
+    // SLOT RUNS, COMMON STEPS
+
+    // Slot s of the port's calendar to connections[s mod size], then a drain, in which the port must send the
+    // frames that it held.
+    task release_port(string what, int port, int connections[$], longint held);
+      logic [63:0] list[$];
+      logic [31:0] answers[$];
+      int sent_before = model.sent_finished[port];
+      for (int slot = 0; slot < 256; slot++)
+        list.push_back(command(3, slot, port, connections[slot % connections.size()]));
+      configure(list, answers);
+      drain();
+      if (model.sent_finished[port] - sent_before != held)
+        fail($sformatf("%s: port %0d sent %0d frames once its calendar opened, %0d held", what, port,
+                       model.sent_finished[port] - sent_before, held));
+    endtask
+
+    // Counters 8L to 8L + 5 of the lanes in the mask, then every port's occupancy.
+    task read_lanes_and_occupancy(input int lanes, inout longint counts[32], output int occupancy[4]);
+      logic [63:0] commands[$];
+      logic [31:0] results[$];
+      int indices[$];
+      for (int lane = 0; lane < 4; lane++) begin
+        if (!lanes[lane]) continue;
+        for (int cause = 0; cause < 6; cause++) indices.push_back(8 * lane + cause);
+      end
+      foreach (indices[i]) commands.push_back(command(6, indices[i]));
+      for (int port = 0; port < 4; port++) commands.push_back(command(11, 0, port));
+      configure(commands, results);
+      foreach (indices[i]) counts[indices[i]] = (results.size() > i) ? longint'(results[i]) : -1;
+      for (int port = 0; port < 4; port++)
+        occupancy[port] = (results.size() > indices.size() + port) ? results[indices.size() + port] : -1;
+    endtask
+
+    // Rise of each of a lane's six counters against the expected one; -1 leaves that counter to the model.
+    function void expect_rises(string what, longint earlier[32], longint later[32], int lane, int expected[6]);
+      for (int cause = 0; cause < 6; cause++) begin
+        int index = 8 * lane + cause;
+        longint rise = later[index] - earlier[index];
+        if (expected[cause] >= 0 && rise != expected[cause])
+          fail($sformatf("%s: %s rose by %0d, expected %0d", what, counter_name(index), rise, expected[cause]));
+      end
+    endfunction
+
+    function void expect_occupancy(string what, int occupancy[4], int port, int expected);
+      if (occupancy[port] != expected)
+        fail($sformatf("%s: port %0d occupancy (command 11) read %0d, expected %0d", what, port, occupancy[port],
+                       expected));
+    endfunction
+
+    // Waits until a lane's frame has ended at the pins.
+    task wait_frame_end(input int lane, input int number, output frame_record frame);
+      for (int i = 0; i < 40000; i++) begin
+        frame = model.find(lane, number, 0);
+        if (frame != null && (frame.complete || frame.runt || frame.cut)) return;
+        @(core_fall);
+      end
+      frame = null;
+      fail($sformatf("lane %0d frame %0d never ended at the pins", lane, number));
+    endtask
+
+    // DROPPING LANES
+    // Port 3 admits 256 frames and its calendar stays idle. Lane 2 brings 260 frames back to back while each
+    // lane of `dropping` sends 55 frames that it must drop, each followed by 100 idle edges: lane 0 unmapped,
+    // lane 1 to port 1 at a cap of 0, lane 3 with a parity error in word 1. A dropping lane's slot holds no
+    // frame, so lane 2 must still fit 256, and a dropped frame may find no slot only once all 256 hold lane 2's.
+    localparam int DROP_FRAMES = 55;
+
+    task dropping_lanes(int dropping[$]);
+      logic [63:0] list[$];
+      logic [31:0] answers[$];
+      longint zero[32];
+      longint counts[32];
+      int occupancy[4];
+      int own_cause[4] = '{2, 5, 0, 1};
+      int mask = 0;
+      string what;
+      string line;
+      foreach (dropping[i]) mask[dropping[i]] = 1'b1;
+      what = $sformatf("dropping_lanes, 260 frames on lane 2 beside drops on %s", lane_list(mask));
+      start_up(20.0);
+
+      list.push_back(command(7, 0, 3, 256));
+      list.push_back(command(7, 0, 1, 0));
+      calendar_writes(list, 3, 0, 1, 255);
+      list.push_back(command(1, 128 + 1, 0, label_entry(11, 3)));
+      list.push_back(command(1, 0 + 2, 0, label_entry(255, 0)));
+      list.push_back(command(1, 64 + 2, 0, label_entry(12, 1)));
+      list.push_back(command(1, 192 + 2, 0, label_entry(13, 2)));
+      configure(list, answers);
+
+      for (int n = 0; n < 260; n++) void'(traffic::push_frame(2, 1));
+      foreach (dropping[i]) begin
+        for (int n = 0; n < DROP_FRAMES; n++) begin
+          void'(traffic::push_frame(dropping[i], 2, 24, (dropping[i] == 3) ? 1 : -1));
+          traffic::push_idle(dropping[i], 100);
+        end
+      end
+      wait_queues_empty();
+      #(300.0);
+
+      // counters from 0 at the core reset
+      zero = '{default: 0};
+      counts = '{default: 0};
+      read_lanes_and_occupancy(4'b1111, counts, occupancy);
+      line = $sformatf("%s: lane 2 %0d accepted, %0d no_slot, port 3 occupancy %0d", what, counts[16], counts[20],
+                       occupancy[3]);
+      foreach (dropping[i]) begin
+        int lane = dropping[i];
+        line = {line, $sformatf("; lane %0d %0d accepted, %0d %s, %0d no_slot", lane, counts[8 * lane],
+                                counts[8 * lane + own_cause[lane]], cause_name(own_cause[lane]), counts[8 * lane + 4])};
+      end
+      $display("%s", line);
+
+      // lane 2 holds every slot
+      expect_rises(what, zero, counts, 2, '{256, 0, 0, 0, 4, 0});
+      for (int port = 0; port < 4; port++) expect_occupancy(what, occupancy, port, (port == 3) ? 256 : 0);
+
+      // each dropped frame under its own cause, or no_slot once the memory is full; the model judges which
+      for (int lane = 0; lane < 4; lane++) begin
+        int expected[6] = '{0, 0, 0, 0, 0, 0};
+        if (lane == 2) continue;
+        if (mask[lane]) begin
+          expected[own_cause[lane]] = -1;
+          expected[4] = -1;
+          if (counts[8 * lane + own_cause[lane]] + counts[8 * lane + 4] != DROP_FRAMES)
+            fail($sformatf("%s: %s and %s add up to %0d, expected %0d", what, counter_name(8 * lane + own_cause[lane]),
+                           counter_name(8 * lane + 4), counts[8 * lane + own_cause[lane]] + counts[8 * lane + 4],
+                           DROP_FRAMES));
+        end
+        expect_rises(what, zero, counts, lane, expected);
+      end
+
+      release_port(what, 3, '{11}, counts[16]);
+    endtask
+
+    // lanes 0, 1 and 3 dropping, then lane 0 alone
+    task run_dropping_lanes();
+      int connections[$];
+      connections = '{11, 12, 13};
+      dropping_lanes('{0, 1, 3});
+      dropping_lanes('{0});
+      final_checks(connections);
+    endtask
+
+    // CAPS FULL
+    // Caps of 64 as after reset and every calendar idle. Lanes 0 to 2 fill ports 0 to 2 to their caps. Lane 3
+    // then brings 70 frames back to back while lanes 0 to 2 keep sending frames that their ports must refuse,
+    // one every 48 edges, and port 3 must still reach its cap of 64 in the last 64 slots.
+    task run_caps_full();
+      logic [63:0] list[$];
+      logic [31:0] answers[$];
+      longint zero[32];
+      longint filled[32];
+      longint counts[32];
+      int occupancy[4];
+      int held = 0;
+      int sent_before;
+      int connections[$];
+      string what = "caps_full, 70 frames on lane 3 beside ports 0 to 2 at their caps";
+      start_up(20.0);
+
+      for (int port = 0; port < 4; port++) begin
+        list.push_back(command(8, 0, port));
+        calendar_writes(list, port, 0, 1, 255);
+      end
+      for (int lane = 0; lane < 4; lane++) list.push_back(command(1, 64 * lane + 1, 0, label_entry(20 + lane, lane)));
+      configure(list, answers);
+
+      // ports 0 to 2 at their caps
+      for (int lane = 0; lane < 3; lane++) begin
+        for (int n = 0; n < 64; n++) void'(traffic::push_frame(lane, 1));
+      end
+      wait_queues_empty();
+      #(300.0);
+      zero = '{default: 0};
+      filled = '{default: 0};
+      read_lanes_and_occupancy(4'b1111, filled, occupancy);
+      for (int lane = 0; lane < 4; lane++) begin
+        int expected[6] = '{0, 0, 0, 0, 0, 0};
+        if (lane < 3) expected[0] = 64;
+        expect_rises("caps_full, 64 frames on lanes 0 to 2", zero, filled, lane, expected);
+      end
+      for (int port = 0; port < 4; port++)
+        expect_occupancy("caps_full, 64 frames on lanes 0 to 2", occupancy, port, (port < 3) ? 64 : 0);
+
+      // lane 3 into the last 64 slots, beside refused frames
+      for (int n = 0; n < 70; n++) void'(traffic::push_frame(3, 1));
+      for (int lane = 0; lane < 3; lane++) begin
+        for (int n = 0; n < 40; n++) begin
+          void'(traffic::push_frame(lane, 1));
+          traffic::push_idle(lane, 24);
+        end
+      end
+      wait_queues_empty();
+      #(300.0);
+      counts = filled;
+      read_lanes_and_occupancy(4'b1111, counts, occupancy);
+      foreach (occupancy[port]) held += occupancy[port];
+      $display("%s: lane 3 %0d accepted, %0d no_slot, %0d cap; lanes 0 to 2 %0d, %0d and %0d cap, %0d, %0d and %0d no_slot; occupancy %0d %0d %0d %0d, %0d in all",
+               what, counts[24], counts[28], counts[29], counts[5] - filled[5], counts[13] - filled[13],
+               counts[21] - filled[21], counts[4] - filled[4], counts[12] - filled[12], counts[20] - filled[20],
+               occupancy[0], occupancy[1], occupancy[2], occupancy[3], held);
+
+      // Port 3 at its cap means that every slot holds a frame, so lane 3's last six find no slot, which comes
+      // first in the order of causes.
+      expect_rises(what, zero, counts, 3, '{64, 0, 0, 0, 6, 0});
+      for (int port = 0; port < 4; port++) expect_occupancy(what, occupancy, port, 64);
+
+      // refused under cap, or no_slot once the memory is full; the model judges which
+      for (int lane = 0; lane < 3; lane++) begin
+        longint refused = counts[8 * lane + 5] - filled[8 * lane + 5] + counts[8 * lane + 4] - filled[8 * lane + 4];
+        expect_rises(what, filled, counts, lane, '{0, 0, 0, 0, -1, -1});
+        if (refused != 40)
+          fail($sformatf("%s: %s and %s rose by %0d together, expected 40", what, counter_name(8 * lane + 5),
+                         counter_name(8 * lane + 4), refused));
+      end
+
+      // every port opens, one slot in four, and sends what it held
+      sent_before = sent_total();
+      list.delete();
+      for (int port = 0; port < 4; port++) calendar_writes(list, port, 0, 4, 20 + port);
+      configure(list, answers);
+      drain();
+      if (sent_total() - sent_before != held)
+        fail($sformatf("%s: the ports sent %0d frames once their calendars opened, %0d held", what,
+                       sent_total() - sent_before, held));
+      connections = '{20, 21, 22, 23};
+      final_checks(connections);
+    endtask
+
+    // LANES IN TURN
+    // Port 3 admits 256 frames and its calendar stays idle. Lane 2 brings 250 frames and stops. From 500 ns
+    // later lanes 0 and 1 send one frame each in turn, each word 0 400 cycles after the last word of the frame
+    // before, 20 in all. The first six must take the six free slots and the other fourteen find none.
+    task run_lanes_in_turn();
+      logic [63:0] list[$];
+      logic [31:0] answers[$];
+      longint zero[32];
+      longint counts[32];
+      int occupancy[4];
+      int number;
+      real next_start;
+      frame_record frame;
+      int connections[$];
+      int release_connections[$];
+      string what = "lanes_in_turn, 20 frames on lanes 0 and 1 in turn after 250 on lane 2";
+      start_up(20.0);
+
+      list.push_back(command(7, 0, 3, 256));
+      calendar_writes(list, 3, 0, 1, 255);
+      list.push_back(command(1, 0 + 1, 0, label_entry(12, 3)));
+      list.push_back(command(1, 64 + 1, 0, label_entry(13, 3)));
+      list.push_back(command(1, 128 + 1, 0, label_entry(11, 3)));
+      configure(list, answers);
+
+      for (int n = 0; n < 250; n++) number = traffic::push_frame(2, 1);
+      wait_frame_end(2, number, frame);
+      next_start = (frame != null) ? frame.last_time + 500.0 : $realtime + 500.0;
+
+      // in turn, each after the last word of the other lane's frame
+      for (int turn = 0; turn < 20; turn++) begin
+        int lane = turn % 2;
+        traffic::push_wait(lane, next_start);
+        number = traffic::push_frame(lane, 1);
+        wait_frame_end(lane, number, frame);
+        if (frame == null) break;
+        next_start = frame.last_time + 400.0 * core_period;
+      end
+      #(300.0);
+
+      zero = '{default: 0};
+      counts = '{default: 0};
+      read_lanes_and_occupancy(4'b0111, counts, occupancy);
+      $display("%s: lanes 0 and 1 %0d accepted, %0d no_slot (lane 0 %0d and %0d, lane 1 %0d and %0d), lane 2 %0d accepted, port 3 occupancy %0d",
+               what, counts[0] + counts[8], counts[4] + counts[12], counts[0], counts[4], counts[8], counts[12],
+               counts[16], occupancy[3]);
+
+      // turns 0 to 5 fill the memory, three on each lane
+      expect_rises(what, zero, counts, 0, '{3, 0, 0, 0, 7, 0});
+      expect_rises(what, zero, counts, 1, '{3, 0, 0, 0, 7, 0});
+      expect_rises(what, zero, counts, 2, '{250, 0, 0, 0, 0, 0});
+      for (int port = 0; port < 4; port++) expect_occupancy(what, occupancy, port, (port == 3) ? 256 : 0);
+
+      // connection 11 in 14 slots of 16, 12 and 13 in one each
+      for (int slot = 0; slot < 16; slot++) release_connections.push_back((slot == 0) ? 12 : (slot == 8) ? 13 : 11);
+      release_port(what, 3, release_connections, counts[0] + counts[8] + counts[16]);
+      connections = '{11, 12, 13};
       final_checks(connections);
     endtask
 
