@@ -1,7 +1,7 @@
 Verification of osu_xc
 ======================
 
-The testbench drives the four lanes and the four credit ports of ``osu_xc`` at the pins and compares every frame that leaves with a reference model of the interface note. It is built by Verilator (``--binary --timing``), and sign-off runs it twelve times, once for each ``+test=`` entry of design.json. Sign-off takes at most twelve entries, so an entry may name several runs separated by commas, which run in order in one simulation, each after its own reset. The twelfth entry is ``unmapped_runts,runt_bursts,slot_fill``. A run prints ``BENCH PASS`` only when no check failed. A watchdog ends any run that is still going at 400 us of simulated time, and the run then fails.
+The testbench drives the four lanes and the four credit ports of ``osu_xc`` at the pins and compares every frame that leaves with a reference model of the interface note. It is built by Verilator (``--binary --timing``), and sign-off runs it twelve times, once for each ``+test=`` entry of design.json. Sign-off takes at most twelve entries, so an entry may name several runs separated by commas, which run in order in one simulation, each after its own reset. The twelfth entry is ``unmapped_runts,runt_bursts,slot_fill,dropping_lanes,caps_full,lanes_in_turn``. A run prints ``BENCH PASS`` only when no check failed. A watchdog ends any run that is still going at 400 us of simulated time, and the run then fails.
 
 Structure
 ---------
@@ -20,7 +20,7 @@ Structure
    * - tb/port_monitor.sv
      - the mapper of one port (credits and their return delay, depth, drain rate, the core reset), the checks made at the port, the frame intervals for the egress rate
    * - tb/bench_runs.sv
-     - class ``bench_runs``: resets, configuration, drain, the final counter checks and the fourteen runs
+     - class ``bench_runs``: resets, configuration, drain, the final counter checks and the seventeen runs
    * - model/osu_xc_model.sv
      - the reference model
 
@@ -57,6 +57,8 @@ Timing that the interface note leaves open is bounded by four allowances:
      - how long after a lane returns to its own rate its FIFO may still be full
 
 The slot pool and each port's occupancy are modelled as spans with an earliest and a latest start and end. A frame surely has no slot, or surely meets its port's cap, only when the least count over its decision window is at the limit, and surely has one when the greatest count stays below it. Otherwise both outcomes are allowed. The least and greatest counts are found by a sweep over the ends of the spans. A direct count at every instant made the runs quadratic in the number of frames in flight.
+
+A frame may count under ``no_slot`` only when every slot holds a frame, whichever lanes hold the other slots ahead or have kept them from dropped frames (the interface note, Ingress lanes). The model therefore gives the pool a span for each frame, from its word 0 to its drop or its departure, and none for slots that writers hold without a frame. A frame with a parity error is doomed at the word with the error, so its slot may be free from that word on, and is surely free a decision window after its last word. A frame whose word 0 comes in the window after a reset that the note gives under Resets may count under ``no_slot`` whatever the pool holds. Until this change the model allowed ``no_slot`` with up to four slots free, one held ahead by each lane, so a design that kept free slots from frames passed it.
 
 A label write gives the frames looked up inside the decision window both entries. A frame with a word at the pins while its lane runs faster than the core, or within the FIFO drain allowance after, may also be lost at the full FIFO (counted under 40 + L) or cut short (``runt``), and its strays may go uncounted. Configuration results are exact where the interface note fixes them, and ranges for counters, descriptors and occupancy, which may be read at any cycle of the frame's execution.
 
@@ -121,7 +123,13 @@ Every run starts from the registers' random state, with all resets low together 
    * - ``runt_bursts``
      - Bursts of 1 to 8 runts of one, two and three words on consecutive edges, each burst ended by a clean frame, with an unmapped label and with a label of port 3 at a cap of 0, on lane 1 alone and on all four lanes at once. Then bursts of runts with parity errors, unmapped, at cap 0 and to a port with room in turn, on lane 0 and on all four lanes. After every burst each lane's accepted, ``parity``, ``unmapped``, ``runt``, ``no_slot`` and ``cap`` counters must have risen exactly by the burst's first causes.
    * - ``slot_fill``
-     - After a core reset, port 3's cap at 256 and its calendar idle. 260 frames back to back on lane 2 with the other lanes idle must give 256 accepted, 4 under ``no_slot`` and an occupancy of 256, and then all 256 leave once the calendar is opened. The same with 130 frames each on lanes 1 and 2 at once, and with lanes 0, 1 and 3 holding the slots of frames that they dropped for a parity error, which they must give back. These counts are checked by the run itself, because the model allows for the slots that lanes hold ahead.
+     - After a core reset, port 3's cap at 256 and its calendar idle. 260 frames back to back on lane 2 with the other lanes idle must give 256 accepted, 4 under ``no_slot`` and an occupancy of 256, and then all 256 leave once the calendar is opened. The same with 130 frames each on lanes 1 and 2 at once, and with lanes 0, 1 and 3 holding the slots of frames that they dropped for a parity error, which must reach lane 2. These counts are checked by the run itself, because the model leaves the frames around the last free slot open.
+   * - ``dropping_lanes``
+     - After a core reset, port 3's cap at 256 and its calendar idle, and port 1's cap at 0. Lane 2 sends 260 frames back to back while lanes 0, 1 and 3 each send 55 frames that they must drop, each followed by 100 idle edges. Lane 0's are unmapped (connection 255), lane 1's go to port 1 and lane 3's to port 2 with a parity error in word 1. Lane 2 must have 256 accepted and 4 under ``no_slot``, and port 3 an occupancy of 256. Each dropping lane must have no frame accepted and its 55 frames under its own cause or ``no_slot``, which the model allows only where every slot may hold a frame. The same follows with lane 0 alone dropping and lanes 1 and 3 idle. Each time the calendar then opens and all 256 frames must leave.
+   * - ``caps_full``
+     - Caps of 64 as after reset and every calendar idle. Lanes 0 to 2 each send 64 frames, which must fill ports 0 to 2 to 64. Lane 3 then sends 70 frames back to back while lanes 0 to 2 each send 40 frames, one every 48 edges, which are refused under ``cap``, or ``no_slot`` once the memory is full. Lane 3 must have 64 accepted and 6 under ``no_slot``, and every port an occupancy of 64. With port 3 at its cap every slot holds a frame, so ``no_slot``, the first cause, takes lane 3's last six. Then every port sends what it holds.
+   * - ``lanes_in_turn``
+     - Port 3's cap at 256 and its calendar idle. Lane 2 sends 250 frames and stops. From 500 ns later lanes 0 and 1 send one frame each in turn, each word 0 400 cycles after the last word of the frame before, 20 frames in all. The first six must be accepted, three on each lane, and the other fourteen counted under ``no_slot``, with an occupancy of 256. Then all 256 must leave.
 
 Every run ends by draining, then reading counters 0 to 36 and 40 to 43, every port's occupancy (which must be 0) and the descriptors of its connections (which must be empty). The counters of each lane must add up to the frames it offered, less those that a reset may have left uncounted.
 
@@ -314,7 +322,63 @@ Release 1.3 takes the cause of such a frame from the label table's copy of its e
 Slots held ahead
 ~~~~~~~~~~~~~~~~
 
-Each writer holds one slot ahead for its next frame. Release 1.2's writers kept theirs while their lanes were idle, so one lane filling the memory fitted only 253 frames, and ``slot_fill`` fails on that RTL (``counter 16 (lane 2 accepted) read 253, expected 256``, with 7 under ``no_slot`` and an occupancy of 253; 254 from two lanes). In release 1.3 the queue manager recalls the slots of idle lanes when none is free (the plan, Queue manager), and the run passes. A first version of the recall took the held slot of every lane, busy or idle. ``reset_min`` then held 254 frames where every slot was taken, because the last slots passed between busy lanes faster than either could use them, so a lane now gives its slot back only when it has started no frame for 255 cycles. The fault ``w7_no_slot_recall`` turns the recall off and is caught by ``slot_fill`` (``counter 16 (lane 2 accepted) read 253, expected 256``).
+Each writer holds one slot ahead for its next frame. Release 1.2's writers kept theirs while their lanes were idle, so one lane filling the memory fitted only 253 frames, and ``slot_fill`` fails on that RTL (``counter 16 (lane 2 accepted) read 253, expected 256``, with 7 under ``no_slot`` and an occupancy of 253; 254 from two lanes). Release 1.3 recalled the held slots of lanes that had started no frame for 255 cycles whenever none was free, and ``slot_fill`` passed. A lane that kept starting frames kept its spare, and a lane whose frames were dropped kept a leftover as well, so frames were still refused with slots unused. The interface note after release 1.3 allows ``no_slot`` only when every slot holds a frame, and three runs were added for the cases that release 1.3 missed.
+
+We ran them on release 1.3's RTL (commit 851c478) at ``STAGING_DEPTH`` 6 and, from a scratch copy with the parameter's default changed, at 8, with the same counts at both depths. The repair then lends a slot that a writer holds without a frame (its spare, a leftover, or the slot of its open frame once the frame is doomed) to a writer that meets word 0 with none, in the same cycle, and removes the recall (commit 3e202ab). The figures below are the runs' own lines, from the twelfth entry at sign-off's seed 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - release 1.3
+     - with the lending
+   * - ``dropping_lanes``, lanes 0, 1 and 3 dropping
+     - lane 2: 250 accepted, 10 ``no_slot``, occupancy 250
+     - lane 2: 256, 4, 256. Lanes 0, 1 and 3: 50 ``unmapped`` and 5 ``no_slot``, 49 ``cap`` and 6, 50 ``parity`` and 5
+   * - ``dropping_lanes``, lane 0 alone
+     - lane 2: 254 accepted, 6 ``no_slot``, occupancy 254
+     - lane 2: 256, 4, 256. Lane 0: 50 ``unmapped``, 5 ``no_slot``
+   * - ``caps_full``
+     - lane 3: 58 accepted, 12 ``no_slot``, occupancy 58, 250 held in all
+     - lane 3: 64, 6, 64, 256 held. Lanes 0 to 2 refused 31, 32 and 32 under ``cap`` and 9, 8 and 8 under ``no_slot``
+   * - ``lanes_in_turn``
+     - 5 accepted, 15 ``no_slot``, occupancy 255
+     - 6, 14, 256
+
+On release 1.3 the model failed the counter reads of ``dropping_lanes`` and ``lanes_in_turn`` as well:
+
+::
+
+  BENCH FAIL 143426.000 ns: counter 16 read 250, expected 252 to 260
+  BENCH FAIL 215640.000 ns: counter 0 read 2, expected 3 to 3
+
+In ``caps_full`` the model accepted release 1.3's counts. Lanes 0 to 2 refuse a frame every 61 ns there, and each refused frame may hold a slot for the decision window, so the model could not rule out a full pool, and the run's own checks caught it. Frames that the model could only take as accepted, and that release 1.3 refused, were also reported as never sent. With the lending, the twelve entries pass at depth 6 and at depth 8 (scratch copy), and the three runs pass for seeds 2 to 10 (``+seed=N``) at depth 6.
+
+The fault ``w7_no_slot_recall`` turned the recall off on release 1.3. With the recall gone it now makes the lender never grant, and the twelfth entry fails on it in every slot run: ``slot_fill`` 253 accepted (``counter 16 read 253, expected 255 to 260``), ``dropping_lanes`` 250 and 252, ``caps_full`` 58 and ``lanes_in_turn`` 4 accepted and 16 under ``no_slot``. The other eleven entries pass with it.
+
+These sign-off runs were made for the change, each in its own folder under build/signoff/:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run folder
+     - RTL
+     - command (``signoff run signoff/osu_xc.toml ...``)
+     - result
+   * - bench_13
+     - release 1.3
+     - ``--only design,bench``
+     - eleven entries pass and the twelfth fails, first on ``counter 16 read 250, expected 252 to 260`` in ``dropping_lanes`` (19 of 20 bench items)
+   * - function
+     - with the lending
+     - ``--only lock,design,bench,coverage,mutants``
+     - all twelve entries pass (20 of 20 bench items). Coverage passes, lines 99.803% (1011 of 1013), branches 99.268% (407 of 410). Mutants pass, 28 of 30 caught over all modules (93.3%) and 20 of 20 in control logic (1 more proved equivalent)
+   * - faults
+     - with the lending
+     - ``--only faults``
+     - 9 of 9 faults caught by their named runs
+
+The twelve entries took 11.8 s of simulation in function and 12.6 s in bench_13, against the limit of 40 s. The two mutants that survive are the late-start error bit (survivor 21) and the urgency count of lane 1 (survivor 24), as above. The lending removed ``slot_returned``, so its survivor is gone, and the one mutant drawn in the lender (a bit of ``lend_take`` stuck at 1) is caught by the twelfth entry. The lines and branches not reached are those given above (the saturation of a lost-frame counter, an admission request that is not granted, and a complete frame that fails its header after its end), now at lines 489, 798 and 799 of the frame writer.
 
 Earlier runs
 ~~~~~~~~~~~~
@@ -333,5 +397,8 @@ Not covered
 - The credit-loop assertion only fires when a frame is half sent and the port has been idle for 16 cycles, so the word surely waits in the egress buffer. A slow loop with the buffer empty is not checked.
 - Credits in flight at a core reset are tested with return delays of 40 and 120 cycles only.
 - The rounding of fractional slot starts is not specified, so the bench checks only the mean rate of a connection (within 1%), not the cycle in which each slot starts.
-- Staging depth 8 was run only from a scratch copy of the RTL with the parameter's default changed, since the bench cannot set it. ``runt_bursts`` and ``slot_fill`` passed there, and failed there on release 1.2's RTL and on the late-register RTL, as at depth 6.
+- Staging depth 8 was run only from a scratch copy of the RTL with the parameter's default changed, since the bench cannot set it. ``runt_bursts`` and ``slot_fill`` passed there, and failed there on release 1.2's RTL and on the late-register RTL, as at depth 6. The slot runs failed there on release 1.3 and pass there with the lending.
+- The model leaves the outcome of a frame open while the frames that may hold a slot over its decision window reach 256, and a frame dropped at word 0 may hold one for the whole window. Near the last free slot it therefore allows ``no_slot`` and acceptance alike, and it passed ``caps_full`` on release 1.3. The slot runs check their exact counts themselves, and the split of a dropping lane's frames between its own cause and ``no_slot`` is left to the model.
+- Which writer lends a slot, and whether the slot of an open doomed frame was lent rather than a spare or a leftover, cannot be seen at the pins. The runs check only the counts and that every frame held leaves intact.
+- Lanes taking turns were run on two lanes, 400 cycles apart, only.
 - Gate-level runs (gatesim) were not run here.
