@@ -286,7 +286,7 @@ The tree builder gives macros a tree of their own, which clocks them well ahead 
 
 Up to run close-1 the parent was the one whose driver was nearest: bank 3's buffer then loaded the latest branch of the tree, and bank 3's pin was the latest sink at 393.1 ps. In close-2 the parent was chosen by arrival plus 0.5 ps per um, with the buffer halfway between driver and pin. The bank macros' pins then read up to 63.2 ps of slew at TT, routed and extracted (bank 2, 42 um from its buffer), against the 60 ps that sign-off holds register clock pins to. With the buffer at the pin the stage's placement estimate read at most 17.7 ps at TT on close-2's placed database, where close-2's own tree read 44.6 ps. In run route-1 a buffer at the pin on the nearest parent had added 29 ps at SS. The arrival term keeps the buffers off the late branches, and at 1.0 ps per um, where close-2 used 0.5, bank 4 leaves the parent net that it would share with bank 5. The run records "Core clock: the latest branch, bank 3 and a far register" and "Macro clock pins: slew at the bank macros" give the figures.
 
-Before the macros are joined, a register more than 30 um from its leaf buffer (``clock_sink_reach``) moves to the nearest leaf of the same tree, that is the same source through buffers only, so that a register below the response buffer's clock gate stays below it. In run close-1 the tree builder had left one egress register 51.5 um from its leaf buffer, and sign-off read 75.9 ps of clock slew at its pin at TT.
+Before the macros are joined, a register more than 30 um from its leaf buffer (``clock_sink_reach``) moves to the nearest leaf of the same tree, that is the same source through buffers only, so that a register below the response buffer's clock gate stays below it. In run close-1 the tree builder had left one egress register 51.5 um from its leaf buffer, and sign-off read 75.9 ps of clock slew at its pin at TT. A register with no leaf of its tree within reach gets a leaf buffer of its own beside it, of its leaf buffer's cell and on that buffer's input net, so that it stays at the level of its tree. Release 1.4's placement left one egress register (port 3's ``buffer_write_data[25]``) 58 um from its leaf buffer, beside the ``core_clk`` pin, with no other leaf within 30 um.
 
 The tree builder splits the core clock's sinks into registers and others (the response buffer's clock gate), and gives the register tree a root buffer of its own that drives only the tree's first buffer beside it. The stage removes that buffer (20 ps at SS). Buffers stand every 60 um along the branches (``-distance_between_buffers 60``): with the builder's default spacing each level-1 branch carried two buffers. These changes brought the latest core clock arrival after the tree from 359.7 to 319.7 ps; runs/clock_tree_2.rst has the experiments.
 

@@ -129,6 +129,7 @@ foreach net [$block getNets] {
 }
 set reach [ord::microns_to_dbu $clock_sink_reach]
 set moved 0
+set far_index 0
 dict for {source nets} $leaf_nets {
   foreach entry $nets {
     lassign $entry net driver_x driver_y
@@ -151,7 +152,23 @@ dict for {source nets} $leaf_nets {
         }
       }
       if {$best eq "" || $best > $reach} {
-        error "[[$term getInst] getName] is [ord::dbu_to_microns $distance] um from its leaf buffer and no leaf of its tree is within reach"
+        # No leaf of the tree within reach either. The register gets a leaf
+        # buffer of its own beside it, a copy of its leaf buffer on that
+        # buffer's input net, so it stays at the level of its tree.
+        set leaf_buffer [[$net getFirstOutput] getInst]
+        set own_buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_far_$far_index]
+        $own_buffer setLocation $x $y
+        $own_buffer setPlacementStatus PLACED
+        [$own_buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+        set own_net [odb::dbNet_create $block clknet_far_$far_index]
+        $own_net setSigType CLOCK
+        [$own_buffer findITerm Y] connect $own_net
+        $term disconnect
+        $term connect $own_net
+        puts [format "%s given %s (%.1f um from its leaf buffer, %s um from the nearest other leaf)" [[$term getInst] getName] \
+          [$own_buffer getName] [ord::dbu_to_microns $distance] [expr {$best eq "" ? "no" : [format %.1f [ord::dbu_to_microns $best]]}]]
+        incr far_index
+        continue
       }
       $term disconnect
       $term connect $chosen
@@ -161,7 +178,7 @@ dict for {source nets} $leaf_nets {
     }
   }
 }
-puts "$moved registers moved to a nearer leaf"
+puts "$moved registers moved to a nearer leaf, $far_index given a leaf buffer of their own"
 
 # Leaf nets by clock, for the macros. A net below the response buffer's
 # clock gate is no leaf of the free-running tree.
