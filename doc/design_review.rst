@@ -104,7 +104,7 @@ The staging depth of R1 turned out too small. With four aligned lanes, lane rest
 Weaknesses of release 1.1
 -------------------------
 
-Reading release 1.1's layout and views gave four more cases, release 1.2's drc runs with other seeds a fifth, and runs of the bench after release 1.2 two more (W6 and W7), and the slot-ownership model one more against W7's fix (W8). W1 to W3 are answered in the flow and the views. W4, W6 and W7 are answered in the frame writer, the label table and the queue manager of release 1.3, which add a copy of the label table's valid flags and ports and a recall of the slots held ahead to the plan's architecture, and W5 in its final stage.
+Reading release 1.1's layout and views gave four more cases, release 1.2's drc runs with other seeds a fifth, and runs of the bench after release 1.2 two more (W6 and W7), and the slot-ownership model one more against W7's fix (W8). W1 to W3 are answered in the flow and the views. W4 and W6 are answered in the frame writer and the label table of release 1.3, which add a copy of the label table's valid flags and ports to the plan's architecture, W7 and W8 in the frame writers and the slot lender of release 1.4, and W5 in the final stage.
 
 .. list-table::
    :header-rows: 1
@@ -141,15 +141,15 @@ Reading release 1.1's layout and views gave four more cases, release 1.2's drc r
      - As W4: the cause of a frame dropped before its lookup comes from the label table's copy and the port's at-cap flag, so no lookup is needed for it.
      - run ``runt_bursts`` (bursts of 1 to 8 runts of one, two and three words, unmapped and at cap 0, with and without parity errors, on lane 1 and on all four lanes, each counter checked exactly); fault ``w6_runts_without_copy``
    * - W7
-     - Idle lanes hold frame slots. Each writer holds one slot ahead, so with port 3's cap at 256, its calendar idle and lanes 0, 1 and 3 idle, 260 frames on lane 2 gave 253 accepted, 7 under ``no_slot`` and an occupancy of 253 (254 from two lanes, 255 from three).
+     - Slots held by writers stand unused. Each writer fetches one slot ahead and keeps the slot of a dropped frame, so with port 3's cap at 256 and its calendar idle, 260 frames on lane 2 gave 253 accepted and 7 under ``no_slot`` beside three idle lanes. Release 1.3's recall of slots held by lanes idle for 255 cycles left the slots of lanes that keep starting frames: with lanes 0, 1 and 3 sending frames that are dropped, lane 2 got 250 of 256, and with ports 0 to 2 full at their caps of 64, port 3 got 58.
      - moderate
-     - When no slot is free and a writer that has used its slot asks, the queue manager recalls, and each writer whose lane has started no frame for 255 cycles gives its slot back; writers that gave one back hold off while the urgent request waits (the plan, Queue manager). A first version recalled from every lane, and the last slots of a full memory then passed between busy lanes unused (run ``reset_min``: 254 frames held, 256 expected).
-     - run ``slot_fill`` (260 frames from lane 2 alone, then 130 each from lanes 1 and 2: 256 accepted, 4 ``no_slot``, occupancy 256); ``reset_min``; fault ``w7_no_slot_recall``
+     - A writer that meets word 0 of a data frame with no slot takes, in the same cycle, a slot that another writer holds without a frame (fetched ahead, kept from a dropped frame, or of an open frame already doomed), through ``slot_lender`` (the plan, Queue manager). The recall is removed.
+     - runs ``slot_fill``, ``dropping_lanes`` and ``caps_full``; ``reset_min``; fault ``w7_no_slot_recall``, which takes the lending out; the slot-ownership model's ``no_borrow`` variant
    * - W8
-     - Slow lanes at the last slot. Lanes 1 and 2 bring frames into a full memory from which nothing leaves, their frames alternating between the lanes, each more than 255 cycles after the one before. Lane 1's frame finds no slot, and the recall takes the last slot from lane 2, which has been idle for 255 cycles. Lane 2's next frame then finds none, and the recall takes the slot back from lane 1, idle by then too. Only 255 frames fit. Found by the slot-ownership model (doc/models.rst).
+     - Lanes that take turns at the last slot. Lanes 0 and 1 bring frames alternately into a full memory from which nothing leaves, each 400 cycles after the one before. With release 1.3's recall, the last free slot passed between the two lanes unused, and only 255 frames fit.
      - minor
-     - Open. A lane keeps its held slot only while it starts a frame at least every 255 cycles, and no fixed limit serves slower lanes without leaving slots at idle ones. The interface note states the case.
-     - the slot-ownership model's bounce run, which must fail; no bench run
+     - As W7: the frame that arrives takes the slot wherever it is held.
+     - run ``lanes_in_turn``; the slot-ownership model's ``bounce`` run, which must pass
    * - W5
      - The ``core_clk`` pin is an M5 rectangle 0.048 um wide, twice M5's minimum width, which the deck's rule M5.W.3 forbids. Sign-off's drc samples 128 of 640 windows and missed it in every release; drc runs with seeds 3 and 5 on release 1.2's GDS found it (runs/close_4.rst).
      - moderate

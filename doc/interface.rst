@@ -133,8 +133,6 @@ Each lane decides for each frame, in this order:
 #. A frame that is dropped is counted under exactly one cause, the first of these that applies: no free slot when its word 0 arrives (``no_slot``), unmapped label (``unmapped``), egress port at its occupancy cap (``cap``), parity error in any of its words (``parity``), runt (``runt``).
 #. A frame that is not dropped is enqueued on its connection after its 24th word and counted as accepted.
 
-Each lane holds one free slot ahead for its next frame, and a slot that a lane holds counts as free only for that lane. When no other slot is free, a lane that has started no frame for 255 cycles of ``core_clk`` gives its slot to a lane that has used its own, in time for that lane's next frame if its word 0 reaches the pins 20 ns or more after the word 0 before it. So 256 frames fit in the memory whichever lanes bring them, unless two or more lanes take turns to bring frames more than 255 cycles apart into a full memory from which nothing leaves. The last free slot can then pass between those lanes unused.
-
 A label is unmapped when its table entry is not valid or names connection 255. The connection and egress port of a frame are fixed by the lookup of its label. The lookup, slot and cap check of a frame are made within 80 ns of its word 0 at the pins, and a frame is counted, and enqueued if accepted, within 80 ns of its last word at the pins.
 
 Frames of one connection leave each port in the order in which they were enqueued. They are enqueued in the order in which their last words reach the pins, except that two frames from two lanes whose last words reach the pins less than 40 ns apart may be enqueued, and so leave, in either order.
@@ -351,6 +349,10 @@ Concurrent requests
      - the port uses the old or the new connection for that pass; the next pass uses the new one
    * - a slot freed and allocated in one cycle
      - a freed slot is allocated again no sooner than 2 cycles later; which free slot a lane receives is free
+   * - word 0s of two or more lanes that meet the last free slot in one cycle
+     - one of those frames takes the slot and the others are counted under ``no_slot``; which lane gets it is free
+   * - a slot freed while a frame's slot check is pending
+     - the frame may take that slot or be counted under ``no_slot``
    * - lanes passing the cap check of one port in one cycle
      - checks are serialized, one a cycle, so no admission passes the cap
    * - the response frame and a calendar slot on port 0

@@ -25,6 +25,10 @@ Data flow
      - 1
      - ``core_clk``
      - 256 x 32 ``fakeram7_256x32`` at {lane, label}, arbiter for four writers and configuration, the 256-cycle clear after reset, a flop copy of every entry's valid flag and port
+   * - ``slot_lender``
+     - 1
+     - none (combinational)
+     - matches writers at word 0 that hold no slot to writers that hold one without a frame
    * - ``frame_memory``
      - 1
      - ``core_clk``
@@ -124,7 +128,7 @@ Both bypasses come from the previous operation only, and no other is needed. The
 
 An enqueue writes the frame's egress port into the descriptor, and a dequeue by another port returns empty. When the port changes, the descriptor's count moves from the old port's occupancy to the new one's in the same operation, so a moved connection leaves no stale count behind.
 
-Free slots are a bitmap of 256 flops, searched in two registered steps (a 16-bit summary of 16-slot groups, then the slot within the chosen group). Slots are allocated one at a time, round robin over the writers that ask. Each writer holds one slot ahead, so it has a slot when word 0 arrives, and asks for the next one once a frame has taken it. Such a request is urgent. A writer whose lane is idle would keep its slot from a lane that needs it, so when the bitmap is empty and an urgent request waits, the queue manager recalls. Each writer whose lane has started no frame for 255 cycles then gives its slot back through its free port, and a writer that gave a slot back asks again only while no urgent request waits. So 256 frames fit whichever lanes bring them. A lane that has started a frame within 255 cycles keeps its slot: a slot recalled from a busy lane was recalled back before either lane could use it, and the last slots of a full memory went unused. Lanes whose frames come more than 255 cycles apart still pass the last slot between them in that way (review row W8). Frees come from writers (drops, resets and recalls) and from egress ports (after the twelfth read), up to eight a cycle.
+Free slots are a bitmap of 256 flops, searched in two registered steps (a 16-bit summary of 16-slot groups, then the slot within the chosen group). Slots are allocated one at a time, round robin over the writers that ask. Each writer fetches one slot ahead, so it has a slot when word 0 arrives, and asks for the next one once a frame has taken it. A writer also keeps the slot of a dropped frame for its next frame. A slot that a writer holds without a frame (the one fetched ahead, one kept from a dropped frame, or that of an open frame already doomed) is still free for every lane. A writer that meets word 0 of a data frame with no slot of its own takes such a slot from another writer in the same cycle, through ``slot_lender``, which matches the writers at word 0 in lane order to writers that hold one and are not at word 0 themselves. The lender then asks the free list again. So a frame is refused under ``no_slot`` only when every slot holds a frame. Frees come from writers (drops and resets) and from egress ports (after the twelfth read), up to eight a cycle.
 
 Admission is serialized, one check a cycle, so admissions never take a port's count past its cap. The count rises at admission and falls when an admitted frame is dropped or its last word has been read. The answer comes in the cycle in which the request is granted, so a writer always knows whether it holds a count when its reset pulse comes. A connection move can leave a port above its cap (the slot-ownership model reaches this case), and the port then admits nothing until its count falls below the cap.
 
@@ -205,7 +209,7 @@ Changes after the freeze:
 - C5: a lane whose FIFO is full discards words up to the next word 0 that it can store, and counts the word 0s lost (counters 40 to 43), so two frames are never joined.
 - C6: two stages after each reset synchronizer, ahead of every register that samples it, and ``write_left_reset_q`` to hold a lane's read side until its write side has left reset.
 - W4 and W6 (release 1.3): the label table's copy of every entry's valid flag and port, and the causes of frames dropped before their lookup taken from it and from each port's at-cap flag (Frame writer, above).
-- W7 (release 1.3): urgent slot requests, the hold-off of writers that gave a slot back, and the recall of the slots held by lanes idle for 255 cycles (Queue manager, above).
+- W7 and W8 (release 1.4): slots held by a writer without a frame lent to a writer at word 0 that has none, through ``slot_lender`` (Queue manager, above).
 
 Review case C4 changed the interface and integration notes only.
 
