@@ -21,9 +21,9 @@ module frame_writer #(
   output logic         borrow_request,
   input  logic         borrow_grant,
   input  logic [7:0]   borrow_slot,
-  output logic         lend_valid,
-  output logic [7:0]   lend_slot,
-  input  logic         lend_take,
+  output logic [1:0]   lend_valid,         // 0: spare, 1: frame slot
+  output logic [1:0][7:0] lend_slot,
+  input  logic [1:0]   lend_take,
 
   // LABEL LOOKUP
   output logic         lookup_request,
@@ -376,12 +376,15 @@ module frame_writer #(
   // A slot held without a frame (the spare, a leftover, or the slot of an
   // open frame already doomed, whose staged words are gone) is lent to a
   // writer that meets word 0 with none, so that no frame is refused while
-  // a slot stands unused. A writer never lends in its own word 0 cycle.
+  // a slot stands unused. In its own word 0 cycle a writer still lends the
+  // slot that its frame does not take, so the two never depend on each other.
   assign borrow_request = start_word & ~config_label & ~own_slot & ~reset;
-  assign lend_valid     = (spare_valid | (frame_slot_valid & ~(open_data & ~frame_doomed))) & ~start_word & ~reset;
-  assign lend_slot      = spare_valid ? spare_slot : frame_slot;
-  assign lend_spare     = lend_take & spare_valid;
-  assign lend_frame     = lend_take & ~spare_valid;
+  assign lend_valid[0]  = spare_valid & (~start_word | frame_slot_valid | config_label) & ~reset;
+  assign lend_valid[1]  = frame_slot_valid & ~(open_data & ~frame_doomed) & (~start_word | config_label) & ~reset;
+  assign lend_slot[0]   = spare_slot;
+  assign lend_slot[1]   = frame_slot;
+  assign lend_spare     = lend_take[0];
+  assign lend_frame     = lend_take[1];
 
   assign frame_open_next       = start_word | (frame_open & ~last_word);
 

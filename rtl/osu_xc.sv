@@ -173,9 +173,9 @@ module osu_xc #(
   logic [3:0]        borrow_request;
   logic [3:0]        borrow_grant;
   logic [3:0][7:0]   borrow_slot;
-  logic [3:0]        lend_valid;
-  logic [3:0][7:0]   lend_slot;
-  logic [3:0]        lend_take;
+  logic [3:0][1:0]   lend_valid;
+  logic [3:0][1:0][7:0] lend_slot;
+  logic [3:0][1:0]   lend_take;
   logic [3:0][5:0]   cause_label;
   logic [3:0]        cause_mapped;
   logic [3:0][1:0]   cause_port;
