@@ -16,6 +16,7 @@ module frame_writer #(
   output logic         slot_request,
   input  logic         slot_grant,
   input  logic [7:0]   slot_grant_id,
+  input  logic         pool_empty,
 
   // SLOTS LENT BETWEEN WRITERS
   output logic         borrow_request,
@@ -174,6 +175,7 @@ module frame_writer #(
   logic        frame_slot_valid;    // slot of the open data frame, or a leftover
   logic [7:0]  frame_slot;
   logic        slot_request_q;
+  logic        slot_fetched;        // a slot granted since the reset
 
   // Header of a data frame waiting for the header unit
   logic        pending_valid;
@@ -378,7 +380,10 @@ module frame_writer #(
   // writer that meets word 0 with none, so that no frame is refused while
   // a slot stands unused. In its own word 0 cycle a writer still lends the
   // slot that its frame does not take, so the two never depend on each other.
-  assign borrow_request = start_word & ~config_label & ~own_slot & ~reset;
+  // A writer that has had no slot since its reset borrows only from a dry
+  // free list: its own grant is then a few cycles away, and a lender would
+  // be left without a slot until its next grant.
+  assign borrow_request = start_word & ~config_label & ~own_slot & (slot_fetched | pool_empty) & ~reset;
   assign lend_valid[0]  = spare_valid & (~start_word | frame_slot_valid | config_label) & ~reset;
   assign lend_valid[1]  = frame_slot_valid & ~(open_data & ~frame_doomed) & (~start_word | config_label) & ~reset;
   assign lend_slot[0]   = spare_slot;
@@ -410,6 +415,7 @@ module frame_writer #(
       frame_slot_valid <= 1'b0;
       spare_valid      <= 1'b0;
       slot_request_q   <= 1'b0;
+      slot_fetched     <= 1'b0;
       pending_valid    <= 1'b0;
     end else begin
       frame_open       <= frame_open_next;
@@ -417,6 +423,7 @@ module frame_writer #(
       frame_slot_valid <= frame_slot_valid_next;
       spare_valid      <= spare_valid_next;
       slot_request_q   <= ~spare_valid_next & ~leftover_next;
+      slot_fetched     <= slot_fetched | slot_granted;
       pending_valid    <= (start_data & ~load_start) | (pending_valid & ~header_free & ~frame_ends);
 
       if (start_word) begin

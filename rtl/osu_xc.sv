@@ -170,6 +170,7 @@ module osu_xc #(
   logic [3:0]        slot_request;
   logic [3:0]        slot_grant;
   logic [7:0]        slot_grant_id;
+  logic              pool_empty;
   logic [3:0]        borrow_request;
   logic [3:0]        borrow_grant;
   logic [3:0][7:0]   borrow_slot;
@@ -340,6 +341,7 @@ module osu_xc #(
         .slot_request       (slot_request[lane]),
         .slot_grant         (slot_grant[lane]),
         .slot_grant_id      (slot_grant_id),
+        .pool_empty         (pool_empty),
         .borrow_request     (borrow_request[lane]),
         .borrow_grant       (borrow_grant[lane]),
         .borrow_slot        (borrow_slot[lane]),
@@ -456,6 +458,7 @@ module osu_xc #(
     .slot_request               (slot_request),
     .slot_grant                 (slot_grant),
     .slot_grant_id              (slot_grant_id),
+    .pool_empty                 (pool_empty),
     .free_valid                 (free_valid),
     .free_slot                  (free_slot),
     .admit_request              (admit_request),

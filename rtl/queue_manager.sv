@@ -8,6 +8,7 @@ module queue_manager (
   input  logic [3:0]       slot_request,
   output logic [3:0]       slot_grant,
   output logic [7:0]       slot_grant_id,
+  output logic             pool_empty,
   input  logic [7:0]       free_valid,
   input  logic [7:0][7:0]  free_slot,
 
@@ -177,6 +178,14 @@ module queue_manager (
       search_valid <= search_start;
       candidate_valid <= search_valid | (candidate_valid & ~slot_taken);
     end
+  end
+
+  // No slot in the bitmap, in the search or on its way back
+  always_ff @(posedge clock) begin
+    if (reset)
+      pool_empty <= 1'b0;
+    else
+      pool_empty <= ~candidate_valid & ~search_valid & ~|group_free & ~|free_valid_q & ~|free_valid;
   end
 
   always_ff @(posedge clock) begin
