@@ -13,10 +13,9 @@ model_default_goal := $(.DEFAULT_GOAL)
 .PHONY: model
 
 # VERIFIERS
-# Broken variants are checked on one thread, so the search is breadth first
-# and the counterexample in the log is a shortest one. A liveness failure is
-# found only after the whole state space has been searched, so no_recall
-# runs on every thread, and its trace need not be a shortest one.
+# Runs that must fail are checked on one thread, so the search is breadth
+# first and the counterexample in the log is a shortest one. The bounce run
+# must pass and searches its whole state space on every thread.
 
 $(MODEL_BUILD)/%.m: $(MODEL_SOURCE)/%.m
 	@mkdir -p $(@D)
@@ -26,7 +25,7 @@ $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	$(RUMUR) --threads $(MODEL_THREADS) --colour off --output $@ $<
 
 model_variant_threads := 1
-$(MODEL_BUILD)/variant/no_recall.c: model_variant_threads := $(MODEL_THREADS)
+$(MODEL_BUILD)/variant/bounce.c: model_variant_threads := $(MODEL_THREADS)
 
 $(MODEL_BUILD)/variant/%.c: $(MODEL_BUILD)/variant/%.m
 	$(RUMUR) --threads $(model_variant_threads) --colour off --output $@ $<
@@ -51,17 +50,26 @@ endef
 $(eval $(call model_variant,reset_keeps_request,slot_ownership,RESET_FREES_REQUEST))
 $(eval $(call model_variant,count_stays_on_old_port,slot_ownership,ENQUEUE_MOVES_COUNT))
 $(eval $(call model_variant,ignored_admission_keeps_count,slot_ownership,IGNORED_ADMISSION_RELEASES_COUNT))
-$(eval $(call model_variant,no_recall,slot_ownership,RECALL_ON_EMPTY_POOL))
-$(eval $(call model_variant,recall_keeps_prefetch,slot_ownership,RECALL_RELEASES_PREFETCH))
-$(eval $(call model_variant,recall_busy_lanes,slot_ownership,RECALL_IDLE_ONLY))
+$(eval $(call model_variant,no_borrow,slot_ownership,BORROW_AT_WORD0))
+$(eval $(call model_variant,lend_open_frame,slot_ownership,LEND_ONLY_EMPTY_SLOTS))
 $(eval $(call model_variant,no_descriptor_bypass,queue_pipeline,DESCRIPTOR_BYPASS))
 $(eval $(call model_variant,no_next_bypass,queue_pipeline,NEXT_BYPASS))
 
-# The bounce run keeps the design intact and adds a check that the recall
-# never takes back a slot that it handed to an urgent request before a
-# frame was written into it. It fails through lanes that go idle in turn,
-# a known weakness of the design.
-$(eval $(call model_variant,recall_bounce,slot_ownership,RECALL_MAY_TAKE_BACK))
+# A run with other constants. Every setting must change one line.
+model_settings = $(foreach setting,$(1),-e 's/^  $(word 1,$(subst =, ,$(setting))): [^;]*;/  $(word 1,$(subst =, ,$(setting))): $(word 2,$(subst =, ,$(setting)));/')
+
+define model_scenario
+$(MODEL_BUILD)/variant/$(1).m: $(MODEL_SOURCE)/$(2).m
+	@mkdir -p $$(@D)
+	sed $$(call model_settings,$(3)) $$< > $$@.new
+	test $$$$(diff $$< $$@.new | grep -c '^>') -eq $(words $(3))
+	mv $$@.new $$@
+endef
+
+# Review row W8's case: three lanes bring frames in turn into a memory from
+# which nothing leaves until traffic stops. It must pass.
+model_bounce := FRAMES_LEAVE=false WRITERS=3 CONNECTIONS=1
+$(eval $(call model_scenario,bounce,slot_ownership,$(model_bounce)))
 
 # RUNS
 # A run passes only on exit status 0 with "No error found". An unreached
@@ -85,29 +93,27 @@ define model_fail
 	echo "PASS $(2): counterexample found"
 endef
 
-# The eleven runs share one recipe, so a parallel make never runs two
+# The ten runs share one recipe, so a parallel make never runs two
 # verifiers at once and the thread budget holds.
 model: \
 		$(MODEL_BUILD)/slot_ownership.verifier \
 		$(MODEL_BUILD)/queue_pipeline.verifier \
+		$(MODEL_BUILD)/variant/bounce.verifier \
 		$(MODEL_BUILD)/variant/reset_keeps_request.verifier \
 		$(MODEL_BUILD)/variant/count_stays_on_old_port.verifier \
 		$(MODEL_BUILD)/variant/ignored_admission_keeps_count.verifier \
-		$(MODEL_BUILD)/variant/no_recall.verifier \
-		$(MODEL_BUILD)/variant/recall_keeps_prefetch.verifier \
-		$(MODEL_BUILD)/variant/recall_busy_lanes.verifier \
-		$(MODEL_BUILD)/variant/recall_bounce.verifier \
+		$(MODEL_BUILD)/variant/no_borrow.verifier \
+		$(MODEL_BUILD)/variant/lend_open_frame.verifier \
 		$(MODEL_BUILD)/variant/no_descriptor_bypass.verifier \
 		$(MODEL_BUILD)/variant/no_next_bypass.verifier
 	$(call model_pass,$(MODEL_BUILD)/slot_ownership.verifier,$(MODEL_BUILD)/slot_ownership.log)
 	$(call model_pass,$(MODEL_BUILD)/queue_pipeline.verifier,$(MODEL_BUILD)/queue_pipeline.log)
+	$(call model_pass,$(MODEL_BUILD)/variant/bounce.verifier,$(MODEL_BUILD)/variant/bounce.log)
 	$(call model_fail,$(MODEL_BUILD)/variant/reset_keeps_request.verifier,$(MODEL_BUILD)/variant/reset_keeps_request.log,invariant "every slot has exactly one owner" failed)
 	$(call model_fail,$(MODEL_BUILD)/variant/count_stays_on_old_port.verifier,$(MODEL_BUILD)/variant/count_stays_on_old_port.log,invariant "occupancy equals the frames counted to each port" failed)
 	$(call model_fail,$(MODEL_BUILD)/variant/ignored_admission_keeps_count.verifier,$(MODEL_BUILD)/variant/ignored_admission_keeps_count.log,invariant "occupancy equals the frames counted to each port" failed)
-	$(call model_fail,$(MODEL_BUILD)/variant/no_recall.verifier,$(MODEL_BUILD)/variant/no_recall.log,liveness property "the lanes still bringing frames can fill every slot" violated)
-	$(call model_fail,$(MODEL_BUILD)/variant/recall_keeps_prefetch.verifier,$(MODEL_BUILD)/variant/recall_keeps_prefetch.log,invariant "every slot has exactly one owner" failed)
-	$(call model_fail,$(MODEL_BUILD)/variant/recall_busy_lanes.verifier,$(MODEL_BUILD)/variant/recall_busy_lanes.log,recall took the slot of a writer that is not idle)
-	$(call model_fail,$(MODEL_BUILD)/variant/recall_bounce.verifier,$(MODEL_BUILD)/variant/recall_bounce.log,recall took back a slot before a frame was written into it)
+	$(call model_fail,$(MODEL_BUILD)/variant/no_borrow.verifier,$(MODEL_BUILD)/variant/no_borrow.log,frame dropped for no slot while a slot holds no frame)
+	$(call model_fail,$(MODEL_BUILD)/variant/lend_open_frame.verifier,$(MODEL_BUILD)/variant/lend_open_frame.log,invariant "every slot has exactly one owner" failed)
 	$(call model_fail,$(MODEL_BUILD)/variant/no_descriptor_bypass.verifier,$(MODEL_BUILD)/variant/no_descriptor_bypass.log,dequeue hit differs from the reference queue)
 	$(call model_fail,$(MODEL_BUILD)/variant/no_next_bypass.verifier,$(MODEL_BUILD)/variant/no_next_bypass.log,dequeue took a next pointer that was never written)
 

@@ -10,14 +10,12 @@ const
   RESET_FREES_REQUEST: true;
   ENQUEUE_MOVES_COUNT: true;
   IGNORED_ADMISSION_RELEASES_COUNT: true;
-  RECALL_ON_EMPTY_POOL: true;
-  RECALL_RELEASES_PREFETCH: true;
-  RECALL_IDLE_ONLY: true;
+  BORROW_AT_WORD0: true;
+  LEND_ONLY_EMPTY_SLOTS: true;
 
-  -- The bounce run sets this one to false and checks that the recall never
-  -- takes back a slot that it handed to an urgent request before a frame
-  -- was written into it.
-  RECALL_MAY_TAKE_BACK: true;
+  -- Readers take frames while traffic runs. The bounce run sets it to
+  -- false.
+  FRAMES_LEAVE: true;
 
 type
   Slot: 0..SLOTS-1;
@@ -40,14 +38,13 @@ type
   end;
 
   Lane: record
-    prefetch: Slot;                     -- undefined when none is held
+    spare: Slot;                        -- undefined when none is held
+    leftover: Slot;                     -- frame slot with no frame in it, or undefined
     phase: LanePhase;
     frame: Frame;
     requesting: boolean;                -- enqueue request waiting at the queue manager
     complete: Frame;
     reset: boolean;                     -- writer's reset high after its pulse
-    returned: boolean;                  -- prefetched slot given back since the last sof
-    idle: boolean;                      -- no sof for 255 cycles, undefined without a prefetched slot
     silent: boolean;                    -- no further frame arrives on the lane
   end;
 
@@ -88,7 +85,6 @@ var
   written: array [Slot] of WordCount;   -- words in the slot since its admission
   reference: array [Connection] of Queue;
   draining: boolean;
-  recalled: array [Slot] of boolean;    -- recalled and not yet in a frame, for the bounce run
 
 -- FREE LIST
 
@@ -201,17 +197,7 @@ begin
   end;
 end;
 
--- SLOT REQUESTS
-
-function Urgent(w: Writer): boolean;
-begin
-  return !lane[w].reset & isundefined(lane[w].prefetch) & !lane[w].returned;
-end;
-
-function UrgentWaits(): boolean;
-begin
-  return exists w: Writer do Urgent(w) end;
-end;
+-- SLOTS HELD BY WRITERS
 
 -- The free path, the bitmap search and the candidate slot are folded into
 -- the free bits, so a freed slot is in the pool at once.
@@ -220,9 +206,56 @@ begin
   return forall s: Slot do !freeSlot[s] end;
 end;
 
-function GivesBack(w: Writer): boolean;
+-- A spare, a leftover and the slot of a doomed frame hold no frame. The
+-- model keeps the last two as one, the leftover.
+function HoldsNoFrame(s: Slot): boolean;
 begin
-  return !isundefined(lane[w].prefetch) & (lane[w].idle | !RECALL_IDLE_ONLY);
+  if freeSlot[s] then
+    return true;
+  end;
+  for w: Writer do
+    if !isundefined(lane[w].spare) then
+      if lane[w].spare = s then return true; end;
+    end;
+    if !isundefined(lane[w].leftover) then
+      if lane[w].leftover = s then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+function EverySlotHoldsFrame(): boolean;
+begin
+  return forall s: Slot do !HoldsNoFrame(s) end;
+end;
+
+function HoldsOwnSlot(w: Writer): boolean;
+begin
+  return !isundefined(lane[w].spare) | !isundefined(lane[w].leftover);
+end;
+
+function Lends(v: Writer): boolean;
+begin
+  if lane[v].reset then
+    return false;
+  end;
+  if HoldsOwnSlot(v) then
+    return true;
+  end;
+  return !LEND_ONLY_EMPTY_SLOTS & lane[v].phase != Idle & !isundefined(lane[v].frame.slot);
+end;
+
+-- The first writer by index that can lend to w, or w itself when none can
+function Lender(w: Writer): Writer;
+begin
+  if BORROW_AT_WORD0 then
+    for v: Writer do
+      if v != w & Lends(v) then
+        return v;
+      end;
+    end;
+  end;
+  return w;
 end;
 
 -- CHECK FUNCTIONS
@@ -237,8 +270,11 @@ begin
     n := n + 1;
   end;
   for w: Writer do
-    if !isundefined(lane[w].prefetch) then
-      if lane[w].prefetch = s then n := n + 1; end;
+    if !isundefined(lane[w].spare) then
+      if lane[w].spare = s then n := n + 1; end;
+    end;
+    if !isundefined(lane[w].leftover) then
+      if lane[w].leftover = s then n := n + 1; end;
     end;
     if lane[w].phase != Idle & !isundefined(lane[w].frame.slot) then
       if lane[w].frame.slot = s then n := n + 1; end;
@@ -357,13 +393,11 @@ begin
   undefine reference;
   for s: Slot do
     freeSlot[s] := true;
-    recalled[s] := false;
   end;
   for w: Writer do
     lane[w].phase := Idle;
     lane[w].requesting := false;
     lane[w].reset := false;
-    lane[w].returned := false;
     lane[w].silent := false;
   end;
   for c: Connection do
@@ -379,66 +413,108 @@ begin
   draining := false;
 end;
 
+-- WORD 0
+
+-- The lender gives its spare first, else its leftover. Only a broken
+-- variant gets here with neither, and its open frame keeps writing into
+-- the slot that it lent.
+procedure Lend(v: Writer; var s: Slot);
+begin
+  if !isundefined(lane[v].spare) then
+    cover "a frame opened on a borrowed spare" true;
+    s := lane[v].spare;
+    undefine lane[v].spare;
+  elsif !isundefined(lane[v].leftover) then
+    cover "a frame opened on a borrowed leftover" true;
+    s := lane[v].leftover;
+    undefine lane[v].leftover;
+  else
+    s := lane[v].frame.slot;
+  end;
+end;
+
+-- The label lookup and the cap check happen here, and the count rises at
+-- the check. The answer reaches the writer in a later step.
+procedure OpenFrame(w: Writer; c: Connection);
+var
+  s: Slot;
+  v: Writer;
+begin
+  if !isundefined(lane[w].leftover) then
+    s := lane[w].leftover;
+    undefine lane[w].leftover;
+  elsif !isundefined(lane[w].spare) then
+    s := lane[w].spare;
+    undefine lane[w].spare;
+  else
+    v := Lender(w);
+    assert v != w "word 0 with no slot and no lender";
+    Lend(v, s);
+  end;
+
+  lane[w].phase := Admitting;
+  lane[w].frame.slot := s;
+  lane[w].frame.connection := c;
+  if !route[c].mapped then
+    cover "frame refused for an unmapped label" true;
+    lane[w].frame.admitted := false;
+  elsif occupancy[route[c].port] >= CAP then
+    cover "frame refused at the occupancy cap" true;
+    lane[w].frame.admitted := false;
+  else
+    Count(route[c].port);
+    lane[w].frame.admitted := true;
+    lane[w].frame.port := route[c].port;
+  end;
+end;
+
+function AtWord0(w: Writer): boolean;
+begin
+  return !draining & !lane[w].silent & !lane[w].reset & lane[w].phase = Idle;
+end;
+
+-- A no_slot drop with a slot in the pool would need a word 0 between a
+-- free and its grant, which the model leaves out.
+function FindsNoSlot(w: Writer): boolean;
+begin
+  return !HoldsOwnSlot(w) & Lender(w) = w & PoolEmpty();
+end;
+
 -- WRITERS
 
 ruleset w: Writer do
 
-  -- Any urgent request may win, which covers the round robin. A writer
-  -- that holds a slot requests nothing, and each way of giving the slot up
-  -- writes returned, so the flag is cleared here to merge states.
+  -- A writer asks whenever it holds neither a spare nor a leftover, and any
+  -- request may win, which covers the round robin.
   ruleset s: Slot do
     rule "allocate"
-      !lane[w].reset & isundefined(lane[w].prefetch) & freeSlot[s] &
-      (!lane[w].returned | !UrgentWaits())
+      !lane[w].reset & !HoldsOwnSlot(w) & freeSlot[s]
     ==>
     begin
-      if lane[w].returned then
-        recalled[s] := false;
-      end;
       freeSlot[s] := false;
-      lane[w].prefetch := s;
-      lane[w].idle := false;
-      lane[w].returned := false;
+      lane[w].spare := s;
     end;
   end;
 
-  -- The label lookup and the cap check happen here, and the count rises
-  -- at the check. The answer reaches the writer in a later step. A frame
-  -- that finds no prefetched slot at its sof is dropped without touching
-  -- any table, and its rule below only clears returned.
   ruleset c: Connection do
     rule "start of frame"
-      !draining & !lane[w].silent & !lane[w].reset & lane[w].phase = Idle & !isundefined(lane[w].prefetch)
+      AtWord0(w) & (HoldsOwnSlot(w) | Lender(w) != w)
     ==>
     begin
-      lane[w].returned := false;
-      recalled[lane[w].prefetch] := false;
-      lane[w].phase := Admitting;
-      lane[w].frame.slot := lane[w].prefetch;
-      lane[w].frame.connection := c;
-      undefine lane[w].prefetch;
-      undefine lane[w].idle;
-      if !route[c].mapped then
-        cover "frame refused for an unmapped label" true;
-        lane[w].frame.admitted := false;
-      elsif occupancy[route[c].port] >= CAP then
-        cover "frame refused at the occupancy cap" true;
-        lane[w].frame.admitted := false;
-      else
-        Count(route[c].port);
-        lane[w].frame.admitted := true;
-        lane[w].frame.port := route[c].port;
-      end;
+      OpenFrame(w, c);
     end;
   end;
 
   rule "frame dropped for no slot"
-    !draining & !lane[w].silent & !lane[w].reset & lane[w].phase = Idle & isundefined(lane[w].prefetch)
+    AtWord0(w) & FindsNoSlot(w)
   ==>
   begin
-    lane[w].returned := false;
+    assert EverySlotHoldsFrame() "frame dropped for no slot while a slot holds no frame";
   end;
 
+  -- A refused frame that is still open is doomed and keeps its slot as the
+  -- leftover. One that has already ended holds a complete frame, which is
+  -- freed.
   rule "admission answer"
     lane[w].phase = Admitting & !lane[w].reset
   ==>
@@ -451,10 +527,19 @@ ruleset w: Writer do
       lane[w].phase := Writing;
       lane[w].frame.words := 0;
     else
-      ReleaseSlot(s);
+      lane[w].leftover := s;
       lane[w].phase := Idle;
       undefine lane[w].frame;
     end;
+  end;
+
+  rule "refusal after the last word"
+    lane[w].phase = Admitting & !lane[w].reset & !lane[w].frame.admitted
+  ==>
+  begin
+    ReleaseSlot(lane[w].frame.slot);
+    lane[w].phase := Idle;
+    undefine lane[w].frame;
   end;
 
   -- The last word waits while the previous frame's enqueue is still
@@ -477,12 +562,18 @@ ruleset w: Writer do
     end;
   end;
 
+  -- A parity error or a runt. The staged words are discarded, so the slot
+  -- is kept with nothing written.
   rule "drop frame"
     lane[w].phase = Writing
   ==>
+  var
+    s: Slot;
   begin
-    ReleaseSlot(lane[w].frame.slot);
+    s := lane[w].frame.slot;
+    undefine written[s];
     Uncount(lane[w].frame.port);
+    lane[w].leftover := s;
     lane[w].phase := Idle;
     undefine lane[w].frame;
   end;
@@ -503,12 +594,13 @@ ruleset w: Writer do
   ==>
   begin
     lane[w].reset := true;
-    lane[w].returned := false;
-    if !isundefined(lane[w].prefetch) then
-      recalled[lane[w].prefetch] := false;
-      ReleaseSlot(lane[w].prefetch);
-      undefine lane[w].prefetch;
-      undefine lane[w].idle;
+    if !isundefined(lane[w].spare) then
+      ReleaseSlot(lane[w].spare);
+      undefine lane[w].spare;
+    end;
+    if !isundefined(lane[w].leftover) then
+      ReleaseSlot(lane[w].leftover);
+      undefine lane[w].leftover;
     end;
     if lane[w].phase = Admitting then
       ReleaseSlot(lane[w].frame.slot);
@@ -545,28 +637,17 @@ ruleset w: Writer do
     undefine lane[w].frame;
   end;
 
-  -- A lane that brings no more frames and keeps its prefetched slot, with
-  -- no reset to free it. One lane at least goes on. A silent lane has no
-  -- drain check, which keeps the state space small.
+  -- A lane that brings no more frames and keeps what it holds, with no
+  -- reset to free it. It still asks for a spare. One lane at least goes
+  -- on. A silent lane has no drain check, which keeps the state space
+  -- small.
   rule "lane falls silent"
     !draining & !lane[w].silent & !lane[w].reset & lane[w].phase = Idle & !lane[w].requesting &
-    !isundefined(lane[w].prefetch) &
+    HoldsOwnSlot(w) &
     forall v: Writer do v = w | !lane[v].silent end
   ==>
   begin
     lane[w].silent := true;
-  end;
-
-  -- Stands for 255 cycles without a word 0, which only a lane between
-  -- frames can reach. The flag is kept only while the writer holds a
-  -- prefetched slot, the one thing the recall takes, so a writer granted a
-  -- slot while idle goes idle again in a later step.
-  rule "lane goes idle"
-    !lane[w].reset & lane[w].phase = Idle & !lane[w].requesting &
-    !isundefined(lane[w].prefetch) & !lane[w].idle
-  ==>
-  begin
-    lane[w].idle := true;
   end;
 
   -- The minimum reset length lets every admission answer arrive first.
@@ -579,39 +660,13 @@ ruleset w: Writer do
 
 end;
 
--- RECALL
-
--- A writer that starts a frame in the recall's cycle keeps its slot. Here
--- the start and the recall are separate steps in either order.
-rule "recall idle slots"
-  RECALL_ON_EMPTY_POOL & PoolEmpty() & UrgentWaits() &
-  exists w: Writer do GivesBack(w) end
-==>
-begin
-  for w: Writer do
-    if GivesBack(w) then
-      assert lane[w].idle "recall took the slot of a writer that is not idle";
-      if !RECALL_MAY_TAKE_BACK then
-        assert !recalled[lane[w].prefetch] "recall took back a slot before a frame was written into it";
-        recalled[lane[w].prefetch] := true;
-      end;
-      ReleaseSlot(lane[w].prefetch);
-      if RECALL_RELEASES_PREFETCH then
-        undefine lane[w].prefetch;
-        undefine lane[w].idle;
-      end;
-      lane[w].returned := true;
-    end;
-  end;
-end;
-
 -- READERS
 
 ruleset p: Port do
 
   ruleset c: Connection do
     rule "dequeue"
-      !reader[p].waiting
+      !reader[p].waiting & (FRAMES_LEAVE | draining)
     ==>
     begin
       Dequeue(p, c);
@@ -694,9 +749,7 @@ cover "a port above its cap"
   exists p: Port do occupancy[p] > CAP end;
 
 liveness "the lanes still bringing frames can fill every slot"
-  forall s: Slot do
-    !freeSlot[s] & forall w: Writer do isundefined(lane[w].prefetch) | lane[w].prefetch != s end
-  end;
+  EverySlotHoldsFrame();
 
 invariant "every slot has exactly one owner"
   forall s: Slot do Holders(s) = 1 end;
@@ -707,9 +760,7 @@ invariant "occupancy equals the frames counted to each port"
 invariant "queue lists match the reference queues"
   forall c: Connection do ListMatches(c) end;
 
-invariant "a drained system holds only free and prefetched slots"
+invariant "a drained system holds only free slots, spares and leftovers"
   (draining & Quiescent()) ->
   ((forall p: Port do occupancy[p] = 0 end) &
-   (forall s: Slot do
-      freeSlot[s] | exists w: Writer do !isundefined(lane[w].prefetch) & lane[w].prefetch = s end
-    end));
+   (forall s: Slot do HoldsNoFrame(s) end));
