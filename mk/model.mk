@@ -55,6 +55,15 @@ $(eval $(call model_variant,lend_open_frame,slot_ownership,LEND_ONLY_EMPTY_SLOTS
 $(eval $(call model_variant,no_descriptor_bypass,queue_pipeline,DESCRIPTOR_BYPASS))
 $(eval $(call model_variant,no_next_bypass,queue_pipeline,NEXT_BYPASS))
 
+# TIMING AND TRAFFIC RUNS
+# These keep the design intact and change what the lanes and the free list
+# may do. The late grant and the word 0s in one cycle are windows in which
+# the design still drops a frame under no_slot beside a slot with no frame
+# in it, and those runs must fail, so that a change to the borrow shows in
+# them.
+$(eval $(call model_variant,late_grant,slot_ownership,GRANT_BEFORE_WORD0))
+$(eval $(call model_variant,word0_together,slot_ownership,WORD0_APART))
+
 # A run with other constants. Every setting must change one line.
 model_settings = $(foreach setting,$(1),-e 's/^  $(word 1,$(subst =, ,$(setting))): [^;]*;/  $(word 1,$(subst =, ,$(setting))): $(word 2,$(subst =, ,$(setting)));/')
 
@@ -70,6 +79,7 @@ endef
 # which nothing leaves until traffic stops. It must pass.
 model_bounce := FRAMES_LEAVE=false WRITERS=3 CONNECTIONS=1
 $(eval $(call model_scenario,bounce,slot_ownership,$(model_bounce)))
+$(eval $(call model_scenario,borrowers_together,slot_ownership,$(model_bounce) BORROWERS_APART=false))
 
 # RUNS
 # A run passes only on exit status 0 with "No error found". An unreached
@@ -93,7 +103,7 @@ define model_fail
 	echo "PASS $(2): counterexample found"
 endef
 
-# The ten runs share one recipe, so a parallel make never runs two
+# The thirteen runs share one recipe, so a parallel make never runs two
 # verifiers at once and the thread budget holds.
 model: \
 		$(MODEL_BUILD)/slot_ownership.verifier \
@@ -104,6 +114,9 @@ model: \
 		$(MODEL_BUILD)/variant/ignored_admission_keeps_count.verifier \
 		$(MODEL_BUILD)/variant/no_borrow.verifier \
 		$(MODEL_BUILD)/variant/lend_open_frame.verifier \
+		$(MODEL_BUILD)/variant/late_grant.verifier \
+		$(MODEL_BUILD)/variant/word0_together.verifier \
+		$(MODEL_BUILD)/variant/borrowers_together.verifier \
 		$(MODEL_BUILD)/variant/no_descriptor_bypass.verifier \
 		$(MODEL_BUILD)/variant/no_next_bypass.verifier
 	$(call model_pass,$(MODEL_BUILD)/slot_ownership.verifier,$(MODEL_BUILD)/slot_ownership.log)
@@ -114,6 +127,9 @@ model: \
 	$(call model_fail,$(MODEL_BUILD)/variant/ignored_admission_keeps_count.verifier,$(MODEL_BUILD)/variant/ignored_admission_keeps_count.log,invariant "occupancy equals the frames counted to each port" failed)
 	$(call model_fail,$(MODEL_BUILD)/variant/no_borrow.verifier,$(MODEL_BUILD)/variant/no_borrow.log,frame dropped for no slot while a slot holds no frame)
 	$(call model_fail,$(MODEL_BUILD)/variant/lend_open_frame.verifier,$(MODEL_BUILD)/variant/lend_open_frame.log,invariant "every slot has exactly one owner" failed)
+	$(call model_fail,$(MODEL_BUILD)/variant/late_grant.verifier,$(MODEL_BUILD)/variant/late_grant.log,frame dropped for no slot while a slot holds no frame)
+	$(call model_fail,$(MODEL_BUILD)/variant/word0_together.verifier,$(MODEL_BUILD)/variant/word0_together.log,frame dropped for no slot while a slot holds no frame)
+	$(call model_fail,$(MODEL_BUILD)/variant/borrowers_together.verifier,$(MODEL_BUILD)/variant/borrowers_together.log,frame dropped for no slot while a slot holds no frame)
 	$(call model_fail,$(MODEL_BUILD)/variant/no_descriptor_bypass.verifier,$(MODEL_BUILD)/variant/no_descriptor_bypass.log,dequeue hit differs from the reference queue)
 	$(call model_fail,$(MODEL_BUILD)/variant/no_next_bypass.verifier,$(MODEL_BUILD)/variant/no_next_bypass.log,dequeue took a next pointer that was never written)
 

@@ -13,8 +13,13 @@ const
   BORROW_AT_WORD0: true;
   LEND_ONLY_EMPTY_SLOTS: true;
 
-  -- Readers take frames while traffic runs. The bounce run sets it to
-  -- false.
+  -- Timing and traffic of the main run. A grant reaches a waiting writer
+  -- before its next word 0, a lane opening a frame on its own slot has its
+  -- word 0 alone in its cycle, two borrowers never share a cycle, and
+  -- readers take frames while traffic runs. Other runs set one to false.
+  GRANT_BEFORE_WORD0: true;
+  WORD0_APART: true;
+  BORROWERS_APART: true;
   FRAMES_LEAVE: true;
 
 type
@@ -45,6 +50,7 @@ type
     requesting: boolean;                -- enqueue request waiting at the queue manager
     complete: Frame;
     reset: boolean;                     -- writer's reset high after its pulse
+    starting: boolean;                  -- no slot granted since the last reset, late grants only
     silent: boolean;                    -- no further frame arrives on the lane
   end;
 
@@ -245,12 +251,14 @@ begin
   return !LEND_ONLY_EMPTY_SLOTS & lane[v].phase != Idle & !isundefined(lane[v].frame.slot);
 end;
 
--- The first writer by index that can lend to w, or w itself when none can
-function Lender(w: Writer): Writer;
+-- The first writer by index that can lend to w, or w itself when none
+-- can. A writer at word 0 in the same cycle is passed as busy, and a
+-- lender that already serves it as taken.
+function Lender(w: Writer; busy: Writer; taken: Writer): Writer;
 begin
   if BORROW_AT_WORD0 then
     for v: Writer do
-      if v != w & Lends(v) then
+      if v != w & v != busy & v != taken & Lends(v) then
         return v;
       end;
     end;
@@ -398,6 +406,7 @@ begin
     lane[w].phase := Idle;
     lane[w].requesting := false;
     lane[w].reset := false;
+    lane[w].starting := !GRANT_BEFORE_WORD0;
     lane[w].silent := false;
   end;
   for c: Connection do
@@ -435,7 +444,7 @@ end;
 
 -- The label lookup and the cap check happen here, and the count rises at
 -- the check. The answer reaches the writer in a later step.
-procedure OpenFrame(w: Writer; c: Connection);
+procedure OpenFrame(w: Writer; c: Connection; busy: Writer);
 var
   s: Slot;
   v: Writer;
@@ -447,7 +456,7 @@ begin
     s := lane[w].spare;
     undefine lane[w].spare;
   else
-    v := Lender(w);
+    v := Lender(w, busy, w);
     assert v != w "word 0 with no slot and no lender";
     Lend(v, s);
   end;
@@ -468,16 +477,31 @@ begin
   end;
 end;
 
+-- A writer still in the window after its reset may drop frames, as the
+-- interface note allows. Only with late grants can that window hold a
+-- slot in the pool, so elsewhere the flag stays false and splits no state.
+procedure DropForNoSlot(w: Writer);
+begin
+  if !lane[w].starting then
+    assert EverySlotHoldsFrame() "frame dropped for no slot while a slot holds no frame";
+  end;
+end;
+
 function AtWord0(w: Writer): boolean;
 begin
   return !draining & !lane[w].silent & !lane[w].reset & lane[w].phase = Idle;
 end;
 
--- A no_slot drop with a slot in the pool would need a word 0 between a
--- free and its grant, which the model leaves out.
-function FindsNoSlot(w: Writer): boolean;
+function FindsSlot(w: Writer; busy: Writer): boolean;
 begin
-  return !HoldsOwnSlot(w) & Lender(w) = w & PoolEmpty();
+  return HoldsOwnSlot(w) | Lender(w, busy, w) != w;
+end;
+
+-- A no_slot drop with a slot in the pool would need a word 0 between a
+-- free and its grant.
+function FindsNoSlot(w: Writer; busy: Writer; taken: Writer): boolean;
+begin
+  return !HoldsOwnSlot(w) & Lender(w, busy, taken) = w & (PoolEmpty() | !GRANT_BEFORE_WORD0);
 end;
 
 -- WRITERS
@@ -493,23 +517,49 @@ ruleset w: Writer do
     begin
       freeSlot[s] := false;
       lane[w].spare := s;
+      lane[w].starting := false;
     end;
   end;
 
   ruleset c: Connection do
     rule "start of frame"
-      AtWord0(w) & (HoldsOwnSlot(w) | Lender(w) != w)
+      AtWord0(w) & FindsSlot(w, w)
     ==>
     begin
-      OpenFrame(w, c);
+      OpenFrame(w, c, w);
     end;
   end;
 
   rule "frame dropped for no slot"
-    AtWord0(w) & FindsNoSlot(w)
+    AtWord0(w) & FindsNoSlot(w, w, w)
   ==>
   begin
-    assert EverySlotHoldsFrame() "frame dropped for no slot while a slot holds no frame";
+    DropForNoSlot(w);
+  end;
+
+  -- Word 0s of two lanes in one cycle. Lane v opens its frame and lends
+  -- nothing, and a lender that serves it serves no other writer in that
+  -- cycle, so lane w may find no slot. The other outcomes are the same as
+  -- two single steps.
+  ruleset v: Writer do
+    ruleset c: Connection do
+      rule "word 0 on two lanes"
+        !WORD0_APART & v != w & AtWord0(w) & AtWord0(v) & HoldsOwnSlot(v) & FindsNoSlot(w, v, v)
+      ==>
+      begin
+        OpenFrame(v, c, w);
+        DropForNoSlot(w);
+      end;
+
+      rule "two borrowers at word 0"
+        !BORROWERS_APART & v != w & AtWord0(w) & AtWord0(v) & !HoldsOwnSlot(v) &
+        Lender(v, w, v) != v & FindsNoSlot(w, v, Lender(v, w, v))
+      ==>
+      begin
+        OpenFrame(v, c, w);
+        DropForNoSlot(w);
+      end;
+    end;
   end;
 
   -- A refused frame that is still open is doomed and keeps its slot as the
@@ -594,6 +644,7 @@ ruleset w: Writer do
   ==>
   begin
     lane[w].reset := true;
+    lane[w].starting := !GRANT_BEFORE_WORD0;
     if !isundefined(lane[w].spare) then
       ReleaseSlot(lane[w].spare);
       undefine lane[w].spare;
