@@ -45,6 +45,7 @@ type
   Lane: record
     spare: Slot;                        -- undefined when none is held
     leftover: Slot;                     -- frame slot with no frame in it, or undefined
+    doomed: boolean;                    -- the leftover's doomed frame has not ended
     phase: LanePhase;
     frame: Frame;
     requesting: boolean;                -- enqueue request waiting at the queue manager
@@ -213,7 +214,7 @@ begin
 end;
 
 -- A spare, a leftover and the slot of a doomed frame hold no frame. The
--- model keeps the last two as one, the leftover.
+-- last two are both kept as the leftover, told apart by doomed.
 function HoldsNoFrame(s: Slot): boolean;
 begin
   if freeSlot[s] then
@@ -407,6 +408,7 @@ begin
     lane[w].requesting := false;
     lane[w].reset := false;
     lane[w].starting := !GRANT_BEFORE_WORD0;
+    lane[w].doomed := false;
     lane[w].silent := false;
   end;
   for c: Connection do
@@ -437,6 +439,7 @@ begin
     cover "a frame opened on a borrowed leftover" true;
     s := lane[v].leftover;
     undefine lane[v].leftover;
+    lane[v].doomed := false;
   else
     s := lane[v].frame.slot;
   end;
@@ -452,6 +455,7 @@ begin
   if !isundefined(lane[w].leftover) then
     s := lane[w].leftover;
     undefine lane[w].leftover;
+    lane[w].doomed := false;
   elsif !isundefined(lane[w].spare) then
     s := lane[w].spare;
     undefine lane[w].spare;
@@ -509,10 +513,12 @@ end;
 ruleset w: Writer do
 
   -- A writer asks whenever it holds neither a spare nor a leftover, and any
-  -- request may win, which covers the round robin.
+  -- request may win, which covers the round robin. The slot of a doomed
+  -- frame that is still open is no leftover yet, so that writer asks too.
   ruleset s: Slot do
     rule "allocate"
-      !lane[w].reset & !HoldsOwnSlot(w) & freeSlot[s]
+      !lane[w].reset & isundefined(lane[w].spare) & (isundefined(lane[w].leftover) | lane[w].doomed) &
+      freeSlot[s]
     ==>
     begin
       freeSlot[s] := false;
@@ -578,6 +584,7 @@ ruleset w: Writer do
       lane[w].frame.words := 0;
     else
       lane[w].leftover := s;
+      lane[w].doomed := true;
       lane[w].phase := Idle;
       undefine lane[w].frame;
     end;
@@ -624,8 +631,16 @@ ruleset w: Writer do
     undefine written[s];
     Uncount(lane[w].frame.port);
     lane[w].leftover := s;
+    lane[w].doomed := true;
     lane[w].phase := Idle;
     undefine lane[w].frame;
+  end;
+
+  rule "doomed frame ends"
+    lane[w].doomed
+  ==>
+  begin
+    lane[w].doomed := false;
   end;
 
   rule "enqueue"
@@ -652,6 +667,7 @@ ruleset w: Writer do
     if !isundefined(lane[w].leftover) then
       ReleaseSlot(lane[w].leftover);
       undefine lane[w].leftover;
+      lane[w].doomed := false;
     end;
     if lane[w].phase = Admitting then
       ReleaseSlot(lane[w].frame.slot);
@@ -694,7 +710,7 @@ ruleset w: Writer do
   -- small.
   rule "lane falls silent"
     !draining & !lane[w].silent & !lane[w].reset & lane[w].phase = Idle & !lane[w].requesting &
-    HoldsOwnSlot(w) &
+    !lane[w].doomed & HoldsOwnSlot(w) &
     forall v: Writer do v = w | !lane[v].silent end
   ==>
   begin
