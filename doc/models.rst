@@ -2,25 +2,26 @@ Protocol models
 ===============
 
 Every frame slot passes from the free list to a frame writer, to the queue of
-its connection, to an egress port's reader and back to the free list. The
-queue manager keeps those queues as linked lists in two macros and updates them
-in a four-stage pipeline with two bypasses. Both levels were checked with Murphi
-models before the queue manager RTL was written. The models follow the
-specification and read no RTL.
+its connection, to an egress port's reader and back to the free list. A
+writer that finds no slot of its own at word 0 borrows one that another
+writer holds with no frame in it. The queue manager keeps the queues as
+linked lists in two macros and updates them in a four-stage pipeline with two
+bypasses. Both levels were checked with Murphi models before the queue
+manager RTL was written. The models follow the specification and read no RTL.
 
 * ``model/murphi/slot_ownership.m`` models the slot protocol as messages,
-  with the recall that takes back the slots held by idle lanes.
+  with the slots that writers hold and lend at word 0.
 * ``model/murphi/queue_pipeline.m`` models the queue manager cycle by cycle,
   with its tables, its two-cycle issue and its two bypasses.
 
 ``make model`` builds both with rumur (Debian package ``rumur``), compiles them
 with ``cc -O2 -mcx16`` and runs them on ``MODEL_THREADS`` threads (four by
 default) with rumur's default checks, stuttering deadlock detection included.
-It then runs eight broken variants and the bounce run, which must each fail
-on a named property. The
-target fails on any error, violated invariant or liveness property,
-unreached cover point, deadlock, a variant that passes, or a run longer than
-five minutes. Logs are written to ``build/model/``.
+It then runs the bounce run, which must pass, and seven broken variants and
+three timing runs, which must each fail on a named property. The target fails
+on any error, violated invariant or liveness property, unreached cover point,
+deadlock, a run that should fail and passes, or a run longer than five
+minutes. Logs are written to ``build/model/``.
 
 
 Slot ownership model
@@ -39,11 +40,11 @@ received by a procedure that asserts what the receiver expects.
      - Receiver checks
    * - allocate
      - free list to writer
-     - the writer holds no prefetched slot, and no urgent request waits
-       unless this one is urgent
-   * - recall
-     - every idle writer holding a prefetched slot to free list
-     - the writer is idle, the slot is not already free
+     - the writer holds neither a spare nor a leftover, or its leftover
+       belongs to a doomed frame that is still open
+   * - lend
+     - writer to writer at word 0
+     - the borrower holds no slot of its own, and a lender exists
    * - admission
      - label table and cap check to writer
      - the answer is for the frame that the writer opened
@@ -60,75 +61,141 @@ received by a procedure that asserts what the receiver expects.
      - reader to bank
      - the slot holds all words of its frame
    * - free
-     - reader or writer to free list
+     - reader, refused complete frame or lane reset to free list
      - the slot is not already free
    * - drop
      - writer
-     - the frame's slot and its occupancy count are released
+     - the frame's occupancy count is released, and its slot stays with the
+       writer as the leftover
+   * - no_slot drop
+     - writer
+     - every slot holds a frame
    * - lane reset
      - writer
      - every slot the writer holds is freed, every known count released
 
-A writer holds at most three slots: one prefetched, one being written and one
-whose enqueue request waits at the queue manager. At sof the writer takes its
-prefetched slot and asks for admission. The label lookup and the cap check
-happen in one step, the port's count rises at the check, and the answer
-reaches the writer in a later step. A refused frame (unmapped label, port at
-its cap) frees its slot when the answer arrives, and an admitted frame can
-still be dropped for a parity error or a runt. A lane reset is a pulse
-followed by a high period. The pulse frees what the writer holds, answers
-that arrive during the high period are ignored, and the reset is released
-only after every answer has arrived, as the minimum reset length ensures. A
-reader holds the frame it reads and one frame dequeued ahead.
-Configuration maps, moves and unmaps a connection at any time. Readers may
-dequeue any connection at any time, which stands for every calendar content.
+A writer holds up to two slots with no frame in them. The spare is fetched
+ahead from the free list. The frame slot is the slot of the open data frame,
+and it becomes the leftover once that frame is doomed, kept for the next
+frame. A writer asks the free list whenever it holds neither a spare nor a
+leftover. The slot of a doomed frame that is still open is no leftover yet,
+so that writer asks as well. The free list grants any waiting request, in any
+order, which covers the round robin. A writer also holds the slot of its
+complete frame until the queue manager issues its enqueue request.
 
-Slot requests follow the Plan of osu_xc (Queue manager) and the frame writer:
+At word 0 the writer takes its leftover, else its spare. If it holds neither,
+it borrows in the same step. The lender is the first other writer by index
+that holds a spare or a leftover and is not in reset, and it hands over its
+spare first, else its leftover. The frame opens on the borrowed slot, and the
+lender asks the free list again once it holds neither. Only when no writer
+can lend is the frame dropped as ``no_slot``, which changes no table.
 
-* A writer without a prefetched slot requests one, also while its frame is
-  open. The request is urgent unless the writer has given a slot back since
-  its last sof (``returned``).
-* The free list grants urgent requests first, in any order, which covers the
-  round robin, and other requests only when no urgent request waits.
-* A writer may go ``idle`` at any step while its lane is between frames,
-  not in reset and with no enqueue request waiting. The flag stands for 255
-  cycles without a word 0 (``idle_cycles`` saturated) and is the model's
-  only notion of time.
-* When no slot is free and an urgent request waits, the recall takes the
-  prefetched slot of every idle writer back to the free list in one step and
-  sets ``returned`` on each. A writer that is not idle keeps its slot.
-* Every sof clears ``returned`` and ``idle``, also one that finds no slot and
-  is dropped as ``no_slot``, and so does a lane reset.
-* A writer that starts a frame in the recall's cycle keeps its slot. Here
-  the start and the recall are separate steps, taken in either order.
+The label lookup and the cap check happen at word 0. The port's count rises
+at the check, and the answer reaches the writer in a later step. A frame
+refused (unmapped label, port at its cap) while it is still open is doomed
+and keeps its slot as the leftover. A frame refused after its last word frees
+its slot. Apart from that, only readers and lane resets free slots. An
+admitted frame can still be dropped for a parity error or a runt, which
+releases its count and leaves its slot as the leftover. The staged words of a
+doomed frame are discarded when it is doomed, so nothing is written into a
+leftover, and it can be lent at once.
 
-The model keeps ``idle`` only while the writer holds a prefetched slot, the
-one thing the recall takes, and leaves it undefined otherwise. A writer that
-is granted a slot while idle is not idle at the grant and goes idle again in
-a later step, which reaches the same states and keeps the state space small.
+A lane reset is a pulse followed by a high period. The pulse frees what the
+writer holds, answers that arrive during the high period are ignored, and the
+reset is released only after every answer has arrived, as the minimum reset
+length ensures. A reader holds the frame it reads and one frame dequeued
+ahead. Configuration maps, moves and unmaps a connection at any time. Readers
+may dequeue any connection at any time, which stands for every calendar
+content.
 
-A lane may fall silent between frames. It then keeps its prefetched slot,
-brings no more frames and is not reset. It can go idle like any other lane,
-and the recall can then take its slot. One lane at least goes on, and
-traffic is not stopped while a lane is silent.
+A lane may fall silent between frames while it holds a spare or a leftover.
+It then brings no more frames and is not reset, but its writer still asks for
+a spare and still lends. One lane at least goes on, and traffic is not
+stopped while a lane is silent.
 
 .. list-table:: Slot owners
    :header-rows: 1
 
    * - Owner
+     - Holds a frame
      - Counted to a port
    * - free list
      - no
-   * - writer *w*, prefetched
+     - no
+   * - writer *w*, spare
+     - no
+     - no
+   * - writer *w*, leftover or doomed frame
+     - no
      - no
    * - writer *w*, waiting for its admission answer
-     - the port looked up at sof, if admitted
+     - yes
+     - the port looked up at word 0, if admitted
    * - writer *w*, being written or waiting for its enqueue
-     - the port looked up at sof
+     - yes
+     - the port looked up at word 0
    * - queue of connection *c*
+     - yes
      - the port in the descriptor
    * - reader *p*, reading or dequeued ahead
+     - yes
      - *p*
+
+The model has no clock, and steps of different agents interleave. Three
+timing assumptions of the main run are switches, and each has a run that sets
+it to false:
+
+* A grant reaches a waiting writer before the writer's next word 0. The free
+  path, the bitmap search and the candidate slot are folded into the free
+  bits, so a freed slot is in the pool at once, and a frame is dropped as
+  ``no_slot`` only when the pool is empty.
+* A writer that opens a frame on its own slot has its word 0 alone in its
+  cycle. In the design that writer lends nothing in that cycle.
+* Two writers never borrow in one cycle. In the design a lender serves one
+  borrower a cycle, the borrowers by fixed priority.
+
+Word 0s in one cycle that are all served, from their own slots or by distinct
+lenders, give the same states as single steps in a row, so the model has
+rules only for the outcomes that drop a frame.
+
+.. list-table:: Switches
+   :header-rows: 1
+
+   * - Switch
+     - When true
+     - Run with it false
+   * - ``RESET_FREES_REQUEST``
+     - a lane reset frees the slot of a waiting enqueue request and
+       releases its count
+     - ``reset_keeps_request``
+   * - ``ENQUEUE_MOVES_COUNT``
+     - an enqueue that moves a connection moves its queued frames' count
+     - ``count_stays_on_old_port``
+   * - ``IGNORED_ADMISSION_RELEASES_COUNT``
+     - an admitted answer ignored during a lane reset releases its count
+     - ``ignored_admission_keeps_count``
+   * - ``BORROW_AT_WORD0``
+     - a writer with no slot of its own borrows one at word 0
+     - ``no_borrow``
+   * - ``LEND_ONLY_EMPTY_SLOTS``
+     - only a spare or a leftover is lent
+     - ``lend_open_frame``
+   * - ``GRANT_BEFORE_WORD0``
+     - a ``no_slot`` drop happens only with the pool empty
+     - ``late_grant``
+   * - ``WORD0_APART``
+     - a writer opening a frame on its own slot has its word 0 alone in its
+       cycle
+     - ``word0_together``
+   * - ``BORROWERS_APART``
+     - two writers never borrow in one cycle
+     - ``borrowers_together``
+   * - ``FRAMES_LEAVE``
+     - readers dequeue while traffic runs, not only after it stops
+     - ``bounce``
+
+The first five are design switches and are true in the design. The last four
+describe the lanes and the free list.
 
 Checks:
 
@@ -139,49 +206,69 @@ Checks:
 * every queue matches a reference FIFO, so frames of one connection leave in
   enqueue order
 * each port's occupancy equals the frames counted to it, as in the table
-* after traffic stops (no sof, configuration or lane reset), the system drains
-  to free and prefetched slots with every count at zero, and a stuck drain is
-  a deadlock for rumur
-* the recall never takes the slot of a writer that is not idle
+* a frame is dropped as ``no_slot`` only when every slot holds a frame,
+  except by a writer that has had no grant since its reset, the window that
+  the interface note allows
+* after traffic stops (no word 0, configuration or lane reset), the system
+  drains to free slots, spares and leftovers with every count at zero, and a
+  stuck drain is a deadlock for rumur
 * from every state, some path lets the lanes that still bring frames put a
   frame into every slot (a rumur ``liveness`` property)
+
+The ``no_slot`` check is made in the step of the drop. In the main run it
+follows from the lender's rule, because a writer in reset holds nothing once
+its pulse has freed its slots, and the drop needs an empty pool. It carries
+weight where the rule or its timing changes. It fails without the borrow and
+in each of the three timing runs.
 
 The liveness property stands for the requirement that 256 frames fit
 whichever lanes bring them. Rumur decides it as "a state with every slot in a
 frame is reachable from every reached state", which needs the whole state
-space and a final pass on one thread. Without the recall, a silent lane's
-slot never holds a frame, and the property fails. It says that such a path
-exists, not that every schedule takes it. The bounce in Counterexamples is a
-schedule that never does, and it needs lanes that go idle. We did not state it as an invariant over the
-recall's condition (no urgent request waits on an empty pool while a writer
-holds a prefetched slot), because the recall is a step of its own and other
-steps may come before it, so the intact model would fail too.
+space and a final pass on one thread. It says that such a path exists, not
+that every schedule takes it. The ``no_slot`` check covers every schedule,
+since no frame is dropped for want of a slot while a slot holds no frame. In
+the variant without the borrow the ``no_slot`` check fails first. We also ran
+that variant by hand with the check and the two borrow cover points removed,
+and the liveness property then failed (3,619,584 states, 174 s on three
+threads). Its trace ends with writer 1 silent while it holds a leftover.
 
-Cover points show that a connection moved with frames queued, a port went above
-its cap, frames were refused for an unmapped label and at the cap, a lane reset
-withdrew an enqueue request, an admitted answer arrived during a lane reset, a
-reader dequeued ahead, and every slot was in use. The recall has no cover
-point, because the variant without it would fail on that point before its
-liveness check. The liveness property cannot hold unless the recall fires.
+Cover points show that a connection moved with frames queued, a port went
+above its cap, frames were refused for an unmapped label and at the cap, a
+lane reset withdrew an enqueue request, an admitted answer arrived during a
+lane reset, a reader dequeued ahead, every slot was in use, and frames opened
+on a borrowed spare and on a borrowed leftover.
+
+The bounce run is the case of row W8 of the design review, in which lanes
+take turns to bring frames into a full memory from which nothing leaves. It
+sets ``FRAMES_LEAVE`` to false, so that readers dequeue only after traffic
+stops, and runs three writers on one connection, so that a borrower has two
+possible lenders and a lane can lend to either of the others. It keeps every
+check of the main run and must pass.
 
 The model leaves out the bank arbiters and the staging buffer (a write is one
 step), the calendars, configuration frames and their responses, the lane
 FIFOs and the length of a reset. The queue manager acts in one step here, and
-its timing is the second model's subject. For the recall it also leaves out:
+its timing is the second model's subject. For the slots it also leaves out:
 
-* the free path, the bitmap search and the candidate slot, which are folded
-  into the free bits. A freed slot is free at once, and the pool is empty
-  when no slot is free.
-* the leftover slot of a dropped frame. The model frees it at the drop, so a
-  writer's only slot for the recall is its prefetched one, and a writer
-  holding a spare and a leftover, given back one a cycle, is not covered.
-* a recall in the cycle of a lane's reset pulse or of a word 0. The RTL
-  gives nothing back in either cycle. Here they are separate steps.
-* time. The ``idle`` flag stands for 255 cycles without a word 0, and
-  nothing else in the model counts cycles. A lane cannot go idle inside a
-  frame or while its enqueue request waits, whereas the RTL counts from
-  word 0 and would also give back the spare of a frame stalled for 255
-  cycles.
+* the time from a free to its grant, which the main run takes as shorter
+  than the gap to the writer's next word 0 (``late_grant`` shows the cost).
+* the reset flush, which frees a writer's slots one a cycle in the design.
+  Here the pulse frees them all at once.
+* the lag of the header unit behind the frame. Words are written only after
+  the admission answer, so a refusal either dooms an open frame or frees a
+  complete one, and a frame admitted after its last word is not covered.
+* bank writes in flight when a frame is doomed. The model discards every
+  word of a doomed frame in the step of the doom, as the frame writer
+  states, and so cannot show a write landing in a slot that has just been
+  lent.
+* the fixed priority among borrowers in one cycle. Either borrower may take
+  the first lender, which includes the design's order.
+* a third writer in the main run. Three writers appear only in the bounce
+  run and in ``borrowers_together``, with one connection and no reads while
+  traffic runs. With three writers and two connections, the run without
+  reads had passed 11 million states unfinished when we stopped it at
+  280 s, on a form of the model without the doomed flag, which has fewer
+  states.
 
 
 Queue manager pipeline model
@@ -251,37 +338,42 @@ on a machine shared with a layout run.
 .. list-table::
    :header-rows: 1
 
-   * - Model
+   * - Run
      - State
      - States
      - Rules fired
      - Time
      - Result
    * - slot ownership
-     - 168 bits
-     - 3,895,308
-     - 41,042,610
-     - 135 to 145 s
+     - 166 bits
+     - 3,836,862
+     - 40,940,712
+     - 159 to 165 s
+     - no error, every cover point reached, liveness holds
+   * - bounce (slot model, three writers)
+     - 172 bits
+     - 1,712,079
+     - 12,148,890
+     - 69 s
      - no error, every cover point reached, liveness holds
    * - queue manager pipeline
      - 182 bits
      - 8,099,814
      - 32,884,678
-     - 112 s
+     - 105 to 120 s
      - no error, every cover point reached
 
-Of the slot model's time, about 33 s is rumur's final liveness pass on one
-thread. Recalling only from idle writers took the model from 5,421,348 to
-3,895,308 states. The whole target takes about eight minutes on three
-threads. With three slots the pipeline model has 551,814 states and also
-reaches every cover point. Four are kept, so that one connection can hold
-three frames while a fourth slot is in use elsewhere.
+Of the slot model's time, about 46 s is rumur's final liveness pass on one
+thread, and about 24 s of the bounce run's. The whole target took 8.2 minutes
+on three threads. With three slots the pipeline model has 551,814 states and
+also reaches every cover point. Four are kept, so that one connection can
+hold three frames while a fourth slot is in use elsewhere.
 
 The pipeline model found no counterexample in the queue manager as
 specified. The slot ownership model found two faults in the specification
-text, a fault in the first version of the recall, which the RTL has since
-changed, and a weakness that the changed recall keeps. All are given in the
-next section. The other errors seen while the models were written were reads of
+text, and three windows in which the frame writer as described still drops a
+frame as ``no_slot`` while a slot holds no frame. All are given in the next
+section. The other errors seen while the models were written were reads of
 undefined fields and a range too small in the models themselves, and were
 fixed there.
 
@@ -319,74 +411,64 @@ The cap holds at admission only. After a move a port can be above its cap,
 and it admits nothing until its count is below the cap again. The model
 keeps this as a cover point that must be reached.
 
-**Recall from busy lanes.** The first version of the recall took every
-prefetched slot, also from a lane that was bringing frames and would use its
-slot at its next word 0. A request turns urgent as soon as the writer's slot
-goes into a frame, so the recall also served lanes that needed no slot
-before their own next word 0, and the last slot passed back and forth
-between two lanes at full rate, each dropping every frame as ``no_slot``.
-With nothing read, the memory held 255 frames. A bench run found the same.
+**Word 0s of two lanes in one cycle.** The run ``word0_together`` fails the
+``no_slot`` check in 11 steps:
 
-Fix: the RTL now recalls only from a writer whose lane has started no frame
-for 255 cycles, so a lane that keeps sending never loses its slot. The model
-has the fix, and the variant ``recall_busy_lanes`` without it fails the
-check that the recall takes no busy writer's slot in six steps: both writers
-open a frame, writer 0 prefetches slot 2, and the recall takes it.
+#. Writers 0 and 1 are granted slots 0 and 1 as spares.
+#. Writer 0 opens a frame on slot 0 and is granted slot 2. The frame is
+   refused for an unmapped label while still open, so slot 0 becomes writer
+   0's leftover.
+#. Writer 1 opens a frame on slot 1, which is admitted and written and then
+   waits for its enqueue. No slot is free.
+#. Word 0s of both writers fall in one cycle. Writer 0 opens its frame on
+   its leftover and lends nothing in that cycle, so writer 1 finds no lender
+   and its frame is dropped as ``no_slot`` while slot 2, writer 0's spare,
+   holds no frame.
 
-**Recalled slot bouncing between idle lanes.** The bounce run checks that
-the recall never takes back a slot that it handed to an urgent request
-before a frame was written into it. It still fails, but only through writers
-that go idle while they hold the slot. Its shortest trace is 15 steps long:
+**Two borrowers in one cycle.** The run ``borrowers_together`` (three
+writers) fails the check in 11 steps. Writer 0 holds leftover 0 and spare 2
+as above, and writer 1's frame on slot 1 waits for its enqueue. Writers 1
+and 2 then have word 0s in one cycle with no slot of their own. Writer 1
+borrows slot 2, and since a lender serves one borrower a cycle, writer 2's
+frame is dropped as ``no_slot`` while slot 0, writer 0's leftover, holds no
+frame.
 
-#. Writer 0 takes slot 0 and goes idle.
-#. Writer 1 opens a frame on slot 1, prefetches slot 2, writes the frame and
-   opens a frame on slot 2. No slot is free and writer 1 is urgent.
-#. The recall takes slot 0 from writer 0.
-#. Writer 0's next word 0 finds no slot and is dropped as ``no_slot``, which
-   makes writer 0 urgent as well, and the free list grants slot 0 to it.
-#. Writer 0 goes idle again, and the recall takes slot 0 back with no frame
-   written into it.
+Both cases need a writer holding two slots with no frame in them, which only
+a doomed frame leaves behind, on an empty pool. The dropped lane's next
+word 0 can borrow the unused slot, unless it meets the same case again. Both
+are open. A writer at word 0 could lend the slot that it does not take, and
+a lender holding two slots could serve two borrowers.
 
-In the design, writer 0's word 0 must fall between its give-back and the
-grant, a few cycles. The model lets any urgent request win, and the round
-robin would give the next grant to writer 1. The steady form needs two lanes.
-With frames A and B of writers 0 and 1 written into slots 0 and 1, nothing
-read, writer 1 holding slot 2 and writer 0 having given its slot back:
+**Lender left without a slot until its grant.** The run ``late_grant`` lets a
+``no_slot`` drop happen while the pool holds a slot. It fails in 3 steps.
+Writer 0 is granted slot 0. Writer 1, which has had no grant since the reset,
+borrows slot 0 at its word 0. Writer 0's next word 0 finds no slot of its
+own, and writer 1 has none to lend, so the frame is dropped while slots 1
+and 2 are in the pool. In the design writer 0 asks the free list as soon as
+it has lent, and its frame is lost only if its word 0 comes before the
+grant. The same window follows a free to an empty pool while a writer with
+no slot waits for it. The interface note allows drops after a reset, but
+writer 0 is not in that window, and a lane at its full rate that lends its
+spare shortly before its own word 0 is exposed in the same way. This is open
+as well.
 
-#. Writer 0's word 0 is dropped as ``no_slot``, and writer 0 turns urgent.
-#. Writer 1 has had no word 0 for 255 cycles. The recall takes slot 2 from
-   it, and the free list grants it to writer 0.
-#. Writer 1's next word 0 is dropped as ``no_slot``, and writer 1 turns
-   urgent.
-#. Writer 0 has had no word 0 for 255 cycles since step 1. The recall takes
-   slot 2 from it, and it goes to writer 1.
-
-After step 4 the state equals the one before step 1, and each grant goes to
-the only urgent requester, so the round robin does not break the loop.
-
-Known weakness: when two or more lanes bring frames with gaps of more than
-255 cycles between their word 0s into a full memory with nothing read, the
-last free slot can pass between them unused, so 255 frames fit. A read ends
-the loop until the memory is full again. Lanes sending closer than 255
-cycles are not affected. ``make model`` requires the bounce run to fail, so
-that a change to the recall shows in it.
+``make model`` requires the three timing runs to fail, so that a change to
+the borrow or to the grant path shows in them.
 
 
 Broken variants
 ---------------
 
 Each variant turns one switch of a model off and is checked on one thread, so
-the trace in its log is a shortest one. ``make model`` requires each to fail on
-the property below. The no-recall variant is the exception: rumur finds a
-liveness failure only after the whole state space, so it runs on
-``MODEL_THREADS`` threads (125 s on three), and its trace changes from run to
-run. The traces we saw end with writer 1 silent and idle while it holds its
-prefetched slot, from where no path puts a frame into that slot. In the
-recall variant that leaves the writer its slot, writer 0 takes slot 0 and
-goes idle, writer 1 fills slots 1 and 2 as in the bounce trace, and the
-recall frees slot 0 while writer 0 keeps it (11 steps). The recall from busy
-lanes and the bounce run are given in Counterexamples. The bounce run keeps
-the design intact and adds its check.
+the trace in its log is a shortest one. ``make model`` requires each to fail
+on the property below. Without the borrow, writer 0 holds spare 2 beside its
+frame on slot 0, which waits for its admission answer, writer 1's frame on
+slot 1 waits for its enqueue, and writer 1's next word 0 is dropped although
+slot 2 holds no frame. When
+the slot of an open frame may be lent, writer 1 borrows slot 0 while writer
+0's frame on it waits for its admission answer, so slot 0 has two owners.
+The timing runs of the previous section are checked the same way and are
+listed here too.
 
 .. list-table::
    :header-rows: 1
@@ -394,43 +476,58 @@ the design intact and adds its check.
    * - Variant
      - Switch set to false
      - Failing property
+     - Steps
      - States
    * - no descriptor bypass
      - ``DESCRIPTOR_BYPASS``
      - dequeue hit differs from the reference queue
+     - 5
      - 9,238
    * - no next-pointer bypass
      - ``NEXT_BYPASS``
      - dequeue took a next pointer that was never written
+     - 9
      - 272,266
    * - reset keeps the enqueue request's slot
      - ``RESET_FREES_REQUEST``
      - every slot has exactly one owner
-     - 16,753
+     - 7
+     - 19,071
    * - count stays on the old port
      - ``ENQUEUE_MOVES_COUNT``
      - occupancy equals the frames counted to each port
-     - 411,616
+     - 14
+     - 465,188
    * - ignored admission keeps its count
      - ``IGNORED_ADMISSION_RELEASES_COUNT``
      - occupancy equals the frames counted to each port
-     - 2,541
-   * - no recall
-     - ``RECALL_ON_EMPTY_POOL``
-     - the lanes still bringing frames can fill every slot (liveness)
-     - 3,279,600
-   * - recall leaves the writer its slot
-     - ``RECALL_RELEASES_PREFETCH``
+     - 5
+     - 2,770
+   * - no borrow
+     - ``BORROW_AT_WORD0``
+     - frame dropped for no slot while a slot holds no frame
+     - 10
+     - 82,499
+   * - lend the slot of an open frame
+     - ``LEND_ONLY_EMPTY_SLOTS``
      - every slot has exactly one owner
-     - 119,624
-   * - recall from busy lanes
-     - ``RECALL_IDLE_ONLY``
-     - recall took the slot of a writer that is not idle
-     - 5,033
-   * - bounce run
-     - ``RECALL_MAY_TAKE_BACK``
-     - recall took back a slot before a frame was written into it
-     - 611,803
+     - 3
+     - 117
+   * - late grant (timing run)
+     - ``GRANT_BEFORE_WORD0``
+     - frame dropped for no slot while a slot holds no frame
+     - 3
+     - 142
+   * - word 0s in one cycle (timing run)
+     - ``WORD0_APART``
+     - frame dropped for no slot while a slot holds no frame
+     - 11
+     - 133,042
+   * - two borrowers in one cycle (timing run, three writers)
+     - ``BORROWERS_APART``
+     - frame dropped for no slot while a slot holds no frame
+     - 11
+     - 167,910
 
 Each counterexample is a testbench case. Cycle *t* is the issue cycle of the
 first queue manager operation, and operations issued back to back are two
@@ -491,13 +588,25 @@ cycles apart.
      - Port 0 has a cap of 256 and no calendar slot naming connection X.
        Lanes 0 and 1 send frames of X at full rate, their word 0s half a
        frame apart, and lanes 2 and 3 are idle.
-     - An occupancy read of port 0 gives 256 once the lanes stop. The
-       first version of the recall gave 255 (see Counterexamples).
+     - An occupancy read of port 0 gives 256 once the lanes stop.
    * - two slow lanes at the last slot
      - As above, but lanes 0 and 1 send a frame every 300 cycles of
        ``core_clk``, their word 0s 150 cycles apart.
-     - The known weakness: an occupancy read of port 0 may give 255 once
-       the lanes stop (see Counterexamples).
+     - An occupancy read of port 0 gives 256 once the lanes stop, and no
+       frame is dropped as ``no_slot`` before that.
+   * - lending a leftover
+     - Every slot but one holds a frame, lane 1 holds the last one as its
+       spare and the other lanes hold none. Lane 1 sends a frame with a
+       parity error in word 1, and lane 0 sends word 0 while that frame is
+       still open.
+     - Lane 0's frame is admitted on lane 1's leftover, and lane 1's frame
+       is counted under ``parity``.
+   * - word 0s in one cycle
+     - Lane 0 holds a spare and a leftover (its last frame unmapped), every
+       other slot holds a frame and lane 1 holds none. Word 0s of lanes 0
+       and 1 reach the frame writers in the same ``core_clk`` cycle.
+     - As described, lane 1's frame is dropped as ``no_slot`` and its next
+       frame borrows lane 0's spare (see Counterexamples).
 
 The bypass cover points of the pipeline model also name cases that the
 testbench should reach, each with two operations two cycles apart on one
@@ -516,9 +625,20 @@ The specification left these points open, or the models needed them made
 exact. They belong in the specification with the queue manager and the frame
 writer.
 
-* A frame dropped at sof for an unmapped label or a port at its cap frees the
-  prefetched slot it took, and the writer allocates another. A frame that
-  finds no prefetched slot changes no table.
+* A frame refused for an unmapped label or a port at its cap while it is
+  still open keeps its slot as the leftover for the writer's next frame. A
+  frame refused after its last word frees its slot. A frame dropped as
+  ``no_slot`` changes no table.
+* A writer lends at most one slot a cycle, its spare before its leftover. A
+  writer at word 0 or in reset lends nothing in that cycle, and a writer in
+  reset holds nothing once its pulse has freed its slots.
+* The slot of a doomed frame that is still open counts as no leftover for
+  the request, so its writer asks for a spare. For lending and for the
+  ``no_slot`` rule it is a slot with no frame in it. The model needs the
+  difference only for the request, and keeps both as the leftover with a
+  flag.
+* A silent lane still asks for a spare and still lends. Its slots can hold
+  frames only through a borrow, which the liveness property relies on.
 * The occupancy cap is checked only at admission. An enqueue that moves a
   connection can leave the new port above its cap (see Counterexamples). No
   frame is dropped for it, and that port admits nothing until it is below
@@ -530,9 +650,10 @@ writer.
   reset pulse withholds the request in its own cycle, so a lane reset either
   withdraws the request, freeing the slot and releasing its count, or finds it
   already issued and frees nothing for it.
-* A drop withdraws the writer's bank requests in the cycle of its free, as the
-  reset pulse does, so no word of a dropped frame is written into a slot after
-  it is freed.
+* A doomed frame's staged words are discarded in the cycle in which it is
+  doomed, and a drop or a reset withdraws the writer's bank requests in the
+  same cycle, so no word of a doomed frame is written into its slot after
+  the slot has been lent or freed.
 * The last word of a frame waits while the previous frame's enqueue request is
   still held. An enqueue waits at most for the operation in progress, four
   dequeues and three other enqueues (about 16 cycles), against a frame time of
