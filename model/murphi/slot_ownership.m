@@ -23,7 +23,7 @@ const
   FRAMES_LEAVE: true;
 
 type
-  Slot: 0..SLOTS-1;
+  Slot: scalarset(SLOTS);
   Connection: 0..CONNECTIONS-1;
   Writer: 0..WRITERS-1;
   Port: 0..PORTS-1;
