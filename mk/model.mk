@@ -15,7 +15,8 @@ model_default_goal := $(.DEFAULT_GOAL)
 # VERIFIERS
 # Runs that must fail are checked on one thread, so the search is breadth
 # first and the counterexample in the log is a shortest one. The bounce run
-# must pass and searches its whole state space on every thread.
+# and the timing runs must pass and search their whole state spaces on
+# every thread.
 
 $(MODEL_BUILD)/%.m: $(MODEL_SOURCE)/%.m
 	@mkdir -p $(@D)
@@ -26,6 +27,9 @@ $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 
 model_variant_threads := 1
 $(MODEL_BUILD)/variant/bounce.c: model_variant_threads := $(MODEL_THREADS)
+$(MODEL_BUILD)/variant/late_grant.c: model_variant_threads := $(MODEL_THREADS)
+$(MODEL_BUILD)/variant/word0_together.c: model_variant_threads := $(MODEL_THREADS)
+$(MODEL_BUILD)/variant/borrowers_together.c: model_variant_threads := $(MODEL_THREADS)
 
 $(MODEL_BUILD)/variant/%.c: $(MODEL_BUILD)/variant/%.m
 	$(RUMUR) --threads $(model_variant_threads) --colour off --output $@ $<
@@ -57,10 +61,7 @@ $(eval $(call model_variant,no_next_bypass,queue_pipeline,NEXT_BYPASS))
 
 # TIMING AND TRAFFIC RUNS
 # These keep the design intact and change what the lanes and the free list
-# may do. The late grant and the word 0s in one cycle are windows in which
-# the design still drops a frame under no_slot beside a slot with no frame
-# in it, and those runs must fail, so that a change to the borrow shows in
-# them.
+# may do. They must pass.
 $(eval $(call model_variant,late_grant,slot_ownership,GRANT_BEFORE_WORD0))
 $(eval $(call model_variant,word0_together,slot_ownership,WORD0_APART))
 
@@ -81,6 +82,15 @@ model_bounce := FRAMES_LEAVE=false WRITERS=3 CONNECTIONS=1
 $(eval $(call model_scenario,bounce,slot_ownership,$(model_bounce)))
 $(eval $(call model_scenario,borrowers_together,slot_ownership,$(model_bounce) BORROWERS_APART=false))
 
+# Each lending change turned off in the timing run that needs it
+$(eval $(call model_scenario,word0_no_own_lend,slot_ownership,WORD0_APART=false LEND_AT_OWN_WORD0=false))
+$(eval $(call model_scenario,one_lend_per_writer,slot_ownership,$(model_bounce) BORROWERS_APART=false LEND_BOTH_SLOTS=false))
+$(eval $(call model_scenario,borrow_before_grant,slot_ownership,GRANT_BEFORE_WORD0=false BORROW_AFTER_FIRST_GRANT=false))
+
+# Any grant late, even one asked for a frame time ahead, which the free
+# list never is. The writer then misses its own grant, lending or not.
+$(eval $(call model_scenario,slow_grant,slot_ownership,GRANT_BEFORE_WORD0=false GRANT_WITHIN_FRAME=false))
+
 # RUNS
 # A run passes only on exit status 0 with "No error found". An unreached
 # cover point counts as an error in the verifier.
@@ -98,38 +108,46 @@ define model_fail
 	@timeout $(MODEL_SECONDS) $(1) > $(2) 2>&1; \
 	status=$$?; \
 	if [ $$status -eq 124 ]; then echo "FAIL $(2): over $(MODEL_SECONDS) s"; exit 1; fi; \
-	if [ $$status -eq 0 ] || grep -q 'No error found' $(2); then echo "FAIL $(2): broken variant passed"; exit 1; fi; \
+	if [ $$status -eq 0 ] || grep -q 'No error found' $(2); then echo "FAIL $(2): run that must fail passed"; exit 1; fi; \
 	if ! grep -F '$(3)' $(2); then echo "FAIL $(2): not the expected counterexample"; exit 1; fi; \
 	echo "PASS $(2): counterexample found"
 endef
 
-# The thirteen runs share one recipe, so a parallel make never runs two
+# The seventeen runs share one recipe, so a parallel make never runs two
 # verifiers at once and the thread budget holds.
 model: \
 		$(MODEL_BUILD)/slot_ownership.verifier \
 		$(MODEL_BUILD)/queue_pipeline.verifier \
 		$(MODEL_BUILD)/variant/bounce.verifier \
+		$(MODEL_BUILD)/variant/late_grant.verifier \
+		$(MODEL_BUILD)/variant/word0_together.verifier \
+		$(MODEL_BUILD)/variant/borrowers_together.verifier \
 		$(MODEL_BUILD)/variant/reset_keeps_request.verifier \
 		$(MODEL_BUILD)/variant/count_stays_on_old_port.verifier \
 		$(MODEL_BUILD)/variant/ignored_admission_keeps_count.verifier \
 		$(MODEL_BUILD)/variant/no_borrow.verifier \
 		$(MODEL_BUILD)/variant/lend_open_frame.verifier \
-		$(MODEL_BUILD)/variant/late_grant.verifier \
-		$(MODEL_BUILD)/variant/word0_together.verifier \
-		$(MODEL_BUILD)/variant/borrowers_together.verifier \
+		$(MODEL_BUILD)/variant/word0_no_own_lend.verifier \
+		$(MODEL_BUILD)/variant/one_lend_per_writer.verifier \
+		$(MODEL_BUILD)/variant/borrow_before_grant.verifier \
+		$(MODEL_BUILD)/variant/slow_grant.verifier \
 		$(MODEL_BUILD)/variant/no_descriptor_bypass.verifier \
 		$(MODEL_BUILD)/variant/no_next_bypass.verifier
 	$(call model_pass,$(MODEL_BUILD)/slot_ownership.verifier,$(MODEL_BUILD)/slot_ownership.log)
 	$(call model_pass,$(MODEL_BUILD)/queue_pipeline.verifier,$(MODEL_BUILD)/queue_pipeline.log)
 	$(call model_pass,$(MODEL_BUILD)/variant/bounce.verifier,$(MODEL_BUILD)/variant/bounce.log)
+	$(call model_pass,$(MODEL_BUILD)/variant/late_grant.verifier,$(MODEL_BUILD)/variant/late_grant.log)
+	$(call model_pass,$(MODEL_BUILD)/variant/word0_together.verifier,$(MODEL_BUILD)/variant/word0_together.log)
+	$(call model_pass,$(MODEL_BUILD)/variant/borrowers_together.verifier,$(MODEL_BUILD)/variant/borrowers_together.log)
 	$(call model_fail,$(MODEL_BUILD)/variant/reset_keeps_request.verifier,$(MODEL_BUILD)/variant/reset_keeps_request.log,invariant "every slot has exactly one owner" failed)
 	$(call model_fail,$(MODEL_BUILD)/variant/count_stays_on_old_port.verifier,$(MODEL_BUILD)/variant/count_stays_on_old_port.log,invariant "occupancy equals the frames counted to each port" failed)
 	$(call model_fail,$(MODEL_BUILD)/variant/ignored_admission_keeps_count.verifier,$(MODEL_BUILD)/variant/ignored_admission_keeps_count.log,invariant "occupancy equals the frames counted to each port" failed)
 	$(call model_fail,$(MODEL_BUILD)/variant/no_borrow.verifier,$(MODEL_BUILD)/variant/no_borrow.log,frame dropped for no slot while a slot holds no frame)
 	$(call model_fail,$(MODEL_BUILD)/variant/lend_open_frame.verifier,$(MODEL_BUILD)/variant/lend_open_frame.log,invariant "every slot has exactly one owner" failed)
-	$(call model_fail,$(MODEL_BUILD)/variant/late_grant.verifier,$(MODEL_BUILD)/variant/late_grant.log,frame dropped for no slot while a slot holds no frame)
-	$(call model_fail,$(MODEL_BUILD)/variant/word0_together.verifier,$(MODEL_BUILD)/variant/word0_together.log,frame dropped for no slot while a slot holds no frame)
-	$(call model_fail,$(MODEL_BUILD)/variant/borrowers_together.verifier,$(MODEL_BUILD)/variant/borrowers_together.log,frame dropped for no slot while a slot holds no frame)
+	$(call model_fail,$(MODEL_BUILD)/variant/word0_no_own_lend.verifier,$(MODEL_BUILD)/variant/word0_no_own_lend.log,frame dropped for no slot while a slot holds no frame)
+	$(call model_fail,$(MODEL_BUILD)/variant/one_lend_per_writer.verifier,$(MODEL_BUILD)/variant/one_lend_per_writer.log,frame dropped for no slot while a slot holds no frame)
+	$(call model_fail,$(MODEL_BUILD)/variant/borrow_before_grant.verifier,$(MODEL_BUILD)/variant/borrow_before_grant.log,frame dropped for no slot while a slot holds no frame)
+	$(call model_fail,$(MODEL_BUILD)/variant/slow_grant.verifier,$(MODEL_BUILD)/variant/slow_grant.log,frame dropped for no slot while a slot holds no frame)
 	$(call model_fail,$(MODEL_BUILD)/variant/no_descriptor_bypass.verifier,$(MODEL_BUILD)/variant/no_descriptor_bypass.log,dequeue hit differs from the reference queue)
 	$(call model_fail,$(MODEL_BUILD)/variant/no_next_bypass.verifier,$(MODEL_BUILD)/variant/no_next_bypass.log,dequeue took a next pointer that was never written)
 

@@ -12,12 +12,16 @@ const
   IGNORED_ADMISSION_RELEASES_COUNT: true;
   BORROW_AT_WORD0: true;
   LEND_ONLY_EMPTY_SLOTS: true;
+  LEND_AT_OWN_WORD0: true;
+  LEND_BOTH_SLOTS: true;
+  BORROW_AFTER_FIRST_GRANT: true;
 
   -- Timing and traffic of the main run. A grant reaches a waiting writer
   -- before its next word 0, a lane opening a frame on its own slot has its
   -- word 0 alone in its cycle, two borrowers never share a cycle, and
   -- readers take frames while traffic runs. Other runs set one to false.
   GRANT_BEFORE_WORD0: true;
+  GRANT_WITHIN_FRAME: true;             -- with late grants, only after a reset or a lend
   WORD0_APART: true;
   BORROWERS_APART: true;
   FRAMES_LEAVE: true;
@@ -51,7 +55,8 @@ type
     requesting: boolean;                -- enqueue request waiting at the queue manager
     complete: Frame;
     reset: boolean;                     -- writer's reset high after its pulse
-    starting: boolean;                  -- no slot granted since the last reset, late grants only
+    fetched: boolean;                   -- a slot granted since the last reset
+    late: boolean;                      -- grant may follow the next word 0, late grants only
     silent: boolean;                    -- no further frame arrives on the lane
   end;
 
@@ -241,30 +246,73 @@ begin
   return !isundefined(lane[w].spare) | !isundefined(lane[w].leftover);
 end;
 
-function Lends(v: Writer): boolean;
+-- Slots that writer v offers in this cycle. A writer opening a frame on
+-- its own slot in the same cycle takes its leftover, else its spare, and
+-- offers only a spare held beside a leftover. Only a broken variant
+-- offers the slot of an open frame.
+function Offers(v: Writer; opening: boolean): SlotCount;
+var
+  n: SlotCount;
 begin
+  n := 0;
   if lane[v].reset then
-    return false;
+    return 0;
   end;
-  if HoldsOwnSlot(v) then
-    return true;
+  if opening then
+    if LEND_AT_OWN_WORD0 & !isundefined(lane[v].spare) & !isundefined(lane[v].leftover) then
+      n := 1;
+    end;
+    return n;
   end;
-  return !LEND_ONLY_EMPTY_SLOTS & lane[v].phase != Idle & !isundefined(lane[v].frame.slot);
+  if !isundefined(lane[v].spare) then
+    n := n + 1;
+  end;
+  if !isundefined(lane[v].leftover) then
+    n := n + 1;
+  end;
+  if n = 0 & !LEND_ONLY_EMPTY_SLOTS & lane[v].phase != Idle & !isundefined(lane[v].frame.slot) then
+    n := 1;
+  end;
+  return n;
 end;
 
 -- The first writer by index that can lend to w, or w itself when none
--- can. A writer at word 0 in the same cycle is passed as busy, and a
--- lender that already serves it as taken.
-function Lender(w: Writer; busy: Writer; taken: Writer): Writer;
+-- can. A writer opening on its own slot in the same cycle is passed as
+-- opening, and a lender whose first slot goes to another borrower in the
+-- same cycle as taken. Pass w for none.
+function Lender(w: Writer; opening: Writer; taken: Writer): Writer;
+var
+  n: SlotCount;
 begin
-  if BORROW_AT_WORD0 then
-    for v: Writer do
-      if v != w & v != busy & v != taken & Lends(v) then
+  for v: Writer do
+    if v != w then
+      n := Offers(v, v = opening);
+      if v = taken then
+        if LEND_BOTH_SLOTS & n > 1 then
+          return v;
+        end;
+      elsif n > 0 then
         return v;
       end;
     end;
   end;
   return w;
+end;
+
+-- A writer with no grant since its reset borrows only from a dry pool,
+-- since its own grant is close.
+function MayBorrow(w: Writer): boolean;
+begin
+  return BORROW_AT_WORD0 & (lane[w].fetched | PoolEmpty() | !BORROW_AFTER_FIRST_GRANT);
+end;
+
+-- A writer meets word 0 with no slot of its own only while the pool is
+-- empty or before a grant that comes late. A request made at the writer's
+-- own word 0 has a frame time for its grant, and the free list grants
+-- within a few cycles while it holds a slot.
+function Waits(w: Writer): boolean;
+begin
+  return PoolEmpty() | !lane[w].fetched | lane[w].late | (!GRANT_BEFORE_WORD0 & !GRANT_WITHIN_FRAME);
 end;
 
 -- CHECK FUNCTIONS
@@ -407,7 +455,8 @@ begin
     lane[w].phase := Idle;
     lane[w].requesting := false;
     lane[w].reset := false;
-    lane[w].starting := !GRANT_BEFORE_WORD0;
+    lane[w].fetched := GRANT_BEFORE_WORD0;
+    lane[w].late := false;
     lane[w].doomed := false;
     lane[w].silent := false;
   end;
@@ -443,11 +492,15 @@ begin
   else
     s := lane[v].frame.slot;
   end;
+
+  -- A lender left with no slot asks again at once, and with late grants
+  -- its next word 0 may still come first.
+  lane[v].late := !GRANT_BEFORE_WORD0 & !PoolEmpty() & !HoldsOwnSlot(v);
 end;
 
 -- The label lookup and the cap check happen here, and the count rises at
 -- the check. The answer reaches the writer in a later step.
-procedure OpenFrame(w: Writer; c: Connection; busy: Writer);
+procedure OpenFrame(w: Writer; c: Connection);
 var
   s: Slot;
   v: Writer;
@@ -460,10 +513,11 @@ begin
     s := lane[w].spare;
     undefine lane[w].spare;
   else
-    v := Lender(w, busy, w);
-    assert v != w "word 0 with no slot and no lender";
+    v := Lender(w, w, w);
+    assert MayBorrow(w) & v != w "word 0 with no slot and no lender";
     Lend(v, s);
   end;
+  lane[w].late := false;
 
   lane[w].phase := Admitting;
   lane[w].frame.slot := s;
@@ -481,14 +535,16 @@ begin
   end;
 end;
 
--- A writer still in the window after its reset may drop frames, as the
--- interface note allows. Only with late grants can that window hold a
--- slot in the pool, so elsewhere the flag stays false and splits no state.
+-- The interface note lets a lane drop frames in the window after its
+-- reset, which the model ends at the writer's first grant. Where every
+-- grant comes before the next word 0 no word 0 falls in that window, so
+-- the flags are held and split no state.
 procedure DropForNoSlot(w: Writer);
 begin
-  if !lane[w].starting then
+  if lane[w].fetched then
     assert EverySlotHoldsFrame() "frame dropped for no slot while a slot holds no frame";
   end;
+  lane[w].late := false;
 end;
 
 function AtWord0(w: Writer): boolean;
@@ -496,16 +552,14 @@ begin
   return !draining & !lane[w].silent & !lane[w].reset & lane[w].phase = Idle;
 end;
 
-function FindsSlot(w: Writer; busy: Writer): boolean;
+function FindsSlot(w: Writer): boolean;
 begin
-  return HoldsOwnSlot(w) | Lender(w, busy, w) != w;
+  return HoldsOwnSlot(w) | (Waits(w) & MayBorrow(w) & Lender(w, w, w) != w);
 end;
 
--- A no_slot drop with a slot in the pool would need a word 0 between a
--- free and its grant.
-function FindsNoSlot(w: Writer; busy: Writer; taken: Writer): boolean;
+function FindsNoSlot(w: Writer; opening: Writer; taken: Writer): boolean;
 begin
-  return !HoldsOwnSlot(w) & Lender(w, busy, taken) = w & (PoolEmpty() | !GRANT_BEFORE_WORD0);
+  return !HoldsOwnSlot(w) & Waits(w) & (!MayBorrow(w) | Lender(w, opening, taken) = w);
 end;
 
 -- WRITERS
@@ -523,16 +577,25 @@ ruleset w: Writer do
     begin
       freeSlot[s] := false;
       lane[w].spare := s;
-      lane[w].starting := false;
+      lane[w].fetched := true;
+      lane[w].late := false;
+
+      -- A grant that waits on a dry pool is not late. The free path is
+      -- folded into the free bits, so the next free is granted at once.
+      if PoolEmpty() then
+        for v: Writer do
+          lane[v].late := false;
+        end;
+      end;
     end;
   end;
 
   ruleset c: Connection do
     rule "start of frame"
-      AtWord0(w) & FindsSlot(w, w)
+      AtWord0(w) & FindsSlot(w)
     ==>
     begin
-      OpenFrame(w, c, w);
+      OpenFrame(w, c);
     end;
   end;
 
@@ -543,26 +606,26 @@ ruleset w: Writer do
     DropForNoSlot(w);
   end;
 
-  -- Word 0s of two lanes in one cycle. Lane v opens its frame and lends
-  -- nothing, and a lender that serves it serves no other writer in that
-  -- cycle, so lane w may find no slot. The other outcomes are the same as
-  -- two single steps.
+  -- Word 0s of two lanes in one cycle, where lane w finds no slot. Lane v
+  -- opens its frame on its own slot, or borrows the first slot of a lender
+  -- that then offers w only its second. Outcomes in which both lanes find
+  -- a slot are the same as two single steps.
   ruleset v: Writer do
     ruleset c: Connection do
       rule "word 0 on two lanes"
-        !WORD0_APART & v != w & AtWord0(w) & AtWord0(v) & HoldsOwnSlot(v) & FindsNoSlot(w, v, v)
+        !WORD0_APART & v != w & AtWord0(w) & AtWord0(v) & HoldsOwnSlot(v) & FindsNoSlot(w, v, w)
       ==>
       begin
-        OpenFrame(v, c, w);
+        OpenFrame(v, c);
         DropForNoSlot(w);
       end;
 
       rule "two borrowers at word 0"
-        !BORROWERS_APART & v != w & AtWord0(w) & AtWord0(v) & !HoldsOwnSlot(v) &
-        Lender(v, w, v) != v & FindsNoSlot(w, v, Lender(v, w, v))
+        !BORROWERS_APART & v != w & AtWord0(w) & AtWord0(v) & !HoldsOwnSlot(v) & MayBorrow(v) &
+        Lender(v, v, v) != v & FindsNoSlot(w, w, Lender(v, v, v))
       ==>
       begin
-        OpenFrame(v, c, w);
+        OpenFrame(v, c);
         DropForNoSlot(w);
       end;
     end;
@@ -659,7 +722,8 @@ ruleset w: Writer do
   ==>
   begin
     lane[w].reset := true;
-    lane[w].starting := !GRANT_BEFORE_WORD0;
+    lane[w].fetched := GRANT_BEFORE_WORD0;
+    lane[w].late := false;
     if !isundefined(lane[w].spare) then
       ReleaseSlot(lane[w].spare);
       undefine lane[w].spare;
