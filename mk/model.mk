@@ -91,6 +91,11 @@ $(eval $(call model_scenario,borrow_before_grant,slot_ownership,GRANT_BEFORE_WOR
 # list never is. The writer then misses its own grant, lending or not.
 $(eval $(call model_scenario,slow_grant,slot_ownership,GRANT_BEFORE_WORD0=false GRANT_WITHIN_FRAME=false))
 
+# A lane released onto a dry pool, whose window closes before its first
+# grant. Its frame is still refused beside a slot that another writer
+# holds, so the run must fail until the frame writer changes.
+$(eval $(call model_scenario,dry_after_reset,slot_ownership,GRANT_BEFORE_WORD0=false WINDOW_UNTIL_GRANT=false))
+
 # RUNS
 # A run passes only on exit status 0 with "No error found". An unreached
 # cover point counts as an error in the verifier.
@@ -113,7 +118,7 @@ define model_fail
 	echo "PASS $(2): counterexample found"
 endef
 
-# The seventeen runs share one recipe, so a parallel make never runs two
+# The eighteen runs share one recipe, so a parallel make never runs two
 # verifiers at once and the thread budget holds.
 model: \
 		$(MODEL_BUILD)/slot_ownership.verifier \
@@ -131,6 +136,7 @@ model: \
 		$(MODEL_BUILD)/variant/one_lend_per_writer.verifier \
 		$(MODEL_BUILD)/variant/borrow_before_grant.verifier \
 		$(MODEL_BUILD)/variant/slow_grant.verifier \
+		$(MODEL_BUILD)/variant/dry_after_reset.verifier \
 		$(MODEL_BUILD)/variant/no_descriptor_bypass.verifier \
 		$(MODEL_BUILD)/variant/no_next_bypass.verifier
 	$(call model_pass,$(MODEL_BUILD)/slot_ownership.verifier,$(MODEL_BUILD)/slot_ownership.log)
@@ -148,6 +154,7 @@ model: \
 	$(call model_fail,$(MODEL_BUILD)/variant/one_lend_per_writer.verifier,$(MODEL_BUILD)/variant/one_lend_per_writer.log,frame dropped for no slot while a slot holds no frame)
 	$(call model_fail,$(MODEL_BUILD)/variant/borrow_before_grant.verifier,$(MODEL_BUILD)/variant/borrow_before_grant.log,frame dropped for no slot while a slot holds no frame)
 	$(call model_fail,$(MODEL_BUILD)/variant/slow_grant.verifier,$(MODEL_BUILD)/variant/slow_grant.log,frame dropped for no slot while a slot holds no frame)
+	$(call model_fail,$(MODEL_BUILD)/variant/dry_after_reset.verifier,$(MODEL_BUILD)/variant/dry_after_reset.log,frame dropped for no slot while a slot holds no frame)
 	$(call model_fail,$(MODEL_BUILD)/variant/no_descriptor_bypass.verifier,$(MODEL_BUILD)/variant/no_descriptor_bypass.log,dequeue hit differs from the reference queue)
 	$(call model_fail,$(MODEL_BUILD)/variant/no_next_bypass.verifier,$(MODEL_BUILD)/variant/no_next_bypass.log,dequeue took a next pointer that was never written)
 

@@ -18,13 +18,15 @@ const
 
   -- Timing and traffic of the main run. A grant reaches a waiting writer
   -- before its next word 0, a lane opening a frame on its own slot has its
-  -- word 0 alone in its cycle, two borrowers never share a cycle, and
-  -- readers take frames while traffic runs. Other runs set one to false.
+  -- word 0 alone in its cycle, two borrowers never share a cycle, readers
+  -- take frames while traffic runs, and the window after a lane reset
+  -- lasts until the writer's first grant. Other runs set one to false.
   GRANT_BEFORE_WORD0: true;
   GRANT_WITHIN_FRAME: true;             -- with late grants, only after a reset or a lend
   WORD0_APART: true;
   BORROWERS_APART: true;
   FRAMES_LEAVE: true;
+  WINDOW_UNTIL_GRANT: true;
 
 type
   Slot: scalarset(SLOTS);
@@ -57,6 +59,7 @@ type
     reset: boolean;                     -- writer's reset high after its pulse
     fetched: boolean;                   -- a slot granted since the last reset
     late: boolean;                      -- grant may follow the next word 0, late grants only
+    window: boolean;                    -- in the window after the reset, late grants only
     silent: boolean;                    -- no further frame arrives on the lane
   end;
 
@@ -457,6 +460,7 @@ begin
     lane[w].reset := false;
     lane[w].fetched := GRANT_BEFORE_WORD0;
     lane[w].late := false;
+    lane[w].window := !GRANT_BEFORE_WORD0;
     lane[w].doomed := false;
     lane[w].silent := false;
   end;
@@ -538,11 +542,16 @@ end;
 -- The interface note lets a lane drop frames in the window after its
 -- reset, which the model ends at the writer's first grant. Where every
 -- grant comes before the next word 0 no word 0 falls in that window, so
--- the flags are held and split no state.
+-- the flags are held and split no state. A writer still waiting for its
+-- first grant after the window meets word 0 only a few cycles after a
+-- free into a dry pool, and the note lets a frame miss a slot freed while
+-- its check is pending, but not one that a writer holds.
 procedure DropForNoSlot(w: Writer);
 begin
   if lane[w].fetched then
     assert EverySlotHoldsFrame() "frame dropped for no slot while a slot holds no frame";
+  elsif !lane[w].window then
+    assert forall v: Writer do !HoldsOwnSlot(v) end "frame dropped for no slot while a slot holds no frame";
   end;
   lane[w].late := false;
 end;
@@ -579,6 +588,7 @@ ruleset w: Writer do
       lane[w].spare := s;
       lane[w].fetched := true;
       lane[w].late := false;
+      lane[w].window := false;
 
       -- A grant that waits on a dry pool is not late. The free path is
       -- folded into the free bits, so the next free is granted at once.
@@ -724,6 +734,7 @@ ruleset w: Writer do
     lane[w].reset := true;
     lane[w].fetched := GRANT_BEFORE_WORD0;
     lane[w].late := false;
+    lane[w].window := !GRANT_BEFORE_WORD0;
     if !isundefined(lane[w].spare) then
       ReleaseSlot(lane[w].spare);
       undefine lane[w].spare;
@@ -787,6 +798,16 @@ ruleset w: Writer do
   ==>
   begin
     lane[w].reset := false;
+  end;
+
+  -- The note's window is 40 ns. A pool with a slot in it grants well
+  -- within that, so the window can close before the first grant only
+  -- while the pool is empty.
+  rule "reset window closes"
+    !WINDOW_UNTIL_GRANT & lane[w].window & !lane[w].reset & PoolEmpty()
+  ==>
+  begin
+    lane[w].window := false;
   end;
 
 end;
