@@ -7,7 +7,9 @@ writer that finds no slot of its own at word 0 borrows one that another
 writer holds with no frame in it. The queue manager keeps the queues as
 linked lists in two macros and updates them in a four-stage pipeline with two
 bypasses. Both levels were checked with Murphi models before the queue
-manager RTL was written. The models follow the specification and read no RTL.
+manager RTL was written. The pipeline model follows the specification. The
+slot model's lending follows the frame writer and the slot lender of release
+1.4.
 
 * ``model/murphi/slot_ownership.m`` models the slot protocol as messages,
   with the slots that writers hold and lend at word 0.
@@ -17,11 +19,11 @@ manager RTL was written. The models follow the specification and read no RTL.
 ``make model`` builds both with rumur (Debian package ``rumur``), compiles them
 with ``cc -O2 -mcx16`` and runs them on ``MODEL_THREADS`` threads (four by
 default) with rumur's default checks, stuttering deadlock detection included.
-It then runs the bounce run, which must pass, and seven broken variants and
-three timing runs, which must each fail on a named property. The target fails
-on any error, violated invariant or liveness property, unreached cover point,
-deadlock, a run that should fail and passes, or a run longer than five
-minutes. Logs are written to ``build/model/``.
+It then runs the bounce run and three timing runs, which must pass, and ten
+broken variants and two more timing runs, which must each fail on a named
+property. The target fails on any error, violated invariant or liveness
+property, unreached cover point, deadlock, a run that should fail and passes,
+or a run longer than five minutes. Logs are written to ``build/model/``.
 
 
 Slot ownership model
@@ -30,7 +32,10 @@ Slot ownership model
 The model has two writers (lanes), two readers (egress ports), two
 connections, three slots, two words per frame and an occupancy cap of two
 frames per port. Every agent acts on its own state, and every message is
-received by a procedure that asserts what the receiver expects.
+received by a procedure that asserts what the receiver expects. Slots are a
+scalarset, so rumur searches states that differ only in slot numbers once.
+The free list may hand out any free slot, and nothing in the model depends
+on a slot's number.
 
 .. list-table:: Messages
    :header-rows: 1
@@ -44,7 +49,8 @@ received by a procedure that asserts what the receiver expects.
        belongs to a doomed frame that is still open
    * - lend
      - writer to writer at word 0
-     - the borrower holds no slot of its own, and a lender exists
+     - the borrower holds no slot of its own and may borrow, and a lender
+       exists
    * - admission
      - label table and cap check to writer
      - the answer is for the frame that the writer opened
@@ -69,7 +75,8 @@ received by a procedure that asserts what the receiver expects.
        writer as the leftover
    * - no_slot drop
      - writer
-     - every slot holds a frame
+     - every slot holds a frame, unless the writer is in the window after
+       its reset
    * - lane reset
      - writer
      - every slot the writer holds is freed, every known count released
@@ -84,11 +91,32 @@ order, which covers the round robin. A writer also holds the slot of its
 complete frame until the queue manager issues its enqueue request.
 
 At word 0 the writer takes its leftover, else its spare. If it holds neither,
-it borrows in the same step. The lender is the first other writer by index
-that holds a spare or a leftover and is not in reset, and it hands over its
-spare first, else its leftover. The frame opens on the borrowed slot, and the
-lender asks the free list again once it holds neither. Only when no writer
-can lend is the frame dropped as ``no_slot``, which changes no table.
+it borrows in the same step. Every writer that is not in reset offers its
+spare and its leftover to borrowers as two sources, and a writer at its own
+word 0 still offers the one that its frame does not take, which is the spare
+beside a leftover. The lender is the first other writer by index with a
+source on offer, and it hands over its spare first, else its leftover. This
+is the slot lender's order, lowest source first. A writer that holds a spare
+and a leftover can serve two borrowers in one cycle. The frame opens on the
+borrowed slot, and the lender asks the free list again once it holds
+neither. Only when no writer can lend is the frame dropped as ``no_slot``,
+which changes no table.
+
+A writer that has had no grant since its reset (``slot_fetched`` low) borrows
+only while the free list is dry. Otherwise its frame is dropped as
+``no_slot``, which the interface note allows in the window after a lane
+reset. Its own grant is then a few cycles away, and a lender would be left
+without a slot until its next grant. The queue manager's ``pool_empty`` is
+high when no slot is in the bitmap, in the search, in the candidate register
+or among the frees on their way in. The model folds all of these into the
+free bits, so its pool is empty exactly when no free bit is set. The flag is
+registered, so it lags by a cycle. A word 0 in that cycle is the same as the
+model's word 0 just before the grant that emptied the pool, or just before
+the free that filled it.
+
+A configuration frame takes no slot and offers both at its word 0. For the
+slots that is the same as no word 0 at all, so the model has no
+configuration frames.
 
 The label lookup and the cap check happen at word 0. The port's count rises
 at the check, and the answer reaches the writer in a later step. A frame
@@ -141,22 +169,56 @@ stopped while a lane is silent.
      - yes
      - *p*
 
-The model has no clock, and steps of different agents interleave. Three
-timing assumptions of the main run are switches, and each has a run that sets
-it to false:
+Timing
+~~~~~~
 
-* A grant reaches a waiting writer before the writer's next word 0. The free
-  path, the bitmap search and the candidate slot are folded into the free
-  bits, so a freed slot is in the pool at once, and a frame is dropped as
-  ``no_slot`` only when the pool is empty.
+The model has no clock, and steps of different agents interleave. The
+timing of the main run is set by switches, and each has a run that sets it
+to false:
+
+* A grant reaches a waiting writer before the writer's next word 0. A writer
+  then meets word 0 with no slot of its own only while the pool is empty,
+  and only then can a frame be dropped as ``no_slot``. The main run used to
+  let such a writer borrow while the pool held a slot, which is a late
+  grant and now belongs to ``late_grant``. With the switch false
+  (``late_grant``), two grants may come after the writer's next word 0: its
+  first grant after a reset, and the grant of a writer that has just lent
+  its last slot while the pool held one. A request made at the writer's own
+  word 0 has a whole frame time, and the free list grants one request every
+  two cycles while it holds a slot, so that grant is never late. A pool that
+  runs dry ends every late grant, because a slot freed into it is granted at
+  once in the model.
+* ``GRANT_WITHIN_FRAME`` applies only with late grants. False, any grant may
+  come late (``slow_grant``), which the free list never does.
 * A writer that opens a frame on its own slot has its word 0 alone in its
-  cycle. In the design that writer lends nothing in that cycle.
-* Two writers never borrow in one cycle. In the design a lender serves one
-  borrower a cycle, the borrowers by fixed priority.
+  cycle. With the switch false (``word0_together``), a rule covers word 0s of
+  two lanes in one cycle where one opens on its own slot and the other finds
+  none.
+* Two writers never borrow in one cycle. With the switch false
+  (``borrowers_together``, three writers), a rule covers two borrowers in one
+  cycle, the first taking the first lender's first source.
+* The window after a lane reset lasts until the writer's first grant. With
+  the switch false (``dry_after_reset``, late grants too), it can close
+  earlier while the pool is empty.
 
-Word 0s in one cycle that are all served, from their own slots or by distinct
-lenders, give the same states as single steps in a row, so the model has
-rules only for the outcomes that drop a frame.
+Word 0s in one cycle that are all served give the same states as single
+steps: openers first, then the borrowers in lane order. A word 0 that finds
+no source left gives the state of a drop after those steps. So the model has
+rules only for the outcomes that drop a frame, and only for two lanes.
+
+The interface note lets a lane drop frames, even with free slots in the
+memory, while its word 0 reaches the pins less than 40 ns after the release
+of its reset. The model has no time, and ends that window at the writer's
+first grant. While the pool holds a slot, the free list grants within a few
+cycles, well inside 40 ns, so this bound is close. On a dry pool the window
+lasts in the model until a slot is freed and granted, which can be much
+longer than 40 ns. Where every grant comes before the next word 0, no word 0
+falls in the window, so the flag is held and splits no state. The run
+``dry_after_reset`` lets the window close before the first grant while the
+pool is dry. After that, a drop by a writer still waiting for its first
+grant may miss the slots in the pool, which were freed within its grant's
+delay (the note lets a frame miss a slot freed while its check is pending),
+but not a slot that another writer holds.
 
 .. list-table:: Switches
    :header-rows: 1
@@ -180,9 +242,24 @@ rules only for the outcomes that drop a frame.
    * - ``LEND_ONLY_EMPTY_SLOTS``
      - only a spare or a leftover is lent
      - ``lend_open_frame``
+   * - ``LEND_AT_OWN_WORD0``
+     - a writer at its own word 0 offers the slot that its frame does not
+       take
+     - ``word0_no_own_lend`` (in ``word0_together``)
+   * - ``LEND_BOTH_SLOTS``
+     - a writer offers its spare and its leftover as two sources, and can
+       lend both in one cycle
+     - ``one_lend_per_writer`` (in ``borrowers_together``)
+   * - ``BORROW_AFTER_FIRST_GRANT``
+     - a writer with no grant since its reset borrows only from a dry pool
+     - ``borrow_before_grant`` (in ``late_grant``)
    * - ``GRANT_BEFORE_WORD0``
-     - a ``no_slot`` drop happens only with the pool empty
+     - every grant reaches a waiting writer before its next word 0
      - ``late_grant``
+   * - ``GRANT_WITHIN_FRAME``
+     - with late grants, only the first grant after a reset and a lender's
+       grant are late
+     - ``slow_grant`` (in ``late_grant``)
    * - ``WORD0_APART``
      - a writer opening a frame on its own slot has its word 0 alone in its
        cycle
@@ -193,11 +270,15 @@ rules only for the outcomes that drop a frame.
    * - ``FRAMES_LEAVE``
      - readers dequeue while traffic runs, not only after it stops
      - ``bounce``
+   * - ``WINDOW_UNTIL_GRANT``
+     - the window after a lane reset lasts until the writer's first grant
+     - ``dry_after_reset`` (in ``late_grant``)
 
-The first five are design switches and are true in the design. The last four
+The first eight are design switches and are true in the design. The others
 describe the lanes and the free list.
 
-Checks:
+Checks
+~~~~~~
 
 * every slot has exactly one owner (the lists are walked through the next
   pointers)
@@ -207,19 +288,27 @@ Checks:
   enqueue order
 * each port's occupancy equals the frames counted to it, as in the table
 * a frame is dropped as ``no_slot`` only when every slot holds a frame,
-  except by a writer that has had no grant since its reset, the window that
-  the interface note allows
+  except by a writer that has had no grant since its reset
 * after traffic stops (no word 0, configuration or lane reset), the system
   drains to free slots, spares and leftovers with every count at zero, and a
   stuck drain is a deadlock for rumur
 * from every state, some path lets the lanes that still bring frames put a
   frame into every slot (a rumur ``liveness`` property)
 
-The ``no_slot`` check is made in the step of the drop. In the main run it
-follows from the lender's rule, because a writer in reset holds nothing once
-its pulse has freed its slots, and the drop needs an empty pool. It carries
-weight where the rule or its timing changes. It fails without the borrow and
-in each of the three timing runs.
+The ``no_slot`` check is made in the step of the drop. With every grant on
+time it follows from the lender's rule, because a writer in reset holds
+nothing once its pulse has freed its slots, and the drop needs an empty pool.
+It carries weight where the rule or its timing changes. It fails without the
+borrow, with each of the three new lending rules off in its timing run, with
+any grant late, and in ``dry_after_reset``.
+
+In ``late_grant`` a writer that has had a grant never meets word 0 before a
+late grant. A lender is late only after a borrow from a pool that holds a
+slot. A writer in the window no longer makes such a borrow, and any other
+writer makes it only when it is late itself, so none ever happens. We
+checked this by hand with cover points added to ``late_grant``. The one for
+a late writer at word 0 was not reached, and those for drops in the window
+beside a slot in the pool and beside another writer's spare were.
 
 The liveness property stands for the requirement that 256 frames fit
 whichever lanes bring them. Rumur decides it as "a state with every slot in a
@@ -229,8 +318,9 @@ that every schedule takes it. The ``no_slot`` check covers every schedule,
 since no frame is dropped for want of a slot while a slot holds no frame. In
 the variant without the borrow the ``no_slot`` check fails first. We also ran
 that variant by hand with the check and the two borrow cover points removed,
-and the liveness property then failed (3,619,584 states, 174 s on three
-threads). Its trace ends with writer 1 silent while it holds a leftover.
+on an earlier form of the model, and the liveness property then failed
+(3,619,584 states, 174 s on three threads). Its trace ends with writer 1
+silent while it holds a leftover.
 
 Cover points show that a connection moved with frames queued, a port went
 above its cap, frames were refused for an unmapped label and at the cap, a
@@ -243,15 +333,22 @@ take turns to bring frames into a full memory from which nothing leaves. It
 sets ``FRAMES_LEAVE`` to false, so that readers dequeue only after traffic
 stops, and runs three writers on one connection, so that a borrower has two
 possible lenders and a lane can lend to either of the others. It keeps every
-check of the main run and must pass.
+check of the main run and must pass. ``borrowers_together`` is the bounce
+run with two borrowers in one cycle.
+
+What the model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The model leaves out the bank arbiters and the staging buffer (a write is one
 step), the calendars, configuration frames and their responses, the lane
 FIFOs and the length of a reset. The queue manager acts in one step here, and
 its timing is the second model's subject. For the slots it also leaves out:
 
-* the time from a free to its grant, which the main run takes as shorter
-  than the gap to the writer's next word 0 (``late_grant`` shows the cost).
+* the time from a free to its grant. A slot freed into a dry pool is granted
+  at once, so a frame that misses a slot freed a few cycles before its
+  word 0, which the interface note allows, does not appear.
+* the note's 40 ns window after a reset, which the model bounds by the
+  writer's first grant (see Timing).
 * the reset flush, which frees a writer's slots one a cycle in the design.
   Here the pulse frees them all at once.
 * the lag of the header unit behind the frame. Words are written only after
@@ -261,14 +358,18 @@ its timing is the second model's subject. For the slots it also leaves out:
   word of a doomed frame in the step of the doom, as the frame writer
   states, and so cannot show a write landing in a slot that has just been
   lent.
-* the fixed priority among borrowers in one cycle. Either borrower may take
-  the first lender, which includes the design's order.
+* three or more word 0s in one cycle, which give no outcome beyond those of
+  two (see Timing).
 * a third writer in the main run. Three writers appear only in the bounce
-  run and in ``borrowers_together``, with one connection and no reads while
-  traffic runs. With three writers and two connections, the run without
-  reads had passed 11 million states unfinished when we stopped it at
-  280 s, on a form of the model without the doomed flag, which has fewer
-  states.
+  run and in ``borrowers_together`` and ``one_lend_per_writer``, with one
+  connection and no reads while traffic runs. With three writers and two
+  connections, the run without reads had passed 11 million states
+  unfinished when we stopped it at 280 s, on a form of the model without the
+  doomed flag and without the scalarset.
+
+A writer that lends its spare in the cycle of its own word 0 is taken as
+late in ``late_grant``, although its next word 0 is a frame time away. That
+only widens the run.
 
 
 Queue manager pipeline model
@@ -329,6 +430,8 @@ request is served in bounded time, which rests on the specification's queue
 manager budget.
 
 
+
+
 Results
 -------
 
@@ -345,37 +448,63 @@ on a machine shared with a layout run.
      - Time
      - Result
    * - slot ownership
-     - 166 bits
-     - 3,836,862
-     - 40,940,712
-     - 159 to 165 s
+     - 174 bits
+     - 648,810
+     - 6,916,914
+     - 28 to 32 s
      - no error, every cover point reached, liveness holds
-   * - bounce (slot model, three writers)
-     - 172 bits
-     - 1,712,079
-     - 12,148,890
-     - 69 s
+   * - ``late_grant``
+     - 174 bits
+     - 1,266,912
+     - 13,854,942
+     - 60 to 62 s
+     - no error, every cover point reached, liveness holds
+   * - ``word0_together``
+     - 174 bits
+     - 648,810
+     - 6,929,010
+     - 33 to 34 s
+     - no error, every cover point reached, liveness holds
+   * - bounce (three writers)
+     - 184 bits
+     - 291,090
+     - 2,065,176
+     - 12 s
+     - no error, every cover point reached, liveness holds
+   * - ``borrowers_together`` (three writers)
+     - 184 bits
+     - 291,090
+     - 2,068,092
+     - 13 to 14 s
      - no error, every cover point reached, liveness holds
    * - queue manager pipeline
      - 182 bits
      - 8,099,814
      - 32,884,678
-     - 105 to 120 s
+     - 108 to 120 s
      - no error, every cover point reached
 
-Of the slot model's time, about 46 s is rumur's final liveness pass on one
-thread, and about 24 s of the bounce run's. The whole target took 8.2 minutes
-on three threads. With three slots the pipeline model has 551,814 states and
-also reaches every cover point. Four are kept, so that one connection can
-hold three frames while a fourth slot is in use elsewhere.
+The last run of the whole target took 6.8 minutes on three threads,
+compiles included. Of each slot run's time, rumur's final liveness pass on one thread
+takes about a third. ``word0_together`` and ``borrowers_together`` reach the
+same states as the main and the bounce run, because every word 0 in one
+cycle now gives a state that single steps reach too. Their extra rules fired
+are the drops in one cycle, each checked. Before the slots became a
+scalarset the main run had 3,836,862 states (159 to 165 s), the bounce run
+1,712,079 (69 s), and ``late_grant`` as it is now 7,505,784 (301 s, over
+the limit). With three slots the pipeline model has 551,814
+states and also reaches every cover point. Four are kept, so that one
+connection can hold three frames while a fourth slot is in use elsewhere.
 
 The pipeline model found no counterexample in the queue manager as
 specified. The slot ownership model found two faults in the specification
-text, and three windows in which the frame writer as described still drops a
-frame as ``no_slot`` while a slot holds no frame. All are given in the next
-section. The other errors seen while the models were written were reads of
-undefined fields and a range too small in the models themselves, and were
-fixed there.
+text and three windows in which the first form of the lending (commit
+3e202ab) still dropped a frame as ``no_slot`` while a slot held no frame.
+All three windows are closed in the RTL, and each fix has a variant that
+takes it out. The model now finds one case outside the window after a reset, in
+``dry_after_reset``. All are given in the next section. The other errors seen
+while the models were written were reads of undefined fields and a range too
+small in the models themselves, and were fixed there.
 
 
 Counterexamples
@@ -411,49 +540,76 @@ The cap holds at admission only. After a move a port can be above its cap,
 and it admits nothing until its count is below the cap again. The model
 keeps this as a cover point that must be reached.
 
-**Word 0s of two lanes in one cycle.** The run ``word0_together`` fails the
-``no_slot`` check in 11 steps:
+**Word 0s of two lanes in one cycle.** Fixed: a writer at its own word 0
+offers the slot that its frame does not take. ``word0_no_own_lend`` keeps
+the trace, 11 steps:
 
-#. Writers 0 and 1 are granted slots 0 and 1 as spares.
-#. Writer 0 opens a frame on slot 0 and is granted slot 2. The frame is
-   refused for an unmapped label while still open, so slot 0 becomes writer
+#. Writers 0 and 1 are granted slots 1 and 0 as spares.
+#. Writer 0 opens a frame on slot 1 and is granted slot 2. The frame is
+   refused for an unmapped label while still open, so slot 1 becomes writer
    0's leftover.
-#. Writer 1 opens a frame on slot 1, which is admitted and written and then
+#. Writer 1 opens a frame on slot 0, which is admitted and written and then
    waits for its enqueue. No slot is free.
 #. Word 0s of both writers fall in one cycle. Writer 0 opens its frame on
-   its leftover and lends nothing in that cycle, so writer 1 finds no lender
+   its leftover and, without the fix, lends nothing in that cycle, so
+   writer 1 finds no lender and its frame is dropped as ``no_slot`` while
+   slot 2, writer 0's spare, holds no frame.
+
+**Two borrowers in one cycle.** Fixed: each writer offers its spare and its
+frame slot as two sources, and the slot lender matches up to four borrowers
+to them. ``one_lend_per_writer`` (three writers) keeps the trace, 11 steps.
+Writer 0 holds leftover 1 and spare 2 as above, and writer 1's frame on
+slot 0 waits for its enqueue. Writers 1 and 2 then have word 0s in one cycle
+with no slot of their own. Writer 1 borrows slot 2, and with one source a
+writer, writer 2's frame is dropped as ``no_slot`` while slot 1, writer 0's
+leftover, holds no frame.
+
+**Lender left without a slot until its grant.** Fixed: a writer with no
+grant since its reset borrows only from a dry pool. ``borrow_before_grant``
+keeps the trace, 3 steps. Writer 0 is granted slot 1. Writer 1, which has
+had no grant since the reset, borrows slot 1 at its word 0. Writer 0's next
+word 0 comes before its new grant, finds no slot of its own, and writer 1
+has none to lend, so the frame is dropped while slots 0 and 2 are in the
+pool. With the fix, writer 1's frame is dropped instead, inside its window.
+
+**Any grant late.** ``slow_grant`` lets every grant come after the writer's
+next word 0 and fails in 4 steps, with no lending at all. Writer 0 is
+granted slot 1, opens a frame on it that is refused after its last word,
+and its next word 0 comes before its next grant, with all three slots in
+the pool. The writer asked at its word 0, a frame time earlier, and the free
+list grants within a few cycles while it holds a slot, so the design never
+meets this. It is the reason ``late_grant`` limits late grants to a reset
+and a lend, and it stays as a run that must fail. The previous form of
+``late_grant`` let every grant come late, so it would have failed on this
+trace whatever the lending did.
+
+**Window after a reset closed on a dry pool.** ``dry_after_reset`` fails in
+12 steps. This case is open.
+
+#. Writer 1 has had no grant since the reset. Writer 0 is granted slot 1,
+   the label of connection 0 is mapped to port 0, and writer 0 opens a
+   frame of connection 0 on slot 1, which is admitted, written and waits
+   for its enqueue.
+#. Writer 0 is granted slot 0, opens a frame of connection 1 (unmapped) on
+   it, and is granted slot 2. The pool is dry, and writer 1's window
+   closes.
+#. Writer 0's frame on slot 0 is refused after its last word, which frees
+   slot 0.
+#. Writer 1 meets word 0 with no slot before its grant arrives. The free
+   list is no longer dry and it has had no grant, so it does not borrow,
    and its frame is dropped as ``no_slot`` while slot 2, writer 0's spare,
    holds no frame.
 
-**Two borrowers in one cycle.** The run ``borrowers_together`` (three
-writers) fails the check in 11 steps. Writer 0 holds leftover 0 and spare 2
-as above, and writer 1's frame on slot 1 waits for its enqueue. Writers 1
-and 2 then have word 0s in one cycle with no slot of their own. Writer 1
-borrows slot 2, and since a lender serves one borrower a cycle, writer 2's
-frame is dropped as ``no_slot`` while slot 0, writer 0's leftover, holds no
-frame.
-
-Both cases need a writer holding two slots with no frame in them, which only
-a doomed frame leaves behind, on an empty pool. The dropped lane's next
-word 0 can borrow the unused slot, unless it meets the same case again. Both
-are open. A writer at word 0 could lend the slot that it does not take, and
-a lender holding two slots could serve two borrowers.
-
-**Lender left without a slot until its grant.** The run ``late_grant`` lets a
-``no_slot`` drop happen while the pool holds a slot. It fails in 3 steps.
-Writer 0 is granted slot 0. Writer 1, which has had no grant since the reset,
-borrows slot 0 at its word 0. Writer 0's next word 0 finds no slot of its
-own, and writer 1 has none to lend, so the frame is dropped while slots 1
-and 2 are in the pool. In the design writer 0 asks the free list as soon as
-it has lent, and its frame is lost only if its word 0 comes before the
-grant. The same window follows a free to an empty pool while a writer with
-no slot waits for it. The interface note allows drops after a reset, but
-writer 0 is not in that window, and a lane at its full rate that lends its
-spare shortly before its own word 0 is exposed in the same way. This is open
-as well.
-
-``make model`` requires the three timing runs to fail, so that a change to
-the borrow or to the grant path shows in them.
+In the design the case needs a lane whose reset is released while the
+memory is full, a free more than 40 ns later, and a word 0 of that lane in
+the few cycles before the free is granted, while another writer holds a
+slot without a frame. The frame may miss the slot just freed, but the note
+requires it to take the other writer's spare. ``slot_fetched`` stays low on
+a dry pool, so the window of the borrow rule outlasts the note's window. We
+ran the run by hand with the flag also set while the pool is dry after the
+release, and it passed (1,301,382 states, 71 s on three threads). The model
+cannot show whether a borrow just after a free then costs a lender its next
+frame, because it grants a free into a dry pool at once.
 
 
 Broken variants
@@ -462,13 +618,14 @@ Broken variants
 Each variant turns one switch of a model off and is checked on one thread, so
 the trace in its log is a shortest one. ``make model`` requires each to fail
 on the property below. Without the borrow, writer 0 holds spare 2 beside its
-frame on slot 0, which waits for its admission answer, writer 1's frame on
-slot 1 waits for its enqueue, and writer 1's next word 0 is dropped although
-slot 2 holds no frame. When
-the slot of an open frame may be lent, writer 1 borrows slot 0 while writer
-0's frame on it waits for its admission answer, so slot 0 has two owners.
-The timing runs of the previous section are checked the same way and are
-listed here too.
+frame on slot 1, which waits for its admission answer, writer 1's frame on
+slot 0 waits for its enqueue, and writer 1's next word 0 is dropped although
+slot 2 holds no frame. When the slot of an open frame may be lent, writers 0
+and 1 each have a frame waiting for its enqueue, writer 0's next frame waits
+for its admission answer on the last slot, and writer 1's next word 0
+borrows that slot, which then has two owners. The lending variants and the
+two timing runs that must fail are checked the same way and are listed here
+too.
 
 .. list-table::
    :header-rows: 1
@@ -492,42 +649,55 @@ listed here too.
      - ``RESET_FREES_REQUEST``
      - every slot has exactly one owner
      - 7
-     - 19,071
+     - 5,063
    * - count stays on the old port
      - ``ENQUEUE_MOVES_COUNT``
      - occupancy equals the frames counted to each port
      - 14
-     - 465,188
+     - 89,700
    * - ignored admission keeps its count
      - ``IGNORED_ADMISSION_RELEASES_COUNT``
      - occupancy equals the frames counted to each port
      - 5
-     - 2,770
+     - 879
    * - no borrow
      - ``BORROW_AT_WORD0``
      - frame dropped for no slot while a slot holds no frame
      - 10
-     - 82,499
+     - 16,905
    * - lend the slot of an open frame
      - ``LEND_ONLY_EMPTY_SLOTS``
      - every slot has exactly one owner
-     - 3
-     - 117
-   * - late grant (timing run)
-     - ``GRANT_BEFORE_WORD0``
-     - frame dropped for no slot while a slot holds no frame
-     - 3
-     - 142
-   * - word 0s in one cycle (timing run)
-     - ``WORD0_APART``
+     - 14
+     - 86,176
+   * - no lending at the own word 0 (``word0_together``)
+     - ``LEND_AT_OWN_WORD0``
      - frame dropped for no slot while a slot holds no frame
      - 11
-     - 133,042
-   * - two borrowers in one cycle (timing run, three writers)
-     - ``BORROWERS_APART``
+     - 25,152
+   * - one source a writer (``borrowers_together``)
+     - ``LEND_BOTH_SLOTS``
      - frame dropped for no slot while a slot holds no frame
      - 11
-     - 167,910
+     - 33,631
+   * - borrow before the first grant (``late_grant``)
+     - ``BORROW_AFTER_FIRST_GRANT``
+     - frame dropped for no slot while a slot holds no frame
+     - 3
+     - 75
+   * - any grant late (timing run)
+     - ``GRANT_BEFORE_WORD0``, ``GRANT_WITHIN_FRAME``
+     - frame dropped for no slot while a slot holds no frame
+     - 4
+     - 242
+   * - window closed on a dry pool (timing run)
+     - ``GRANT_BEFORE_WORD0``, ``WINDOW_UNTIL_GRANT``
+     - frame dropped for no slot while a slot holds no frame
+     - 12
+     - 54,377
+
+The lend variant's trace grew from 3 to 14 steps because a writer with every
+grant on time now meets word 0 with no slot only on an empty pool.
 
 Each counterexample is a testbench case. Cycle *t* is the issue cycle of the
 first queue manager operation, and operations issued back to back are two
@@ -605,8 +775,27 @@ cycles apart.
      - Lane 0 holds a spare and a leftover (its last frame unmapped), every
        other slot holds a frame and lane 1 holds none. Word 0s of lanes 0
        and 1 reach the frame writers in the same ``core_clk`` cycle.
-     - As described, lane 1's frame is dropped as ``no_slot`` and its next
-       frame borrows lane 0's spare (see Counterexamples).
+     - Lane 0's frame opens on its leftover and lane 1's on lane 0's spare.
+       Neither is dropped as ``no_slot``.
+   * - two borrowers in one cycle
+     - As above, with lanes 1 and 2 holding no slot, and word 0s of lanes 1
+       and 2 in the same cycle.
+     - Lane 1's frame opens on lane 0's spare and lane 2's on its leftover.
+   * - word 0 before the first grant
+     - Lane 0 holds a spare and the free list holds slots. Release
+       ``rx_rst_n1`` and send lane 1's first word 0 as early as the lane
+       allows, while lanes 2 and 3 ask for slots too.
+     - If that word 0 reaches the writer before lane 1's first grant, its
+       frame is dropped as ``no_slot``, which the note allows there, and
+       lane 0 keeps its spare. Lane 1's next frame is admitted.
+   * - lane released onto a full memory
+     - Every slot holds a frame except lane 0's spare, and lane 1 holds none.
+       Pulse ``rx_rst_n1``. More than 40 ns after its release, free one slot
+       (a frame refused after its last word) and let lane 1's word 0 reach
+       its writer in the cycles before that slot is granted.
+     - The interface note requires lane 1's frame to be admitted, on lane 0's
+       spare or on the freed slot. The RTL of release 1.4 drops it as
+       ``no_slot`` (see Counterexamples).
 
 The bypass cover points of the pipeline model also name cases that the
 testbench should reach, each with two operations two cycles apart on one
@@ -629,9 +818,15 @@ writer.
   still open keeps its slot as the leftover for the writer's next frame. A
   frame refused after its last word frees its slot. A frame dropped as
   ``no_slot`` changes no table.
-* A writer lends at most one slot a cycle, its spare before its leftover. A
-  writer at word 0 or in reset lends nothing in that cycle, and a writer in
-  reset holds nothing once its pulse has freed its slots.
+* A writer offers its spare and its frame slot as two sources, the spare
+  first, and can lend both in one cycle. A writer at its own word 0 offers
+  the slot that its frame does not take, and both for a configuration
+  frame. A writer in reset lends nothing, and holds nothing once its pulse
+  has freed its slots.
+* A writer that has had no grant since its reset borrows only while
+  ``pool_empty`` is high, so a borrow never leaves a lender waiting on a
+  free list that holds a slot. On a dry pool this rule outlasts the window
+  that the interface note allows (see Counterexamples).
 * The slot of a doomed frame that is still open counts as no leftover for
   the request, so its writer asks for a spare. For lending and for the
   ``no_slot`` rule it is a slot with no frame in it. The model needs the
