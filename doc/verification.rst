@@ -324,7 +324,7 @@ Slots held ahead
 
 Each writer holds one slot ahead for its next frame. Release 1.2's writers kept theirs while their lanes were idle, so one lane filling the memory fitted only 253 frames, and ``slot_fill`` fails on that RTL (``counter 16 (lane 2 accepted) read 253, expected 256``, with 7 under ``no_slot`` and an occupancy of 253; 254 from two lanes). Release 1.3 recalled the held slots of lanes that had started no frame for 255 cycles whenever none was free, and ``slot_fill`` passed. A lane that kept starting frames kept its spare, and a lane whose frames were dropped kept a leftover as well, so frames were still refused with slots unused. The interface note after release 1.3 allows ``no_slot`` only when every slot holds a frame, and three runs were added for the cases that release 1.3 missed.
 
-We ran them on release 1.3's RTL (commit 851c478) at ``STAGING_DEPTH`` 6 and, from a scratch copy with the parameter's default changed, at 8, with the same counts at both depths. The repair then lends a slot that a writer holds without a frame (its spare, a leftover, or the slot of its open frame once the frame is doomed) to a writer that meets word 0 with none, in the same cycle, and removes the recall (commit 3e202ab). The figures below are the runs' own lines, from the twelfth entry at sign-off's seed 1:
+We ran them on release 1.3's RTL (commit 851c478) at ``STAGING_DEPTH`` 6 and, from a scratch copy with the parameter's default changed, at 8, with the same counts at both depths. The repair lends a slot that a writer holds without a frame (its spare, a leftover, or the slot of its open frame once the frame is doomed) to a writer that meets word 0 with none, in the same cycle, and removes the recall (commit 3e202ab). Commits ed98313 and c13b0f1 then let a writer lend both of its slots in one cycle and, at its own word 0, the slot that its frame does not take, and hold a writer that has had no slot since its reset to a dry free list (the plan, Queue manager). The figures below are the runs' own lines, from the twelfth entry at sign-off's seed 1, on release 1.3 and on c13b0f1:
 
 .. list-table::
    :header-rows: 1
@@ -334,13 +334,13 @@ We ran them on release 1.3's RTL (commit 851c478) at ``STAGING_DEPTH`` 6 and, fr
      - with the lending
    * - ``dropping_lanes``, lanes 0, 1 and 3 dropping
      - lane 2: 250 accepted, 10 ``no_slot``, occupancy 250
-     - lane 2: 256, 4, 256. Lanes 0, 1 and 3: 50 ``unmapped`` and 5 ``no_slot``, 49 ``cap`` and 6, 50 ``parity`` and 5
+     - lane 2: 256, 4, 256. Lanes 0, 1 and 3: 50 ``unmapped`` and 5 ``no_slot``, 50 ``cap`` and 5, 49 ``parity`` and 6
    * - ``dropping_lanes``, lane 0 alone
      - lane 2: 254 accepted, 6 ``no_slot``, occupancy 254
      - lane 2: 256, 4, 256. Lane 0: 50 ``unmapped``, 5 ``no_slot``
    * - ``caps_full``
      - lane 3: 58 accepted, 12 ``no_slot``, occupancy 58, 250 held in all
-     - lane 3: 64, 6, 64, 256 held. Lanes 0 to 2 refused 31, 32 and 32 under ``cap`` and 9, 8 and 8 under ``no_slot``
+     - lane 3: 64, 6, 64, 256 held. Lanes 0 to 2 refused 32, 32 and 32 under ``cap`` and 8, 8 and 8 under ``no_slot``
    * - ``lanes_in_turn``
      - 5 accepted, 15 ``no_slot``, occupancy 255
      - 6, 14, 256
@@ -352,7 +352,7 @@ On release 1.3 the model failed the counter reads of ``dropping_lanes`` and ``la
   BENCH FAIL 143426.000 ns: counter 16 read 250, expected 252 to 260
   BENCH FAIL 215640.000 ns: counter 0 read 2, expected 3 to 3
 
-In ``caps_full`` the model accepted release 1.3's counts. Lanes 0 to 2 refuse a frame every 61 ns there, and each refused frame may hold a slot for the decision window, so the model could not rule out a full pool, and the run's own checks caught it. Frames that the model could only take as accepted, and that release 1.3 refused, were also reported as never sent. With the lending, the twelve entries pass at depth 6 and at depth 8 (scratch copy), and the three runs pass for seeds 2 to 10 (``+seed=N``) at depth 6.
+In ``caps_full`` the model accepted release 1.3's counts. Lanes 0 to 2 refuse a frame every 61 ns there, and each refused frame may hold a slot for the decision window, so the model could not rule out a full pool, and the run's own checks caught it. Frames that the model could only take as accepted, and that release 1.3 refused, were also reported as never sent. With the lending of commit 3e202ab, the twelve entries passed at depth 6 and at depth 8 (scratch copy), and the three runs passed for seeds 2 to 10 (``+seed=N``) at depth 6. On c13b0f1 the twelve entries were run at depth 6 and seed 1 only.
 
 The fault ``w7_no_slot_recall`` turned the recall off on release 1.3. With the recall gone it now makes the lender never grant, and the twelfth entry fails on it in every slot run: ``slot_fill`` 253 accepted (``counter 16 read 253, expected 255 to 260``), ``dropping_lanes`` 250 and 252, ``caps_full`` 58 and ``lanes_in_turn`` 4 accepted and 16 under ``no_slot``. The other eleven entries pass with it.
 
@@ -370,15 +370,23 @@ These sign-off runs were made for the change, each in its own folder under build
      - ``--only design,bench``
      - eleven entries pass and the twelfth fails, first on ``counter 16 read 250, expected 252 to 260`` in ``dropping_lanes`` (19 of 20 bench items)
    * - function
-     - with the lending
+     - with the lending (3e202ab)
      - ``--only lock,design,bench,coverage,mutants``
      - all twelve entries pass (20 of 20 bench items). Coverage passes, lines 99.803% (1011 of 1013), branches 99.268% (407 of 410). Mutants pass, 28 of 30 caught over all modules (93.3%) and 20 of 20 in control logic (1 more proved equivalent)
    * - faults
-     - with the lending
+     - with the lending (3e202ab)
      - ``--only faults``
      - 9 of 9 faults caught by their named runs
+   * - function
+     - c13b0f1
+     - ``--only lock,design,bench,coverage,mutants``, ``-j 3``
+     - all twelve entries pass; lines 99.804%, branches 99.268%; mutants 28 of 30 (93.3%) and 20 of 20 in control logic, the survivors 21 and 24 below
+   * - faults
+     - c13b0f1
+     - ``--only faults``, ``-j 3``
+     - 9 of 9 faults caught, ``w7_no_slot_recall`` moved to the lender of ed98313
 
-The twelve entries took 11.8 s of simulation in function and 12.6 s in bench_13, against the limit of 40 s. The two mutants that survive are the late-start error bit (survivor 21) and the urgency count of lane 1 (survivor 24), as above. The lending removed ``slot_returned``, so its survivor is gone, and the one mutant drawn in the lender (a bit of ``lend_take`` stuck at 1) is caught by the twelfth entry. The lines and branches not reached are those given above (the saturation of a lost-frame counter, an admission request that is not granted, and a complete frame that fails its header after its end), now at lines 489, 798 and 799 of the frame writer.
+The twelve entries took 11.8 s of simulation in function and 12.6 s in bench_13, against the limit of 40 s. The two mutants that survive are the late-start error bit (survivor 21) and the urgency count of lane 1 (survivor 24), as above. The lending removed ``slot_returned``, so its survivor is gone. On 3e202ab the one mutant drawn in the lender (a bit of ``lend_take`` stuck at 1) was caught by the twelfth entry. On c13b0f1 the lender's text gave two draws, lane 0's spare never lent (mutant 6) and a bit of the chosen source inverted in lane 1's borrowed slot (mutant 94), and ``clock_stopped`` catches both. The lines and branches not reached are those given above (the saturation of a lost-frame counter, an admission request that is not granted, and a complete frame that fails its header after its end), now at lines 489, 798 and 799 of the frame writer.
 
 Earlier runs
 ~~~~~~~~~~~~

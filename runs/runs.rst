@@ -996,3 +996,23 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - \-
      - all four steps passed in 681 s (11.4 minutes)
+   * - trial-1
+     - 3e202ab (clean clone), ``THREADS=12``
+     - ``make final``: stopped in the clock tree stage's far-sink step, then again from 168426d with the fallback through global route, and stopped there for close-8
+     - +1.2 (clock trees); +34.8 after repair at global route
+     - 0.0
+     - +5.9 (SS), +2.3 (FF) at the clock trees
+     - \-
+     - \-
+     - 77,233 cells at the clock trees
+     - `Close-10 <close_10.rst>`_; port 3's ``buffer_write_data[25]`` 58 um from its leaf with no other leaf within 30 um
+   * - close-8, close-9
+     - 8cd19ae and ed98313 (clean clones), ``THREADS=12``
+     - ``make signoff``, each stopped by hand before detailed routing for a change of the slot lender that the slot-ownership model asked for
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Close-10 <close_10.rst>`_
