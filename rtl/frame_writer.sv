@@ -175,7 +175,7 @@ module frame_writer #(
   logic        frame_slot_valid;    // slot of the open data frame, or a leftover
   logic [7:0]  frame_slot;
   logic        slot_request_q;
-  logic        slot_fetched;        // a slot granted since the reset
+  logic        slot_fetched;        // a slot granted, or the free list seen dry, since the reset
 
   // Header of a data frame waiting for the header unit
   logic        pending_valid;
@@ -380,9 +380,10 @@ module frame_writer #(
   // writer that meets word 0 with none, so that no frame is refused while
   // a slot stands unused. In its own word 0 cycle a writer still lends the
   // slot that its frame does not take, so the two never depend on each other.
-  // A writer that has had no slot since its reset borrows only from a dry
-  // free list: its own grant is then a few cycles away, and a lender would
-  // be left without a slot until its next grant.
+  // A writer that has had no slot since its reset, and has not seen the
+  // free list dry, borrows only from a dry free list: its own grant is then
+  // a few cycles away, and a lender would be left without a slot until its
+  // next grant.
   assign borrow_request = start_word & ~config_label & ~own_slot & (slot_fetched | pool_empty) & ~reset;
   assign lend_valid[0]  = spare_valid & (~start_word | frame_slot_valid | config_label) & ~reset;
   assign lend_valid[1]  = frame_slot_valid & ~(open_data & ~frame_doomed) & (~start_word | config_label) & ~reset;
@@ -423,7 +424,7 @@ module frame_writer #(
       frame_slot_valid <= frame_slot_valid_next;
       spare_valid      <= spare_valid_next;
       slot_request_q   <= ~spare_valid_next & ~leftover_next;
-      slot_fetched     <= slot_fetched | slot_granted;
+      slot_fetched     <= slot_fetched | slot_granted | pool_empty;
       pending_valid    <= (start_data & ~load_start) | (pending_valid & ~header_free & ~frame_ends);
 
       if (start_word) begin
