@@ -15,6 +15,7 @@ const
   LEND_AT_OWN_WORD0: true;
   LEND_BOTH_SLOTS: true;
   BORROW_AFTER_FIRST_GRANT: true;
+  BORROW_AFTER_DRY_POOL: true;          -- a writer that has seen the pool empty borrows as if granted
 
   -- Timing and traffic of the main run. A grant reaches a waiting writer
   -- before its next word 0, a lane opening a frame on its own slot has its
@@ -58,6 +59,7 @@ type
     complete: Frame;
     reset: boolean;                     -- writer's reset high after its pulse
     fetched: boolean;                   -- a slot granted since the last reset
+    seenDry: boolean;                   -- the pool seen empty since the last reset
     late: boolean;                      -- grant may follow the next word 0, late grants only
     window: boolean;                    -- in the window after the reset, late grants only
     silent: boolean;                    -- no further frame arrives on the lane
@@ -302,11 +304,24 @@ begin
   return w;
 end;
 
--- A writer with no grant since its reset borrows only from a dry pool,
--- since its own grant is close.
+-- The frame writer registers the queue manager's pool_empty every cycle,
+-- so every writer out of reset sees the pool empty as soon as it is.
+procedure NoteDryPool();
+begin
+  if BORROW_AFTER_DRY_POOL & PoolEmpty() then
+    for v: Writer do
+      if !lane[v].reset then
+        lane[v].seenDry := true;
+      end;
+    end;
+  end;
+end;
+
+-- A writer with no grant since its reset, that has not seen the pool
+-- empty either, borrows only from a dry pool, since its own grant is close.
 function MayBorrow(w: Writer): boolean;
 begin
-  return BORROW_AT_WORD0 & (lane[w].fetched | PoolEmpty() | !BORROW_AFTER_FIRST_GRANT);
+  return BORROW_AT_WORD0 & (lane[w].fetched | lane[w].seenDry | PoolEmpty() | !BORROW_AFTER_FIRST_GRANT);
 end;
 
 -- A writer meets word 0 with no slot of its own only while the pool is
@@ -459,6 +474,7 @@ begin
     lane[w].requesting := false;
     lane[w].reset := false;
     lane[w].fetched := GRANT_BEFORE_WORD0;
+    lane[w].seenDry := false;
     lane[w].late := false;
     lane[w].window := !GRANT_BEFORE_WORD0;
     lane[w].doomed := false;
@@ -587,6 +603,7 @@ ruleset w: Writer do
       freeSlot[s] := false;
       lane[w].spare := s;
       lane[w].fetched := true;
+      NoteDryPool();
       lane[w].late := false;
       lane[w].window := false;
 
@@ -733,6 +750,7 @@ ruleset w: Writer do
   begin
     lane[w].reset := true;
     lane[w].fetched := GRANT_BEFORE_WORD0;
+    lane[w].seenDry := false;
     lane[w].late := false;
     lane[w].window := !GRANT_BEFORE_WORD0;
     if !isundefined(lane[w].spare) then
@@ -798,6 +816,7 @@ ruleset w: Writer do
   ==>
   begin
     lane[w].reset := false;
+    NoteDryPool();
   end;
 
   -- The note's window is 40 ns. A pool with a slot in it grants well
