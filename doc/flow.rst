@@ -297,7 +297,7 @@ A second session (cts_shift.tcl) reads constraints/shift.sdc and repairs hold at
 Routing
 -------
 
-Signals are routed on M2 to M7, and M8 and M9 carry only the grid. Clock nets that drive only clock buffers are routed on M5 to M7. The global router gives a clock net that drives registers the signal layers, and where the layers of a clock net's range are full it puts parts of the net on lower layers without counting overflow. The central channel between the bank rows holds the core tree's root and its first levels, and the signals fill about 91% of its M4 tracks. With clocks on M4 to M7 the root net took 29.6 um of M2 and 35.3 um of M3 there in run clock-tree-5, and every core register came 10 to 18 ps later. Which clock nets lose in the channel changes with the order of the route, so the tree is kept off M4, and its east-west runs take M6 (run record "Clock layers in the central channel"). The global router keeps 25% of the tracks of M2 to M5 for pin access and vias, and 5% of M6 and M7. M6 is the only layer that runs east-west over the banks. At 25% it overflowed by 8,948 over banks 1, 2, 7 and 8, the back-to-back pair between the two western channels, where the read data of the western channel crosses, and the router had not cleared it after 6 of its 50 extra iterations. At 5% the same database had 12 overflows left after 10 iterations.
+Signals are routed on M2 to M7, and M8 and M9 carry only the grid. Clock nets that drive only clock buffers are routed on M5 to M7. The global router gives a clock net that drives registers the signal layers, and where the layers of a clock net's range are full it puts parts of the net on lower layers without counting overflow. The central channel between the bank rows holds the core tree's root and its first levels, and the signals fill about 91% of its M4 tracks. With clocks on M4 to M7 the root net took 29.6 um of M2 and 35.3 um of M3 there in run clock-tree-5, and every core register came 10 to 18 ps later. Which clock nets lose in the channel changes with the order of the route, so the tree is kept off M4, and its east-west runs take M6 (run record "Clock layers in the central channel"). The global router keeps 25% of the tracks of M2 to M5 for pin access and vias, 5% of M7 and none of M6. M6 is the only layer that runs east-west over the banks. At 25% it overflowed by 8,948 over banks 1, 2, 7 and 8, the back-to-back pair between the two western channels, where the read data of the western channel crosses, and the router had not cleared it after 6 of its 50 extra iterations. At 5% the same database had 12 overflows left after 10 iterations. At 5%, release 1.4's first release run (close-11) left 128 overflows on M6 over the banks after the router's extra iterations, and the write-data nets that cross the banks east-west to the far channels missed setup by up to 218 ps before the stage's repair, so M6 keeps no tracks back; it has no pins over the banks.
 
 After global routing the stage repairs slew, setup and hold once more with parasitics from the routed wires, repairs slew again after the timing repair, and routes the changed nets again. Slew is repaired here to a margin of 30% of the limit (224 ps at SS), where placement uses 10%: on a few long nets the extracted slew reached 1.49 times this estimate in run close-1, while the median ratio was 1.00 (runs/slew_route.rst). Before that repair, each net with a load more than 100 um from its driver (``long_net_reach``) whose estimated slew exceeds 200 ps (``long_net_slew``) gets a repeater (a BUFx6f, flow/repeaters.tcl). The repeater stands halfway between the driver and the centroid of the loads that lie beyond half the farthest load's distance, and takes those loads, so each half of the net carries about a quarter of the wire's RC. The long nets run mostly on M3 over or between the banks, and their extraction exceeds the global-route estimate by more than the repair's margin: the only net over the limit in run close-2 (``net15475``, a BUFx5 driving select pins of banks 1 and 2 from 155 um away, 105.6 um of it on M3 as its global route planned) read 212 ps estimated and 322.8 ps extracted, with 21% more wire capacitance and a longer RC delay than the estimate. The kit's technology LEF has no antenna rules and the platform has no diode cell, so check_antennas finds nothing and repair_antennas is not run. A violation would stop the stage. Detailed routing then runs until it is clean or has run 64 iterations. Its markers are counted, not judged, so that a layout with markers still reaches the GDS. While it runs, and while every later session routes, a strip of M5 two pitches wide (0.096 um, ``pin_keepout_width``) in front of each macro's pin edge is closed to routing, and it is removed again before the database is written, so no database, DEF or GDS holds it. The macro pins are M4 stubs ending at the macro edge, and M4's end-of-line keep-out reaches 0.048 um beyond each end. In run close-3 a net crossing lane 0's upper FIFO on M6 came down through M5 0.06 um from the pin edge, its M4 landing lay in the keep-out of two pin ends, and the detailed route left those 2 markers after 64 iterations and the ECO route 8 (runs/close_3.rst). With the strip closed, a net coming down beside the pins lands clear of their ends, and the pins keep their M4 escapes.
 

@@ -253,6 +253,11 @@ but not a slot that another writer holds.
    * - ``BORROW_AFTER_FIRST_GRANT``
      - a writer with no grant since its reset borrows only from a dry pool
      - ``borrow_before_grant`` (in ``late_grant``)
+   * - ``BORROW_AFTER_DRY_POOL``
+     - a writer that has seen the pool empty since its reset borrows as a
+       granted writer does (the frame writer's ``slot_fetched`` is also set
+       by ``pool_empty``)
+     - ``dry_pool_unseen`` (in ``dry_after_reset``)
    * - ``GRANT_BEFORE_WORD0``
      - every grant reaches a waiting writer before its next word 0
      - ``late_grant``
@@ -274,7 +279,7 @@ but not a slot that another writer holds.
      - the window after a lane reset lasts until the writer's first grant
      - ``dry_after_reset`` (in ``late_grant``)
 
-The first eight are design switches and are true in the design. The others
+The first nine are design switches and are true in the design. The others
 describe the lanes and the free list.
 
 Checks
@@ -288,7 +293,11 @@ Checks
   enqueue order
 * each port's occupancy equals the frames counted to it, as in the table
 * a frame is dropped as ``no_slot`` only when every slot holds a frame,
-  except by a writer that has had no grant since its reset
+  except by a writer that has had no grant since its reset. A slot in the
+  pool that was freed while the dropping writer was late, or by that
+  writer's own refusal after a last word, and not granted since, does not
+  count against the drop: the note lets a frame miss a slot freed while its
+  check is pending
 * after traffic stops (no word 0, configuration or lane reset), the system
   drains to free slots, spares and leftovers with every count at zero, and a
   stuck drain is a deadlock for rumur
@@ -302,13 +311,19 @@ It carries weight where the rule or its timing changes. It fails without the
 borrow, with each of the three new lending rules off in its timing run, with
 any grant late, and in ``dry_after_reset``.
 
-In ``late_grant`` a writer that has had a grant never meets word 0 before a
-late grant. A lender is late only after a borrow from a pool that holds a
-slot. A writer in the window no longer makes such a borrow, and any other
-writer makes it only when it is late itself, so none ever happens. We
-checked this by hand with cover points added to ``late_grant``. The one for
-a late writer at word 0 was not reached, and those for drops in the window
-beside a slot in the pool and beside another writer's spare were.
+With late grants, a writer released onto a dry pool borrows as a granted
+writer does, and its lender can meet word 0 before its new grant. In the
+trace that ``late_grant`` and ``dry_after_reset`` now give, the only free slot
+then waits in the pool, freed a step before by the other writer's frame,
+refused after its last word. In the design that free comes a few cycles
+before the lender's word 0 reaches the frame writer, and the note leaves the
+outcome free. The model has no time and counts that slot against the drop,
+so both runs fail on the ``no_slot`` check. They are listed as misses of the
+model's check, and neither reaches its own subject: ``dry_pool_unseen``
+fails too, so the model does not show the dry-pool rule. A hand check with
+cover points, made on an earlier form of ``late_grant`` before the dry-pool
+rule, found no writer with a grant meeting word 0 before a late grant; it
+was not repeated.
 
 The liveness property stands for the requirement that 256 frames fit
 whichever lanes bring them. Rumur decides it as "a state with every slot in a
@@ -501,8 +516,10 @@ specified. The slot ownership model found two faults in the specification
 text and three windows in which the first form of the lending (commit
 3e202ab) still dropped a frame as ``no_slot`` while a slot held no frame.
 All three windows are closed in the RTL, and each fix has a variant that
-takes it out. The model now finds one case outside the window after a reset, in
-``dry_after_reset``. All are given in the next section. The other errors seen
+takes it out. The model then found one case outside the window after a reset, in
+``dry_after_reset``, which the dry-pool rule closes in the RTL (commit
+3f2b325); with that rule the two runs with late grants fail on the trace
+given above. All are given in the next section. The other errors seen
 while the models were written were reads of undefined fields and a range too
 small in the models themselves, and were fixed there.
 
@@ -583,8 +600,10 @@ and a lend, and it stays as a run that must fail. The previous form of
 ``late_grant`` let every grant come late, so it would have failed on this
 trace whatever the lending did.
 
-**Window after a reset closed on a dry pool.** ``dry_after_reset`` fails in
-12 steps. This case is open.
+**Window after a reset closed on a dry pool.** Before the dry-pool rule,
+``dry_after_reset`` failed in 12 steps as follows. The RTL now sets
+``slot_fetched`` while the pool is dry too, and the run, with
+``dry_pool_unseen`` beside it, fails first on the late-grant trace above.
 
 #. Writer 1 has had no grant since the reset. Writer 0 is granted slot 1,
    the label of connection 0 is mapped to port 0, and writer 0 opens a
@@ -604,12 +623,13 @@ In the design the case needs a lane whose reset is released while the
 memory is full, a free more than 40 ns later, and a word 0 of that lane in
 the few cycles before the free is granted, while another writer holds a
 slot without a frame. The frame may miss the slot just freed, but the note
-requires it to take the other writer's spare. ``slot_fetched`` stays low on
-a dry pool, so the window of the borrow rule outlasts the note's window. We
-ran the run by hand with the flag also set while the pool is dry after the
-release, and it passed (1,301,382 states, 71 s on three threads). The model
-cannot show whether a borrow just after a free then costs a lender its next
-frame, because it grants a free into a dry pool at once.
+requires it to take the other writer's spare. ``slot_fetched`` then stayed
+low on a dry pool, so the window of the borrow rule outlasted the note's
+window. A hand run with the flag also set while the pool is dry passed
+(1,301,382 states, 71 s on three threads) on the model of that time, which
+had no ``recentFree`` and granted a free into a dry pool at once. On the
+model as it is now, with late grants, the lender's exposure above fails it
+first.
 
 
 Broken variants

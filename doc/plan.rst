@@ -128,7 +128,7 @@ Both bypasses come from the previous operation only, and no other is needed. The
 
 An enqueue writes the frame's egress port into the descriptor, and a dequeue by another port returns empty. When the port changes, the descriptor's count moves from the old port's occupancy to the new one's in the same operation, so a moved connection leaves no stale count behind.
 
-Free slots are a bitmap of 256 flops, searched in two registered steps (a 16-bit summary of 16-slot groups, then the slot within the chosen group). Slots are allocated one at a time, round robin over the writers that ask. Each writer fetches one slot ahead, so it has a slot when word 0 arrives, and asks for the next one once a frame has taken it. A writer also keeps the slot of a dropped frame for its next frame. A slot that a writer holds without a frame (the one fetched ahead, one kept from a dropped frame, or that of an open frame already doomed) is still free for every lane. A writer that meets word 0 of a data frame with no slot of its own takes such a slot from another writer in the same cycle, through ``slot_lender``. Each writer offers its spare and its frame slot as two sources, and the lender matches the borrowers in lane order to the lowest sources on offer, so a writer can lend both slots in one cycle. A writer at its own word 0 still offers the slot that its frame does not take (the spare when the frame reuses a leftover, both for a configuration frame), so the offer never waits for the borrow. A lender asks the free list again at once. A writer that has had no slot since its reset borrows only while the free list is dry (the queue manager's registered ``pool_empty``): its own grant is then a few cycles away, inside the reset's window, and a lender that gave it a slot could meet its own word 0 before its new grant came. So a frame is refused under ``no_slot`` only when every slot holds a frame. Frees come from writers (drops and resets) and from egress ports (after the twelfth read), up to eight a cycle.
+Free slots are a bitmap of 256 flops, searched in two registered steps (a 16-bit summary of 16-slot groups, then the slot within the chosen group). Slots are allocated one at a time, round robin over the writers that ask. Each writer fetches one slot ahead, so it has a slot when word 0 arrives, and asks for the next one once a frame has taken it. A writer also keeps the slot of a dropped frame for its next frame. A slot that a writer holds without a frame (the one fetched ahead, one kept from a dropped frame, or that of an open frame already doomed) is still free for every lane. A writer that meets word 0 of a data frame with no slot of its own takes such a slot from another writer in the same cycle, through ``slot_lender``. Each writer offers its spare and its frame slot as two sources, and the lender matches the borrowers in lane order to the lowest sources on offer, so a writer can lend both slots in one cycle. A writer at its own word 0 still offers the slot that its frame does not take (the spare when the frame reuses a leftover, both for a configuration frame), so the offer never waits for the borrow. A lender asks the free list again at once. A writer that has had no slot since its reset, and has not seen the free list dry since then, borrows only while the free list is dry (the queue manager's registered ``pool_empty``): its own grant is then a few cycles away, inside the reset's window, and a lender that gave it a slot could meet its own word 0 before its new grant came. A writer released onto a full memory sees the list dry and borrows as any other. So a frame is refused under ``no_slot`` only when every slot holds a frame. Frees come from writers (drops and resets) and from egress ports (after the twelfth read), up to eight a cycle.
 
 Admission is serialized, one check a cycle, so admissions never take a port's count past its cap. The count rises at admission and falls when an admitted frame is dropped or its last word has been read. The answer comes in the cycle in which the request is granted, so a writer always knows whether it holds a count when its reset pulse comes. A connection move can leave a port above its cap (the slot-ownership model reaches this case), and the port then admits nothing until its count falls below the cap.
 

@@ -173,8 +173,12 @@ set hold_margin 5
 # Each layer keeps this share of its tracks out of global routing, for the
 # detailed router's pin access and vias. Only M6 runs east-west over the
 # banks, and at 0.25 it overflowed over banks 1, 2, 7 and 8, where the read
-# data of the western channel crosses, so M6 and M7 keep less back.
-set routing_adjustment {M2-M5 0.25 M6-M7 0.05}
+# data of the western channel crosses, so M7 keeps less back and M6 none.
+# M6 has no pins over the banks. At 0.05 run close-11 left 128 overflows on
+# M6 over the banks (GRT-0704), and the write-data nets that cross the banks
+# east-west to the far channels went around them and missed setup by up to
+# 218 ps before repair.
+set routing_adjustment {M2-M5 0.25 M6 0.0 M7 0.05}
 set congestion_iterations 20
 # Setup margin of the repair on global routes. On route-3 the 30 worst
 # endpoints lost 33.6 ps on average between the calibrated global-route

@@ -62,13 +62,13 @@ $(eval $(call model_variant,no_next_bypass,queue_pipeline,NEXT_BYPASS))
 
 # TIMING AND TRAFFIC RUNS
 # These keep the design intact and change what the lanes and the free list
-# may do. They must pass, except late_grant. There a writer released onto a
-# dry pool borrows the spare of a writer whose next word 0 then comes before
-# its new grant, beside a slot that its own frame, refused after its last
-# word, has just freed. The interface note leaves that outcome free (a slot
-# freed while a frame's slot check is pending), but the model has no time
-# and holds every slot in the pool against the drop, so the run fails on
-# the no_slot check and is listed as a miss of that check.
+# may do. They must pass, except the two with late grants (late_grant and
+# dry_after_reset), which are listed misses. Both fail on a lender that
+# meets word 0 before its new grant while a slot that another writer's
+# refused frame has just freed waits in the pool. The interface note leaves
+# that outcome free (a slot freed while a frame's slot check is pending),
+# but the model has no time and counts every slot in the pool against the
+# drop, except those freed while the dropping writer itself was late.
 $(eval $(call model_variant,late_grant,slot_ownership,GRANT_BEFORE_WORD0))
 $(eval $(call model_variant,word0_together,slot_ownership,WORD0_APART))
 
@@ -101,7 +101,8 @@ $(eval $(call model_scenario,slow_grant,slot_ownership,GRANT_BEFORE_WORD0=false 
 # A lane released onto a dry pool, whose window closes before its first
 # grant. It has seen the pool dry, so it borrows as a granted writer does;
 # without that rule its frame is refused beside a slot that another writer
-# holds.
+# holds. Both runs fail first on the late-grant trace above, so neither
+# shows the rule.
 $(eval $(call model_scenario,dry_after_reset,slot_ownership,GRANT_BEFORE_WORD0=false WINDOW_UNTIL_GRANT=false))
 $(eval $(call model_scenario,dry_pool_unseen,slot_ownership,GRANT_BEFORE_WORD0=false WINDOW_UNTIL_GRANT=false BORROW_AFTER_DRY_POOL=false))
 
@@ -164,7 +165,7 @@ model: \
 	$(call model_fail,$(MODEL_BUILD)/variant/one_lend_per_writer.verifier,$(MODEL_BUILD)/variant/one_lend_per_writer.log,frame dropped for no slot while a slot holds no frame)
 	$(call model_fail,$(MODEL_BUILD)/variant/borrow_before_grant.verifier,$(MODEL_BUILD)/variant/borrow_before_grant.log,frame dropped for no slot while a slot holds no frame)
 	$(call model_fail,$(MODEL_BUILD)/variant/slow_grant.verifier,$(MODEL_BUILD)/variant/slow_grant.log,frame dropped for no slot while a slot holds no frame)
-	$(call model_pass,$(MODEL_BUILD)/variant/dry_after_reset.verifier,$(MODEL_BUILD)/variant/dry_after_reset.log)
+	$(call model_fail,$(MODEL_BUILD)/variant/dry_after_reset.verifier,$(MODEL_BUILD)/variant/dry_after_reset.log,frame dropped for no slot while a slot holds no frame)
 	$(call model_fail,$(MODEL_BUILD)/variant/dry_pool_unseen.verifier,$(MODEL_BUILD)/variant/dry_pool_unseen.log,frame dropped for no slot while a slot holds no frame)
 	$(call model_fail,$(MODEL_BUILD)/variant/no_descriptor_bypass.verifier,$(MODEL_BUILD)/variant/no_descriptor_bypass.log,dequeue hit differs from the reference queue)
 	$(call model_fail,$(MODEL_BUILD)/variant/no_next_bypass.verifier,$(MODEL_BUILD)/variant/no_next_bypass.log,dequeue took a next pointer that was never written)

@@ -93,6 +93,7 @@ type
 
 var
   freeSlot: array [Slot] of boolean;
+  recentFree: array [Writer] of array [Slot] of boolean;  -- freed while the writer's check may be pending, not granted since
   lane: array [Writer] of Lane;
   route: array [Connection] of Route;
   descriptor: array [Connection] of Descriptor;
@@ -110,6 +111,11 @@ begin
   assert !freeSlot[s] "slot freed twice";
   freeSlot[s] := true;
   undefine written[s];
+  for v: Writer do
+    if lane[v].late then
+      recentFree[v][s] := true;
+    end;
+  end;
 end;
 
 -- OCCUPANCY
@@ -468,6 +474,9 @@ begin
   undefine reference;
   for s: Slot do
     freeSlot[s] := true;
+    for v: Writer do
+      recentFree[v][s] := false;
+    end;
   end;
   for w: Writer do
     lane[w].phase := Idle;
@@ -561,11 +570,16 @@ end;
 -- the flags are held and split no state. A writer still waiting for its
 -- first grant after the window meets word 0 only a few cycles after a
 -- free into a dry pool, and the note lets a frame miss a slot freed while
--- its check is pending, but not one that a writer holds.
+-- its check is pending, but not one that a writer holds. A refusal after
+-- a frame's last word frees its slot while the writer's next word 0 may
+-- already be on its way, and a late writer's word 0 may be on its way
+-- while any slot is freed. Such a slot in the pool, not granted since,
+-- does not count against the writer's drop.
 procedure DropForNoSlot(w: Writer);
 begin
   if lane[w].fetched then
-    assert EverySlotHoldsFrame() "frame dropped for no slot while a slot holds no frame";
+    assert forall s: Slot do !HoldsNoFrame(s) | (freeSlot[s] & recentFree[w][s]) end
+      "frame dropped for no slot while a slot holds no frame";
   elsif !lane[w].window then
     assert forall v: Writer do !HoldsOwnSlot(v) end "frame dropped for no slot while a slot holds no frame";
   end;
@@ -601,6 +615,9 @@ ruleset w: Writer do
     ==>
     begin
       freeSlot[s] := false;
+      for v: Writer do
+        recentFree[v][s] := false;
+      end;
       lane[w].spare := s;
       lane[w].fetched := true;
       NoteDryPool();
@@ -685,6 +702,7 @@ ruleset w: Writer do
   ==>
   begin
     ReleaseSlot(lane[w].frame.slot);
+    recentFree[w][lane[w].frame.slot] := true;
     lane[w].phase := Idle;
     undefine lane[w].frame;
   end;
