@@ -143,8 +143,8 @@ Reading release 1.1's layout and views gave four more cases, release 1.2's drc r
    * - W7
      - Slots held by writers stand unused. Each writer fetches one slot ahead and keeps the slot of a dropped frame, so with port 3's cap at 256 and its calendar idle, 260 frames on lane 2 gave 253 accepted and 7 under ``no_slot`` beside three idle lanes. Release 1.3's recall of slots held by lanes idle for 255 cycles left the slots of lanes that keep starting frames: with lanes 0, 1 and 3 sending frames that are dropped, lane 2 got 250 of 256, and with ports 0 to 2 full at their caps of 64, port 3 got 58.
      - moderate
-     - A writer that meets word 0 of a data frame with no slot takes, in the same cycle, a slot that another writer holds without a frame (fetched ahead, kept from a dropped frame, or of an open frame already doomed), through ``slot_lender`` (the plan, Queue manager). The recall is removed.
-     - runs ``slot_fill``, ``dropping_lanes`` and ``caps_full``; ``reset_min``; fault ``w7_no_slot_recall``, which takes the lending out; the slot-ownership model's ``no_borrow`` variant
+     - A writer that meets word 0 of a data frame with no slot takes, in the same cycle, a slot that another writer holds without a frame (fetched ahead, kept from a dropped frame, or of an open frame already doomed), through ``slot_lender``. Each writer offers both of its slots, also at its own word 0 where its frame leaves one, and a writer with no slot since its reset borrows only from a dry free list until it has seen the list dry (the plan, Queue manager). The recall is removed.
+     - runs ``slot_fill``, ``dropping_lanes`` and ``caps_full``; ``reset_min``; fault ``w7_no_slot_recall``, which takes the lending out; the slot-ownership model's ``no_borrow``, ``word0_no_own_lend`` and ``one_lend_per_writer`` variants. The model's two runs with late grants fail on an outcome that the interface note leaves free (doc/models.rst), and no bench run aims at the rule after a reset
    * - W8
      - Lanes that take turns at the last slot. Lanes 0 and 1 bring frames alternately into a full memory from which nothing leaves, each 400 cycles after the one before. With release 1.3's recall, the last free slot passed between the two lanes unused, and only 255 frames fit.
      - minor

@@ -324,7 +324,7 @@ Slots held ahead
 
 Each writer holds one slot ahead for its next frame. Release 1.2's writers kept theirs while their lanes were idle, so one lane filling the memory fitted only 253 frames, and ``slot_fill`` fails on that RTL (``counter 16 (lane 2 accepted) read 253, expected 256``, with 7 under ``no_slot`` and an occupancy of 253; 254 from two lanes). Release 1.3 recalled the held slots of lanes that had started no frame for 255 cycles whenever none was free, and ``slot_fill`` passed. A lane that kept starting frames kept its spare, and a lane whose frames were dropped kept a leftover as well, so frames were still refused with slots unused. The interface note after release 1.3 allows ``no_slot`` only when every slot holds a frame, and three runs were added for the cases that release 1.3 missed.
 
-We ran them on release 1.3's RTL (commit 851c478) at ``STAGING_DEPTH`` 6 and, from a scratch copy with the parameter's default changed, at 8, with the same counts at both depths. The repair lends a slot that a writer holds without a frame (its spare, a leftover, or the slot of its open frame once the frame is doomed) to a writer that meets word 0 with none, in the same cycle, and removes the recall (commit 3e202ab). Commits ed98313 and c13b0f1 then let a writer lend both of its slots in one cycle and, at its own word 0, the slot that its frame does not take, and hold a writer that has had no slot since its reset to a dry free list (the plan, Queue manager). The figures below are the runs' own lines, from the twelfth entry at sign-off's seed 1, on release 1.3 and on c13b0f1:
+We ran them on release 1.3's RTL (commit 851c478) at ``STAGING_DEPTH`` 6 and, from a scratch copy with the parameter's default changed, at 8, with the same counts at both depths. The repair lends a slot that a writer holds without a frame (its spare, a leftover, or the slot of its open frame once the frame is doomed) to a writer that meets word 0 with none, in the same cycle, and removes the recall (commit 3e202ab). Commits ed98313, c13b0f1 and 3f2b325 then let a writer lend both of its slots in one cycle and, at its own word 0, the slot that its frame does not take, and hold a writer that has had no slot since its reset, and has not seen the free list dry, to a dry free list (the plan, Queue manager). The figures below are the runs' own lines, from the twelfth entry at sign-off's seed 1, on release 1.3 and on c13b0f1 (3f2b325, which adds the dry-pool rule, gives the same lines):
 
 .. list-table::
    :header-rows: 1
@@ -352,7 +352,7 @@ On release 1.3 the model failed the counter reads of ``dropping_lanes`` and ``la
   BENCH FAIL 143426.000 ns: counter 16 read 250, expected 252 to 260
   BENCH FAIL 215640.000 ns: counter 0 read 2, expected 3 to 3
 
-In ``caps_full`` the model accepted release 1.3's counts. Lanes 0 to 2 refuse a frame every 61 ns there, and each refused frame may hold a slot for the decision window, so the model could not rule out a full pool, and the run's own checks caught it. Frames that the model could only take as accepted, and that release 1.3 refused, were also reported as never sent. With the lending of commit 3e202ab, the twelve entries passed at depth 6 and at depth 8 (scratch copy), and the three runs passed for seeds 2 to 10 (``+seed=N``) at depth 6. On c13b0f1 the twelve entries were run at depth 6 and seed 1 only.
+In ``caps_full`` the model accepted release 1.3's counts. Lanes 0 to 2 refuse a frame every 61 ns there, and each refused frame may hold a slot for the decision window, so the model could not rule out a full pool, and the run's own checks caught it. Frames that the model could only take as accepted, and that release 1.3 refused, were also reported as never sent. With the lending of commit 3e202ab, the twelve entries passed at depth 6 and at depth 8 (scratch copy), and the three runs passed for seeds 2 to 10 (``+seed=N``) at depth 6. On c13b0f1 and 3f2b325 the twelve entries were run at depth 6 and seed 1 only.
 
 The fault ``w7_no_slot_recall`` turned the recall off on release 1.3. With the recall gone it now makes the lender never grant, and the twelfth entry fails on it in every slot run: ``slot_fill`` 253 accepted (``counter 16 read 253, expected 255 to 260``), ``dropping_lanes`` 250 and 252, ``caps_full`` 58 and ``lanes_in_turn`` 4 accepted and 16 under ``no_slot``. The other eleven entries pass with it.
 
@@ -385,6 +385,14 @@ These sign-off runs were made for the change, each in its own folder under build
      - c13b0f1
      - ``--only faults``, ``-j 3``
      - 9 of 9 faults caught, ``w7_no_slot_recall`` moved to the lender of ed98313
+   * - function
+     - 3f2b325
+     - ``--only lock,design,bench,coverage,mutants``, ``-j 3``
+     - all twelve entries pass with the same slot figures as c13b0f1; lines 99.804%, branches 99.268%; mutants 28 of 30 (93.3%) and 20 of 20 in control logic, survivors 21 and 24; 10.1 s of simulation
+   * - faults
+     - 3f2b325
+     - ``--only faults``, ``-j 3``
+     - 9 of 9 faults caught
 
 The twelve entries took 11.8 s of simulation in function and 12.6 s in bench_13, against the limit of 40 s. The two mutants that survive are the late-start error bit (survivor 21) and the urgency count of lane 1 (survivor 24), as above. The lending removed ``slot_returned``, so its survivor is gone. On 3e202ab the one mutant drawn in the lender (a bit of ``lend_take`` stuck at 1) was caught by the twelfth entry. On c13b0f1 the lender's text gave two draws, lane 0's spare never lent (mutant 6) and a bit of the chosen source inverted in lane 1's borrowed slot (mutant 94), and ``clock_stopped`` catches both. The lines and branches not reached are those given above (the saturation of a lost-frame counter, an admission request that is not granted, and a complete frame that fails its header after its end), now at lines 489, 798 and 799 of the frame writer.
 
