@@ -1005,7 +1005,7 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - \-
      - 77,233 cells at the clock trees
-     - `Close-10 <close_10.rst>`_; port 3's ``buffer_write_data[25]`` 58 um from its leaf with no other leaf within 30 um
+     - `Slot lending <slot_lending_1.rst>`_; port 3's ``buffer_write_data[25]`` 58 um from its leaf with no other leaf within 30 um
    * - close-8, close-9
      - 8cd19ae and ed98313 (clean clones), ``THREADS=12``
      - ``make signoff``, each stopped by hand before detailed routing for a change of the slot lender that the slot-ownership model asked for
@@ -1015,4 +1015,34 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - \-
      - \-
-     - `Close-10 <close_10.rst>`_
+     - `Slot lending <slot_lending_1.rst>`_
+   * - close-10
+     - c13b0f1 (clean clone), ``THREADS=12``
+     - ``make signoff``, stopped by hand in detailed routing when the RTL changed again
+     - -72.2 (global route, after repair)
+     - -1,046.7
+     - -1.1 (FF)
+     - 0
+     - \-
+     - 79,326 cells at global route
+     - `Slot lending <slot_lending_1.rst>`_
+   * - close-11
+     - 073a453 (clean clone), ``THREADS=12``
+     - ``make signoff``, stopped by hand in the global route stage's repair
+     - -218.2 (global route, before repair)
+     - -36,373.6
+     - -14.8 (FF, before repair)
+     - 140 (128 on M6)
+     - \-
+     - 78,000 cells at the clock trees
+     - `Slot lending <slot_lending_1.rst>`_; M6 keeps no tracks back from af77e1b on
+   * - ci-19
+     - c13b0f1
+     - the CI steps from a clean clone, empty HOME, ``THREADS=3``, beside close-10
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all four steps passed in 661 s (11.0 minutes)
