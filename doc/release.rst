@@ -1,6 +1,20 @@
 Releases
 ========
 
+Release 1.4 (not released)
+--------------------------
+
+Release 1.4 is not tagged: its layout has not closed. It is a new implementation of RTL that mends the frame memory's slot rule (review rows W7 and W8), since the change reaches the word-0 decision of all four writers and adds paths between the lanes.
+
+- Slot lending: a writer that meets word 0 of a data frame with no slot takes, in the same cycle, a slot that another writer holds without a frame, through ``slot_lender``. Each writer offers its spare and its frame slot, also at its own word 0 where its frame leaves one, and a writer that has had no slot since its reset borrows only from a dry free list until it has seen the list dry. The recall of release 1.3 is removed, and the interface note's rule is back: a frame is refused under ``no_slot`` only when every slot holds a frame, apart from the window after a reset.
+- Bench: runs ``dropping_lanes``, ``caps_full`` and ``lanes_in_turn`` in the twelfth entry; they fail on release 1.3's RTL and pass on commit 3f2b325. The reference model no longer allows four slots held ahead. Fault ``w7_no_slot_recall`` now makes the lender never grant.
+- Slot-ownership model: the borrow and its three rules, each with a variant that takes it out; the bounce run of W8 passes.
+- Flow: a register with no leaf of its tree within reach gets a leaf buffer of its own in the clock tree stage, and global routing keeps no M6 tracks back.
+
+On commit 3f2b325 the twelve bench entries, coverage (99.804% of lines, 99.268% of branches), mutants (28 of 30, 20 of 20 in control logic) and the nine faults pass, and CI passed on c13b0f1 (run ci-19, 11.0 minutes). The layout runs are in runs/slot_lending_1.rst: close-10 and close-11 missed setup at global route on write-data paths that cross the banks to the far channels and were stopped, and close-12 (af77e1b) was still running when this was written.
+
+Open: the layout of release 1.4; the IR 'tool:' row as in release 1.3; the slot model's two runs with late grants, listed as misses (doc/models.rst); no bench run aims at the lending rule after a lane reset.
+
 Release 1.3
 -----------
 

@@ -38,27 +38,28 @@ Figures at the slow corner (SS, 0.63 V, 100 C) unless noted, all from run close-
 
 ## Status
 
-**Release 1.3 ends SIGNOFF OPEN with one open item, the IR row, which is open by a fault of the command; it is not SIGNOFF PASS.** Run close-7 ended with the tool's line
+**Release 1.3 (tag `v1.3`, run close-7) is the latest finished layout, and the table above is its own. It ends SIGNOFF OPEN with one open item, the IR row, which is open by a fault of the command; it is not SIGNOFF PASS.** Run close-7 ended with the tool's line
 
     SIGNOFF OPEN osu_xc (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, record
 
-and every project check passed (`check-xprop` on the RTL, and `check-slvt`, `check-clocks`, `check-lane-sheet`, `check-utilization`, `check-scan` and `check-ir` on the layout), as did `check-views`, `views-compare` and `views-compare-cases` on its views. Only SIGNOFF PASS counts as signed off, so the block is not signed off.
+and every project check passed on it. Only SIGNOFF PASS counts as signed off, so the block is not signed off.
 
-Release 1.3 repairs two faults of the frame writer's front end in a new implementation of the RTL (review rows W4, W6 and W7; runs/frame_writer_repair_1.rst). A frame dropped before its label lookup now takes its cause from a flop copy of the label table's valid flags and ports and from its port's at-cap flag, so every runt of a burst counts under its first cause (runs `unmapped_runts` and `runt_bursts`). Slots held ahead by idle lanes are recalled when no slot is free, so 256 frames fit whichever lanes bring them (run `slot_fill`). Both faults failed their runs on release 1.2's RTL and on the late-register fix of the functional ECO, and their faults `w6_runts_without_copy` and `w7_no_slot_recall` are caught. The repairs add about 800 registers, which the functional ECO could not give clock leaves of their own (doc/flow.rst, Functional ECO), so release 1.3 is a new implementation; the final stage also narrows the `core_clk` pin (rule M5.W.3, W5). The first release run, close-6, stopped in the ECO stage on a net looked up by the wrong form of its name (runs/close_6.rst), and close-7 ran with the fix.
+**Release 1.4 is not finished: its RTL, bench, models and documents are in, and its layout is not closed. `v1.4` is not tagged.** Release 1.4 mends the frame memory's slot rule (review rows W7 and W8, runs/slot_lending_1.rst). A writer that meets word 0 of a data frame with no slot now takes, in the same cycle, a slot that another writer holds without a frame (its spare, a slot kept from a dropped frame, or the slot of an open frame already doomed), through the combinational `slot_lender`, and release 1.3's recall of the slots of idle lanes is gone. So a frame is refused under `no_slot` only when every slot holds a frame, as the interface note states again, apart from the window after a reset. The runs `dropping_lanes`, `caps_full` and `lanes_in_turn` fail on release 1.3's RTL at staging depths 6 and 8 and pass on commit 3f2b325, where the twelve bench entries, coverage (99.8% of lines, 99.3% of branches), mutants (28 of 30, 20 of 20 in control logic) and the nine faults pass, `w7_no_slot_recall` (the lender never grants) among them; `make model` passes. The change reaches the word-0 decision of all four writers, whose next-state logic covers most of their registers, and adds paths between the lanes, so release 1.4 is a new implementation and not an ECO on release 1.3's layout.
 
-Closed: the specification, interface and review table (doc/design_review.rst); the two Murphi models, the slot model with the recall (doc/models.rst); the RTL at full size; the bench (twelve entries in sign-off's list, fourteen runs), coverage, mutants and the fault demonstrations; equivalence and the RTL match on the final netlist; crossings, constraints of both modes, exceptions; placement, grid, routing with no marker, DRC and LVS; setup and hold in both modes at every corner; slew and capacitance at every corner in both modes; the clock trees with the macro clock pins; hand-off views with Liberty models for setup and for hold at SS and FF; the lane timing sheet; CI.
+Its release runs have not closed. Close-10 (c13b0f1) read -72.2 ps of setup at global route, and close-11 (073a453) left 140 overflows on M6 over the banks and -218.2 ps before repair; both were stopped, on write-data paths that cross the banks to the far channels. M6 now keeps no tracks back in global routing, and release run close-12 (commit af77e1b) was still running when this was written.
+
+Closed: the specification, interface and review table (doc/design_review.rst); the two Murphi models (doc/models.rst); the RTL at full size; the bench (twelve entries in sign-off's list, seventeen runs), coverage, mutants and the fault demonstrations; CI (run ci-19 on c13b0f1). On release 1.3's layout (close-7): equivalence and the RTL match, crossings, constraints of both modes, placement, grid, routing, DRC and LVS, setup and hold at every corner in both modes, slew and capacitance, the clock trees, the hand-off views and the lane timing sheet.
 
 Open, each with its figure and cause:
 
+- Release 1.4's layout: not closed (above).
 - Sign-off's IR check fails by a fault of the command, listed with a reason that starts with 'tool:'. It adds the limits' `power.macro_mw` to each macro's Liberty power, and the kit's fakeram and fakeregfile Liberty carries placeholder power, so every macro is counted twice: close-7 read 7.53% (VDD) and 8.97% (VSS) with signoff 1.6d, as every release did. The project's `check-ir`, which gives each macro the specification's estimate alone, stands in and read 1.51% (VDD) and 1.80% (VSS).
-- Review row W8: lanes that take turns to bring frames more than 255 cycles apart into a full memory from which nothing leaves can pass the last free slot between them unused, so 255 frames fit. Found by the slot-ownership model, stated in the interface note, and covered by no bench run.
-- Mutants: two of the 30 and one of the 20 in control survive (doc/verification.rst gives the reason for each).
-- Thin margins: setup at SS is met by 0.1 ps and hold at FF by 5.0 ps, which is the 4 to 6 ps that flat timing of a top can lose against the block alone (doc/integration.rst); `core_clk` skew is 75.7 ps against 80. The extraction before the ECO stage read -33.5 ps of setup, 34.2 ps below the global-route estimate.
-- DRC: sign-off's drc samples 128 of the die's 640 windows. Seeds 3 and 5, whose samples found rule M5.W.3 at the `core_clk` pin in release 1.2, passed on close-7's GDS (`signoff run signoff/osu_xc.toml --only drc --seed N -j 6`, each with its own `--out`, 16 minutes each), so the narrowed pin mends it. The windows outside these samples have not been read by the deck.
+- The slot model's two runs with late grants (`late_grant`, `dry_after_reset`) fail on a lender that meets word 0 beside a slot that another writer's refused frame has just freed, an outcome that the interface note leaves free but that the model, which has no time, cannot tell apart; they are listed misses, and the model does not show the rule for a lane released onto a full memory (doc/models.rst). No bench run aims at that rule.
+- Mutants: two of the 30 survive (doc/verification.rst gives the reason for each).
+- Thin margins on release 1.3's layout: setup at SS met by 0.1 ps, hold at FF by 5.0 ps, `core_clk` skew 75.7 ps against 80.
+- DRC: sign-off's drc samples 128 of the die's 640 windows; seeds 3 and 5 also passed on close-7's GDS, and the other windows have not been read by the deck.
 
-The functional ECO of release 1.2, with its late-register fix of the cause order, was carried through its patched layout and a sign-off by hand that passed 28 checks with the IR row open and left faults and record without a verdict (runs close-5 and eco-signoff-18, runs/close_5.rst), and it was not released; its files run at commit 2f1e3cf (Commands, below).
-
-CI (`bash .ci/run`) passed on commit 0ef431c, the code of close-7, from a clean clone with an empty HOME at three threads in 12.7 minutes beside close-7 (run ci-17).
+The functional ECO of release 1.2, with its late-register fix of the cause order, is not part of any later release; its files run at commit 2f1e3cf (Commands, below).
 
 ## Tools
 
@@ -86,6 +87,6 @@ The functional ECO on release 1.2's routed database (flow/eco_function.tcl, scri
 - doc/checks.rst: the project's own checks
 - doc/integration.rst: what chip integration needs: pins, clocks and insertion delays, port budgets, resets, supply feed points, and the views with the make target that builds each and where it lands
 - doc/lane_timing.rst: the per-lane timing sheet, generated by `make lane-sheet-doc` from run close-7's final database
-- doc/release.rst: releases 1.0 to 1.3, their views, verdicts, open items and known weaknesses
+- doc/release.rst: releases 1.0 to 1.3 and the state of 1.4, their views, verdicts, open items and known weaknesses
 - doc/verification.rst: the bench, coverage and mutants
 - runs/runs.rst: the table of runs and their records
