@@ -463,43 +463,41 @@ on a machine shared with a layout run.
      - Time
      - Result
    * - slot ownership
-     - 174 bits
-     - 648,810
-     - 6,916,914
-     - 28 to 32 s
-     - no error, every cover point reached, liveness holds
-   * - ``late_grant``
-     - 174 bits
-     - 1,266,912
-     - 13,854,942
-     - 60 to 62 s
+     - 
+     - 1,358,298
+     - 14,823,918
+     - 126 s
      - no error, every cover point reached, liveness holds
    * - ``word0_together``
-     - 174 bits
-     - 648,810
-     - 6,929,010
-     - 33 to 34 s
+     - 
+     - 1,358,298
+     - 14,836,014
+     - 108 s
      - no error, every cover point reached, liveness holds
    * - bounce (three writers)
-     - 184 bits
-     - 291,090
-     - 2,065,176
-     - 12 s
+     - 
+     - 1,211,754
+     - 9,573,558
+     - 87 s
      - no error, every cover point reached, liveness holds
    * - ``borrowers_together`` (three writers)
-     - 184 bits
-     - 291,090
-     - 2,068,092
-     - 13 to 14 s
+     - 
+     - 1,211,754
+     - 9,576,474
+     - 80 s
      - no error, every cover point reached, liveness holds
    * - queue manager pipeline
      - 182 bits
      - 8,099,814
      - 32,884,678
-     - 108 to 120 s
+     - 201 s
      - no error, every cover point reached
 
-The last run of the whole target took 6.8 minutes on three threads,
+These figures are from ``make model MODEL_THREADS=2`` on the model with the
+dry-pool rule and the ``recentFree`` flags, while a layout run held twelve of
+the machine's cores; the state widths of the slot runs were not read from
+that run. The flags doubled the slot runs' states against the figures
+below. An earlier run of the whole target took 6.8 minutes on three threads,
 compiles included. Of each slot run's time, rumur's final liveness pass on one thread
 takes about a third. ``word0_together`` and ``borrowers_together`` reach the
 same states as the main and the bounce run, because every word 0 in one
@@ -669,37 +667,37 @@ too.
      - ``RESET_FREES_REQUEST``
      - every slot has exactly one owner
      - 7
-     - 5,063
+     - 6,605
    * - count stays on the old port
      - ``ENQUEUE_MOVES_COUNT``
      - occupancy equals the frames counted to each port
      - 14
-     - 89,700
+     - 241,319
    * - ignored admission keeps its count
      - ``IGNORED_ADMISSION_RELEASES_COUNT``
      - occupancy equals the frames counted to each port
      - 5
-     - 879
+     - 957
    * - no borrow
      - ``BORROW_AT_WORD0``
      - frame dropped for no slot while a slot holds no frame
      - 10
-     - 16,905
+     - 31,866
    * - lend the slot of an open frame
      - ``LEND_ONLY_EMPTY_SLOTS``
      - every slot has exactly one owner
      - 14
-     - 86,176
+     - 236,885
    * - no lending at the own word 0 (``word0_together``)
      - ``LEND_AT_OWN_WORD0``
      - frame dropped for no slot while a slot holds no frame
      - 11
-     - 25,152
+     - 51,938
    * - one source a writer (``borrowers_together``)
      - ``LEND_BOTH_SLOTS``
      - frame dropped for no slot while a slot holds no frame
      - 11
-     - 33,631
+     - 85,014
    * - borrow before the first grant (``late_grant``)
      - ``BORROW_AFTER_FIRST_GRANT``
      - frame dropped for no slot while a slot holds no frame
@@ -709,12 +707,22 @@ too.
      - ``GRANT_BEFORE_WORD0``, ``GRANT_WITHIN_FRAME``
      - frame dropped for no slot while a slot holds no frame
      - 4
-     - 242
-   * - window closed on a dry pool (timing run)
-     - ``GRANT_BEFORE_WORD0``, ``WINDOW_UNTIL_GRANT``
+     - 244
+   * - window closed on a dry pool, dry-pool rule off (``dry_after_reset``)
+     - ``GRANT_BEFORE_WORD0``, ``WINDOW_UNTIL_GRANT``, ``BORROW_AFTER_DRY_POOL``
      - frame dropped for no slot while a slot holds no frame
      - 12
-     - 54,377
+     - 86,051
+   * - listed miss: ``late_grant`` (timing run, design intact)
+     - ``GRANT_BEFORE_WORD0``
+     - frame dropped for no slot while a slot holds no frame
+     - 18 (two threads)
+     - 231,945
+   * - listed miss: ``dry_after_reset`` (timing run, design intact)
+     - ``GRANT_BEFORE_WORD0``, ``WINDOW_UNTIL_GRANT``
+     - frame dropped for no slot while a slot holds no frame
+     - 14 (two threads)
+     - 264,156
 
 The lend variant's trace grew from 3 to 14 steps because a writer with every
 grant on time now meets word 0 with no slot only on an empty pool.
