@@ -463,25 +463,25 @@ on a machine shared with a layout run.
      - Time
      - Result
    * - slot ownership
-     - 
+     - \-
      - 1,358,298
      - 14,823,918
      - 126 s
      - no error, every cover point reached, liveness holds
    * - ``word0_together``
-     - 
+     - \-
      - 1,358,298
      - 14,836,014
      - 108 s
      - no error, every cover point reached, liveness holds
    * - bounce (three writers)
-     - 
+     - \-
      - 1,211,754
      - 9,573,558
      - 87 s
      - no error, every cover point reached, liveness holds
    * - ``borrowers_together`` (three writers)
-     - 
+     - \-
      - 1,211,754
      - 9,576,474
      - 80 s
