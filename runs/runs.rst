@@ -1046,3 +1046,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - \-
      - all four steps passed in 661 s (11.0 minutes)
+   * - close-12
+     - af77e1b (clean clone), ``THREADS=12``
+     - ``make signoff``; global route reached at the time of writing
+     - -115.3 (global route, after repair)
+     - -1,294.1
+     - +3.9 (FF)
+     - 0
+     - \-
+     - 78,973 cells at global route
+     - `Slot lending <slot_lending_1.rst>`_; M6 keeps no tracks back
