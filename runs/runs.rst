@@ -1056,3 +1056,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - 78,973 cells at global route
      - `Slot lending <slot_lending_1.rst>`_; M6 keeps no tracks back
+   * - ci-20
+     - e101bd1
+     - the CI steps from a clean clone, empty HOME, ``THREADS=3``, beside close-12
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all four steps passed in 871 s (14.5 minutes)

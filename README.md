@@ -48,7 +48,7 @@ and every project check passed on it. Only SIGNOFF PASS counts as signed off, so
 
 Its release runs have not closed. Close-10 (c13b0f1) read -72.2 ps of setup at global route, and close-11 (073a453) left 140 overflows on M6 over the banks and -218.2 ps before repair; both were stopped, on write-data paths that cross the banks to the far channels. M6 now keeps no tracks back in global routing, and release run close-12 (commit af77e1b) then routed globally with no overflow but read -115.3 ps after the stage's repair, where the repair itself had read +20.0 ps: the write-data nets that the repair changes are routed again around the banks, through M5 and M7, instead of across them on M6. Mending that is the next work.
 
-Closed: the specification, interface and review table (doc/design_review.rst); the two Murphi models (doc/models.rst); the RTL at full size; the bench (twelve entries in sign-off's list, seventeen runs), coverage, mutants and the fault demonstrations; CI (run ci-19 on c13b0f1). On release 1.3's layout (close-7): equivalence and the RTL match, crossings, constraints of both modes, placement, grid, routing, DRC and LVS, setup and hold at every corner in both modes, slew and capacitance, the clock trees, the hand-off views and the lane timing sheet.
+Closed: the specification, interface and review table (doc/design_review.rst); the two Murphi models (doc/models.rst); the RTL at full size; the bench (twelve entries in sign-off's list, seventeen runs), coverage, mutants and the fault demonstrations; CI (run ci-20 on e101bd1, 14.5 minutes). On release 1.3's layout (close-7): equivalence and the RTL match, crossings, constraints of both modes, placement, grid, routing, DRC and LVS, setup and hold at every corner in both modes, slew and capacitance, the clock trees, the hand-off views and the lane timing sheet.
 
 Open, each with its figure and cause:
 
