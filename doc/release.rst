@@ -11,7 +11,7 @@ Release 1.4 is not tagged: its layout has not closed. It is a new implementation
 - Slot-ownership model: the borrow and its three rules, each with a variant that takes it out; the bounce run of W8 passes.
 - Flow: a register with no leaf of its tree within reach gets a leaf buffer of its own in the clock tree stage, and global routing keeps no M6 tracks back.
 
-On commit 3f2b325 the twelve bench entries, coverage (99.804% of lines, 99.268% of branches), mutants (28 of 30, 20 of 20 in control logic) and the nine faults pass, and CI passed on c13b0f1 (run ci-19, 11.0 minutes) and on e101bd1, with the M6 setting (run ci-20, 14.5 minutes). The layout runs are in runs/slot_lending_1.rst: close-10, close-11 and close-12 missed setup at global route on write-data paths that cross the banks to the far channels (close-12, with no overflow: -115.3 ps after the stage's repair).
+On commit 3f2b325 the twelve bench entries, coverage (99.804% of lines, 99.268% of branches), mutants (28 of 30, 20 of 20 in control logic) and the nine faults pass, and CI passed on c13b0f1 (run ci-19, 11.0 minutes) and on e101bd1, with the M6 setting (run ci-20, 14.5 minutes). The layout runs are in runs/slot_lending_1.rst: close-10, close-11 and close-12 missed setup at global route on write-data paths that cross the banks to the far channels (close-12, with no overflow: -115.3 ps after the stage's repair, -72.2 ps extracted after detailed routing; it had no verdict when this was written).
 
 Open: the layout of release 1.4; the IR 'tool:' row as in release 1.3; the slot model's two runs with late grants, listed as misses (doc/models.rst); no bench run aims at the lending rule after a lane reset.
 

@@ -1048,7 +1048,7 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - all four steps passed in 661 s (11.0 minutes)
    * - close-12
      - af77e1b (clean clone), ``THREADS=12``
-     - ``make signoff``; global route reached at the time of writing
+     - ``make signoff``; in the ECO stage when the session ended (no verdict); extracted before the ECO stage -72.2 ps, and +0.25 ps on the ECO session's own estimate after resizing
      - -115.3 (global route, after repair)
      - -1,294.1
      - +3.9 (FF)

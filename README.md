@@ -46,7 +46,7 @@ and every project check passed on it. Only SIGNOFF PASS counts as signed off, so
 
 **Release 1.4 is not finished: its RTL, bench, models and documents are in, and its layout is not closed. `v1.4` is not tagged.** This checkout holds release 1.4's RTL, so `make signoff` builds release 1.4's layout, not close-7's. Release 1.4 mends the frame memory's slot rule (review rows W7 and W8, runs/slot_lending_1.rst). A writer that meets word 0 of a data frame with no slot now takes, in the same cycle, a slot that another writer holds without a frame (its spare, a slot kept from a dropped frame, or the slot of an open frame already doomed), through the combinational `slot_lender`, and release 1.3's recall of the slots of idle lanes is gone. So a frame is refused under `no_slot` only when every slot holds a frame, as the interface note states again, apart from the window after a reset. The runs `dropping_lanes`, `caps_full` and `lanes_in_turn` fail on release 1.3's RTL at staging depths 6 and 8 and pass on commit 3f2b325, where the twelve bench entries, coverage (99.8% of lines, 99.3% of branches), mutants (28 of 30, 20 of 20 in control logic) and the nine faults pass, `w7_no_slot_recall` (the lender never grants) among them; `make model` passes. The change reaches the word-0 decision of all four writers, whose next-state logic covers most of their registers, and adds paths between the lanes, so release 1.4 is a new implementation and not an ECO on release 1.3's layout.
 
-Its release runs have not closed. Close-10 (c13b0f1) read -72.2 ps of setup at global route, and close-11 (073a453) left 140 overflows on M6 over the banks and -218.2 ps before repair; both were stopped, on write-data paths that cross the banks to the far channels. M6 now keeps no tracks back in global routing, and release run close-12 (commit af77e1b) then routed globally with no overflow but read -115.3 ps after the stage's repair, where the repair itself had read +20.0 ps: the write-data nets that the repair changes are routed again around the banks, through M5 and M7, instead of across them on M6. Mending that is the next work.
+Its release runs have not closed. Close-10 (c13b0f1) read -72.2 ps of setup at global route, and close-11 (073a453) left 140 overflows on M6 over the banks and -218.2 ps before repair; both were stopped, on write-data paths that cross the banks to the far channels. M6 now keeps no tracks back in global routing, and release run close-12 (commit af77e1b) then routed globally with no overflow but read -115.3 ps after the stage's repair, where the repair itself had read +20.0 ps: the write-data nets that the repair changes are routed again around the banks, through M5 and M7, instead of across them on M6. Extracted after detailed routing (0 markers) it read -72.2 ps, and the ECO stage's sizing read +0.25 ps on its own estimate, but the run was still in the ECO stage when this was written and has no verdict. Closing these paths with margin is the next work.
 
 Closed: the specification, interface and review table (doc/design_review.rst); the two Murphi models (doc/models.rst); the RTL at full size; the bench (twelve entries in sign-off's list, seventeen runs), coverage, mutants and the fault demonstrations; CI (run ci-20 on e101bd1, 14.5 minutes). On release 1.3's layout (close-7): equivalence and the RTL match, crossings, constraints of both modes, placement, grid, routing, DRC and LVS, setup and hold at every corner in both modes, slew and capacitance, the clock trees, the hand-off views and the lane timing sheet.
 
