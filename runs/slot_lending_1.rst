@@ -64,7 +64,7 @@ Each release run is ``make signoff THREADS=12`` in a fresh clone with an empty b
    * - close-12
      - af77e1b
      - see below
-     - M6 keeps no tracks back in global routing. Clock trees as close-11. Global route: overflow 0 (M6 at 29.6% of its tracks), 10.5 minutes against close-11's 18.4; setup -187.3 ps (TNS -15,161.0 ps) before repair; 155 long-net repeaters; the repair read +20.0 ps with 116 endpoints short of its 35 ps margin, and after the route of the changed nets -115.3 ps (TNS -1,294.1 ps), hold +18.2 ps (SS) and +3.9 ps (FF), 10 slew misses. Detailed route: 0 markers after 36.9 minutes (peak 19.0 GB). Extracted before the ECO stage: setup -72.2 ps at SS (TNS -660.8 ps, 131 endpoints), hold -3.2 ps at FF; the ECO stage's ``func`` session sized 3 slew drivers, added 1 repeater and resized 87 cells (64 to another threshold voltage), and read +0.25 ps on its own estimate before the route of the changed nets. The run was still in the ECO stage's ``shift`` session when the session ended, so it has no sign-off verdict
+     - M6 keeps no tracks back in global routing. Clock trees as close-11. Global route: overflow 0 (M6 at 29.6% of its tracks), 10.5 minutes against close-11's 18.4; setup -187.3 ps (TNS -15,161.0 ps) before repair; 155 long-net repeaters; the repair read +20.0 ps with 116 endpoints short of its 35 ps margin, and after the route of the changed nets -115.3 ps (TNS -1,294.1 ps), hold +18.2 ps (SS) and +3.9 ps (FF), 10 slew misses. Detailed route: 0 markers after 36.9 minutes (peak 19.0 GB). Extracted before the ECO stage: setup -72.2 ps at SS (TNS -660.8 ps, 131 endpoints), hold -3.2 ps at FF; the ECO stage's ``func`` session sized 3 slew drivers, added 1 repeater and resized 87 cells (64 to another threshold voltage), and read +0.25 ps on its own estimate before the route of the changed nets. The ``shift`` session's first attempt ended on a pin without an access point, as the ECO stage allows for, and the run was still in its second attempt at 01:00 UTC, when it was left to end with the session, so it has no sign-off verdict
 
 In close-10 and close-11 the worst paths run from a writer's ``stage_read_pointer`` through its staging mux and the write-data bus to the bank macros of the far channels (banks 9 to 11). In close-10 the worst one loses 274 ps in the AO222 of bank 9's write-data mux, behind a BUFx3 placement buffer. In a scratch run on close-10's clock tree database, a second round of repair after the route of the changed nets read -255.2 ps once those nets were routed again, and a variant that routed the slew repair's nets before the timing repair read -245.2 ps and -61.7 ps of hold at FF before its timing repair, so neither was kept. On that database a BUFx3 at x = 154.9 um drives five bank-mux loads from x = 101.4 to 195.3 um along y = 71.5 um, across the banks, where only M6 runs east-west. Close-11's overflow sat on M6 over the banks, so M6 now keeps no tracks back (flow/settings.tcl, ROUTING STAGES); it has no pins there. With M6 free of overflow, close-12 still lost 135 ps between the repair's own figure and the routed figure, on the same paths. Its worst path (-115.3 ps, lane 3's ``stage_read_pointer[1]`` to bank 11's ``wd_in[78]``) loses 276.0 ps in the wire from a BUFx3 (``place18554``, x = 92.4 um, in the western channel) to bank 11's write-data mux at x = 196.0 um. The net's five loads all lie at y = 63.7 to 64.0 um, in the three channels of the south row, yet its global route guides hold 47 um of M6 against 104 um of east-west distance, and 56 um of M5 and 60 um of M7, which run north-south. So the net leaves the row and comes back, which points to M6 over the south-row banks being full when the changed nets are routed again, although the stage counts no overflow. In a scratch run on close-12's clock tree database (3 threads), the stage reproduced close-12's -115.3 ps after its incremental route, and a full global route of every net after it, in place of the incremental one, read -101.4 ps (TNS -634.7 ps) with no overflow and 30 slew misses. Its worst paths are the same write-data paths from lane 1 to banks 11 and 10, so a full route is not the fix either. This is the next thing to mend: the write-data nets that cross the banks to the far channels need M6 tracks of their own or stronger drivers planned for their length, and the repair's estimate of the nets it changes must be checked against their routes.
 
