@@ -43,7 +43,7 @@ Power
 
 The block has one supply, VDD, and ground, VSS. Both are brought out as north-south M9 straps, 1.6 um wide and 7.2 um apart for each net, across the full height of the core. The block assumes that the chip feeds it from its bump array, with the bumps of each rail 50 um apart, VDD and VSS alternating east-west (VDD at x = 25 + 50k um and VSS at x = 50 + 50k um, k = 0 to 5, die coordinates), in four rows at y = 20, 70, 120 and 170 um. Each bump is a 16 um pad that joins every M9 strap of its net under it: two or three straps. The feed points given to sign-off's IR-drop analysis are points every 3.6 um along those straps under each pad, written by flow/feed_points.tcl from the floorplan (256 a rail). A chip that feeds the block more sparsely, or with smaller pads, must repeat that analysis with its own points, since the block's limit of 3% a rail assumes these.
 
-Sign-off's power analysis of run close-7 (release 1.3) gives 171.3 mW for the bench's workload (close-1 and close-2: 169.2 mW; the breakdown below is close-1's) (15,043 ns in mode ``func``, typical corner):
+Sign-off's power analysis of run close-13 (release 1.4) gives 171.5 mW for the bench's workload (close-7, release 1.3: 171.3 mW; close-1 and close-2: 169.2 mW; the breakdown below is close-1's) (15,043 ns in mode ``func``, typical corner):
 
 .. list-table::
    :header-rows: 1
@@ -84,9 +84,9 @@ Clocks
      - not balanced against ``core_clk``
      - 100 MHz tester clock, used only with ``scan_mode`` high
 
-The chip's trees balance against the arrivals of the rising edge at the block's sinks, counted from the edge at the block's clock pin. The figures below are from the extracted layout of run close-7, the build of release 1.3 (run repair-2 built the same DEF and netlist, byte for byte, and its views gave them first), with the functional constraints (derates of 5%, ``BUFx4_ASAP7_75t_R`` driving each clock pin), written by ``make views`` to osu_xc_clocks.rpt. The earliest and latest arrivals are OpenSTA's network latency over all sinks, macro clock pins included (the latest ``core_clk`` sink at SS is lane 0's frame writer register ``low_word[56]_reg``, at FF the same frame writer's ``head_slot_q[6]_reg``), and the mean is the mean over the registers of the point midway between early and late, from which the egress budgets count. The ``core_clk`` figures at SS were 245.1, 284.8 and 337.3 ps in run close-4 (release 1.2), 248.5, 290.3 and 345.9 ps in close-2 (release 1.1) and 248.7, 288.4 and 393.1 ps in close-1.
+The chip's trees balance against the arrivals of the rising edge at the block's sinks, counted from the edge at the block's clock pin. The figures below are from the extracted layout of run close-13, the build of release 1.4 (run resume-12 built the same DEF and netlist, byte for byte), with the functional constraints (derates of 5%, ``BUFx4_ASAP7_75t_R`` driving each clock pin), written by ``make views`` to osu_xc_clocks.rpt. The earliest and latest arrivals are OpenSTA's network latency over all sinks, macro clock pins included (the latest ``core_clk`` sink at SS and at FF is lane 0's frame writer register ``stage_data[685]_reg``), and the mean is the mean over the registers of the point midway between early and late, from which the egress budgets count. The ``core_clk`` figures at SS were 225.3, 281.0 and 336.3 ps in run close-7 (release 1.3), 245.1, 284.8 and 337.3 ps in close-4 (release 1.2), 248.5, 290.3 and 345.9 ps in close-2 (release 1.1) and 248.7, 288.4 and 393.1 ps in close-1.
 
-.. list-table:: Clock arrivals, run close-7 (ps)
+.. list-table:: Clock arrivals, run close-13 (ps)
    :header-rows: 1
 
    * - clock
@@ -97,42 +97,42 @@ The chip's trees balance against the arrivals of the rising edge at the block's 
      - FF mean
      - FF latest
    * - ``core_clk``
-     - 225.3
-     - 281.0
-     - 336.3
-     - 153.2
-     - 191.5
-     - 237.3
+     - 243.4
+     - 281.6
+     - 338.7
+     - 164.4
+     - 191.9
+     - 235.7
    * - ``rx_fclk0``
-     - 100.2
-     - 115.4
-     - 133.5
-     - 57.8
-     - 67.6
-     - 79.7
-   * - ``rx_fclk1``
-     - 100.8
-     - 116.7
-     - 133.9
-     - 58.3
-     - 69.3
-     - 81.9
-   * - ``rx_fclk2``
-     - 100.4
-     - 114.2
-     - 128.2
-     - 57.3
-     - 66.2
-     - 74.9
-   * - ``rx_fclk3``
-     - 101.8
-     - 119.7
-     - 139.3
-     - 57.3
+     - 102.4
+     - 120.1
+     - 138.2
+     - 57.5
      - 70.2
-     - 84.0
+     - 82.1
+   * - ``rx_fclk1``
+     - 99.7
+     - 112.6
+     - 125.4
+     - 57.3
+     - 65.2
+     - 72.7
+   * - ``rx_fclk2``
+     - 101.6
+     - 118.9
+     - 135.6
+     - 57.8
+     - 70.5
+     - 82.2
+   * - ``rx_fclk3``
+     - 107.6
+     - 124.4
+     - 141.9
+     - 60.3
+     - 71.6
+     - 83.7
 
-The chip's tree to the mapper registers of the egress ports must therefore reach them 281.0 ps (SS) and 191.5 ps (FF) after the edge at the block's ``core_clk`` pin (run close-7). The latest ``core_clk`` arrival at SS, 336.3 ps, is within the 350 ps target. The lanes are timed against the forwarded clock at the pins, so their insertion needs no match on the chip and is given for reference.
+The chip's tree to the mapper registers of the egress ports must therefore reach them 281.6 ps (SS) and 191.9 ps (FF) after the edge at the block's ``core_clk`` pin (run close-13). The latest ``core_clk`` arrival at SS, 338.7 ps, is within the 350 ps target. The lanes are timed against the forwarded clock at the pins, so their insertion needs no match on the chip and is given for reference.
 
 Port budgets
 ------------
@@ -293,7 +293,7 @@ The kit ships no layout for any of the four SRAM macros, so the GDS holds each o
      - next pointers
      - empty cell
 
-In the GDS of runs route-3, close-1, close-2 and close-7 the top cell ``osu_xc`` spans the die exactly, and its only empty cells are these four masters (``make check-views``; 24 macros placed).
+In the GDS of runs route-3, close-1, close-2, close-7 and close-13 the top cell ``osu_xc`` spans the die exactly, and its only empty cells are these four masters (``make check-views``; 24 macros placed).
 
 The LEF has every pin on the edge and layer that the floorplan gives and obstructions on M1 to M9 over the whole die. The abstract writer makes them cover the bounding box of the block's shapes, which ended at y = 191.057 um in close-1 and left a strip along the top edge open; the views stage sets them to the die (close-7, ``make check-views`` passed on the whole die).
 
@@ -338,7 +338,7 @@ The models leave out:
 - ``scan_mode`` and ``scan_enable``, which have no arcs in ``func``. The chip must tie them to 0.
 - the constraints' derates and clock uncertainty, which ``write_timing_model`` ignores. The arcs are nominal delays at their corner, and the chip must add its own uncertainty and on-chip variation at these pins.
 
-``make views-compare`` times each port group on final.odb with final.spef in OpenSTA, one session a corner, with the ``func`` constraints without driving cells and with the 10 fF load of the outputs. It sets the group's worst figure against the setup model's, and the input hold and earliest output also against the hold model's (each output table read at 10 fF plus the pin's own capacitance). Both count from the clock edge at the block's pin. In the first two tables the block's figures include the constraints' uncertainty and derates, and the model's do not. On the views of run close-7, a build of release 1.3, it gave (``PASS compare: 48 figures``; run views-hold-1, the views of close-2's final database made again with the hold models, was within 0.8 ps):
+``make views-compare`` times each port group on final.odb with final.spef in OpenSTA, one session a corner, with the ``func`` constraints without driving cells and with the 10 fF load of the outputs. It sets the group's worst figure against the setup model's, and the input hold and earliest output also against the hold model's (each output table read at 10 fF plus the pin's own capacitance). Both count from the clock edge at the block's pin. In the first two tables the block's figures include the constraints' uncertainty and derates, and the model's do not. On the views of run close-13, the build of release 1.4, it gave (``PASS compare: 48 figures``; run views-hold-1, the views of close-2's final database made again with the hold models, was within 0.8 ps):
 
 .. list-table:: Setup and hold at the pins, model / block (ps)
    :header-rows: 1
@@ -349,45 +349,45 @@ The models leave out:
      - FF setup
      - FF hold
    * - ``rx0``
-     - -46.9 / -0.9
-     - 94.5 / 111.8
-     - -29.6 / 14.0
-     - 63.2 / 77.5
+     - -40.1 / 6.4
+     - 94.7 / 111.8
+     - -27.7 / 16.1
+     - 64.0 / 78.3
    * - ``rx1``
-     - -36.9 / 9.6
-     - 95.8 / 112.9
-     - -26.6 / 17.2
-     - 65.6 / 79.9
+     - -34.3 / 12.3
+     - 88.6 / 105.4
+     - -25.3 / 18.7
+     - 57.2 / 71.1
    * - ``rx2``
-     - -32.7 / 14.1
-     - 88.2 / 105.0
-     - -24.7 / 19.4
-     - 56.8 / 70.7
+     - -35.1 / 12.1
+     - 90.0 / 106.9
+     - -28.4 / 15.5
+     - 60.4 / 74.9
    * - ``rx3``
-     - -39.2 / 7.2
-     - 98.7 / 115.9
-     - -26.6 / 17.2
-     - 67.9 / 82.3
+     - -34.0 / 12.5
+     - 96.7 / 113.8
+     - -25.3 / 18.6
+     - 66.0 / 80.3
    * - ``tx_credit0``
-     - -84.3 / -34.4
-     - 124.4 / 153.9
-     - -91.5 / -49.5
-     - 117.4 / 139.8
+     - -115.4 / -66.4
+     - 153.3 / 182.8
+     - -108.1 / -66.2
+     - 134.2 / 156.4
    * - ``tx_credit1``
-     - -90.1 / -40.0
-     - 130.7 / 160.5
-     - -94.2 / -52.1
-     - 120.1 / 142.6
+     - -98.3 / -47.8
+     - 138.9 / 169.1
+     - -102.4 / -59.8
+     - 128.7 / 151.7
    * - ``tx_credit2``
-     - -85.5 / -35.2
-     - 125.4 / 155.5
-     - -92.5 / -50.2
-     - 118.5 / 141.2
+     - -100.0 / -49.4
+     - 140.7 / 171.0
+     - -104.3 / -61.6
+     - 130.8 / 153.9
    * - ``tx_credit3``
-     - -85.5 / -35.7
-     - 126.6 / 156.0
-     - -90.2 / -48.2
-     - 115.5 / 138.0
+     - -115.0 / -66.3
+     - 152.6 / 181.8
+     - -105.3 / -63.6
+     - 130.7 / 152.7
 
 .. list-table:: Clock to output, model / block (ps)
    :header-rows: 1
@@ -398,25 +398,25 @@ The models leave out:
      - FF latest
      - FF earliest
    * - ``tx0``
-     - 437.4 / 460.0
-     - 390.9 / 354.9
-     - 271.2 / 285.4
-     - 248.0 / 226.3
+     - 443.5 / 466.3
+     - 394.3 / 357.6
+     - 275.9 / 290.3
+     - 251.4 / 229.4
    * - ``tx1``
-     - 428.2 / 450.3
-     - 390.8 / 354.2
-     - 267.4 / 281.4
-     - 245.0 / 223.5
+     - 433.2 / 455.6
+     - 394.6 / 357.8
+     - 273.0 / 287.3
+     - 250.5 / 229.0
    * - ``tx2``
-     - 429.8 / 452.2
-     - 392.6 / 356.4
-     - 267.3 / 281.5
-     - 246.6 / 225.3
+     - 446.8 / 470.1
+     - 402.7 / 365.2
+     - 279.4 / 294.2
+     - 257.5 / 234.9
    * - ``tx3``
-     - 442.5 / 465.7
-     - 396.1 / 358.9
-     - 272.0 / 286.6
-     - 250.2 / 228.0
+     - 437.7 / 460.5
+     - 396.8 / 360.2
+     - 273.9 / 288.2
+     - 252.5 / 230.7
 
 .. list-table:: Hold models, model / block without derates and uncertainty (ps)
    :header-rows: 1
@@ -427,66 +427,66 @@ The models leave out:
      - FF
    * - ``rx0``
      - hold
-     - 94.5 / 94.5
-     - 63.2 / 63.2
+     - 94.7 / 94.7
+     - 64.0 / 64.0
    * - ``rx1``
      - hold
-     - 95.8 / 95.8
-     - 65.6 / 65.6
+     - 88.6 / 88.6
+     - 57.2 / 57.1
    * - ``rx2``
      - hold
-     - 88.2 / 88.2
-     - 56.8 / 56.8
+     - 90.0 / 90.0
+     - 60.4 / 60.4
    * - ``rx3``
      - hold
-     - 98.7 / 98.7
-     - 67.9 / 67.9
+     - 96.7 / 96.7
+     - 66.0 / 66.0
    * - ``tx_credit0``
      - hold
-     - 124.4 / 124.4
-     - 117.4 / 117.4
+     - 153.3 / 153.3
+     - 134.2 / 134.2
    * - ``tx_credit1``
      - hold
-     - 130.7 / 130.7
-     - 120.1 / 120.1
+     - 138.9 / 138.9
+     - 128.7 / 128.7
    * - ``tx_credit2``
      - hold
-     - 125.4 / 125.4
-     - 118.5 / 118.5
+     - 140.7 / 140.7
+     - 130.8 / 130.8
    * - ``tx_credit3``
      - hold
-     - 126.6 / 126.6
-     - 115.5 / 115.5
+     - 152.6 / 152.6
+     - 130.7 / 130.7
    * - ``tx0``
      - earliest output
-     - 373.6 / 373.6
-     - 238.2 / 238.2
+     - 376.4 / 376.4
+     - 241.5 / 241.5
    * - ``tx1``
      - earliest output
-     - 372.8 / 372.8
-     - 235.3 / 235.2
+     - 376.7 / 376.6
+     - 241.0 / 241.0
    * - ``tx2``
      - earliest output
-     - 375.2 / 375.1
-     - 237.2 / 237.2
+     - 384.5 / 384.4
+     - 247.3 / 247.3
    * - ``tx3``
      - earliest output
-     - 377.8 / 377.8
-     - 240.0 / 240.0
+     - 379.1 / 379.1
+     - 242.9 / 242.9
 
 The differences are explained as follows:
 
-- Setup and hold. The block's figures are the model's plus the uncertainty (40 ps setup for the lanes, 30 ps for ``core_clk``, 10 ps hold) plus the 5% derates of the data and clock paths (up to 7 ps for the lanes, whose capture registers are near the pins, and up to 20 ps for the credits). With derates and uncertainty taken out of the block's timing, the largest difference of any setup, hold or latest figure is 1.0 ps (``tx3`` latest at SS; close-4: 1.1 ps, close-2: 0.8 ps, close-1: 0.9 ps).
-- Latest output. The block is 14 to 23 ps later, which is the 5% late derate. Without it, the setup model is within 1.0 ps of the block.
-- Earliest output, setup model. Its arcs come from the late arrival, so its earliest output is no early arrival. Even without derates the block's early arrival is 17.3 to 18.3 ps (SS) and 9.4 to 10.2 ps (FF) before it in close-7 (close-4: 16.9 to 19.3 and 8.9 to 10.7 ps, close-2: 17.6 to 20.2 and 9.7 to 11.4 ps, mostly in the clock tree).
-- Earliest output, hold model. Without derates it equals the block's early arrival within 0.1 ps at both corners. The block's 5% early derate moves the earliest output a further 18.6 to 18.9 ps (SS) and 11.8 to 12.0 ps (FF) earlier (close-7). The chip adds its own on-chip variation on top of the hold model, as it does for the setup model.
+- Setup and hold. The block's figures are the model's plus the uncertainty (40 ps setup for the lanes, 30 ps for ``core_clk``, 10 ps hold) plus the 5% derates of the data and clock paths (up to 7.1 ps for the lanes, whose capture registers are near the pins, and up to 20.6 ps for the credits, in close-13). With derates and uncertainty taken out of the block's timing, the largest difference of any setup, hold or latest figure is 0.9 ps (``tx2`` and ``tx3`` latest at SS; close-7: 1.0 ps, close-4: 1.1 ps, close-2: 0.8 ps, close-1: 0.9 ps).
+- Latest output. The block is 14 to 23 ps later, which is the 5% late derate. Without it, the setup model is within 0.9 ps of the block.
+- Earliest output, setup model. Its arcs come from the late arrival, so its earliest output is no early arrival. Even without derates the block's early arrival is 17.6 to 18.3 ps (SS) and 9.5 to 10.2 ps (FF) before it in close-13 (close-7: 17.3 to 18.3 and 9.4 to 10.2 ps, close-4: 16.9 to 19.3 and 8.9 to 10.7 ps, close-2: 17.6 to 20.2 and 9.7 to 11.4 ps, mostly in the clock tree).
+- Earliest output, hold model. Without derates it equals the block's early arrival within 0.1 ps at both corners. The block's 5% early derate moves the earliest output a further 18.8 to 19.2 ps (SS) and 12.0 to 12.4 ps (FF) earlier (close-13). The chip adds its own on-chip variation on top of the hold model, as it does for the setup model.
 - Input hold. The hold model keeps the setup model's hold constraints, which equal the block's without derates and uncertainty within 0.1 ps.
 
 The chip therefore times setup at the block's pins with osu_xc_ss.lib and osu_xc_ff.lib, and hold with osu_xc_ss_min.lib and osu_xc_ff_min.lib. The ``func`` SDC's minimum output delay of 0 from the mean arrival, which sign-off checks, stays the budget that the mapper can rely on.
 
-Inside the block, release 1.3 meets hold by +5.0 ps at FF (both modes) and setup by +0.1 ps at SS, on sign-off's timing of the block alone (run close-7). The ECO stage repairs hold to a margin of 5 ps. In flat timing of a chip, with the block's netlist and SPEF read into the top, hold inside a block can read a few ps worse than alone (``signoff help closing`` gives 4 to 6 ps), so the chip team should time the block flat at FF at least once before tape-out; the block's +5.0 ps covers such a loss and no more.
+Inside the block, release 1.4 meets hold by +5.0 ps at FF (both modes) and setup by +0.27 ps at SS, on sign-off's timing of the block alone (run close-13). The ECO stage repairs hold to a margin of 5 ps. In flat timing of a chip, with the block's netlist and SPEF read into the top, hold inside a block can read a few ps worse than alone (``signoff help closing`` gives 4 to 6 ps), so the chip team should time the block flat at FF at least once before tape-out; the block's +5.0 ps covers such a loss and no more.
 
-The script fails when a setup, hold or latest figure of the setup model, or a hold or earliest figure of the hold model, differs by more than 3 ps from the block's timing without derates and uncertainty. It also fails when a model, a pin of a group, an arc, a rise or fall table or a figure of the block is missing or cannot be read. ``make views-compare-cases`` runs it on bad copies of the hold models (tests/cases/views_compare), and each must fail with the message that its script names. On the views of run views-hold-1 all four failed as intended, and again on close-7's views (the messages below are views-hold-1's):
+The script fails when a setup, hold or latest figure of the setup model, or a hold or earliest figure of the hold model, differs by more than 3 ps from the block's timing without derates and uncertainty. It also fails when a model, a pin of a group, an arc, a rise or fall table or a figure of the block is missing or cannot be read. ``make views-compare-cases`` runs it on bad copies of the hold models (tests/cases/views_compare), and each must fail with the message that its script names. On the views of run views-hold-1 all four failed as intended, and again on close-7's and close-13's views (the messages below are views-hold-1's):
 
 .. list-table::
    :header-rows: 1

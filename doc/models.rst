@@ -331,8 +331,8 @@ frame is reachable from every reached state", which needs the whole state
 space and a final pass on one thread. It says that such a path exists, not
 that every schedule takes it. The ``no_slot`` check covers every schedule,
 since no frame is dropped for want of a slot while a slot holds no frame. In
-the variant without the borrow the ``no_slot`` check fails first. We also ran
-that variant by hand with the check and the two borrow cover points removed,
+the variant without the borrow the ``no_slot`` check fails first. That
+variant was also run by hand with the check and the two borrow cover points removed,
 on an earlier form of the model, and the liveness property then failed
 (3,619,584 states, 174 s on three threads). Its trace ends with writer 1
 silent while it holds a leftover.
@@ -379,7 +379,7 @@ its timing is the second model's subject. For the slots it also leaves out:
   run and in ``borrowers_together`` and ``one_lend_per_writer``, with one
   connection and no reads while traffic runs. With three writers and two
   connections, the run without reads had passed 11 million states
-  unfinished when we stopped it at 280 s, on a form of the model without the
+  unfinished when it was stopped at 280 s, on a form of the model without the
   doomed flag and without the scalarset.
 
 A writer that lends its spare in the cycle of its own word 0 is taken as

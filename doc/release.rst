@@ -1,19 +1,58 @@
 Releases
 ========
 
-Release 1.4 (not released)
---------------------------
+Release 1.4
+-----------
 
-Release 1.4 is not tagged: its layout has not closed. It is a new implementation of RTL that mends the frame memory's slot rule (review rows W7 and W8), since the change reaches the word-0 decision of all four writers and adds paths between the lanes.
+Release 1.4 of ``osu_xc`` is the commit tagged ``v1.4``. Its RTL, bench, constraints, flow, sign-off configuration and project checks are those of commit f0a473f, which run close-13 built with ``make signoff THREADS=12`` in a fresh clone with an empty build folder, not moved while it ran (runs/close_13.rst); the commits after f0a473f up to the tag change documents, run records (runs/signoff.csv among them), the figures quoted in the IR row's reason in signoff/pending, the README, the lane timing sheet and the layout picture only. Every figure in this section is from close-13 unless it names another run.
 
-- Slot lending: a writer that meets word 0 of a data frame with no slot takes, in the same cycle, a slot that another writer holds without a frame, through ``slot_lender``. Each writer offers its spare and its frame slot, also at its own word 0 where its frame leaves one, and a writer that has had no slot since its reset borrows only from a dry free list until it has seen the list dry. The recall of release 1.3 is removed, and the interface note's rule is back: a frame is refused under ``no_slot`` only when every slot holds a frame, apart from the window after a reset.
-- Bench: runs ``dropping_lanes``, ``caps_full`` and ``lanes_in_turn`` in the twelfth entry; they fail on release 1.3's RTL and pass on commit 3f2b325. The reference model no longer allows four slots held ahead. Fault ``w7_no_slot_recall`` now makes the lender never grant.
+What changed against 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is a new implementation of repaired RTL, not an ECO on release 1.3's layout: the change reaches the word-0 decision of all four writers, whose next-state logic covers most of their registers, and adds paths between the lanes (runs/slot_lending_1.rst).
+
+- Slot lending (review rows W7 and W8): a writer that meets word 0 of a data frame with no slot takes, in the same cycle, a slot that another writer holds without a frame, through ``slot_lender``. Each writer offers its spare and its frame slot, also at its own word 0 where its frame leaves one, and a writer that has had no slot since its reset borrows only from a dry free list until it has seen the list dry. The recall of release 1.3 is removed, and the interface note's rule is back: a frame is refused under ``no_slot`` only when every slot holds a frame, apart from the window after a reset.
+- Bench: runs ``dropping_lanes``, ``caps_full`` and ``lanes_in_turn`` in the twelfth entry; they fail on release 1.3's RTL at staging depths 6 and 8 and pass on release 1.4 (256 frames accepted and 4 under ``no_slot`` with lanes dropping beside; 64 on port 3 with the other ports full; 6 accepted and 14 under ``no_slot`` for lanes taking turns). The reference model no longer allows four slots held ahead. Fault ``w7_no_slot_recall`` now makes the lender never grant, and every slot run catches it.
 - Slot-ownership model: the borrow and its three rules, each with a variant that takes it out; the bounce run of W8 passes.
 - Flow: a register with no leaf of its tree within reach gets a leaf buffer of its own in the clock tree stage, and global routing keeps no M6 tracks back.
 
-On commit 3f2b325 the twelve bench entries, coverage (99.804% of lines, 99.268% of branches), mutants (28 of 30, 20 of 20 in control logic) and the nine faults pass, and CI passed on c13b0f1 (run ci-19, 11.0 minutes) and on e101bd1, with the M6 setting (run ci-20, 14.5 minutes). The layout runs are in runs/slot_lending_1.rst: close-10, close-11 and close-12 missed setup at global route on write-data paths that cross the banks to the far channels (close-12, with no overflow: -115.3 ps after the stage's repair, -72.2 ps extracted after detailed routing; it had no verdict when this was written).
+Verdict
+~~~~~~~
 
-Open: the layout of release 1.4; the IR 'tool:' row as in release 1.3; the slot model's two runs with late grants, listed as misses (doc/models.rst); no bench run aims at the lending rule after a lane reset.
+Sign-off's last line in close-13 (signoff 1.6d):
+
+.. code-block:: text
+
+   SIGNOFF OPEN osu_xc (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, record
+
+The open item is the IR row, whose reason starts with 'tool:' (7.54% VDD and 8.97% VSS, tried again with signoff 1.6d). Only SIGNOFF PASS counts as signed off, so release 1.4 is not signed off; every other check passed, ``electrical`` and ``clocks`` at every corner in both modes, and the bench with the three new runs, coverage, mutants and the nine faults. The project's checks that ``make signoff`` runs all passed: ``check-xprop`` (0 unknown cycles of 790, on the RTL), ``check-slvt`` (12.90% of 79,135 cells), ``check-clocks`` (``core_clk`` 338.7 ps against 350, skew 57.7 ps against 80, macro clock pins at most 17.6 ps at TT; lanes 135.7 to 146.7 ps and 3.4 to 8.8 ps), ``check-lane-sheet`` (129.5 ps against 450), ``check-utilization`` (49.24% at the floorplan), ``check-scan`` (16 of 16 chains, 13,984 registers) and ``check-ir`` (1.43% VDD, 1.71% VSS against 3%). On close-13's views, ``make check-views`` and ``make views-compare`` passed (largest difference 0.9 ps for the setup models and 0.0 ps for the hold models, without derates), and ``make views-compare-cases`` saw each of its four bad inputs fail.
+
+CI (``bash .ci/run``) passed on commit f0a473f from a clean clone with an empty HOME (run ci-21, 11.2 minutes).
+
+Figures: setup +0.270 ps at SS, +169.5 ps at TT, +204.8 ps at FF; hold +17.8, +11.0 and +5.0 ps at SS, TT and FF in both modes; worst slew 308 ps at SS against 320; register clock-pin slew 23.0 ps at TT; 0 router markers, 963,451 um of signal wire and 1,005,374 vias; workload power 171.5 mW at TT; 69,464 cells after synthesis (62,623 without buffers and ties, against the size check's 72,000) and 79,135 routed.
+
+Views and documents
+~~~~~~~~~~~~~~~~~~~
+
+As for release 1.2. doc/integration.rst and doc/lane_timing.rst give close-13's clock arrivals, model comparison and lane sheet.
+
+Open items
+~~~~~~~~~~
+
+- IR drop: sign-off reads 7.54% (VDD) and 8.97% (VSS) because it adds the specification's estimate of each macro to the kit's placeholder Liberty power ('tool:' row); ``check-ir``, with the estimates alone, stands in at 1.43% and 1.71%.
+- Slot model: its two runs with late grants (``late_grant``, ``dry_after_reset``) fail on a lender that meets word 0 beside a slot that another writer's refused frame has just freed, which the interface note leaves free and the model cannot tell apart; they are listed misses, so the model does not show the rule for a lane released onto a full memory (doc/models.rst), and no bench run aims at it.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- Thin margins: setup +0.27 ps at SS, hold +5.0 ps at FF. The global route stage's repair read +20.0 ps on its estimate and -115.3 ps once the write-data nets to banks 9 to 11 that it changed were routed again round the banks; extracted, they read -106.1 ps, and the ECO stage's slew repair and sizing and 24 threshold-voltage swaps closed them. That stage's repair was not mended.
+- Surviving mutants: 2 of sign-off's 30 (doc/verification.rst).
+- Frames after a lane reset may be counted under ``no_slot`` even with free slots, in the window that the interface note gives (Resets).
+- The first stages of the 60 synchronizers stay outside the scan chains.
+- The SRAM macros have typical-only timing and power from the kit, derated by 10% at both corners; every macro path and the macros' share of the workload's 171.5 mW are estimates.
+- Cell count: 69,464 cells after synthesis and 79,135 routed against the plan's 48,000.
+- Sign-off's drc sees a sample of 128 of the die's 640 windows; with seeds 3 and 5 (``signoff run signoff/osu_xc.toml --only drc --seed N -j 6``, each with its own ``--out``) drc also passed on close-13's GDS, and the windows outside these samples have not been read by the deck.
+- Staging depth 8 was run only from a scratch copy of the RTL, not through sign-off.
 
 Release 1.3
 -----------

@@ -322,9 +322,9 @@ Release 1.3 takes the cause of such a frame from the label table's copy of its e
 Slots held ahead
 ~~~~~~~~~~~~~~~~
 
-Each writer holds one slot ahead for its next frame. Release 1.2's writers kept theirs while their lanes were idle, so one lane filling the memory fitted only 253 frames, and ``slot_fill`` fails on that RTL (``counter 16 (lane 2 accepted) read 253, expected 256``, with 7 under ``no_slot`` and an occupancy of 253; 254 from two lanes). Release 1.3 recalled the held slots of lanes that had started no frame for 255 cycles whenever none was free, and ``slot_fill`` passed. A lane that kept starting frames kept its spare, and a lane whose frames were dropped kept a leftover as well, so frames were still refused with slots unused. The interface note after release 1.3 allows ``no_slot`` only when every slot holds a frame, and three runs were added for the cases that release 1.3 missed.
+Each writer fetches one slot ahead for its next frame and keeps the slot of a dropped frame. Release 1.2's writers kept theirs while their lanes were idle, so one lane filling the memory fitted only 253 frames, and ``slot_fill`` fails on that RTL (``counter 16 (lane 2 accepted) read 253, expected 256``, with 7 under ``no_slot`` and an occupancy of 253; 254 from two lanes). Release 1.3 recalled the held slots of lanes that had started no frame for 255 cycles whenever none was free, and ``slot_fill`` passed. A lane that kept starting frames kept its spare, and a lane whose frames were dropped kept a leftover as well, so frames were still refused with slots unused. The interface note after release 1.3 allows ``no_slot`` only when every slot holds a frame, and three runs were added for the cases that release 1.3 missed.
 
-We ran them on release 1.3's RTL (commit 851c478) at ``STAGING_DEPTH`` 6 and, from a scratch copy with the parameter's default changed, at 8, with the same counts at both depths. The repair lends a slot that a writer holds without a frame (its spare, a leftover, or the slot of its open frame once the frame is doomed) to a writer that meets word 0 with none, in the same cycle, and removes the recall (commit 3e202ab). Commits ed98313, c13b0f1 and 3f2b325 then let a writer lend both of its slots in one cycle and, at its own word 0, the slot that its frame does not take, and hold a writer that has had no slot since its reset, and has not seen the free list dry, to a dry free list (the plan, Queue manager). The figures below are the runs' own lines, from the twelfth entry at sign-off's seed 1, on release 1.3 and on c13b0f1 (3f2b325, which adds the dry-pool rule, gives the same lines):
+The three runs were run on release 1.3's RTL (commit 851c478) at ``STAGING_DEPTH`` 6 and, from a scratch copy with the parameter's default changed, at 8, with the same counts at both depths. The repair lends a slot that a writer holds without a frame (its spare, a leftover, or the slot of its open frame once the frame is doomed) to a writer that meets word 0 with none, in the same cycle, and removes the recall (commit 3e202ab). Commits ed98313, c13b0f1 and 3f2b325 then let a writer lend both of its slots in one cycle and, at its own word 0, the slot that its frame does not take, and hold a writer that has had no slot since its reset, and has not seen the free list dry, to a dry free list (the plan, Queue manager). The figures below are the runs' own lines, from the twelfth entry at sign-off's seed 1, on release 1.3 and on c13b0f1 (3f2b325, which adds the dry-pool rule, gives the same lines):
 
 .. list-table::
    :header-rows: 1

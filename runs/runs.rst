@@ -1048,7 +1048,7 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - all four steps passed in 661 s (11.0 minutes)
    * - close-12
      - af77e1b (clean clone), ``THREADS=12``
-     - ``make signoff``; in the ECO stage when the session ended (no verdict); extracted before the ECO stage -72.2 ps, and +0.25 ps on the ECO session's own estimate after resizing
+     - ``make signoff``; in the ECO stage when the session ended (no verdict of its own); extracted before the ECO stage -106.1 ps (TNS -3,252.4), and +0.25 ps on the ECO session's own estimate after resizing; carried on by resume-12
      - -115.3 (global route, after repair)
      - -1,294.1
      - +3.9 (FF)
@@ -1066,3 +1066,43 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - \-
      - \-
      - all four steps passed in 871 s (14.5 minutes)
+   * - resume-12
+     - f0a473f clone on close-12's build folder, ``THREADS=12``
+     - ``make signoff`` from the ECO stage on; SIGNOFF OPEN with the IR 'tool:' row alone; every project check passed
+     - +0.270 (sign-off)
+     - 0.0
+     - +5.0 (FF, both modes)
+     - 0
+     - 0 router markers, drc 0
+     - 12,075 cells, 18,958 macros
+     - `Close-13 <close_13.rst>`_; the layout that close-13 repeats
+   * - close-13
+     - f0a473f (clean clone, not moved), ``THREADS=12``
+     - ``make signoff``: every stage, sign-off with ``--record`` and the project's checks
+     - +0.270 (sign-off)
+     - 0.0
+     - +5.0 (FF, both modes)
+     - 0
+     - 0 router markers, drc 0
+     - 12,075 cells, 18,958 macros
+     - `Close-13 <close_13.rst>`_; SIGNOFF OPEN with the IR 'tool:' row alone; every project check passed; the release run of 1.4
+   * - ci-21
+     - f0a473f
+     - the CI steps from a clean clone, empty HOME, ``THREADS=3``, beside close-13
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all four steps passed in 673 s (11.2 minutes)
+   * - drc-seed-3-13, drc-seed-5-13
+     - f0a473f (close-13's clone and GDS)
+     - sign-off's drc with seeds 3 and 5, own ``--out``, ``-j 6``
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 (both passed, 963 and 980 s)
+     - \-
+     - `Close-13 <close_13.rst>`_

@@ -3,19 +3,19 @@ osu_xc,bench_egress_frame_cycles,24
 osu_xc,bench_lost_frames,0
 osu_xc,bench_steady_end_ns,13966.5
 osu_xc,bench_steady_start_ns,9966.5
-osu_xc,cell_area_um2,11903.2
+osu_xc,cell_area_um2,12075.3
 osu_xc,core_area_um2,58764.5
 osu_xc,die_area_um2,60948.2
 osu_xc,excepted_endpoints,180
 osu_xc,exceptions,8
-osu_xc,hold_slack_ns,0.005001
+osu_xc,hold_slack_ns,0.005019
 osu_xc,max_delays_ns,1
 osu_xc,period_ns,1
-osu_xc,power_mw,171.302
-osu_xc,setup_slack_ns,0.000102
-osu_xc,synth_cells,69125
-osu_xc,timed_endpoints,61468
-osu_xc,wire_length_um,936749
+osu_xc,power_mw,171.501
+osu_xc,setup_slack_ns,0.00027
+osu_xc,synth_cells,69464
+osu_xc,timed_endpoints,61304
+osu_xc,wire_length_um,963451
 osu_xc_eco,bench_egress_frame_cycles,24
 osu_xc_eco,bench_lost_frames,0
 osu_xc_eco,bench_steady_end_ns,13966.5

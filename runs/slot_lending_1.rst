@@ -64,8 +64,16 @@ Each release run is ``make signoff THREADS=12`` in a fresh clone with an empty b
    * - close-12
      - af77e1b
      - see below
-     - M6 keeps no tracks back in global routing. Clock trees as close-11. Global route: overflow 0 (M6 at 29.6% of its tracks), 10.5 minutes against close-11's 18.4; setup -187.3 ps (TNS -15,161.0 ps) before repair; 155 long-net repeaters; the repair read +20.0 ps with 116 endpoints short of its 35 ps margin, and after the route of the changed nets -115.3 ps (TNS -1,294.1 ps), hold +18.2 ps (SS) and +3.9 ps (FF), 10 slew misses. Detailed route: 0 markers after 36.9 minutes (peak 19.0 GB). Extracted before the ECO stage: setup -72.2 ps at SS (TNS -660.8 ps, 131 endpoints), hold -3.2 ps at FF; the ECO stage's ``func`` session sized 3 slew drivers, added 1 repeater and resized 87 cells (64 to another threshold voltage), and read +0.25 ps on its own estimate before the route of the changed nets. The ``shift`` session's first attempt ended on a pin without an access point, as the ECO stage allows for, and the run was still in its second attempt at 01:00 UTC, when it was left to end with the session, so it has no sign-off verdict
+     - M6 keeps no tracks back in global routing. Clock trees as close-11. Global route: overflow 0 (M6 at 29.6% of its tracks), 10.5 minutes against close-11's 18.4; setup -187.3 ps (TNS -15,161.0 ps) before repair; 155 long-net repeaters; the repair read +20.0 ps with 116 endpoints short of its 35 ps margin, and after the route of the changed nets -115.3 ps (TNS -1,294.1 ps), hold +18.2 ps (SS) and +3.9 ps (FF), 10 slew misses. Detailed route: 0 markers after 36.9 minutes (peak 19.0 GB). Extracted before the ECO stage: setup -106.1 ps at SS (TNS -3,252.4 ps), hold -3.2 ps at FF (the stage's eco_func_before.rpt; an earlier version of this record gave -72.2 ps and TNS -660.8 ps, which is where the ECO stage's timing repair began, after its slew repair); the ECO stage's ``func`` session sized 3 slew drivers, added 1 repeater and resized 87 cells (64 to another threshold voltage), and read +0.25 ps on its own estimate before the route of the changed nets. The ``shift`` session's first attempt ended on a pin without an access point, as the ECO stage allows for, and the run was still in its second attempt at 01:00 UTC, when it was left to end with the session, so it has no sign-off verdict of its own
+   * - resume-12
+     - f0a473f (flow as af77e1b)
+     - SIGNOFF OPEN, IR row alone
+     - close-12's build folder carried on from the ECO stage, ``THREADS=12``: shift session in two attempts; no electrical round; threshold-voltage stage 3 paths, 24 swaps to SL; final +0.3 ps; sign-off +0.270 ps at SS, hold +5.0 ps at FF; every project check passed
+   * - close-13
+     - f0a473f
+     - SIGNOFF OPEN, IR row alone
+     - the release run of 1.4: byte for byte close-12 up to detailed routing and resume-12 after it (runs/close_13.rst)
 
-In close-10 and close-11 the worst paths run from a writer's ``stage_read_pointer`` through its staging mux and the write-data bus to the bank macros of the far channels (banks 9 to 11). In close-10 the worst one loses 274 ps in the AO222 of bank 9's write-data mux, behind a BUFx3 placement buffer. In a scratch run on close-10's clock tree database, a second round of repair after the route of the changed nets read -255.2 ps once those nets were routed again, and a variant that routed the slew repair's nets before the timing repair read -245.2 ps and -61.7 ps of hold at FF before its timing repair, so neither was kept. On that database a BUFx3 at x = 154.9 um drives five bank-mux loads from x = 101.4 to 195.3 um along y = 71.5 um, across the banks, where only M6 runs east-west. Close-11's overflow sat on M6 over the banks, so M6 now keeps no tracks back (flow/settings.tcl, ROUTING STAGES); it has no pins there. With M6 free of overflow, close-12 still lost 135 ps between the repair's own figure and the routed figure, on the same paths. Its worst path (-115.3 ps, lane 3's ``stage_read_pointer[1]`` to bank 11's ``wd_in[78]``) loses 276.0 ps in the wire from a BUFx3 (``place18554``, x = 92.4 um, in the western channel) to bank 11's write-data mux at x = 196.0 um. The net's five loads all lie at y = 63.7 to 64.0 um, in the three channels of the south row, yet its global route guides hold 47 um of M6 against 104 um of east-west distance, and 56 um of M5 and 60 um of M7, which run north-south. So the net leaves the row and comes back, which points to M6 over the south-row banks being full when the changed nets are routed again, although the stage counts no overflow. In a scratch run on close-12's clock tree database (3 threads), the stage reproduced close-12's -115.3 ps after its incremental route, and a full global route of every net after it, in place of the incremental one, read -101.4 ps (TNS -634.7 ps) with no overflow and 30 slew misses. Its worst paths are the same write-data paths from lane 1 to banks 11 and 10, so a full route is not the fix either. This is the next thing to mend: the write-data nets that cross the banks to the far channels need M6 tracks of their own or stronger drivers planned for their length, and the repair's estimate of the nets it changes must be checked against their routes.
+In close-10 and close-11 the worst paths run from a writer's ``stage_read_pointer`` through its staging mux and the write-data bus to the bank macros of the far channels (banks 9 to 11). In close-10 the worst one loses 274 ps in the AO222 of bank 9's write-data mux, behind a BUFx3 placement buffer. In a scratch run on close-10's clock tree database, a second round of repair after the route of the changed nets read -255.2 ps once those nets were routed again, and a variant that routed the slew repair's nets before the timing repair read -245.2 ps and -61.7 ps of hold at FF before its timing repair, so neither was kept. On that database a BUFx3 at x = 154.9 um drives five bank-mux loads from x = 101.4 to 195.3 um along y = 71.5 um, across the banks, where only M6 runs east-west. Close-11's overflow sat on M6 over the banks, so M6 now keeps no tracks back (flow/settings.tcl, ROUTING STAGES); it has no pins there. With M6 free of overflow, close-12 still lost 135 ps between the repair's own figure and the routed figure, on the same paths. Its worst path (-115.3 ps, lane 3's ``stage_read_pointer[1]`` to bank 11's ``wd_in[78]``) loses 276.0 ps in the wire from a BUFx3 (``place18554``, x = 92.4 um, in the western channel) to bank 11's write-data mux at x = 196.0 um. The net's five loads all lie at y = 63.7 to 64.0 um, in the three channels of the south row, yet its global route guides hold 47 um of M6 against 104 um of east-west distance, and 56 um of M5 and 60 um of M7, which run north-south. So the net leaves the row and comes back, which points to M6 over the south-row banks being full when the changed nets are routed again, although the stage counts no overflow. In a scratch run on close-12's clock tree database (3 threads), the stage reproduced close-12's -115.3 ps after its incremental route, and a full global route of every net after it, in place of the incremental one, read -101.4 ps (TNS -634.7 ps) with no overflow and 30 slew misses. Its worst paths are the same write-data paths from lane 1 to banks 11 and 10, so a full route is not the fix either. Close-12's own layout then closed in the ECO stage (run resume-12), and release run close-13 repeated it (runs/close_13.rst): extracted, the write-data paths read -106.1 ps, within 9 ps of the global route stage's routed figure; the ECO stage's slew repair (a repeater on ``place18554``'s net and three buffers sized up) took them to -72.2 ps, its resizing to +0.25 ps on its estimate, and the threshold-voltage stage to +0.3 ps after the route. The global route stage's repair, whose estimate of the nets it changes does not foresee their route round the banks, was not mended.
 
 Not checked: the clock tree fallback's leaf buffer was not timed on its own beyond the stage report; the scratch runs used close-10's RTL (c13b0f1), not 3f2b325.
