@@ -10,7 +10,7 @@ Run close-13 is ``make signoff THREADS=12`` in a fresh clone of commit f0a473f w
 Run resume-12 and the layout
 ----------------------------
 
-Close-12 (af77e1b) was left in the ECO stage when the session before this one ended (runs/slot_lending_1.rst). Beside close-13, run resume-12 carried close-12's build folder on from the ECO stage (``make signoff THREADS=12`` in a clone of f0a473f, whose stage stamps matched close-12's up to detailed routing, so that make began at the ECO stage). Resume-12 ended ``SIGNOFF OPEN`` with the IR row alone and every project check passing, and so showed, 75 minutes before close-13 got there, that close-12's flow closes.
+Close-12 (af77e1b) was stopped in the ECO stage (runs/slot_lending_1.rst), with its build folder kept. Beside close-13, run resume-12 carried close-12's build folder on from the ECO stage (``make signoff THREADS=12`` in a clone of f0a473f, whose stage stamps matched close-12's up to detailed routing, so that make began at the ECO stage). Resume-12 ended ``SIGNOFF OPEN`` with the IR row alone and every project check passing, and so showed, about an hour before close-13 ended, that close-12's flow closes.
 
 Close-13's stage reports from placement to global routing, its synthesis netlist and its detailed-route database are byte for byte close-12's (``cmp``), and so are its ECO stage's first database (eco_func.odb) and its final DEF and netlist against resume-12's: final.def and final.v are the same files, final.spef differs only in its date line, and the sign-off figures of the two runs are equal but for the bench's simulation time (110 figures).
 
