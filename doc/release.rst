@@ -27,7 +27,7 @@ Sign-off's last line in close-13 (signoff 1.6d):
 
 The open item is the IR row, whose reason starts with 'tool:' (7.54% VDD and 8.97% VSS, tried again with signoff 1.6d). Only SIGNOFF PASS counts as signed off, so release 1.4 is not signed off; every other check passed, ``electrical`` and ``clocks`` at every corner in both modes, and the bench with the three new runs, coverage, mutants and the nine faults. The project's checks that ``make signoff`` runs all passed: ``check-xprop`` (0 unknown cycles of 790, on the RTL), ``check-slvt`` (12.90% of 79,135 cells), ``check-clocks`` (``core_clk`` 338.7 ps against 350, skew 57.7 ps against 80, macro clock pins at most 17.6 ps at TT; lanes 135.7 to 146.7 ps and 3.4 to 8.8 ps), ``check-lane-sheet`` (129.5 ps against 450), ``check-utilization`` (49.24% at the floorplan), ``check-scan`` (16 of 16 chains, 13,984 registers) and ``check-ir`` (1.43% VDD, 1.71% VSS against 3%). On close-13's views, ``make check-views`` and ``make views-compare`` passed (largest difference 0.9 ps for the setup models and 0.0 ps for the hold models, without derates), and ``make views-compare-cases`` saw each of its four bad inputs fail.
 
-CI (``bash .ci/run``) passed on commit f0a473f from a clean clone with an empty HOME (run ci-21, 11.2 minutes).
+CI (``bash .ci/run``) passed on commit f0a473f from a clean clone with an empty HOME (run ci-21, 11.2 minutes), and on 3fc3a26, which adds close-13's records (run ci-22, 10.7 minutes).
 
 Figures: setup +0.270 ps at SS, +169.5 ps at TT, +204.8 ps at FF; hold +17.8, +11.0 and +5.0 ps at SS, TT and FF in both modes; worst slew 308 ps at SS against 320; register clock-pin slew 23.0 ps at TT; 0 router markers, 963,451 um of signal wire and 1,005,374 vias; workload power 171.5 mW at TT; 69,464 cells after synthesis (62,623 without buffers and ties, against the size check's 72,000) and 79,135 routed.
 

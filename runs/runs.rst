@@ -1106,3 +1106,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - 0 (both passed, 963 and 980 s)
      - \-
      - `Close-13 <close_13.rst>`_
+   * - ci-22
+     - 3fc3a26
+     - the CI steps from a clean clone, empty HOME, ``THREADS=3``, after close-13
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all four steps passed in 639 s (10.7 minutes)
